@@ -1,0 +1,420 @@
+duffel-TSS specification
+========================
+
+duffel-TSS is the tag-switch scheduler of the 48-core DPU. Cores hold packet work under a 32-bit flow tag whose type is ordered, atomic or untagged. A core asks the scheduler to move its work to another flow (a switch), to take new work, or to drop its work, and the scheduler answers each request with one grant once the flow rules allow it. The design is one top level, ``tss_top``, that holds four copies of one hardened partition, ``tss_bank``. It is built in ASAP7 and runs at 900 MHz.
+
+This document is the specification. It follows the plan "duffel-TSS architecture" and the findings of "duffel-TSS design review", and it settles every rule that they leave open. What is seen at the ports and registers is tabulated in the interface document "duffel-TSS interface".
+
+Flows and work
+--------------
+
+Work is held in descriptors, 512 in all. A descriptor holds a flow tag and type, a group, a 15-bit work handle and a link. Work enters through the work-add port into the ready list of its group (16 groups). A core takes work with GET_WORK, moves it between flows with SWITCH and drops it with RELEASE.
+
+A flow is identified by its tag and its type together, so that ordered tag T and atomic tag T are two different flows. Untagged work has no flow. A flow entry names its holder core and a waiter list of descriptors in arrival order, linked through each descriptor's link. The holder is not in the list.
+
+- An atomic flow runs only its holder. A core that joins a held atomic flow waits in the list until it is promoted to holder.
+- An ordered flow runs its holder and all its waiters at once, but they leave the flow in list order. A core that wants to leave an ordered flow waits until it is the holder, which is then always the oldest member.
+
+A descriptor is in at most one list at any time: its group's ready list while it waits for a core, or a flow's waiter list while its core waits or runs behind the holder. At most 48 flows are live, one for each core.
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - from a core that holds no work
+     - from a core that holds work
+   * - SWITCH (1)
+     - granted at once with status NO_HELD
+     - leaves the old flow and joins the new one; granted once both are done (see below)
+   * - GET_WORK (2)
+     - takes the oldest descriptor of the lowest-numbered group in the core's group mask that has work, and joins its flow as for a switch; granted NO_WORK at once if every such group is empty
+     - first releases the held work exactly as RELEASE does, including freeing the descriptor, and selects new work only after that leave has completed
+   * - RELEASE (3)
+     - granted at once with status NO_HELD
+     - leaves the flow and frees the descriptor; granted once the leave is done
+
+A switch is complete when the core has left its old flow and joined the new one:
+
+- Leaving an atomic or untagged flow is immediate, because the core is its holder or has no flow.
+- Leaving an ordered flow requires the core to be its holder. A member that is not the holder waits until it is promoted.
+- Joining an ordered flow is immediate: the core becomes holder of a new flow or is appended to the waiter list and runs.
+- Joining an atomic flow requires the core to become the holder. A core that joins a held atomic flow waits until it is promoted.
+- Joining untagged work needs nothing.
+
+The join of a switch out of an ordered flow issues only after the leave has completed, promotion included, so that the order of an ordered flow carries into the next flow. Out of an atomic flow the leave and the join overlap, but the leave always issues first. A switch to the flow that the core already holds leaves the flow and joins it again at the tail, so that waiting cores go first.
+
+Every request that is acted on produces exactly one grant. A request is dropped, without a grant, in two cases, and each is counted on the register ring:
+
+- busy: the core already has a request that has been accepted and not yet granted (counter BUSY_DROPS);
+- malformed: opcode 0, a core number of 48 or more, a core that the port does not serve (core c is served by port c / 12), a type of 3 on a SWITCH, or a reserved bit set (counter MALFORMED_DROPS).
+
+Work-add
+--------
+
+The work-add port allocates a free descriptor, writes the tag, type, group and handle into it and appends it to the tail of its group's ready list. ``add_ready`` is low while no descriptor is free, during reset and initialization, and for single cycles while the add path is busy. A word with type 3 or a reserved bit set is accepted and dropped, and counted in ADD_DROPS. Added work is visible to a GET_WORK whose group selection starts 8 cycles or more after the add was accepted. For a GET_WORK that meets an add to one of its groups closer than that, the order is free: the GET_WORK may take the new work or answer NO_WORK.
+
+Within one group, descriptors are taken in the order in which they were added. GET_WORK requests are served one at a time in order of arrival at the work selection, which for requests accepted in one cycle is port order.
+
+Grants
+------
+
+Grants leave on four valid-only ports, grant port c / 12 for core c. The scheduler sends at most two grants in a cycle, one on each of two ports. A pending grant waits in ``tss_grant``, which holds at most one for each core and picks up to two of them each cycle in round-robin order of cores. A core's busy bit is cleared when its grant appears on the port, and a request from that core accepted in the next cycle or later is acted on.
+
+.. list-table:: Grant fields by outcome
+   :header-rows: 1
+
+   * - outcome
+     - type and tag[7:0]
+     - descriptor
+     - handle and group
+   * - SWITCH granted
+     - the new flow
+     - the held descriptor
+     - zero
+   * - GET_WORK granted
+     - the new work's flow
+     - the new descriptor
+     - the new work's
+   * - RELEASE granted
+     - untagged (2), zero
+     - the freed descriptor
+     - zero
+   * - NO_HELD, NO_WORK
+     - zero
+     - zero
+     - zero
+
+Status is OK (0), NO_WORK (1), NO_HELD (2) or PARITY (3). PARITY replaces OK when any read made for the request found a parity error.
+
+Throughput and latency
+----------------------
+
+The scheduler accepts one request on each port in every cycle while ``req{q}_ready`` is high. An uncontended switch is granted at most 13 cycles after it is accepted, counting the accepting clock edge as cycle 0 and the edge that raises ``grant{q}_valid`` as the last. Uncontended means that its flows have no other member, that its banks and descriptor RAMs serve nothing else and that the scoreboard is otherwise empty.
+
+The uniform-hash workload has all 48 cores send a SWITCH to a uniformly random atomic tag as soon as the grant of their previous one arrives, from a start in which every core holds work in an atomic flow of its own. The scheduler must complete at least 1.5 switches per cycle on it, averaged over 4,000 cycles after 500 cycles of warm-up.
+
+Flow hash
+---------
+
+Each tag maps to one bank and one set of that bank's flow table. The type does not enter the hash, so ordered T and atomic T share a set and take two of its ways.
+
+::
+
+   x    = tag[31:16] ^ tag[15:0]
+   y    = x[8:0] ^ {2'b00, x[15:9]}
+   bank = y[1:0]
+   set  = y[8:2]
+
+The scoreboard compares 16-bit flow signatures, ``{bank, set, tag[31:25]}``, in place of whole flows. Two flows with one signature are treated as one, which can delay an operation but never lets a true hazard pass.
+
+Microarchitecture
+-----------------
+
+Top units
+~~~~~~~~~
+
+``tss_req_in`` (one for each port) registers the request, checks it and looks up the core's busy bit. ``tss_add_in`` registers the work-add word and checks it. ``tss_hash`` computes bank, set and signature. ``tss_scoreboard`` holds the in-flight requests, checks hazards and issues bank operations. ``tss_core_state`` holds for each core, in flops, the busy bit, the held descriptor and its valid bit, the current tag and type, the waiting and resume flags, and the request that is parked, with the new tag and type that it is waiting to join. ``tss_core_ctx`` wraps the context RAM. ``tss_desc`` holds the descriptor RAMs, the free list, the group ready lists, the link writes and reads and the work selection for GET_WORK. ``tss_grant`` holds the pending grants. ``tss_ring`` and ``tss_ring_node`` serve the register ring. ``tss_reset`` synchronizes and distributes both resets and runs the initialization sweeps.
+
+The new tag and type of a parked request are kept in ``tss_core_state`` instead of its descriptor. Since the design review moved the current tag and type into flops, the pending pair costs about as many flops again but saves a descriptor read on every wake-up.
+
+Bank operations
+~~~~~~~~~~~~~~~
+
+The scoreboard sends each bank at most one operation a cycle, and the bank answers each operation exactly once, with no back-pressure. The answer leaves the bank's output register at the second edge after its input register took the operation, so it reaches the top's response register four edges after the launch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - inputs used
+     - answers (``out_status[1:0]``)
+   * - JOIN (0)
+     - set, tag, type, core, descriptor, ``in_flag`` = a new entry may be allocated
+     - HOLDER (0): a new entry was allocated with the core as holder. MEMBER (1): appended to an ordered flow. WAIT (2): appended to a held atomic flow. FULL (3): no matching entry, and no free way or allocation not allowed.
+   * - LEAVE (1)
+     - set, tag, type, core
+     - FREED (0): the holder left an empty list and the entry was freed. PROMOTE (1): the holder was cleared and the list head is returned. NOT_HOLDER (2): an ordered flow whose holder is another core. NO_MATCH (3): no such entry, or an atomic flow that the core does not hold.
+   * - PROMOTE (2)
+     - set, tag, type, core = new holder, descriptor = new head, ``in_flag`` = the list continues
+     - DONE (0), or NO_MATCH (3)
+
+On an append, ``out_flag`` is 1 when the list was not empty, and ``out_desc`` is then the previous tail, whose link the top must set to the new descriptor. On PROMOTE, ``out_desc`` is the head and ``out_flag`` is 1 when the head is also the tail. ``out_status[2]`` reports that a way of the set failed its parity check. ``out_id`` returns ``in_id``.
+
+A promotion takes two passes. The LEAVE answers PROMOTE with the head h. The top reads h's link in the descriptor RAMs, finds the core whose held descriptor is h in ``tss_core_state``, and issues PROMOTE with that core as holder and the link as new head, or with ``in_flag`` low when h was the last waiter. The flow is locked from the LEAVE to the answer of the PROMOTE. A NO_MATCH answer is handled as FREED. It can only follow a corrupted entry.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - B
+     - input register (edge 4 of the reference schedule)
+   * - B+1
+     - RAM read of the set in all four ways
+   * - B+2
+     - compare, parity check, forwarding, update and response register
+   * - B+3
+     - write-back of one way, and the top's response register
+
+A hit is a valid way whose tag and type equal the operation's. A join that finds no hit allocates the lowest-numbered invalid way when ``in_flag`` is 1. An operation on the set that the previous operation updated takes that way from the update register, and one two cycles behind takes it from the write-back register, since the RAM read does not see a write made at the same edge. Every operation writes back its updated way, or nothing when it changes nothing (FULL, NOT_HOLDER, NO_MATCH).
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard has ``SB_DEPTH`` entries (see Sizing). Each holds one request and its flows, and ages are kept in order of admission, with requests admitted in one cycle ordered by port.
+
+1. Admission. Each cycle the scoreboard takes at most one request for each port. A core whose resume flag is set takes its port's slot ahead of a new request. A new request is admitted only while free entries outnumber set resume flags, counting those admitted in the same cycle, so that a wake-up always finds an entry. ``req{q}_ready`` falls early enough that no accepted request is lost.
+2. Operations. A request's operations are LEAVE of its old flow, PROMOTE of the old flow when the leave returns a head, and JOIN of its new flow. A request on untagged work has no LEAVE, and one to untagged work no JOIN.
+3. Order within a request. The LEAVE issues first. Out of an ordered flow, or into a flow with the same signature, the JOIN issues only after the LEAVE has completed, PROMOTE included. Out of an atomic flow it issues in any later cycle.
+4. Hazards between requests. An operation on signature S waits for every older entry that has S as its old or new flow. A JOIN waits until every older JOIN on S has issued, and until every older LEAVE and PROMOTE on S has been answered. A LEAVE waits until every older operation on S has been answered and the link write of every older JOIN on S is done.
+5. Issue. Each bank takes the ready operation of the oldest entry. A ready operation that loses its bank is replayed in the next cycle and counted in BANK_CONFLICTS.
+6. Allocation. A JOIN is issued with ``in_flag`` = 1 only while the way queue is empty and no older JOIN on the same signature is issued and unanswered. The retry of the way queue's head always allocates.
+7. Link writes. A JOIN answered with ``out_flag`` = 1 writes the new descriptor into the previous tail's link. A LEAVE of that flow waits for it (rule 4).
+8. Completion. An entry is freed once every operation it issued has been answered and its link writes are done. The request then either goes to the grant unit or parks.
+9. Parking. A request answered WAIT waits to be promoted to holder of its new flow. A request answered NOT_HOLDER waits to be promoted in its old flow. A request answered FULL waits in the way queue. A parked request keeps its busy bit and holds no entry.
+10. Waking. A core's waiting flag is set when any of its operations is answered WAIT or NOT_HOLDER. A PROMOTE that names a core whose waiting flag is set also sets its resume flag, whether or not that request has parked yet. A core whose join made it the holder needs no further operation, so its request goes to the grant unit once it has parked and its flag is set. A core that waited as NOT_HOLDER is admitted again, with its resume flag, once it has parked, and issues its LEAVE again as holder and then its JOIN. The resume flag is cleared on admission.
+
+Way queue
+~~~~~~~~~
+
+A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. That keeps the order of joins that come out of one ordered flow. The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A retry that is answered FULL again stays at the head.
+
+Work selection
+~~~~~~~~~~~~~~
+
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+
+Context RAM
+~~~~~~~~~~~
+
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle.
+
+Parity
+~~~~~~
+
+Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. The CONTROL register can inject one error of each kind for test.
+
+Resets and initialization
+-------------------------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted low, asynchronously to the clocks, and must be held for at least four cycles of its own clock. Each passes a two-flop synchronizer, and the core reset is then distributed through pipeline registers, one stage at each bank's input. Every flop has a synchronous reset or none.
+
+After the core reset ends, the banks clear their flow tables (128 cycles, all ways in parallel) and the top writes all 64 context words with the reset group mask 0x0001 (group 0 only) and no held descriptor. Every descriptor is free, every group list is empty, and every core is idle with no work. ``req{q}_ready`` and ``add_ready`` stay low until all of that is done, at most 200 cycles after ``rst_n`` rises. Group masks must be written again over the ring after a core reset.
+
+A core reset alone leaves the ring domain running. Ring accesses that arrive while the core domain is in reset or initializing are answered at once with status NOT_READY. An access whose handshake had started when the core reset arrived is withdrawn and answered NOT_READY, and a write in it may or may not have taken effect.
+
+A ring reset alone leaves the core domain running. Flits in the ring are lost, and an access in flight gets no response, although a write in it may already have taken effect. The core end of the handshake returns to idle. The ring takes flits from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier flits are ignored.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` at 200 MHz, 16 bits wide and valid-only. A packet is two flits on consecutive cycles: a header and a data word. It passes node 0 (configuration) and then node 1 (counters), each of which adds one cycle of delay. The addressed node takes a request out of the ring, performs it in the core domain through a four-phase handshake, and sends a response packet in its place. Any other packet passes unchanged, so a request to a node that does not exist returns unanswered. The ring master must send the next request only after the response to the previous one, or after 64 ring cycles without one.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - response (1) or request (0)
+   * - 14
+     - write (1) or read (0)
+   * - 13:12
+     - status of a response: OK (0), NOT_READY (1), BAD_ADDRESS (2), PARITY (3)
+   * - 11:8
+     - node
+   * - 7:0
+     - register address
+
+The data flit of a request carries the write data, and that of a response carries the read data, or the write data again. A response arrives within 32 ring cycles of its request.
+
+The crossing uses a request and an acknowledge, each through a two-flop synchronizer, with the address and data held stable while the request is high. The core domain also sends a ready flag through a synchronizer. It is low during the core's reset and initialization, and a node answers NOT_READY at once while it is low.
+
+Configuration node (0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+   * - 0x00 to 0x3F
+     - GROUP_MASK of core 0 to 63 (16 bits)
+     - read and write
+     - 0x0001
+   * - 0x40
+     - CONTROL: bit 0 injects a parity error into the next flow-entry write-back, bit 1 into the next descriptor payload write, bit 2 into the next descriptor link write, bit 3 into the next held-descriptor write of the context RAM. Each bit clears itself once used.
+     - read and write
+     - 0
+   * - 0x41
+     - STATUS: bit 0 sticky PARITY (write 1 to clear), bit 1 the way queue is not empty
+     - read, write 1 to clear
+     - 0
+   * - 0x42
+     - FREE_DESCRIPTORS (0 to 512)
+     - read only
+     - 512
+
+Entries 48 to 63 of the context RAM serve no core but can be written and read. A write to a read-only register is ignored and answered OK. Any other address is answered BAD_ADDRESS with read data zero.
+
+Counter node (1)
+~~~~~~~~~~~~~~~~
+
+Every counter is 16 bits, wraps, is cleared by a core reset, and is cleared by any write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - counter
+   * - 0x00
+     - SWITCH_GRANTS: grants of SWITCH, any status
+   * - 0x01
+     - GET_WORK_GRANTS: grants of GET_WORK, any status
+   * - 0x02
+     - NO_WORK_GRANTS
+   * - 0x03
+     - RELEASE_GRANTS
+   * - 0x04
+     - WORK_ADDS: work-add words accepted and appended
+   * - 0x05
+     - BUSY_DROPS
+   * - 0x06
+     - MALFORMED_DROPS
+   * - 0x07
+     - ADD_DROPS
+   * - 0x08
+     - BANK_CONFLICTS: ready operations that lost their bank in a cycle
+   * - 0x09
+     - FULL_SETS: JOIN answers FULL
+   * - 0x0A
+     - PARITY_ERRORS: reads with a parity error
+   * - 0x0B
+     - PROMOTES: PROMOTE passes issued
+
+Other addresses of node 1 are answered BAD_ADDRESS.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - word
+   * - flow table, one way per RAM, four in each bank
+     - fakeregfile_128x64
+     - 16
+     - flow entry
+   * - descriptors, descriptor d in RAM d[1:0] at address d[8:2]
+     - fakeregfile_128x64
+     - 4
+     - descriptor, link field written alone through the write mask
+   * - core context
+     - fakeram7_64x28
+     - 1
+     - context word
+
+.. list-table:: Flow entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62
+     - type: ordered (0) or atomic (1)
+   * - 61:30
+     - tag
+   * - 29
+     - holder valid
+   * - 28:23
+     - holder core
+   * - 22
+     - list not empty
+   * - 21:13
+     - head descriptor
+   * - 12:4
+     - tail descriptor
+   * - 3:1
+     - zero
+   * - 0
+     - even parity over bits 63:0
+
+.. list-table:: Descriptor (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:49
+     - handle
+   * - 48:45
+     - group
+   * - 44:43
+     - type
+   * - 42:11
+     - tag
+   * - 10
+     - even parity over bits 63:10
+   * - 9:1
+     - link
+   * - 0
+     - even parity over bits 9:0
+
+.. list-table:: Context word (28 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:12
+     - group mask
+   * - 11
+     - even parity over bits 27:11
+   * - 10
+     - held descriptor valid
+   * - 9:1
+     - held descriptor
+   * - 0
+     - even parity over bits 10:0
+
+A RAM read returns the word as it was before any write at the same clock edge. The RAM models in ``model/ram`` behave so, and their ports are those of the macros' LEF views. The Liberty views of both macros are typical only, so every RAM timing figure here is an estimate and is derated by 10% (the 218 ps clock-to-output becomes 240 ps).
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - everything but the ring
+   * - ``ring_clk``
+     - 5.0 ns
+     - the ring interface and the ring side of its nodes
+
+The two clocks are asynchronous. In mode ``func`` both run at speed. In mode ``shift`` both are driven at 10 ns by the scan shift clock with ``scan_en`` at 1, and every port has 4 ns. Every flop is a scan flop. Each chain stays in one clock domain, and none ends on a synchronizer's first stage. The top has eight chains: chains 0 to 3 pass through bank 0 to 3, chains 4 to 6 through the top's ``clk`` flops, and chain 7 through the ``ring_clk`` flops. Clock gates are the ICG cell behind ``tss_clock_gate``, with the test enable on ``scan_en``. RAM enables are held off while ``scan_en`` is 1.
+
+Sizing
+------
+
+``SB_DEPTH`` is the number of scoreboard entries, allowed from 16 to 48. It is set from the first synthesis so that the whole design comes nearest 88,000 cells, and the sustained rate is restated at the chosen depth. The counts and the choice are recorded in the runs document.
+
+Verification
+------------
+
+The reference model ``tb/tss_ref_model.sv`` follows this document at the level of requests, flows and grants. The top-level testbench ``tb/tss_tb.sv`` drives the ports, predicts and checks every grant against the model, and checks the flow rules: one running core in an atomic flow, leaves of an ordered flow in join order, exactly one grant for each request acted on, and none for a dropped one. Wherever this document leaves an order free, the testbench accepts either outcome.
+
+The message and pipeline models under ``model/`` are checked with Rumur by ``make model``. What they leave out is stated in their own document.
