@@ -121,7 +121,7 @@ module tss_bank
     compare_desc <= input_desc;
     compare_flag <= input_flag;
     compare_inject <= input_inject;
-    compare_after_update <= compare_valid && input_set == compare_set;
+    compare_after_update <= input_set == compare_set;
     compare_after_writeback <= update_write && input_set == update_set;
   end
 
@@ -196,7 +196,7 @@ module tss_bank
   always_comb
     for (int way = 0; way < WAYS; way++) begin
       from_update[way] = compare_after_update && update_write && update_way[way];
-      from_writeback[way] = compare_after_writeback && writeback_way[way] && !from_update[way];
+      from_writeback[way] = compare_after_writeback && writeback_way[way];
       if (from_update[way]) begin
         way_entry[way] = update_entry;
         way_parity_bad[way] = update_inject;
@@ -314,8 +314,9 @@ module tss_bank
     .gated_clk(update_clk)
   );
 
+  // update_write needs no reset, since the table clear overrides a write left in flight
   always_ff @(posedge clk) begin
-    update_write <= !rst && compare_valid && write;
+    update_write <= compare_valid && write;
     out_valid <= !rst && compare_valid;
     stat_parity <= !rst && compare_valid && parity_error != 4'b0000;
     stat_full <= !rst && compare_valid && full;
