@@ -37,14 +37,16 @@ module tss_reset (
     if (core_rst) begin
       sweep_count <= '0;
       context_init_valid <= 1'b0;
-      context_init_address <= '0;
     end else if (!sweep_done) begin
       sweep_count <= sweep_count + 7'd1;
       context_init_valid <= 1'b1;
-      context_init_address <= sweep_count[5:0];
     end else begin
       context_init_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    context_init_address <= sweep_count[5:0];
   end
 
   // ready flag

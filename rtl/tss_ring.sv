@@ -74,16 +74,15 @@ module tss_ring
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       input_valid <= 1'b0;
-      input_data <= '0;
     end else begin
       input_valid <= ring_in_valid;
-      input_data <= ring_in_data;
     end
+    input_data <= ring_in_data;
   end
 
   tss_sync u_ready_sync (
     .clk      (ring_clk),
-    .rst      (ring_rst),
+    .rst      (1'b0),
     .async_in (core_ready),
     .sync_out (ready_sync)
   );

@@ -45,7 +45,7 @@ module tss_ring_node
 
   tss_sync u_acknowledge_sync (
     .clk      (ring_clk),
-    .rst      (ring_rst),
+    .rst      (1'b0),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );
@@ -75,18 +75,20 @@ module tss_ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       out_valid <= 1'b0;
-      out_data <= '0;
     end else begin
       out_valid <= send_header || send_data || pass;
-      if (send_header) begin
-        out_data <= answer_header;
-      end else if (send_data) begin
-        out_data <= answer_data;
-      end else if (pass) begin
-        out_data <= in_data;
-      end else begin
-        out_data <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (send_header) begin
+      out_data <= answer_header;
+    end else if (send_data) begin
+      out_data <= answer_data;
+    end else if (pass) begin
+      out_data <= in_data;
+    end else begin
+      out_data <= '0;
     end
   end
 
@@ -97,8 +99,6 @@ module tss_ring_node
     if (ring_rst) begin
       state <= IDLE;
       request <= 1'b0;
-      answer_status <= RING_OK;
-      answer_data <= '0;
     end else begin
       case (state)
         IDLE: begin

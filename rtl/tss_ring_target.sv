@@ -31,7 +31,7 @@ module tss_ring_target (
 
   tss_sync u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -46,7 +46,6 @@ module tss_ring_target (
       state <= IDLE;
       acknowledge <= 1'b0;
       access_valid <= 1'b0;
-      withdrawn <= 1'b0;
     end else begin
       access_valid <= accept;
       case (state)
