@@ -82,7 +82,7 @@ module tss_ring
 
   tss_sync u_ready_sync (
     .clk      (ring_clk),
-    .rst      (1'b0),
+    .rst      (ring_rst),
     .async_in (core_ready),
     .sync_out (ready_sync)
   );

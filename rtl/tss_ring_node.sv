@@ -45,7 +45,7 @@ module tss_ring_node
 
   tss_sync u_acknowledge_sync (
     .clk      (ring_clk),
-    .rst      (1'b0),
+    .rst      (ring_rst),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );

@@ -31,7 +31,7 @@ module tss_ring_target (
 
   tss_sync u_request_sync (
     .clk      (clk),
-    .rst      (1'b0),
+    .rst      (rst),
     .async_in (request),
     .sync_out (request_sync)
   );
