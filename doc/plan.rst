@@ -162,7 +162,7 @@ Bank pipeline
    * - B+3
      - write-back of one way, and the top's response register
 
-A hit is a valid way whose tag and type equal the operation's. A join that finds no hit allocates the lowest-numbered invalid way when ``in_flag`` is 1. An operation on the set that the previous operation updated takes that way from the update register, and one two cycles behind takes it from the write-back register, since the RAM read does not see a write made at the same edge. Every operation writes back its updated way, or nothing when it changes nothing (FULL, NOT_HOLDER, NO_MATCH).
+A hit is a valid way whose tag and type equal the operation's. A join that hits an atomic flow is answered WAIT and one that hits an ordered flow MEMBER. A join that finds no hit allocates the lowest-numbered invalid way when ``in_flag`` is 1. A LEAVE answered FREED clears only the valid bit of the way. An operation on the set that the previous operation updated takes that way from the update register, and one two cycles behind takes it from the write-back register, since the RAM read does not see a write made at the same edge. Every operation writes back its updated way, or nothing when it changes nothing (FULL, NOT_HOLDER, NO_MATCH).
 
 Scoreboard
 ~~~~~~~~~~
@@ -198,7 +198,7 @@ The context RAM has one word for each of 64 cores, 48 of them used. Each word ho
 Parity
 ~~~~~~
 
-Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. The CONTROL register can inject one error of each kind for test.
+Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
 
 Resets and initialization
 -------------------------
@@ -209,7 +209,7 @@ After the core reset ends, the banks clear their flow tables (128 cycles, all wa
 
 A core reset alone leaves the ring domain running. Ring accesses that arrive while the core domain is in reset or initializing are answered at once with status NOT_READY. An access whose handshake had started when the core reset arrived is withdrawn and answered NOT_READY, and a write in it may or may not have taken effect.
 
-A ring reset alone leaves the core domain running. Flits in the ring are lost, and an access in flight gets no response, although a write in it may already have taken effect. The core end of the handshake returns to idle. The ring takes flits from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier flits are ignored.
+A ring reset alone leaves the core domain running. Flits in the ring are lost, and an access in flight gets no response, although a write in it may already have taken effect. The core end of the handshake returns to idle. The ring takes flits from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, counting as the first the edge that samples it high. Earlier flits are ignored, and the first packet after a ring reset must start with its header at or after that edge.
 
 Register ring
 -------------
@@ -232,7 +232,7 @@ The ring runs on ``ring_clk`` at 200 MHz, 16 bits wide and valid-only. A packet 
    * - 7:0
      - register address
 
-The data flit of a request carries the write data, and that of a response carries the read data, or the write data again. A response arrives within 32 ring cycles of its request.
+The data flit of a request carries the write data. That of a response carries the read data, or for a write the write data again, whatever the status. A read answered NOT_READY or BAD_ADDRESS returns zero. A header that is not followed by its data flit in the next cycle is dropped. A response arrives within 32 ring cycles of its request, and a request to a node that does not exist leaves ``ring_out`` four cycles after it entered.
 
 The crossing uses a request and an acknowledge, each through a two-flop synchronizer, with the address and data held stable while the request is high. The core domain also sends a ready flag through a synchronizer. It is low during the core's reset and initialization, and a node answers NOT_READY at once while it is low.
 
@@ -251,7 +251,7 @@ Configuration node (0)
      - read and write
      - 0x0001
    * - 0x40
-     - CONTROL: bit 0 injects a parity error into the next flow-entry write-back, bit 1 into the next descriptor payload write, bit 2 into the next descriptor link write, bit 3 into the next held-descriptor write of the context RAM. Each bit clears itself once used.
+     - CONTROL: bit 0 injects a parity error into the next flow-entry write-back (an operation answered HOLDER, MEMBER, WAIT, FREED, PROMOTE or DONE), bit 1 into the next descriptor payload write, bit 2 into the next descriptor link write, bit 3 into the next held-descriptor write of the context RAM. Each bit clears itself once used.
      - read and write
      - 0
    * - 0x41
