@@ -75,4 +75,23 @@ package tss_pkg;
   localparam int INJECT_LINK = 2;
   localparam int INJECT_CONTEXT = 3;
 
+  // admission outcomes
+  localparam logic [2:0] ADMIT_ENTRY = 3'd0;
+  localparam logic [2:0] ADMIT_NO_HELD = 3'd1;
+  localparam logic [2:0] ADMIT_SWITCH_DONE = 3'd2;
+  localparam logic [2:0] ADMIT_RELEASE_DONE = 3'd3;
+
+  // scoreboard completion outcomes
+  localparam logic [2:0] FINISH_GRANT = 3'd0;
+  localparam logic [2:0] FINISH_RELEASE = 3'd1;
+  localparam logic [2:0] FINISH_PARK_LEAVE = 3'd2;
+  localparam logic [2:0] FINISH_PARK_JOIN = 3'd3;
+  localparam logic [2:0] FINISH_PARK_FULL = 3'd4;
+
+  // parked request kinds
+  localparam logic [1:0] PARK_JOIN = 2'd0;
+  localparam logic [1:0] PARK_LEAVE = 2'd1;
+  localparam logic [1:0] PARK_FULL = 2'd2;
+  localparam logic [1:0] PARK_SELECT = 2'd3;
+
 endpackage
