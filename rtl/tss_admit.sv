@@ -1,0 +1,235 @@
+module tss_admit
+  import tss_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      candidate_valid,
+  input  logic [5:0]                candidate_core,
+  input  logic [1:0]                candidate_op,
+  input  logic [1:0]                candidate_type,
+  input  logic [31:0]               candidate_tag,
+  output logic                      take,
+
+  input  logic [CORES-1:0]          held_valid,
+  input  logic [CORES-1:0][8:0]     held_descriptor,
+  input  logic [CORES-1:0][1:0]     current_type,
+  input  logic [CORES-1:0][31:0]    current_tag,
+  input  logic [CORES-1:0][1:0]     pending_type,
+  input  logic [CORES-1:0][31:0]    pending_tag,
+  input  logic [CORES-1:0][1:0]     request_op,
+  input  logic [CORES-1:0]          parity,
+  input  logic [CORES-1:0]          resume,
+  input  logic [CORES-1:0]          parked,
+  input  logic [CORES-1:0][1:0]     kind,
+
+  input  logic [3:0]                lane_free,
+
+  output logic                      entry_valid,
+  output logic [5:0]                entry_core,
+  output logic [1:0]                entry_op,
+  output logic                      entry_release,
+  output logic                      entry_force,
+  output logic                      entry_parity,
+  output logic                      entry_leave,
+  output logic                      entry_old_atomic,
+  output logic [31:0]               entry_old_tag,
+  output logic [1:0]                entry_old_bank,
+  output logic [6:0]                entry_old_set,
+  output logic [15:0]               entry_old_signature,
+  output logic                      entry_join,
+  output logic                      entry_new_atomic,
+  output logic [31:0]               entry_new_tag,
+  output logic [1:0]                entry_new_bank,
+  output logic [6:0]                entry_new_set,
+  output logic [15:0]               entry_new_signature,
+  output logic [8:0]                entry_descriptor,
+  output logic                      entry_after_leave,
+
+  output logic                      admit_valid,
+  output logic [5:0]                admit_core,
+  output logic [2:0]                admit_action,
+  output logic                      admit_fresh,
+  output logic [1:0]                admit_type,
+  output logic [31:0]               admit_tag
+);
+
+  localparam int LOCAL_CORES = CORES / PORTS;
+  localparam int FIRST_CORE = PORT * LOCAL_CORES;
+
+  logic [LOCAL_CORES-1:0] wake_request;
+  logic [LOCAL_CORES-1:0] wake_pick;
+  logic                   wake_found;
+  logic [LOCAL_CORES-1:0] candidate_select;
+  logic [LOCAL_CORES-1:0] select;
+  logic [3:0]             resume_count;
+  logic                   fresh;
+
+  logic                   core_held;
+  logic [8:0]             core_descriptor;
+  logic [1:0]             core_type;
+  logic [31:0]            core_tag;
+  logic [1:0]             core_pending_type;
+  logic [31:0]            core_pending_tag;
+  logic [1:0]             core_op;
+  logic                   core_parity;
+  logic [1:0]             core_kind;
+
+  logic [1:0]             op;
+  logic                   release_work;
+  logic [1:0]             new_type;
+  logic [31:0]            new_tag;
+  logic                   leaves;
+  logic                   joins;
+  logic                   needs_entry;
+  logic                   entry_ok;
+  logic [2:0]             action;
+  logic                   act;
+
+  // wake-ups of this port's cores take the slot ahead of new requests
+  always_comb begin
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      wake_request[local_core] = resume[FIRST_CORE + local_core] && parked[FIRST_CORE + local_core]
+                                 && kind[FIRST_CORE + local_core] != PARK_JOIN;
+    end
+  end
+
+  tss_round_robin #(.WIDTH(LOCAL_CORES)) u_wake (
+    .clk    (clk),
+    .rst    (rst),
+    .request(wake_request),
+    .advance(act),
+    .found  (wake_found),
+    .grant  (wake_pick)
+  );
+
+  always_comb begin
+    resume_count = '0;
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      resume_count = resume_count + 4'(resume[FIRST_CORE + local_core]);
+    end
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      candidate_select[local_core] = (candidate_core == 6'(FIRST_CORE + local_core));
+    end
+  end
+
+  assign fresh = !wake_found;
+  assign select = wake_found ? wake_pick : candidate_select;
+
+  // state of the selected core
+  always_comb begin
+    core_held = 1'b0;
+    core_descriptor = '0;
+    core_type = '0;
+    core_tag = '0;
+    core_pending_type = '0;
+    core_pending_tag = '0;
+    core_op = '0;
+    core_parity = 1'b0;
+    core_kind = '0;
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      if (select[local_core]) begin
+        core_held = core_held | held_valid[FIRST_CORE + local_core];
+        core_descriptor = core_descriptor | held_descriptor[FIRST_CORE + local_core];
+        core_type = core_type | current_type[FIRST_CORE + local_core];
+        core_tag = core_tag | current_tag[FIRST_CORE + local_core];
+        core_pending_type = core_pending_type | pending_type[FIRST_CORE + local_core];
+        core_pending_tag = core_pending_tag | pending_tag[FIRST_CORE + local_core];
+        core_op = core_op | request_op[FIRST_CORE + local_core];
+        core_parity = core_parity | parity[FIRST_CORE + local_core];
+        core_kind = core_kind | kind[FIRST_CORE + local_core];
+      end
+    end
+  end
+
+  // what the request needs
+  always_comb begin
+    if (fresh) begin
+      op = candidate_op;
+      release_work = (candidate_op != OP_SWITCH);
+      new_type = release_work ? TYPE_UNTAGGED : candidate_type;
+    end else begin
+      op = core_op;
+      release_work = (core_op != OP_SWITCH) && (core_kind == PARK_LEAVE);
+      new_type = release_work ? TYPE_UNTAGGED : core_pending_type;
+    end
+    if (new_type == TYPE_UNTAGGED) begin
+      new_tag = '0;
+    end else begin
+      new_tag = fresh ? candidate_tag : core_pending_tag;
+    end
+  end
+
+  // a wake-up leaves again only after NOT_HOLDER, since the others have left already
+  assign leaves = fresh ? (core_type == TYPE_ORDERED || core_type == TYPE_ATOMIC) : (core_kind == PARK_LEAVE);
+  assign joins = (new_type == TYPE_ORDERED) || (new_type == TYPE_ATOMIC);
+
+  always_comb begin
+    action = ADMIT_ENTRY;
+    needs_entry = 1'b1;
+    if (fresh && !core_held) begin
+      action = ADMIT_NO_HELD;
+      needs_entry = 1'b0;
+    end else if (fresh && !leaves && !joins) begin
+      action = release_work ? ADMIT_RELEASE_DONE : ADMIT_SWITCH_DONE;
+      needs_entry = 1'b0;
+    end
+  end
+
+  // a new request leaves at least one entry for every resume flag
+  assign entry_ok = fresh ? (lane_free > resume_count) : (lane_free != 4'd0);
+  assign act = (wake_found || candidate_valid) && (!needs_entry || entry_ok);
+  assign take = fresh && act;
+
+  // entry for the scoreboard
+  tss_hash u_old_hash (
+    .tag      (core_tag),
+    .bank     (entry_old_bank),
+    .set      (entry_old_set),
+    .signature(entry_old_signature)
+  );
+
+  tss_hash u_new_hash (
+    .tag      (new_tag),
+    .bank     (entry_new_bank),
+    .set      (entry_new_set),
+    .signature(entry_new_signature)
+  );
+
+  assign entry_valid = act && needs_entry;
+  assign entry_core = wake_found ? admit_core : candidate_core;
+  assign entry_op = op;
+  assign entry_release = release_work;
+  assign entry_force = !fresh && (core_kind == PARK_FULL);
+  assign entry_parity = !fresh && core_parity;
+  assign entry_leave = leaves;
+  assign entry_old_atomic = (core_type == TYPE_ATOMIC);
+  assign entry_old_tag = core_tag;
+  assign entry_join = joins;
+  assign entry_new_atomic = (new_type == TYPE_ATOMIC);
+  assign entry_new_tag = new_tag;
+  assign entry_descriptor = core_descriptor;
+  assign entry_after_leave = !entry_old_atomic || (entry_old_signature == entry_new_signature);
+
+  // events for the core state
+  always_comb begin
+    admit_core = candidate_core;
+    if (wake_found) begin
+      admit_core = '0;
+      for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+        if (wake_pick[local_core]) begin
+          admit_core = admit_core | 6'(FIRST_CORE + local_core);
+        end
+      end
+    end
+  end
+
+  assign admit_valid = act;
+  assign admit_action = action;
+  assign admit_fresh = fresh;
+  assign admit_type = new_type;
+  assign admit_tag = new_tag;
+
+endmodule

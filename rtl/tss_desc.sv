@@ -1,0 +1,474 @@
+module tss_desc
+  import tss_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  input  logic                    add_valid,
+  input  logic [14:0]             add_handle,
+  input  logic [3:0]              add_group,
+  input  logic [1:0]              add_type,
+  input  logic [31:0]             add_tag,
+  output logic                    add_take,
+  output logic                    work_added,
+  output logic [9:0]              free_next,
+  output logic [9:0]              free_count,
+
+  input  logic                    free_valid,
+  input  logic [8:0]              free_descriptor,
+
+  input  logic [3:0]              link_request,
+  input  logic [3:0][6:0]         link_address,
+  input  logic [3:0][8:0]         link_data,
+  output logic [3:0]              link_grant,
+
+  input  logic                    chase_request,
+  input  logic [8:0]              chase_descriptor,
+  output logic                    chase_grant,
+  output logic [8:0]              chase_link,
+  output logic                    chase_parity,
+
+  input  logic [PORTS:0]          select_push,
+  input  logic [PORTS:0][5:0]     select_push_core,
+
+  output logic                    context_request,
+  output logic [5:0]              context_core,
+  input  logic                    context_grant,
+  input  logic [15:0]             context_mask,
+  input  logic                    context_parity,
+  output logic                    context_held_valid,
+  output logic [8:0]              context_held_descriptor,
+
+  output logic                    take_valid,
+  output logic [5:0]              take_core,
+  output logic                    take_found,
+  output logic [8:0]              take_descriptor,
+  output logic                    take_parity,
+  output logic                    work_valid,
+  output logic [5:0]              work_core,
+  output logic [1:0]              work_type,
+  output logic [31:0]             work_tag,
+  output logic [14:0]             work_handle,
+  output logic [3:0]              work_group,
+  output logic                    work_parity,
+
+  input  logic                    inject_payload,
+  input  logic                    inject_link,
+  output logic                    payload_injected,
+  output logic                    link_injected,
+  output logic [1:0]              parity_errors
+);
+
+  localparam int RAMS = 4;
+  localparam int ROWS = DESCRIPTORS / RAMS;
+
+  // ready lists
+  logic [GROUPS-1:0]       list_valid;
+  logic [GROUPS-1:0][8:0]  list_head;
+  logic [GROUPS-1:0][8:0]  list_tail;
+
+  // free list and one candidate per RAM
+  logic [DESCRIPTORS-1:0]  free_map;
+  logic [DESCRIPTORS-1:0]  free_map_next;
+  logic [RAMS-1:0]         candidate_valid;
+  logic [RAMS-1:0][6:0]    candidate_row;
+
+  // RAM ports
+  logic [RAMS-1:0]         read_enable;
+  logic [RAMS-1:0][6:0]    read_address;
+  logic [RAMS-1:0][63:0]   read_data;
+  logic [RAMS-1:0]         write_enable;
+  logic [RAMS-1:0][6:0]    write_address;
+  logic [RAMS-1:0][63:0]   write_data;
+  logic [RAMS-1:0][63:0]   write_mask;
+
+  // add path
+  logic                    add_second;
+  logic [8:0]              add_saved;
+  logic [8:0]              add_tail;
+  logic                    add_linked;
+  logic [RAMS-1:0]         add_choice;
+  logic                    add_choice_found;
+  logic [1:0]              add_choice_ram;
+  logic                    add_allocate;
+  logic                    add_append;
+  logic [8:0]              add_descriptor;
+  logic                    add_payload_write;
+  logic [1:0]              add_payload_ram;
+  logic                    add_link_write;
+  logic [GROUPS-1:0]       add_group_hit;
+
+  // work selection
+  logic                    queue_empty;
+  logic [5:0]              queue_core;
+  logic                    pick_valid;
+  logic [5:0]              pick_core;
+  logic [GROUPS-1:0]       pick_groups;
+  logic [GROUPS-1:0]       pick_group;
+  logic                    pick_found;
+  logic [8:0]              pick_descriptor;
+  logic                    pick_last;
+  logic [8:0]              pick_tail;
+  logic                    fetch_valid;
+  logic [5:0]              fetch_core;
+  logic [GROUPS-1:0]       fetch_group;
+  logic [1:0]              fetch_ram;
+  logic                    fetch_last;
+  logic [63:0]             fetch_word;
+  logic                    fetch_payload_error;
+  logic                    fetch_link_error;
+
+  // promotion link read
+  logic                    chase_valid;
+  logic [1:0]              chase_ram;
+  logic [63:0]             chase_word;
+
+  // injection
+  logic                    payload_armed;
+  logic                    payload_spent;
+  logic                    link_armed;
+  logic                    link_spent;
+  logic [RAMS-1:0]         link_inject_ram;
+
+  // add: a descriptor away from the tail's RAM lets payload and link go in one cycle
+  assign add_tail = list_tail[add_group];
+  assign add_linked = list_valid[add_group];
+
+  always_comb begin
+    add_choice = '0;
+    for (int ram = RAMS - 1; ram >= 0; ram--) begin
+      if (candidate_valid[ram] && (!add_linked || add_tail[1:0] != 2'(ram))) begin
+        add_choice = '0;
+        add_choice[ram] = 1'b1;
+      end
+    end
+  end
+
+  assign add_choice_found = |add_choice;
+
+  always_comb begin
+    add_choice_ram = 2'd0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      if (add_choice[ram]) begin
+        add_choice_ram = 2'(ram);
+      end
+    end
+  end
+
+  // the same RAM for payload and link: payload now, link in the next cycle
+  assign add_allocate = add_valid && !add_second;
+  assign add_payload_write = add_allocate;
+  assign add_payload_ram = add_choice_found ? add_choice_ram : add_tail[1:0];
+  assign add_descriptor = add_second ? add_saved
+                          : {candidate_row[add_payload_ram], add_payload_ram};
+  assign add_append = add_second || (add_allocate && add_choice_found);
+  assign add_link_write = add_append && add_linked;
+  assign add_take = add_append;
+  assign work_added = add_append;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_second <= 1'b0;
+    end else begin
+      add_second <= add_allocate && !add_choice_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_allocate) begin
+      add_saved <= add_descriptor;
+    end
+  end
+
+  // free list
+  always_comb begin
+    free_map_next = free_map;
+    if (add_allocate) begin
+      free_map_next[add_descriptor] = 1'b0;
+    end
+    if (free_valid) begin
+      free_map_next[free_descriptor] = 1'b1;
+    end
+  end
+
+  assign free_next = free_count - 10'(add_allocate) + 10'(free_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+      free_count <= 10'(DESCRIPTORS);
+    end else begin
+      free_map <= free_map_next;
+      free_count <= free_next;
+    end
+  end
+
+  for (genvar ram = 0; ram < RAMS; ram++) begin : g_candidate
+    logic [ROWS-1:0] rows_free;
+    logic            found;
+    logic [6:0]      row;
+
+    always_comb begin
+      for (int row_index = 0; row_index < ROWS; row_index++) begin
+        rows_free[row_index] = free_map_next[row_index * RAMS + ram];
+      end
+    end
+
+    tss_find_first #(.WIDTH(ROWS)) u_first (
+      .request(rows_free),
+      .found  (found),
+      .first  (),
+      .index  (row)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        candidate_valid[ram] <= 1'b1;
+        candidate_row[ram] <= '0;
+      end else begin
+        candidate_valid[ram] <= found;
+        candidate_row[ram] <= row;
+      end
+    end
+  end
+
+  // ready-list heads and tails
+  assign add_group_hit = add_append ? (GROUPS'(1) << add_group) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_valid <= '0;
+    end else begin
+      for (int list = 0; list < GROUPS; list++) begin
+        if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+          list_valid[list] <= 1'b1;
+        end else if (pick_valid && pick_group[list] && pick_last) begin
+          list_valid[list] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int list = 0; list < GROUPS; list++) begin
+      if (add_group_hit[list]) begin
+        list_tail[list] <= add_descriptor;
+      end
+      if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+        list_head[list] <= add_descriptor;
+      end else if (fetch_valid && fetch_group[list] && !fetch_last) begin
+        list_head[list] <= fetch_word[9:1];
+      end
+    end
+  end
+
+  // work selection: one core at a time, in order of arrival
+  tss_core_fifo #(.DEPTH(CORES), .WIDTH(6), .WRITERS(PORTS + 1)) u_select_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .push     (select_push),
+    .push_data(select_push_core),
+    .pop      (context_grant),
+    .empty    (queue_empty),
+    .head_data(queue_core)
+  );
+
+  assign context_request = !queue_empty && !pick_valid;
+  assign context_core = queue_core;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      pick_valid <= context_grant;
+      fetch_valid <= pick_valid && pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_grant) begin
+      pick_core <= queue_core;
+    end
+    if (pick_valid) begin
+      fetch_core <= pick_core;
+      fetch_group <= pick_group;
+      fetch_ram <= pick_descriptor[1:0];
+      fetch_last <= pick_last;
+    end
+  end
+
+  assign pick_groups = context_mask & list_valid;
+
+  tss_find_first #(.WIDTH(GROUPS)) u_pick_group (
+    .request(pick_groups),
+    .found  (pick_found),
+    .first  (pick_group),
+    .index  ()
+  );
+
+  always_comb begin
+    pick_descriptor = '0;
+    for (int list = 0; list < GROUPS; list++) begin
+      pick_descriptor = pick_descriptor | ({9{pick_group[list]}} & list_head[list]);
+    end
+  end
+
+  always_comb begin
+    pick_tail = '0;
+    for (int list = 0; list < GROUPS; list++) begin
+      pick_tail = pick_tail | ({9{pick_group[list]}} & list_tail[list]);
+    end
+  end
+
+  assign pick_last = (pick_descriptor == pick_tail);
+
+  assign context_held_valid = pick_found;
+  assign context_held_descriptor = pick_descriptor;
+
+  assign take_valid = pick_valid;
+  assign take_core = pick_core;
+  assign take_found = pick_found;
+  assign take_descriptor = pick_descriptor;
+  assign take_parity = context_parity;
+
+  assign fetch_word = read_data[fetch_ram];
+  assign fetch_payload_error = ^fetch_word[63:10];
+  assign fetch_link_error = ^fetch_word[9:0];
+
+  assign work_valid = fetch_valid;
+  assign work_core = fetch_core;
+  assign work_type = fetch_word[44:43];
+  assign work_tag = fetch_word[42:11];
+  assign work_handle = fetch_word[63:49];
+  assign work_group = fetch_word[48:45];
+  assign work_parity = fetch_payload_error || (!fetch_last && fetch_link_error);
+
+  // promotion link reads take a RAM that the work selection leaves free
+  assign chase_grant = chase_request && !(pick_valid && pick_found && pick_descriptor[1:0] == chase_descriptor[1:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_valid <= 1'b0;
+    end else begin
+      chase_valid <= chase_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chase_grant) begin
+      chase_ram <= chase_descriptor[1:0];
+    end
+  end
+
+  assign chase_word = read_data[chase_ram];
+  assign chase_link = chase_word[9:1];
+  assign chase_parity = ^chase_word[9:0];
+
+  assign parity_errors = 2'(fetch_valid && work_parity) + 2'(chase_valid && chase_parity);
+
+  // flow-list link writes use the write ports that the work add leaves free
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      link_grant[ram] = link_request[ram]
+                        && !(add_payload_write && add_payload_ram == 2'(ram))
+                        && !(add_link_write && add_tail[1:0] == 2'(ram));
+    end
+  end
+
+  // injection, one error each until the ring clears the request
+  assign payload_armed = inject_payload && !payload_spent;
+  assign link_armed = inject_link && !link_spent;
+  assign payload_injected = add_payload_write && payload_armed;
+
+  always_comb begin
+    link_inject_ram = '0;
+    if (link_armed) begin
+      if (add_link_write) begin
+        link_inject_ram[add_tail[1:0]] = 1'b1;
+      end else begin
+        for (int ram = RAMS - 1; ram >= 0; ram--) begin
+          if (link_grant[ram]) begin
+            link_inject_ram = '0;
+            link_inject_ram[ram] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign link_injected = |link_inject_ram;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_spent <= 1'b0;
+      link_spent <= 1'b0;
+    end else begin
+      if (payload_injected) begin
+        payload_spent <= 1'b1;
+      end else if (!inject_payload) begin
+        payload_spent <= 1'b0;
+      end
+      if (link_injected) begin
+        link_spent <= 1'b1;
+      end else if (!inject_link) begin
+        link_spent <= 1'b0;
+      end
+    end
+  end
+
+  // RAM ports: work-add writes first, then flow-list link writes
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      logic [63:0] payload;
+      logic [9:0]  link_word;
+
+      payload = {add_handle, add_group, add_type, add_tag, 1'b0, 10'd0};
+      payload[10] = ^payload[63:11] ^ payload_armed;
+      link_word = {link_data[ram], ^link_data[ram] ^ link_inject_ram[ram]};
+
+      write_enable[ram] = 1'b0;
+      write_address[ram] = link_address[ram];
+      write_data[ram] = {54'd0, link_word};
+      write_mask[ram] = 64'h3ff;
+
+      if (add_payload_write && add_payload_ram == 2'(ram)) begin
+        write_enable[ram] = 1'b1;
+        write_address[ram] = add_descriptor[8:2];
+        write_data[ram] = payload;
+        write_mask[ram] = '1;
+      end else if (add_link_write && add_tail[1:0] == 2'(ram)) begin
+        write_enable[ram] = 1'b1;
+        write_address[ram] = add_tail[8:2];
+        write_data[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
+      end else if (link_grant[ram]) begin
+        write_enable[ram] = 1'b1;
+      end
+
+      read_enable[ram] = 1'b0;
+      read_address[ram] = chase_descriptor[8:2];
+      if (pick_valid && pick_found && pick_descriptor[1:0] == 2'(ram)) begin
+        read_enable[ram] = 1'b1;
+        read_address[ram] = pick_descriptor[8:2];
+      end else if (chase_request && chase_descriptor[1:0] == 2'(ram)) begin
+        read_enable[ram] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
+    tss_ram_2p_128x64 u_ram (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .read_enable  (read_enable[ram]),
+      .read_address (read_address[ram]),
+      .read_data    (read_data[ram]),
+      .write_enable (write_enable[ram]),
+      .write_address(write_address[ram]),
+      .write_data   (write_data[ram]),
+      .write_mask   (write_mask[ram])
+    );
+  end
+
+endmodule

@@ -1,0 +1,169 @@
+module tss_req_in
+  import tss_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         core_ready,
+  input  logic                         req_valid,
+  input  logic [63:0]                  req_data,
+  output logic                         req_ready,
+  input  logic [CORES/PORTS-1:0]       busy,
+  input  logic [CORES/PORTS-1:0]       held,
+  output logic                         accepted,
+  output logic [5:0]                   accepted_core,
+  output logic [1:0]                   accepted_op,
+  output logic                         select_push,
+  output logic [5:0]                   select_core,
+  output logic                         busy_drop,
+  output logic                         malformed_drop,
+  output logic                         candidate_valid,
+  output logic [5:0]                   candidate_core,
+  output logic [1:0]                   candidate_op,
+  output logic [1:0]                   candidate_type,
+  output logic [31:0]                  candidate_tag,
+  input  logic                         take
+);
+
+  localparam int LOCAL_CORES = CORES / PORTS;
+  localparam int FIRST_CORE = PORT * LOCAL_CORES;
+
+  // checks on the port word, before the port register
+  logic [1:0]  word_op;
+  logic [5:0]  word_core;
+  logic [1:0]  word_type;
+  logic        word_core_ok;
+  logic        word_malformed;
+
+  assign word_op = req_data[63:62];
+  assign word_core = req_data[61:56];
+  assign word_type = req_data[33:32];
+  always_comb begin
+    word_core_ok = 1'b0;
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      word_core_ok = word_core_ok || (word_core == 6'(FIRST_CORE + local_core));
+    end
+  end
+  assign word_malformed = (word_op == 2'd0) || !word_core_ok || (|req_data[55:34])
+                          || (word_op == OP_SWITCH && word_type == 2'd3);
+
+  // port register
+  logic        port_valid;
+  logic        port_malformed;
+  logic [5:0]  port_core;
+  logic [1:0]  port_op;
+  logic [1:0]  port_type;
+  logic [31:0] port_tag;
+  logic        transfer;
+
+  assign transfer = req_valid && req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      port_malformed <= word_malformed;
+      port_core <= word_core;
+      port_op <= word_op;
+      port_type <= word_type;
+      port_tag <= req_data[31:0];
+    end
+  end
+
+  // busy check in the first cycle after acceptance
+  logic [LOCAL_CORES-1:0] port_onehot;
+  logic                   port_busy;
+  logic                   port_held;
+  logic                   port_acted;
+  logic                   port_select;
+
+  always_comb begin
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      port_onehot[local_core] = (port_core == 6'(FIRST_CORE + local_core));
+    end
+  end
+
+  assign port_busy = |(port_onehot & busy);
+  assign port_held = |(port_onehot & held);
+  assign port_acted = port_valid && !port_malformed && !port_busy;
+
+  // GET_WORK from a core without work goes to the work selection at once, so
+  // that requests accepted together arrive there in port order
+  assign port_select = port_acted && port_op == OP_GET_WORK && !port_held;
+  assign select_push = port_select;
+  assign select_core = port_core;
+  assign malformed_drop = port_valid && port_malformed;
+  assign busy_drop = port_valid && !port_malformed && port_busy;
+  assign accepted = port_acted;
+  assign accepted_core = port_core;
+  assign accepted_op = port_op;
+
+  // two-entry queue for requests that wait for admission
+  logic [1:0]       queue_valid;
+  logic             queue_head;
+  logic [1:0][5:0]  queue_core;
+  logic [1:0][1:0]  queue_op;
+  logic [1:0][1:0]  queue_type;
+  logic [1:0][31:0] queue_tag;
+  logic             queue_any;
+  logic             queue_pop;
+  logic             queue_push;
+  logic             queue_tail;
+  logic [1:0]       queue_count;
+  logic [1:0]       queue_count_next;
+
+  assign queue_any = |queue_valid;
+  assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]);
+  assign queue_tail = queue_any ? !queue_head : queue_head;
+
+  assign candidate_valid = queue_any || (port_acted && !port_select);
+  assign candidate_core = queue_any ? queue_core[queue_head] : port_core;
+  assign candidate_op = queue_any ? queue_op[queue_head] : port_op;
+  assign candidate_type = queue_any ? queue_type[queue_head] : port_type;
+  assign candidate_tag = queue_any ? queue_tag[queue_head] : port_tag;
+
+  assign queue_pop = queue_any && take;
+  assign queue_push = port_acted && !port_select && (queue_any || !take);
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 2'b00;
+      queue_head <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= !queue_head;
+      end
+      if (queue_push) begin
+        queue_valid[queue_tail] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_core[queue_tail] <= port_core;
+      queue_op[queue_tail] <= port_op;
+      queue_type[queue_tail] <= port_type;
+      queue_tag[queue_tail] <= port_tag;
+    end
+  end
+
+  // ready leaves room for the word in flight and one more
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= core_ready && (3'(queue_count_next) + 3'(transfer) <= 3'd1);
+    end
+  end
+
+endmodule

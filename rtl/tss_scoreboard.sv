@@ -1,0 +1,858 @@
+module tss_scoreboard
+  import tss_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+
+  input  logic [PORTS-1:0]            entry_valid,
+  input  logic [PORTS-1:0][5:0]       entry_core,
+  input  logic [PORTS-1:0][1:0]       entry_op,
+  input  logic [PORTS-1:0]            entry_release,
+  input  logic [PORTS-1:0]            entry_force,
+  input  logic [PORTS-1:0]            entry_parity,
+  input  logic [PORTS-1:0]            entry_leave,
+  input  logic [PORTS-1:0]            entry_old_atomic,
+  input  logic [PORTS-1:0][31:0]      entry_old_tag,
+  input  logic [PORTS-1:0][1:0]       entry_old_bank,
+  input  logic [PORTS-1:0][6:0]       entry_old_set,
+  input  logic [PORTS-1:0][15:0]      entry_old_signature,
+  input  logic [PORTS-1:0]            entry_join,
+  input  logic [PORTS-1:0]            entry_new_atomic,
+  input  logic [PORTS-1:0][31:0]      entry_new_tag,
+  input  logic [PORTS-1:0][1:0]       entry_new_bank,
+  input  logic [PORTS-1:0][6:0]       entry_new_set,
+  input  logic [PORTS-1:0][15:0]      entry_new_signature,
+  input  logic [PORTS-1:0][8:0]       entry_descriptor,
+  input  logic [PORTS-1:0]            entry_after_leave,
+  output logic [PORTS-1:0][3:0]       lane_free,
+
+  output logic [BANKS-1:0]            bank_valid,
+  output logic [BANKS-1:0][1:0]       bank_op,
+  output logic [BANKS-1:0][5:0]       bank_id,
+  output logic [BANKS-1:0][6:0]       bank_set,
+  output logic [BANKS-1:0][31:0]      bank_tag,
+  output logic [BANKS-1:0]            bank_type,
+  output logic [BANKS-1:0][5:0]       bank_core,
+  output logic [BANKS-1:0][8:0]       bank_descriptor,
+  output logic [BANKS-1:0]            bank_flag,
+  output logic [BANKS-1:0]            bank_inject,
+  input  logic [BANKS-1:0]            answer_valid,
+  input  logic [BANKS-1:0][5:0]       answer_id,
+  input  logic [BANKS-1:0][2:0]       answer_status,
+  input  logic [BANKS-1:0][8:0]       answer_descriptor,
+  input  logic [BANKS-1:0]            answer_flag,
+
+  input  logic                        way_empty,
+  output logic [PORTS-1:0]            way_enqueue,
+  output logic [PORTS-1:0][1:0]       way_bank,
+  output logic                        way_done,
+  output logic                        way_failed,
+  output logic [BANKS-1:0]            way_freed,
+
+  output logic                        lookup_valid,
+  output logic [5:0]                  lookup_entry,
+  output logic [8:0]                  lookup_head,
+  output logic                        lookup_last,
+  input  logic                        lookup_take,
+  input  logic                        promote_valid,
+  input  logic [5:0]                  promote_entry,
+  input  logic [5:0]                  promote_core,
+  input  logic [8:0]                  promote_link,
+  input  logic                        promote_parity,
+
+  output logic [3:0]                  link_request,
+  output logic [3:0][6:0]             link_address,
+  output logic [3:0][8:0]             link_data,
+  input  logic [3:0]                  link_grant,
+
+  output logic [PORTS-1:0]            finish_valid,
+  output logic [PORTS-1:0][5:0]       finish_core,
+  output logic [PORTS-1:0][2:0]       finish_action,
+  output logic [PORTS-1:0][1:0]       finish_type,
+  output logic [PORTS-1:0][31:0]      finish_tag,
+  output logic [PORTS-1:0]            finish_parity,
+  output logic [PORTS-1:0]            fresh_valid,
+  output logic [PORTS-1:0][1:0]       fresh_op,
+  output logic [PORTS-1:0][1:0]       fresh_status,
+  output logic [PORTS-1:0][8:0]       fresh_descriptor,
+
+  input  logic                        inject_flow,
+  output logic                        flow_injected,
+  output logic [2:0]                  bank_conflicts,
+  output logic [2:0]                  promotes
+);
+
+  localparam int DEPTH = SB_DEPTH;
+  localparam int LANES = PORTS;
+  localparam int LANE_SIZE = (DEPTH + LANES - 1) / LANES;
+  localparam int LINK_RAMS = 4;
+
+  // leave phase: LEAVE, then PROMOTE when the leave returns a waiter
+  localparam logic [2:0] L_FINISHED = 3'd0;
+  localparam logic [2:0] L_READY = 3'd1;
+  localparam logic [2:0] L_ISSUED = 3'd2;
+  localparam logic [2:0] L_LOOKUP = 3'd3;
+  localparam logic [2:0] L_CHASE = 3'd4;
+  localparam logic [2:0] L_PROMOTE = 3'd5;
+  localparam logic [2:0] L_PROMOTE_ISSUED = 3'd6;
+  localparam logic [2:0] L_NOT_HOLDER = 3'd7;
+
+  // join phase
+  localparam logic [1:0] J_IDLE = 2'd0;
+  localparam logic [1:0] J_PENDING = 2'd1;
+  localparam logic [1:0] J_ISSUED = 2'd2;
+  localparam logic [1:0] J_LINK = 2'd3;
+
+  // entry state
+  logic [DEPTH-1:0]             valid;
+  logic [DEPTH-1:0][2:0]        leave_state;
+  logic [DEPTH-1:0][1:0]        join_state;
+  logic [DEPTH-1:0][1:0]        join_result;
+  logic [DEPTH-1:0][8:0]        head;
+  logic [DEPTH-1:0]             head_last;
+  logic [DEPTH-1:0][5:0]        promote_holder;
+  logic [DEPTH-1:0][8:0]        previous_tail;
+  logic [DEPTH-1:0]             parity;
+  logic [DEPTH-1:0]             join_shared;
+  logic [DEPTH-1:0]             join_again;
+
+  // written once at admission
+  logic [DEPTH-1:0][5:0]        core;
+  logic [DEPTH-1:0][1:0]        op;
+  logic [DEPTH-1:0]             release_work;
+  logic [DEPTH-1:0]             force_allocate;
+  logic [DEPTH-1:0]             old_atomic;
+  logic [DEPTH-1:0][31:0]       old_tag;
+  logic [DEPTH-1:0][1:0]        old_bank;
+  logic [DEPTH-1:0][6:0]        old_set;
+  logic [DEPTH-1:0]             join_need;
+  logic [DEPTH-1:0]             new_atomic;
+  logic [DEPTH-1:0][31:0]       new_tag;
+  logic [DEPTH-1:0][1:0]        new_bank;
+  logic [DEPTH-1:0][6:0]        new_set;
+  logic [DEPTH-1:0][8:0]        descriptor;
+  logic [DEPTH-1:0]             after_leave;
+  logic [DEPTH-1:0][DEPTH-1:0]  depend_join;
+  logic [DEPTH-1:0][DEPTH-1:0]  depend_full;
+
+  // age: older[f][e] is 1 when entry f was admitted before entry e
+  logic [DEPTH-1:0][DEPTH-1:0]  older;
+
+  // derived status
+  logic [DEPTH-1:0]             leave_open;
+  logic [DEPTH-1:0]             join_open;
+  logic [DEPTH-1:0]             join_unissued;
+  logic [DEPTH-1:0]             join_inflight;
+  logic [DEPTH-1:0]             join_active;
+  logic [DEPTH-1:0]             done;
+  logic [DEPTH-1:0][15:0]       old_signature;
+  logic [DEPTH-1:0][15:0]       new_signature;
+
+  // admission
+  logic [DEPTH-1:0]             allocate;
+  logic [LANES-1:0][DEPTH-1:0]  row_join;
+  logic [LANES-1:0][DEPTH-1:0]  row_full;
+
+  // issue
+  logic [DEPTH-1:0]             blocked_full;
+  logic [DEPTH-1:0]             blocked_join;
+  logic [DEPTH-1:0]             flag_block;
+  logic [DEPTH-1:0]             leave_candidate;
+  logic [DEPTH-1:0]             join_candidate;
+  logic [BANKS-1:0][DEPTH-1:0]  request_leave;
+  logic [BANKS-1:0][DEPTH-1:0]  request_join;
+  logic [BANKS-1:0][DEPTH-1:0]  request;
+  logic [BANKS-1:0][DEPTH-1:0]  win;
+  logic [BANKS-1:0][DEPTH-1:0]  win_leave;
+  logic [BANKS-1:0][DEPTH-1:0]  win_join;
+  logic [DEPTH-1:0]             issue_leave;
+  logic [DEPTH-1:0]             issue_join;
+  logic [BANKS-1:0]             launch;
+  logic [BANKS-1:0][1:0]        launch_op;
+  logic [BANKS-1:0]             launch_inject;
+
+  // answers, aligned with the bank output by the fixed bank latency
+  logic [BANKS-1:0][2:0]        shadow_valid;
+  logic [BANKS-1:0][2:0][1:0]   shadow_op;
+  logic [BANKS-1:0][2:0]        shadow_inject;
+  logic [BANKS-1:0]             answer_leave;
+  logic [BANKS-1:0]             answer_join;
+
+  // promotion and link writes
+  logic [DEPTH-1:0]             lookup_ready;
+  logic [DEPTH-1:0]             lookup_pick;
+  logic [LINK_RAMS-1:0][DEPTH-1:0] link_pick;
+
+  // completion
+  logic [LANES-1:0][DEPTH-1:0]  finish_pick;
+  logic [DEPTH-1:0]             retire;
+  logic [LANES-1:0]             finish_force;
+
+  // flow-entry injection
+  logic [1:0]                   inject_state;
+  localparam logic [1:0] INJECT_IDLE = 2'd0;
+  localparam logic [1:0] INJECT_FLIGHT = 2'd1;
+  localparam logic [1:0] INJECT_USED = 2'd2;
+
+  // derived status
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic abandoned;
+      abandoned = (leave_state[e] == L_NOT_HOLDER);
+      leave_open[e] = valid[e] && (leave_state[e] != L_FINISHED) && !abandoned;
+      join_open[e] = valid[e] && (join_state[e] != J_IDLE) && !abandoned;
+      join_unissued[e] = valid[e] && (join_state[e] == J_PENDING) && !abandoned;
+      join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED)
+                                      || (join_state[e] == J_IDLE && join_need[e] && join_result[e] == JOIN_FULL));
+      join_active[e] = join_unissued[e] || join_inflight[e];
+      done[e] = valid[e] && (leave_state[e] == L_FINISHED || abandoned)
+                && (join_state[e] == J_IDLE || (abandoned && join_state[e] == J_PENDING));
+      old_signature[e] = {old_bank[e], old_set[e], old_tag[e][31:25]};
+      new_signature[e] = {new_bank[e], new_set[e], new_tag[e][31:25]};
+    end
+  end
+
+  // allocation: each lane holds every fourth entry and admits one request a cycle
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_alloc
+    logic [LANE_SIZE-1:0] lane_empty;
+    logic [LANE_SIZE-1:0] lane_first;
+
+    always_comb begin
+      for (int slot = 0; slot < LANE_SIZE; slot++) begin
+        lane_empty[slot] = (slot * LANES + lane < DEPTH) ? !valid[(slot * LANES + lane) % DEPTH] : 1'b0;
+      end
+    end
+
+    tss_find_first #(.WIDTH(LANE_SIZE)) u_free (
+      .request(lane_empty),
+      .found  (),
+      .first  (lane_first),
+      .index  ()
+    );
+
+    always_comb begin
+      lane_free[lane] = '0;
+      for (int slot = 0; slot < LANE_SIZE; slot++) begin
+        lane_free[lane] = lane_free[lane] + 4'(lane_empty[slot]);
+      end
+    end
+
+    for (genvar slot = 0; slot < LANE_SIZE; slot++) begin : g_slot
+      if (slot * LANES + lane < DEPTH) begin : g_entry
+        assign allocate[slot * LANES + lane] = entry_valid[lane] && lane_first[slot];
+      end
+    end
+  end
+
+  // hazard rows of the new requests, against older entries and lower lanes
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        int other;
+        logic match_new_old;
+        logic match_new_new;
+        logic match_old_old;
+        logic match_old_new;
+        other = e % LANES;
+        match_new_old = (entry_new_signature[lane] == old_signature[e]);
+        match_new_new = (entry_new_signature[lane] == new_signature[e]);
+        match_old_old = (entry_old_signature[lane] == old_signature[e]);
+        match_old_new = (entry_old_signature[lane] == new_signature[e]);
+        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e];
+        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e])
+                            || (entry_leave[lane] && match_old_old && leave_open[e])
+                            || (entry_leave[lane] && match_old_new && join_open[e]);
+        if (other < lane && allocate[e]) begin
+          row_join[lane][e] = entry_join[lane] && entry_join[other]
+                              && (entry_new_signature[lane] == entry_new_signature[other]);
+          row_full[lane][e] = (entry_join[lane] && entry_leave[other]
+                               && entry_new_signature[lane] == entry_old_signature[other])
+                              || (entry_leave[lane] && entry_leave[other]
+                                  && entry_old_signature[lane] == entry_old_signature[other])
+                              || (entry_leave[lane] && entry_join[other]
+                                  && entry_old_signature[lane] == entry_new_signature[other]);
+        end
+      end
+    end
+  end
+
+  // per-entry registers written at admission, on a gated clock
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    localparam int LANE = e % LANES;
+    logic entry_clock;
+    logic [5:0]       stored_core;
+    logic [1:0]       stored_op;
+    logic [3:0]       stored_flags;
+    logic [41:0]      stored_old;
+    logic [41:0]      stored_new;
+    logic [8:0]       stored_descriptor;
+    logic [DEPTH-1:0] stored_join;
+    logic [DEPTH-1:0] stored_full;
+
+    tss_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (allocate[e]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_core <= entry_core[LANE];
+      stored_op <= entry_op[LANE];
+      stored_flags <= {entry_release[LANE], entry_force[LANE], entry_join[LANE], entry_after_leave[LANE]};
+      stored_old <= {entry_old_atomic[LANE], entry_old_tag[LANE], entry_old_bank[LANE], entry_old_set[LANE]};
+      stored_new <= {entry_new_atomic[LANE], entry_new_tag[LANE], entry_new_bank[LANE], entry_new_set[LANE]};
+      stored_descriptor <= entry_descriptor[LANE];
+      stored_join <= row_join[LANE];
+      stored_full <= row_full[LANE];
+    end
+
+    assign core[e] = stored_core;
+    assign op[e] = stored_op;
+    assign {release_work[e], force_allocate[e], join_need[e], after_leave[e]} = stored_flags;
+    assign {old_atomic[e], old_tag[e], old_bank[e], old_set[e]} = stored_old;
+    assign {new_atomic[e], new_tag[e], new_bank[e], new_set[e]} = stored_new;
+    assign descriptor[e] = stored_descriptor;
+    assign depend_join[e] = stored_join;
+    assign depend_full[e] = stored_full;
+  end
+
+  // age order, one bit for each pair of entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < DEPTH; j++) begin : g_age
+      logic first_older;
+
+      always_ff @(posedge clk) begin
+        if (allocate[i] && allocate[j]) begin
+          first_older <= ((i % LANES) < (j % LANES));
+        end else if (allocate[i]) begin
+          first_older <= 1'b0;
+        end else if (allocate[j]) begin
+          first_older <= 1'b1;
+        end
+      end
+
+      assign older[i][j] = first_older;
+      assign older[j][i] = !first_older;
+    end
+  end
+
+  // readiness
+  for (genvar n = 0; n < DEPTH; n++) begin : g_ready
+    always_comb begin
+      blocked_full[n] = 1'b0;
+      blocked_join[n] = 1'b0;
+      flag_block[n] = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        blocked_full[n] = blocked_full[n] || (depend_full[n][e] && older[e][n] && valid[e]);
+        blocked_join[n] = blocked_join[n] || (depend_join[n][e] && older[e][n] && join_unissued[e]);
+        flag_block[n] = flag_block[n] || (depend_join[n][e] && older[e][n] && join_inflight[e]);
+      end
+    end
+
+    assign leave_candidate[n] = valid[n] && ((leave_state[n] == L_READY && !blocked_full[n])
+                                             || leave_state[n] == L_PROMOTE);
+    assign join_candidate[n] = join_unissued[n] && !blocked_full[n] && !blocked_join[n]
+                               && !(join_again[n] && flag_block[n])
+                               && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
+  end
+
+  // oldest ready operation of each bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_issue
+    for (genvar e = 0; e < DEPTH; e++) begin : g_request
+      assign request_leave[bank][e] = leave_candidate[e] && (old_bank[e] == 2'(bank));
+      assign request_join[bank][e] = join_candidate[e] && (new_bank[e] == 2'(bank)) && !request_leave[bank][e];
+      assign request[bank][e] = request_leave[bank][e] || request_join[bank][e];
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_win
+      logic beaten;
+
+      always_comb begin
+        beaten = 1'b0;
+        for (int f = 0; f < DEPTH; f++) begin
+          beaten = beaten || (request[bank][f] && older[f][e]);
+        end
+      end
+
+      assign win[bank][e] = request[bank][e] && !beaten;
+      assign win_leave[bank][e] = win[bank][e] && request_leave[bank][e];
+      assign win_join[bank][e] = win[bank][e] && !request_leave[bank][e];
+    end
+
+    assign launch[bank] = |request[bank];
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      issue_leave[e] = 1'b0;
+      issue_join[e] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        issue_leave[e] = issue_leave[e] || win_leave[bank][e];
+        issue_join[e] = issue_join[e] || win_join[bank][e];
+      end
+    end
+  end
+
+  // A JOIN that could not allocate only because an older JOIN on its signature
+  // was in flight is answered FULL without a full set. It issues again once that
+  // JOIN has been answered, instead of parking, so that a signature match between
+  // two new flows does not start the way queue.
+
+  // flow-entry injection rides on the first JOIN launched, and is spent unless it answers FULL
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      launch_op[bank] = BANK_JOIN;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (win_leave[bank][e]) begin
+          launch_op[bank] = launch_op[bank] | ((leave_state[e] == L_PROMOTE) ? BANK_PROMOTE : BANK_LEAVE);
+        end
+      end
+      launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken
+                            && (|win_join[bank]);
+      taken = taken || launch_inject[bank];
+    end
+  end
+
+  // launch registers toward the banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_valid <= '0;
+    end else begin
+      bank_valid <= launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [5:0]  id;
+      logic [6:0]  set;
+      logic [31:0] tag;
+      logic        atomic;
+      logic [5:0]  holder;
+      logic [8:0]  desc;
+      logic        flag;
+      id = '0;
+      set = '0;
+      tag = '0;
+      atomic = 1'b0;
+      holder = '0;
+      desc = '0;
+      flag = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (win[bank][e]) begin
+          id = id | 6'(e);
+        end
+        if (win_leave[bank][e]) begin
+          set = set | old_set[e];
+          tag = tag | old_tag[e];
+          atomic = atomic | old_atomic[e];
+          holder = holder | ((leave_state[e] == L_PROMOTE) ? promote_holder[e] : core[e]);
+          desc = desc | ((leave_state[e] == L_PROMOTE) ? head[e] : 9'd0);
+          flag = flag | ((leave_state[e] == L_PROMOTE) && !head_last[e]);
+        end
+        if (win_join[bank][e]) begin
+          set = set | new_set[e];
+          tag = tag | new_tag[e];
+          atomic = atomic | new_atomic[e];
+          holder = holder | core[e];
+          desc = desc | descriptor[e];
+          flag = flag | force_allocate[e] | (way_empty && !flag_block[e]);
+        end
+      end
+      if (launch[bank]) begin
+        bank_op[bank] <= launch_op[bank];
+        bank_id[bank] <= id;
+        bank_set[bank] <= set;
+        bank_tag[bank] <= tag;
+        bank_type[bank] <= atomic;
+        bank_core[bank] <= holder;
+        bank_descriptor[bank] <= desc;
+        bank_flag[bank] <= flag;
+        bank_inject[bank] <= launch_inject[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        shadow_valid[bank] <= {shadow_valid[bank][1:0], bank_valid[bank]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      shadow_op[bank] <= {shadow_op[bank][1:0], bank_op[bank]};
+      shadow_inject[bank] <= {shadow_inject[bank][1:0], bank_valid[bank] && bank_inject[bank]};
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      answer_leave[bank] = answer_valid[bank] && (shadow_op[bank][2] != BANK_JOIN);
+      answer_join[bank] = answer_valid[bank] && (shadow_op[bank][2] == BANK_JOIN);
+      way_freed[bank] = answer_valid[bank] && (shadow_op[bank][2] == BANK_LEAVE)
+                        && (answer_status[bank][1:0] == LEAVE_FREED || answer_status[bank][1:0] == ANSWER_NO_MATCH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_state <= INJECT_IDLE;
+    end else begin
+      case (inject_state)
+        INJECT_IDLE: begin
+          if (|launch_inject) begin
+            inject_state <= INJECT_FLIGHT;
+          end
+        end
+        INJECT_FLIGHT: begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (answer_join[bank] && shadow_inject[bank][2]) begin
+              inject_state <= (answer_status[bank][1:0] == JOIN_FULL) ? INJECT_IDLE : INJECT_USED;
+            end
+          end
+        end
+        default: begin
+          if (!inject_flow) begin
+            inject_state <= INJECT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    flow_injected = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (answer_join[bank] && shadow_inject[bank][2] && answer_status[bank][1:0] != JOIN_FULL) begin
+        flow_injected = 1'b1;
+      end
+    end
+  end
+
+  // promotion lookups, one at a time
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      lookup_ready[e] = valid[e] && (leave_state[e] == L_LOOKUP);
+    end
+  end
+
+  tss_find_first #(.WIDTH(DEPTH)) u_lookup (
+    .request(lookup_ready),
+    .found  (lookup_valid),
+    .first  (lookup_pick),
+    .index  ()
+  );
+
+  always_comb begin
+    lookup_entry = '0;
+    lookup_head = '0;
+    lookup_last = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (lookup_pick[e]) begin
+        lookup_entry = lookup_entry | 6'(e);
+        lookup_head = lookup_head | head[e];
+        lookup_last = lookup_last | head_last[e];
+      end
+    end
+  end
+
+  // link writes, one candidate for each descriptor RAM
+  for (genvar ram = 0; ram < LINK_RAMS; ram++) begin : g_link
+    logic [DEPTH-1:0] link_ready;
+
+    always_comb begin
+      for (int e = 0; e < DEPTH; e++) begin
+        link_ready[e] = valid[e] && (join_state[e] == J_LINK) && (previous_tail[e][1:0] == 2'(ram));
+      end
+    end
+
+    tss_find_first #(.WIDTH(DEPTH)) u_pick (
+      .request(link_ready),
+      .found  (link_request[ram]),
+      .first  (link_pick[ram]),
+      .index  ()
+    );
+
+    always_comb begin
+      link_address[ram] = '0;
+      link_data[ram] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (link_pick[ram][e]) begin
+          link_address[ram] = link_address[ram] | previous_tail[e][8:2];
+          link_data[ram] = link_data[ram] | descriptor[e];
+        end
+      end
+    end
+  end
+
+  // completion, one entry per lane and cycle
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_finish
+    logic [LANE_SIZE-1:0] lane_done;
+    logic [LANE_SIZE-1:0] lane_pick;
+    logic                 found;
+
+    always_comb begin
+      for (int slot = 0; slot < LANE_SIZE; slot++) begin
+        lane_done[slot] = (slot * LANES + lane < DEPTH) ? done[(slot * LANES + lane) % DEPTH] : 1'b0;
+      end
+    end
+
+    tss_round_robin #(.WIDTH(LANE_SIZE)) u_pick (
+      .clk    (clk),
+      .rst    (rst),
+      .request(lane_done),
+      .advance(1'b1),
+      .found  (found),
+      .grant  (lane_pick)
+    );
+
+    logic [5:0]  pick_core;
+    logic [1:0]  pick_op;
+    logic        pick_release;
+    logic        pick_holder_left;
+    logic [1:0]  pick_result;
+    logic        pick_join;
+    logic        pick_atomic;
+    logic [31:0] pick_tag;
+    logic [1:0]  pick_bank;
+    logic [8:0]  pick_descriptor;
+    logic        pick_parity;
+    logic        pick_force;
+    logic [DEPTH-1:0] pick_entry;
+    logic [2:0]  action;
+    logic [1:0]  flow_type;
+    logic [31:0] flow_tag;
+
+    always_comb begin
+      pick_core = '0;
+      pick_op = '0;
+      pick_release = 1'b0;
+      pick_holder_left = 1'b0;
+      pick_result = '0;
+      pick_join = 1'b0;
+      pick_atomic = 1'b0;
+      pick_tag = '0;
+      pick_bank = '0;
+      pick_descriptor = '0;
+      pick_parity = 1'b0;
+      pick_force = 1'b0;
+      pick_entry = '0;
+      for (int slot = 0; slot < LANE_SIZE; slot++) begin
+        if (slot * LANES + lane < DEPTH) begin
+          int e;
+          e = (slot * LANES + lane) % DEPTH;
+          if (lane_pick[slot]) begin
+            pick_entry[e] = 1'b1;
+            pick_core = pick_core | core[e];
+            pick_op = pick_op | op[e];
+            pick_release = pick_release | release_work[e];
+            pick_holder_left = pick_holder_left | (leave_state[e] == L_NOT_HOLDER);
+            pick_result = pick_result | join_result[e];
+            pick_join = pick_join | join_need[e];
+            pick_atomic = pick_atomic | new_atomic[e];
+            pick_tag = pick_tag | new_tag[e];
+            pick_bank = pick_bank | new_bank[e];
+            pick_descriptor = pick_descriptor | descriptor[e];
+            pick_parity = pick_parity | parity[e];
+            pick_force = pick_force | force_allocate[e];
+          end
+        end
+      end
+    end
+
+    // the outcome decides between a grant and the kind of parking
+    always_comb begin
+      flow_type = pick_join ? {1'b0, pick_atomic} : TYPE_UNTAGGED;
+      flow_tag = pick_tag;
+      if (pick_holder_left) begin
+        action = FINISH_PARK_LEAVE;
+      end else if (pick_join && pick_result == JOIN_FULL) begin
+        action = FINISH_PARK_FULL;
+        flow_type = TYPE_UNTAGGED;
+        flow_tag = '0;
+      end else if (pick_join && pick_result == JOIN_WAIT) begin
+        action = FINISH_PARK_JOIN;
+      end else if (pick_release) begin
+        action = FINISH_RELEASE;
+        flow_type = TYPE_UNTAGGED;
+        flow_tag = '0;
+      end else begin
+        action = FINISH_GRANT;
+      end
+    end
+
+    assign finish_pick[lane] = pick_entry;
+    assign finish_valid[lane] = found;
+    assign finish_core[lane] = pick_core;
+    assign finish_action[lane] = action;
+    assign finish_type[lane] = flow_type;
+    assign finish_tag[lane] = flow_tag;
+    assign finish_parity[lane] = pick_parity;
+    assign finish_force[lane] = pick_force;
+    assign fresh_valid[lane] = found && (action == FINISH_GRANT);
+    assign fresh_op[lane] = pick_op;
+    assign fresh_status[lane] = pick_parity ? STATUS_PARITY : STATUS_OK;
+    assign fresh_descriptor[lane] = pick_descriptor;
+    assign way_enqueue[lane] = found && (action == FINISH_PARK_FULL) && !pick_force;
+    assign way_bank[lane] = pick_bank;
+  end
+
+  always_comb begin
+    way_done = 1'b0;
+    way_failed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (finish_valid[lane] && finish_force[lane]) begin
+        if (finish_action[lane] == FINISH_PARK_FULL) begin
+          way_failed = 1'b1;
+        end else begin
+          way_done = 1'b1;
+        end
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      retire[e] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        retire[e] = retire[e] || finish_pick[lane][e];
+      end
+    end
+  end
+
+  // entry state updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (allocate[e]) begin
+          valid[e] <= 1'b1;
+        end else if (retire[e]) begin
+          valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic        leave_answered;
+      logic        join_answered;
+      logic [2:0]  leave_status;
+      logic [8:0]  leave_descriptor;
+      logic        leave_flag;
+      logic        leave_was_promote;
+      logic [2:0]  join_status;
+      logic [8:0]  join_descriptor;
+      logic        join_flag;
+      logic        link_done;
+
+      leave_answered = 1'b0;
+      join_answered = 1'b0;
+      leave_status = '0;
+      leave_descriptor = '0;
+      leave_flag = 1'b0;
+      leave_was_promote = 1'b0;
+      join_status = '0;
+      join_descriptor = '0;
+      join_flag = 1'b0;
+      link_done = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (answer_leave[bank] && answer_id[bank] == 6'(e)) begin
+          leave_answered = 1'b1;
+          leave_status = leave_status | answer_status[bank];
+          leave_descriptor = leave_descriptor | answer_descriptor[bank];
+          leave_flag = leave_flag | answer_flag[bank];
+          leave_was_promote = leave_was_promote | (shadow_op[bank][2] == BANK_PROMOTE);
+        end
+        if (answer_join[bank] && answer_id[bank] == 6'(e)) begin
+          join_answered = 1'b1;
+          join_status = join_status | answer_status[bank];
+          join_descriptor = join_descriptor | answer_descriptor[bank];
+          join_flag = join_flag | answer_flag[bank];
+        end
+      end
+      for (int ram = 0; ram < LINK_RAMS; ram++) begin
+        link_done = link_done | (link_pick[ram][e] & link_grant[ram]);
+      end
+
+      if (allocate[e]) begin
+        leave_state[e] <= entry_leave[e % LANES] ? L_READY : L_FINISHED;
+        join_state[e] <= entry_join[e % LANES] ? J_PENDING : J_IDLE;
+        join_result[e] <= JOIN_HOLDER;
+        join_again[e] <= 1'b0;
+        parity[e] <= entry_parity[e % LANES];
+      end else begin
+        if (issue_leave[e]) begin
+          leave_state[e] <= (leave_state[e] == L_PROMOTE) ? L_PROMOTE_ISSUED : L_ISSUED;
+        end else if (leave_answered) begin
+          if (leave_was_promote) begin
+            leave_state[e] <= L_FINISHED;
+          end else if (leave_status[1:0] == LEAVE_PROMOTE) begin
+            leave_state[e] <= L_LOOKUP;
+          end else if (leave_status[1:0] == LEAVE_NOT_HOLDER) begin
+            leave_state[e] <= L_NOT_HOLDER;
+          end else begin
+            leave_state[e] <= L_FINISHED;
+          end
+        end else if (lookup_take && lookup_pick[e]) begin
+          leave_state[e] <= L_CHASE;
+        end else if (promote_valid && promote_entry == 6'(e)) begin
+          leave_state[e] <= L_PROMOTE;
+        end
+
+        if (issue_join[e]) begin
+          join_state[e] <= J_ISSUED;
+          join_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
+        end else if (join_answered && join_shared[e] && join_status[1:0] == JOIN_FULL) begin
+          join_state[e] <= J_PENDING;
+          join_again[e] <= 1'b1;
+        end else if (join_answered) begin
+          join_result[e] <= join_status[1:0];
+          if ((join_status[1:0] == JOIN_MEMBER || join_status[1:0] == JOIN_WAIT) && join_flag) begin
+            join_state[e] <= J_LINK;
+          end else begin
+            join_state[e] <= J_IDLE;
+          end
+        end else if (link_done) begin
+          join_state[e] <= J_IDLE;
+        end
+
+        if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
+            || (promote_valid && promote_entry == 6'(e) && promote_parity)) begin
+          parity[e] <= 1'b1;
+        end
+      end
+
+      if (leave_answered && !leave_was_promote && leave_status[1:0] == LEAVE_PROMOTE) begin
+        head[e] <= leave_descriptor;
+        head_last[e] <= leave_flag;
+      end else if (promote_valid && promote_entry == 6'(e)) begin
+        head[e] <= promote_link;
+        promote_holder[e] <= promote_core;
+      end
+      if (join_answered) begin
+        previous_tail[e] <= join_descriptor;
+      end
+    end
+  end
+
+  // counts for the ring
+  always_comb begin
+    bank_conflicts = '0;
+    promotes = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_conflicts = bank_conflicts + 3'(|(request[bank] & ~win[bank]));
+      promotes = promotes + 3'(launch[bank] && launch_op[bank] == BANK_PROMOTE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,81 @@
+module tss_way_queue
+  import tss_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [PORTS-1:0]        enqueue,
+  input  logic [PORTS-1:0][5:0]   enqueue_core,
+  input  logic [PORTS-1:0][1:0]   enqueue_bank,
+  input  logic                    retry_done,
+  input  logic                    retry_failed,
+  input  logic [BANKS-1:0]        freed,
+  output logic                    empty,
+  output logic                    retry_valid,
+  output logic [5:0]              retry_core
+);
+
+  logic [PORTS-1:0][7:0] push_data;
+  logic [7:0]            head;
+  logic [1:0]            head_bank;
+  logic                  retrying;
+  logic                  fresh_head;
+  logic                  kick;
+  logic                  head_freed;
+  logic                  start;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      push_data[port] = {enqueue_bank[port], enqueue_core[port]};
+    end
+  end
+
+  tss_core_fifo #(.DEPTH(CORES), .WIDTH(8), .WRITERS(PORTS)) u_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .push     (enqueue),
+    .push_data(push_data),
+    .pop      (retry_done),
+    .empty    (empty),
+    .head_data(head)
+  );
+
+  assign retry_core = head[5:0];
+  assign head_bank = head[7:6];
+  assign head_freed = !empty && freed[head_bank];
+
+  // the head retries when it arrives and after each way freed in its bank
+  assign start = !empty && (!retrying || retry_failed) && (fresh_head || kick || head_freed);
+  assign retry_valid = start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retrying <= 1'b0;
+      fresh_head <= 1'b0;
+      kick <= 1'b0;
+    end else begin
+      if (retry_done) begin
+        retrying <= 1'b0;
+        kick <= 1'b0;
+      end else if (start) begin
+        retrying <= 1'b1;
+        kick <= 1'b0;
+      end else begin
+        if (retry_failed) begin
+          retrying <= 1'b0;
+        end
+        if (retrying && head_freed) begin
+          kick <= 1'b1;
+        end
+      end
+
+      if (retry_done) begin
+        fresh_head <= 1'b1;
+      end else if (empty && (|enqueue)) begin
+        fresh_head <= 1'b1;
+      end else if (start) begin
+        fresh_head <= 1'b0;
+      end
+    end
+  end
+
+endmodule
