@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements" before any design work, by readers who had no part in it and worked concrete cases through it. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its severity, the change that was made, and the test or run that covers it. Every case in this table held for the plan as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The old flow's tag and type were only in the descriptor RAM, so a switch could not hash its old flow at edge 2, and an ordered switch took 14 edges.
+     - high
+     - ``tss_core_state`` keeps each core's tag and type in flops.
+     - bench run ``test=latency`` (four requests in one cycle; ``switch_latency_cycles``)
+   * - R2
+     - A bank cannot promote a waiter, because the next link and the waiter's core are held in the top, and a leave right behind a join could read a link not yet written.
+     - high
+     - Two-pass promotion, leaves wait for earlier joins' link writes, and the flow is locked between the passes (specification, Scoreboard, rules 4 and 7).
+     - pipeline model; bench runs ``test=promote`` and ``test=forwarding``
+   * - R3
+     - Added ordered work sat in its flow list and its group ready list at once, with one link field.
+     - high
+     - Added work waits only in its ready list and joins its flow when a core takes it.
+     - message model; bench run ``test=work``
+   * - R4
+     - The head of an ordered flow that came from the work-add port had no holder core.
+     - medium
+     - Removed by R3.
+     - message model; bench run ``test=work``
+   * - R5
+     - An overlapped switch whose join parked gave up its entry while its leave was unissued, and a join could overtake its own leave.
+     - high
+     - An entry is freed only once all its operations are answered, and the leave always issues first (rules 3 and 8).
+     - pipeline model; bench run ``test=conflicts``
+   * - R6
+     - A wake-up arriving with every scoreboard entry in use had nowhere to go.
+     - high
+     - Resume flags, admitted ahead of the ports, and port admission only while free entries outnumber set flags (rules 1 and 10).
+     - pipeline model with two entries; bench run ``test=promote``
+   * - R7
+     - The context RAM was never initialized.
+     - medium
+     - The reset sweep writes all 64 words with mask 0x0001 and no held descriptor.
+     - bench run ``test=reset``; gate-level runs from random and all-ones starts
+   * - R8
+     - A ring access across a core-only reset hung or ran twice, and one during core reset was accepted with nobody to answer it.
+     - high
+     - Ready flag into the ring domain, NOT_READY answers, withdrawal, and a handshake that returns to idle on either reset.
+     - bench run ``test=reset``
+   * - R9
+     - A second request from a parked core was acted on and freed a linked descriptor.
+     - medium
+     - Busy bit per core; such a request is dropped and counted.
+     - bench run ``test=promote``
+   * - R10
+     - The clock insertion budget reached about 613 ps against 595 ps.
+     - high
+     - 40 ps driver, 220 ps to a bank clock pin, 250 ps inside a bank.
+     - clock-table script on the routed levels
+   * - R11
+     - Full-tag scoreboard compares would exceed the top's estimate, and the spine was sized by its RAMs.
+     - high
+     - 16-bit signatures, spine sized from the top's cell area, estimate restated after trial synthesis.
+     - trial synthesis record in ``runs``; placed spine utilization
+   * - R12
+     - The throughput margin at 32 entries was overstated.
+     - medium
+     - Margin restated, and the rate restated at the depth chosen.
+     - bench run ``test=workload`` (``switches_per_cycle``)
+   * - R13
+     - Four 1.6 to 1 banks in two rows with channels of 12 um or less cannot make a 2 to 1 top.
+     - medium
+     - No fix without empty die. The banks' targets are kept and the top's aspect is a listed miss.
+     - floorplan check script; README
+   * - S1
+     - A core promoted while its request still holds its entry was never woken, because only a parked request's promotion set the resume flag.
+     - high
+     - A waiting flag is set by any answer WAIT or NOT_HOLDER, and a promotion of a waiting core sets its resume flag, parked or not (rule 10).
+     - pipeline model; bench run ``test=review``
+   * - S2
+     - It was not stated whether a flow is its tag alone or its tag and type.
+     - medium
+     - Tag and type together identify a flow, and the bank compares both. Hash and signature use the tag alone.
+     - bench run ``test=review``
+   * - S3
+     - A join waiting for a free way lost its place, so a later core out of the same ordered flow could take the new flow first.
+     - high
+     - Way queue, and no allocation by any other join while it is not empty (specification, Way queue, and rule 6).
+     - pipeline model; bench run ``test=fullset``
+   * - S4
+     - A work grant wrote back a whole context word and lost a group mask written over the ring meanwhile.
+     - medium
+     - Every context update is a read and a write in consecutive accesses that change only the writer's field and its parity.
+     - bench run ``test=review``
+   * - S5
+     - GET_WORK from a core that still held work lost the old descriptor.
+     - medium
+     - GET_WORK from a core with work first performs a full RELEASE.
+     - bench run ``test=work``
