@@ -1,0 +1,42 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the ram views are typical only, so their delays carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# test mode
+# scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there too.
+if {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)} {
+    set_input_delay -clock clk 0 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_load 5 [all_outputs]
+if {![info exists ::tss_abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# operation and response ports
+# The top launches every input from a register on the edge before the bank's input register, and takes
+# every output into its own logic before its response register. The top keeps 700 ps of the cycle on
+# the way in (wire across the channel) and 850 ps on the way out (wire and the join select).
+set core [at_mean_arrival clk]
+set inputs [get_ports {rst in_* scan_in}]
+set outputs [get_ports {out_* stat_* scan_out}]
+set_input_delay {*}$core -max 700 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 850 $outputs
+set_output_delay {*}$core -min 0 $outputs

@@ -1,0 +1,27 @@
+export DESIGN_NAME = tss_bank
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(TSS_ROOT)/constraints/tss_bank.func.sdc
+export TSS_SDC = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export TSS_UTILIZATION = 0.52
+export TSS_ASPECT = 1.6
+export TSS_PLACE_GROWTH = 0.08
+export TSS_PIN_CHANNEL = 10.0
+export TSS_M6_SHARE = 0.333
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# scan: clock port, scan input, scan output
+export TSS_SCAN_CHAINS = {clk scan_in scan_out}
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
