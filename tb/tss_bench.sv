@@ -1,0 +1,2444 @@
+`timescale 1ns / 1ps
+
+package tss_bench_pkg;
+
+  import tss_pkg::*;
+  import tss_ref_model_pkg::*;
+
+  localparam int RESET_SETTLE = 8;
+  localparam int READY_LIMIT = 200;
+  localparam int LATENCY_LIMIT = 13;
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam int RING_SETTLE = 4;
+  localparam int RING_RESPONSE_LIMIT = 32;
+  localparam int RING_WAIT_LIMIT = 64;
+
+  localparam int PHASE_RUNNING = 0;
+  localparam int PHASE_RESET = 1;
+  localparam int PHASE_INIT = 2;
+
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_WORKLOAD = 1;
+  localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_DRAIN = 3;
+
+  localparam int RING_ANSWERED = 0;
+  localparam int RING_PASSED = 1;
+  localparam int RING_SILENT = 2;
+
+class tss_bench;
+
+  // bench state
+  virtual tss_tb_if vif;
+  tss_ref_model model;
+  string test_name;
+  string part_name;
+  int seed;
+  int errors;
+  longint cycle;
+  int core_phase;
+  longint reset_edge;
+  bit ready_seen [PORTS + 1];
+  bit ready_late;
+  int traffic;
+  bit workload_switches;
+  logic [63:0] port_queue [PORTS][$];
+  logic [63:0] add_queue[$];
+  int queued [CORES];
+  int frozen [CORES];
+  int release_on_accept [CORES];
+  longint accept_edge [CORES];
+  longint last_add_edge;
+  longint random_edge_limit;
+  logic [14:0] next_handle;
+  logic [63:0] random_state;
+  bit tag_used [logic [31:0]];
+  int latency_max;
+  int latency_count;
+  bit latency_record;
+  int traffic_issue_percent;
+  int ready_low_cycles;
+  int random_wide;
+  logic [31:0] pool_tag [$];
+  logic [1:0] pool_kind [$];
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0t edge %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  // pseudo-random numbers of the bench's own, so that a seed repeats a run
+  function logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function int random_below(int limit);
+    return int'({1'b0, random32()} % limit);
+  endfunction
+
+  // tags of a chosen bank and set, never used before in the run
+  function logic [31:0] fresh_tag(int bank = -1, int set = -1);
+    logic [31:0] tag;
+    forever begin
+      tag = random32();
+      if (tag_used.exists(tag)) begin
+        continue;
+      end
+      if (bank >= 0 && tag_bank(tag) != bank) begin
+        continue;
+      end
+      if (set >= 0 && tag_set(tag) != set) begin
+        continue;
+      end
+      break;
+    end
+    tag_used[tag] = 1;
+    return tag;
+  endfunction
+
+  function logic [63:0] request_word(int core, logic [1:0] opcode, logic [1:0] kind = 2'd0, logic [31:0] tag = 32'd0);
+    logic [5:0] core_field;
+    core_field = 6'(core);
+    return {opcode, core_field, 22'd0, kind, tag};
+  endfunction
+
+  function logic [63:0] add_word(int group, logic [1:0] kind, logic [31:0] tag, logic [14:0] handle);
+    logic [3:0] group_field;
+    group_field = 4'(group);
+    return {handle, group_field, 11'd0, kind, tag};
+  endfunction
+
+  function bit ports_idle();
+    for (int q = 0; q < PORTS; q++) begin
+      if (port_queue[q].size() != 0) begin
+        return 0;
+      end
+    end
+    return add_queue.size() == 0;
+  endfunction
+
+  function void push_request(int port, logic [63:0] word);
+    int core;
+    core = int'(word[61:56]);
+    port_queue[port].push_back(word);
+    if (core < CORES && core / 12 == port) begin
+      queued[core]++;
+    end
+  endfunction
+
+  function void take_grant(int port, logic [47:0] word);
+    int core;
+    core = int'(word[47:42]);
+    model.grant(cycle - 1, port, word);
+    if (traffic == TRAFFIC_WORKLOAD && workload_switches && core < CORES && word[41:40] == OP_SWITCH) begin
+      push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, random32()));
+    end
+  endfunction
+
+  function void take_request(int port, logic [63:0] word);
+    int core;
+    int result;
+    core = int'(word[61:56]);
+    if (port_queue[port].size() != 0) begin
+      void'(port_queue[port].pop_front());
+    end
+    result = model.request(cycle, $realtime, port, word);
+    if (core < CORES && core / 12 == port) begin
+      if (queued[core] > 0) begin
+        queued[core]--;
+      end
+      if (result == REQUEST_ACTED) begin
+        accept_edge[core] = cycle;
+      end
+      if (queued[core] == 0 && release_on_accept[core] >= 0) begin
+        frozen[release_on_accept[core]]--;
+        release_on_accept[core] = -1;
+      end
+    end
+  endfunction
+
+  function void take_add(logic [63:0] word);
+    if (add_queue.size() != 0) begin
+      void'(add_queue.pop_front());
+    end
+    void'(model.add(cycle, word));
+    last_add_edge = cycle;
+  endfunction
+
+  // random traffic
+  function logic [63:0] malformed_word(int port, int core);
+    int other;
+    case (random_below(5))
+      0: return {2'd0, 6'(core), 22'd0, 2'(random_below(3)), random32()};
+      1: return request_word(core, OP_SWITCH, 2'd3, random32());
+      2: begin
+        logic [63:0] word;
+        word = request_word(core, 2'(1 + random_below(3)), 2'(random_below(3)), random32());
+        word[34 + random_below(22)] = 1'b1;
+        return word;
+      end
+      3: return request_word(48 + random_below(16), 2'(1 + random_below(3)), TYPE_ATOMIC, random32());
+      default: begin
+        other = ((port + 1 + random_below(3)) % PORTS) * 12 + random_below(12);
+        if (model.pending[other] || queued[other] != 0) begin
+          return request_word(48 + random_below(16), OP_RELEASE);
+        end
+        return request_word(other, 2'(1 + random_below(3)), TYPE_ORDERED, random32());
+      end
+    endcase
+  endfunction
+
+  function void random_flow(output logic [1:0] kind, output logic [31:0] tag);
+    int index;
+    if (random_below(100) < 12) begin
+      kind = TYPE_UNTAGGED;
+      tag = random32();
+      return;
+    end
+    index = random_below(pool_tag.size());
+    tag = pool_tag[index];
+    kind = random_wide != 0 ? pool_kind[index] : 2'(random_below(2));
+  endfunction
+
+  // a second request from a core whose first one cannot be granted: it
+  // joins an atomic flow whose holder is frozen until the second is taken
+  function bit random_duplicate(int port, int core);
+    int candidates[$];
+    int record;
+    int holder;
+    logic [63:0] second;
+    foreach (model.live[i]) begin
+      record = model.live[i];
+      holder = model.members[record].core;
+      if (model.members[record].flow[33:32] == TYPE_ATOMIC && model.members[record].granted
+          && !model.members[record].leaving && holder != core && !model.pending[holder]
+          && queued[holder] == 0 && frozen[holder] == 0) begin
+        candidates.push_back(record);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return 0;
+    end
+    record = candidates[random_below(candidates.size())];
+    holder = model.members[record].core;
+    push_request(port, request_word(core, OP_SWITCH, TYPE_ATOMIC, model.members[record].flow[31:0]));
+    second = request_word(core, 2'(1 + random_below(3)), 2'(random_below(3)), random32());
+    push_request(port, second);
+    frozen[holder]++;
+    release_on_accept[core] = holder;
+    return 1;
+  endfunction
+
+  function void random_request(int port);
+    int core;
+    int pick;
+    logic [1:0] kind;
+    logic [31:0] tag;
+    core = port * 12 + random_below(12);
+    if (model.pending[core] || queued[core] != 0 || frozen[core] != 0) begin
+      return;
+    end
+    pick = random_below(100);
+    if (model.holds[core]) begin
+      if (pick < 50) begin
+        random_flow(kind, tag);
+        push_request(port, request_word(core, OP_SWITCH, kind, tag));
+      end else if (pick < 56 && model.held_kind[core] != TYPE_UNTAGGED) begin
+        push_request(port, request_word(core, OP_SWITCH, model.held_kind[core], model.held_tag[core]));
+      end else if (pick < 70) begin
+        push_request(port, request_word(core, OP_GET_WORK, 2'(random_below(4)), random32()));
+      end else if (pick < 88) begin
+        push_request(port, request_word(core, OP_RELEASE, 2'(random_below(4)), random32()));
+      end else if (pick < 93) begin
+        push_request(port, malformed_word(port, core));
+      end else if (!random_duplicate(port, core)) begin
+        push_request(port, request_word(core, OP_RELEASE));
+      end
+    end else begin
+      if (pick < 65) begin
+        push_request(port, request_word(core, OP_GET_WORK));
+      end else if (pick < 75) begin
+        random_flow(kind, tag);
+        push_request(port, request_word(core, OP_SWITCH, kind, tag));
+      end else if (pick < 85) begin
+        push_request(port, request_word(core, OP_RELEASE));
+      end else if (pick < 92) begin
+        push_request(port, malformed_word(port, core));
+      end
+    end
+  endfunction
+
+  function void random_add();
+    logic [1:0] kind;
+    logic [31:0] tag;
+    logic [63:0] word;
+    random_flow(kind, tag);
+    word = add_word(random_below(4), kind, tag, next_handle);
+    next_handle++;
+    case (random_below(40))
+      0: word[33:32] = 2'd3;
+      1: word[34 + random_below(11)] = 1'b1;
+      default: ;
+    endcase
+    add_queue.push_back(word);
+  endfunction
+
+  function void random_step();
+    if (cycle >= random_edge_limit) begin
+      traffic = TRAFFIC_DRAIN;
+      return;
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      if (port_queue[q].size() < 2 && random_below(100) < traffic_issue_percent) begin
+        random_request(q);
+      end
+    end
+    if (add_queue.size() == 0 && model.items.size() < 24 && random_below(100) < 25) begin
+      random_add();
+    end
+  endfunction
+
+  function void drain_step();
+    for (int c = 0; c < CORES; c++) begin
+      if (model.holds[c] && !model.pending[c] && queued[c] == 0 && frozen[c] == 0
+          && port_queue[c / 12].size() < 2) begin
+        push_request(c / 12, request_word(c, OP_RELEASE));
+      end
+    end
+  endfunction
+
+  // core clock
+  function void core_edge();
+    int grants_now;
+    cycle = cycle + 1;
+    model.now = cycle;
+    if (core_phase == PHASE_RESET) begin
+      if (cycle - reset_edge > RESET_SETTLE) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (vif.req_ready[q] !== 1'b0) begin
+            fail($sformatf("req%0d_ready is not low during the core reset", q));
+          end
+          if (vif.grant_valid[q] !== 1'b0) begin
+            fail($sformatf("grant%0d_valid during the core reset", q));
+          end
+        end
+        if (vif.add_ready !== 1'b0) begin
+          fail("add_ready is not low during the core reset");
+        end
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        if (vif.req_valid[q] === 1'b1 && vif.req_ready[q] === 1'b1 && port_queue[q].size() != 0) begin
+          void'(port_queue[q].pop_front());
+        end
+      end
+      if (vif.add_valid === 1'b1 && vif.add_ready === 1'b1 && add_queue.size() != 0) begin
+        void'(add_queue.pop_front());
+      end
+    end else begin
+      if (core_phase == PHASE_INIT) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (vif.req_ready[q] === 1'b1) begin
+            ready_seen[q] = 1;
+          end
+        end
+        if (vif.add_ready === 1'b1) begin
+          ready_seen[PORTS] = 1;
+        end
+        if (ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3] && ready_seen[PORTS]) begin
+          core_phase = PHASE_RUNNING;
+        end else if (cycle - reset_edge > READY_LIMIT && !ready_late) begin
+          fail($sformatf("ports not ready %0d cycles after the core reset ends", READY_LIMIT));
+          ready_late = 1;
+        end
+      end
+      if (core_phase == PHASE_RUNNING) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (vif.req_ready[q] === 1'b0) begin
+            ready_low_cycles++;
+          end
+        end
+      end
+      grants_now = 0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (vif.grant_valid[q] === 1'b1) begin
+          grants_now++;
+          take_grant(q, vif.grant_data[q]);
+        end else if (vif.grant_valid[q] !== 1'b0) begin
+          fail($sformatf("grant%0d_valid is unknown", q));
+        end
+      end
+      if (grants_now > 2) begin
+        fail($sformatf("%0d grants in one cycle", grants_now));
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        if (vif.req_valid[q] === 1'b1 && vif.req_ready[q] === 1'b1) begin
+          take_request(q, vif.req_data[q]);
+        end
+      end
+      if (vif.add_valid === 1'b1 && vif.add_ready === 1'b1) begin
+        take_add(vif.add_data);
+      end
+      case (traffic)
+        TRAFFIC_RANDOM: random_step();
+        TRAFFIC_DRAIN: drain_step();
+        default: ;
+      endcase
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      vif.req_valid[q] <= port_queue[q].size() != 0;
+      vif.req_data[q] <= port_queue[q].size() != 0 ? port_queue[q][0] : 64'd0;
+    end
+    vif.add_valid <= add_queue.size() != 0;
+    vif.add_data <= add_queue.size() != 0 ? add_queue[0] : 64'd0;
+  endfunction
+
+  // register ring
+  typedef struct {
+    logic [15:0] header;
+    logic [15:0] data;
+    realtime at;
+  } ring_packet_t;
+
+  logic [15:0] ring_flits[$];
+  ring_packet_t ring_packets[$];
+  bit ring_checking;
+  bit ring_in_reset;
+  int ring_reset_edges;
+  int ring_since_release;
+  int ring_drive_from;
+  bit ring_waiting;
+  bit ring_lock;
+  bit ring_sent;
+  realtime ring_sent_at;
+  bit ring_have_header;
+  logic [15:0] ring_header;
+  realtime ring_header_at;
+  int ring_mask_word;
+  logic [15:0] ring_mask_value;
+
+  function void ring_edge();
+    if (vif.ring_rst_n === 1'b1) begin
+      if (ring_since_release < 1000000) begin
+        ring_since_release++;
+      end
+    end else begin
+      ring_reset_edges++;
+    end
+    if (ring_in_reset) begin
+      if (ring_reset_edges > RING_SETTLE && vif.ring_out_valid === 1'b1) begin
+        fail("ring_out_valid during the ring reset");
+      end
+    end else if (ring_checking) begin
+      if (vif.ring_out_valid === 1'b1) begin
+        if (!ring_have_header) begin
+          ring_have_header = 1;
+          ring_header = vif.ring_out_data;
+          ring_header_at = $realtime;
+        end else begin
+          ring_packets.push_back('{ring_header, vif.ring_out_data, ring_header_at});
+          ring_have_header = 0;
+          if (!ring_waiting) begin
+            fail($sformatf("ring packet %04h %04h with no access outstanding", ring_header, vif.ring_out_data));
+          end
+        end
+      end else if (vif.ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is unknown");
+      end else if (ring_have_header) begin
+        fail($sformatf("ring packet %04h has no data flit", ring_header));
+        ring_have_header = 0;
+      end
+    end
+    if (ring_flits.size() != 0 && !ring_in_reset && ring_since_release >= ring_drive_from) begin
+      if (ring_flits.size() % 2 == 0) begin
+        ring_sent_at = $realtime + RING_PERIOD_NS;
+        ring_sent = 1;
+        if (ring_mask_word >= 0) begin
+          model.mask_write_begin(ring_mask_word, ring_mask_value, ring_sent_at);
+        end
+      end
+      vif.ring_in_valid <= 1'b1;
+      vif.ring_in_data <= ring_flits.pop_front();
+    end else begin
+      vif.ring_in_valid <= 1'b0;
+      vif.ring_in_data <= 16'd0;
+    end
+  endfunction
+
+  task ring_access(input bit write, input int node, input int address, input logic [15:0] data,
+                             output int outcome, output logic [1:0] status, output logic [15:0] value);
+    logic [15:0] header;
+    realtime sent;
+    int generation;
+    int mask_word;
+    ring_packet_t packet;
+    while (ring_lock) begin
+      @(posedge vif.ring_clk);
+    end
+    ring_lock = 1;
+    header = {1'b0, write, 2'b00, 4'(node), 8'(address)};
+    mask_word = (write && node == int'(NODE_CONFIG) && address < MASK_WORDS) ? address : -1;
+    ring_mask_word = mask_word;
+    ring_mask_value = data;
+    generation = model.generation;
+    ring_packets.delete();
+    ring_sent = 0;
+    ring_waiting = 1;
+    ring_flits.push_back(header);
+    ring_flits.push_back(data);
+    outcome = RING_SILENT;
+    status = 2'd0;
+    value = 16'd0;
+    while (!ring_sent && !ring_in_reset) begin
+      @(posedge vif.ring_clk);
+    end
+    sent = ring_sent_at;
+    for (int waited = 0; waited < RING_WAIT_LIMIT + 4 && !ring_in_reset; waited++) begin
+      @(posedge vif.ring_clk);
+      #0.1;
+      if (ring_packets.size() != 0) begin
+        break;
+      end
+    end
+    if (ring_packets.size() != 0) begin
+      packet = ring_packets.pop_front();
+      if (packet.header[15] == 1'b0) begin
+        outcome = RING_PASSED;
+        if (packet.header != header || packet.data != data) begin
+          fail($sformatf("ring packet %04h %04h came back as %04h %04h", header, data, packet.header, packet.data));
+        end
+        if (packet.at - sent < 4.0 * RING_PERIOD_NS - 0.5 || packet.at - sent > 4.0 * RING_PERIOD_NS + 0.5) begin
+          fail($sformatf("ring packet passed through in %0.1f ring cycles", (packet.at - sent) / RING_PERIOD_NS));
+        end
+      end else begin
+        outcome = RING_ANSWERED;
+        status = packet.header[13:12];
+        value = packet.data;
+        if (packet.header[14] != write || packet.header[11:8] != 4'(node) || packet.header[7:0] != 8'(address)) begin
+          fail($sformatf("ring response header %04h to request %04h", packet.header, header));
+        end
+        if (packet.at - sent > real'(RING_RESPONSE_LIMIT) * RING_PERIOD_NS + 0.5) begin
+          fail($sformatf("ring response after %0.1f ring cycles", (packet.at - sent) / RING_PERIOD_NS));
+        end
+      end
+    end
+    if (mask_word >= 0 && generation == model.generation && outcome == RING_ANSWERED) begin
+      model.mask_write_end(mask_word, status == RING_OK, packet.at + RING_PERIOD_NS);
+    end
+    ring_mask_word = -1;
+    ring_waiting = 0;
+    ring_lock = 0;
+  endtask
+
+  task ring_write(int node, int address, logic [15:0] data, logic [1:0] expected = RING_OK);
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    ring_access(1'b1, node, address, data, outcome, status, value);
+    if (outcome != RING_ANSWERED) begin
+      fail($sformatf("no response to the write of node %0d address %02h", node, address));
+    end else if (status != expected) begin
+      fail($sformatf("write of node %0d address %02h answered status %0d, expected %0d", node, address, status, expected));
+    end else if (value != data) begin
+      fail($sformatf("write of node %0d address %02h answered data %04h, expected %04h", node, address, value, data));
+    end
+  endtask
+
+  task ring_read(int node, int address, output logic [15:0] value, input logic [1:0] expected = RING_OK);
+    int outcome;
+    logic [1:0] status;
+    ring_access(1'b0, node, address, 16'd0, outcome, status, value);
+    if (outcome != RING_ANSWERED) begin
+      fail($sformatf("no response to the read of node %0d address %02h", node, address));
+    end else if (status != expected) begin
+      fail($sformatf("read of node %0d address %02h answered status %0d, expected %0d", node, address, status, expected));
+    end else if ((status == RING_NOT_READY || status == RING_BAD_ADDRESS) && value != 16'd0) begin
+      fail($sformatf("read of node %0d address %02h answered status %0d with data %04h", node, address, status, value));
+    end
+  endtask
+
+  task check_register(int node, int address, logic [15:0] expected, logic [15:0] mask = 16'hffff);
+    logic [15:0] value;
+    ring_read(node, address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("node %0d address %02h reads %04h, expected %04h", node, address, value & mask, expected & mask));
+    end
+  endtask
+
+  task set_mask(int core, logic [15:0] mask);
+    ring_write(NODE_CONFIG, core, mask);
+  endtask
+
+  task check_mask(int core);
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    ring_access(1'b0, NODE_CONFIG, core, 16'd0, outcome, status, value);
+    if (outcome != RING_ANSWERED || status != RING_OK) begin
+      fail($sformatf("read of group mask %0d: outcome %0d status %0d", core, outcome, status));
+    end else begin
+      model.mask_read(core, value, $realtime);
+    end
+  endtask
+
+  task read_counter(int index, output logic [15:0] value);
+    ring_read(NODE_COUNTERS, index, value);
+  endtask
+
+  // counters that the bench can predict, read while nothing is in flight
+  task check_counters();
+    logic [15:0] value;
+    for (int k = 0; k <= CNT_ADD_DROPS; k++) begin
+      read_counter(k, value);
+      if (value != 16'(model.counter[k])) begin
+        fail($sformatf("counter %0d reads %0d, expected %0d", k, value, model.counter[k]));
+      end
+    end
+  endtask
+
+  task check_free();
+    check_register(NODE_CONFIG, REG_FREE_DESCRIPTORS, 16'(model.free_descriptors()));
+  endtask
+
+  // test steps, run at the falling edge of clk
+  task tick(int count = 1);
+    repeat (count) @(negedge vif.clk);
+  endtask
+
+  task send(int core, logic [1:0] opcode, logic [1:0] kind = TYPE_ORDERED, logic [31:0] tag = 32'd0);
+    push_request(core / 12, request_word(core, opcode, kind, tag));
+  endtask
+
+  task add_work(int group, logic [1:0] kind, logic [31:0] tag, output logic [14:0] handle);
+    handle = next_handle;
+    next_handle++;
+    add_queue.push_back(add_word(group, kind, tag, handle));
+  endtask
+
+  task wait_adds(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (add_queue.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d work-adds not taken after %0d cycles", add_queue.size(), limit));
+        add_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  function void report_pending();
+    for (int c = 0; c < CORES; c++) begin
+      if (model.pending[c]) begin
+        $display("  core %0d waits: opcode %0d type %0d tag %08h accepted at edge %0d",
+                 c, model.request_opcode[c], model.request_kind[c], model.request_tag[c], model.request_edge[c]);
+        if (model.request_opcode[c] == OP_SWITCH && model.is_tagged(model.request_kind[c])) begin
+          model.describe_flow(flow_key(model.request_kind[c], model.request_tag[c]));
+        end
+      end
+    end
+  endfunction
+
+  task wait_idle(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!ports_idle() || model.pending_count() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests still waiting after %0d cycles", limit));
+        report_pending();
+        return;
+      end
+    end
+  endtask
+
+  task settle(int extra = 16);
+    wait_idle();
+    tick(extra);
+  endtask
+
+  task wait_grant(int core, int count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (model.grants_of[core] < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("core %0d not granted after %0d cycles", core, limit));
+        report_pending();
+        return;
+      end
+    end
+  endtask
+
+  task request(int core, logic [1:0] opcode, logic [1:0] kind, logic [31:0] tag, output logic [47:0] word);
+    int count_before;
+    count_before = model.grants_of[core];
+    send(core, opcode, kind, tag);
+    wait_grant(core, count_before + 1);
+    word = model.last_grant[core];
+  endtask
+
+  task switch_to(int core, logic [1:0] kind, logic [31:0] tag);
+    logic [47:0] word;
+    request(core, OP_SWITCH, kind, tag, word);
+    if (word[39:38] != STATUS_OK) begin
+      fail($sformatf("core %0d switch granted with status %0d", core, word[39:38]));
+    end
+  endtask
+
+  task release_work(int core);
+    logic [47:0] word;
+    request(core, OP_RELEASE, TYPE_ORDERED, 32'd0, word);
+  endtask
+
+  // no grant for these cores over some cycles
+  task expect_waiting(int cores[$], int cycles);
+    int count_before[$];
+    foreach (cores[i]) begin
+      count_before.push_back(model.grants_of[cores[i]]);
+    end
+    tick(cycles);
+    foreach (cores[i]) begin
+      if (model.grants_of[cores[i]] != count_before[i]) begin
+        fail($sformatf("core %0d granted while it should wait", cores[i]));
+      end
+      if (!model.pending[cores[i]]) begin
+        fail($sformatf("core %0d has no request waiting", cores[i]));
+      end
+    end
+  endtask
+
+  task expect_order(int cores[$], string what);
+    for (int i = 1; i < cores.size(); i++) begin
+      if (model.last_grant_edge[cores[i - 1]] >= model.last_grant_edge[cores[i]]) begin
+        fail($sformatf("%s: core %0d granted at edge %0d, not after core %0d at edge %0d", what,
+                       cores[i], model.last_grant_edge[cores[i]], cores[i - 1], model.last_grant_edge[cores[i - 1]]));
+      end
+    end
+  endtask
+
+  task expect_handle(int core, logic [14:0] handle);
+    if (model.last_grant[core][39:38] != STATUS_OK || model.last_grant[core][26:12] != handle) begin
+      fail($sformatf("core %0d granted %012h, expected work handle %04h", core, model.last_grant[core], handle));
+    end
+  endtask
+
+  // hand out work through GET_WORK in list order; group 0 must be empty
+  task give_work(int cores[$], logic [1:0] kinds[$], logic [31:0] tags[$]);
+    logic [14:0] handles[$];
+    logic [14:0] handle;
+    foreach (cores[i]) begin
+      if (model.holds[cores[i]]) begin
+        send(cores[i], OP_RELEASE);
+      end
+    end
+    wait_idle();
+    foreach (cores[i]) begin
+      add_work(0, kinds[i], tags[i], handle);
+      handles.push_back(handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    foreach (cores[i]) begin
+      send(cores[i], OP_GET_WORK);
+      tick();
+    end
+    wait_idle();
+    foreach (cores[i]) begin
+      expect_handle(cores[i], handles[i]);
+    end
+  endtask
+
+  task give_untagged(int cores[$]);
+    logic [1:0] kinds[$];
+    logic [31:0] tags[$];
+    foreach (cores[i]) begin
+      kinds.push_back(TYPE_UNTAGGED);
+      tags.push_back(32'd0);
+    end
+    give_work(cores, kinds, tags);
+  endtask
+
+  function void clear_traffic();
+    for (int q = 0; q < PORTS; q++) begin
+      port_queue[q].delete();
+    end
+    add_queue.delete();
+    for (int c = 0; c < CORES; c++) begin
+      queued[c] = 0;
+      frozen[c] = 0;
+      release_on_accept[c] = -1;
+    end
+    traffic = TRAFFIC_NONE;
+    workload_switches = 0;
+  endfunction
+
+  // core reset, asserted between clock edges
+  task assert_core_reset();
+    @(negedge vif.clk);
+    #0.2;
+    vif.rst_n = 1'b0;
+    core_phase = PHASE_RESET;
+    reset_edge = cycle;
+    model.reset();
+    clear_traffic();
+  endtask
+
+  task release_core_reset();
+    int waited;
+    @(negedge vif.clk);
+    #0.3;
+    vif.rst_n = 1'b1;
+    for (int q = 0; q <= PORTS; q++) begin
+      ready_seen[q] = 0;
+    end
+    ready_late = 0;
+    reset_edge = cycle;
+    core_phase = PHASE_INIT;
+  endtask
+
+  task wait_ready();
+    int waited;
+    waited = 0;
+    while (core_phase != PHASE_RUNNING) begin
+      tick();
+      waited++;
+      if (waited > 2 * READY_LIMIT) begin
+        fail("ports never became ready after the core reset");
+        core_phase = PHASE_RUNNING;
+      end
+    end
+  endtask
+
+  task core_reset(int hold = 12);
+    assert_core_reset();
+    tick(hold);
+    release_core_reset();
+    wait_ready();
+    tick(2);
+  endtask
+
+  // ring reset, asserted between ring clock edges
+  task assert_ring_reset();
+    #0.7;
+    vif.ring_rst_n = 1'b0;
+    ring_in_reset = 1;
+    ring_reset_edges = 0;
+    ring_since_release = 0;
+    ring_flits.delete();
+    ring_have_header = 0;
+  endtask
+
+  task release_ring_reset(int drive_from = 3);
+    @(negedge vif.ring_clk);
+    ring_drive_from = drive_from;
+    vif.ring_rst_n = 1'b1;
+    ring_in_reset = 0;
+    ring_packets.delete();
+  endtask
+
+  task ring_reset(int hold = 6, int drive_from = 3);
+    assert_ring_reset();
+    repeat (hold) @(posedge vif.ring_clk);
+    release_ring_reset(drive_from);
+  endtask
+
+  task wait_done(int core, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (queued[core] != 0 || model.pending[core]) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("core %0d not granted after %0d cycles", core, limit));
+        report_pending();
+        return;
+      end
+    end
+  endtask
+
+  task expect_same_edge(int cores[$], string what);
+    foreach (cores[i]) begin
+      if (accept_edge[cores[i]] != accept_edge[cores[0]]) begin
+        fail($sformatf("%s: core %0d accepted at edge %0d, core %0d at edge %0d", what,
+                       cores[i], accept_edge[cores[i]], cores[0], accept_edge[cores[0]]));
+      end
+    end
+  endtask
+
+  // tags of one bank and set with distinct signatures
+  function void tags_in_set(int bank, int set, int count, ref logic [31:0] tags[$]);
+    bit top_used [logic [6:0]];
+    logic [31:0] tag;
+    tags.delete();
+    while (tags.size() < count) begin
+      tag = fresh_tag(bank, set);
+      if (!top_used.exists(tag[31:25])) begin
+        top_used[tag[31:25]] = 1;
+        tags.push_back(tag);
+      end
+    end
+  endfunction
+
+  function int counter_delta(logic [15:0] count_before, logic [15:0] count_after);
+    return int'(16'(count_after - count_before));
+  endfunction
+
+  function void note_latency(int core, string what);
+    longint latency;
+    latency = model.last_latency[core];
+    $display("latency %-30s core %2d: %0d cycles", what, core, latency);
+    if (latency > latency_max) begin
+      latency_max = int'(latency);
+    end
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("%s: core %0d switch took %0d cycles", what, core, latency));
+    end
+  endfunction
+
+  task measure(int core, logic [1:0] kind, int bank, string what);
+    settle(20);
+    switch_to(core, kind, kind == TYPE_UNTAGGED ? 32'd0 : fresh_tag(bank));
+    note_latency(core, what);
+  endtask
+
+  task measure_together(int cores[$], logic [1:0] kind, int shift, string what);
+    settle(20);
+    foreach (cores[i]) begin
+      send(cores[i], OP_SWITCH, kind, kind == TYPE_UNTAGGED ? 32'd0 : fresh_tag((i + shift) % BANKS));
+    end
+    wait_idle();
+    expect_same_edge(cores, what);
+    foreach (cores[i]) begin
+      note_latency(cores[i], what);
+    end
+  endtask
+
+  function int all_cores(ref int cores[$]);
+    cores.delete();
+    for (int c = 0; c < CORES; c++) begin
+      cores.push_back(c);
+    end
+    return CORES;
+  endfunction
+
+  // throughput on the uniform-hash workload
+  task test_workload();
+    int cores[$];
+    logic [1:0] kinds[$];
+    logic [31:0] tags[$];
+    longint start;
+    real rate;
+    void'(all_cores(cores));
+    foreach (cores[i]) begin
+      kinds.push_back(TYPE_ATOMIC);
+      tags.push_back(fresh_tag());
+    end
+    give_work(cores, kinds, tags);
+    settle();
+    traffic = TRAFFIC_WORKLOAD;
+    workload_switches = 1;
+    foreach (cores[i]) begin
+      send(cores[i], OP_SWITCH, TYPE_ATOMIC, random32());
+    end
+    tick(500);
+    start = model.switch_grants;
+    tick(4000);
+    rate = real'(model.switch_grants - start) / 4000.0;
+    workload_switches = 0;
+    wait_idle();
+    traffic = TRAFFIC_NONE;
+    $display("FIGURE switches_per_cycle %0.3f", rate);
+    if (rate < 1.5) begin
+      fail($sformatf("%0.3f switches per cycle on the uniform-hash workload", rate));
+    end
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  // uncontended switch latency
+  task test_latency();
+    int probes[$];
+    int cores[$];
+    int chosen[$];
+    probes = '{0, 13, 26, 39};
+    void'(all_cores(cores));
+    give_untagged(cores);
+    foreach (probes[i]) begin
+      measure(probes[i], TYPE_UNTAGGED, 0, "untagged to untagged");
+      measure(probes[i], TYPE_ATOMIC, i, "untagged to atomic");
+      measure(probes[i], TYPE_ATOMIC, (i + 1) % BANKS, "atomic to atomic");
+      measure(probes[i], TYPE_ATOMIC, (i + 1) % BANKS, "atomic to atomic, one bank");
+      measure(probes[i], TYPE_ORDERED, (i + 2) % BANKS, "atomic to ordered");
+      measure(probes[i], TYPE_ORDERED, (i + 3) % BANKS, "ordered to ordered");
+      measure(probes[i], TYPE_ORDERED, (i + 3) % BANKS, "ordered to ordered, one bank");
+      measure(probes[i], TYPE_ATOMIC, i, "ordered to atomic");
+      measure(probes[i], TYPE_UNTAGGED, 0, "atomic to untagged");
+      measure(probes[i], TYPE_ORDERED, (i + 1) % BANKS, "untagged to ordered");
+      measure(probes[i], TYPE_UNTAGGED, 0, "ordered to untagged");
+    end
+
+    // four requests in one cycle whose descriptors share a RAM
+    for (int ram = 0; ram < 4 && chosen.size() < PORTS; ram++) begin
+      chosen.delete();
+      for (int q = 0; q < PORTS; q++) begin
+        for (int c = q * 12; c < q * 12 + 12; c++) begin
+          if (model.holds[c] && model.held_desc[c][1:0] == 2'(ram)) begin
+            chosen.push_back(c);
+            break;
+          end
+        end
+      end
+    end
+    if (chosen.size() < PORTS) begin
+      fail("no four cores, one on each port, hold descriptors of one RAM");
+    end else begin
+      $display("four cores %0d %0d %0d %0d hold descriptors %0d %0d %0d %0d", chosen[0], chosen[1], chosen[2], chosen[3],
+               model.held_desc[chosen[0]], model.held_desc[chosen[1]], model.held_desc[chosen[2]], model.held_desc[chosen[3]]);
+      measure_together(chosen, TYPE_ORDERED, 0, "four untagged to ordered");
+      measure_together(chosen, TYPE_ORDERED, 1, "four ordered to ordered");
+      measure_together(chosen, TYPE_ATOMIC, 2, "four ordered to atomic");
+      measure_together(chosen, TYPE_ATOMIC, 3, "four atomic to atomic");
+      measure_together(chosen, TYPE_ORDERED, 1, "four atomic to ordered");
+      measure_together(chosen, TYPE_UNTAGGED, 0, "four ordered to untagged");
+    end
+    $display("FIGURE switch_latency_cycles %0d", latency_max);
+  endtask
+
+  // joins of one flow in one cycle and back to back
+  task flows_forwarding();
+    int across[$];
+    int line[$];
+    int holders[$];
+    logic [31:0] tag;
+    across = '{0, 12, 24, 36};
+    line = '{1, 2, 3, 4};
+    holders = '{13, 25, 37};
+    core_reset();
+    give_untagged('{0, 12, 24, 36, 1, 2, 3, 4, 13, 25, 37});
+
+    tag = fresh_tag();
+    foreach (across[i]) begin
+      send(across[i], OP_SWITCH, TYPE_ATOMIC, tag);
+    end
+    wait_done(across[0]);
+    expect_same_edge(across, "four joins of one atomic flow");
+    expect_waiting('{12, 24, 36}, 30);
+    for (int i = 0; i < 3; i++) begin
+      release_work(across[i]);
+      wait_done(across[i + 1]);
+      if (i < 2) begin
+        int rest[$];
+        for (int j = i + 2; j < 4; j++) begin
+          rest.push_back(across[j]);
+        end
+        expect_waiting(rest, 20);
+      end
+    end
+    release_work(36);
+
+    tag = fresh_tag();
+    foreach (line[i]) begin
+      send(line[i], OP_SWITCH, TYPE_ORDERED, tag);
+    end
+    wait_idle();
+    for (int i = 3; i >= 0; i--) begin
+      send(line[i], OP_SWITCH, TYPE_UNTAGGED);
+    end
+    wait_idle();
+    expect_order(line, "ordered flow joined back to back");
+
+    give_untagged(across);
+    tag = fresh_tag();
+    foreach (across[i]) begin
+      send(across[i], OP_SWITCH, TYPE_ORDERED, tag);
+    end
+    wait_idle();
+    expect_same_edge(across, "four joins of one ordered flow");
+    for (int i = 3; i >= 0; i--) begin
+      send(across[i], OP_SWITCH, TYPE_UNTAGGED);
+    end
+    wait_idle();
+    expect_order(across, "ordered flow joined in one cycle");
+
+    foreach (holders[i]) begin
+      switch_to(holders[i], TYPE_ATOMIC, fresh_tag());
+    end
+    tag = fresh_tag();
+    foreach (holders[i]) begin
+      send(holders[i], OP_SWITCH, TYPE_ATOMIC, tag);
+    end
+    wait_done(holders[0]);
+    expect_waiting('{25, 37}, 30);
+    release_work(13);
+    wait_done(25);
+    release_work(25);
+    wait_done(37);
+    settle();
+  endtask
+
+  // holder switch with waiters, atomic and ordered
+  task flows_waiters();
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    logic [31:0] tag;
+    int members[$];
+    core_reset();
+    give_untagged('{5, 17, 29, 41, 6, 18, 30, 42});
+    tag = fresh_tag();
+    switch_to(5, TYPE_ATOMIC, tag);
+    read_counter(CNT_PROMOTES, count_before);
+    send(17, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    send(29, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    send(41, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{17, 29, 41}, 30);
+    switch_to(5, TYPE_ATOMIC, fresh_tag());
+    wait_done(17);
+    expect_waiting('{29, 41}, 20);
+    release_work(17);
+    wait_done(29);
+    expect_waiting('{41}, 20);
+    send(29, OP_SWITCH, TYPE_ATOMIC, tag);
+    wait_done(41);
+    expect_waiting('{29}, 20);
+    send(41, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(41);
+    wait_done(29);
+    settle();
+    read_counter(CNT_PROMOTES, count_after);
+    if (counter_delta(count_before, count_after) != 4) begin
+      fail($sformatf("PROMOTES counted %0d promotions in an atomic flow, expected 4", counter_delta(count_before, count_after)));
+    end
+
+    members = '{6, 18, 30, 42};
+    tag = fresh_tag();
+    foreach (members[i]) begin
+      switch_to(members[i], TYPE_ORDERED, tag);
+    end
+    read_counter(CNT_PROMOTES, count_before);
+    send(42, OP_SWITCH, TYPE_UNTAGGED);
+    tick();
+    send(30, OP_SWITCH, TYPE_UNTAGGED);
+    tick();
+    send(18, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{18, 30, 42}, 40);
+    send(6, OP_SWITCH, TYPE_UNTAGGED);
+    wait_idle();
+    expect_order(members, "ordered flow left by its holder with parked members");
+    settle();
+    read_counter(CNT_PROMOTES, count_after);
+    if (counter_delta(count_before, count_after) != 3) begin
+      fail($sformatf("PROMOTES counted %0d promotions in an ordered flow, expected 3", counter_delta(count_before, count_after)));
+    end
+  endtask
+
+  // a leave issued right behind a join of the same flow
+  task flows_leave_behind_join();
+    logic [31:0] tag;
+    core_reset();
+    give_untagged('{0, 13, 26});
+    tag = fresh_tag();
+    switch_to(13, TYPE_ATOMIC, tag);
+    send(26, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    send(0, OP_SWITCH, TYPE_ATOMIC, tag);
+    send(13, OP_RELEASE);
+    wait_done(13);
+    wait_done(26);
+    expect_waiting('{0}, 30);
+    release_work(26);
+    wait_done(0);
+    release_work(0);
+
+    give_untagged('{4, 5, 27});
+    tag = fresh_tag();
+    switch_to(5, TYPE_ATOMIC, tag);
+    send(27, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    send(4, OP_SWITCH, TYPE_ATOMIC, tag);
+    send(5, OP_RELEASE);
+    wait_done(5);
+    wait_done(27);
+    expect_waiting('{4}, 30);
+    release_work(27);
+    wait_done(4);
+    release_work(4);
+
+    give_untagged('{2, 14, 38});
+    tag = fresh_tag();
+    switch_to(14, TYPE_ATOMIC, tag);
+    send(38, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    send(14, OP_RELEASE);
+    tick();
+    send(2, OP_SWITCH, TYPE_ATOMIC, tag);
+    wait_done(14);
+    wait_done(38);
+    expect_waiting('{2}, 30);
+    release_work(38);
+    wait_done(2);
+    release_work(2);
+
+    give_untagged('{0, 26, 27});
+    tag = fresh_tag();
+    switch_to(26, TYPE_ORDERED, tag);
+    switch_to(27, TYPE_ORDERED, tag);
+    send(0, OP_SWITCH, TYPE_ORDERED, tag);
+    send(26, OP_RELEASE);
+    wait_idle();
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    tick();
+    send(27, OP_SWITCH, TYPE_UNTAGGED);
+    wait_idle();
+    expect_order('{27, 0}, "ordered member that joined behind a leave");
+    settle();
+  endtask
+
+  // an overlapped switch between two atomic flows of one busy bank
+  task flows_busy_bank();
+    logic [31:0] old_tag;
+    logic [31:0] new_tag;
+    core_reset();
+    give_untagged('{0, 12, 24, 36, 1, 13, 25});
+    old_tag = fresh_tag(0);
+    new_tag = fresh_tag(0);
+    switch_to(0, TYPE_ATOMIC, old_tag);
+    switch_to(1, TYPE_ATOMIC, new_tag);
+    send(0, OP_SWITCH, TYPE_ATOMIC, new_tag);
+    send(12, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    send(24, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    send(36, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    wait_done(12);
+    wait_done(24);
+    wait_done(36);
+    expect_waiting('{0}, 20);
+    switch_to(13, TYPE_ATOMIC, old_tag);
+    release_work(1);
+    wait_done(0);
+
+    send(12, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    send(24, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    send(36, OP_SWITCH, TYPE_ATOMIC, fresh_tag(0));
+    tick();
+    send(13, OP_SWITCH, TYPE_ATOMIC, new_tag);
+    send(25, OP_SWITCH, TYPE_ATOMIC, old_tag);
+    wait_done(25);
+    expect_waiting('{13}, 20);
+    release_work(0);
+    wait_done(13);
+    settle();
+  endtask
+
+  // a promotion that reaches a core before its request has parked
+  task flows_early_promotion();
+    logic [31:0] old_tag;
+    logic [31:0] new_tag;
+    for (int gap = 0; gap <= 6; gap++) begin
+      core_reset();
+      give_untagged('{0, 13, 26});
+      old_tag = fresh_tag(0);
+      new_tag = fresh_tag(1);
+      switch_to(0, TYPE_ATOMIC, old_tag);
+      switch_to(26, TYPE_ATOMIC, new_tag);
+      send(13, OP_SWITCH, TYPE_ATOMIC, old_tag);
+      tick(20);
+      send(0, OP_SWITCH, TYPE_ATOMIC, new_tag);
+      if (gap > 0) begin
+        tick(gap);
+      end
+      send(26, OP_RELEASE);
+      wait_idle();
+    end
+    settle();
+  endtask
+
+  // ordered T and atomic T are two flows
+  task flows_two_types();
+    logic [31:0] tag;
+    core_reset();
+    give_untagged('{0, 13, 26, 39, 1, 14});
+    tag = fresh_tag();
+    switch_to(0, TYPE_ORDERED, tag);
+    switch_to(13, TYPE_ATOMIC, tag);
+    send(26, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{26}, 30);
+    switch_to(39, TYPE_ORDERED, tag);
+    release_work(13);
+    wait_done(26);
+    send(39, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{39}, 30);
+    release_work(0);
+    wait_done(39);
+
+    tag = fresh_tag();
+    send(1, OP_SWITCH, TYPE_ORDERED, tag);
+    send(14, OP_SWITCH, TYPE_ATOMIC, tag);
+    wait_idle();
+    send(14, OP_SWITCH, TYPE_ORDERED, tag);
+    send(1, OP_SWITCH, TYPE_ATOMIC, tag);
+    wait_idle();
+    settle();
+  endtask
+
+  // four joins for one bank in one cycle, and a leave against a join
+  task flows_bank_conflicts();
+    int across[$];
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    logic [31:0] tags[$];
+    bit set_used [int];
+    logic [31:0] tag;
+    across = '{0, 12, 24, 36};
+    core_reset();
+    give_untagged('{0, 12, 24, 36, 13});
+    while (tags.size() < 4) begin
+      tag = fresh_tag(2);
+      if (!set_used.exists(tag_set(tag))) begin
+        set_used[tag_set(tag)] = 1;
+        tags.push_back(tag);
+      end
+    end
+    read_counter(CNT_BANK_CONFLICTS, count_before);
+    foreach (across[i]) begin
+      send(across[i], OP_SWITCH, TYPE_ATOMIC, tags[i]);
+    end
+    wait_idle();
+    expect_same_edge(across, "four joins for one bank");
+    expect_order(across, "joins that lost their bank");
+    foreach (across[i]) begin
+      $display("latency %-30s core %2d: %0d cycles", "bank conflict", across[i], model.last_latency[across[i]]);
+    end
+    settle();
+    read_counter(CNT_BANK_CONFLICTS, count_after);
+    if (counter_delta(count_before, count_after) != 6) begin
+      fail($sformatf("BANK_CONFLICTS counted %0d for four joins of one bank, expected 6", counter_delta(count_before, count_after)));
+    end
+
+    read_counter(CNT_BANK_CONFLICTS, count_before);
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    send(13, OP_SWITCH, TYPE_ATOMIC, fresh_tag(2));
+    wait_idle();
+    expect_same_edge('{0, 13}, "a leave and a join for one bank");
+    settle();
+    read_counter(CNT_BANK_CONFLICTS, count_after);
+    if (counter_delta(count_before, count_after) != 1) begin
+      fail($sformatf("BANK_CONFLICTS counted %0d for a leave and a join of one bank, expected 1", counter_delta(count_before, count_after)));
+    end
+  endtask
+
+  task test_flows();
+    if (wanted("flows_forwarding")) begin
+      flows_forwarding();
+    end
+    if (wanted("flows_waiters")) begin
+      flows_waiters();
+    end
+    if (wanted("flows_leave_behind_join")) begin
+      flows_leave_behind_join();
+    end
+    if (wanted("flows_busy_bank")) begin
+      flows_busy_bank();
+    end
+    if (wanted("flows_early_promotion")) begin
+      flows_early_promotion();
+    end
+    if (wanted("flows_two_types")) begin
+      flows_two_types();
+    end
+    if (wanted("flows_bank_conflicts")) begin
+      flows_bank_conflicts();
+    end
+  endtask
+
+  // five flows for one set, and the way queue
+  task ways_full_set();
+    logic [31:0] tags[$];
+    logic [31:0] ordered_tag;
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    core_reset();
+    give_untagged('{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    tags_in_set(1, 17, 5, tags);
+    for (int i = 0; i < 4; i++) begin
+      switch_to(i, TYPE_ATOMIC, tags[i]);
+    end
+    ordered_tag = fresh_tag(2);
+    switch_to(7, TYPE_ORDERED, ordered_tag);
+    read_counter(CNT_FULL_SETS, count_before);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
+    send(4, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+    expect_waiting('{4}, 60);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0002, 16'h0002);
+    send(5, OP_SWITCH, TYPE_ATOMIC, fresh_tag(3));
+    expect_waiting('{4, 5}, 60);
+    switch_to(6, TYPE_ORDERED, ordered_tag);
+    send(8, OP_SWITCH, TYPE_ATOMIC, tags[1]);
+    expect_waiting('{4, 5, 8}, 30);
+    release_work(0);
+    wait_done(4);
+    wait_done(5);
+    expect_order('{4, 5}, "way queue");
+    tick(20);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
+    read_counter(CNT_FULL_SETS, count_after);
+    $display("FULL_SETS counted %0d answers FULL", counter_delta(count_before, count_after));
+    if (counter_delta(count_before, count_after) < 2) begin
+      fail($sformatf("FULL_SETS counted %0d, expected at least 2", counter_delta(count_before, count_after)));
+    end
+    release_work(1);
+    wait_done(8);
+    settle();
+  endtask
+
+  // members of an ordered flow move together into a full set
+  task ways_ordered_through_full_set();
+    logic [31:0] tags[$];
+    logic [31:0] tag;
+    int line[$];
+    line = '{0, 1, 2};
+    core_reset();
+    give_untagged('{0, 1, 2, 12, 13, 14, 15});
+    tag = fresh_tag();
+    foreach (line[i]) begin
+      switch_to(line[i], TYPE_ORDERED, tag);
+    end
+    tags_in_set(3, 40, 5, tags);
+    for (int i = 0; i < 4; i++) begin
+      switch_to(12 + i, TYPE_ATOMIC, tags[i]);
+    end
+    send(2, OP_SWITCH, TYPE_ORDERED, tags[4]);
+    send(1, OP_SWITCH, TYPE_ORDERED, tags[4]);
+    send(0, OP_SWITCH, TYPE_ORDERED, tags[4]);
+    expect_waiting(line, 60);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0002, 16'h0002);
+    release_work(12);
+    wait_idle();
+    expect_order(line, "ordered flow moved through a full set");
+    send(2, OP_SWITCH, TYPE_UNTAGGED);
+    send(1, OP_SWITCH, TYPE_UNTAGGED);
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    wait_idle();
+    expect_order(line, "ordered flow that came through a full set");
+    settle();
+  endtask
+
+  // wake-ups while the scoreboard is full
+  task ways_scoreboard_full();
+    int cores[$];
+    int members[$];
+    int holders[$];
+    int others[$];
+    bit taken [int];
+    logic [31:0] tags[$];
+    logic [31:0] tag;
+    int low_before;
+    void'(all_cores(cores));
+    members = '{0, 12, 24, 36, 1, 13, 25, 37, 2, 14};
+    holders = '{3, 15, 27, 39};
+    core_reset();
+    give_untagged(cores);
+    tag = fresh_tag();
+    foreach (members[i]) begin
+      switch_to(members[i], TYPE_ORDERED, tag);
+      taken[members[i]] = 1;
+    end
+    tags_in_set(2, 99, 5, tags);
+    foreach (holders[i]) begin
+      switch_to(holders[i], TYPE_ATOMIC, tags[i]);
+      taken[holders[i]] = 1;
+    end
+    send(4, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+    taken[4] = 1;
+    expect_waiting('{4}, 40);
+    for (int i = members.size() - 1; i >= 1; i--) begin
+      send(members[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+      tick();
+    end
+    begin
+      int parked[$];
+      parked = members;
+      void'(parked.pop_front());
+      expect_waiting(parked, 40);
+    end
+    foreach (cores[i]) begin
+      if (!taken.exists(cores[i])) begin
+        others.push_back(cores[i]);
+      end
+    end
+    low_before = ready_low_cycles;
+    send(members[0], OP_SWITCH, TYPE_UNTAGGED);
+    send(holders[0], OP_RELEASE);
+    foreach (others[i]) begin
+      send(others[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    end
+    wait_idle(4000);
+    $display("scoreboard test: %0d requests in the burst, request ports not ready in %0d port-cycles",
+             others.size() + 2, ready_low_cycles - low_before);
+    settle();
+  endtask
+
+  task test_ways();
+    if (wanted("ways_full_set")) begin
+      ways_full_set();
+    end
+    if (wanted("ways_ordered_through_full_set")) begin
+      ways_ordered_through_full_set();
+    end
+    if (wanted("ways_scoreboard_full")) begin
+      ways_scoreboard_full();
+    end
+  endtask
+
+  // GET_WORK in one cycle from four ports
+  task work_port_order();
+    int across[$];
+    logic [14:0] handles[$];
+    logic [14:0] handle;
+    logic [31:0] ordered_tag;
+    across = '{0, 12, 24, 36};
+    core_reset();
+    ordered_tag = fresh_tag();
+    add_work(0, TYPE_ORDERED, ordered_tag, handle);
+    handles.push_back(handle);
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    handles.push_back(handle);
+    add_work(0, TYPE_UNTAGGED, fresh_tag(), handle);
+    handles.push_back(handle);
+    add_work(0, TYPE_ORDERED, ordered_tag, handle);
+    handles.push_back(handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    foreach (across[i]) begin
+      send(across[i], OP_GET_WORK);
+    end
+    wait_idle();
+    expect_same_edge(across, "four GET_WORK in one cycle");
+    foreach (across[i]) begin
+      expect_handle(across[i], handles[i]);
+    end
+    settle();
+    check_free();
+    for (int i = 3; i >= 0; i--) begin
+      send(across[i], OP_RELEASE);
+    end
+    wait_idle();
+    expect_order('{0, 36}, "releases of an ordered flow");
+    settle();
+    check_free();
+  endtask
+
+  // lowest non-empty group of the mask
+  task work_masks();
+    logic [14:0] handles[6];
+    logic [47:0] word;
+    int groups[6];
+    int expected[6];
+    groups = '{0, 2, 13, 1, 15, 2};
+    expected = '{3, 1, 5, 2, 4, 0};
+    core_reset();
+    set_mask(5, 16'ha006);
+    check_mask(5);
+    check_mask(6);
+    foreach (groups[i]) begin
+      add_work(groups[i], i % 2 == 0 ? TYPE_UNTAGGED : TYPE_ATOMIC, fresh_tag(), handles[i]);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    for (int i = 0; i < 5; i++) begin
+      request(5, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+      expect_handle(5, handles[expected[i]]);
+    end
+    request(5, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+    if (word[39:38] != STATUS_NO_WORK) begin
+      fail("GET_WORK with work only outside the mask not answered NO_WORK");
+    end
+    request(6, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+    expect_handle(6, handles[0]);
+    release_work(6);
+    settle();
+    check_free();
+  endtask
+
+  // added work for two ordered flows, interleaved in one group
+  task work_interleaved();
+    int line[$];
+    logic [1:0] kinds[$];
+    logic [31:0] tags[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    line = '{0, 12, 24, 36, 1, 13};
+    core_reset();
+    first = fresh_tag();
+    second = fresh_tag();
+    foreach (line[i]) begin
+      kinds.push_back(TYPE_ORDERED);
+      tags.push_back(i % 2 == 0 ? first : second);
+    end
+    give_work(line, kinds, tags);
+    for (int i = 5; i >= 0; i--) begin
+      send(line[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+      tick();
+    end
+    wait_idle();
+    expect_order('{0, 24, 1}, "first ordered flow from added work");
+    expect_order('{12, 36, 13}, "second ordered flow from added work");
+    settle();
+  endtask
+
+  // GET_WORK from cores that hold atomic and ordered work
+  task work_from_flows();
+    logic [14:0] handle;
+    logic [31:0] tag;
+    core_reset();
+    tag = fresh_tag();
+    give_work('{0}, '{TYPE_ATOMIC}, '{tag});
+    give_untagged('{12});
+    send(12, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{12}, 30);
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(0, OP_GET_WORK);
+    wait_done(0);
+    expect_handle(0, handle);
+    wait_done(12);
+
+    tag = fresh_tag();
+    give_work('{24, 36}, '{TYPE_ORDERED, TYPE_ORDERED}, '{tag, tag});
+    add_work(0, TYPE_ORDERED, fresh_tag(), handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(36, OP_GET_WORK);
+    expect_waiting('{36}, 40);
+    switch_to(24, TYPE_UNTAGGED, 32'd0);
+    wait_done(36);
+    expect_handle(36, handle);
+    settle();
+    check_free();
+  endtask
+
+  // visibility of added work, and malformed work-adds
+  task work_adds();
+    logic [14:0] handle;
+    logic [63:0] word;
+    core_reset();
+    give_untagged('{7});
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    tick(ADD_VISIBLE_CYCLES);
+    send(7, OP_GET_WORK);
+    wait_done(7);
+    expect_handle(7, handle);
+
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    send(8, OP_GET_WORK);
+    wait_idle();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(9, OP_GET_WORK);
+    wait_idle();
+
+    word = add_word(0, 2'd3, fresh_tag(), next_handle);
+    add_queue.push_back(word);
+    word = add_word(1, TYPE_ATOMIC, fresh_tag(), next_handle);
+    word[34] = 1'b1;
+    add_queue.push_back(word);
+    word = add_word(0, TYPE_ORDERED, fresh_tag(), next_handle);
+    word[44] = 1'b1;
+    add_queue.push_back(word);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(10, OP_GET_WORK);
+    wait_idle();
+    if (model.last_grant[10][39:38] != STATUS_NO_WORK) begin
+      fail("a malformed work-add was handed out");
+    end
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  // all descriptors in use, and GET_WORK from a core that holds work
+  task work_exhaustion();
+    int cores[$];
+    logic [14:0] first;
+    logic [14:0] handle;
+    logic [47:0] word;
+    core_reset();
+    void'(all_cores(cores));
+    give_untagged(cores);
+    add_work(0, TYPE_UNTAGGED, 32'd0, first);
+    for (int i = 1; i < DESCRIPTORS - CORES; i++) begin
+      add_work(0, TYPE_UNTAGGED, 32'd0, handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_free();
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    tick(100);
+    if (add_queue.size() == 0) begin
+      fail("work-add taken with no descriptor free");
+    end
+    if (vif.add_ready !== 1'b0) begin
+      fail("add_ready is high with no descriptor free");
+    end
+    send(0, OP_GET_WORK);
+    wait_done(0);
+    expect_handle(0, first);
+    wait_adds(60);
+    settle();
+    check_free();
+
+    core_reset();
+    give_untagged('{0});
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_free();
+    request(0, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+    expect_handle(0, handle);
+    settle();
+    check_free();
+    request(0, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+    if (word[39:38] != STATUS_NO_WORK) begin
+      fail("GET_WORK with no work left not answered NO_WORK");
+    end
+    settle();
+    check_free();
+    request(0, OP_RELEASE, TYPE_ORDERED, 32'd0, word);
+    settle();
+    check_free();
+  endtask
+
+  // a group-mask write from the ring meets GET_WORK of that core
+  task work_mask_race();
+    int line[$];
+    logic [14:0] handle;
+    line = '{0, 1, 2, 3, 4, 5, 6, 7};
+    core_reset();
+    give_untagged(line);
+    for (int i = 0; i < 12; i++) begin
+      add_work(0, TYPE_UNTAGGED, 32'd0, handle);
+      add_work(3, TYPE_ATOMIC, fresh_tag(), handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    foreach (line[i]) begin
+      fork
+        set_mask(line[i], 16'h0008);
+        begin
+          tick(2 + 6 * i);
+          send(line[i], OP_GET_WORK);
+        end
+      join
+      wait_idle();
+    end
+    foreach (line[i]) begin
+      check_mask(line[i]);
+    end
+    foreach (line[i]) begin
+      send(line[i], OP_GET_WORK);
+    end
+    wait_idle();
+    foreach (line[i]) begin
+      if (model.last_grant[line[i]][11:8] != 4'd3 || model.last_grant[line[i]][39:38] != STATUS_OK) begin
+        fail($sformatf("core %0d GET_WORK after its mask write granted %012h", line[i], model.last_grant[line[i]]));
+      end
+    end
+    settle();
+  endtask
+
+  task test_work();
+    if (wanted("work_port_order")) begin
+      work_port_order();
+    end
+    if (wanted("work_masks")) begin
+      work_masks();
+    end
+    if (wanted("work_interleaved")) begin
+      work_interleaved();
+    end
+    if (wanted("work_from_flows")) begin
+      work_from_flows();
+    end
+    if (wanted("work_adds")) begin
+      work_adds();
+    end
+    if (wanted("work_exhaustion")) begin
+      work_exhaustion();
+    end
+    if (wanted("work_mask_race")) begin
+      work_mask_race();
+    end
+  endtask
+
+  // every register of both nodes
+  task ring_registers();
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    int bad_config[$];
+    int bad_counters[$];
+    int nodes[$];
+    bad_config = '{8'h43, 8'h7f, 8'h80, 8'hff};
+    bad_counters = '{8'h0c, 8'h3f, 8'h40, 8'hff};
+    nodes = '{2, 3, 15};
+    core_reset();
+    for (int i = 0; i < MASK_WORDS; i++) begin
+      check_mask(i);
+    end
+    for (int i = 0; i < MASK_WORDS; i++) begin
+      set_mask(i, 16'(i * 16'h0421 + 16'h1357));
+    end
+    for (int i = 0; i < MASK_WORDS; i++) begin
+      check_mask(i);
+    end
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h000f);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h000f, 16'h000f);
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0000);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0003);
+    ring_write(NODE_CONFIG, REG_STATUS, 16'h0003);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0003);
+    check_free();
+    ring_write(NODE_CONFIG, REG_FREE_DESCRIPTORS, 16'h0123);
+    check_free();
+    check_counters();
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_counter(k, value);
+      if (k > CNT_ADD_DROPS && value != 16'd0) begin
+        fail($sformatf("counter %0d reads %0d after a core reset", k, value));
+      end
+    end
+    foreach (bad_config[i]) begin
+      ring_read(NODE_CONFIG, bad_config[i], value, RING_BAD_ADDRESS);
+      if (value != 16'd0) begin
+        fail($sformatf("BAD_ADDRESS read of node 0 address %02h returned %04h", bad_config[i], value));
+      end
+    end
+    ring_access(1'b1, NODE_CONFIG, 8'h43, 16'h7777, outcome, status, value);
+    if (outcome != RING_ANSWERED || status != RING_BAD_ADDRESS) begin
+      fail("write to node 0 address 43 not answered BAD_ADDRESS");
+    end
+    foreach (bad_counters[i]) begin
+      ring_read(NODE_COUNTERS, bad_counters[i], value, RING_BAD_ADDRESS);
+      if (value != 16'd0) begin
+        fail($sformatf("BAD_ADDRESS read of node 1 address %02h returned %04h", bad_counters[i], value));
+      end
+    end
+    ring_access(1'b1, NODE_COUNTERS, 8'h0c, 16'h7777, outcome, status, value);
+    if (outcome != RING_ANSWERED || status != RING_BAD_ADDRESS) begin
+      fail("write to node 1 address 0c not answered BAD_ADDRESS");
+    end
+    foreach (nodes[i]) begin
+      ring_access(1'b0, nodes[i], 8'h01, 16'h0000, outcome, status, value);
+      if (outcome != RING_PASSED) begin
+        fail($sformatf("read of node %0d did not pass through unanswered", nodes[i]));
+      end
+      ring_access(1'b1, nodes[i], 8'h40, 16'hbeef, outcome, status, value);
+      if (outcome != RING_PASSED) begin
+        fail($sformatf("write of node %0d did not pass through unanswered", nodes[i]));
+      end
+    end
+  endtask
+
+  // counters after known activity, and clearing by a write
+  task ring_counters();
+    logic [15:0] value;
+    logic [63:0] word;
+    logic [31:0] tag;
+    logic [14:0] handle;
+    core_reset();
+    give_untagged('{0, 12});
+    tag = fresh_tag();
+    switch_to(0, TYPE_ATOMIC, tag);
+    send(24, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    send(25, OP_RELEASE);
+    send(26, OP_GET_WORK);
+    word = add_word(0, 2'd3, fresh_tag(), next_handle);
+    add_queue.push_back(word);
+    push_request(1, {2'd0, 6'd13, 22'd0, 2'd0, 32'd0});
+    push_request(2, request_word(50, OP_SWITCH, TYPE_ATOMIC, fresh_tag()));
+    send(12, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{12}, 30);
+    send(12, OP_RELEASE);
+    tick(20);
+    release_work(0);
+    wait_done(12);
+    release_work(12);
+    settle();
+    check_counters();
+    read_counter(CNT_PROMOTES, value);
+    if (value != 16'd1) begin
+      fail($sformatf("PROMOTES reads %0d, expected 1", value));
+    end
+    read_counter(CNT_FULL_SETS, value);
+    if (value != 16'd0) begin
+      fail($sformatf("FULL_SETS reads %0d with no full set", value));
+    end
+    read_counter(CNT_PARITY_ERRORS, value);
+    if (value != 16'd0) begin
+      fail($sformatf("PARITY_ERRORS reads %0d with no error", value));
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      ring_write(NODE_COUNTERS, k, 16'h5a5a);
+      check_register(NODE_COUNTERS, k, 16'h0000);
+      if (k <= CNT_ADD_DROPS) begin
+        model.counter[k] = 0;
+      end
+    end
+    check_counters();
+  endtask
+
+  task expect_parity_errors(int expected);
+    logic [15:0] value;
+    read_counter(CNT_PARITY_ERRORS, value);
+    if (value != 16'(expected)) begin
+      fail($sformatf("PARITY_ERRORS reads %0d, expected %0d", value, expected));
+    end
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0001, 16'h0001);
+    ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0001);
+  endtask
+
+  task expect_status(int core, logic [1:0] status, string what);
+    if (model.last_grant[core][39:38] != status) begin
+      fail($sformatf("%s: core %0d granted with status %0d, expected %0d", what, core, model.last_grant[core][39:38], status));
+    end
+  endtask
+
+  // parity errors injected through CONTROL
+  task ring_parity();
+    logic [31:0] tag;
+    logic [14:0] handle;
+    core_reset();
+    give_untagged('{0, 12, 24, 5});
+
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0001, 16'h000f);
+    switch_to(0, TYPE_ATOMIC, fresh_tag());
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    model.parity_allowed = 1;
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(0);
+    model.parity_allowed = 0;
+    expect_status(0, STATUS_PARITY, "flow entry");
+    settle();
+    expect_parity_errors(1);
+
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0002);
+    add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    model.parity_allowed = 1;
+    send(24, OP_GET_WORK);
+    wait_done(24);
+    model.parity_allowed = 0;
+    expect_status(24, STATUS_PARITY, "descriptor payload");
+    if (model.last_grant[24][26:12] != handle) begin
+      fail("work with a payload parity error not handed out as stored");
+    end
+    settle();
+    expect_parity_errors(2);
+
+    tag = fresh_tag();
+    switch_to(0, TYPE_ATOMIC, tag);
+    send(12, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0004);
+    send(5, OP_SWITCH, TYPE_ATOMIC, tag);
+    tick(20);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    model.parity_allowed = 1;
+    send(0, OP_RELEASE);
+    wait_done(0);
+    wait_done(12);
+    model.parity_allowed = 0;
+    expect_status(0, STATUS_PARITY, "descriptor link");
+    expect_status(12, STATUS_OK, "promoted behind a link error");
+    tick(20);
+    expect_parity_errors(3);
+    release_work(12);
+    wait_done(5);
+    release_work(5);
+
+    release_work(24);
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0008);
+    add_work(0, TYPE_UNTAGGED, 32'd0, handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(24, OP_GET_WORK);
+    wait_done(24);
+    expect_status(24, STATUS_OK, "held-descriptor write");
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    add_work(0, TYPE_UNTAGGED, 32'd0, handle);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    model.parity_allowed = 1;
+    send(24, OP_GET_WORK);
+    wait_done(24);
+    model.parity_allowed = 0;
+    expect_status(24, STATUS_PARITY, "context word");
+    settle();
+    expect_parity_errors(4);
+  endtask
+
+  task test_ring();
+    if (wanted("ring_registers")) begin
+      ring_registers();
+    end
+    if (wanted("ring_counters")) begin
+      ring_counters();
+    end
+    if (wanted("ring_parity")) begin
+      ring_parity();
+    end
+  endtask
+
+  // a core reset in mid-traffic with a ring access in flight
+  task resets_core();
+    int cores[$];
+    logic [1:0] kinds[$];
+    logic [31:0] tags[$];
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    longint first_ready;
+    int tries;
+    void'(all_cores(cores));
+    foreach (cores[i]) begin
+      kinds.push_back(TYPE_ATOMIC);
+      tags.push_back(fresh_tag());
+    end
+    give_work(cores, kinds, tags);
+    traffic = TRAFFIC_WORKLOAD;
+    workload_switches = 1;
+    foreach (cores[i]) begin
+      send(cores[i], OP_SWITCH, TYPE_ATOMIC, random32());
+    end
+    tick(300);
+    fork
+      begin
+        ring_access(1'b0, NODE_COUNTERS, CNT_SWITCH_GRANTS, 16'd0, outcome, status, value);
+      end
+      begin
+        while (!ring_sent) begin
+          @(posedge vif.ring_clk);
+        end
+        repeat (2) @(posedge vif.ring_clk);
+        assert_core_reset();
+      end
+    join
+    $display("ring access across the core reset answered with status %0d", status);
+    if (outcome != RING_ANSWERED) begin
+      fail("ring access in flight across the core reset not answered");
+    end else if (status != RING_OK && status != RING_NOT_READY) begin
+      fail($sformatf("ring access in flight across the core reset answered status %0d", status));
+    end
+    tick(RESET_SETTLE + 4);
+    ring_read(NODE_CONFIG, 0, value, RING_NOT_READY);
+
+    add_queue.push_back(add_word(0, TYPE_ATOMIC, fresh_tag(), next_handle));
+    next_handle++;
+    send(0, OP_GET_WORK);
+    send(12, OP_RELEASE);
+    send(24, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    send(36, OP_GET_WORK);
+    tick(4);
+    release_core_reset();
+    ring_read(NODE_CONFIG, 0, value, RING_NOT_READY);
+    while (vif.req_ready[0] !== 1'b1) begin
+      @(posedge vif.clk);
+    end
+    first_ready = cycle + 1;
+    tries = 0;
+    forever begin
+      ring_access(1'b0, NODE_CONFIG, 0, 16'd0, outcome, status, value);
+      tries++;
+      if (outcome == RING_ANSWERED && status == RING_OK) begin
+        break;
+      end
+      if (outcome != RING_ANSWERED || status != RING_NOT_READY || tries > 2) begin
+        fail($sformatf("ring access after the core reset: outcome %0d status %0d on try %0d", outcome, status, tries));
+        break;
+      end
+    end
+    $display("ring answered OK on try %0d after the core domain became ready", tries);
+    if (value != RESET_GROUP_MASK) begin
+      fail($sformatf("group mask 0 reads %04h after the core reset", value));
+    end
+    wait_idle();
+    expect_same_edge('{0, 12, 24, 36}, "requests held through the core reset");
+    if (accept_edge[0] != first_ready) begin
+      fail($sformatf("request accepted at edge %0d, first ready edge %0d", accept_edge[0], first_ready));
+    end
+    tick(ADD_VISIBLE_CYCLES + 2);
+    send(1, OP_GET_WORK);
+    wait_idle();
+    settle();
+    for (int i = 0; i < MASK_WORDS; i++) begin
+      check_mask(i);
+    end
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0003);
+    check_free();
+    check_counters();
+    for (int k = CNT_FULL_SETS; k < COUNTERS; k++) begin
+      check_register(NODE_COUNTERS, k, 16'h0000);
+    end
+  endtask
+
+  // a ring reset in mid-traffic with a ring write in flight
+  task resets_ring();
+    int cores[$];
+    logic [1:0] kinds[$];
+    logic [31:0] tags[$];
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    void'(all_cores(cores));
+    foreach (cores[i]) begin
+      kinds.push_back(TYPE_ATOMIC);
+      tags.push_back(fresh_tag());
+    end
+    core_reset();
+    give_work(cores, kinds, tags);
+    traffic = TRAFFIC_WORKLOAD;
+    workload_switches = 1;
+    foreach (cores[i]) begin
+      send(cores[i], OP_SWITCH, TYPE_ATOMIC, random32());
+    end
+    tick(200);
+    fork
+      begin
+        ring_access(1'b1, NODE_CONFIG, 40, 16'h0003, outcome, status, value);
+      end
+      begin
+        while (!ring_sent) begin
+          @(posedge vif.ring_clk);
+        end
+        @(posedge vif.ring_clk);
+        assert_ring_reset();
+      end
+    join
+    if (outcome != RING_SILENT) begin
+      fail("ring access in flight across the ring reset was answered");
+    end
+    repeat (6) @(posedge vif.ring_clk);
+    release_ring_reset(3);
+    check_mask(40);
+    $display("group mask 40 after the ring reset: %04h", model.mask_new[40]);
+    tick(200);
+    workload_switches = 0;
+    wait_idle();
+    traffic = TRAFFIC_NONE;
+    settle();
+    check_counters();
+
+    ring_reset(6, 1);
+    ring_access(1'b0, NODE_CONFIG, 0, 16'd0, outcome, status, value);
+    if (outcome != RING_SILENT) begin
+      fail("flits before the fourth ring_clk edge after the ring reset were taken");
+    end
+    ring_drive_from = 0;
+    check_mask(0);
+    send(2, OP_GET_WORK);
+    wait_idle();
+    settle();
+    check_counters();
+  endtask
+
+  task test_resets();
+    if (wanted("resets_core")) begin
+      resets_core();
+    end
+    if (wanted("resets_ring")) begin
+      resets_ring();
+    end
+  endtask
+
+  // malformed requests are dropped and counted
+  task errors_malformed();
+    logic [63:0] word;
+    int watched[$];
+    int count_before[$];
+    watched = '{0, 12, 13, 1};
+    core_reset();
+    give_untagged('{0, 12, 1});
+    foreach (watched[i]) begin
+      count_before.push_back(model.grants_of[watched[i]]);
+    end
+    push_request(0, {2'd0, 6'd0, 22'd0, 2'd1, 32'h1234});
+    push_request(0, request_word(0, OP_SWITCH, 2'd3, 32'd5));
+    word = request_word(0, OP_GET_WORK);
+    word[34] = 1'b1;
+    push_request(0, word);
+    word = request_word(0, OP_RELEASE);
+    word[55] = 1'b1;
+    push_request(0, word);
+    push_request(0, request_word(48, OP_SWITCH, TYPE_ATOMIC, 32'd7));
+    push_request(3, request_word(63, OP_GET_WORK));
+    push_request(0, request_word(13, OP_SWITCH, TYPE_ATOMIC, 32'd9));
+    push_request(1, request_word(0, OP_RELEASE));
+    tick(60);
+    foreach (watched[i]) begin
+      if (model.grants_of[watched[i]] != count_before[i]) begin
+        fail($sformatf("core %0d granted after malformed requests", watched[i]));
+      end
+    end
+    push_request(0, request_word(1, OP_GET_WORK, 2'd3, 32'hffff_ffff));
+    push_request(0, request_word(0, OP_RELEASE, 2'd3, 32'hdead_beef));
+    wait_idle();
+    switch_to(12, TYPE_ATOMIC, fresh_tag());
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  // a second request from a core whose request waits
+  task errors_busy();
+    logic [31:0] tag;
+    int count_before;
+    core_reset();
+    give_untagged('{1, 24, 2, 25, 3});
+    tag = fresh_tag();
+    switch_to(24, TYPE_ATOMIC, tag);
+    send(1, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{1}, 30);
+    count_before = model.grants_of[1];
+    send(1, OP_RELEASE);
+    tick(30);
+    send(1, OP_GET_WORK);
+    tick(30);
+    send(1, OP_SWITCH, TYPE_ORDERED, fresh_tag());
+    tick(30);
+    check_free();
+    check_counters();
+    release_work(24);
+    wait_done(1);
+    tick(60);
+    if (model.grants_of[1] != count_before + 1 || model.last_grant[1][41:40] != OP_SWITCH) begin
+      fail("parked core not granted exactly once for its first request");
+    end
+
+    tag = fresh_tag();
+    switch_to(25, TYPE_ORDERED, tag);
+    switch_to(2, TYPE_ORDERED, tag);
+    send(2, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{2}, 30);
+    count_before = model.grants_of[2];
+    send(2, OP_RELEASE);
+    tick(30);
+    release_work(25);
+    wait_done(2);
+    tick(60);
+    if (model.grants_of[2] != count_before + 1 || model.last_grant[2][41:40] != OP_SWITCH) begin
+      fail("core parked behind an ordered holder not granted exactly once");
+    end
+
+    send(3, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    send(3, OP_RELEASE);
+    wait_idle();
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  task test_errors();
+    if (wanted("errors_malformed")) begin
+      errors_malformed();
+    end
+    if (wanted("errors_busy")) begin
+      errors_busy();
+    end
+  endtask
+
+  function bit wanted(string name);
+    return part_name == "" || part_name == name;
+  endfunction
+
+  // random traffic checked by the model
+  task random_ring_traffic();
+    int core;
+    while (traffic == TRAFFIC_RANDOM) begin
+      tick(150 + random_below(300));
+      if (traffic != TRAFFIC_RANDOM) begin
+        break;
+      end
+      core = random_below(CORES);
+      if (random_below(3) == 0) begin
+        check_mask(core);
+      end else begin
+        set_mask(core, 16'(1 + random_below(15)));
+      end
+    end
+  endtask
+
+  task test_random(int seed, int length);
+    logic [31:0] tag;
+    bit place_used [int];
+    int waited;
+    random_wide = seed % 2;
+    traffic_issue_percent = 20 + (seed * 7) % 40;
+    if (random_wide != 0) begin
+      while (pool_tag.size() < 16) begin
+        tag = fresh_tag();
+        if (!place_used.exists(int'(hash_index(tag)))) begin
+          place_used[int'(hash_index(tag))] = 1;
+          pool_tag.push_back(tag);
+          pool_kind.push_back(2'(random_below(2)));
+        end
+      end
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        logic [31:0] tags[$];
+        tags_in_set(random_below(BANKS), random_below(128), 3, tags);
+        foreach (tags[i]) begin
+          pool_tag.push_back(tags[i]);
+          pool_kind.push_back(TYPE_ATOMIC);
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        pool_tag.push_back(fresh_tag());
+        pool_kind.push_back(TYPE_ORDERED);
+      end
+    end
+    $display("random traffic: seed %0d, %s pool of %0d tags, issue rate %0d%%", seed,
+             random_wide != 0 ? "sparse" : "crowded", pool_tag.size(), traffic_issue_percent);
+    for (int i = 0; i < 8; i++) begin
+      set_mask(random_below(CORES), 16'(1 + random_below(15)));
+    end
+    random_edge_limit = cycle + length;
+    traffic = TRAFFIC_RANDOM;
+    fork
+      random_ring_traffic();
+    join_none
+    while (traffic == TRAFFIC_RANDOM) begin
+      tick(50);
+    end
+    waited = 0;
+    while (model.pending_count() != 0 || !ports_idle() || holders() != 0) begin
+      tick();
+      waited++;
+      if (waited > 6000) begin
+        fail("random traffic did not drain");
+        report_pending();
+        break;
+      end
+    end
+    traffic = TRAFFIC_NONE;
+    while (ring_lock) begin
+      tick();
+    end
+    settle();
+    $display("random traffic: %0d grants, %0d ready-list entries left", model.grants_total, model.items.size());
+    check_counters();
+    check_free();
+    check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0003);
+  endtask
+
+  function int holders();
+    int total;
+    total = 0;
+    for (int c = 0; c < CORES; c++) begin
+      total += model.holds[c];
+    end
+    return total;
+  endfunction
+
+  function void finish_run();
+    int total;
+    total = errors + model.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endfunction
+
+  function new(virtual tss_tb_if bus);
+    vif = bus;
+    errors = 0;
+    cycle = 0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    part_name = "";
+    void'($value$plusargs("part=%s", part_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    void'(random32());
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    next_handle = '0;
+    latency_max = 0;
+    ready_low_cycles = 0;
+    traffic = TRAFFIC_NONE;
+    workload_switches = 0;
+    ring_checking = 0;
+    ring_waiting = 0;
+    ring_lock = 0;
+    ring_sent = 0;
+    ring_have_header = 0;
+    ring_mask_word = -1;
+    ring_drive_from = 3;
+    ring_since_release = 0;
+    ring_reset_edges = 0;
+    ring_in_reset = 1;
+    core_phase = PHASE_RESET;
+    reset_edge = 0;
+    last_add_edge = 0;
+    random_edge_limit = 0;
+    for (int c = 0; c < CORES; c++) begin
+      accept_edge[c] = -1;
+    end
+    clear_traffic();
+  endfunction
+
+  task run();
+    vif.ring_in_valid = 1'b0;
+    vif.ring_in_data = 16'd0;
+    vif.add_valid = 1'b0;
+    vif.add_data = 64'd0;
+    vif.req_valid = '0;
+    vif.req_data = '0;
+    vif.rst_n = 1'b0;
+    vif.ring_rst_n = 1'b0;
+    repeat (8) @(posedge vif.ring_clk);
+    release_ring_reset(0);
+    ring_checking = 1;
+    tick(4);
+    release_core_reset();
+    wait_ready();
+    tick(4);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "flows": test_flows();
+      "ways": test_ways();
+      "work": test_work();
+      "ring": test_ring();
+      "resets": test_resets();
+      "errors": test_errors();
+      "random": test_random(seed, 8000);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    settle();
+    finish_run();
+  endtask
+
+endclass
+
+endpackage
