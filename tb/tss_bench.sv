@@ -1433,58 +1433,67 @@ class tss_bench;
     settle();
   endtask
 
-  // wake-ups while the scoreboard is full
+  // wake-ups while the scoreboard is full: joins and leaves of one ordered
+  // flow alternate in the burst, so that each waits for the one before it
+  // and the entries stay taken while promotions arrive
   task ways_scoreboard_full();
-    int cores[$];
     int members[$];
+    int joiners[$];
     int holders[$];
-    int others[$];
-    bit taken [int];
+    int port_order[PORTS][$];
     logic [31:0] tags[$];
     logic [31:0] tag;
     int low_before;
-    void'(all_cores(cores));
-    members = '{0, 12, 24, 36, 1, 13, 25, 37, 2, 14};
-    holders = '{3, 15, 27, 39};
+    int queued_core;
     core_reset();
-    give_untagged(cores);
+    for (int c = 0; c < CORES; c++) begin
+      if (c % 12 < 5) begin
+        members.push_back(c);
+      end else if (c % 12 < 11) begin
+        joiners.push_back(c);
+      end else begin
+        holders.push_back(c);
+      end
+    end
+    queued_core = 10;
+    give_untagged(members);
+    give_untagged(joiners);
+    give_untagged(holders);
     tag = fresh_tag();
     foreach (members[i]) begin
       switch_to(members[i], TYPE_ORDERED, tag);
-      taken[members[i]] = 1;
     end
     tags_in_set(2, 99, 5, tags);
     foreach (holders[i]) begin
       switch_to(holders[i], TYPE_ATOMIC, tags[i]);
-      taken[holders[i]] = 1;
     end
-    send(4, OP_SWITCH, TYPE_ATOMIC, tags[4]);
-    taken[4] = 1;
-    expect_waiting('{4}, 40);
-    for (int i = members.size() - 1; i >= 1; i--) begin
-      send(members[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
-      tick();
+    send(queued_core, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+    expect_waiting('{queued_core}, 40);
+    tick(20);
+    low_before = ready_low_cycles;
+    foreach (members[i]) begin
+      port_order[members[i] / 12].push_back(members[i]);
     end
-    begin
-      int parked[$];
-      parked = members;
-      void'(parked.pop_front());
-      expect_waiting(parked, 40);
-    end
-    foreach (cores[i]) begin
-      if (!taken.exists(cores[i])) begin
-        others.push_back(cores[i]);
+    for (int q = 0; q < PORTS; q++) begin
+      int next_joiner;
+      next_joiner = 0;
+      foreach (port_order[q][i]) begin
+        send(port_order[q][i], OP_SWITCH, TYPE_ORDERED, fresh_tag());
+        for (int j = 0; j < joiners.size(); j++) begin
+          if (joiners[j] / 12 == q && joiners[j] != queued_core && j >= next_joiner) begin
+            send(joiners[j], OP_SWITCH, TYPE_ORDERED, tag);
+            next_joiner = j + 1;
+            break;
+          end
+        end
       end
     end
-    low_before = ready_low_cycles;
-    send(members[0], OP_SWITCH, TYPE_UNTAGGED);
     send(holders[0], OP_RELEASE);
-    foreach (others[i]) begin
-      send(others[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    wait_idle(6000);
+    $display("scoreboard test: request ports not ready in %0d port-cycles", ready_low_cycles - low_before);
+    if (ready_low_cycles == low_before) begin
+      fail("the burst never filled the scoreboard");
     end
-    wait_idle(4000);
-    $display("scoreboard test: %0d requests in the burst, request ports not ready in %0d port-cycles",
-             others.size() + 2, ready_low_cycles - low_before);
     settle();
   endtask
 

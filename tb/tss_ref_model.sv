@@ -594,7 +594,7 @@ package tss_ref_model_pkg;
       return 1;
     endfunction
 
-    function bit selection_allowed(int core, int index);
+    function string selection_fault(int core, int index);
       int ahead;
       logic [15:0] masks[2];
       int group;
@@ -606,16 +606,19 @@ package tss_ref_model_pkg;
         end
       end
       if (ahead > other_selections(core, group)) begin
-        return 0;
+        return $sformatf("%0d older entries of the group are still in its ready list", ahead);
       end
       masks[0] = request_mask_a[core];
       masks[1] = request_mask_b[core];
       foreach (masks[m]) begin
         if (masks[m][group] && lower_groups_empty(core, masks[m], group)) begin
-          return 1;
+          return "";
         end
       end
-      return 0;
+      if (!masks[0][group] && !masks[1][group]) begin
+        return $sformatf("the group is outside the mask %04h", request_mask_a[core]);
+      end
+      return "a lower group of the mask had visible work";
     endfunction
 
     function bit no_work_allowed(int core);
@@ -753,8 +756,8 @@ package tss_ref_model_pkg;
         fail($sformatf("core %0d work grant type %0d, work has %0d", core, word[37:36], w.kind));
       end
       check_tag(core, w.kind, w.tag, word[7:0]);
-      if (!selection_allowed(core, index)) begin
-        fail($sformatf("core %0d took work handle %04h of group %0d out of order (mask %04h)", core, w.handle, w.group, request_mask_b[core]));
+      if (selection_fault(core, index) != "") begin
+        fail($sformatf("core %0d took work handle %04h of group %0d: %s", core, w.handle, w.group, selection_fault(core, index)));
       end
       check_unique_descriptor(core, word[35:27]);
       items.delete(index);
