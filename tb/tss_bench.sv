@@ -57,7 +57,9 @@ class tss_bench;
   int latency_count;
   bit latency_record;
   int traffic_issue_percent;
+  int add_groups;
   int ready_low_cycles;
+  int add_low_run;
   int random_wide;
   logic [31:0] pool_tag [$];
   logic [1:0] pool_kind [$];
@@ -278,7 +280,7 @@ class tss_bench;
     logic [31:0] tag;
     logic [63:0] word;
     random_flow(kind, tag);
-    word = add_word(random_below(4), kind, tag, next_handle);
+    word = add_word(random_below(add_groups), kind, tag, next_handle);
     next_handle++;
     case (random_below(40))
       0: word[33:32] = 2'd3;
@@ -361,6 +363,16 @@ class tss_bench;
           if (vif.req_ready[q] === 1'b0) begin
             ready_low_cycles++;
           end
+        end
+
+        // add_ready may fall for single cycles while descriptors are free
+        if (vif.add_ready === 1'b0 && model.free_descriptors() >= 2) begin
+          add_low_run++;
+          if (add_low_run == 2) begin
+            fail($sformatf("add_ready low for two cycles with %0d descriptors free", model.free_descriptors()));
+          end
+        end else begin
+          add_low_run = 0;
         end
       end
       grants_now = 0;
@@ -732,7 +744,7 @@ class tss_bench;
   endtask
 
   // hand out work through GET_WORK in list order; group 0 must be empty
-  task give_work(int cores[$], logic [1:0] kinds[$], logic [31:0] tags[$]);
+  task give_work(int cores[$], logic [1:0] kinds[$], logic [31:0] tags[$], int group = 0);
     logic [14:0] handles[$];
     logic [14:0] handle;
     foreach (cores[i]) begin
@@ -740,9 +752,11 @@ class tss_bench;
         send(cores[i], OP_RELEASE);
       end
     end
-    wait_idle();
     foreach (cores[i]) begin
-      add_work(0, kinds[i], tags[i], handle);
+      wait_done(cores[i]);
+    end
+    foreach (cores[i]) begin
+      add_work(group, kinds[i], tags[i], handle);
       handles.push_back(handle);
     end
     wait_adds();
@@ -751,20 +765,22 @@ class tss_bench;
       send(cores[i], OP_GET_WORK);
       tick();
     end
-    wait_idle();
+    foreach (cores[i]) begin
+      wait_done(cores[i]);
+    end
     foreach (cores[i]) begin
       expect_handle(cores[i], handles[i]);
     end
   endtask
 
-  task give_untagged(int cores[$]);
+  task give_untagged(int cores[$], int group = 0);
     logic [1:0] kinds[$];
     logic [31:0] tags[$];
     foreach (cores[i]) begin
       kinds.push_back(TYPE_UNTAGGED);
       tags.push_back(32'd0);
     end
-    give_work(cores, kinds, tags);
+    give_work(cores, kinds, tags, group);
   endtask
 
   function void clear_traffic();
@@ -1136,10 +1152,20 @@ class tss_bench;
     send(6, OP_SWITCH, TYPE_UNTAGGED);
     wait_idle();
     expect_order(members, "ordered flow left by its holder with parked members");
+
+    tag = fresh_tag();
+    switch_to(6, TYPE_ORDERED, tag);
+    switch_to(18, TYPE_ORDERED, tag);
+    switch_to(6, TYPE_ORDERED, tag);
+    send(6, OP_SWITCH, TYPE_UNTAGGED);
+    tick();
+    send(18, OP_SWITCH, TYPE_UNTAGGED);
+    wait_idle();
+    expect_order('{18, 6}, "ordered flow rejoined at its tail");
     settle();
     read_counter(CNT_PROMOTES, count_after);
-    if (counter_delta(count_before, count_after) != 3) begin
-      fail($sformatf("PROMOTES counted %0d promotions in an ordered flow, expected 3", counter_delta(count_before, count_after)));
+    if (counter_delta(count_before, count_after) != 5) begin
+      fail($sformatf("PROMOTES counted %0d promotions in ordered flows, expected 5", counter_delta(count_before, count_after)));
     end
   endtask
 
@@ -1240,25 +1266,59 @@ class tss_bench;
     settle();
   endtask
 
-  // a promotion that reaches a core before its request has parked
+  // a promotion that reaches a core before its request has parked: the
+  // switch out of a held atomic flow with a waiter keeps its entry for the
+  // promote pass, while the holder of its new flow leaves; random traffic
+  // on the other cores loads the banks and descriptor RAMs
   task flows_early_promotion();
+    int scenario[$];
     logic [31:0] old_tag;
     logic [31:0] new_tag;
-    for (int gap = 0; gap <= 6; gap++) begin
-      core_reset();
-      give_untagged('{0, 13, 26});
-      old_tag = fresh_tag(0);
-      new_tag = fresh_tag(1);
-      switch_to(0, TYPE_ATOMIC, old_tag);
-      switch_to(26, TYPE_ATOMIC, new_tag);
+    int waited;
+    scenario = '{0, 13, 26};
+    core_reset();
+    foreach (scenario[i]) begin
+      set_mask(scenario[i], 16'h8000);
+      frozen[scenario[i]]++;
+    end
+    random_wide = 1;
+    build_pool();
+    add_groups = 1;
+    traffic_issue_percent = 50;
+    random_edge_limit = 64'h7fff_ffff_ffff_ffff;
+    traffic = TRAFFIC_RANDOM;
+    for (int gap = 0; gap <= 8; gap++) begin
+      old_tag = fresh_tag();
+      new_tag = fresh_tag();
+      give_work('{0, 26, 13}, '{TYPE_ATOMIC, TYPE_ATOMIC, TYPE_UNTAGGED}, '{old_tag, new_tag, 32'd0}, 15);
       send(13, OP_SWITCH, TYPE_ATOMIC, old_tag);
       tick(20);
       send(0, OP_SWITCH, TYPE_ATOMIC, new_tag);
-      if (gap > 0) begin
-        tick(gap);
-      end
+      tick(gap);
       send(26, OP_RELEASE);
-      wait_idle();
+      foreach (scenario[i]) begin
+        wait_done(scenario[i]);
+      end
+      send(13, OP_RELEASE);
+      send(0, OP_RELEASE);
+      wait_done(13);
+      wait_done(0);
+    end
+    traffic = TRAFFIC_DRAIN;
+    waited = 0;
+    while (model.pending_count() != 0 || !ports_idle() || holders() != 0) begin
+      tick();
+      waited++;
+      if (waited > 3000) begin
+        fail("background traffic did not drain");
+        report_pending();
+        break;
+      end
+    end
+    traffic = TRAFFIC_NONE;
+    add_groups = 4;
+    foreach (scenario[i]) begin
+      frozen[scenario[i]]--;
     end
     settle();
   endtask
@@ -1849,6 +1909,8 @@ class tss_bench;
     if (outcome != RING_ANSWERED || status != RING_BAD_ADDRESS) begin
       fail("write to node 1 address 0c not answered BAD_ADDRESS");
     end
+    ring_lone_header();
+    check_register(NODE_CONFIG, REG_FREE_DESCRIPTORS, 16'(model.free_descriptors()));
     foreach (nodes[i]) begin
       ring_access(1'b0, nodes[i], 8'h01, 16'h0000, outcome, status, value);
       if (outcome != RING_PASSED) begin
@@ -1859,6 +1921,30 @@ class tss_bench;
         fail($sformatf("write of node %0d did not pass through unanswered", nodes[i]));
       end
     end
+  endtask
+
+  // a header flit with no data flit behind it is dropped
+  task ring_lone_header();
+    while (ring_lock) begin
+      @(posedge vif.ring_clk);
+    end
+    ring_lock = 1;
+    ring_waiting = 1;
+    ring_flits.push_back({1'b0, 1'b1, 2'b00, NODE_CONFIG, 8'h00});
+    ring_flits.push_back(16'h0000);
+    @(posedge vif.ring_clk);
+    while (ring_flits.size() != 1) begin
+      @(posedge vif.ring_clk);
+    end
+    ring_flits.delete();
+    repeat (RING_WAIT_LIMIT) @(posedge vif.ring_clk);
+    if (ring_packets.size() != 0) begin
+      fail("a header flit with no data flit was answered");
+    end
+    ring_packets.delete();
+    ring_waiting = 0;
+    ring_lock = 0;
+    check_mask(0);
   endtask
 
   // counters after known activity, and clearing by a write
@@ -2294,12 +2380,13 @@ class tss_bench;
     end
   endtask
 
-  task test_random(int seed, int length);
+  // tags of the random traffic: a sparse pool keeps every flow in a set of
+  // its own, a crowded one puts three tags of both types into each of three sets
+  function void build_pool();
     logic [31:0] tag;
     bit place_used [int];
-    int waited;
-    random_wide = seed % 2;
-    traffic_issue_percent = 20 + (seed * 7) % 40;
+    pool_tag.delete();
+    pool_kind.delete();
     if (random_wide != 0) begin
       while (pool_tag.size() < 16) begin
         tag = fresh_tag();
@@ -2323,6 +2410,15 @@ class tss_bench;
         pool_kind.push_back(TYPE_ORDERED);
       end
     end
+  endfunction
+
+  task test_random(int seed, int length);
+    logic [31:0] tag;
+    bit place_used [int];
+    int waited;
+    random_wide = seed % 2;
+    traffic_issue_percent = 20 + (seed * 7) % 40;
+    build_pool();
     $display("random traffic: seed %0d, %s pool of %0d tags, issue rate %0d%%", seed,
              random_wide != 0 ? "sparse" : "crowded", pool_tag.size(), traffic_issue_percent);
     for (int i = 0; i < 8; i++) begin
@@ -2394,6 +2490,8 @@ class tss_bench;
     next_handle = '0;
     latency_max = 0;
     ready_low_cycles = 0;
+    add_groups = 4;
+    add_low_run = 0;
     traffic = TRAFFIC_NONE;
     workload_switches = 0;
     ring_checking = 0;
