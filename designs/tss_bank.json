@@ -1,0 +1,90 @@
+{
+  "top": "tss_bank",
+  "files": [
+    "rtl/tss_pkg.sv",
+    "rtl/tss_bank.sv",
+    "rtl/tss_ram_2p_128x64.sv",
+    "rtl/tss_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/tss_ref_model.sv",
+  "platform": "asap7",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "tss_tb",
+    "files": [
+      "rtl/tss_pkg.sv",
+      "rtl/tss_add_in.sv",
+      "rtl/tss_admit.sv",
+      "rtl/tss_core_ctx.sv",
+      "rtl/tss_core_fifo.sv",
+      "rtl/tss_core_state.sv",
+      "rtl/tss_desc.sv",
+      "rtl/tss_find_first.sv",
+      "rtl/tss_grant.sv",
+      "rtl/tss_hash.sv",
+      "rtl/tss_promote.sv",
+      "rtl/tss_ram_1p_64x28.sv",
+      "rtl/tss_req_in.sv",
+      "rtl/tss_reset.sv",
+      "rtl/tss_ring.sv",
+      "rtl/tss_ring_node.sv",
+      "rtl/tss_ring_target.sv",
+      "rtl/tss_round_robin.sv",
+      "rtl/tss_scoreboard.sv",
+      "rtl/tss_sync.sv",
+      "rtl/tss_top.sv",
+      "rtl/tss_way_queue.sv",
+      "tb/tss_tb_if.sv",
+      "tb/tss_ref_model.sv",
+      "tb/tss_bench.sv",
+      "tb/tss_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=flows",
+      "+test=ways",
+      "+test=work",
+      "+test=ring",
+      "+test=resets",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "flow": {
+    "config": "flow/tss_bank/config.mk",
+    "sdc": [
+      "constraints/tss_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  }
+}
