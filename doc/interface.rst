@@ -217,7 +217,7 @@ Two requests meet when they are in flight together and share a flow, a set, a co
    * - work-add and GET_WORK on one group
      - Added work is visible to a GET_WORK whose group selection starts 8 cycles or more after the add was accepted. Closer than that the order is free.
    * - ring write of a group mask and GET_WORK of that core
-     - A GET_WORK accepted after the response to the write has left ``ring_out`` uses the new mask. One accepted before the write's request entered ``ring_in`` uses the old one. Between those, either mask may be used. Neither access changes the other's field.
+     - A GET_WORK accepted after the response to the write has left ``ring_out`` uses the new mask. A GET_WORK accepted earlier may use either mask, because it can wait in the work selection behind other GET_WORK requests. Neither access changes the other's field.
 
 Register ring
 -------------
