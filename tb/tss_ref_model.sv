@@ -21,6 +21,7 @@ package tss_ref_model_pkg;
     bit may_park;
     bit may_full;
     bit exists_at_accept;
+    bit port_clear;
     bit granted;
     bit leaving;
     bit live;
@@ -200,7 +201,7 @@ package tss_ref_model_pkg;
         return 1;
       end
       if (!members[a].work_selection && !members[b].work_selection
-          && !members[a].may_park && !members[b].may_park
+          && !members[a].may_park && !members[b].may_park && members[a].port_clear
           && members[a].order < members[b].order) begin
         return 1;
       end
@@ -411,6 +412,28 @@ package tss_ref_model_pkg;
       end
     endfunction
 
+    // a resumed request takes its port's slot ahead of a new one, so a
+    // request is admitted in acceptance order only while no other request
+    // of its port can resume: GET_WORK, a leave of an ordered flow, or a
+    // join that may find its set full
+    function bit port_clear(int port, int core);
+      for (int c = port * 12; c < port * 12 + 12; c++) begin
+        if (c == core || !pending[c]) begin
+          continue;
+        end
+        if (request_opcode[c] == OP_GET_WORK) begin
+          return 0;
+        end
+        if (request_held[c] && held_kind[c] == TYPE_ORDERED) begin
+          return 0;
+        end
+        if (request_join[c] >= 0 && members[request_join[c]].may_full) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // request port
     function int request(longint edge_number, realtime at, int port, logic [63:0] word);
       logic [1:0] opcode;
@@ -483,6 +506,7 @@ package tss_ref_model_pkg;
         m.may_park = leave_may_park;
         m.may_full = 0;
         m.exists_at_accept = exists;
+        m.port_clear = port_clear(port, core);
         m.granted = 0;
         m.leaving = 0;
         m.live = 1;
@@ -773,6 +797,7 @@ package tss_ref_model_pkg;
         m.may_park = 1;
         m.may_full = 0;
         m.exists_at_accept = 0;
+        m.port_clear = 0;
         m.granted = 1;
         m.leaving = 0;
         m.live = 1;
