@@ -54,8 +54,6 @@ class tss_bench;
   logic [63:0] random_state;
   bit tag_used [logic [31:0]];
   int latency_max;
-  int latency_count;
-  bit latency_record;
   int traffic_issue_percent;
   int add_groups;
   int ready_low_cycles;
@@ -2504,6 +2502,16 @@ class tss_bench;
     ring_since_release = 0;
     ring_reset_edges = 0;
     ring_in_reset = 1;
+    ring_header = 16'd0;
+    ring_header_at = 0;
+    ring_sent_at = 0;
+    ring_mask_value = 16'd0;
+    traffic_issue_percent = 0;
+    random_wide = 1;
+    ready_late = 0;
+    for (int q = 0; q <= PORTS; q++) begin
+      ready_seen[q] = 0;
+    end
     core_phase = PHASE_RESET;
     reset_edge = 0;
     last_add_edge = 0;

@@ -126,6 +126,8 @@ package tss_ref_model_pkg;
     function new();
       error_limit = 40;
       errors = 0;
+      now = 0;
+      verbose = 0;
       generation = 0;
       reset();
     endfunction
