@@ -76,6 +76,8 @@ module tss_scoreboard
   output logic [PORTS-1:0][1:0]       fresh_op,
   output logic [PORTS-1:0][1:0]       fresh_status,
   output logic [PORTS-1:0][8:0]       fresh_descriptor,
+  output logic [BANKS-1:0]            waiting_valid,
+  output logic [BANKS-1:0][5:0]       waiting_core,
 
   input  logic                        inject_flow,
   output logic                        flow_injected,
@@ -178,6 +180,7 @@ module tss_scoreboard
   logic [BANKS-1:0][2:0]        shadow_inject;
   logic [BANKS-1:0]             answer_leave;
   logic [BANKS-1:0]             answer_join;
+  logic [BANKS-1:0]             answer_written;
 
   // promotion and link writes
   logic [DEPTH-1:0]             lookup_ready;
@@ -401,7 +404,29 @@ module tss_scoreboard
   // JOIN has been answered, instead of parking, so that a signature match between
   // two new flows does not start the way queue.
 
-  // flow-entry injection rides on the first JOIN launched, and is spent unless it answers FULL
+  // a core waits from the answer WAIT or NOT_HOLDER, parked or not
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [5:0] answer_core;
+      answer_core = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (answer_id[bank] == 6'(e)) begin
+          answer_core = answer_core | core[e];
+        end
+      end
+      if (rst) begin
+        waiting_valid[bank] <= 1'b0;
+      end else begin
+        waiting_valid[bank] <= (answer_join[bank] && answer_status[bank][1:0] == JOIN_WAIT)
+                               || (answer_valid[bank] && shadow_op[bank][2] == BANK_LEAVE
+                                   && answer_status[bank][1:0] == LEAVE_NOT_HOLDER);
+      end
+      waiting_core[bank] <= answer_core;
+    end
+  end
+
+  // flow-entry injection rides on the first operation launched, and is spent
+  // unless the answer shows that nothing was written back
   always_comb begin
     logic taken;
     taken = 1'b0;
@@ -412,8 +437,7 @@ module tss_scoreboard
           launch_op[bank] = launch_op[bank] | ((leave_state[e] == L_PROMOTE) ? BANK_PROMOTE : BANK_LEAVE);
         end
       end
-      launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken
-                            && (|win_join[bank]);
+      launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && launch[bank];
       taken = taken || launch_inject[bank];
     end
   end
@@ -504,6 +528,13 @@ module tss_scoreboard
     end
   end
 
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      answer_written[bank] = (answer_status[bank][1:0] != ANSWER_NO_MATCH)
+                             && !(shadow_op[bank][2] == BANK_LEAVE && answer_status[bank][1:0] == LEAVE_NOT_HOLDER);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_state <= INJECT_IDLE;
@@ -516,8 +547,8 @@ module tss_scoreboard
         end
         INJECT_FLIGHT: begin
           for (int bank = 0; bank < BANKS; bank++) begin
-            if (answer_join[bank] && shadow_inject[bank][2]) begin
-              inject_state <= (answer_status[bank][1:0] == JOIN_FULL) ? INJECT_IDLE : INJECT_USED;
+            if (answer_valid[bank] && shadow_inject[bank][2]) begin
+              inject_state <= answer_written[bank] ? INJECT_USED : INJECT_IDLE;
             end
           end
         end
@@ -533,7 +564,7 @@ module tss_scoreboard
   always_comb begin
     flow_injected = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (answer_join[bank] && shadow_inject[bank][2] && answer_status[bank][1:0] != JOIN_FULL) begin
+      if (answer_valid[bank] && shadow_inject[bank][2] && answer_written[bank]) begin
         flow_injected = 1'b1;
       end
     end

@@ -169,6 +169,8 @@ module tss_top
   logic [PORTS-1:0][1:0]         fresh_status;
   logic [PORTS-1:0][8:0]         fresh_descriptor;
   logic [PORTS-1:0][7:0]         fresh_tag;
+  logic [BANKS-1:0]              waiting_valid;
+  logic [BANKS-1:0][5:0]         waiting_core;
   logic                          flow_injected;
   logic [2:0]                    bank_conflicts;
   logic [2:0]                    promotes;
@@ -360,6 +362,8 @@ module tss_top
     .finish_type    (finish_type),
     .finish_tag     (finish_tag),
     .finish_parity  (finish_parity),
+    .waiting_valid  (waiting_valid),
+    .waiting_core   (waiting_core),
     .promote_valid  (promote_valid),
     .promote_core   (promote_core),
     .retry_valid    (retry_valid),
@@ -468,6 +472,8 @@ module tss_top
     .fresh_op           (fresh_op),
     .fresh_status       (fresh_status),
     .fresh_descriptor   (fresh_descriptor),
+    .waiting_valid      (waiting_valid),
+    .waiting_core       (waiting_core),
     .inject_flow        (inject[INJECT_FLOW]),
     .flow_injected      (flow_injected),
     .bank_conflicts     (bank_conflicts),
