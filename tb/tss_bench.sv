@@ -39,6 +39,7 @@ class tss_bench;
   int core_phase;
   longint reset_edge;
   bit ready_seen [PORTS + 1];
+  longint first_ready_edge [PORTS + 1];
   bit ready_late;
   int traffic;
   bit workload_switches;
@@ -342,12 +343,14 @@ class tss_bench;
     end else begin
       if (core_phase == PHASE_INIT) begin
         for (int q = 0; q < PORTS; q++) begin
-          if (vif.req_ready[q] === 1'b1) begin
+          if (vif.req_ready[q] === 1'b1 && !ready_seen[q]) begin
             ready_seen[q] = 1;
+            first_ready_edge[q] = cycle;
           end
         end
-        if (vif.add_ready === 1'b1) begin
+        if (vif.add_ready === 1'b1 && !ready_seen[PORTS]) begin
           ready_seen[PORTS] = 1;
+          first_ready_edge[PORTS] = cycle;
         end
         if (ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3] && ready_seen[PORTS]) begin
           core_phase = PHASE_RUNNING;
@@ -1423,16 +1426,21 @@ class tss_bench;
   task ways_full_set();
     logic [31:0] tags[$];
     logic [31:0] ordered_tag;
+    logic [31:0] other_tag;
     logic [15:0] count_before;
     logic [15:0] count_after;
     core_reset();
-    give_untagged('{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    give_untagged('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9});
     tags_in_set(1, 17, 5, tags);
     for (int i = 0; i < 4; i++) begin
       switch_to(i, TYPE_ATOMIC, tags[i]);
     end
     ordered_tag = fresh_tag(2);
     switch_to(7, TYPE_ORDERED, ordered_tag);
+    do begin
+      other_tag = fresh_tag(1);
+    end while (tag_set(other_tag) == 17);
+    switch_to(9, TYPE_ATOMIC, other_tag);
     read_counter(CNT_FULL_SETS, count_before);
     check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
     send(4, OP_SWITCH, TYPE_ATOMIC, tags[4]);
@@ -1443,6 +1451,8 @@ class tss_bench;
     switch_to(6, TYPE_ORDERED, ordered_tag);
     send(8, OP_SWITCH, TYPE_ATOMIC, tags[1]);
     expect_waiting('{4, 5, 8}, 30);
+    release_work(9);
+    expect_waiting('{4, 5, 8}, 30);
     release_work(0);
     wait_done(4);
     wait_done(5);
@@ -1451,8 +1461,8 @@ class tss_bench;
     check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
     read_counter(CNT_FULL_SETS, count_after);
     $display("FULL_SETS counted %0d answers FULL", counter_delta(count_before, count_after));
-    if (counter_delta(count_before, count_after) < 2) begin
-      fail($sformatf("FULL_SETS counted %0d, expected at least 2", counter_delta(count_before, count_after)));
+    if (counter_delta(count_before, count_after) < 3) begin
+      fail($sformatf("FULL_SETS counted %0d, expected at least 3", counter_delta(count_before, count_after)));
     end
     release_work(1);
     wait_done(8);
@@ -2107,7 +2117,6 @@ class tss_bench;
     int outcome;
     logic [1:0] status;
     logic [15:0] value;
-    longint first_ready;
     int tries;
     void'(all_cores(cores));
     foreach (cores[i]) begin
@@ -2152,9 +2161,8 @@ class tss_bench;
     release_core_reset();
     ring_read(NODE_CONFIG, 0, value, RING_NOT_READY);
     while (vif.req_ready[0] !== 1'b1) begin
-      @(posedge vif.clk);
+      @(posedge vif.ring_clk);
     end
-    first_ready = cycle + 1;
     tries = 0;
     forever begin
       ring_access(1'b0, NODE_CONFIG, 0, 16'd0, outcome, status, value);
@@ -2172,9 +2180,15 @@ class tss_bench;
       fail($sformatf("group mask 0 reads %04h after the core reset", value));
     end
     wait_idle();
-    expect_same_edge('{0, 12, 24, 36}, "requests held through the core reset");
-    if (accept_edge[0] != first_ready) begin
-      fail($sformatf("request accepted at edge %0d, first ready edge %0d", accept_edge[0], first_ready));
+    for (int q = 0; q < PORTS; q++) begin
+      if (accept_edge[q * 12] != first_ready_edge[q]) begin
+        fail($sformatf("request held through the core reset accepted at edge %0d, port %0d ready from edge %0d",
+                       accept_edge[q * 12], q, first_ready_edge[q]));
+      end
+    end
+    if (last_add_edge != first_ready_edge[PORTS]) begin
+      fail($sformatf("work-add held through the core reset accepted at edge %0d, add_ready from edge %0d",
+                     last_add_edge, first_ready_edge[PORTS]));
     end
     tick(ADD_VISIBLE_CYCLES + 2);
     send(1, OP_GET_WORK);
@@ -2511,6 +2525,7 @@ class tss_bench;
     ready_late = 0;
     for (int q = 0; q <= PORTS; q++) begin
       ready_seen[q] = 0;
+      first_ready_edge[q] = -1;
     end
     core_phase = PHASE_RESET;
     reset_edge = 0;
