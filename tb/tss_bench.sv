@@ -471,7 +471,7 @@ class tss_bench;
         ring_sent_at = $realtime + RING_PERIOD_NS;
         ring_sent = 1;
         if (ring_mask_word >= 0) begin
-          model.mask_write_begin(ring_mask_word, ring_mask_value, ring_sent_at);
+          model.mask_write_begin(ring_mask_word, ring_mask_value);
         end
       end
       vif.ring_in_valid <= 1'b1;

@@ -12,6 +12,7 @@ package tss_ref_model_pkg;
 
   localparam int ADD_VISIBLE_CYCLES = 8;
   localparam int MASK_WORDS = 64;
+  localparam int MASK_CHOICES = 8;
 
   // one core's membership of one flow, from the request that joined it
   typedef struct {
@@ -94,8 +95,8 @@ package tss_ref_model_pkg;
     longint request_order[CORES];
     bit request_held[CORES];
     int request_join[CORES];
-    logic [15:0] request_mask_a[CORES];
-    logic [15:0] request_mask_b[CORES];
+    logic [15:0] request_masks[CORES][MASK_CHOICES];
+    int request_mask_count[CORES];
 
     // memberships
     member_t members[$];
@@ -106,10 +107,9 @@ package tss_ref_model_pkg;
     work_t items[$];
     int in_use;
 
-    // group masks, old and new around a ring write
+    // group masks, old and new until a ring write has been answered
     logic [15:0] mask_old[MASK_WORDS];
     logic [15:0] mask_new[MASK_WORDS];
-    realtime mask_from[MASK_WORDS];
     realtime mask_until[MASK_WORDS];
 
     // counters as the ring should show them
@@ -150,6 +150,7 @@ package tss_ref_model_pkg;
         held_record[c] = -1;
         pending[c] = 0;
         request_join[c] = -1;
+        request_mask_count[c] = 0;
         grants_of[c] = 0;
         last_grant[c] = '0;
         last_grant_edge[c] = -1;
@@ -163,7 +164,6 @@ package tss_ref_model_pkg;
       for (int m = 0; m < MASK_WORDS; m++) begin
         mask_old[m] = RESET_GROUP_MASK;
         mask_new[m] = RESET_GROUP_MASK;
-        mask_from[m] = 0;
         mask_until[m] = 0;
       end
       for (int k = 0; k < COUNTERS; k++) begin
@@ -467,16 +467,9 @@ package tss_ref_model_pkg;
       next_order++;
       request_held[core] = holds[core];
       request_join[core] = -1;
-      if (at < mask_from[core]) begin
-        request_mask_a[core] = mask_old[core];
-        request_mask_b[core] = mask_old[core];
-      end else if (at > mask_until[core]) begin
-        request_mask_a[core] = mask_new[core];
-        request_mask_b[core] = mask_new[core];
-      end else begin
-        request_mask_a[core] = mask_old[core];
-        request_mask_b[core] = mask_new[core];
-      end
+      request_masks[core][0] = mask_new[core];
+      request_masks[core][1] = mask_old[core];
+      request_mask_count[core] = at <= mask_until[core] ? 2 : 1;
       if (holds[core] && held_record[core] >= 0) begin
         members[held_record[core]].leaving = 1;
       end
@@ -554,14 +547,18 @@ package tss_ref_model_pkg;
     endfunction
 
     // group mask writes from the ring
-    function void mask_write_begin(int word_index, logic [15:0] value, realtime at);
+    function void mask_write_begin(int word_index, logic [15:0] value);
       if (verbose) begin
-        $display("edge %0d: group mask %0d write of %04h from %0t", now, word_index, value, at);
+        $display("edge %0d: group mask %0d write of %04h", now, word_index, value);
       end
       mask_old[word_index] = mask_new[word_index];
       mask_new[word_index] = value;
-      mask_from[word_index] = at;
       mask_until[word_index] = 1.0e18;
+      if (word_index < CORES && pending[word_index] && request_opcode[word_index] == OP_GET_WORK
+          && request_mask_count[word_index] < MASK_CHOICES) begin
+        request_masks[word_index][request_mask_count[word_index]] = value;
+        request_mask_count[word_index]++;
+      end
     endfunction
 
     function void mask_write_end(int word_index, bit taken, realtime at);
@@ -603,9 +600,13 @@ package tss_ref_model_pkg;
     function int other_selections(int core, int group);
       int total = 0;
       for (int c = 0; c < CORES; c++) begin
-        if (c != core && pending[c] && request_opcode[c] == OP_GET_WORK
-            && (request_mask_a[c][group] || request_mask_b[c][group])) begin
-          total++;
+        if (c != core && pending[c] && request_opcode[c] == OP_GET_WORK) begin
+          for (int m = 0; m < request_mask_count[c]; m++) begin
+            if (request_masks[c][m][group]) begin
+              total++;
+              break;
+            end
+          end
         end
       end
       return total;
@@ -622,7 +623,7 @@ package tss_ref_model_pkg;
 
     function string selection_fault(int core, int index);
       int ahead;
-      logic [15:0] masks[2];
+      bit in_mask;
       int group;
       group = items[index].group;
       ahead = 0;
@@ -634,25 +635,24 @@ package tss_ref_model_pkg;
       if (ahead > other_selections(core, group)) begin
         return $sformatf("%0d older entries of the group are still in its ready list", ahead);
       end
-      masks[0] = request_mask_a[core];
-      masks[1] = request_mask_b[core];
-      foreach (masks[m]) begin
-        if (masks[m][group] && lower_groups_empty(core, masks[m], group)) begin
-          return "";
+      in_mask = 0;
+      for (int m = 0; m < request_mask_count[core]; m++) begin
+        if (request_masks[core][m][group]) begin
+          in_mask = 1;
+          if (lower_groups_empty(core, request_masks[core][m], group)) begin
+            return "";
+          end
         end
       end
-      if (!masks[0][group] && !masks[1][group]) begin
-        return $sformatf("the group is outside the mask %04h", request_mask_a[core]);
+      if (!in_mask) begin
+        return $sformatf("the group is outside the mask %04h", request_masks[core][0]);
       end
       return "a lower group of the mask had visible work";
     endfunction
 
     function bit no_work_allowed(int core);
-      logic [15:0] masks[2];
-      masks[0] = request_mask_a[core];
-      masks[1] = request_mask_b[core];
-      foreach (masks[m]) begin
-        if (lower_groups_empty(core, masks[m], GROUPS)) begin
+      for (int m = 0; m < request_mask_count[core]; m++) begin
+        if (lower_groups_empty(core, request_masks[core][m], GROUPS)) begin
           return 1;
         end
       end
@@ -761,7 +761,7 @@ package tss_ref_model_pkg;
         check_empty_grant(core, word, STATUS_NO_WORK);
         count(CNT_NO_WORK_GRANTS);
         if (!no_work_allowed(core)) begin
-          fail($sformatf("core %0d granted NO_WORK with visible work in its groups (mask %04h)", core, request_mask_b[core]));
+          fail($sformatf("core %0d granted NO_WORK with visible work in its groups (mask %04h)", core, request_masks[core][0]));
         end
         return;
       end
