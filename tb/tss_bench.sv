@@ -60,6 +60,7 @@ class tss_bench;
   int ready_low_cycles;
   int add_low_run;
   int random_wide;
+  bit random_ring_on;
   logic [31:0] pool_tag [$];
   logic [1:0] pool_kind [$];
 
@@ -2378,9 +2379,9 @@ class tss_bench;
   // random traffic checked by the model
   task random_ring_traffic();
     int core;
-    while (traffic == TRAFFIC_RANDOM) begin
+    while (random_ring_on) begin
       tick(150 + random_below(300));
-      if (traffic != TRAFFIC_RANDOM) begin
+      if (!random_ring_on) begin
         break;
       end
       core = random_below(CORES);
@@ -2424,10 +2425,24 @@ class tss_bench;
     end
   endfunction
 
+  task random_ring_start();
+    random_ring_on = 1;
+    fork
+      random_ring_traffic();
+    join_none
+  endtask
+
+  task random_ring_stop();
+    random_ring_on = 0;
+    while (ring_lock) begin
+      tick();
+    end
+  endtask
+
+  // random traffic, with a core reset halfway through it
   task test_random(int seed, int length);
-    logic [31:0] tag;
-    bit place_used [int];
     int waited;
+    longint halfway;
     random_wide = seed % 2;
     traffic_issue_percent = 20 + (seed * 7) % 40;
     build_pool();
@@ -2436,11 +2451,21 @@ class tss_bench;
     for (int i = 0; i < 8; i++) begin
       set_mask(random_below(CORES), 16'(1 + random_below(15)));
     end
+    halfway = cycle + length / 2;
     random_edge_limit = cycle + length;
     traffic = TRAFFIC_RANDOM;
-    fork
-      random_ring_traffic();
-    join_none
+    random_ring_start();
+    while (cycle < halfway) begin
+      tick();
+    end
+    random_ring_stop();
+    assert_core_reset();
+    tick(4 + random_below(16));
+    release_core_reset();
+    wait_ready();
+    $display("random traffic: core reset at edge %0d", halfway);
+    traffic = TRAFFIC_RANDOM;
+    random_ring_start();
     while (traffic == TRAFFIC_RANDOM) begin
       tick(50);
     end
@@ -2455,9 +2480,7 @@ class tss_bench;
       end
     end
     traffic = TRAFFIC_NONE;
-    while (ring_lock) begin
-      tick();
-    end
+    random_ring_stop();
     settle();
     $display("random traffic: %0d grants, %0d ready-list entries left", model.grants_total, model.items.size());
     check_counters();
@@ -2522,6 +2545,7 @@ class tss_bench;
     ring_mask_value = 16'd0;
     traffic_issue_percent = 0;
     random_wide = 1;
+    random_ring_on = 0;
     ready_late = 0;
     for (int q = 0; q <= PORTS; q++) begin
       ready_seen[q] = 0;
