@@ -71,7 +71,7 @@ class tss_bench;
     end
   endfunction
 
-  // pseudo-random numbers of the bench's own, so that a seed repeats a run
+  // own pseudo-random numbers, so that a seed repeats a run
   function logic [31:0] random32();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -83,7 +83,7 @@ class tss_bench;
     return int'({1'b0, random32()} % limit);
   endfunction
 
-  // tags of a chosen bank and set, never used before in the run
+  // unused tags of a chosen bank and set
   function logic [31:0] fresh_tag(int bank = -1, int set = -1);
     logic [31:0] tag;
     forever begin
@@ -207,8 +207,9 @@ class tss_bench;
     kind = random_wide != 0 ? pool_kind[index] : 2'(random_below(2));
   endfunction
 
-  // a second request from a core whose first one cannot be granted: it
-  // joins an atomic flow whose holder is frozen until the second is taken
+  // A second request from a core can only be known to be dropped while its
+  // first one waits, so the first joins an atomic flow whose holder sends
+  // nothing until the second has been taken.
   function bit random_duplicate(int port, int core);
     int candidates[$];
     int record;
@@ -367,7 +368,7 @@ class tss_bench;
           end
         end
 
-        // add_ready may fall for single cycles while descriptors are free
+        // add_ready low for single cycles only
         if (vif.add_ready === 1'b0 && model.free_descriptors() >= 2) begin
           add_low_run++;
           if (add_low_run == 2) begin
@@ -603,7 +604,7 @@ class tss_bench;
     ring_read(NODE_COUNTERS, index, value);
   endtask
 
-  // counters that the bench can predict, read while nothing is in flight
+  // predictable counters, read while idle
   task check_counters();
     logic [15:0] value;
     for (int k = 0; k <= CNT_ADD_DROPS; k++) begin
@@ -618,7 +619,7 @@ class tss_bench;
     check_register(NODE_CONFIG, REG_FREE_DESCRIPTORS, 16'(model.free_descriptors()));
   endtask
 
-  // test steps, run at the falling edge of clk
+  // test steps, at falling clock edges
   task tick(int count = 1);
     repeat (count) @(negedge vif.clk);
   endtask
@@ -713,7 +714,7 @@ class tss_bench;
     request(core, OP_RELEASE, TYPE_ORDERED, 32'd0, word);
   endtask
 
-  // no grant for these cores over some cycles
+  // cores that must still wait
   task expect_waiting(int cores[$], int cycles);
     int count_before[$];
     foreach (cores[i]) begin
@@ -745,7 +746,7 @@ class tss_bench;
     end
   endtask
 
-  // hand out work through GET_WORK in list order; group 0 must be empty
+  // work handed out by GET_WORK in list order
   task give_work(int cores[$], logic [1:0] kinds[$], logic [31:0] tags[$], int group = 0);
     logic [14:0] handles[$];
     logic [14:0] handle;
@@ -799,7 +800,7 @@ class tss_bench;
     workload_switches = 0;
   endfunction
 
-  // core reset, asserted between clock edges
+  // core reset between clock edges
   task assert_core_reset();
     @(negedge vif.clk);
     #0.2;
@@ -844,7 +845,7 @@ class tss_bench;
     tick(2);
   endtask
 
-  // ring reset, asserted between ring clock edges
+  // ring reset between ring clock edges
   task assert_ring_reset();
     #0.7;
     vif.ring_rst_n = 1'b0;
@@ -1005,7 +1006,7 @@ class tss_bench;
       measure(probes[i], TYPE_UNTAGGED, 0, "ordered to untagged");
     end
 
-    // four requests in one cycle whose descriptors share a RAM
+    // four in one cycle, one descriptor RAM
     for (int ram = 0; ram < 4 && chosen.size() < PORTS; ram++) begin
       chosen.delete();
       for (int q = 0; q < PORTS; q++) begin
@@ -1032,7 +1033,7 @@ class tss_bench;
     $display("FIGURE switch_latency_cycles %0d", latency_max);
   endtask
 
-  // joins of one flow in one cycle and back to back
+  // joins of one flow
   task flows_forwarding();
     int across[$];
     int line[$];
@@ -1104,7 +1105,7 @@ class tss_bench;
     settle();
   endtask
 
-  // holder switch with waiters, atomic and ordered
+  // holders with waiters
   task flows_waiters();
     logic [15:0] count_before;
     logic [15:0] count_after;
@@ -1171,7 +1172,7 @@ class tss_bench;
     end
   endtask
 
-  // a leave issued right behind a join of the same flow
+  // leave behind a join
   task flows_leave_behind_join();
     logic [31:0] tag;
     core_reset();
@@ -1233,7 +1234,7 @@ class tss_bench;
     settle();
   endtask
 
-  // an overlapped switch between two atomic flows of one busy bank
+  // switch within a busy bank
   task flows_busy_bank();
     logic [31:0] old_tag;
     logic [31:0] new_tag;
@@ -1268,10 +1269,10 @@ class tss_bench;
     settle();
   endtask
 
-  // a promotion that reaches a core before its request has parked: the
-  // switch out of a held atomic flow with a waiter keeps its entry for the
-  // promote pass, while the holder of its new flow leaves; random traffic
-  // on the other cores loads the banks and descriptor RAMs
+  // A switch out of an atomic flow with a waiter keeps its entry for the
+  // promote pass while the holder of its new flow leaves, so the promotion can
+  // reach it before it parks. Random traffic on the other cores loads the
+  // banks and descriptor RAMs to vary that race.
   task flows_early_promotion();
     int scenario[$];
     logic [31:0] old_tag;
@@ -1325,7 +1326,7 @@ class tss_bench;
     settle();
   endtask
 
-  // ordered T and atomic T are two flows
+  // one tag, two types
   task flows_two_types();
     logic [31:0] tag;
     core_reset();
@@ -1353,7 +1354,7 @@ class tss_bench;
     settle();
   endtask
 
-  // four joins for one bank in one cycle, and a leave against a join
+  // bank conflicts
   task flows_bank_conflicts();
     int across[$];
     logic [15:0] count_before;
@@ -1423,7 +1424,7 @@ class tss_bench;
     end
   endtask
 
-  // five flows for one set, and the way queue
+  // full set and way queue
   task ways_full_set();
     logic [31:0] tags[$];
     logic [31:0] ordered_tag;
@@ -1470,7 +1471,7 @@ class tss_bench;
     settle();
   endtask
 
-  // members of an ordered flow move together into a full set
+  // ordered flow through a full set
   task ways_ordered_through_full_set();
     logic [31:0] tags[$];
     logic [31:0] tag;
@@ -1502,9 +1503,9 @@ class tss_bench;
     settle();
   endtask
 
-  // wake-ups while the scoreboard is full: joins and leaves of one ordered
-  // flow alternate in the burst, so that each waits for the one before it
-  // and the entries stay taken while promotions arrive
+  // Joins and leaves of one ordered flow alternate in the burst, so that each
+  // waits for the one before it. The scoreboard then stays full while the
+  // promotions of the leaving members arrive.
   task ways_scoreboard_full();
     int members[$];
     int joiners[$];
@@ -1616,7 +1617,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // lowest non-empty group of the mask
+  // group masks
   task work_masks();
     logic [14:0] handles[6];
     logic [47:0] word;
@@ -1648,7 +1649,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // added work for two ordered flows, interleaved in one group
+  // two ordered flows in one group
   task work_interleaved();
     int line[$];
     logic [1:0] kinds[$];
@@ -1674,7 +1675,7 @@ class tss_bench;
     settle();
   endtask
 
-  // GET_WORK from cores that hold atomic and ordered work
+  // GET_WORK out of held flows
   task work_from_flows();
     logic [14:0] handle;
     logic [31:0] tag;
@@ -1706,7 +1707,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // visibility of added work, and malformed work-adds
+  // added work and malformed adds
   task work_adds();
     logic [14:0] handle;
     logic [63:0] word;
@@ -1745,7 +1746,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // all descriptors in use, and GET_WORK from a core that holds work
+  // descriptors used up
   task work_exhaustion();
     int cores[$];
     logic [14:0] first;
@@ -1797,7 +1798,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // a group-mask write from the ring meets GET_WORK of that core
+  // mask write against GET_WORK
   task work_mask_race();
     int line[$];
     logic [14:0] handle;
@@ -1859,7 +1860,7 @@ class tss_bench;
     end
   endtask
 
-  // every register of both nodes
+  // registers of both nodes
   task ring_registers();
     int outcome;
     logic [1:0] status;
@@ -1932,7 +1933,7 @@ class tss_bench;
     end
   endtask
 
-  // a header flit with no data flit behind it is dropped
+  // lone header flit
   task ring_lone_header();
     while (ring_lock) begin
       @(posedge vif.ring_clk);
@@ -1956,7 +1957,7 @@ class tss_bench;
     check_mask(0);
   endtask
 
-  // counters after known activity, and clearing by a write
+  // counters after known activity
   task ring_counters();
     logic [15:0] value;
     logic [63:0] word;
@@ -2021,7 +2022,7 @@ class tss_bench;
     end
   endtask
 
-  // parity errors injected through CONTROL
+  // parity injection
   task ring_parity();
     logic [31:0] tag;
     logic [14:0] handle;
@@ -2110,7 +2111,7 @@ class tss_bench;
     end
   endtask
 
-  // a core reset in mid-traffic with a ring access in flight
+  // core reset in mid-traffic
   task resets_core();
     int cores[$];
     logic [1:0] kinds[$];
@@ -2207,7 +2208,7 @@ class tss_bench;
     end
   endtask
 
-  // a ring reset in mid-traffic with a ring write in flight
+  // ring reset in mid-traffic
   task resets_ring();
     int cores[$];
     logic [1:0] kinds[$];
@@ -2276,7 +2277,7 @@ class tss_bench;
     end
   endtask
 
-  // malformed requests are dropped and counted
+  // malformed requests
   task errors_malformed();
     logic [63:0] word;
     int watched[$];
@@ -2314,7 +2315,7 @@ class tss_bench;
     check_free();
   endtask
 
-  // a second request from a core whose request waits
+  // busy cores
   task errors_busy();
     logic [31:0] tag;
     int count_before;
@@ -2376,7 +2377,7 @@ class tss_bench;
     return part_name == "" || part_name == name;
   endfunction
 
-  // random traffic checked by the model
+  // random ring accesses
   task random_ring_traffic();
     int core;
     while (random_ring_on) begin
@@ -2393,8 +2394,8 @@ class tss_bench;
     end
   endtask
 
-  // tags of the random traffic: a sparse pool keeps every flow in a set of
-  // its own, a crowded one puts three tags of both types into each of three sets
+  // A sparse pool keeps every flow in a set of its own. A crowded one puts
+  // three tags, used with both types, into each of three sets.
   function void build_pool();
     logic [31:0] tag;
     bit place_used [int];
@@ -2439,7 +2440,7 @@ class tss_bench;
     end
   endtask
 
-  // random traffic, with a core reset halfway through it
+  // random traffic with a core reset halfway
   task test_random(int seed, int length);
     int waited;
     longint halfway;

@@ -14,7 +14,7 @@ package tss_ref_model_pkg;
   localparam int MASK_WORDS = 64;
   localparam int MASK_CHOICES = 8;
 
-  // one core's membership of one flow, from the request that joined it
+  // membership of one core in one flow
   typedef struct {
     int core;
     flow_t flow;
@@ -107,7 +107,7 @@ package tss_ref_model_pkg;
     work_t items[$];
     int in_use;
 
-    // group masks, old and new until a ring write has been answered
+    // group masks around a ring write
     logic [15:0] mask_old[MASK_WORDS];
     logic [15:0] mask_new[MASK_WORDS];
     realtime mask_until[MASK_WORDS];
@@ -197,7 +197,7 @@ package tss_ref_model_pkg;
       return hash_index(flow[31:0]);
     endfunction
 
-    // definite join order between two memberships of one flow
+    // known join order
     function bit joined_before_plain(int a, int b);
       if (members[a].granted && members[a].grant_edge <= members[b].accepted) begin
         return 1;
@@ -210,7 +210,7 @@ package tss_ref_model_pkg;
       return 0;
     endfunction
 
-    // cores that leave one ordered flow join their next flows in leave order
+    // order carried out of an ordered flow
     function bit joined_before(int a, int b);
       int pa;
       int pb;
@@ -226,7 +226,7 @@ package tss_ref_model_pkg;
       return 0;
     endfunction
 
-    // memberships of a flow that certainly joined before the given one
+    // members that surely joined earlier
     function void earlier_members(int target, ref int found[$]);
       int nodes[$];
       bit reach[$];
@@ -287,7 +287,7 @@ package tss_ref_model_pkg;
       return $sformatf("%s %08h", flow[33:32] == TYPE_ORDERED ? "ordered" : "atomic", flow[31:0]);
     endfunction
 
-    // the core leaves its flow: an ordered flow is left in join order
+    // leave, in join order for an ordered flow
     function void leave_flow(int core);
       int record;
       int earlier[$];
@@ -308,7 +308,7 @@ package tss_ref_model_pkg;
       drop_live(record);
     endfunction
 
-    // a core has become holder of an atomic flow
+    // new holder of an atomic flow
     function void check_atomic(int record);
       int earlier[$];
       foreach (live[i]) begin
@@ -586,7 +586,7 @@ package tss_ref_model_pkg;
       end
     endfunction
 
-    // GET_WORK rules: lowest non-empty group of the mask, add order within a group
+    // work selection rules
     function int visible_items(int group, longint accepted_edge);
       int total = 0;
       foreach (items[i]) begin
