@@ -2485,6 +2485,7 @@ class tss_bench;
     settle();
     $display("random traffic: %0d grants, %0d ready-list entries left", model.grants_total, model.items.size());
     check_counters();
+    check_register(NODE_COUNTERS, CNT_PARITY_ERRORS, 16'h0000);
     check_free();
     check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0003);
   endtask
@@ -2587,7 +2588,7 @@ class tss_bench;
       "ring": test_ring();
       "resets": test_resets();
       "errors": test_errors();
-      "random": test_random(seed, 8000);
+      "random": test_random(seed, 12000);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
