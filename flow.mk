@@ -6,9 +6,13 @@ BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_top/config.mk
 BANK_RESULTS = $(FLOW_WORK)/results/asap7/tss_bank/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/tss_top/base
+CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-abstract top-synth top-floorplan top-place
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-early
+.PHONY: top-synth top-floorplan top-place top-check top-early
+.PHONY: ci-flow check-floorplan-case flow-pictures
 
+# bank
 bank-synth:
 	$(BANK) synth
 
@@ -17,3 +21,48 @@ bank-floorplan: bank-synth
 
 bank-place: bank-floorplan
 	$(BANK) place
+
+# views from the placed bank, one corner a session
+bank-abstract: bank-place
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_WC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=WC
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_BC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=BC
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_TC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=TC
+
+bank-check: bank-place
+	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(BANK_RESULTS)/3_place.odb $(CHECK)
+
+bank-early: bank-place
+	signoff run signoff/tss_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
+
+# top, on the bank's views
+top-synth:
+	$(TOP) synth
+
+top-floorplan: top-synth bank-abstract
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+
+top-check: top-place
+	CHECK_LEVEL=tss_top CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb $(CHECK)
+
+top-early: top-place
+	signoff run signoff/tss_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early
+
+# continuous integration: the bank through global placement, on four cores
+CI_BANK = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk SKIP_REPORT_METRICS=1
+
+ci-flow:
+	$(CI_BANK) 3_3_place_gp
+	$(CI_BANK) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check TSS_CI_STAGE=3_3_place_gp
+	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp.odb $(CHECK)
+
+# the floorplan check must fail on a bank that misses every target
+check-floorplan-case:
+	! CHECK_LEVEL=tss_bank CHECK_DESIGN=$(CURDIR)/tests/cases/tss_bank_bad_floorplan.def $(CHECK)
+
+# layout pictures of the placed levels
+flow-pictures: bank-place top-place
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png

@@ -10,12 +10,15 @@ export VERILOG_FILES = $(TSS_RTL)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ABC_AREA = 0
+# fsm extraction did not finish on the top's scoreboard in half an hour
+export SYNTH_ARGS = -nofsm
 export TSS_SCAN_EN_FREE = 1
 
 # corners
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WC_BLOCK_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BC_BLOCK_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TC_BLOCK_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TSS_FLOW)/$(DESIGN_NAME)/outline.tcl

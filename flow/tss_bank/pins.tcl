@@ -23,7 +23,7 @@ set span [expr {$pitch * ([llength $ports] - 1)}]
 set start [expr {0.012 + 0.048 * round(($width - $span) / 2 / 0.048)}]
 set x $start
 foreach name $ports {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192}
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
     set x [expr {$x + $pitch}]
 }
 puts [format "pins: %d on the south edge from %.3f to %.3f um" [llength $ports] $start [expr {$start + $span}]]

@@ -1,0 +1,56 @@
+# one corner a session, so that each view keeps its own clock-to-output
+set corner $::env(TSS_ABSTRACT_CORNER)
+foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(TSS_ABSTRACT_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the bank's constraints without port drivers, which write_timing_model would fold into every arc
+set ::tss_abstract_view 1
+read_sdc $::env(TSS_SDC)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name tss_bank_$corner $::env(RESULTS_DIR)/tss_bank_$corner.lib
+
+if {$corner ne "WC"} {
+    exit
+}
+
+# layout view
+set lef $::env(RESULTS_DIR)/tss_bank.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# M6 obstruction with the top's bands cut out
+# The abstract blocks every occupied layer over the whole bank, M6 too. The M6 rectangle is
+# replaced by the strips between the bands that the bank left to the top.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend bands [list [$box yMin] [$box yMax]]
+    }
+}
+set strips {}
+set y [$die yMin]
+foreach band [lsort -integer -index 0 $bands] {
+    lassign $band y1 y2
+    lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" 0 [ord::dbu_to_microns $y] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $y1]]
+    set y $y2
+}
+lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" 0 [ord::dbu_to_microns $y] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+set file [open $lef]
+set lines [split [read $file] "\n"]
+close $file
+set index [lsearch -exact $lines "    LAYER M6 ;"]
+if {$index < 0 || ![string match "*RECT*" [lindex $lines [expr {$index + 1}]]]} {
+    utl::error FLW 906 "no M6 obstruction in $lef"
+}
+set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}$strips]
+set file [open $lef w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "abstract: M6 blocked but for [llength $bands] bands"
