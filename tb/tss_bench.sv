@@ -5,6 +5,7 @@ package tss_bench_pkg;
   import tss_pkg::*;
   import tss_ref_model_pkg::*;
 
+  localparam int ERROR_LIMIT = 10;
   localparam int RESET_SETTLE = 8;
   localparam int READY_LIMIT = 200;
   localparam int LATENCY_LIMIT = 13;
@@ -320,6 +321,9 @@ class tss_bench;
     int grants_now;
     cycle = cycle + 1;
     model.now = cycle;
+    if (errors + model.errors >= ERROR_LIMIT) begin
+      finish_run();
+    end
     if (core_phase == PHASE_RESET) begin
       if (cycle - reset_edge > RESET_SETTLE) begin
         for (int q = 0; q < PORTS; q++) begin

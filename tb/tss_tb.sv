@@ -79,10 +79,10 @@ module tss_tb;
     end
   end
 
-  // watchdog
+  // watchdog, at about three times the longest run
   initial begin
-    #(400.0 * 1000.0);
-    bench.fail($sformatf("watchdog: test %s still running after 400 us", bench.test_name));
+    #(60.0 * 1000.0);
+    bench.fail($sformatf("watchdog: test %s still running after 60 us", bench.test_name));
     bench.finish_run();
   end
 
