@@ -6,6 +6,7 @@ package tss_bench_pkg;
   import tss_ref_model_pkg::*;
 
   localparam int ERROR_LIMIT = 10;
+  localparam int PENDING_LIMIT = 4000;
   localparam int RESET_SETTLE = 8;
   localparam int READY_LIMIT = 200;
   localparam int LATENCY_LIMIT = 13;
@@ -67,9 +68,7 @@ class tss_bench;
 
   function void fail(string message);
     errors++;
-    if (errors <= 40) begin
-      $display("ERROR %0t edge %0d: %s", $realtime, cycle, message);
-    end
+    $display("ERROR %0t edge %0d: %s", $realtime, cycle, message);
   endfunction
 
   // own pseudo-random numbers, so that a seed repeats a run
@@ -380,6 +379,11 @@ class tss_bench;
           end
         end else begin
           add_low_run = 0;
+        end
+      end
+      for (int c = 0; c < CORES; c++) begin
+        if (model.pending[c] && cycle - model.request_edge[c] == PENDING_LIMIT) begin
+          fail($sformatf("core %0d waits %0d cycles for its grant", c, PENDING_LIMIT));
         end
       end
       grants_now = 0;
@@ -2444,9 +2448,27 @@ class tss_bench;
     end
   endtask
 
+  // releases until no core holds work
+  task random_drain();
+    int waited;
+    while (traffic == TRAFFIC_RANDOM) begin
+      tick(50);
+    end
+    waited = 0;
+    while (model.pending_count() != 0 || !ports_idle() || holders() != 0) begin
+      tick();
+      waited++;
+      if (waited > 6000) begin
+        fail("random traffic did not drain");
+        report_pending();
+        break;
+      end
+    end
+    traffic = TRAFFIC_NONE;
+  endtask
+
   // random traffic with a core reset halfway
   task test_random(int seed, int length);
-    int waited;
     longint halfway;
     random_wide = seed % 2;
     traffic_issue_percent = 20 + (seed * 7) % 40;
@@ -2463,6 +2485,10 @@ class tss_bench;
     while (cycle < halfway) begin
       tick();
     end
+    random_drain();
+    random_edge_limit = cycle + length / 2;
+    traffic = TRAFFIC_RANDOM;
+    tick(200 + random_below(200));
     random_ring_stop();
     assert_core_reset();
     tick(4 + random_below(16));
@@ -2471,20 +2497,7 @@ class tss_bench;
     $display("random traffic: core reset at edge %0d", halfway);
     traffic = TRAFFIC_RANDOM;
     random_ring_start();
-    while (traffic == TRAFFIC_RANDOM) begin
-      tick(50);
-    end
-    waited = 0;
-    while (model.pending_count() != 0 || !ports_idle() || holders() != 0) begin
-      tick();
-      waited++;
-      if (waited > 6000) begin
-        fail("random traffic did not drain");
-        report_pending();
-        break;
-      end
-    end
-    traffic = TRAFFIC_NONE;
+    random_drain();
     random_ring_stop();
     settle();
     $display("random traffic: %0d grants, %0d ready-list entries left", model.grants_total, model.items.size());

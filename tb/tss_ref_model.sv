@@ -72,7 +72,6 @@ package tss_ref_model_pkg;
   class tss_ref_model;
 
     int errors;
-    int error_limit;
     bit verbose;
     longint now;
     bit parity_allowed;
@@ -124,7 +123,6 @@ package tss_ref_model_pkg;
     longint grants_total;
 
     function new();
-      error_limit = 40;
       errors = 0;
       now = 0;
       verbose = 0;
@@ -134,9 +132,7 @@ package tss_ref_model_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= error_limit) begin
-        $display("ERROR edge %0d: %s", now, message);
-      end
+      $display("ERROR edge %0d: %s", now, message);
     endfunction
 
     function void reset();
