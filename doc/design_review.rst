@@ -21,7 +21,7 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
      - A bank cannot promote a waiter, because the next link and the waiter's core are held in the top, and a leave right behind a join could read a link not yet written.
      - high
      - Two-pass promotion, leaves wait for earlier joins' link writes, and the flow is locked between the passes (specification, Scoreboard, rules 4 and 7).
-     - pipeline model; bench runs ``test=promote`` and ``test=forwarding``
+     - pipeline model; bench run ``test=flows``
    * - R3
      - Added ordered work sat in its flow list and its group ready list at once, with one link field.
      - high
@@ -36,27 +36,27 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
      - An overlapped switch whose join parked gave up its entry while its leave was unissued, and a join could overtake its own leave.
      - high
      - An entry is freed only once all its operations are answered, and the leave always issues first (rules 3 and 8).
-     - pipeline model; bench run ``test=conflicts``
+     - pipeline model; bench run ``test=flows``
    * - R6
      - A wake-up arriving with every scoreboard entry in use had nowhere to go.
      - high
      - Resume flags, admitted ahead of the ports, and port admission only while free entries outnumber set flags (rules 1 and 10).
-     - pipeline model with two entries; bench run ``test=promote``
+     - pipeline model with two entries; bench run ``test=ways``
    * - R7
      - The context RAM was never initialized.
      - medium
      - The reset sweep writes all 64 words with mask 0x0001 and no held descriptor.
-     - bench run ``test=reset``; gate-level runs from random and all-ones starts
+     - bench run ``test=resets``; gate-level runs from random and all-ones starts
    * - R8
      - A ring access across a core-only reset hung or ran twice, and one during core reset was accepted with nobody to answer it.
      - high
      - Ready flag into the ring domain, NOT_READY answers, withdrawal, and a handshake that returns to idle on either reset.
-     - bench run ``test=reset``
+     - bench run ``test=resets``
    * - R9
      - A second request from a parked core was acted on and freed a linked descriptor.
      - medium
      - Busy bit per core; such a request is dropped and counted.
-     - bench run ``test=promote``
+     - bench run ``test=errors``
    * - R10
      - The clock insertion budget reached about 613 ps against 595 ps.
      - high
@@ -81,22 +81,22 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
      - A core promoted while its request still holds its entry was never woken, because only a parked request's promotion set the resume flag.
      - high
      - A waiting flag is set by any answer WAIT or NOT_HOLDER, and a promotion of a waiting core sets its resume flag, parked or not (rule 10).
-     - pipeline model; bench run ``test=review``
+     - pipeline model; bench run ``test=flows``
    * - S2
      - It was not stated whether a flow is its tag alone or its tag and type.
      - medium
      - Tag and type together identify a flow, and the bank compares both. Hash and signature use the tag alone.
-     - bench run ``test=review``
+     - bench run ``test=flows``
    * - S3
      - A join waiting for a free way lost its place, so a later core out of the same ordered flow could take the new flow first.
      - high
      - Way queue, and no allocation by any other join while it is not empty (specification, Way queue, and rule 6).
-     - pipeline model; bench run ``test=fullset``
+     - pipeline model; bench run ``test=ways``
    * - S4
      - A work grant wrote back a whole context word and lost a group mask written over the ring meanwhile.
      - medium
      - Every context update is a read and a write in consecutive accesses that change only the writer's field and its parity.
-     - bench run ``test=review``
+     - bench run ``test=work``
    * - S5
      - GET_WORK from a core that still held work lost the old descriptor.
      - medium

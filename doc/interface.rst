@@ -117,7 +117,7 @@ Transfers
 
 ``req{q}`` and ``add`` are valid/ready ports. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. Valid must not depend on ready. Ready may fall and rise in any cycle, and the source must hold its word until it is taken. Ready is low throughout the core reset and the initialization that follows it.
 
-Grants are valid-only. A grant word is valid for exactly the one cycle in which ``grant{q}_valid`` is high, and the core must take it.
+Grants are valid-only. A grant word is valid for exactly the one cycle in which ``grant{q}_valid`` is high, and the core must take it. While ``grant{q}_valid`` is low, ``grant{q}_data`` holds the last grant of that port (zero after reset).
 
 Request word
 ~~~~~~~~~~~~
@@ -138,7 +138,7 @@ Request word
    * - 31:0
      - new tag for SWITCH
 
-Type and tag are ignored for GET_WORK and RELEASE, and the tag is ignored for a switch to untagged work.
+Type and tag are ignored for GET_WORK and RELEASE. A switch to untagged work joins no flow, and its grant carries the request's tag[7:0].
 
 Work-add word
 ~~~~~~~~~~~~~
@@ -199,7 +199,7 @@ Two requests meet when they are in flight together and share a flow, a set, a co
    * - one core
      - A request from a core that has a request accepted and not yet granted is dropped and counted in BUSY_DROPS. It produces no grant and changes nothing else. A request accepted in the cycle after the core's grant appeared, or later, is acted on.
    * - one flow, joins
-     - Two requests that join one flow, neither of which parks before its join issues, join in the order of acceptance. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores leaving one ordered flow always join their next flows in the order in which they left.
+     - Two requests that join one flow, neither of which parks before its join issues, join in the order of their admission to the scoreboard. That is the order of acceptance, except that a woken request takes its port's admission slot ahead of a new one, so a request accepted on that port can be admitted after one accepted later on another port. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores leaving one ordered flow always join their next flows in the order in which they left.
    * - one atomic flow
      - Exactly one core runs in it at a time. Waiters are promoted in the order in which they joined.
    * - one ordered flow

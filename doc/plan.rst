@@ -87,7 +87,7 @@ Grants leave on four valid-only ports, grant port c / 12 for core c. The schedul
      - zero
      - zero
 
-Status is OK (0), NO_WORK (1), NO_HELD (2) or PARITY (3). PARITY replaces OK when any read made for the request found a parity error.
+Untagged work is reported with type untagged (2) and the tag[7:0] that it carries, which for a switch is the request's. Status is OK (0), NO_WORK (1), NO_HELD (2) or PARITY (3). PARITY replaces OK when any read made for the request found a parity error.
 
 Throughput and latency
 ----------------------
