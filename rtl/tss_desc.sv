@@ -204,14 +204,18 @@ module tss_desc
     end
   end
 
+  // the next candidate is searched beside the current one, so that the
+  // allocation decision does not feed the 128-row search
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_candidate
     logic [ROWS-1:0] rows_free;
     logic            found;
     logic [6:0]      row;
+    logic            taken;
 
     always_comb begin
       for (int row_index = 0; row_index < ROWS; row_index++) begin
-        rows_free[row_index] = free_map_next[row_index * RAMS + ram];
+        rows_free[row_index] = free_map[row_index * RAMS + ram]
+                               && !(candidate_valid[ram] && candidate_row[ram] == 7'(row_index));
       end
     end
 
@@ -222,11 +226,13 @@ module tss_desc
       .index  (row)
     );
 
+    assign taken = add_allocate && add_payload_ram == 2'(ram);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         candidate_valid[ram] <= 1'b1;
         candidate_row[ram] <= '0;
-      end else begin
+      end else if (taken || !candidate_valid[ram]) begin
         candidate_valid[ram] <= found;
         candidate_row[ram] <= row;
       end
