@@ -155,7 +155,7 @@ module tss_admit
       release_work = (core_op != OP_SWITCH) && (core_kind == PARK_LEAVE);
       new_type = release_work ? TYPE_UNTAGGED : core_pending_type;
     end
-    if (new_type == TYPE_UNTAGGED) begin
+    if (release_work) begin
       new_tag = '0;
     end else begin
       new_tag = fresh ? candidate_tag : core_pending_tag;

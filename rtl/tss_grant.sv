@@ -241,10 +241,15 @@ module tss_grant
     end
   end
 
+  // the data of the last grant stays on the port
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (send[port]) begin
+      if (rst) begin
+        grant_data[port] <= '0;
+      end else if (send[port]) begin
         grant_data[port] <= word[port];
+      end
+      if (send[port]) begin
         grant_core[port] <= word_core[port];
       end
     end
