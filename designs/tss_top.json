@@ -56,7 +56,8 @@
   "platform": "asap7",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "tss_bank"
   ],
   "lineage": {
     "kind": "own",
