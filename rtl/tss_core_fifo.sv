@@ -12,57 +12,47 @@ module tss_core_fifo #(
   output logic [WIDTH-1:0]                head_data
 );
 
-  localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int RANK_WIDTH = $clog2(WRITERS + 1);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0][WIDTH-1:0]          store;
-  logic [ADDRESS_WIDTH-1:0]             head;
-  logic [ADDRESS_WIDTH-1:0]             tail;
-  logic [ADDRESS_WIDTH:0]               count;
-  logic [WRITERS:0][RANK_WIDTH-1:0]     rank;
-  logic [WRITERS-1:0][ADDRESS_WIDTH-1:0] address;
-  logic [ADDRESS_WIDTH:0]               tail_sum;
-  logic [ADDRESS_WIDTH:0]               head_sum;
+  logic [DEPTH-1:0][WIDTH-1:0]   store;
+  logic [DEPTH-1:0]              head;
+  logic [DEPTH-1:0]              tail;
+  logic [COUNT_WIDTH-1:0]        count;
+  logic [WRITERS-1:0][WIDTH-1:0] ranked;
+  logic [RANK_WIDTH-1:0]         total;
+  logic [WRITERS-1:0][DEPTH-1:0] slot;
 
   // writers take consecutive places in writer order
   always_comb begin
-    logic [RANK_WIDTH-1:0] sum;
-    sum = '0;
-    for (int writer = 0; writer <= WRITERS; writer++) begin
-      rank[writer] = sum;
-      if (writer < WRITERS) begin
-        sum = sum + RANK_WIDTH'(push[writer]);
-      end
-    end
-  end
-
-  always_comb begin
+    logic [RANK_WIDTH-1:0] rank;
+    rank = '0;
+    ranked = '0;
     for (int writer = 0; writer < WRITERS; writer++) begin
-      logic [ADDRESS_WIDTH:0] sum;
-      sum = {1'b0, tail} + (ADDRESS_WIDTH + 1)'(rank[writer]);
-      if (sum >= (ADDRESS_WIDTH + 1)'(DEPTH)) begin
-        sum = sum - (ADDRESS_WIDTH + 1)'(DEPTH);
+      for (int place = 0; place < WRITERS; place++) begin
+        if (push[writer] && rank == RANK_WIDTH'(place)) begin
+          ranked[place] = ranked[place] | push_data[writer];
+        end
       end
-      address[writer] = sum[ADDRESS_WIDTH-1:0];
+      rank = rank + RANK_WIDTH'(push[writer]);
     end
+    total = rank;
   end
 
+  // one-hot places after the tail
   always_comb begin
-    tail_sum = {1'b0, tail} + (ADDRESS_WIDTH + 1)'(rank[WRITERS]);
-    if (tail_sum >= (ADDRESS_WIDTH + 1)'(DEPTH)) begin
-      tail_sum = tail_sum - (ADDRESS_WIDTH + 1)'(DEPTH);
-    end
-    head_sum = {1'b0, head} + (ADDRESS_WIDTH + 1)'(1);
-    if (head_sum >= (ADDRESS_WIDTH + 1)'(DEPTH)) begin
-      head_sum = head_sum - (ADDRESS_WIDTH + 1)'(DEPTH);
+    for (int place = 0; place < WRITERS; place++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        slot[place][entry] = tail[(entry + DEPTH - place) % DEPTH] && (total > RANK_WIDTH'(place));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int writer = 0; writer < WRITERS; writer++) begin
-        if (push[writer] && address[writer] == ADDRESS_WIDTH'(entry)) begin
-          store[entry] <= push_data[writer];
+      for (int place = 0; place < WRITERS; place++) begin
+        if (slot[place][entry]) begin
+          store[entry] <= ranked[place];
         end
       end
     end
@@ -70,19 +60,29 @@ module tss_core_fifo #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
-      tail <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
       count <= '0;
     end else begin
-      tail <= tail_sum[ADDRESS_WIDTH-1:0];
-      if (pop) begin
-        head <= head_sum[ADDRESS_WIDTH-1:0];
+      for (int place = 0; place <= WRITERS; place++) begin
+        if (total == RANK_WIDTH'(place)) begin
+          tail <= (tail << place) | (tail >> (DEPTH - place));
+        end
       end
-      count <= count + (ADDRESS_WIDTH + 1)'(rank[WRITERS]) - (ADDRESS_WIDTH + 1)'(pop);
+      if (pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      count <= count + COUNT_WIDTH'(total) - COUNT_WIDTH'(pop);
     end
   end
 
   assign empty = (count == '0);
-  assign head_data = store[head];
+
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | ({WIDTH{head[entry]}} & store[entry]);
+    end
+  end
 
 endmodule

@@ -151,10 +151,8 @@ module tss_core_state
     assign join_fire = parked[core] && resume[core] && (kind[core] == PARK_JOIN);
 
     // flow fields, clock-gated per core
-    assign current_write = (admit_hit && (admit_action[PORT] == ADMIT_SWITCH_DONE
-                                          || admit_action[PORT] == ADMIT_RELEASE_DONE))
-                           || (finish_hit && finish_action[PORT] != FINISH_PARK_LEAVE)
-                           || (work_hit && work_untagged);
+    assign current_write = finish_hit && (finish_action[PORT] == FINISH_GRANT
+                                          || finish_action[PORT] == FINISH_PARK_JOIN);
     assign pending_write = fresh_admit || work_hit;
     assign work_write = work_hit;
 
@@ -179,18 +177,13 @@ module tss_core_state
       .gated_clk(work_clock)
     );
 
-    logic [33:0] stored_current;
+    logic [31:0] stored_current;
     logic [33:0] stored_pending;
     logic [18:0] stored_work;
 
+    // the current tag matters only while the current type is tagged
     always_ff @(posedge current_clock) begin
-      if (admit_hit) begin
-        stored_current <= {admit_type[PORT], admit_tag[PORT]};
-      end else if (finish_hit) begin
-        stored_current <= {finish_type[PORT], finish_tag[PORT]};
-      end else begin
-        stored_current <= {TYPE_UNTAGGED, work_tag};
-      end
+      stored_current <= finish_tag[PORT];
     end
 
     always_ff @(posedge pending_clock) begin
@@ -205,7 +198,7 @@ module tss_core_state
       stored_work <= {work_handle, work_group};
     end
 
-    assign {current_type[core], current_tag[core]} = stored_current;
+    assign current_tag[core] = stored_current;
     assign {pending_type[core], pending_tag[core]} = stored_pending;
     assign {handle[core], group[core]} = stored_work;
 
@@ -220,7 +213,16 @@ module tss_core_state
         parked[core] <= 1'b0;
         kind[core] <= PARK_JOIN;
         free_pending[core] <= 1'b0;
+        current_type[core] <= TYPE_UNTAGGED;
       end else begin
+        if (current_write) begin
+          current_type[core] <= finish_type[PORT];
+        end else if ((finish_hit && (finish_action[PORT] == FINISH_RELEASE || finish_action[PORT] == FINISH_PARK_FULL))
+                     || (work_hit && work_untagged)
+                     || (admit_hit && admit_action[PORT] != ADMIT_ENTRY && admit_action[PORT] != ADMIT_NO_HELD)) begin
+          current_type[core] <= TYPE_UNTAGGED;
+        end
+
         if (accept_hit) begin
           busy[core] <= 1'b1;
         end else if (sent_hit) begin

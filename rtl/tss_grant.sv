@@ -16,8 +16,8 @@ module tss_grant
   input  logic [CORES-1:0][1:0]       set_status,
 
   input  logic [CORES-1:0][1:0]       request_op,
-  input  logic [CORES-1:0][1:0]       current_type,
-  input  logic [CORES-1:0][31:0]      current_tag,
+  input  logic [CORES-1:0][1:0]       flow_type,
+  input  logic [CORES-1:0][31:0]      flow_tag,
   input  logic [CORES-1:0][8:0]       held_descriptor,
   input  logic [CORES-1:0][14:0]      handle,
   input  logic [CORES-1:0][3:0]       group,
@@ -105,8 +105,8 @@ module tss_grant
           core = core | 6'(FIRST_CORE + local_core);
           op = op | request_op[FIRST_CORE + local_core];
           status = status | pending_status[FIRST_CORE + local_core];
-          type_value = type_value | current_type[FIRST_CORE + local_core];
-          tag = tag | current_tag[FIRST_CORE + local_core][7:0];
+          type_value = type_value | flow_type[FIRST_CORE + local_core];
+          tag = tag | flow_tag[FIRST_CORE + local_core][7:0];
           descriptor = descriptor | held_descriptor[FIRST_CORE + local_core];
           work_handle = work_handle | handle[FIRST_CORE + local_core];
           work_group = work_group | group[FIRST_CORE + local_core];

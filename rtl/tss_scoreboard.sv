@@ -399,11 +399,6 @@ module tss_scoreboard
     end
   end
 
-  // A JOIN that could not allocate only because an older JOIN on its signature
-  // was in flight is answered FULL without a full set. It issues again once that
-  // JOIN has been answered, instead of parking, so that a signature match between
-  // two new flows does not start the way queue.
-
   // a core waits from the answer WAIT or NOT_HOLDER, parked or not
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -840,6 +835,9 @@ module tss_scoreboard
           leave_state[e] <= L_PROMOTE;
         end
 
+        // a JOIN kept from allocating only by an older JOIN on its signature issues
+        // again instead of parking, so that two new flows with one signature do not
+        // start the way queue
         if (issue_join[e]) begin
           join_state[e] <= J_ISSUED;
           join_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
