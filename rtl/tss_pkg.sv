@@ -1,7 +1,7 @@
 package tss_pkg;
 
   // sizing
-  localparam int SB_DEPTH = 32;
+  localparam int SB_DEPTH = 20;
   localparam int CORES = 48;
   localparam int PORTS = 4;
   localparam int BANKS = 4;
