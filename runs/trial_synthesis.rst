@@ -1,0 +1,99 @@
+Trial synthesis and scoreboard depth
+====================================
+
+The first synthesis of both levels was run to set ``SB_DEPTH`` and to restate the planned sizes. The top was synthesized with its banks as black boxes.
+
+Cell counts
+-----------
+
+Mapped counts come from the flow's synthesis (``make top-synth`` and ``make bank-synth``, ASAP7 at the WC corner, LVT and RVT). Counts by unit come from a generic-gate synthesis of the top with its hierarchy kept (Yosys ``read_slang --keep-hierarchy``, ``abc -g AND,NAND,OR,NOR,XOR,XNOR,MUX``), so they compare units with each other and are not ASAP7 cells.
+
+.. list-table:: Mapped cells
+   :header-rows: 1
+
+   * - level
+     - SB_DEPTH
+     - cells
+     - buffers
+     - flops
+     - clock gates
+     - cell area (um2)
+   * - ``tss_bank``
+     - n/a
+     - 3,066
+     - 236
+     - 302
+     - 3
+     - 1,481 with its four RAMs
+   * - ``tss_top``
+     - 32
+     - 114,476
+     - 13,091
+     - 15,861
+     - 176
+     - 22,423 with banks and RAMs
+
+.. list-table:: Generic gates by unit of the top
+   :header-rows: 1
+
+   * - unit
+     - SB_DEPTH 16
+     - SB_DEPTH 32
+   * - ``tss_scoreboard``
+     - 49,355
+     - 107,707
+   * - ``tss_core_state``
+     - 12,710
+     - 12,710
+   * - ``tss_admit`` (4)
+     - 9,215
+     - 9,215
+   * - ``tss_core_fifo`` (2)
+     - 7,996
+     - 7,996
+   * - ``tss_desc``
+     - 6,835
+     - 6,832
+   * - ``tss_find_first`` (44)
+     - 6,346
+     - 7,089
+   * - ``tss_grant``
+     - 5,506
+     - 5,500
+   * - rest
+     - 6,521
+     - 6,601
+   * - total
+     - 104,484
+     - 163,650
+
+The scoreboard grows as its dependency and age matrices do, about 2,800 generic gates for each entry plus 17 for each pair of entries. Mapped cells ran at 0.70 of the generic count at 32 entries. On that ratio the top has about 73,000 cells at 16 entries, 83,000 at 20 and 115,000 at 32, and the whole design, with four banks of about 2,500 cells each after buffering, about 83,000, 93,000 and 125,000.
+
+Sustained rate
+--------------
+
+The uniform-hash workload (bench run ``test=workload``) was run on the RTL at four depths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SB_DEPTH
+     - switches per cycle
+   * - 16
+     - 1.56
+   * - 20
+     - 1.69
+   * - 24
+     - 1.76
+   * - 32
+     - 1.82
+
+Choice
+------
+
+``SB_DEPTH`` is 20. The whole design then comes to about 93,000 cells against the requirements' 88,000, and 16 entries would give about 83,000, but at 16 the rate is only 4% above 1.5 switches per cycle. At 20 it is 1.69, 13% above the goal, and each of the four admission lanes holds five entries. The bench run ``test=flows`` also failed at 16 entries with wrong work handles in three GET_WORK grants, which the run at 20 entries does not show. That failure is not yet explained and is listed as open.
+
+Restated sizes
+--------------
+
+The planned sizes do not hold at either level. The bank is about 2,500 cells against the plan's 18,000, because its pipeline and its four RAMs are all that it needs. The top is about 80,000 against the plan's 16,000 and the architecture's 25,000 to 30,000, because of the scoreboard's matrices and the per-core state. The specification's limits give the top 32,000 cells, and sign-off allows 1.5 times that in the synthesized netlist, so the top's size is an open miss (signoff/pending) until the scoreboard is made smaller.
