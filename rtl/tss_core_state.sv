@@ -25,9 +25,8 @@ module tss_core_state
   input  logic [PORTS-1:0][31:0]        finish_tag,
   input  logic [PORTS-1:0]              finish_parity,
 
-  input  logic [BANKS-1:0]              waiting_valid,
-  input  logic [BANKS-1:0][5:0]         waiting_core,
   input  logic                          promote_valid,
+  input  logic                          promote_waiting,
   input  logic [5:0]                    promote_core,
   input  logic                          retry_valid,
   input  logic [5:0]                    retry_core,
@@ -115,7 +114,6 @@ module tss_core_state
     logic admit_hit;
     logic finish_hit;
     logic promote_hit;
-    logic waiting_hit;
     logic retry_hit;
     logic take_hit;
     logic work_hit;
@@ -136,12 +134,6 @@ module tss_core_state
     assign finish_hit = finish_valid[PORT] && (finish_core[PORT] == 6'(core));
     assign promote_hit = promote_valid && (promote_core == 6'(core));
 
-    always_comb begin
-      waiting_hit = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        waiting_hit = waiting_hit || (waiting_valid[bank] && waiting_core[bank] == 6'(core));
-      end
-    end
     assign retry_hit = retry_valid && (retry_core == 6'(core));
     assign take_hit = take_valid && (take_core == 6'(core));
     assign work_hit = work_valid && (work_core == 6'(core));
@@ -246,13 +238,14 @@ module tss_core_state
           parity[core] <= parity[core] || work_parity;
         end
 
-        if (waiting_hit) begin
+        if (finish_hit && (finish_action[PORT] == FINISH_PARK_LEAVE
+                           || finish_action[PORT] == FINISH_PARK_JOIN)) begin
           waiting[core] <= 1'b1;
         end else if (promote_hit) begin
           waiting[core] <= 1'b0;
         end
 
-        if ((promote_hit && waiting[core]) || retry_hit || (work_hit && !work_untagged)) begin
+        if ((promote_hit && (waiting[core] || promote_waiting)) || retry_hit || (work_hit && !work_untagged)) begin
           resume[core] <= 1'b1;
         end else if ((wake_admit && admit_action[PORT] == ADMIT_ENTRY) || join_fire) begin
           resume[core] <= 1'b0;

@@ -18,10 +18,10 @@ module tss_desc
   input  logic                    free_valid,
   input  logic [8:0]              free_descriptor,
 
-  input  logic [3:0]              link_request,
-  input  logic [3:0][6:0]         link_address,
-  input  logic [3:0][8:0]         link_data,
-  output logic [3:0]              link_grant,
+  input  logic                    link_request,
+  input  logic [8:0]              link_address,
+  input  logic [8:0]              link_data,
+  output logic                    link_grant,
 
   input  logic                    chase_request,
   input  logic [8:0]              chase_descriptor,
@@ -374,14 +374,10 @@ module tss_desc
 
   assign parity_errors = 2'(fetch_valid && work_parity) + 2'(chase_valid && chase_parity);
 
-  // flow-list link writes use the write ports that the work add leaves free
-  always_comb begin
-    for (int ram = 0; ram < RAMS; ram++) begin
-      link_grant[ram] = link_request[ram]
-                        && !(add_payload_write && add_payload_ram == 2'(ram))
-                        && !(add_link_write && add_tail[1:0] == 2'(ram));
-    end
-  end
+  // a flow-list link write uses a write port that the work add leaves free
+  assign link_grant = link_request
+                      && !(add_payload_write && add_payload_ram == link_address[1:0])
+                      && !(add_link_write && add_tail[1:0] == link_address[1:0]);
 
   // injection, one error each until the ring clears the request
   assign payload_armed = inject_payload && !payload_spent;
@@ -394,11 +390,8 @@ module tss_desc
       if (add_link_write) begin
         link_inject_ram[add_tail[1:0]] = 1'b1;
       end else begin
-        for (int ram = RAMS - 1; ram >= 0; ram--) begin
-          if (link_grant[ram]) begin
-            link_inject_ram = '0;
-            link_inject_ram[ram] = 1'b1;
-          end
+        if (link_grant) begin
+          link_inject_ram[link_address[1:0]] = 1'b1;
         end
       end
     end
@@ -432,10 +425,10 @@ module tss_desc
 
       payload = {add_handle, add_group, add_type, add_tag, 1'b0, 10'd0};
       payload[10] = ^payload[63:11] ^ payload_armed;
-      link_word = {link_data[ram], ^link_data[ram] ^ link_inject_ram[ram]};
+      link_word = {link_data, ^link_data ^ link_inject_ram[ram]};
 
       write_enable[ram] = 1'b0;
-      write_address[ram] = link_address[ram];
+      write_address[ram] = link_address[8:2];
       write_data[ram] = {54'd0, link_word};
       write_mask[ram] = 64'h3ff;
 
@@ -448,7 +441,7 @@ module tss_desc
         write_enable[ram] = 1'b1;
         write_address[ram] = add_tail[8:2];
         write_data[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
-      end else if (link_grant[ram]) begin
+      end else if (link_grant && link_address[1:0] == 2'(ram)) begin
         write_enable[ram] = 1'b1;
       end
 

@@ -61,10 +61,10 @@ module tss_scoreboard
   input  logic [8:0]                  promote_link,
   input  logic                        promote_parity,
 
-  output logic [3:0]                  link_request,
-  output logic [3:0][6:0]             link_address,
-  output logic [3:0][8:0]             link_data,
-  input  logic [3:0]                  link_grant,
+  output logic                        link_request,
+  output logic [8:0]                  link_address,
+  output logic [8:0]                  link_data,
+  input  logic                        link_grant,
 
   output logic [PORTS-1:0]            finish_valid,
   output logic [PORTS-1:0][5:0]       finish_core,
@@ -76,8 +76,7 @@ module tss_scoreboard
   output logic [PORTS-1:0][1:0]       fresh_op,
   output logic [PORTS-1:0][1:0]       fresh_status,
   output logic [PORTS-1:0][8:0]       fresh_descriptor,
-  output logic [BANKS-1:0]            waiting_valid,
-  output logic [BANKS-1:0][5:0]       waiting_core,
+  output logic                        promote_waiting,
 
   input  logic                        inject_flow,
   output logic                        flow_injected,
@@ -88,7 +87,6 @@ module tss_scoreboard
   localparam int DEPTH = SB_DEPTH;
   localparam int LANES = PORTS;
   localparam int LANE_SIZE = (DEPTH + LANES - 1) / LANES;
-  localparam int LINK_RAMS = 4;
 
   // leave phase: LEAVE, then PROMOTE when the leave returns a waiter
   localparam logic [2:0] L_FINISHED = 3'd0;
@@ -162,12 +160,19 @@ module tss_scoreboard
   logic [DEPTH-1:0]             flag_block;
   logic [DEPTH-1:0]             leave_candidate;
   logic [DEPTH-1:0]             join_candidate;
-  logic [BANKS-1:0][DEPTH-1:0]  request_leave;
-  logic [BANKS-1:0][DEPTH-1:0]  request_join;
+  logic [DEPTH-1:0]             candidate;
+  logic [DEPTH-1:0]             candidate_leave;
+  logic [DEPTH-1:0][1:0]        candidate_bank;
+  logic [DEPTH-1:0][1:0]        candidate_op;
+  logic [DEPTH-1:0][6:0]        candidate_set;
+  logic [DEPTH-1:0][31:0]       candidate_tag;
+  logic [DEPTH-1:0]             candidate_atomic;
+  logic [DEPTH-1:0][5:0]        candidate_core;
+  logic [DEPTH-1:0][8:0]        candidate_descriptor;
+  logic [DEPTH-1:0]             candidate_flag;
   logic [BANKS-1:0][DEPTH-1:0]  request;
   logic [BANKS-1:0][DEPTH-1:0]  win;
-  logic [BANKS-1:0][DEPTH-1:0]  win_leave;
-  logic [BANKS-1:0][DEPTH-1:0]  win_join;
+  logic [DEPTH-1:0]             issue;
   logic [DEPTH-1:0]             issue_leave;
   logic [DEPTH-1:0]             issue_join;
   logic [BANKS-1:0]             launch;
@@ -185,7 +190,8 @@ module tss_scoreboard
   // promotion and link writes
   logic [DEPTH-1:0]             lookup_ready;
   logic [DEPTH-1:0]             lookup_pick;
-  logic [LINK_RAMS-1:0][DEPTH-1:0] link_pick;
+  logic [DEPTH-1:0]             link_ready;
+  logic [DEPTH-1:0]             link_pick;
 
   // completion
   logic [LANES-1:0][DEPTH-1:0]  finish_pick;
@@ -362,12 +368,45 @@ module tss_scoreboard
                                && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
   end
 
+  // one operation a cycle from each entry, a pending PROMOTE ahead of its JOIN
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      candidate[e] = leave_candidate[e] || join_candidate[e];
+      candidate_leave[e] = leave_candidate[e];
+      if (leave_candidate[e]) begin
+        candidate_bank[e] = old_bank[e];
+        candidate_set[e] = old_set[e];
+        candidate_tag[e] = old_tag[e];
+        candidate_atomic[e] = old_atomic[e];
+      end else begin
+        candidate_bank[e] = new_bank[e];
+        candidate_set[e] = new_set[e];
+        candidate_tag[e] = new_tag[e];
+        candidate_atomic[e] = new_atomic[e];
+      end
+      if (leave_state[e] == L_PROMOTE) begin
+        candidate_op[e] = BANK_PROMOTE;
+        candidate_core[e] = promote_holder[e];
+        candidate_descriptor[e] = head[e];
+        candidate_flag[e] = !head_last[e];
+      end else if (leave_candidate[e]) begin
+        candidate_op[e] = BANK_LEAVE;
+        candidate_core[e] = core[e];
+        candidate_descriptor[e] = descriptor[e];
+        candidate_flag[e] = 1'b0;
+      end else begin
+        candidate_op[e] = BANK_JOIN;
+        candidate_core[e] = core[e];
+        candidate_descriptor[e] = descriptor[e];
+        candidate_flag[e] = force_allocate[e] || (way_empty && !flag_block[e]);
+      end
+    end
+  end
+
   // oldest ready operation of each bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_issue
     for (genvar e = 0; e < DEPTH; e++) begin : g_request
-      assign request_leave[bank][e] = leave_candidate[e] && (old_bank[e] == 2'(bank));
-      assign request_join[bank][e] = join_candidate[e] && (new_bank[e] == 2'(bank)) && !request_leave[bank][e];
-      assign request[bank][e] = request_leave[bank][e] || request_join[bank][e];
+      assign request[bank][e] = candidate[e] && (candidate_bank[e] == 2'(bank));
     end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_win
@@ -381,8 +420,6 @@ module tss_scoreboard
       end
 
       assign win[bank][e] = request[bank][e] && !beaten;
-      assign win_leave[bank][e] = win[bank][e] && request_leave[bank][e];
-      assign win_join[bank][e] = win[bank][e] && !request_leave[bank][e];
     end
 
     assign launch[bank] = |request[bank];
@@ -390,33 +427,24 @@ module tss_scoreboard
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      issue_leave[e] = 1'b0;
-      issue_join[e] = 1'b0;
+      issue[e] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        issue_leave[e] = issue_leave[e] || win_leave[bank][e];
-        issue_join[e] = issue_join[e] || win_join[bank][e];
+        issue[e] = issue[e] || win[bank][e];
       end
+      issue_leave[e] = issue[e] && candidate_leave[e];
+      issue_join[e] = issue[e] && !candidate_leave[e];
     end
   end
 
-  // a core waits from the answer WAIT or NOT_HOLDER, parked or not
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [5:0] answer_core;
-      answer_core = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (answer_id[bank] == 6'(e)) begin
-          answer_core = answer_core | core[e];
-        end
+  // a promoted core may still hold its entry after the answer WAIT or NOT_HOLDER
+  always_comb begin
+    promote_waiting = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (valid[e] && core[e] == promote_core
+          && (leave_state[e] == L_NOT_HOLDER
+              || (join_state[e] != J_PENDING && join_state[e] != J_ISSUED && join_result[e] == JOIN_WAIT))) begin
+        promote_waiting = 1'b1;
       end
-      if (rst) begin
-        waiting_valid[bank] <= 1'b0;
-      end else begin
-        waiting_valid[bank] <= (answer_join[bank] && answer_status[bank][1:0] == JOIN_WAIT)
-                               || (answer_valid[bank] && shadow_op[bank][2] == BANK_LEAVE
-                                   && answer_status[bank][1:0] == LEAVE_NOT_HOLDER);
-      end
-      waiting_core[bank] <= answer_core;
     end
   end
 
@@ -428,8 +456,8 @@ module tss_scoreboard
     for (int bank = 0; bank < BANKS; bank++) begin
       launch_op[bank] = BANK_JOIN;
       for (int e = 0; e < DEPTH; e++) begin
-        if (win_leave[bank][e]) begin
-          launch_op[bank] = launch_op[bank] | ((leave_state[e] == L_PROMOTE) ? BANK_PROMOTE : BANK_LEAVE);
+        if (win[bank][e]) begin
+          launch_op[bank] = launch_op[bank] | candidate_op[e];
         end
       end
       launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && launch[bank];
@@ -453,34 +481,24 @@ module tss_scoreboard
       logic [31:0] tag;
       logic        atomic;
       logic [5:0]  holder;
-      logic [8:0]  desc;
+      logic [8:0]  descriptor_bits;
       logic        flag;
       id = '0;
       set = '0;
       tag = '0;
       atomic = 1'b0;
       holder = '0;
-      desc = '0;
+      descriptor_bits = '0;
       flag = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         if (win[bank][e]) begin
           id = id | 6'(e);
-        end
-        if (win_leave[bank][e]) begin
-          set = set | old_set[e];
-          tag = tag | old_tag[e];
-          atomic = atomic | old_atomic[e];
-          holder = holder | ((leave_state[e] == L_PROMOTE) ? promote_holder[e] : core[e]);
-          desc = desc | ((leave_state[e] == L_PROMOTE) ? head[e] : 9'd0);
-          flag = flag | ((leave_state[e] == L_PROMOTE) && !head_last[e]);
-        end
-        if (win_join[bank][e]) begin
-          set = set | new_set[e];
-          tag = tag | new_tag[e];
-          atomic = atomic | new_atomic[e];
-          holder = holder | core[e];
-          desc = desc | descriptor[e];
-          flag = flag | force_allocate[e] | (way_empty && !flag_block[e]);
+          set = set | candidate_set[e];
+          tag = tag | candidate_tag[e];
+          atomic = atomic | candidate_atomic[e];
+          holder = holder | candidate_core[e];
+          descriptor_bits = descriptor_bits | candidate_descriptor[e];
+          flag = flag | candidate_flag[e];
         end
       end
       if (launch[bank]) begin
@@ -490,7 +508,7 @@ module tss_scoreboard
         bank_tag[bank] <= tag;
         bank_type[bank] <= atomic;
         bank_core[bank] <= holder;
-        bank_descriptor[bank] <= desc;
+        bank_descriptor[bank] <= descriptor_bits;
         bank_flag[bank] <= flag;
         bank_inject[bank] <= launch_inject[bank];
       end
@@ -592,31 +610,27 @@ module tss_scoreboard
     end
   end
 
-  // link writes, one candidate for each descriptor RAM
-  for (genvar ram = 0; ram < LINK_RAMS; ram++) begin : g_link
-    logic [DEPTH-1:0] link_ready;
-
-    always_comb begin
-      for (int e = 0; e < DEPTH; e++) begin
-        link_ready[e] = valid[e] && (join_state[e] == J_LINK) && (previous_tail[e][1:0] == 2'(ram));
-      end
+  // link writes, one a cycle
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      link_ready[e] = valid[e] && (join_state[e] == J_LINK);
     end
+  end
 
-    tss_find_first #(.WIDTH(DEPTH)) u_pick (
-      .request(link_ready),
-      .found  (link_request[ram]),
-      .first  (link_pick[ram]),
-      .index  ()
-    );
+  tss_find_first #(.WIDTH(DEPTH)) u_link (
+    .request(link_ready),
+    .found  (link_request),
+    .first  (link_pick),
+    .index  ()
+  );
 
-    always_comb begin
-      link_address[ram] = '0;
-      link_data[ram] = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (link_pick[ram][e]) begin
-          link_address[ram] = link_address[ram] | previous_tail[e][8:2];
-          link_data[ram] = link_data[ram] | descriptor[e];
-        end
+  always_comb begin
+    link_address = '0;
+    link_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (link_pick[e]) begin
+        link_address = link_address | previous_tail[e];
+        link_data = link_data | descriptor[e];
       end
     end
   end
@@ -806,9 +820,7 @@ module tss_scoreboard
           join_flag = join_flag | answer_flag[bank];
         end
       end
-      for (int ram = 0; ram < LINK_RAMS; ram++) begin
-        link_done = link_done | (link_pick[ram][e] & link_grant[ram]);
-      end
+      link_done = link_pick[e] && link_grant;
 
       if (allocate[e]) begin
         leave_state[e] <= entry_leave[e % LANES] ? L_READY : L_FINISHED;

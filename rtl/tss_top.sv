@@ -154,10 +154,10 @@ module tss_top
   logic [5:0]                    promote_core;
   logic [8:0]                    promote_link;
   logic                          promote_parity;
-  logic [3:0]                    link_request;
-  logic [3:0][6:0]               link_address;
-  logic [3:0][8:0]               link_data;
-  logic [3:0]                    link_grant;
+  logic                          link_request;
+  logic [8:0]                    link_address;
+  logic [8:0]                    link_data;
+  logic                          link_grant;
   logic [PORTS-1:0]              finish_valid;
   logic [PORTS-1:0][5:0]         finish_core;
   logic [PORTS-1:0][2:0]         finish_action;
@@ -169,8 +169,7 @@ module tss_top
   logic [PORTS-1:0][1:0]         fresh_status;
   logic [PORTS-1:0][8:0]         fresh_descriptor;
   logic [PORTS-1:0][7:0]         fresh_tag;
-  logic [BANKS-1:0]              waiting_valid;
-  logic [BANKS-1:0][5:0]         waiting_core;
+  logic                          promote_waiting;
   logic                          flow_injected;
   logic [2:0]                    bank_conflicts;
   logic [2:0]                    promotes;
@@ -362,9 +361,8 @@ module tss_top
     .finish_type    (finish_type),
     .finish_tag     (finish_tag),
     .finish_parity  (finish_parity),
-    .waiting_valid  (waiting_valid),
-    .waiting_core   (waiting_core),
     .promote_valid  (promote_valid),
+    .promote_waiting(promote_waiting),
     .promote_core   (promote_core),
     .retry_valid    (retry_valid),
     .retry_core     (retry_core),
@@ -472,8 +470,7 @@ module tss_top
     .fresh_op           (fresh_op),
     .fresh_status       (fresh_status),
     .fresh_descriptor   (fresh_descriptor),
-    .waiting_valid      (waiting_valid),
-    .waiting_core       (waiting_core),
+    .promote_waiting    (promote_waiting),
     .inject_flow        (inject[INJECT_FLOW]),
     .flow_injected      (flow_injected),
     .bank_conflicts     (bank_conflicts),
