@@ -8,8 +8,8 @@ BANK_RESULTS = $(FLOW_WORK)/results/asap7/tss_bank/base
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/tss_top/base
 CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-early
-.PHONY: top-synth top-floorplan top-place top-check top-early
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-paths bank-early
+.PHONY: top-synth top-floorplan top-place top-check top-paths top-early
 .PHONY: ci-flow check-floorplan-case flow-pictures
 
 # bank
@@ -31,6 +31,9 @@ bank-abstract: bank-place
 bank-check: bank-place
 	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(BANK_RESULTS)/3_place.odb $(CHECK)
 
+bank-paths: bank-place
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
+
 bank-early: bank-place
 	signoff run signoff/tss_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
 
@@ -47,6 +50,9 @@ top-place: top-floorplan
 top-check: top-place
 	CHECK_LEVEL=tss_top CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb $(CHECK)
 
+top-paths: top-place
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
+
 top-early: top-place
 	signoff run signoff/tss_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early
 
@@ -56,7 +62,7 @@ CI_BANK = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci
 ci-flow:
 	$(CI_BANK) 3_3_place_gp
 	$(CI_BANK) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check TSS_CI_STAGE=3_3_place_gp
-	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp.odb $(CHECK)
+	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp_legal.odb $(CHECK)
 
 # the floorplan check must fail on a bank that misses every target
 check-floorplan-case:
@@ -64,5 +70,5 @@ check-floorplan-case:
 
 # layout pictures of the placed levels
 flow-pictures: bank-place top-place
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png
+	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png

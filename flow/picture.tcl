@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(TSS_PICTURE_SOURCE).odb
 set block [ord::get_db_block]
 set boxes [file rootname $::env(TSS_PICTURE)].boxes
 set file [open $boxes w]

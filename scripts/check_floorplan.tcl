@@ -107,6 +107,15 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    incr cells
+    lassign [bbox $inst] x1 y1 x2 y2
+    set cell_area [expr {$cell_area + ($x2 - $x1) * ($y2 - $y1)}]
+}
+figure "cells" [format "%d, %.1f um2" $cells $cell_area] "recorded" 1
 set utilization [expr {100.0 * $used / $core_area}]
 set aspect [expr {$die_width / $die_height}]
 if {$level eq "tss_bank"} {
