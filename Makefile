@@ -8,7 +8,8 @@ LEVELS = tss_bank tss_top
 all: bench
 
 include flow.mk
--include model/model.mk
+include model/model.mk
+include scripts/checks.mk
 
 # function checks of both levels
 bench:
@@ -21,7 +22,20 @@ ci-function:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$$level || exit 1; \
 	done
 
-ci: ci-function ci-flow ci-early check-floorplan
+# constraints of both levels before routing
+ci-early:
+	$(SIGNOFF) run signoff/tss_bank.toml --early build/flow/ci/results/asap7/tss_bank/base/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/ci/tss_bank.early
+	$(SIGNOFF) run signoff/tss_top.toml --early build/flow/results/asap7/tss_top/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/ci/tss_top.early
+
+CI_STEPS = ci-function ci-flow ci-early check-floorplan-case
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/*
