@@ -5,6 +5,7 @@ module tss_core_fifo #(
 ) (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
   input  logic [WRITERS-1:0]              push,
   input  logic [WRITERS-1:0][WIDTH-1:0]   push_data,
   input  logic                            pop,
@@ -48,14 +49,37 @@ module tss_core_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each place is written by at most one writer
+  logic [DEPTH-1:0]             write;
+  logic [DEPTH-1:0][WIDTH-1:0]  write_data;
+
+  always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
+      write[entry] = 1'b0;
+      write_data[entry] = '0;
       for (int place = 0; place < WRITERS; place++) begin
-        if (slot[place][entry]) begin
-          store[entry] <= ranked[place];
-        end
+        write[entry] = write[entry] | slot[place][entry];
+        write_data[entry] = write_data[entry] | ({WIDTH{slot[place][entry]}} & ranked[place]);
       end
     end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] stored;
+
+    tss_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write[entry]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_data[entry];
+    end
+
+    assign store[entry] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -273,6 +273,7 @@ module tss_desc
   tss_core_fifo #(.DEPTH(CORES), .WIDTH(6), .WRITERS(PORTS + 1)) u_select_queue (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .push     (select_push),
     .push_data(select_push_core),
     .pop      (context_grant),

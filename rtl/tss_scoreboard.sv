@@ -44,8 +44,9 @@ module tss_scoreboard
   input  logic [BANKS-1:0]            answer_flag,
 
   input  logic                        way_empty,
-  output logic [PORTS-1:0]            way_enqueue,
-  output logic [PORTS-1:0][1:0]       way_bank,
+  output logic                        way_enqueue,
+  output logic [5:0]                  way_core,
+  output logic [1:0]                  way_bank,
   output logic                        way_done,
   output logic                        way_failed,
   output logic [BANKS-1:0]            way_freed,
@@ -197,6 +198,10 @@ module tss_scoreboard
   logic [LANES-1:0][DEPTH-1:0]  finish_pick;
   logic [DEPTH-1:0]             retire;
   logic [LANES-1:0]             finish_force;
+  logic [1:0]                   full_turn;
+  logic [DEPTH-1:0]             full_park;
+  logic [LANES-1:0]             lane_enqueue;
+  logic [LANES-1:0][1:0]        lane_bank;
 
   // flow-entry injection
   logic [1:0]                   inject_state;
@@ -635,7 +640,23 @@ module tss_scoreboard
     end
   end
 
-  // completion, one entry per lane and cycle
+  // completion, one entry per lane and cycle; a join answered FULL parks only
+  // in its lane's turn, so that the way queue takes one core a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_turn <= '0;
+    end else begin
+      full_turn <= full_turn + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      full_park[e] = join_need[e] && join_result[e] == JOIN_FULL && !force_allocate[e]
+                     && leave_state[e] != L_NOT_HOLDER;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_finish
     logic [LANE_SIZE-1:0] lane_done;
     logic [LANE_SIZE-1:0] lane_pick;
@@ -643,7 +664,10 @@ module tss_scoreboard
 
     always_comb begin
       for (int slot = 0; slot < LANE_SIZE; slot++) begin
-        lane_done[slot] = (slot * LANES + lane < DEPTH) ? done[(slot * LANES + lane) % DEPTH] : 1'b0;
+        lane_done[slot] = (slot * LANES + lane < DEPTH)
+                          ? done[(slot * LANES + lane) % DEPTH]
+                            && !(full_park[(slot * LANES + lane) % DEPTH] && full_turn != 2'(lane))
+                          : 1'b0;
       end
     end
 
@@ -743,8 +767,20 @@ module tss_scoreboard
     assign fresh_op[lane] = pick_op;
     assign fresh_status[lane] = pick_parity ? STATUS_PARITY : STATUS_OK;
     assign fresh_descriptor[lane] = pick_descriptor;
-    assign way_enqueue[lane] = found && (action == FINISH_PARK_FULL) && !pick_force;
-    assign way_bank[lane] = pick_bank;
+    assign lane_enqueue[lane] = found && (action == FINISH_PARK_FULL) && !pick_force;
+    assign lane_bank[lane] = pick_bank;
+  end
+
+  always_comb begin
+    way_enqueue = |lane_enqueue;
+    way_core = '0;
+    way_bank = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_enqueue[lane]) begin
+        way_core = way_core | finish_core[lane];
+        way_bank = way_bank | lane_bank[lane];
+      end
+    end
   end
 
   always_comb begin
@@ -886,12 +922,30 @@ module tss_scoreboard
     end
   end
 
-  // counts for the ring
+  // counts for the ring; every ready operation that loses its bank counts once a cycle
+  logic [BANKS-1:0][DEPTH-1:0] lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lost[bank] <= request[bank] & ~win[bank];
+      end
+    end
+  end
+
   always_comb begin
-    bank_conflicts = '0;
+    logic [7:0] losers;
+    losers = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        losers = losers + 8'(lost[bank][e]);
+      end
+    end
+    bank_conflicts = (losers > 8'd7) ? 3'd7 : losers[2:0];
     promotes = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_conflicts = bank_conflicts + 3'(|(request[bank] & ~win[bank]));
       promotes = promotes + 3'(launch[bank] && launch_op[bank] == BANK_PROMOTE);
     end
   end

@@ -137,8 +137,9 @@ module tss_top
   logic [BANKS-1:0]              stat_parity;
   logic [BANKS-1:0]              stat_full;
   logic                          way_empty;
-  logic [PORTS-1:0]              way_enqueue;
-  logic [PORTS-1:0][1:0]         way_bank;
+  logic                          way_enqueue;
+  logic [5:0]                    way_core;
+  logic [1:0]                    way_bank;
   logic                          way_done;
   logic                          way_failed;
   logic [BANKS-1:0]              way_freed;
@@ -442,6 +443,7 @@ module tss_top
     .answer_flag        (answer_flag),
     .way_empty          (way_empty),
     .way_enqueue        (way_enqueue),
+    .way_core           (way_core),
     .way_bank           (way_bank),
     .way_done           (way_done),
     .way_failed         (way_failed),
@@ -480,8 +482,9 @@ module tss_top
   tss_way_queue u_way_queue (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .enqueue     (way_enqueue),
-    .enqueue_core(finish_core),
+    .enqueue_core(way_core),
     .enqueue_bank(way_bank),
     .retry_done  (way_done),
     .retry_failed(way_failed),

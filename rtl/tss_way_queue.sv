@@ -3,9 +3,10 @@ module tss_way_queue
 (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic [PORTS-1:0]        enqueue,
-  input  logic [PORTS-1:0][5:0]   enqueue_core,
-  input  logic [PORTS-1:0][1:0]   enqueue_bank,
+  input  logic                    scan_en,
+  input  logic                    enqueue,
+  input  logic [5:0]              enqueue_core,
+  input  logic [1:0]              enqueue_bank,
   input  logic                    retry_done,
   input  logic                    retry_failed,
   input  logic [BANKS-1:0]        freed,
@@ -14,7 +15,6 @@ module tss_way_queue
   output logic [5:0]              retry_core
 );
 
-  logic [PORTS-1:0][7:0] push_data;
   logic [7:0]            head;
   logic [1:0]            head_bank;
   logic                  retrying;
@@ -23,17 +23,12 @@ module tss_way_queue
   logic                  head_freed;
   logic                  start;
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      push_data[port] = {enqueue_bank[port], enqueue_core[port]};
-    end
-  end
-
-  tss_core_fifo #(.DEPTH(CORES), .WIDTH(8), .WRITERS(PORTS)) u_queue (
+  tss_core_fifo #(.DEPTH(CORES), .WIDTH(8), .WRITERS(1)) u_queue (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .push     (enqueue),
-    .push_data(push_data),
+    .push_data({enqueue_bank, enqueue_core}),
     .pop      (retry_done),
     .empty    (empty),
     .head_data(head)
@@ -70,7 +65,7 @@ module tss_way_queue
 
       if (retry_done) begin
         fresh_head <= 1'b1;
-      end else if (empty && (|enqueue)) begin
+      end else if (empty && enqueue) begin
         fresh_head <= 1'b1;
       end else if (start) begin
         fresh_head <= 1'b0;
