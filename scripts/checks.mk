@@ -6,7 +6,9 @@ CHECKS_IVERILOG = iverilog -g2012
 CHECKS_CASES = $(CURDIR)/tests/cases
 LEVEL ?= tss_bank
 
-.PHONY: check-scan-shift check-reset-x check-scan-shift-case check-reset-x-case
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-table check-design-targets
+.PHONY: check-scan-shift-case check-reset-x-case check-flat-timing-case check-clock-table-case check-design-targets-case
+.PHONY: checks-views
 
 # newest database of a level, from the routed one back to placement
 checks_database = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(CHECKS_RESULTS)/$(1)/base/$(stage).odb)))
@@ -95,3 +97,119 @@ check-reset-x-case:
 	  RESET_X_WORK=$(CHECKS_WORK)/cases/reset_x > $(CHECKS_WORK)/reset_x_case.log 2>&1
 	@grep -E "^stat_ready .* MISS" $(CHECKS_WORK)/reset_x_case.log
 	@echo "reset-x: failed on the bad input, as expected"
+
+# libraries of a corner, every threshold voltage and both RAM views
+CHECKS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+checks_libs = $(foreach vt,LVT RVT SLVT,$(patsubst %,$(CHECKS_NLDM)/asap7sc7p5t_%,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(CHECKS_NLDM)/fakeregfile_128x64.lib $(CHECKS_NLDM)/fakeram7_64x28.lib
+
+# views of both levels: signoff's netlist and extracted parasitics once it has run a level,
+# until then the netlist and placement parasitics of the flow's newest database
+CHECKS_SIGNOFF = $(CURDIR)/build/signoff
+CHECKS_VIEWS = $(CHECKS_WORK)/views
+checks_signed = $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v)
+checks_netlist = $(if $(call checks_signed,$(1)),$(CHECKS_SIGNOFF)/$(1)/layout/final.v,$(CHECKS_VIEWS)/$(1).v)
+checks_spef = $(if $(call checks_signed,$(1)),$(firstword $(wildcard $(foreach corner,$(2),$(CHECKS_SIGNOFF)/$(1)/parasitics/$(corner).spef)) \
+  $(CHECKS_SIGNOFF)/$(1)/parasitics/$(firstword $(2)).spef),$(CHECKS_VIEWS)/$(1).spef)
+FLAT_TOP_NETLIST ?= $(call checks_netlist,tss_top)
+FLAT_BANK_NETLIST ?= $(call checks_netlist,tss_bank)
+FLAT_TOP_SPEF_SS ?= $(call checks_spef,tss_top,SS WC)
+FLAT_TOP_SPEF_FF ?= $(call checks_spef,tss_top,FF BC)
+FLAT_BANK_SPEF_SS ?= $(call checks_spef,tss_bank,SS WC)
+FLAT_BANK_SPEF_FF ?= $(call checks_spef,tss_bank,FF BC)
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_BANK_SPEF_SS) $(FLAT_BANK_SPEF_FF)
+CHECKS_STA = sta -no_splash -threads $(CHECKS_THREADS) -exit
+
+# flow views are written again whenever the database is newer
+checks-views:
+	@for level in tss_bank tss_top; do \
+	  case " $(FLAT_INPUTS) " in *" $(CHECKS_VIEWS)/$$level."*) ;; *) continue;; esac; \
+	  case $$level in tss_bank) database="$(call checks_database,tss_bank)";; tss_top) database="$(call checks_database,tss_top)";; esac; \
+	  test -n "$$database" || { echo "views: no placed database of $$level"; exit 1; }; \
+	  test "$(CHECKS_VIEWS)/$$level.spef" -nt "$$database" && continue; \
+	  mkdir -p $(CHECKS_VIEWS); \
+	  VIEWS_LEVEL=$$level VIEWS_DESIGN=$$database VIEWS_OUT=$(CHECKS_VIEWS)/$$level VIEWS_LIBS="$(call checks_libs,SS)" \
+	    $(CHECKS_OPENROAD) $(CURDIR)/scripts/level_views.tcl > $(CHECKS_VIEWS)/$$level.log 2>&1 || { tail -20 $(CHECKS_VIEWS)/$$level.log; rm -f $(CHECKS_VIEWS)/$$level.spef; exit 1; }; \
+	  echo "views: $$level netlist and placement parasitics from $$database"; \
+	done
+
+checks_flat_environment = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST)
+checks_readable = for file in $(1); do test -r $$file || { echo "$(2): cannot read $$file"; exit 1; }; done
+
+# flat timing across both levels: setup and hold at SS, hold at FF
+FLAT_WORK = $(CHECKS_WORK)/flat
+
+check-flat-timing: checks-views
+	@$(call checks_readable,$(FLAT_INPUTS),flat-timing)
+	@mkdir -p $(FLAT_WORK)
+	@echo "flat-timing: tss_top $(FLAT_TOP_NETLIST), four copies of tss_bank $(FLAT_BANK_NETLIST), mode func"
+	@status=0; \
+	$(checks_flat_environment) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_SS) FLAT_CORNER=SS FLAT_CHECKS="setup hold" \
+	  FLAT_LIBS="$(call checks_libs,SS)" $(CHECKS_STA) $(CURDIR)/scripts/flat_timing.tcl > $(FLAT_WORK)/SS.log 2>&1 || status=1; \
+	$(checks_flat_environment) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_FF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_FF) FLAT_CORNER=FF FLAT_CHECKS="hold" \
+	  FLAT_LIBS="$(call checks_libs,FF)" $(CHECKS_STA) $(CURDIR)/scripts/flat_timing.tcl > $(FLAT_WORK)/FF.log 2>&1 || status=1; \
+	printf "%-6s %-6s %10s %11s %10s  %s\n" corner check "worst (ps)" "total (ps)" endpoints result; \
+	for corner in SS FF; do \
+	  grep "^flat-timing-row " $(FLAT_WORK)/$$corner.log | cut -d" " -f2-; \
+	  grep -q "^flat-timing-row " $(FLAT_WORK)/$$corner.log || { echo "$$corner: no figures"; grep -v "Warning" $(FLAT_WORK)/$$corner.log | tail -5; status=1; }; \
+	done; \
+	echo "flat-timing: paths and logs in $(FLAT_WORK)"; \
+	exit $$status
+
+# the case: a top without a tree, whose wire into bank 0 is loaded far past the cycle
+checks_flat_case = FLAT_TOP_NETLIST=$(CHECKS_CASES)/checks_flat_top.v FLAT_BANK_NETLIST=$(CHECKS_CASES)/checks_flat_bank.v \
+  FLAT_TOP_SPEF_SS=$(CHECKS_CASES)/checks_flat_top.spef FLAT_TOP_SPEF_FF=$(CHECKS_CASES)/checks_flat_top.spef \
+  FLAT_BANK_SPEF_SS=$(CHECKS_CASES)/checks_flat_bank.spef FLAT_BANK_SPEF_FF=$(CHECKS_CASES)/checks_flat_bank.spef
+
+check-flat-timing-case:
+	@mkdir -p $(CHECKS_WORK)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing $(checks_flat_case) \
+	  FLAT_WORK=$(CHECKS_WORK)/cases/flat_timing > $(CHECKS_WORK)/flat_timing_case.log 2>&1
+	@grep -E "^SS +setup .* MISS" $(CHECKS_WORK)/flat_timing_case.log
+	@echo "flat-timing: failed on the bad input, as expected"
+
+# insertion delay from clk to every clock pin of both levels, at SS
+CLOCK_TABLE_WORK = $(CHECKS_WORK)/clock_table
+
+check-clock-table: checks-views
+	@$(call checks_readable,$(FLAT_INPUTS),clock-table)
+	@mkdir -p $(CLOCK_TABLE_WORK)
+	@echo "clock-table: clk of tss_top $(FLAT_TOP_NETLIST) and four copies of tss_bank $(FLAT_BANK_NETLIST), SS, late arrival, derated"
+	@$(checks_flat_environment) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_SS) FLAT_LIBS="$(call checks_libs,SS)" \
+	  $(CHECKS_STA) $(CURDIR)/scripts/clock_table.tcl > $(CLOCK_TABLE_WORK)/SS.log 2>&1; \
+	status=$$?; \
+	grep -v "^Warning\|^Found .* drivers" $(CLOCK_TABLE_WORK)/SS.log | tail -40; \
+	exit $$status
+
+check-clock-table-case:
+	@mkdir -p $(CHECKS_WORK)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-table $(checks_flat_case) \
+	  CLOCK_TABLE_WORK=$(CHECKS_WORK)/cases/clock_table > $(CHECKS_WORK)/clock_table_case.log 2>&1
+	@grep "^clock-table: no clock tree" $(CHECKS_WORK)/clock_table_case.log
+	@echo "clock-table: failed on the bad input, as expected"
+
+# design targets that signoff does not judge, on the newest database of a level
+TARGETS_DESIGN ?= $(call checks_database,$(LEVEL))
+CHECKS_HOLD_PREFIX = hold
+
+check-design-targets:
+	@$(call checks_level,design-targets)
+	@test -n "$(TARGETS_DESIGN)" || { echo "design-targets: no placed database of $(LEVEL)"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)/design_targets
+	@TARGETS_LEVEL=$(LEVEL) TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_HOLD_PREFIX=$(CHECKS_HOLD_PREFIX) TARGETS_SIGNOFF=$(CHECKS_SIGNOFF) \
+	  TARGETS_ROOT=$(CURDIR) TARGETS_LEFS="$(TARGETS_LEFS)" $(CHECKS_OPENROAD) $(CURDIR)/scripts/design_targets.tcl \
+	  > $(CHECKS_WORK)/design_targets/$(LEVEL).log 2>&1; \
+	status=$$?; \
+	sed -n '/^design-targets:/,$$p' $(CHECKS_WORK)/design_targets/$(LEVEL).log; \
+	grep -q "^design-targets: " $(CHECKS_WORK)/design_targets/$(LEVEL).log || tail -20 $(CHECKS_WORK)/design_targets/$(LEVEL).log; \
+	exit $$status
+
+# a bank far off every target, with no signoff run
+check-design-targets-case:
+	@mkdir -p $(CHECKS_WORK)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-design-targets LEVEL=tss_bank \
+	  TARGETS_DESIGN=$(CHECKS_CASES)/checks_design_targets_bank.def CHECKS_SIGNOFF=$(CHECKS_WORK)/cases/no_signoff \
+	  > $(CHECKS_WORK)/design_targets_case.log 2>&1
+	@grep -E "^(utilization|aspect|SLVT|hold|IR drop).* MISS" $(CHECKS_WORK)/design_targets_case.log
+	@echo "design-targets: failed on the bad input, as expected"

@@ -9,7 +9,7 @@ if {[file extension $design] eq ".odb"} {
     read_db $design
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
+    foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     read_lef $platform/lef/fakeregfile_128x64.lef
     read_lef $platform/lef/fakeram7_64x28.lef
     read_verilog $design

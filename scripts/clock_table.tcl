@@ -1,0 +1,127 @@
+source [file dirname [info script]]/flat_load.tcl
+sta::worst_slack_cmd max
+
+# level of an instance: the bank copy it sits in, or the top
+proc level_of {inst} {
+    set name [get_full_name $inst]
+    foreach bank $::bank_names {
+        if {[string first "$bank/" $name] == 0} { return $bank }
+    }
+    return top
+}
+set bank_names [lsort -dictionary [lmap bank $banks {get_full_name $bank}]]
+
+proc output_net {inst} {
+    set pins [get_pins -of_objects $inst -filter "direction == output"]
+    if {[llength $pins] != 1} { return "" }
+    set net [[lindex $pins 0] net]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+# clock network from the clk port: buffers and inverters counted within each level, clock gates passed
+# A sink that no buffer of its own level drives means that level was not given a tree.
+set sinks {}
+set unbuffered 0
+set visited {}
+set frontier [list [list [get_nets clk] top 0]]
+while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+        lassign $item net driver_level depth
+        set pins [$net connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {![$pin is_leaf] || ![$pin is_load]} continue
+            set inst [$pin instance]
+            set level [level_of $inst]
+            set level_depth [expr {$level eq $driver_level ? $depth : 0}]
+            set cell [get_lib_cells -of_objects $inst]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                set out [output_net $inst]
+                if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
+                    dict set visited [get_full_name $inst] 1
+                    lappend next [list $out $level [expr {$level_depth + 1}]]
+                }
+            } elseif {[string match ICG* [get_name $cell]]} {
+                set out [output_net $inst]
+                if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
+                    dict set visited [get_full_name $inst] 1
+                    lappend next [list $out $level $level_depth]
+                }
+            } elseif {[string match fake* [get_name $cell]] || [get_property $pin is_register_clock]} {
+                lappend sinks [list $pin $level]
+                if {$level_depth == 0} { incr unbuffered }
+            }
+        }
+        $pins finish
+    }
+    set frontier $next
+}
+if {![llength $sinks]} {
+    puts "clock-table: clk reaches no register"
+    exit 1
+}
+if {$unbuffered} {
+    puts "clock-table: no clock tree, $unbuffered of [llength $sinks] clock pins are driven from clk without a buffer of their level"
+    exit 1
+}
+
+# late arrival of the rising edge at each sink, and at the first cell inside each bank's clock port
+proc arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { return "" }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+set groups {}
+set missing 0
+foreach sink $sinks {
+    lassign $sink pin level
+    set ram [string match fake* [get_property [$pin instance] ref_name]]
+    set group $level
+    append group [expr {$ram ? " RAM pins" : " flops"}]
+    set time [arrival $pin]
+    if {$time eq ""} { incr missing; continue }
+    dict lappend groups $group $time
+}
+foreach bank $banks {
+    set times {}
+    foreach port [get_pins -of_objects $bank] {
+        if {[get_property $port lib_pin_name] ne "clk"} continue
+        set pins [[[$port term] net] pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[$pin is_leaf] && [$pin is_load]} {
+                set time [arrival $pin]
+                if {$time ne ""} { lappend times $time }
+            }
+        }
+        $pins finish
+    }
+    if {![llength $times]} { incr missing; continue }
+    dict set groups "[get_full_name $bank] clock port" [tcl::mathfunc::min {*}$times]
+}
+if {$missing} {
+    puts "clock-table: $missing clock pins have no arrival"
+    exit 1
+}
+
+# table
+set limit_insertion 595.0
+set limit_skew 100.0
+puts [format "%-28s %7s %10s %10s %10s" group pins "min (ps)" "max (ps)" "spread"]
+set all {}
+foreach group [lsort -dictionary [dict keys $groups]] {
+    set times [dict get $groups $group]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-28s %7d %10.1f %10.1f %10.1f" $group [llength $times] $low $high [expr {$high - $low}]]
+    if {![string match "* clock port" $group]} { lappend all {*}$times }
+}
+set insertion [tcl::mathfunc::max {*}$all]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+set insertion_ok [expr {$insertion <= $limit_insertion}]
+set skew_ok [expr {$skew <= $limit_skew}]
+puts [format "%-28s %7d %10s %10.1f %10s  limit %.0f ps, %s" "max insertion" [llength $all] "" $insertion "" $limit_insertion [expr {$insertion_ok ? "ok" : "MISS"}]]
+puts [format "%-28s %7d %10s %10s %10.1f  limit %.0f ps, %s" "skew, both levels" [llength $all] "" "" $skew $limit_skew [expr {$skew_ok ? "ok" : "MISS"}]]
+exit [expr {$insertion_ok && $skew_ok ? 0 : 1}]

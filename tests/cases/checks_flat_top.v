@@ -1,0 +1,51 @@
+// a top with no clock tree and a wire across the bank boundary loaded far past the cycle
+module tss_top (clk, rst_n, ring_clk, ring_rst_n, req0_valid, req0_data, req0_ready, req1_valid, req1_data, req1_ready, req2_valid, req2_data, req2_ready, req3_valid, req3_data, req3_ready, add_valid, add_data, add_ready, grant0_valid, grant0_data, grant1_valid, grant1_data, grant2_valid, grant2_data, grant3_valid, grant3_data, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input ring_clk;
+  input ring_rst_n;
+  input req0_valid;
+  input [63:0] req0_data;
+  output req0_ready;
+  input req1_valid;
+  input [63:0] req1_data;
+  output req1_ready;
+  input req2_valid;
+  input [63:0] req2_data;
+  output req2_ready;
+  input req3_valid;
+  input [63:0] req3_data;
+  output req3_ready;
+  input add_valid;
+  input [63:0] add_data;
+  output add_ready;
+  output grant0_valid;
+  output [47:0] grant0_data;
+  output grant1_valid;
+  output [47:0] grant1_data;
+  output grant2_valid;
+  output [47:0] grant2_data;
+  output grant3_valid;
+  output [47:0] grant3_data;
+  input ring_in_valid;
+  input [15:0] ring_in_data;
+  output ring_out_valid;
+  output [15:0] ring_out_data;
+  input scan_en;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+
+  wire launch_n;
+  wire heavy;
+  wire to_bank;
+  wire low;
+
+  TIELOx1_ASAP7_75t_R u_tie (.L(low));
+  DFFHQNx1_ASAP7_75t_L u_launch (.CLK(clk), .D(req0_valid), .QN(launch_n));
+  INVx1_ASAP7_75t_R u_slow (.A(launch_n), .Y(heavy));
+  BUFx2_ASAP7_75t_R u_buffer (.A(heavy), .Y(to_bank));
+  tss_bank u_bank0 (.clk(clk), .in_valid(to_bank), .out_valid(grant0_valid));
+  tss_bank u_bank1 (.clk(clk), .in_valid(low), .out_valid(grant1_valid));
+  tss_bank u_bank2 (.clk(clk), .in_valid(low), .out_valid(grant2_valid));
+  tss_bank u_bank3 (.clk(clk), .in_valid(low), .out_valid(grant3_valid));
+endmodule
