@@ -96,14 +96,28 @@ module tss_admit
     end
   end
 
+  // the wake-up pick is made a cycle ahead, leaving out the core admitted now
+  logic [LOCAL_CORES-1:0] wake_next;
+  logic                   wake_next_found;
+
   tss_round_robin #(.WIDTH(LOCAL_CORES)) u_wake (
     .clk    (clk),
     .rst    (rst),
-    .request(wake_request),
-    .advance(act),
-    .found  (wake_found),
-    .grant  (wake_pick)
+    .request(wake_request & ~(wake_found && act ? wake_pick : '0)),
+    .advance(wake_found && act),
+    .found  (wake_next_found),
+    .grant  (wake_next)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake_found <= 1'b0;
+      wake_pick <= '0;
+    end else begin
+      wake_found <= wake_next_found;
+      wake_pick <= wake_next;
+    end
+  end
 
   always_comb begin
     resume_count = '0;

@@ -270,12 +270,28 @@ module tss_desc
   end
 
   // work selection: one core at a time, in order of arrival
+  // pushes are registered first, all by one cycle, which keeps their order
+  logic [PORTS:0]          push;
+  logic [PORTS:0][5:0]     push_core;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push <= '0;
+    end else begin
+      push <= select_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_core <= select_push_core;
+  end
+
   tss_core_fifo #(.DEPTH(CORES), .WIDTH(6), .WRITERS(PORTS + 1)) u_select_queue (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .push     (select_push),
-    .push_data(select_push_core),
+    .push     (push),
+    .push_data(push_core),
     .pop      (context_grant),
     .empty    (queue_empty),
     .head_data(queue_core)

@@ -44,19 +44,8 @@ module tss_grant
   logic [PORTS-1:0][47:0]     word;
   logic [PORTS-1:0][5:0]      word_core;
 
-  // at most two ports a cycle, in turn
-  logic [PORTS-1:0]           port_eligible;
-  logic [PORTS-1:0]           first_upper;
-  logic [PORTS-1:0]           first_any;
-  logic                       first_upper_found;
-  logic [PORTS-1:0]           first;
-  logic [PORTS-1:0]           rest;
-  logic [PORTS-1:0]           second_upper;
-  logic [PORTS-1:0]           second_any;
-  logic                       second_upper_found;
-  logic [PORTS-1:0]           second;
-  logic [PORTS-1:0]           last;
-  logic [PORTS-1:0]           beyond;
+  logic [1:0]                 turn;
+  logic [1:0]                 last_rotated;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     localparam int FIRST_CORE = port * LOCAL_CORES;
@@ -148,54 +137,36 @@ module tss_grant
 
   assign candidate = port_pending | fresh_valid;
 
-  tss_find_first #(.WIDTH(PORTS)) u_first_upper (
-    .request(candidate & port_eligible),
-    .found  (first_upper_found),
-    .first  (first_upper),
-    .index  ()
-  );
-
-  tss_find_first #(.WIDTH(PORTS)) u_first_any (
-    .request(candidate),
-    .found  (),
-    .first  (first_any),
-    .index  ()
-  );
-
-  assign first = first_upper_found ? first_upper : first_any;
-  assign rest = candidate & ~first;
-
-  tss_find_first #(.WIDTH(PORTS)) u_second_upper (
-    .request(rest & port_eligible),
-    .found  (second_upper_found),
-    .first  (second_upper),
-    .index  ()
-  );
-
-  tss_find_first #(.WIDTH(PORTS)) u_second_any (
-    .request(rest),
-    .found  (),
-    .first  (second_any),
-    .index  ()
-  );
-
-  assign second = second_upper_found ? second_upper : second_any;
-  assign send = first | second;
-  assign send_pending = send & port_pending;
-  assign last = (|second) ? second : first;
-
+  // two ports a cycle at most, taken in turn from the port after the last one sent
   always_comb begin
-    beyond = last << 1;
-    for (int step = 1; step < PORTS; step = step * 2) begin
-      beyond = beyond | (beyond << step);
+    logic [PORTS-1:0] rotated;
+    logic [PORTS-1:0] chosen_rotated;
+    rotated = (candidate >> turn) | (candidate << (3'(PORTS) - 3'(turn)));
+    chosen_rotated = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      logic [2:0] count;
+      count = '0;
+      for (int lower = 0; lower < port; lower++) begin
+        count = count + 3'(rotated[lower]);
+      end
+      chosen_rotated[port] = rotated[port] && (count < 3'd2);
+    end
+    send = (chosen_rotated << turn) | (chosen_rotated >> (3'(PORTS) - 3'(turn)));
+    last_rotated = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (chosen_rotated[port]) begin
+        last_rotated = 2'(port);
+      end
     end
   end
 
+  assign send_pending = send & port_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_eligible <= '1;
+      turn <= '0;
     end else if (|candidate) begin
-      port_eligible <= beyond;
+      turn <= turn + last_rotated + 2'd1;
     end
   end
 

@@ -220,8 +220,6 @@ module tss_scoreboard
       join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED)
                                       || (join_state[e] == J_IDLE && join_need[e] && join_result[e] == JOIN_FULL));
       join_active[e] = join_unissued[e] || join_inflight[e];
-      done[e] = valid[e] && (leave_state[e] == L_FINISHED || abandoned)
-                && (join_state[e] == J_IDLE || (abandoned && join_state[e] == J_PENDING));
       old_signature[e] = {old_bank[e], old_set[e], old_tag[e][31:25]};
       new_signature[e] = {new_bank[e], new_set[e], new_tag[e][31:25]};
     end
@@ -830,6 +828,8 @@ module tss_scoreboard
       logic [8:0]  join_descriptor;
       logic        join_flag;
       logic        link_done;
+      logic [2:0]  leave_next;
+      logic [1:0]  join_next;
 
       leave_answered = 1'b0;
       join_answered = 1'b0;
@@ -858,49 +858,51 @@ module tss_scoreboard
       end
       link_done = link_pick[e] && link_grant;
 
+      leave_next = leave_state[e];
+      join_next = join_state[e];
       if (allocate[e]) begin
-        leave_state[e] <= entry_leave[e % LANES] ? L_READY : L_FINISHED;
-        join_state[e] <= entry_join[e % LANES] ? J_PENDING : J_IDLE;
+        leave_next = entry_leave[e % LANES] ? L_READY : L_FINISHED;
+        join_next = entry_join[e % LANES] ? J_PENDING : J_IDLE;
         join_result[e] <= JOIN_HOLDER;
         join_again[e] <= 1'b0;
         parity[e] <= entry_parity[e % LANES];
       end else begin
         if (issue_leave[e]) begin
-          leave_state[e] <= (leave_state[e] == L_PROMOTE) ? L_PROMOTE_ISSUED : L_ISSUED;
+          leave_next = (leave_state[e] == L_PROMOTE) ? L_PROMOTE_ISSUED : L_ISSUED;
         end else if (leave_answered) begin
           if (leave_was_promote) begin
-            leave_state[e] <= L_FINISHED;
+            leave_next = L_FINISHED;
           end else if (leave_status[1:0] == LEAVE_PROMOTE) begin
-            leave_state[e] <= L_LOOKUP;
+            leave_next = L_LOOKUP;
           end else if (leave_status[1:0] == LEAVE_NOT_HOLDER) begin
-            leave_state[e] <= L_NOT_HOLDER;
+            leave_next = L_NOT_HOLDER;
           end else begin
-            leave_state[e] <= L_FINISHED;
+            leave_next = L_FINISHED;
           end
         end else if (lookup_take && lookup_pick[e]) begin
-          leave_state[e] <= L_CHASE;
+          leave_next = L_CHASE;
         end else if (promote_valid && promote_entry == 6'(e)) begin
-          leave_state[e] <= L_PROMOTE;
+          leave_next = L_PROMOTE;
         end
 
         // a JOIN kept from allocating only by an older JOIN on its signature issues
         // again instead of parking, so that two new flows with one signature do not
         // start the way queue
         if (issue_join[e]) begin
-          join_state[e] <= J_ISSUED;
+          join_next = J_ISSUED;
           join_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
         end else if (join_answered && join_shared[e] && join_status[1:0] == JOIN_FULL) begin
-          join_state[e] <= J_PENDING;
+          join_next = J_PENDING;
           join_again[e] <= 1'b1;
         end else if (join_answered) begin
           join_result[e] <= join_status[1:0];
           if ((join_status[1:0] == JOIN_MEMBER || join_status[1:0] == JOIN_WAIT) && join_flag) begin
-            join_state[e] <= J_LINK;
+            join_next = J_LINK;
           end else begin
-            join_state[e] <= J_IDLE;
+            join_next = J_IDLE;
           end
         end else if (link_done) begin
-          join_state[e] <= J_IDLE;
+          join_next = J_IDLE;
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
@@ -908,6 +910,13 @@ module tss_scoreboard
           parity[e] <= 1'b1;
         end
       end
+      leave_state[e] <= leave_next;
+      join_state[e] <= join_next;
+
+      // completion is decided here, a cycle ahead of the lane that retires the entry
+      done[e] <= !rst && (allocate[e] || (valid[e] && !retire[e]))
+                 && (leave_next == L_FINISHED || leave_next == L_NOT_HOLDER)
+                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING));
 
       if (leave_answered && !leave_was_promote && leave_status[1:0] == LEAVE_PROMOTE) begin
         head[e] <= leave_descriptor;

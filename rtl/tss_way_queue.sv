@@ -23,23 +23,42 @@ module tss_way_queue
   logic                  head_freed;
   logic                  start;
 
+  // the core is queued a cycle after it parks, and counts as queued meanwhile
+  logic       push;
+  logic [7:0] push_data;
+  logic       queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push <= 1'b0;
+    end else begin
+      push <= enqueue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data <= {enqueue_bank, enqueue_core};
+  end
+
   tss_core_fifo #(.DEPTH(CORES), .WIDTH(8), .WRITERS(1)) u_queue (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .push     (enqueue),
-    .push_data({enqueue_bank, enqueue_core}),
+    .push     (push),
+    .push_data(push_data),
     .pop      (retry_done),
-    .empty    (empty),
+    .empty    (queue_empty),
     .head_data(head)
   );
 
+  assign empty = queue_empty && !push;
+
   assign retry_core = head[5:0];
   assign head_bank = head[7:6];
-  assign head_freed = !empty && freed[head_bank];
+  assign head_freed = !queue_empty && freed[head_bank];
 
   // the head retries when it arrives and after each way freed in its bank
-  assign start = !empty && (!retrying || retry_failed) && (fresh_head || kick || head_freed);
+  assign start = !queue_empty && (!retrying || retry_failed) && (fresh_head || kick || head_freed);
   assign retry_valid = start;
 
   always_ff @(posedge clk) begin
@@ -65,7 +84,7 @@ module tss_way_queue
 
       if (retry_done) begin
         fresh_head <= 1'b1;
-      end else if (empty && enqueue) begin
+      end else if (queue_empty && push) begin
         fresh_head <= 1'b1;
       end else if (start) begin
         fresh_head <= 1'b0;
