@@ -181,18 +181,33 @@ module tss_desc
     end
   end
 
-  // free list
+  // free list; a returned descriptor is registered before it is marked
+  logic       returned;
+  logic [8:0] returned_descriptor;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_descriptor <= free_descriptor;
+  end
+
   always_comb begin
     free_map_next = free_map;
     if (add_allocate) begin
       free_map_next[add_descriptor] = 1'b0;
     end
-    if (free_valid) begin
-      free_map_next[free_descriptor] = 1'b1;
+    if (returned) begin
+      free_map_next[returned_descriptor] = 1'b1;
     end
   end
 
-  assign free_next = free_count - 10'(add_allocate) + 10'(free_valid);
+  assign free_next = free_count - 10'(add_allocate) + 10'(returned);
 
   always_ff @(posedge clk) begin
     if (rst) begin
