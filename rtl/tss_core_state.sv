@@ -75,7 +75,7 @@ module tss_core_state
   logic [CORES-1:0] free_pick;
   logic             free_found;
 
-  // release engine: one descriptor back to the free list per cycle
+  // release engine, one descriptor back to the free list per cycle
   tss_round_robin #(.WIDTH(CORES)) u_free_pick (
     .clk    (clk),
     .rst    (rst),

@@ -131,7 +131,7 @@ module tss_desc
   logic                    link_spent;
   logic [RAMS-1:0]         link_inject_ram;
 
-  // add: a descriptor away from the tail's RAM lets payload and link go in one cycle
+  // a descriptor away from the tail's RAM lets payload and link go in one cycle
   assign add_tail = list_tail[add_group];
   assign add_linked = list_valid[add_group];
 
@@ -156,7 +156,7 @@ module tss_desc
     end
   end
 
-  // the same RAM for payload and link: payload now, link in the next cycle
+  // with one RAM for payload and link, the link is written in the next cycle
   assign add_allocate = add_valid && !add_second;
   assign add_payload_write = add_allocate;
   assign add_payload_ram = add_choice_found ? add_choice_ram : add_tail[1:0];
@@ -181,7 +181,7 @@ module tss_desc
     end
   end
 
-  // free list; a returned descriptor is registered before it is marked
+  // a returned descriptor is registered before it is marked free
   logic       returned;
   logic [8:0] returned_descriptor;
 
@@ -284,7 +284,7 @@ module tss_desc
     end
   end
 
-  // work selection: one core at a time, in order of arrival
+  // work selection, one core at a time in order of arrival
   // pushes are registered first, all by one cycle, which keeps their order
   logic [PORTS:0]          push;
   logic [PORTS:0][5:0]     push_core;
@@ -449,7 +449,7 @@ module tss_desc
     end
   end
 
-  // RAM ports: work-add writes first, then flow-list link writes
+  // RAM ports, with work-add writes ahead of flow-list link writes
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
       logic [63:0] payload;

@@ -89,7 +89,7 @@ module tss_scoreboard
   localparam int LANES = PORTS;
   localparam int LANE_SIZE = (DEPTH + LANES - 1) / LANES;
 
-  // leave phase: LEAVE, then PROMOTE when the leave returns a waiter
+  // leave phase, with a PROMOTE when the leave returns a waiter
   localparam logic [2:0] L_FINISHED = 3'd0;
   localparam logic [2:0] L_READY = 3'd1;
   localparam logic [2:0] L_ISSUED = 3'd2;
@@ -137,7 +137,7 @@ module tss_scoreboard
   logic [DEPTH-1:0][DEPTH-1:0]  depend_join;
   logic [DEPTH-1:0][DEPTH-1:0]  depend_full;
 
-  // age: older[f][e] is 1 when entry f was admitted before entry e
+  // older[f][e] is set when entry f was admitted before entry e
   logic [DEPTH-1:0][DEPTH-1:0]  older;
 
   // derived status
@@ -225,7 +225,7 @@ module tss_scoreboard
     end
   end
 
-  // allocation: each lane holds every fourth entry and admits one request a cycle
+  // each lane holds every fourth entry and admits one request a cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_alloc
     logic [LANE_SIZE-1:0] lane_empty;
     logic [LANE_SIZE-1:0] lane_first;
@@ -638,8 +638,8 @@ module tss_scoreboard
     end
   end
 
-  // completion, one entry per lane and cycle; a join answered FULL parks only
-  // in its lane's turn, so that the way queue takes one core a cycle
+  // a join answered FULL parks only in its lane's turn, so that the way queue
+  // takes one core a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       full_turn <= '0;
@@ -655,6 +655,7 @@ module tss_scoreboard
     end
   end
 
+  // completion of one entry per lane and cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_finish
     logic [LANE_SIZE-1:0] lane_done;
     logic [LANE_SIZE-1:0] lane_pick;
@@ -931,7 +932,7 @@ module tss_scoreboard
     end
   end
 
-  // counts for the ring; every ready operation that loses its bank counts once a cycle
+  // every ready operation that loses its bank counts once a cycle
   logic [BANKS-1:0][DEPTH-1:0] lost;
 
   always_ff @(posedge clk) begin
