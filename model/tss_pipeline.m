@@ -104,6 +104,7 @@ type
   end;
 
   PortChoice: array[Port] of 0..CORE_COUNT;
+  Stall: 0..(1 << ENTRY_COUNT) - 1;
   PortFlow: array[Port] of Flow;
 
   CoreList: record
@@ -132,12 +133,14 @@ type
     ram: FlowSet;
 
     -- checks only: the flow table updated in issue order, join order of each
-    -- ordered flow, cores carrying order out of an ordered flow, and requests
-    -- in order of acceptance until their join
+    -- ordered flow, cores carrying order out of an ordered flow, requests in
+    -- order of acceptance until their join, and requests whose port slot a
+    -- woken request took
     reference: FlowSet;
     members: array[Flow] of CoreList;
     carry: CoreList;
     accepted: CoreList;
+    bypassed: array[Core] of boolean;
   end;
 
 var
@@ -184,6 +187,11 @@ end;
 function port_of(c: Core): Port;
 begin
   return c / 2;
+end;
+
+function stalled(stall: Stall; j: Slot): boolean;
+begin
+  return ((stall >> j) & 1) = 1;
 end;
 
 -- lists of cores
@@ -326,19 +334,25 @@ end;
 
 -- checks at the point where an operation takes effect
 
-procedure order_check(var s: State; c: Core; var list: CoreList; f: Flow; same_origin: boolean);
+procedure carry_check(var s: State; c: Core; f: Flow);
 var position: Count;
 begin
-  position := list_position(list, c);
-  if position < list.count then
+  position := list_position(s.carry, c);
+  if position < s.carry.count then
     for i := 0 to CORE_COUNT - 1 do
       if i < position then
-        assert !(s.core[list.core[i]].target = f & (!same_origin | list.flow[i] = list.flow[position]))
-          "a later core joins the flow first";
+        assert !(s.carry.flow[i] = s.carry.flow[position] & s.core[s.carry.core[i]].target = f)
+          "a core that left an ordered flow later joins the next flow first";
       end;
     end;
-    list_remove(list, c);
+    list_remove(s.carry, c);
   end;
+end;
+
+procedure unaccept(var s: State; c: Core);
+begin
+  list_remove(s.accepted, c);
+  s.bypassed[c] := false;
 end;
 
 procedure take_effect(var s: State; var op: Op);
@@ -351,16 +365,16 @@ begin
 
   switch op.operation
   case JOIN:
-    list_remove(s.accepted, c);
+    unaccept(s, c);
     if result.status != FULL then
       if ordered(op.flow) then
         list_append(s.members[op.flow], c, op.flow);
       end;
-      order_check(s, c, s.carry, op.flow, true);
+      carry_check(s, c, op.flow);
     end;
   case LEAVE:
     if result.status = NOT_HOLDER then
-      list_remove(s.accepted, c);
+      unaccept(s, c);
     elsif ordered(op.flow) then
       assert s.members[op.flow].count > 0 & s.members[op.flow].core[0] = c "leave out of an ordered flow out of join order";
       list_remove(s.members[op.flow], c);
@@ -372,12 +386,19 @@ begin
   end;
 end;
 
--- acceptance order is checked before the join takes effect, since a
--- join that finds the set full still counts as issued in order
+-- a join that finds the set full still counts as issued in order
 procedure acceptance_check(var s: State; var op: Op);
+var position: Count;
+var d: Core;
 begin
   if op.operation = JOIN then
-    order_check(s, op.member, s.accepted, op.flow, false);
+    position := list_position(s.accepted, op.member);
+    for i := 0 to CORE_COUNT - 1 do
+      if i < position & position < s.accepted.count then
+        d := s.accepted.core[i];
+        assert !(s.core[d].target = op.flow & !s.bypassed[d]) "a join overtakes one accepted before it";
+      end;
+    end;
   end;
 end;
 
@@ -739,7 +760,7 @@ end;
 
 -- one clock edge
 
-procedure cycle(var s: State; port_choice: PortChoice; flow_choice: PortFlow; stall: boolean);
+procedure cycle(var s: State; port_choice: PortChoice; flow_choice: PortFlow; stall: Stall);
 var arrived: BankAnswer;
 var free: 0..ENTRY_COUNT;
 var resumes: Count;
@@ -793,6 +814,9 @@ begin
   -- ages by port, or new requests by arrival after resumed cores
   for p: Port do
     if resumed[p] < CORE_COUNT then
+      if s.request[p].valid & !ADMIT_IN_ORDER then
+        s.bypassed[s.request[p].core] := true;
+      end;
       c := resumed[p];
       s.core[c].resume := false;
       if s.core[c].park = PARK_NOT_HOLDER then
@@ -854,15 +878,13 @@ begin
     end;
   end;
 
-  if !stall then
-    for j := 0 to ENTRY_COUNT - 1 do
-      if j < s.entries then
-        if s.entry[j].link then
-          assert isundefined(s.link[s.entry[j].tail]) "link write to a descriptor that is already linked";
-          s.link[s.entry[j].tail] := s.entry[j].core;
-          s.entry[j].link := false;
-          undefine s.entry[j].tail;
-        end;
+  for j := 0 to ENTRY_COUNT - 1 do
+    if j < s.entries then
+      if s.entry[j].link & !stalled(stall, j) then
+        assert isundefined(s.link[s.entry[j].tail]) "link write to a descriptor that is already linked";
+        s.link[s.entry[j].tail] := s.entry[j].core;
+        s.entry[j].link := false;
+        undefine s.entry[j].tail;
       end;
     end;
   end;
@@ -923,7 +945,7 @@ begin
             s.entry[j].join := JOIN_DONE;
             s.entry[j].answer := FULL;
             list_append(s.queue, s.entry[j].core, UNTAGGED);
-            list_remove(s.accepted, s.entry[j].core);
+            unaccept(s, s.entry[j].core);
           else
             issue(s, j, JOIN);
             issued := true;
@@ -969,6 +991,9 @@ begin
   end;
   state.carry.count := 0;
   state.accepted.count := 0;
+  for c: Core do
+    state.bypassed[c] := false;
+  end;
 end;
 
 function requesting(var s: State; p: Port; choice: 0..2 * FLOW_COUNT): boolean;
@@ -986,23 +1011,22 @@ begin
   return used(f) & s.core[c].phase = IDLE & (tagged(f) | tagged(s.core[c].flow));
 end;
 
-function linking(var s: State): boolean;
+-- a link write can only wait if it is pending
+function stall_allowed(var s: State; stall: Stall): boolean;
 begin
   for j := 0 to ENTRY_COUNT - 1 do
-    if j < s.entries then
-      if s.entry[j].link then
-        return true;
-      end;
+    if stalled(stall, j) & !(j < s.entries & s.entry[j].link) then
+      return false;
     end;
   end;
-  return false;
+  return true;
 end;
 
--- each port takes a request from one of its cores or none, and pending
--- link writes either complete or wait for the descriptor RAM
-ruleset zero: 0..2 * FLOW_COUNT; one: 0..FLOW_COUNT; stall: boolean do
+-- each port takes a request from one of its cores or none, and each
+-- pending link write either completes or waits for the descriptor RAM
+ruleset zero: 0..2 * FLOW_COUNT; one: 0..FLOW_COUNT; stall: Stall do
   rule "cycle"
-    requesting(state, 0, zero) & requesting(state, 1, one) & (!stall | linking(state))
+    requesting(state, 0, zero) & requesting(state, 1, one) & stall_allowed(state, stall)
   ==>
   var port_choice: PortChoice;
   var flow_choice: PortFlow;
@@ -1075,7 +1099,7 @@ begin
         end;
       end;
     end;
-    cycle(t, choice, flows, false);
+    cycle(t, choice, flows, 0);
     if pending(t) < start then
       return true;
     end;
