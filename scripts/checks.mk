@@ -118,6 +118,8 @@ FLAT_TOP_SPEF_SS ?= $(call checks_spef,tss_top,SS WC)
 FLAT_TOP_SPEF_FF ?= $(call checks_spef,tss_top,FF BC)
 FLAT_BANK_SPEF_SS ?= $(call checks_spef,tss_bank,SS WC)
 FLAT_BANK_SPEF_FF ?= $(call checks_spef,tss_bank,FF BC)
+checks_placed = $(filter %/3_place.odb,$(foreach level,tss_bank tss_top,$(if $(call checks_signed,$(level)),,$(call checks_database,$(level)))))
+FLAT_CLOCKS ?= $(if $(checks_placed),ideal,propagated)
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_BANK_SPEF_SS) $(FLAT_BANK_SPEF_FF)
 CHECKS_STA = sta -no_splash -threads $(CHECKS_THREADS) -exit
 
@@ -134,7 +136,7 @@ checks-views:
 	  echo "views: $$level netlist and placement parasitics from $$database"; \
 	done
 
-checks_flat_environment = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST)
+checks_flat_environment = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_CLOCKS=$(FLAT_CLOCKS)
 checks_readable = for file in $(1); do test -r $$file || { echo "$(2): cannot read $$file"; exit 1; }; done
 
 # flat timing across both levels: setup and hold at SS, hold at FF
@@ -143,7 +145,7 @@ FLAT_WORK = $(CHECKS_WORK)/flat
 check-flat-timing: checks-views
 	@$(call checks_readable,$(FLAT_INPUTS),flat-timing)
 	@mkdir -p $(FLAT_WORK)
-	@echo "flat-timing: tss_top $(FLAT_TOP_NETLIST), four copies of tss_bank $(FLAT_BANK_NETLIST), mode func"
+	@echo "flat-timing: tss_top $(FLAT_TOP_NETLIST), four copies of tss_bank $(FLAT_BANK_NETLIST), mode func, clocks $(FLAT_CLOCKS)"
 	@status=0; \
 	$(checks_flat_environment) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_SS) FLAT_CORNER=SS FLAT_CHECKS="setup hold" \
 	  FLAT_LIBS="$(call checks_libs,SS)" $(CHECKS_STA) $(CURDIR)/scripts/flat_timing.tcl > $(FLAT_WORK)/SS.log 2>&1 || status=1; \
@@ -158,7 +160,7 @@ check-flat-timing: checks-views
 	exit $$status
 
 # the case: a top without a tree, whose wire into bank 0 is loaded far past the cycle
-checks_flat_case = FLAT_TOP_NETLIST=$(CHECKS_CASES)/checks_flat_top.v FLAT_BANK_NETLIST=$(CHECKS_CASES)/checks_flat_bank.v \
+checks_flat_case = FLAT_CLOCKS=propagated FLAT_TOP_NETLIST=$(CHECKS_CASES)/checks_flat_top.v FLAT_BANK_NETLIST=$(CHECKS_CASES)/checks_flat_bank.v \
   FLAT_TOP_SPEF_SS=$(CHECKS_CASES)/checks_flat_top.spef FLAT_TOP_SPEF_FF=$(CHECKS_CASES)/checks_flat_top.spef \
   FLAT_BANK_SPEF_SS=$(CHECKS_CASES)/checks_flat_bank.spef FLAT_BANK_SPEF_FF=$(CHECKS_CASES)/checks_flat_bank.spef
 
@@ -176,7 +178,7 @@ check-clock-table: checks-views
 	@$(call checks_readable,$(FLAT_INPUTS),clock-table)
 	@mkdir -p $(CLOCK_TABLE_WORK)
 	@echo "clock-table: clk of tss_top $(FLAT_TOP_NETLIST) and four copies of tss_bank $(FLAT_BANK_NETLIST), SS, late arrival, derated"
-	@$(checks_flat_environment) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_SS) FLAT_LIBS="$(call checks_libs,SS)" \
+	@$(checks_flat_environment) FLAT_CLOCKS=propagated FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_SS) FLAT_LIBS="$(call checks_libs,SS)" \
 	  $(CHECKS_STA) $(CURDIR)/scripts/clock_table.tcl > $(CLOCK_TABLE_WORK)/SS.log 2>&1; \
 	status=$$?; \
 	grep -v "^Warning\|^Found .* drivers" $(CLOCK_TABLE_WORK)/SS.log | tail -40; \

@@ -20,6 +20,10 @@ proc output_net {inst} {
 
 # clock network from the clk port: buffers and inverters counted within each level, clock gates passed
 # A sink that no buffer of its own level drives means that level was not given a tree.
+set register_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clocks $pin 1
+}
 set sinks {}
 set unbuffered 0
 set visited {}
@@ -48,7 +52,7 @@ while {[llength $frontier]} {
                     dict set visited [get_full_name $inst] 1
                     lappend next [list $out $level $level_depth]
                 }
-            } elseif {[string match fake* [get_name $cell]] || [get_property $pin is_register_clock]} {
+            } elseif {[string match fake* [get_name $cell]] || [dict exists $register_clocks $pin]} {
                 lappend sinks [list $pin $level]
                 if {$level_depth == 0} { incr unbuffered }
             }

@@ -4,8 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set misses 0
 
 proc figure {name value target ok} {
-    puts [format "%-26s %-22s %-30s %s" $name $value $target [expr {$ok ? "ok" : "MISS"}]]
-    if {!$ok} { incr ::misses }
+    set result [expr {$ok eq "-" ? "-" : ($ok ? "ok" : "MISS")}]
+    puts [format "%-26s %-22s %-30s %s" $name $value $target $result]
+    if {$result eq "MISS"} { incr ::misses }
 }
 
 proc microns {dbu} {
@@ -72,8 +73,8 @@ if {$level eq "tss_bank"} {
     figure "utilization" [format "%.1f%%" $utilization] "52% within 3 points" [expr {abs($utilization - 52.0) <= 3.0}]
     figure "aspect, width to height" [format "%.3f to 1" $aspect] "1.6 to 1 within 5%" [expr {abs($aspect / 1.6 - 1.0) <= 0.05}]
 } else {
-    figure "utilization" [format "%.1f%%" $utilization] "recorded" 1
-    figure "aspect, width to height" [format "%.3f to 1" $aspect] "recorded" 1
+    figure "utilization" [format "%.1f%%" $utilization] "none at the top" -
+    figure "aspect, width to height" [format "%.3f to 1" $aspect] "none at the top" -
 }
 
 # channels between the bank copies, west to east in the upper and the lower pair

@@ -21,8 +21,8 @@ foreach bank $banks {
     read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
 }
 
-# mode func with the tree built
-set ::clock_tree_built 1
+# mode func, with clocks propagated once both levels have a tree
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $root/constraints/tss_top.func.sdc
 
 # derates and uncertainty of the specification, set again after the constraints so that the figures rest on them

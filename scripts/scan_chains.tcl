@@ -174,7 +174,7 @@ set inversions {}
 set handle [open $out/${level}_chains.txt]
 foreach line [split [string trim [read $handle]] "\n"] {
     lassign $line in_name out_name length inversion blocks
-    lappend labels "\"$in_name to $out_name[expr {[llength $blocks] ? " through $blocks" : ""}]\""
+    lappend labels "\"$in_name to $out_name[expr {[llength $blocks] ? " through [string map {\\ {}} [join $blocks {, }]]" : ""}]\""
     lappend lengths $length
     lappend inversions $inversion
 }
