@@ -200,7 +200,7 @@ check-design-targets:
 	@test -n "$(TARGETS_DESIGN)" || { echo "design-targets: no placed database of $(LEVEL)"; exit 1; }
 	@mkdir -p $(CHECKS_WORK)/design_targets
 	@TARGETS_LEVEL=$(LEVEL) TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_HOLD_PREFIX=$(CHECKS_HOLD_PREFIX) TARGETS_SIGNOFF=$(CHECKS_SIGNOFF) \
-	  TARGETS_ROOT=$(CURDIR) TARGETS_LEFS="$(TARGETS_LEFS)" $(CHECKS_OPENROAD) $(CURDIR)/scripts/design_targets.tcl \
+	  TARGETS_ROOT=$(CURDIR) $(CHECKS_OPENROAD) $(CURDIR)/scripts/design_targets.tcl \
 	  > $(CHECKS_WORK)/design_targets/$(LEVEL).log 2>&1; \
 	status=$$?; \
 	sed -n '/^design-targets:/,$$p' $(CHECKS_WORK)/design_targets/$(LEVEL).log; \

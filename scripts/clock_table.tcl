@@ -1,5 +1,4 @@
 source [file dirname [info script]]/flat_load.tcl
-sta::worst_slack_cmd max
 
 # level of an instance: the bank copy it sits in, or the top
 proc level_of {inst} {
@@ -69,6 +68,10 @@ if {$unbuffered} {
     puts "clock-table: no clock tree, $unbuffered of [llength $sinks] clock pins are driven from clk without a buffer of their level"
     exit 1
 }
+
+# constraints only once the tree is known, since timing untreed clock nets of this size takes many minutes
+source [file dirname [info script]]/flat_constraints.tcl
+sta::worst_slack_cmd max
 
 # late arrival of the rising edge at each sink, and at the first cell inside each bank's clock port
 proc arrival {pin} {

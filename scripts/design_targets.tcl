@@ -26,7 +26,6 @@ if {[file extension $design] eq ".odb"} {
     foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     read_lef $platform/lef/fakeregfile_128x64.lef
     read_lef $platform/lef/fakeram7_64x28.lef
-    foreach lef $::env(TARGETS_LEFS) { read_lef $lef }
     read_def $design
 }
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 set corner $::env(FLAT_CORNER)
 
 source [file dirname [info script]]/flat_load.tcl
+source [file dirname [info script]]/flat_constraints.tcl
 
 # annotation
 report_parasitic_annotation
