@@ -93,15 +93,15 @@ Runs
    * - message
      - none
      - grant to a core with a wake-up outstanding (finding 1)
-     - 173,321
-     - 1 s
-     - 17 MB
+     - 170,000 to 330,000
+     - 2 s
+     - 30 MB
    * - pipeline
      - none
      - grant to a core with a wake-up outstanding, in a drain (finding 1)
-     - 314
-     - 0.01 s
-     - 2 MB
+     - 300 to 3,000
+     - 0.1 s
+     - 3 MB
    * - message
      - all proposed
      - no error
@@ -139,7 +139,7 @@ Runs
      - 300 s
      -
 
-The state counts of the two models are not comparable. A message state has no clock, while a pipeline state holds every register of one edge.
+With four threads the search order varies, so a run that stops at an error stops after a varying number of states. The state counts of the two models are not comparable. A message state has no clock, while a pipeline state holds every register of one edge.
 
 Findings
 --------
