@@ -199,11 +199,11 @@ Two requests meet when they are in flight together and share a flow, a set, a co
    * - one core
      - A request from a core that has a request accepted and not yet granted is dropped and counted in BUSY_DROPS. It produces no grant and changes nothing else. A request accepted in the cycle after the core's grant appeared, or later, is acted on.
    * - one flow, joins
-     - Two requests that join one flow, neither of which parks before its join issues, join in the order of their admission to the scoreboard. That is the order of acceptance, except that a woken request takes its port's admission slot ahead of a new one, so a request accepted on that port can be admitted after one accepted later on another port. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores leaving one ordered flow always join their next flows in the order in which they left.
+     - Two requests that join one flow, neither of which parks before its join issues, join in the order of their admission to the scoreboard. That is the order of acceptance, except that a request can wait at its port while the scoreboard has no room for it or while a woken request of the same port takes the slot, so that a request accepted later on another port is admitted first. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores leaving one ordered flow always join their next flows in the order in which they left, ahead of any core that leaves the flow later.
    * - one atomic flow
      - Exactly one core runs in it at a time. Waiters are promoted in the order in which they joined.
    * - one ordered flow
-     - Every member runs. Switches and releases out of the flow are granted in the order in which the members joined it.
+     - Every member runs. Members leave the flow in the order in which they joined it. Their grants can come in another order, because a switch is granted only once its join into the next flow is done.
    * - one set
      - Operations take effect in issue order, with forwarding between them. When a join needs a new way and the set has none, it waits in the way queue and is retried as described in "duffel-TSS specification", Way queue.
    * - one bank in one cycle
