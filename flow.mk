@@ -23,18 +23,23 @@ bank-place: bank-floorplan
 	$(BANK) place
 
 # views from the placed bank, one corner a session
+# They are rewritten only when the placed bank changes, since the top's flow restarts on a new LEF.
 bank-abstract: bank-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BANK_RESULTS)/tss_bank.lef
+
+$(BANK_RESULTS)/tss_bank.lef: $(BANK_RESULTS)/3_place.odb flow/tss_bank/abstract.tcl
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_WC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=WC
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_BC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=BC
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_TC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=TC
 
-bank-check: bank-place
+# checks and reports on the last placed bank
+bank-check:
 	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(BANK_RESULTS)/3_place.odb $(CHECK)
 
-bank-paths: bank-place
+bank-paths:
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
 
-bank-early: bank-place
+bank-early:
 	signoff run signoff/tss_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
 
 # top, on the bank's views
@@ -47,13 +52,14 @@ top-floorplan: top-synth bank-abstract
 top-place: top-floorplan
 	$(TOP) place
 
-top-check: top-place
+# checks and reports on the last placed top
+top-check:
 	CHECK_LEVEL=tss_top CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb $(CHECK)
 
-top-paths: top-place
+top-paths:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
 
-top-early: top-place
+top-early:
 	signoff run signoff/tss_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early
 
 # continuous integration: the bank through global placement, on four cores
@@ -68,7 +74,7 @@ ci-flow:
 check-floorplan-case:
 	! CHECK_LEVEL=tss_bank CHECK_DESIGN=$(CURDIR)/tests/cases/tss_bank_bad_floorplan.def $(CHECK)
 
-# layout pictures of the placed levels
-flow-pictures: bank-place top-place
+# layout pictures of the last placed levels
+flow-pictures:
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png

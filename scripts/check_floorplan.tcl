@@ -262,7 +262,8 @@ if {$level eq "tss_bank"} {
         foreach name [signal_pins] {
             if {![string match ring_* $name]} continue
             set box [pin_box $name]
-            if {![llength $box] || [edge_of $box] ni {south east} || [lindex $box 0] < [lindex $lower_east 0] + [microns [[$block findInst [[lindex [insts_of tss_bank] 3] getName]] getBBox] dx] / 2} { set corner 0 }
+            set east_half [expr {([lindex $lower_east 0] + [lindex $lower_east 2]) / 2}]
+            if {![llength $box] || [edge_of $box] ni {south east} || [lindex $box 0] < $east_half} { set corner 0 }
             if {[llength $box] && [edge_of $box] eq "east" && [lindex $box 1] > $die_height / 2} { set corner 0 }
         }
         figure "ring ports at the southeast corner" [expr {$corner ? "yes" : "no"}] "south or east, near the corner" $corner

@@ -17,6 +17,21 @@ if {$corner ne "WC"} {
     exit
 }
 
+# ports for the top's synthesis
+# The top reads only the bank's pins in synthesis. This copy changes only with them, so that a
+# placement run of the bank does not start the top's synthesis again.
+proc pin_lines {file} {
+    if {![file exists $file]} { return {} }
+    set handle [open $file]
+    set pins [lsearch -all -inline -regexp [split [read $handle] "\n"] {^\s*(pin|bus)\(}]
+    close $handle
+    return $pins
+}
+set synth_view $::env(RESULTS_DIR)/tss_bank_ports.lib
+if {[pin_lines $synth_view] ne [pin_lines $::env(RESULTS_DIR)/tss_bank_WC.lib]} {
+    file copy -force $::env(RESULTS_DIR)/tss_bank_WC.lib $synth_view
+}
+
 # layout view
 set lef $::env(RESULTS_DIR)/tss_bank.lef
 write_abstract_lef -bloat_occupied_layers $lef

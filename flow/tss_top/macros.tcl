@@ -1,0 +1,88 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+set edge $::env(TSS_EDGE)
+set halo $::env(MACRO_ROWS_HALO_Y)
+
+proc by_master {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} { lappend found [list [$inst getName] $inst] }
+    }
+    return [lsort -index 0 $found]
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# banks: two above the spine in R0 and two below in MX, so that every bank's port edge faces the spine,
+# centred east to west
+set banks [by_master tss_bank]
+if {[llength $banks] != 4} {
+    utl::error FLW 908 "four tss_bank instances expected, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0 1]] bank_width bank_height
+set spine_bottom [expr {$edge + $bank_height}]
+set spine_top [expr {$height - $edge - $bank_height}]
+set west_x [expr {0.048 * round(($width - 2 * $bank_width - $::env(TSS_CHANNEL)) / 2 / 0.048)}]
+set east_x [expr {$west_x + $bank_width + $::env(TSS_CHANNEL)}]
+set places [list \
+    [list $west_x $spine_top R0] [list $east_x $spine_top R0] \
+    [list $west_x $edge MX] [list $east_x $edge MX]]
+foreach bank $banks place $places {
+    lassign $bank name inst
+    lassign $place x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    puts [format "macros: %s %s at %.3f %.3f" $name $orientation $x $y]
+}
+
+# descriptor rams: two facing pairs, one each side of the scoreboard and crossbar, which take the
+# spine between the bank rows
+# They stand on the spine's floor, and each pair's pins face each other across its pin channel.
+set rams [by_master fakeregfile_128x64]
+if {[llength $rams] % 2} {
+    utl::error FLW 909 "the descriptor rams must come in pairs, found [llength $rams]"
+}
+lassign [size_of [lindex $rams 0 1]] ram_width ram_height
+set channel $::env(TSS_PIN_CHANNEL)
+set pair_width [expr {2 * $ram_width + $channel}]
+set centre [expr {$width / 2}]
+set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL)}]
+set y [expr {$spine_bottom + $halo + 0.5}]
+set pin_channels {}
+set pairs [expr {[llength $rams] / 2}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set side [expr {$pair % 2 ? 1 : -1}]
+    set step [expr {$pair / 2}]
+    set pair_centre [expr {$centre + $side * ($rows_width / 2 + $halo + $pair_width / 2 + $step * ($pair_width + 2 * $halo))}]
+    set pair_centre [expr {min(max($pair_centre, $edge + $halo + $pair_width / 2), $width - $edge - $halo - $pair_width / 2)}]
+    set ram_west [expr {0.048 * round(($pair_centre - $pair_width / 2) / 0.048)}]
+    set ram_east [expr {0.048 * round(($pair_centre + $channel / 2) / 0.048)}]
+    lassign [lindex $rams [expr {2 * $pair}]] west_name
+    lassign [lindex $rams [expr {2 * $pair + 1}]] east_name
+    place_macro -macro_name $west_name -location [list $ram_west $y] -orientation MY
+    place_macro -macro_name $east_name -location [list $ram_east $y] -orientation R0
+    lappend pin_channels [list [expr {$ram_west + $ram_width}] $y $ram_east [expr {$y + $ram_height}]]
+    puts [format "macros: %s MY at %.3f, %s R0 at %.3f, y %.3f" $west_name $ram_west $east_name $ram_east $y]
+}
+
+# context ram: at the top of the spine's centre, under the request decode
+foreach ram [by_master fakeram7_64x28] {
+    lassign $ram name inst
+    lassign [size_of $inst] ram_width ram_height
+    set x [expr {0.048 * round(($centre - $ram_width / 2) / 0.048)}]
+    set y [expr {$spine_top - $halo - 0.5 - $ram_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    puts [format "macros: %s R0 at %.3f %.3f" $name $x $y]
+}
+
+# pin channels
+# Cells in a pin channel would crowd the ram pins' escape routes, so the placer keeps logic out of them.
+foreach box $pin_channels {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+}

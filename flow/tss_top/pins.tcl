@@ -1,0 +1,52 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { lappend matched [$bterm getName] }
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+# pins in order along one edge between two points, on the tracks of a layer
+proc line_up {names layer offset pitch edge from to} {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+    set step [expr {($to - $from) / max(1, [llength $names] - 1)}]
+    set size [expr {$layer eq "M7" ? {0.032 0.256} : {0.024 0.192}}]
+    set position $from
+    foreach name $names {
+        set x [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
+        set y [expr {$edge eq "north" ? $height : 0}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+# north edge: request and grant port 0 and 1, work add, request and grant port 2 and 3
+# The pins are on M7, which crosses the upper banks.
+set north {}
+foreach group {{req0_* grant0_*} {req1_* grant1_*} {add_*} {req2_* grant2_*} {req3_* grant3_*}} {
+    lappend north {*}[ports $group]
+}
+set margin [expr {$::env(TSS_EDGE) + 1.0}]
+line_up $north M7 0.016 0.064 north $margin [expr {$width - $margin}]
+
+# south edge at the lower channel: clock, reset and scan
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster tss_bank] getWidth]]
+set channel_west [expr {0.048 * round(($width - 2 * $bank_width - $::env(TSS_CHANNEL)) / 2 / 0.048) + $bank_width}]
+set channel_east [expr {$channel_west + $::env(TSS_CHANNEL)}]
+set south [concat [ports {scan_in*}] rst_n clk scan_en [ports {scan_out*}]]
+line_up $south M5 0.012 0.048 south [expr {$channel_west + 1.0}] [expr {$channel_east - 1.0}]
+
+# southeast corner: the ring, on M7 over the lower east bank
+set ring [concat ring_clk ring_rst_n [ports {ring_in_* ring_out_*}]]
+set span [expr {0.256 * [llength $ring]}]
+line_up $ring M7 0.016 0.064 south [expr {$width - $margin - $span}] [expr {$width - $margin}]
+puts "pins: [llength $north] north, [llength $south] at the lower channel, [llength $ring] at the southeast corner"
