@@ -134,6 +134,7 @@ module tss_scoreboard
   logic [DEPTH-1:0][6:0]        new_set;
   logic [DEPTH-1:0][8:0]        descriptor;
   logic [DEPTH-1:0]             after_leave;
+  logic [DEPTH-1:0]             leave_ordered;
   logic [DEPTH-1:0][DEPTH-1:0]  depend_join;
   logic [DEPTH-1:0][DEPTH-1:0]  depend_full;
 
@@ -161,6 +162,8 @@ module tss_scoreboard
   logic [DEPTH-1:0]             flag_block;
   logic [DEPTH-1:0]             leave_candidate;
   logic [DEPTH-1:0]             join_candidate;
+  logic [DEPTH-1:0]             join_ready;
+  logic [DEPTH-1:0]             join_queue;
   logic [DEPTH-1:0]             candidate;
   logic [DEPTH-1:0]             candidate_leave;
   logic [DEPTH-1:0][1:0]        candidate_bank;
@@ -295,7 +298,7 @@ module tss_scoreboard
     logic entry_clock;
     logic [5:0]       stored_core;
     logic [1:0]       stored_op;
-    logic [3:0]       stored_flags;
+    logic [4:0]       stored_flags;
     logic [41:0]      stored_old;
     logic [41:0]      stored_new;
     logic [8:0]       stored_descriptor;
@@ -312,7 +315,8 @@ module tss_scoreboard
     always_ff @(posedge entry_clock) begin
       stored_core <= entry_core[LANE];
       stored_op <= entry_op[LANE];
-      stored_flags <= {entry_release[LANE], entry_force[LANE], entry_join[LANE], entry_after_leave[LANE]};
+      stored_flags <= {entry_release[LANE], entry_force[LANE], entry_join[LANE], entry_after_leave[LANE],
+                       entry_leave[LANE] && !entry_old_atomic[LANE]};
       stored_old <= {entry_old_atomic[LANE], entry_old_tag[LANE], entry_old_bank[LANE], entry_old_set[LANE]};
       stored_new <= {entry_new_atomic[LANE], entry_new_tag[LANE], entry_new_bank[LANE], entry_new_set[LANE]};
       stored_descriptor <= entry_descriptor[LANE];
@@ -322,7 +326,7 @@ module tss_scoreboard
 
     assign core[e] = stored_core;
     assign op[e] = stored_op;
-    assign {release_work[e], force_allocate[e], join_need[e], after_leave[e]} = stored_flags;
+    assign {release_work[e], force_allocate[e], join_need[e], after_leave[e], leave_ordered[e]} = stored_flags;
     assign {old_atomic[e], old_tag[e], old_bank[e], old_set[e]} = stored_old;
     assign {new_atomic[e], new_tag[e], new_bank[e], new_set[e]} = stored_new;
     assign descriptor[e] = stored_descriptor;
@@ -366,9 +370,14 @@ module tss_scoreboard
 
     assign leave_candidate[n] = valid[n] && ((leave_state[n] == L_READY && !blocked_full[n])
                                              || leave_state[n] == L_PROMOTE);
-    assign join_candidate[n] = join_unissued[n] && !blocked_full[n] && !blocked_join[n]
-                               && !(join_again[n] && flag_block[n])
-                               && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
+    assign join_ready[n] = join_unissued[n] && !blocked_full[n] && !blocked_join[n]
+                           && !(join_again[n] && flag_block[n])
+                           && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
+
+    // out of an ordered flow, a JOIN goes behind a busy way queue as if answered FULL,
+    // so that it cannot pass a core that left the flow before it
+    assign join_queue[n] = join_ready[n] && leave_ordered[n] && !way_empty;
+    assign join_candidate[n] = join_ready[n] && !join_queue[n];
   end
 
   // one operation a cycle from each entry, a pending PROMOTE ahead of its JOIN
@@ -904,6 +913,9 @@ module tss_scoreboard
           end
         end else if (link_done) begin
           join_next = J_IDLE;
+        end else if (join_queue[e]) begin
+          join_next = J_IDLE;
+          join_result[e] <= JOIN_FULL;
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
