@@ -43,6 +43,7 @@ class tss_bench;
   bit ready_seen [PORTS + 1];
   longint first_ready_edge [PORTS + 1];
   bit ready_late;
+  logic [47:0] port_grant [PORTS];
   int traffic;
   bit workload_switches;
   logic [63:0] port_queue [PORTS][$];
@@ -332,6 +333,9 @@ class tss_bench;
           if (vif.grant_valid[q] !== 1'b0) begin
             fail($sformatf("grant%0d_valid during the core reset", q));
           end
+          if (vif.grant_data[q] !== 48'd0) begin
+            fail($sformatf("grant%0d_data is %012h during the core reset", q, vif.grant_data[q]));
+          end
         end
         if (vif.add_ready !== 1'b0) begin
           fail("add_ready is not low during the core reset");
@@ -390,9 +394,13 @@ class tss_bench;
       for (int q = 0; q < PORTS; q++) begin
         if (vif.grant_valid[q] === 1'b1) begin
           grants_now++;
+          port_grant[q] = vif.grant_data[q];
           take_grant(q, vif.grant_data[q]);
         end else if (vif.grant_valid[q] !== 1'b0) begin
           fail($sformatf("grant%0d_valid is unknown", q));
+        end else if (vif.grant_data[q] !== port_grant[q]) begin
+          fail($sformatf("idle grant%0d_data is %012h, the port's last grant was %012h", q, vif.grant_data[q], port_grant[q]));
+          port_grant[q] = vif.grant_data[q];
         end
       end
       if (grants_now > 2) begin
@@ -632,7 +640,11 @@ class tss_bench;
     repeat (count) @(negedge vif.clk);
   endtask
 
+  // untagged switches carry a random tag, which the grant returns
   task send(int core, logic [1:0] opcode, logic [1:0] kind = TYPE_ORDERED, logic [31:0] tag = 32'd0);
+    if (opcode == OP_SWITCH && kind == TYPE_UNTAGGED && tag == 32'd0) begin
+      tag = random32();
+    end
     push_request(core / 12, request_word(core, opcode, kind, tag));
   endtask
 
@@ -758,6 +770,7 @@ class tss_bench;
   task give_work(int cores[$], logic [1:0] kinds[$], logic [31:0] tags[$], int group = 0);
     logic [14:0] handles[$];
     logic [14:0] handle;
+    int served[$];
     foreach (cores[i]) begin
       if (model.holds[cores[i]]) begin
         send(cores[i], OP_RELEASE);
@@ -779,8 +792,13 @@ class tss_bench;
     foreach (cores[i]) begin
       wait_done(cores[i]);
     end
-    foreach (cores[i]) begin
-      expect_handle(cores[i], handles[i]);
+
+    // a busy port can delay a request into the edge of a later one, which
+    // then goes first if its port is lower
+    served = cores;
+    served.sort() with (accept_edge[item] * PORTS + item / 12);
+    foreach (served[i]) begin
+      expect_handle(served[i], handles[i]);
     end
   endtask
 
@@ -789,7 +807,7 @@ class tss_bench;
     logic [31:0] tags[$];
     foreach (cores[i]) begin
       kinds.push_back(TYPE_UNTAGGED);
-      tags.push_back(32'd0);
+      tags.push_back(random32());
     end
     give_work(cores, kinds, tags, group);
   endtask
@@ -817,6 +835,9 @@ class tss_bench;
     reset_edge = cycle;
     model.reset();
     clear_traffic();
+    for (int q = 0; q < PORTS; q++) begin
+      port_grant[q] = 48'd0;
+    end
   endtask
 
   task release_core_reset();
@@ -933,14 +954,14 @@ class tss_bench;
 
   task measure(int core, logic [1:0] kind, int bank, string what);
     settle(20);
-    switch_to(core, kind, kind == TYPE_UNTAGGED ? 32'd0 : fresh_tag(bank));
+    switch_to(core, kind, kind == TYPE_UNTAGGED ? random32() : fresh_tag(bank));
     note_latency(core, what);
   endtask
 
   task measure_together(int cores[$], logic [1:0] kind, int shift, string what);
     settle(20);
     foreach (cores[i]) begin
-      send(cores[i], OP_SWITCH, kind, kind == TYPE_UNTAGGED ? 32'd0 : fresh_tag((i + shift) % BANKS));
+      send(cores[i], OP_SWITCH, kind, kind == TYPE_UNTAGGED ? random32() : fresh_tag((i + shift) % BANKS));
     end
     wait_idle();
     expect_same_edge(cores, what);
@@ -2576,6 +2597,9 @@ class tss_bench;
     random_edge_limit = 0;
     for (int c = 0; c < CORES; c++) begin
       accept_edge[c] = -1;
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      port_grant[q] = 48'd0;
     end
     clear_traffic();
   endfunction

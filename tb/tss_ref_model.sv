@@ -14,6 +14,13 @@ package tss_ref_model_pkg;
   localparam int MASK_WORDS = 64;
   localparam int MASK_CHOICES = 8;
 
+  // Admission follows acceptance only while the scoreboard has room. With at
+  // most CROWD_LIMIT requests outstanding, entries and resume flags leave room
+  // for a port's request in every cycle, even with a few cores woken in their
+  // entries and three other ports admitting at once.
+  localparam int CROWD_LIMIT = SB_DEPTH - 8;
+  localparam int CROWD_WINDOW = 16;
+
   // membership of one core in one flow
   typedef struct {
     int core;
@@ -23,6 +30,7 @@ package tss_ref_model_pkg;
     bit may_full;
     bit exists_at_accept;
     bit port_clear;
+    bit crowded;
     bit granted;
     bit leaving;
     bit live;
@@ -200,7 +208,7 @@ package tss_ref_model_pkg;
       end
       if (!members[a].work_selection && !members[b].work_selection
           && !members[a].may_park && !members[b].may_park && members[a].port_clear
-          && members[a].order < members[b].order) begin
+          && !members[a].crowded && members[a].order < members[b].order) begin
         return 1;
       end
       return 0;
@@ -400,12 +408,24 @@ package tss_ref_model_pkg;
         int r;
         r = live[i];
         if (!members[r].granted && !members[r].work_selection) begin
-          if (queue_maybe && !members[r].exists_at_accept) begin
+          if (queue_maybe && (!members[r].exists_at_accept || members[r].previous >= 0)) begin
             members[r].may_full = 1;
           end
           if (members[r].may_full) begin
             members[r].may_park = 1;
           end
+        end
+      end
+    endfunction
+
+    // joins accepted shortly before a crowd may wait at their ports
+    function void note_crowding();
+      if (pending_count() <= CROWD_LIMIT) begin
+        return;
+      end
+      foreach (live[i]) begin
+        if (!members[live[i]].granted && members[live[i]].accepted + CROWD_WINDOW >= now) begin
+          members[live[i]].crowded = 1;
         end
       end
     endfunction
@@ -498,6 +518,7 @@ package tss_ref_model_pkg;
         m.may_full = 0;
         m.exists_at_accept = exists;
         m.port_clear = port_clear(port, core);
+        m.crowded = 0;
         m.granted = 0;
         m.leaving = 0;
         m.live = 1;
@@ -509,6 +530,7 @@ package tss_ref_model_pkg;
         request_join[core] = members.size() - 1;
         live.push_back(members.size() - 1);
       end
+      note_crowding();
       refresh_parking();
       return REQUEST_ACTED;
     endfunction
@@ -672,11 +694,8 @@ package tss_ref_model_pkg;
       end
     endfunction
 
-    function void check_tag(int core, logic [1:0] kind, logic [31:0] tag, logic [7:0] seen);
+    function void check_tag(int core, logic [31:0] tag, logic [7:0] seen);
       if (seen == tag[7:0]) begin
-        return;
-      end
-      if (kind == TYPE_UNTAGGED && seen == 8'h00) begin
         return;
       end
       fail($sformatf("core %0d grant tag %02h, expected %02h", core, seen, tag[7:0]));
@@ -701,7 +720,7 @@ package tss_ref_model_pkg;
       if (word[37:36] != request_kind[core]) begin
         fail($sformatf("core %0d switch grant type %0d, expected %0d", core, word[37:36], request_kind[core]));
       end
-      check_tag(core, request_kind[core], request_tag[core], word[7:0]);
+      check_tag(core, request_tag[core], word[7:0]);
       if (word[35:27] != held_desc[core]) begin
         fail($sformatf("core %0d switch grant descriptor %0d, holds %0d", core, word[35:27], held_desc[core]));
       end
@@ -777,7 +796,7 @@ package tss_ref_model_pkg;
       if (word[37:36] != w.kind) begin
         fail($sformatf("core %0d work grant type %0d, work has %0d", core, word[37:36], w.kind));
       end
-      check_tag(core, w.kind, w.tag, word[7:0]);
+      check_tag(core, w.tag, word[7:0]);
       if (selection_fault(core, index) != "") begin
         fail($sformatf("core %0d took work handle %04h of group %0d: %s", core, w.handle, w.group, selection_fault(core, index)));
       end
@@ -796,6 +815,7 @@ package tss_ref_model_pkg;
         m.may_full = 0;
         m.exists_at_accept = 0;
         m.port_clear = 0;
+        m.crowded = 1;
         m.granted = 1;
         m.leaving = 0;
         m.live = 1;
