@@ -38,8 +38,6 @@ module tss_bank
     logic [8:0]  tail;
   } flow_entry_t;
 
-  localparam int WAYS = 4;
-  localparam int ENTRY_BITS = 60;
 
   // scan chains are stitched after synthesis
   assign scan_out = 1'b0;
@@ -126,8 +124,8 @@ module tss_bank
   end
 
   // way memories
-  logic [WAYS-1:0][63:0] read_word;
-  logic [WAYS-1:0]       write_enable;
+  logic [FLOW_WAYS-1:0][63:0] read_word;
+  logic [FLOW_WAYS-1:0]       write_enable;
   logic [6:0]            write_address;
   logic [63:0]           write_word;
 
@@ -180,21 +178,21 @@ module tss_bank
   );
 
   // forwarding
-  logic [WAYS-1:0]   update_way;
+  logic [FLOW_WAYS-1:0]   update_way;
   flow_entry_t       update_entry;
   logic              update_inject;
-  logic [WAYS-1:0]   writeback_way;
+  logic [FLOW_WAYS-1:0]   writeback_way;
   flow_entry_t       writeback_entry;
   logic              writeback_inject;
 
-  logic [WAYS-1:0]   from_update;
-  logic [WAYS-1:0]   from_writeback;
-  flow_entry_t [WAYS-1:0] way_entry;
-  logic [WAYS-1:0]   way_parity_bad;
+  logic [FLOW_WAYS-1:0]   from_update;
+  logic [FLOW_WAYS-1:0]   from_writeback;
+  flow_entry_t [FLOW_WAYS-1:0] way_entry;
+  logic [FLOW_WAYS-1:0]   way_parity_bad;
 
   // forwarded ways carry the parity of their pending write
   always_comb
-    for (int way = 0; way < WAYS; way++) begin
+    for (int way = 0; way < FLOW_WAYS; way++) begin
       from_update[way] = compare_after_update && update_write && update_way[way];
       from_writeback[way] = compare_after_writeback && writeback_way[way];
       if (from_update[way]) begin
@@ -210,23 +208,23 @@ module tss_bank
     end
 
   // way compare
-  logic [WAYS-1:0]   hit;
-  logic [WAYS-1:0]   free;
-  logic [WAYS-1:0]   holder_match;
-  logic [WAYS-1:0]   single;
-  logic [WAYS-1:0]   parity_error;
-  logic [WAYS-1:0]   allocate;
+  logic [FLOW_WAYS-1:0]   hit;
+  logic [FLOW_WAYS-1:0]   free;
+  logic [FLOW_WAYS-1:0]   holder_match;
+  logic [FLOW_WAYS-1:0]   single;
+  logic [FLOW_WAYS-1:0]   parity_error;
+  logic [FLOW_WAYS-1:0]   allocate;
   flow_entry_t       selected;
 
   always_comb begin
     selected = '0;
-    for (int way = 0; way < WAYS; way++) begin
+    for (int way = 0; way < FLOW_WAYS; way++) begin
       hit[way] = way_entry[way].valid && way_entry[way].atomic == compare_type && way_entry[way].tag == compare_tag;
       free[way] = !way_entry[way].valid;
       holder_match[way] = way_entry[way].held && way_entry[way].holder == compare_core;
       single[way] = way_entry[way].head == way_entry[way].tail;
       parity_error[way] = way_entry[way].valid && way_parity_bad[way];
-      selected = selected | (way_entry[way] & {ENTRY_BITS{hit[way]}});
+      selected = selected | (way_entry[way] & {FLOW_ENTRY_BITS{hit[way]}});
     end
   end
 
@@ -355,6 +353,6 @@ module tss_bank
   assign stored_parity = ^update_entry ^ update_inject;
   assign write_word = clearing ? 64'd0 : {update_entry, 3'b000, stored_parity};
   assign write_address = clearing ? clear_count[6:0] : update_set;
-  assign write_enable = clearing ? 4'b1111 : update_way & {WAYS{update_write}};
+  assign write_enable = clearing ? 4'b1111 : update_way & {FLOW_WAYS{update_write}};
 
 endmodule

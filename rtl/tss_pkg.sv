@@ -7,6 +7,8 @@ package tss_pkg;
   localparam int BANKS = 4;
   localparam int GROUPS = 16;
   localparam int DESCRIPTORS = 512;
+  localparam int FLOW_WAYS = 4;
+  localparam int FLOW_ENTRY_BITS = 60;
 
   // request opcodes
   localparam logic [1:0] OP_SWITCH = 2'd1;

@@ -516,34 +516,110 @@ module tss_top
     .done_parity     (promote_parity)
   );
 
-  // flow-table banks
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    tss_bank u_bank (
-      .clk        (clk),
-      .rst        (bank_rst[bank]),
-      .in_valid   (bank_valid[bank]),
-      .in_op      (bank_op[bank]),
-      .in_id      (bank_id[bank]),
-      .in_set     (bank_set[bank]),
-      .in_tag     (bank_tag[bank]),
-      .in_type    (bank_type[bank]),
-      .in_core    (bank_core[bank]),
-      .in_desc    (bank_descriptor[bank]),
-      .in_flag    (bank_flag[bank]),
-      .in_inject  (bank_inject[bank]),
-      .out_valid  (answer_valid[bank]),
-      .out_id     (answer_id[bank]),
-      .out_status (answer_status[bank]),
-      .out_desc   (answer_descriptor[bank]),
-      .out_flag   (answer_flag[bank]),
-      .stat_ready (bank_ready[bank]),
-      .stat_parity(stat_parity[bank]),
-      .stat_full  (stat_full[bank]),
-      .scan_en    (scan_en),
-      .scan_in    (scan_in[bank]),
-      .scan_out   (scan_out[bank])
-    );
-  end
+  // flow-table banks, placed as one partition four times
+  tss_bank u_bank0 (
+    .clk        (clk),
+    .rst        (bank_rst[0]),
+    .in_valid   (bank_valid[0]),
+    .in_op      (bank_op[0]),
+    .in_id      (bank_id[0]),
+    .in_set     (bank_set[0]),
+    .in_tag     (bank_tag[0]),
+    .in_type    (bank_type[0]),
+    .in_core    (bank_core[0]),
+    .in_desc    (bank_descriptor[0]),
+    .in_flag    (bank_flag[0]),
+    .in_inject  (bank_inject[0]),
+    .out_valid  (answer_valid[0]),
+    .out_id     (answer_id[0]),
+    .out_status (answer_status[0]),
+    .out_desc   (answer_descriptor[0]),
+    .out_flag   (answer_flag[0]),
+    .stat_ready (bank_ready[0]),
+    .stat_parity(stat_parity[0]),
+    .stat_full  (stat_full[0]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[0]),
+    .scan_out   (scan_out[0])
+  );
+
+  tss_bank u_bank1 (
+    .clk        (clk),
+    .rst        (bank_rst[1]),
+    .in_valid   (bank_valid[1]),
+    .in_op      (bank_op[1]),
+    .in_id      (bank_id[1]),
+    .in_set     (bank_set[1]),
+    .in_tag     (bank_tag[1]),
+    .in_type    (bank_type[1]),
+    .in_core    (bank_core[1]),
+    .in_desc    (bank_descriptor[1]),
+    .in_flag    (bank_flag[1]),
+    .in_inject  (bank_inject[1]),
+    .out_valid  (answer_valid[1]),
+    .out_id     (answer_id[1]),
+    .out_status (answer_status[1]),
+    .out_desc   (answer_descriptor[1]),
+    .out_flag   (answer_flag[1]),
+    .stat_ready (bank_ready[1]),
+    .stat_parity(stat_parity[1]),
+    .stat_full  (stat_full[1]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[1]),
+    .scan_out   (scan_out[1])
+  );
+
+  tss_bank u_bank2 (
+    .clk        (clk),
+    .rst        (bank_rst[2]),
+    .in_valid   (bank_valid[2]),
+    .in_op      (bank_op[2]),
+    .in_id      (bank_id[2]),
+    .in_set     (bank_set[2]),
+    .in_tag     (bank_tag[2]),
+    .in_type    (bank_type[2]),
+    .in_core    (bank_core[2]),
+    .in_desc    (bank_descriptor[2]),
+    .in_flag    (bank_flag[2]),
+    .in_inject  (bank_inject[2]),
+    .out_valid  (answer_valid[2]),
+    .out_id     (answer_id[2]),
+    .out_status (answer_status[2]),
+    .out_desc   (answer_descriptor[2]),
+    .out_flag   (answer_flag[2]),
+    .stat_ready (bank_ready[2]),
+    .stat_parity(stat_parity[2]),
+    .stat_full  (stat_full[2]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[2]),
+    .scan_out   (scan_out[2])
+  );
+
+  tss_bank u_bank3 (
+    .clk        (clk),
+    .rst        (bank_rst[3]),
+    .in_valid   (bank_valid[3]),
+    .in_op      (bank_op[3]),
+    .in_id      (bank_id[3]),
+    .in_set     (bank_set[3]),
+    .in_tag     (bank_tag[3]),
+    .in_type    (bank_type[3]),
+    .in_core    (bank_core[3]),
+    .in_desc    (bank_descriptor[3]),
+    .in_flag    (bank_flag[3]),
+    .in_inject  (bank_inject[3]),
+    .out_valid  (answer_valid[3]),
+    .out_id     (answer_id[3]),
+    .out_status (answer_status[3]),
+    .out_desc   (answer_descriptor[3]),
+    .out_flag   (answer_flag[3]),
+    .stat_ready (bank_ready[3]),
+    .stat_parity(stat_parity[3]),
+    .stat_full  (stat_full[3]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[3]),
+    .scan_out   (scan_out[3])
+  );
 
   // chains 4 to 7 are stitched by the flow
   assign scan_out[7:4] = 4'd0;
