@@ -169,7 +169,7 @@ Scoreboard
 
 The scoreboard has ``SB_DEPTH`` entries (see Sizing). Each holds one request and its flows, and ages are kept in order of admission, with requests admitted in one cycle ordered by port.
 
-1. Admission. Each cycle the scoreboard takes at most one request for each port, in order of acceptance within a port. A core whose resume flag is set takes its port's slot ahead of a new request. A new request is admitted only while free entries outnumber set resume flags, counting those admitted in the same cycle, so that a wake-up always finds an entry. ``req{q}_ready`` falls early enough that no accepted request is lost.
+1. Admission. Each cycle the scoreboard takes at most one request for each port, in order of acceptance within a port. The entries are shared out among the ports, entry e serving port e mod 4, and the rule on resume flags below holds for each port and its own cores. A request that needs no bank operation completes without an entry. A core whose resume flag is set takes its port's slot ahead of a new request. A new request is admitted only while free entries outnumber set resume flags, counting those admitted in the same cycle, so that a wake-up always finds an entry. ``req{q}_ready`` falls early enough that no accepted request is lost.
 2. Operations. A request's operations are LEAVE of its old flow, PROMOTE of the old flow when the leave returns a head, and JOIN of its new flow. A request on untagged work has no LEAVE, and one to untagged work no JOIN.
 3. Order within a request. The LEAVE issues first. Out of an ordered flow, or into a flow with the same signature, the JOIN issues only after the LEAVE has completed, PROMOTE included. Out of an atomic flow it issues in any later cycle.
 4. Hazards between requests. An operation on signature S waits for every older entry that has S as its old or new flow. A JOIN waits until every older JOIN on S has issued, and until every older LEAVE and PROMOTE on S has been answered. A LEAVE waits until every older operation on S has been answered and the link write of every older JOIN on S is done.
@@ -178,16 +178,16 @@ The scoreboard has ``SB_DEPTH`` entries (see Sizing). Each holds one request and
 7. Link writes. A JOIN answered with ``out_flag`` = 1 writes the new descriptor into the previous tail's link. A LEAVE of that flow waits for it (rule 4).
 8. Completion. An entry is freed once every operation it issued has been answered and its link writes are done. The request then either goes to the grant unit or parks.
 9. Parking. A request answered WAIT waits to be promoted to holder of its new flow. A request answered NOT_HOLDER waits to be promoted in its old flow. A request answered FULL waits in the way queue. A parked request keeps its busy bit and holds no entry.
-10. Waking. A core's waiting flag is set when any of its operations is answered WAIT or NOT_HOLDER. A PROMOTE that names a core whose waiting flag is set also sets its resume flag, whether or not that request has parked yet. A core whose join made it the holder needs no further operation, so its request goes to the grant unit once it has parked and its flag is set. A core that waited as NOT_HOLDER is admitted again, with its resume flag, once it has parked, and issues its LEAVE again as holder and then its JOIN. The resume flag is set by the answer to the PROMOTE, which also clears the waiting flag. It is cleared when the request is admitted again, or when it goes to the grant unit.
+10. Waking. A core's waiting flag is set when any of its operations is answered WAIT or NOT_HOLDER. A PROMOTE that names a core whose waiting flag is set also sets its resume flag, whether or not that request has parked yet. A core whose join made it the holder needs no further operation, so its request goes to the grant unit once it has parked and its flag is set. A core that waited as NOT_HOLDER is admitted again, with its resume flag, once it has parked, and issues its LEAVE again as holder and then its JOIN. The resume flag is set when the promotion's core has been found, which also clears the waiting flag. The PROMOTE is then bound to issue, and later operations on the flow still wait for its answer (rule 4), so an early grant cannot let another core into the flow. It is cleared when the request is admitted again, or when it goes to the grant unit.
 
 Way queue
 ~~~~~~~~~
 
 A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. Together these keep the order of joins that come out of one ordered flow.
 
-The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head.
+The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. It is remembered instead, and the head retries once more if that retry is answered FULL. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head.
 
-Rule 6 also sends a JOIN that follows an unanswered JOIN of the same signature through the way queue when the older one turns out to need the set's last way, and a JOIN of atomic T right behind one of ordered T can queue in this way with free ways in the set. Both are counted in FULL_SETS. The cost is a few cycles in rare cases, and it keeps the allocation rule simple.
+A JOIN that was answered FULL only because rule 6 withheld allocation behind an unanswered older JOIN of its signature, while the way queue was empty, does not park. It is issued again once that older JOIN has been answered, with allocation allowed if the queue is still empty. Without that, one chance signature match would send every later new flow through the way queue. Such answers still count in FULL_SETS.
 
 Work selection
 ~~~~~~~~~~~~~~
@@ -197,7 +197,7 @@ GET_WORK from a core without work goes straight to the work selection, which ser
 Context RAM
 ~~~~~~~~~~~
 
-The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle.
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
 
 Parity
 ~~~~~~
