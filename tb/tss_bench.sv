@@ -51,6 +51,7 @@ class tss_bench;
   int queued [CORES];
   int frozen [CORES];
   int release_on_accept [CORES];
+  logic [63:0] on_grant[$];
   longint accept_edge [CORES];
   longint last_add_edge;
   longint random_edge_limit;
@@ -136,8 +137,17 @@ class tss_bench;
 
   function void take_grant(int port, logic [47:0] word);
     int core;
+    logic [63:0] next;
     core = int'(word[47:42]);
     model.grant(cycle - 1, port, word);
+    foreach (on_grant[i]) begin
+      if (int'(on_grant[i][61:56]) == core) begin
+        next = on_grant[i];
+        on_grant.delete(i);
+        push_request(core / 12, next);
+        break;
+      end
+    end
     if (traffic == TRAFFIC_WORKLOAD && workload_switches && core < CORES && word[41:40] == OP_SWITCH) begin
       push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, random32()));
     end
@@ -648,6 +658,14 @@ class tss_bench;
     push_request(core / 12, request_word(core, opcode, kind, tag));
   endtask
 
+  // the next request of a core, in the cycle after its grant
+  task send_on_grant(int core, logic [1:0] opcode, logic [1:0] kind = TYPE_ORDERED, logic [31:0] tag = 32'd0);
+    if (opcode == OP_SWITCH && kind == TYPE_UNTAGGED && tag == 32'd0) begin
+      tag = random32();
+    end
+    on_grant.push_back(request_word(core, opcode, kind, tag));
+  endtask
+
   task add_work(int group, logic [1:0] kind, logic [31:0] tag, output logic [14:0] handle);
     handle = next_handle;
     next_handle++;
@@ -817,6 +835,7 @@ class tss_bench;
       port_queue[q].delete();
     end
     add_queue.delete();
+    on_grant.delete();
     for (int c = 0; c < CORES; c++) begin
       queued[c] = 0;
       frozen[c] = 0;
@@ -907,6 +926,29 @@ class tss_bench;
       waited++;
       if (waited > limit) begin
         fail($sformatf("core %0d not granted after %0d cycles", core, limit));
+        report_pending();
+        return;
+      end
+    end
+  endtask
+
+  function bit waits_for_grant(int core);
+    foreach (on_grant[i]) begin
+      if (int'(on_grant[i][61:56]) == core) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task wait_accepted(int core, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (queued[core] != 0 || waits_for_grant(core)) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request of core %0d not accepted after %0d cycles", core, limit));
         report_pending();
         return;
       end
@@ -1429,6 +1471,30 @@ class tss_bench;
     end
   endtask
 
+  // A switch out of an ordered flow into a held atomic flow is granted after
+  // a later member's switch to untagged work.
+  task flows_grant_order();
+    logic [31:0] tags[$];
+    core_reset();
+    give_untagged('{0, 1, 12});
+    for (int delay = 0; delay <= 4; delay++) begin
+      tags_in_set(random_below(BANKS), random_below(128), 2, tags);
+      switch_to(12, TYPE_ATOMIC, tags[1]);
+      switch_to(0, TYPE_ORDERED, tags[0]);
+      switch_to(1, TYPE_ORDERED, tags[0]);
+      send(0, OP_SWITCH, TYPE_ATOMIC, tags[1]);
+      tick(delay);
+      send(1, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(1);
+      expect_waiting('{0}, 20);
+      switch_to(12, TYPE_UNTAGGED, random32());
+      wait_done(0);
+      expect_order('{1, 0}, "ordered members leaving into a held atomic flow and untagged work");
+      switch_to(0, TYPE_UNTAGGED, random32());
+    end
+    settle();
+  endtask
+
   task test_flows();
     if (wanted("flows_forwarding")) begin
       flows_forwarding();
@@ -1450,6 +1516,9 @@ class tss_bench;
     end
     if (wanted("flows_bank_conflicts")) begin
       flows_bank_conflicts();
+    end
+    if (wanted("flows_grant_order")) begin
+      flows_grant_order();
     end
   endtask
 
@@ -1596,6 +1665,233 @@ class tss_bench;
     settle();
   endtask
 
+  // Core 0's join of atomic A follows core 1's unanswered join of ordered A
+  // and is answered FULL. Core 1's leave of ordered A is answered FREED around
+  // core 0's retry, which must not leave a wake-up behind for core 0's next
+  // request, a join of atomic B that core 12 holds.
+  task ways_retry_wake();
+    logic [31:0] tags[$];
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    int full_total;
+    core_reset();
+    give_untagged('{0, 1, 12});
+    full_total = 0;
+    for (int delay = -1; delay <= 8; delay++) begin
+      tags_in_set(random_below(BANKS), random_below(128), 2, tags);
+      read_counter(CNT_FULL_SETS, count_before);
+      if (delay < 0) begin
+        send_on_grant(1, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      send(1, OP_SWITCH, TYPE_ORDERED, tags[0]);
+      tick();
+      send(0, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      if (delay >= 0) begin
+        wait_done(1);
+        tick(delay);
+        send(1, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_done(0);
+      wait_done(1);
+      switch_to(12, TYPE_ATOMIC, tags[1]);
+      send(0, OP_SWITCH, TYPE_ATOMIC, tags[1]);
+      expect_waiting('{0}, 30);
+      switch_to(12, TYPE_UNTAGGED, random32());
+      wait_done(0);
+      switch_to(0, TYPE_UNTAGGED, random32());
+      settle(4);
+      read_counter(CNT_FULL_SETS, count_after);
+      full_total += counter_delta(count_before, count_after);
+    end
+    $display("retry and FREED: FULL_SETS counted %0d in 10 tries", full_total);
+    if (full_total == 0) begin
+      fail("core 0's join never followed core 1's unanswered join into the way queue");
+    end
+
+    // Core 0 waits in the way queue of a full set, and two leaves in its
+    // bank are answered FREED, the second around core 0's retry.
+    give_untagged('{2, 3, 4});
+    for (int delay = -4; delay <= 10; delay++) begin
+      tags_in_set(random_below(BANKS), random_below(128), 4, tags);
+      for (int i = 1; i < 4; i++) begin
+        switch_to(1 + i, TYPE_ATOMIC, tags[i]);
+      end
+      switch_to(1, TYPE_ORDERED, tags[0]);
+      send(0, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      expect_waiting('{0}, 20);
+      if (delay < 0) begin
+        send(2, OP_SWITCH, TYPE_UNTAGGED);
+        tick(-delay);
+        send(1, OP_SWITCH, TYPE_UNTAGGED);
+      end else begin
+        send(1, OP_SWITCH, TYPE_UNTAGGED);
+        tick(delay);
+        send(2, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_idle();
+      switch_to(12, TYPE_ATOMIC, fresh_tag(tag_bank(tags[0])));
+      send(0, OP_SWITCH, TYPE_ATOMIC, model.held_tag[12]);
+      expect_waiting('{0}, 30);
+      switch_to(12, TYPE_UNTAGGED, random32());
+      wait_done(0);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      send(3, OP_SWITCH, TYPE_UNTAGGED);
+      send(4, OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+    end
+    settle();
+  endtask
+
+  // Core 12 waits in the way queue for atomic A while cores 0 and 1 leave
+  // ordered A for atomic A. They must take atomic A after core 12 and in the
+  // order in which they left ordered A.
+  task ways_ordered_queue();
+    logic [31:0] tags[$];
+    int delays[$][3];
+    longint taken;
+    core_reset();
+    give_untagged('{0, 1, 12});
+    delays.push_back('{1, 0, 0});
+    for (int d = 0; d <= 4; d++) begin
+      delays.push_back('{1 + d, -1, 0});
+      delays.push_back('{1, d, 0});
+      delays.push_back('{1, -1, d});
+    end
+    foreach (delays[i]) begin
+      tags_in_set(random_below(BANKS), random_below(128), 1, tags);
+      if (delays[i][1] < 0) begin
+        send_on_grant(0, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      end
+      send(0, OP_SWITCH, TYPE_ORDERED, tags[0]);
+      tick();
+      send(1, OP_SWITCH, TYPE_ORDERED, tags[0]);
+      tick(delays[i][0]);
+      send(12, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      if (delays[i][1] >= 0) begin
+        wait_done(0);
+        tick(delays[i][1]);
+        send(0, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      end
+      wait_accepted(0);
+      wait_done(1);
+      tick(delays[i][2]);
+      send(1, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      wait_done(12);
+      expect_waiting('{0, 1}, 30);
+      send(12, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(0);
+      taken = model.last_grant_edge[0];
+      expect_waiting('{1}, 20);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(1);
+      if (model.last_grant_edge[1] <= taken) begin
+        fail($sformatf("core 1 took atomic A at edge %0d, before core 0 at edge %0d", model.last_grant_edge[1], taken));
+      end
+      switch_to(1, TYPE_UNTAGGED, random32());
+      wait_idle();
+    end
+
+    // Core 12 and then core 0 wait in the way queue of a full set. Freeing a
+    // way lets core 12 create atomic A, and core 1 leaves ordered A around
+    // the retry of core 0.
+    give_untagged('{2, 3, 4});
+    for (int delay = -2; delay <= 14; delay++) begin
+      tags_in_set(random_below(BANKS), random_below(128), 4, tags);
+      for (int i = 1; i < 4; i++) begin
+        switch_to(1 + i, TYPE_ATOMIC, tags[i]);
+      end
+      switch_to(0, TYPE_ORDERED, tags[0]);
+      switch_to(1, TYPE_ORDERED, tags[0]);
+      send(12, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      expect_waiting('{12}, 20);
+      send(0, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      expect_waiting('{0, 12}, 30);
+      if (delay < 0) begin
+        send(1, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+        tick(-delay);
+        send(2, OP_SWITCH, TYPE_UNTAGGED);
+      end else begin
+        send(2, OP_SWITCH, TYPE_UNTAGGED);
+        tick(delay);
+        send(1, OP_SWITCH, TYPE_ATOMIC, tags[0]);
+      end
+      wait_done(12);
+      expect_waiting('{0, 1}, 30);
+      send(12, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(0);
+      taken = model.last_grant_edge[0];
+      expect_waiting('{1}, 20);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(1);
+      if (model.last_grant_edge[1] <= taken) begin
+        fail($sformatf("core 1 took atomic A at edge %0d, before core 0 at edge %0d, out of a full set", model.last_grant_edge[1], taken));
+      end
+      send(1, OP_SWITCH, TYPE_UNTAGGED);
+      send(3, OP_SWITCH, TYPE_UNTAGGED);
+      send(4, OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+    end
+    settle();
+  endtask
+
+  // While the scoreboard is full, core 36 and one cycle later core 0 join
+  // ordered C. Either may be admitted first, so either may hold the flow,
+  // and the member must wait for the holder to leave.
+  task ways_admission();
+    int members[$];
+    int low_before;
+    int holder;
+    int member;
+    longint joined[2];
+    logic [31:0] tag;
+    core_reset();
+    for (int c = 12; c < CORES; c++) begin
+      if (c != 36) begin
+        members.push_back(c);
+      end
+    end
+    give_untagged(members);
+    give_untagged('{0, 36});
+    for (int round = 0; round < 3; round++) begin
+      tag = fresh_tag();
+      foreach (members[i]) begin
+        send(members[i], OP_SWITCH, TYPE_ORDERED, tag);
+      end
+      wait_idle();
+      low_before = ready_low_cycles;
+      foreach (members[i]) begin
+        send(members[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+      tag = fresh_tag();
+      tick(round);
+      send(36, OP_SWITCH, TYPE_ORDERED, tag);
+      while (queued[36] != 0) begin
+        tick();
+      end
+      send(0, OP_SWITCH, TYPE_ORDERED, tag);
+      wait_idle();
+      joined = '{accept_edge[36], accept_edge[0]};
+      if (ready_low_cycles == low_before) begin
+        fail("the leaves of one ordered flow never filled the scoreboard");
+      end
+      send(36, OP_SWITCH, TYPE_UNTAGGED);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+      holder = model.last_grant_edge[36] < model.last_grant_edge[0] ? 36 : 0;
+      member = 36 - holder;
+      $display("full scoreboard: core 36 accepted at edge %0d, core 0 at edge %0d, core %0d held ordered C, ports not ready in %0d port-cycles",
+               joined[0], joined[1], holder, ready_low_cycles - low_before);
+      tag = fresh_tag();
+      switch_to(holder, TYPE_ORDERED, tag);
+      switch_to(member, TYPE_ORDERED, tag);
+      send(member, OP_SWITCH, TYPE_UNTAGGED);
+      expect_waiting('{member}, 30);
+      switch_to(holder, TYPE_UNTAGGED, random32());
+      wait_done(member);
+    end
+    settle();
+  endtask
+
   task test_ways();
     if (wanted("ways_full_set")) begin
       ways_full_set();
@@ -1605,6 +1901,15 @@ class tss_bench;
     end
     if (wanted("ways_scoreboard_full")) begin
       ways_scoreboard_full();
+    end
+    if (wanted("ways_retry_wake")) begin
+      ways_retry_wake();
+    end
+    if (wanted("ways_ordered_queue")) begin
+      ways_ordered_queue();
+    end
+    if (wanted("ways_admission")) begin
+      ways_admission();
     end
   endtask
 

@@ -288,7 +288,9 @@ package tss_ref_model_pkg;
     endfunction
 
     function string flow_name(flow_t flow);
-      return $sformatf("%s %08h", flow[33:32] == TYPE_ORDERED ? "ordered" : "atomic", flow[31:0]);
+      string kind;
+      kind = flow[33:32] == TYPE_ORDERED ? "ordered" : "atomic";
+      return $sformatf("%s %08h", kind, flow[31:0]);
     endfunction
 
     // leave, in join order for an ordered flow
