@@ -12,6 +12,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["model/ram/fakeregfile_128x64.sv"]
 
+# the bench runs the bank where it stands in the top, whose context RAM needs its model
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/ram/fakeram7_64x28.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tss_bank.func.sdc"]
