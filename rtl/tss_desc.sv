@@ -82,6 +82,19 @@ module tss_desc
   logic [RAMS-1:0][6:0]    write_address;
   logic [RAMS-1:0][63:0]   write_data;
   logic [RAMS-1:0][63:0]   write_mask;
+  logic [RAMS-1:0][63:0]   read_word;
+
+  // write stage
+  logic [RAMS-1:0]         write_request;
+  logic [RAMS-1:0][6:0]    write_row;
+  logic [RAMS-1:0][63:0]   write_word;
+  logic [RAMS-1:0]         write_full;
+  logic [RAMS-1:0]         write_full_held;
+
+  // forwarding from the write stage
+  logic [RAMS-1:0]         forward_valid;
+  logic [RAMS-1:0]         forward_full;
+  logic [RAMS-1:0][63:0]   forward_word;
 
   // add path
   logic                    add_second;
@@ -371,7 +384,7 @@ module tss_desc
   assign take_descriptor = pick_descriptor;
   assign take_parity = context_parity;
 
-  assign fetch_word = read_data[fetch_ram];
+  assign fetch_word = read_word[fetch_ram];
   assign fetch_payload_error = ^fetch_word[63:10];
   assign fetch_link_error = ^fetch_word[9:0];
 
@@ -400,7 +413,7 @@ module tss_desc
     end
   end
 
-  assign chase_word = read_data[chase_ram];
+  assign chase_word = read_word[chase_ram];
   assign chase_link = chase_word[9:1];
   assign chase_parity = ^chase_word[9:0];
 
@@ -459,22 +472,22 @@ module tss_desc
       payload[10] = ^payload[63:11] ^ payload_armed;
       link_word = {link_data, ^link_data ^ link_inject_ram[ram]};
 
-      write_enable[ram] = 1'b0;
-      write_address[ram] = link_address[8:2];
-      write_data[ram] = {54'd0, link_word};
-      write_mask[ram] = 64'h3ff;
+      write_request[ram] = 1'b0;
+      write_row[ram] = link_address[8:2];
+      write_word[ram] = {54'd0, link_word};
+      write_full[ram] = 1'b0;
 
       if (add_payload_write && add_payload_ram == 2'(ram)) begin
-        write_enable[ram] = 1'b1;
-        write_address[ram] = add_descriptor[8:2];
-        write_data[ram] = payload;
-        write_mask[ram] = '1;
+        write_request[ram] = 1'b1;
+        write_row[ram] = add_descriptor[8:2];
+        write_word[ram] = payload;
+        write_full[ram] = 1'b1;
       end else if (add_link_write && add_tail[1:0] == 2'(ram)) begin
-        write_enable[ram] = 1'b1;
-        write_address[ram] = add_tail[8:2];
-        write_data[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
+        write_request[ram] = 1'b1;
+        write_row[ram] = add_tail[8:2];
+        write_word[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
       end else if (link_grant && link_address[1:0] == 2'(ram)) begin
-        write_enable[ram] = 1'b1;
+        write_request[ram] = 1'b1;
       end
 
       read_enable[ram] = 1'b0;
@@ -484,6 +497,55 @@ module tss_desc
         read_address[ram] = pick_descriptor[8:2];
       end else if (chase_request && chase_descriptor[1:0] == 2'(ram)) begin
         read_enable[ram] = 1'b1;
+      end
+    end
+  end
+
+  // writes reach the RAMs one cycle late, so that every write input comes
+  // from a flop; a read at the edge of a pending write takes it from here
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable <= '0;
+    end else begin
+      write_enable <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= write_row;
+    write_data <= write_word;
+    write_full_held <= write_full;
+  end
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      write_mask[ram] = {{54{write_full_held[ram]}}, 10'h3ff};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_valid <= '0;
+    end else begin
+      for (int ram = 0; ram < RAMS; ram++) begin
+        forward_valid[ram] <= write_enable[ram] && read_enable[ram] && read_address[ram] == write_address[ram];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_full <= write_full_held;
+    forward_word <= write_data;
+  end
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      read_word[ram] = read_data[ram];
+      if (forward_valid[ram]) begin
+        read_word[ram][9:0] = forward_word[ram][9:0];
+        if (forward_full[ram]) begin
+          read_word[ram][63:10] = forward_word[ram][63:10];
+        end
       end
     end
   end
