@@ -144,6 +144,8 @@ With four threads the search order varies, so a run that stops at an error stops
 Findings
 --------
 
+The specification adopted the changes of findings 1 to 3, and the models now check them by default (``FREED_SKIPS_RETRY``, ``QUEUE_ORDERED_JOINS`` and ``GRANT_ORDER_FREE`` are true). For finding 4 it named the exceptions to acceptance order in the interface instead of adding ``ADMIT_IN_ORDER``, which stays false. Three rules were settled after these runs, as the RTL was built, and are not in the models: a JOIN withheld by rule 6 is issued again instead of parking, a FREED answer that meets an unanswered retry is remembered, and the resume flag is set when the promotion's core is found rather than at the PROMOTE's answer.
+
 Each finding is given with the shortest trace that the model found, breadth first. Traces use the model's cores. The testbench cases use real cores, with cores 0 and 1 on port 0 and core 12 on port 1, and tags A and B that fall into one bank and set with different signatures. A join answered FULL in these cases comes from rule 6, because its JOIN follows an unanswered JOIN of the same signature, so the cases do not depend on the number of ways.
 
 Finding 1: a FREED answer wakes a retry that is already in the scoreboard

@@ -2,8 +2,8 @@ MODEL_BUILD = build/model
 MODEL_THREADS = 4
 MODEL_NAMES = tss_messages tss_pipeline
 
-# MODEL_PROPOSED=1 checks the models with the changes that doc/model.rst
-# proposes for the specification
+# MODEL_PROPOSED=1 also turns on ADMIT_IN_ORDER, the one proposed change
+# that the specification did not adopt
 MODEL_PROPOSED ?= 0
 MODEL_CHANGES = FREED_SKIPS_RETRY QUEUE_ORDERED_JOINS ADMIT_IN_ORDER GRANT_ORDER_FREE
 ifeq ($(MODEL_PROPOSED),1)

@@ -9,9 +9,9 @@ const
   ORDERED_TAG_B: false;
 
   -- proposed changes to the specification, false where it stands as written
-  FREED_SKIPS_RETRY: false;
-  QUEUE_ORDERED_JOINS: false;
-  GRANT_ORDER_FREE: false;
+  FREED_SKIPS_RETRY: true;
+  QUEUE_ORDERED_JOINS: true;
+  GRANT_ORDER_FREE: true;
 
 type
   Core: scalarset(CORE_COUNT);

@@ -6,8 +6,8 @@ const
   FLOW_COUNT: 5;
 
   -- proposed changes to the specification, false where it stands as written
-  FREED_SKIPS_RETRY: false;
-  QUEUE_ORDERED_JOINS: false;
+  FREED_SKIPS_RETRY: true;
+  QUEUE_ORDERED_JOINS: true;
   ADMIT_IN_ORDER: false;
 
   -- ordered B takes the run past five minutes
