@@ -10,7 +10,7 @@ export VERILOG_FILES = $(TSS_RTL)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ABC_AREA = 0
-# fsm extraction did not finish on the top's scoreboard in half an hour
+# fsm extraction ran for half an hour on the top without finishing
 export SYNTH_ARGS = -nofsm
 export TSS_SCAN_EN_FREE = 1
 

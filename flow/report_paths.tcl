@@ -41,6 +41,28 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts $file [format "setup WNS %.1f ps, TNS %.1f ps at WC; hold worst %.1f ps at BC; ideal clocks, placement parasitics" \
     [expr {$setup * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {$hold * 1e12}]]
+
+# failing endpoints by unit, with the worst path of each
+puts $file ""
+puts $file [format "%-20s %9s %9s %6s  %-52s %s" "unit" "failing" "worst ps" "depth" "startpoint" "endpoint"]
+set units {}
+foreach end [find_timing_paths -corner WC -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set endpoint [get_full_name [lindex [[$end path] pins] 0]]
+    set unit [expr {[string first . $endpoint] > 0 ? [lindex [split $endpoint .] 0] : "(top)"}]
+    if {[dict exists $units $unit]} {
+        dict set units $unit count [expr {[dict get $units $unit count] + 1}]
+    } else {
+        dict set units $unit [dict create count 1 end $end]
+    }
+}
+dict for {unit entry} $units {
+    set end [dict get $entry end]
+    set path [$end path]
+    puts $file [format "%-20s %9d %9.1f %6d  %-52s %s" $unit [dict get $entry count] [expr {[$end slack] * 1e12}] \
+        [depth_of $path] [start_of $path] [get_full_name [lindex [$path pins] 0]]]
+}
+
+# worst endpoints
 puts $file ""
 puts $file [format "%9s %6s  %-52s %s" "slack ps" "depth" "startpoint" "endpoint"]
 foreach end [find_timing_paths -corner WC -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
