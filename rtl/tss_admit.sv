@@ -11,6 +11,7 @@ module tss_admit
   input  logic [1:0]                candidate_op,
   input  logic [1:0]                candidate_type,
   input  logic [31:0]               candidate_tag,
+  input  logic [CORES/PORTS-1:0]    candidate_select,
   output logic                      take,
 
   input  logic [CORES-1:0]          held_valid,
@@ -62,7 +63,6 @@ module tss_admit
   logic [LOCAL_CORES-1:0] wake_request;
   logic [LOCAL_CORES-1:0] wake_pick;
   logic                   wake_found;
-  logic [LOCAL_CORES-1:0] candidate_select;
   logic [LOCAL_CORES-1:0] select;
   logic [3:0]             resume_count;
   logic                   fresh;
@@ -123,9 +123,6 @@ module tss_admit
     resume_count = '0;
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       resume_count = resume_count + 4'(resume[FIRST_CORE + local_core]);
-    end
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      candidate_select[local_core] = (candidate_core == 6'(FIRST_CORE + local_core));
     end
   end
 

@@ -23,6 +23,7 @@ module tss_req_in
   output logic [1:0]                   candidate_op,
   output logic [1:0]                   candidate_type,
   output logic [31:0]                  candidate_tag,
+  output logic [CORES/PORTS-1:0]       candidate_select,
   input  logic                         take
 );
 
@@ -35,6 +36,7 @@ module tss_req_in
   logic [1:0]  word_type;
   logic        word_core_ok;
   logic        word_malformed;
+  logic [LOCAL_CORES-1:0] word_onehot;
 
   assign word_op = req_data[63:62];
   assign word_core = req_data[61:56];
@@ -48,6 +50,13 @@ module tss_req_in
   assign word_malformed = (word_op == 2'd0) || !word_core_ok || (|req_data[55:34])
                           || (word_op == OP_SWITCH && word_type == 2'd3);
 
+  // core decode ahead of the port register, off the admission path
+  always_comb begin
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      word_onehot[local_core] = (word_core == 6'(FIRST_CORE + local_core));
+    end
+  end
+
   // port register
   logic        port_valid;
   logic        port_malformed;
@@ -55,6 +64,7 @@ module tss_req_in
   logic [1:0]  port_op;
   logic [1:0]  port_type;
   logic [31:0] port_tag;
+  logic [LOCAL_CORES-1:0] port_onehot;
   logic        transfer;
 
   assign transfer = req_valid && req_ready;
@@ -74,21 +84,15 @@ module tss_req_in
       port_op <= word_op;
       port_type <= word_type;
       port_tag <= req_data[31:0];
+      port_onehot <= word_onehot;
     end
   end
 
   // busy check in the first cycle after acceptance
-  logic [LOCAL_CORES-1:0] port_onehot;
   logic                   port_busy;
   logic                   port_held;
   logic                   port_acted;
   logic                   port_select;
-
-  always_comb begin
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      port_onehot[local_core] = (port_core == 6'(FIRST_CORE + local_core));
-    end
-  end
 
   assign port_busy = |(port_onehot & busy);
   assign port_held = |(port_onehot & held);
@@ -112,6 +116,7 @@ module tss_req_in
   logic [1:0][1:0]  queue_op;
   logic [1:0][1:0]  queue_type;
   logic [1:0][31:0] queue_tag;
+  logic [1:0][LOCAL_CORES-1:0] queue_onehot;
   logic             queue_any;
   logic             queue_pop;
   logic             queue_push;
@@ -128,6 +133,7 @@ module tss_req_in
   assign candidate_op = queue_any ? queue_op[queue_head] : port_op;
   assign candidate_type = queue_any ? queue_type[queue_head] : port_type;
   assign candidate_tag = queue_any ? queue_tag[queue_head] : port_tag;
+  assign candidate_select = queue_any ? queue_onehot[queue_head] : port_onehot;
 
   assign queue_pop = queue_any && take;
   assign queue_push = port_acted && !port_select && (queue_any || !take);
@@ -154,6 +160,7 @@ module tss_req_in
       queue_op[queue_tail] <= port_op;
       queue_type[queue_tail] <= port_type;
       queue_tag[queue_tail] <= port_tag;
+      queue_onehot[queue_tail] <= port_onehot;
     end
   end
 

@@ -65,6 +65,7 @@ module tss_top
   logic [PORTS-1:0][1:0]         candidate_op;
   logic [PORTS-1:0][1:0]         candidate_type;
   logic [PORTS-1:0][31:0]        candidate_tag;
+  logic [PORTS-1:0][CORES/PORTS-1:0] candidate_select;
   logic [PORTS-1:0]              take;
 
   // admission
@@ -288,6 +289,7 @@ module tss_top
       .candidate_op   (candidate_op[port]),
       .candidate_type (candidate_type[port]),
       .candidate_tag  (candidate_tag[port]),
+      .candidate_select(candidate_select[port]),
       .take           (take[port])
     );
 
@@ -299,6 +301,7 @@ module tss_top
       .candidate_op       (candidate_op[port]),
       .candidate_type     (candidate_type[port]),
       .candidate_tag      (candidate_tag[port]),
+      .candidate_select   (candidate_select[port]),
       .take               (take[port]),
       .held_valid         (held_valid),
       .held_descriptor    (held_descriptor),
