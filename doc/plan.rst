@@ -391,7 +391,7 @@ Memories
    * - 0
      - even parity over bits 10:0
 
-A RAM read returns the word as it was before any write at the same clock edge. Every RAM input comes from a flop. Descriptor writes leave from a write register one cycle after they are granted, and a read of that word in the meantime takes it from the register. The RAM models in ``model/ram`` behave so, and their ports are those of the macros' LEF views. The Liberty views of both macros are typical only, so every RAM timing figure here is an estimate and is derated by 10% (the 218 ps clock-to-output becomes 240 ps).
+A RAM read returns the word as it was before any write at the same clock edge. Every RAM write input comes from a flop. Descriptor writes leave from a write register one cycle after they are granted, and a read of that word in the meantime takes it from the register. The RAM models in ``model/ram`` behave so, and their ports are those of the macros' LEF views. The Liberty views of both macros are typical only, so every RAM timing figure here is an estimate and is derated by 10% (the 218 ps clock-to-output becomes 240 ps).
 
 Clocks, modes and scan
 ----------------------
