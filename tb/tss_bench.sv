@@ -46,13 +46,16 @@ class tss_bench;
   logic [47:0] port_grant [PORTS];
   int traffic;
   bit workload_switches;
+  bit workload_distinct;
   logic [63:0] port_queue [PORTS][$];
   logic [63:0] add_queue[$];
   int queued [CORES];
   int frozen [CORES];
   int release_on_accept [CORES];
   logic [63:0] on_grant[$];
+  int get_work_again [CORES];
   longint accept_edge [CORES];
+  int requests_acted;
   longint last_add_edge;
   longint random_edge_limit;
   logic [14:0] next_handle;
@@ -105,6 +108,31 @@ class tss_bench;
     return tag;
   endfunction
 
+  // a tag whose signature no live flow has, in a set with a free way
+  function logic [31:0] roomy_tag();
+    logic [31:0] tag;
+    int crowd;
+    bit clash;
+    forever begin
+      tag = random32();
+      crowd = 0;
+      clash = 0;
+      foreach (model.live[i]) begin
+        logic [31:0] other;
+        other = model.members[model.live[i]].flow[31:0];
+        if (tag_signature(other) == tag_signature(tag)) begin
+          clash = 1;
+        end
+        if (hash_index(other) == hash_index(tag)) begin
+          crowd++;
+        end
+      end
+      if (!clash && crowd < 3) begin
+        return tag;
+      end
+    end
+  endfunction
+
   function logic [63:0] request_word(int core, logic [1:0] opcode, logic [1:0] kind = 2'd0, logic [31:0] tag = 32'd0);
     logic [5:0] core_field;
     core_field = 6'(core);
@@ -140,6 +168,10 @@ class tss_bench;
     logic [63:0] next;
     core = int'(word[47:42]);
     model.grant(cycle - 1, port, word);
+    if (core < CORES && get_work_again[core] > 0 && word[41:40] == OP_GET_WORK) begin
+      get_work_again[core]--;
+      push_request(core / 12, request_word(core, OP_GET_WORK));
+    end
     foreach (on_grant[i]) begin
       if (int'(on_grant[i][61:56]) == core) begin
         next = on_grant[i];
@@ -149,7 +181,7 @@ class tss_bench;
       end
     end
     if (traffic == TRAFFIC_WORKLOAD && workload_switches && core < CORES && word[41:40] == OP_SWITCH) begin
-      push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, random32()));
+      push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, workload_distinct ? roomy_tag() : random32()));
     end
   endfunction
 
@@ -167,6 +199,7 @@ class tss_bench;
       end
       if (result == REQUEST_ACTED) begin
         accept_edge[core] = cycle;
+        requests_acted++;
       end
       if (queued[core] == 0 && release_on_accept[core] >= 0) begin
         frozen[release_on_accept[core]]--;
@@ -208,9 +241,10 @@ class tss_bench;
 
   function void random_flow(output logic [1:0] kind, output logic [31:0] tag);
     int index;
+    // untagged work may carry the tag of a live flow, which it must not touch
     if (random_below(100) < 12) begin
       kind = TYPE_UNTAGGED;
-      tag = random32();
+      tag = random_below(2) == 0 ? pool_tag[random_below(pool_tag.size())] : random32();
       return;
     end
     index = random_below(pool_tag.size());
@@ -840,9 +874,11 @@ class tss_bench;
       queued[c] = 0;
       frozen[c] = 0;
       release_on_accept[c] = -1;
+      get_work_again[c] = 0;
     end
     traffic = TRAFFIC_NONE;
     workload_switches = 0;
+    workload_distinct = 0;
   endfunction
 
   // core reset between clock edges
@@ -978,6 +1014,20 @@ class tss_bench;
     end
   endfunction
 
+  // A join is answered FULL when it issues, when its core becomes the head
+  // of the way queue and when its bank frees a way, so two answers for each
+  // request is a generous bound.
+  task expect_full_sets(logic [15:0] count_before, int acted_before, int least, string what);
+    logic [15:0] count_after;
+    int counted;
+    read_counter(CNT_FULL_SETS, count_after);
+    counted = counter_delta(count_before, count_after);
+    if (counted < least || counted > 2 * (requests_acted - acted_before)) begin
+      fail($sformatf("%s: FULL_SETS counted %0d for %0d requests, expected at least %0d", what, counted,
+                     requests_acted - acted_before, least));
+    end
+  endtask
+
   function int counter_delta(logic [15:0] count_before, logic [15:0] count_after);
     return int'(16'(count_after - count_before));
   endfunction
@@ -1027,6 +1077,8 @@ class tss_bench;
     logic [31:0] tags[$];
     longint start;
     real rate;
+    logic [15:0] full_before;
+    logic [15:0] full_after;
     void'(all_cores(cores));
     foreach (cores[i]) begin
       kinds.push_back(TYPE_ATOMIC);
@@ -1050,7 +1102,27 @@ class tss_bench;
     if (rate < 1.5) begin
       fail($sformatf("%0.3f switches per cycle on the uniform-hash workload", rate));
     end
+
+    // the same load with signatures that never meet and sets that never
+    // fill, in which no join may be answered FULL
     settle();
+    read_counter(CNT_FULL_SETS, full_before);
+    traffic = TRAFFIC_WORKLOAD;
+    workload_switches = 1;
+    workload_distinct = 1;
+    foreach (cores[i]) begin
+      send(cores[i], OP_SWITCH, TYPE_ATOMIC, roomy_tag());
+    end
+    tick(1500);
+    workload_switches = 0;
+    wait_idle();
+    traffic = TRAFFIC_NONE;
+    workload_distinct = 0;
+    settle();
+    read_counter(CNT_FULL_SETS, full_after);
+    if (full_after != full_before) begin
+      fail($sformatf("FULL_SETS counted %0d with no shared signature and no full set", counter_delta(full_before, full_after)));
+    end
     check_counters();
     check_free();
   endtask
@@ -1060,9 +1132,12 @@ class tss_bench;
     int probes[$];
     int cores[$];
     int chosen[$];
+    logic [15:0] full_before;
+    logic [15:0] full_after;
     probes = '{0, 13, 26, 39};
     void'(all_cores(cores));
     give_untagged(cores);
+    read_counter(CNT_FULL_SETS, full_before);
     foreach (probes[i]) begin
       measure(probes[i], TYPE_UNTAGGED, 0, "untagged to untagged");
       measure(probes[i], TYPE_ATOMIC, i, "untagged to atomic");
@@ -1100,6 +1175,11 @@ class tss_bench;
       measure_together(chosen, TYPE_ATOMIC, 3, "four atomic to atomic");
       measure_together(chosen, TYPE_ORDERED, 1, "four atomic to ordered");
       measure_together(chosen, TYPE_UNTAGGED, 0, "four ordered to untagged");
+    end
+    settle();
+    read_counter(CNT_FULL_SETS, full_after);
+    if (full_after != full_before) begin
+      fail($sformatf("FULL_SETS counted %0d with every join in a signature of its own", counter_delta(full_before, full_after)));
     end
     $display("FIGURE switch_latency_cycles %0d", latency_max);
   endtask
@@ -1430,6 +1510,8 @@ class tss_bench;
     int across[$];
     logic [15:0] count_before;
     logic [15:0] count_after;
+    logic [15:0] full_before;
+    logic [15:0] full_after;
     logic [31:0] tags[$];
     bit set_used [int];
     logic [31:0] tag;
@@ -1444,6 +1526,7 @@ class tss_bench;
       end
     end
     read_counter(CNT_BANK_CONFLICTS, count_before);
+    read_counter(CNT_FULL_SETS, full_before);
     foreach (across[i]) begin
       send(across[i], OP_SWITCH, TYPE_ATOMIC, tags[i]);
     end
@@ -1457,6 +1540,10 @@ class tss_bench;
     read_counter(CNT_BANK_CONFLICTS, count_after);
     if (counter_delta(count_before, count_after) != 6) begin
       fail($sformatf("BANK_CONFLICTS counted %0d for four joins of one bank, expected 6", counter_delta(count_before, count_after)));
+    end
+    read_counter(CNT_FULL_SETS, full_after);
+    if (full_after != full_before) begin
+      fail($sformatf("FULL_SETS counted %0d for four joins of four sets", counter_delta(full_before, full_after)));
     end
 
     read_counter(CNT_BANK_CONFLICTS, count_before);
@@ -1495,6 +1582,122 @@ class tss_bench;
     settle();
   endtask
 
+  // Waiter lists of eleven cores in each bank, with descriptors pushed up by
+  // work left in group 1, so that promotions read links of every RAM and
+  // of high descriptor numbers.
+  task flows_long_lists();
+    int cores[$];
+    int waiters[$];
+    int holder;
+    logic [14:0] handle;
+    logic [31:0] tag;
+    void'(all_cores(cores));
+    for (int round = 0; round < 2; round++) begin
+      core_reset();
+      for (int i = 0; i < 130 + 150 * round; i++) begin
+        add_work(1, TYPE_UNTAGGED, 32'd0, handle);
+      end
+      wait_adds();
+      give_untagged(cores);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        holder = (bank * 13 + round * 7) % CORES;
+        waiters.delete();
+        for (int k = 1; k <= 11; k++) begin
+          waiters.push_back((holder + k * 13) % CORES);
+        end
+
+        tag = fresh_tag(bank);
+        switch_to(holder, TYPE_ATOMIC, tag);
+        foreach (waiters[i]) begin
+          send(waiters[i], OP_SWITCH, TYPE_ATOMIC, tag);
+          tick(2);
+        end
+        expect_waiting(waiters, 20);
+        send(holder, OP_SWITCH, TYPE_UNTAGGED);
+        foreach (waiters[i]) begin
+          wait_done(waiters[i]);
+          send(waiters[i], OP_SWITCH, TYPE_UNTAGGED);
+        end
+        wait_idle();
+
+        tag = fresh_tag(bank);
+        switch_to(holder, TYPE_ORDERED, tag);
+        foreach (waiters[i]) begin
+          switch_to(waiters[i], TYPE_ORDERED, tag);
+        end
+        for (int i = waiters.size() - 1; i >= 0; i--) begin
+          send(waiters[i], OP_SWITCH, TYPE_UNTAGGED);
+          tick();
+        end
+        expect_waiting(waiters, 20);
+        send(holder, OP_SWITCH, TYPE_UNTAGGED);
+        wait_idle();
+      end
+    end
+    settle();
+  endtask
+
+  // Four atomic flows fill one set in each bank. The flow in way 3 has
+  // waiters with descriptors of 256 and up, the others below, and every
+  // flow passes through all its waiters.
+  task flows_shared_set();
+    int cores[$];
+    int low[$];
+    int high[$];
+    logic [31:0] tags[$];
+    logic [14:0] handle;
+    core_reset();
+    for (int c = 0; c < 24; c++) begin
+      low.push_back(c);
+    end
+    give_untagged(low);
+    for (int i = 0; i < 430; i++) begin
+      add_work(1, TYPE_UNTAGGED, 32'd0, handle);
+    end
+    wait_adds();
+    for (int c = 24; c < CORES; c++) begin
+      high.push_back(c);
+    end
+    give_untagged(high);
+    void'(all_cores(cores));
+    low.delete();
+    high.delete();
+    foreach (cores[i]) begin
+      if (model.held_desc[cores[i]] < 256) begin
+        low.push_back(cores[i]);
+      end else begin
+        high.push_back(cores[i]);
+      end
+    end
+    $display("shared set: %0d cores hold descriptors below 256, %0d above", low.size(), high.size());
+    if (low.size() < 24 || high.size() < 21) begin
+      fail("descriptors not spread on both sides of 256");
+      return;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tags_in_set(bank, random_below(128), 4, tags);
+      for (int way = 0; way < 4; way++) begin
+        int holder;
+        holder = way < 3 ? low[way * 8] : high[0];
+        switch_to(holder, TYPE_ATOMIC, tags[way]);
+        for (int k = 1; k <= 5; k++) begin
+          send(way < 3 ? low[way * 8 + k] : high[k * 4], OP_SWITCH, TYPE_ATOMIC, tags[way]);
+          tick(2);
+        end
+      end
+      tick(40);
+      for (int way = 0; way < 4; way++) begin
+        send(way < 3 ? low[way * 8] : high[0], OP_SWITCH, TYPE_UNTAGGED);
+        for (int k = 1; k <= 5; k++) begin
+          wait_done(way < 3 ? low[way * 8 + k] : high[k * 4]);
+          send(way < 3 ? low[way * 8 + k] : high[k * 4], OP_SWITCH, TYPE_UNTAGGED);
+        end
+      end
+      wait_idle();
+    end
+    settle();
+  endtask
+
   task test_flows();
     if (wanted("flows_forwarding")) begin
       flows_forwarding();
@@ -1520,10 +1723,20 @@ class tss_bench;
     if (wanted("flows_grant_order")) begin
       flows_grant_order();
     end
+    if (wanted("flows_long_lists")) begin
+      flows_long_lists();
+    end
+    if (wanted("flows_untagged_tags")) begin
+      flows_untagged_tags();
+    end
+    if (wanted("flows_shared_set")) begin
+      flows_shared_set();
+    end
   endtask
 
   // full set and way queue
   task ways_full_set();
+    int acted_before;
     logic [31:0] tags[$];
     logic [31:0] ordered_tag;
     logic [31:0] other_tag;
@@ -1542,6 +1755,7 @@ class tss_bench;
     end while (tag_set(other_tag) == 17);
     switch_to(9, TYPE_ATOMIC, other_tag);
     read_counter(CNT_FULL_SETS, count_before);
+    acted_before = requests_acted;
     check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
     send(4, OP_SWITCH, TYPE_ATOMIC, tags[4]);
     expect_waiting('{4}, 60);
@@ -1561,9 +1775,7 @@ class tss_bench;
     check_register(NODE_CONFIG, REG_STATUS, 16'h0000, 16'h0002);
     read_counter(CNT_FULL_SETS, count_after);
     $display("FULL_SETS counted %0d answers FULL", counter_delta(count_before, count_after));
-    if (counter_delta(count_before, count_after) < 3) begin
-      fail($sformatf("FULL_SETS counted %0d, expected at least 3", counter_delta(count_before, count_after)));
-    end
+    expect_full_sets(count_before, acted_before, 3, "way queue");
     release_work(1);
     wait_done(8);
     settle();
@@ -1674,12 +1886,14 @@ class tss_bench;
     logic [15:0] count_before;
     logic [15:0] count_after;
     int full_total;
+    int acted_before;
     core_reset();
     give_untagged('{0, 1, 12});
     full_total = 0;
     for (int delay = -1; delay <= 8; delay++) begin
-      tags_in_set(random_below(BANKS), random_below(128), 2, tags);
+      tags_in_set((delay + 1) % BANKS, random_below(128), 2, tags);
       read_counter(CNT_FULL_SETS, count_before);
+      acted_before = requests_acted;
       if (delay < 0) begin
         send_on_grant(1, OP_SWITCH, TYPE_UNTAGGED);
       end
@@ -1702,6 +1916,7 @@ class tss_bench;
       settle(4);
       read_counter(CNT_FULL_SETS, count_after);
       full_total += counter_delta(count_before, count_after);
+      expect_full_sets(count_before, acted_before, 0, "join behind an unanswered join");
     end
     $display("retry and FREED: FULL_SETS counted %0d in 10 tries", full_total);
     if (full_total == 0) begin
@@ -1712,7 +1927,9 @@ class tss_bench;
     // bank are answered FREED, the second around core 0's retry.
     give_untagged('{2, 3, 4});
     for (int delay = -4; delay <= 10; delay++) begin
-      tags_in_set(random_below(BANKS), random_below(128), 4, tags);
+      tags_in_set((delay + 4) % BANKS, random_below(128), 4, tags);
+      read_counter(CNT_FULL_SETS, count_before);
+      acted_before = requests_acted;
       for (int i = 1; i < 4; i++) begin
         switch_to(1 + i, TYPE_ATOMIC, tags[i]);
       end
@@ -1738,6 +1955,8 @@ class tss_bench;
       send(3, OP_SWITCH, TYPE_UNTAGGED);
       send(4, OP_SWITCH, TYPE_UNTAGGED);
       wait_idle();
+      tick(20);
+      expect_full_sets(count_before, acted_before, 1, "join into a full set");
     end
     settle();
   endtask
@@ -2170,6 +2389,104 @@ class tss_bench;
     settle();
   endtask
 
+  // Every core sends GET_WORK in one burst, in a shuffled order, three times.
+  task work_burst();
+    int cores[$];
+    logic [14:0] handle;
+    core_reset();
+    void'(all_cores(cores));
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < CORES - 4 * round; i++) begin
+        add_work(0, i % 3 == 0 ? TYPE_UNTAGGED : 2'(i % 2), fresh_tag(), handle);
+      end
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      cores.shuffle();
+      foreach (cores[i]) begin
+        send(cores[i], OP_GET_WORK);
+      end
+      wait_idle();
+      check_free();
+      cores.shuffle();
+      foreach (cores[i]) begin
+        send(cores[i], OP_RELEASE);
+      end
+      wait_idle();
+    end
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  // Releases in random order leave holes in the free descriptors, which
+  // new work then fills while other descriptors stay held or listed.
+  task work_fragments();
+    int cores[$];
+    int picked[$];
+    logic [14:0] handle;
+    core_reset();
+    void'(all_cores(cores));
+    for (int i = 0; i < 64; i++) begin
+      add_work(1 + i % 3, TYPE_UNTAGGED, random32(), handle);
+    end
+    wait_adds();
+    give_untagged(cores);
+    for (int round = 0; round < 8; round++) begin
+      cores.shuffle();
+      picked.delete();
+      for (int i = 0; i < 8 + 4 * round; i++) begin
+        picked.push_back(cores[i]);
+        send(cores[i], OP_RELEASE);
+      end
+      wait_idle();
+      check_free();
+      foreach (picked[i]) begin
+        add_work(0, 2'(random_below(3)), fresh_tag(), handle);
+        if (i % 4 == 0) begin
+          add_work(1 + random_below(3), TYPE_UNTAGGED, random32(), handle);
+        end
+      end
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      foreach (picked[i]) begin
+        send(picked[i], OP_GET_WORK);
+      end
+      wait_idle();
+      check_free();
+      foreach (picked[i]) begin
+        if (model.holds[picked[i]] && model.held_kind[picked[i]] != TYPE_UNTAGGED) begin
+          send(picked[i], OP_SWITCH, TYPE_UNTAGGED);
+        end
+      end
+      wait_idle();
+    end
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  // Forty-seven cores send GET_WORK again as soon as each NO_WORK grant
+  // arrives, so that the work selection queue stays full and every core
+  // passes through each of its places, and core 47 then does so alone.
+  task work_select_queue();
+    int cores[$];
+    core_reset();
+    for (int c = 0; c < CORES - 1; c++) begin
+      cores.push_back(c);
+      get_work_again[c] = CORES;
+    end
+    foreach (cores[i]) begin
+      send(cores[i], OP_GET_WORK);
+    end
+    wait_idle(12000);
+    $display("work selection queue: %0d NO_WORK grants by edge %0d", model.counter[CNT_NO_WORK_GRANTS], cycle);
+    get_work_again[CORES - 1] = CORES;
+    send(CORES - 1, OP_GET_WORK);
+    wait_idle();
+    settle();
+    check_counters();
+  endtask
+
   task test_work();
     if (wanted("work_port_order")) begin
       work_port_order();
@@ -2191,6 +2508,15 @@ class tss_bench;
     end
     if (wanted("work_mask_race")) begin
       work_mask_race();
+    end
+    if (wanted("work_burst")) begin
+      work_burst();
+    end
+    if (wanted("work_fragments")) begin
+      work_fragments();
+    end
+    if (wanted("work_select_queue")) begin
+      work_select_queue();
     end
   endtask
 
@@ -2433,6 +2759,128 @@ class tss_bench;
     expect_parity_errors(4);
   endtask
 
+  // Parity errors on every port: one seen by a leave that parks and
+  // resumes, one seen by a GET_WORK whose join goes through the scoreboard,
+  // and one injection that must reach exactly one flow entry.
+  task ring_parity_ports();
+    int cores[$];
+    int holders[$];
+    int across[$];
+    int marked;
+    logic [31:0] tag;
+    logic [14:0] handle;
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    cores = '{5, 17, 29, 41};
+    holders = '{6, 18, 30, 42};
+    core_reset();
+    give_untagged('{5, 17, 29, 41, 6, 18, 30, 42});
+    for (int q = 0; q < PORTS; q++) begin
+      read_counter(CNT_PARITY_ERRORS, count_before);
+      tag = fresh_tag();
+      switch_to(holders[q], TYPE_ORDERED, tag);
+      ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+      switch_to(cores[q], TYPE_ORDERED, tag);
+      check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+      model.parity_allowed = 1;
+      send(cores[q], OP_SWITCH, TYPE_UNTAGGED);
+      expect_waiting('{cores[q]}, 20);
+      send(holders[q], OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(holders[q]);
+      wait_done(cores[q]);
+      model.parity_allowed = 0;
+      expect_status(cores[q], STATUS_PARITY, "leave that parked after a flow-entry error");
+      expect_status(holders[q], STATUS_PARITY, "holder's leave after a flow-entry error");
+      settle(4);
+      read_counter(CNT_PARITY_ERRORS, count_after);
+      if (counter_delta(count_before, count_after) != 2) begin
+        fail($sformatf("PARITY_ERRORS counted %0d for two leaves that read one bad flow entry", counter_delta(count_before, count_after)));
+      end
+
+      ring_write(NODE_CONFIG, REG_CONTROL, 16'h0008);
+      add_work(0, TYPE_UNTAGGED, random32(), handle);
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      send(cores[q], OP_GET_WORK);
+      wait_done(cores[q]);
+      expect_status(cores[q], STATUS_OK, "held-descriptor write");
+      add_work(0, TYPE_ATOMIC, fresh_tag(), handle);
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      model.parity_allowed = 1;
+      send(cores[q], OP_GET_WORK);
+      wait_done(cores[q]);
+      model.parity_allowed = 0;
+      expect_status(cores[q], STATUS_PARITY, "context error on a GET_WORK that joins a flow");
+      expect_handle_any(cores[q], handle);
+      switch_to(cores[q], TYPE_UNTAGGED, random32());
+      settle(4);
+      read_counter(CNT_PARITY_ERRORS, count_after);
+      if (counter_delta(count_before, count_after) != 3) begin
+        fail($sformatf("PARITY_ERRORS counted %0d after a context error, expected 3", counter_delta(count_before, count_after)));
+      end
+
+      ring_write(NODE_CONFIG, REG_CONTROL, 16'h0002);
+      add_work(0, 2'(q % 2), fresh_tag(), handle);
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      model.parity_allowed = 1;
+      send(cores[q], OP_GET_WORK);
+      wait_done(cores[q]);
+      model.parity_allowed = 0;
+      expect_status(cores[q], STATUS_PARITY, "payload error on a GET_WORK that joins a flow");
+      switch_to(cores[q], TYPE_UNTAGGED, random32());
+      settle(4);
+      read_counter(CNT_PARITY_ERRORS, count_after);
+      if (counter_delta(count_before, count_after) != 4) begin
+        fail($sformatf("PARITY_ERRORS counted %0d after a payload error, expected 4", counter_delta(count_before, count_after)));
+      end
+      ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
+    end
+
+    across.delete();
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 5; k < 9; k++) begin
+        across.push_back(q * 12 + k);
+      end
+    end
+    give_untagged('{7, 8, 19, 20, 31, 32, 43, 44});
+    for (int gap = 0; gap <= 3; gap++) begin
+      read_counter(CNT_PARITY_ERRORS, count_before);
+      ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+      foreach (across[i]) begin
+        send(across[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag(i % BANKS));
+        if (i % PORTS == PORTS - 1) begin
+          tick(gap);
+        end
+      end
+      wait_idle();
+      model.parity_allowed = 1;
+      foreach (across[i]) begin
+        send(across[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_idle();
+      model.parity_allowed = 0;
+      marked = 0;
+      foreach (across[i]) begin
+        marked += model.last_grant[across[i]][39:38] == STATUS_PARITY;
+      end
+      read_counter(CNT_PARITY_ERRORS, count_after);
+      if (marked != 1 || counter_delta(count_before, count_after) != 1) begin
+        fail($sformatf("one flow-entry injection gave %0d PARITY grants and %0d counted errors", marked,
+                       counter_delta(count_before, count_after)));
+      end
+      ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
+    end
+    settle();
+  endtask
+
+  task expect_handle_any(int core, logic [14:0] handle);
+    if (model.last_grant[core][26:12] != handle) begin
+      fail($sformatf("core %0d granted %012h, expected work handle %04h", core, model.last_grant[core], handle));
+    end
+  endtask
+
   task test_ring();
     if (wanted("ring_registers")) begin
       ring_registers();
@@ -2442,6 +2890,9 @@ class tss_bench;
     end
     if (wanted("ring_parity")) begin
       ring_parity();
+    end
+    if (wanted("ring_parity_ports")) begin
+      ring_parity_ports();
     end
   endtask
 
@@ -2602,12 +3053,111 @@ class tss_bench;
     check_counters();
   endtask
 
+  // A core reset arrives at varied points of a ring access to each node,
+  // and the node must answer the next access.
+  task resets_handshake();
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    for (int node = 0; node < 2; node++) begin
+      for (int delay = 0; delay <= 6; delay++) begin
+        fork
+          begin
+            ring_access(delay % 2 == 1, node, 1, 16'h0006, outcome, status, value);
+          end
+          begin
+            while (!ring_sent) begin
+              @(posedge vif.ring_clk);
+            end
+            repeat (delay) @(posedge vif.ring_clk);
+            assert_core_reset();
+          end
+        join
+        if (outcome != RING_ANSWERED) begin
+          fail($sformatf("node %0d access %0d ring cycles ahead of a core reset not answered", node, delay));
+        end else if (status != RING_OK && status != RING_NOT_READY) begin
+          fail($sformatf("node %0d access %0d ring cycles ahead of a core reset answered status %0d", node, delay, status));
+        end
+        tick(12);
+        release_core_reset();
+        wait_ready();
+        tick(4);
+        if (node == 0) begin
+          check_mask(1);
+        end else begin
+          check_register(NODE_COUNTERS, 1, 16'h0000);
+        end
+      end
+    end
+  endtask
+
+  // Untagged work carries the tags of live ordered and atomic flows, and
+  // switches out of it must neither wait for those flows nor change them.
+  task flows_untagged_tags();
+    int cores[$];
+    int others[$];
+    logic [31:0] ordered_tag;
+    logic [31:0] atomic_tag;
+    core_reset();
+    void'(all_cores(cores));
+    give_untagged(cores);
+    ordered_tag = fresh_tag();
+    atomic_tag = fresh_tag();
+    switch_to(0, TYPE_ORDERED, ordered_tag);
+    switch_to(24, TYPE_ORDERED, ordered_tag);
+    switch_to(12, TYPE_ATOMIC, atomic_tag);
+    foreach (cores[i]) begin
+      if (cores[i] != 0 && cores[i] != 24 && cores[i] != 12) begin
+        others.push_back(cores[i]);
+      end
+    end
+    foreach (others[i]) begin
+      send(others[i], OP_SWITCH, TYPE_UNTAGGED, i % 2 == 0 ? ordered_tag : atomic_tag);
+    end
+    wait_idle();
+    foreach (others[i]) begin
+      send(others[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+    end
+    wait_idle();
+    foreach (others[i]) begin
+      send(others[i], OP_SWITCH, TYPE_UNTAGGED, i % 2 == 1 ? ordered_tag : atomic_tag);
+    end
+    wait_idle();
+    foreach (others[i]) begin
+      send(others[i], i % 3 == 0 ? OP_RELEASE : OP_GET_WORK);
+    end
+    wait_idle();
+    send(24, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{24}, 20);
+    send(12, OP_SWITCH, TYPE_ATOMIC, ordered_tag);
+    wait_done(12);
+    send(0, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+    wait_idle();
+
+    // every core leaves one ordered flow for untagged work while the flow
+    // lives on, and at once switches on to an atomic flow
+    give_untagged(cores);
+    ordered_tag = fresh_tag();
+    foreach (cores[i]) begin
+      switch_to(cores[i], TYPE_ORDERED, ordered_tag);
+    end
+    foreach (cores[i]) begin
+      send_on_grant(cores[i], OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+      send(cores[i], OP_SWITCH, TYPE_UNTAGGED, i % 2 == 0 ? ordered_tag : 32'd0);
+    end
+    wait_idle();
+    settle();
+  endtask
+
   task test_resets();
     if (wanted("resets_core")) begin
       resets_core();
     end
     if (wanted("resets_ring")) begin
       resets_ring();
+    end
+    if (wanted("resets_handshake")) begin
+      resets_handshake();
     end
   endtask
 
@@ -2698,6 +3248,34 @@ class tss_bench;
     check_free();
   endtask
 
+  // On every port, a switch into a new flow, a switch and a release without
+  // work, and a GET_WORK without work meet in the grant unit at varied
+  // distances.
+  task errors_grant_mix();
+    int movers[$];
+    core_reset();
+    for (int q = 0; q < PORTS; q++) begin
+      movers.push_back(q * 12 + 1);
+      movers.push_back(q * 12 + 4);
+    end
+    give_untagged(movers);
+    for (int distance = 0; distance <= 14; distance++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        send(q * 12 + 1, OP_SWITCH, 2'(distance % 2), fresh_tag((q + distance) % BANKS));
+        send(q * 12 + 4, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      tick(distance);
+      for (int q = 0; q < PORTS; q++) begin
+        send(q * 12 + 2, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+        send(q * 12 + 3, OP_GET_WORK);
+        send(q * 12 + 5, OP_RELEASE);
+      end
+      wait_idle();
+    end
+    settle();
+    check_counters();
+  endtask
+
   task test_errors();
     if (wanted("errors_malformed")) begin
       errors_malformed();
@@ -2705,7 +3283,25 @@ class tss_bench;
     if (wanted("errors_busy")) begin
       errors_busy();
     end
+    if (wanted("errors_grant_mix")) begin
+      errors_grant_mix();
+    end
   endtask
+
+  function real watchdog_us();
+    case (test_name)
+      "workload": return 20.0;
+      "latency": return 8.0;
+      "flows": return 50.0;
+      "ways": return 60.0;
+      "work": return 60.0;
+      "ring": return 80.0;
+      "resets": return 40.0;
+      "errors": return 15.0;
+      "random": return 65.0;
+      default: return 80.0;
+    endcase
+  endfunction
 
   function bit wanted(string name);
     return part_name == "" || part_name == name;
@@ -2906,6 +3502,7 @@ class tss_bench;
     for (int q = 0; q < PORTS; q++) begin
       port_grant[q] = 48'd0;
     end
+    requests_acted = 0;
     clear_traffic();
   endfunction
 

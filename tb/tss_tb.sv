@@ -79,10 +79,13 @@ module tss_tb;
     end
   end
 
-  // watchdog, at about three times the longest run
+  // watchdog, at about three times the run's own length
   initial begin
-    #(60.0 * 1000.0);
-    bench.fail($sformatf("watchdog: test %s still running after 60 us", bench.test_name));
+    real limit_us;
+    #1;
+    limit_us = bench.watchdog_us();
+    #(limit_us * 1000.0 - 1.0);
+    bench.fail($sformatf("watchdog: test %s still running after %0.0f us", bench.test_name, limit_us));
     bench.finish_run();
   end
 
