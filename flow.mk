@@ -1,12 +1,12 @@
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_CORES = 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_top/config.mk
-BANK_RESULTS = $(FLOW_WORK)/results/asap7/tss_bank/base
-TOP_RESULTS = $(FLOW_WORK)/results/asap7/tss_top/base
-CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_BANK = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk
+FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tss_top/config.mk
+FLOW_BANK_RESULTS = $(FLOW_WORK)/results/asap7/tss_bank/base
+FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/tss_top/base
+FLOW_CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-paths bank-early
 .PHONY: top-synth top-floorplan top-place top-check top-paths top-early
@@ -14,67 +14,67 @@ CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 # bank
 bank-synth:
-	$(BANK) synth
+	$(FLOW_BANK) synth
 
 bank-floorplan: bank-synth
-	$(BANK) floorplan
+	$(FLOW_BANK) floorplan
 
 bank-place: bank-floorplan
-	$(BANK) place
+	$(FLOW_BANK) place
 
 # views from the placed bank, one corner a session
 # They are rewritten only when the placed bank changes, since the top's flow restarts on a new LEF.
 bank-abstract: bank-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BANK_RESULTS)/tss_bank.lef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BANK_RESULTS)/tss_bank.lef
 
-$(BANK_RESULTS)/tss_bank.lef: $(BANK_RESULTS)/3_place.odb flow/tss_bank/abstract.tcl
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_WC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=WC
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_BC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=BC
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_TC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=TC
+$(FLOW_BANK_RESULTS)/tss_bank.lef: $(FLOW_BANK_RESULTS)/3_place.odb flow/tss_bank/abstract.tcl
+	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_WC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=WC
+	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_BC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=BC
+	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_TC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=TC
 
 # checks and reports on the last placed bank
 bank-check:
-	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(BANK_RESULTS)/3_place.odb $(CHECK)
+	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_BANK_RESULTS)/3_place.odb $(FLOW_CHECK)
 
 bank-paths:
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
+	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
 
 bank-early:
-	signoff run signoff/tss_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
+	signoff run signoff/tss_bank.toml --early $(FLOW_BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
 
 # top, on the bank's views
 top-synth:
-	$(TOP) synth
+	$(FLOW_TOP) synth
 
 top-floorplan: top-synth bank-abstract
-	$(TOP) floorplan
+	$(FLOW_TOP) floorplan
 
 top-place: top-floorplan
-	$(TOP) place
+	$(FLOW_TOP) place
 
 # checks and reports on the last placed top
 top-check:
-	CHECK_LEVEL=tss_top CHECK_DESIGN=$(TOP_RESULTS)/3_place.odb $(CHECK)
+	CHECK_LEVEL=tss_top CHECK_DESIGN=$(FLOW_TOP_RESULTS)/3_place.odb $(FLOW_CHECK)
 
 top-paths:
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
 
 top-early:
-	signoff run signoff/tss_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early
+	signoff run signoff/tss_top.toml --early $(FLOW_TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early
 
 # continuous integration: the bank through global placement, on four cores
-CI_BANK = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk SKIP_REPORT_METRICS=1
+FLOW_CI_BANK = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk SKIP_REPORT_METRICS=1
 
 ci-flow:
-	$(CI_BANK) 3_3_place_gp
-	$(CI_BANK) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check TSS_CI_STAGE=3_3_place_gp
-	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp_legal.odb $(CHECK)
+	$(FLOW_CI_BANK) 3_3_place_gp
+	$(FLOW_CI_BANK) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check TSS_CI_STAGE=3_3_place_gp
+	CHECK_LEVEL=tss_bank CHECK_DESIGN=$(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp_legal.odb $(FLOW_CHECK)
 
 # the floorplan check must fail on a bank that misses every target
 check-floorplan-case:
-	! CHECK_LEVEL=tss_bank CHECK_DESIGN=$(CURDIR)/tests/cases/tss_bank_bad_floorplan.def $(CHECK)
+	! CHECK_LEVEL=tss_bank CHECK_DESIGN=$(CURDIR)/tests/cases/tss_bank_bad_floorplan.def $(FLOW_CHECK)
 
 # layout pictures of the last placed levels
 flow-pictures:
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png
+	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_bank_place.png
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture TSS_PICTURE_SOURCE=3_place TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_place.png
