@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 if {[catch {check_placement -verbose} message]} { fail "placement: $message" }
+write_db $::env(RESULTS_DIR)/$::env(TSS_CI_STAGE)_legal.odb
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { fail "$net: $message" }
 }
