@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs, 30 ps of setup uncertainty and ideal clocks, on placement parasitics. Hold is the worst at FF (BC) before any hold repair. No run has reached clock tree synthesis, so overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - bank placement
+     - 185fba7
+     - ``tss_bank``
+     - placement
+     - +30.9
+     - 0
+     - -4.6
+     - not routed
+     - not routed
+     - 70.4 x 43.7 um, 52.7%
+     - ``place_bank.rst``
+   * - first top placement, 32 entries
+     - uncommitted, after b01c6cf
+     - ``tss_top``
+     - placement
+     - -682.5
+     - -1,586.1
+     - not read
+     - not routed
+     - not routed
+     - 25,705 um2 of cells, 70%
+     - ``place_top_registered.rst``
+   * - top placement, 20 entries
+     - 185fba7
+     - ``tss_top``
+     - placement
+     - -699.5
+     - -1,381.6
+     - +1.5
+     - not routed
+     - not routed
+     - 223.3 x 171.7 um, 69.6%
+     - ``place_top.rst``
+   * - the same, after a setup repair pass
+     - 185fba7
+     - ``tss_top``
+     - placement repair
+     - -386.5
+     - -957.0
+     - +1.5
+     - not routed
+     - not routed
+     - 223.3 x 171.7 um, 69.6%
+     - ``place_top.rst``
+   * - top placement, registered RAM writes
+     - 0a37fd9
+     - ``tss_top``
+     - placement
+     - -492.2
+     - -827.9
+     - not read
+     - not routed
+     - not routed
+     - 223.3 x 171.7 um, 69%
+     - ``place_top_registered.rst``
