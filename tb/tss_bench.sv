@@ -15,6 +15,9 @@ package tss_bench_pkg;
   localparam int RING_RESPONSE_LIMIT = 32;
   localparam int RING_WAIT_LIMIT = 64;
 
+  // at least the places of a queue of all 64 cores that the context RAM has
+  localparam int SELECT_ROUNDS = 66;
+
   localparam int PHASE_RUNNING = 0;
   localparam int PHASE_RESET = 1;
   localparam int PHASE_INIT = 2;
@@ -27,6 +30,8 @@ package tss_bench_pkg;
   localparam int RING_ANSWERED = 0;
   localparam int RING_PASSED = 1;
   localparam int RING_SILENT = 2;
+
+typedef int int_queue[$];
 
 class tss_bench;
 
@@ -1062,6 +1067,14 @@ class tss_bench;
     end
   endtask
 
+  function automatic int_queue all_cores_list();
+    int_queue cores;
+    for (int c = 0; c < CORES; c++) begin
+      cores.push_back(c);
+    end
+    return cores;
+  endfunction
+
   function int all_cores(ref int cores[$]);
     cores.delete();
     for (int c = 0; c < CORES; c++) begin
@@ -2053,6 +2066,99 @@ class tss_bench;
     settle();
   endtask
 
+  // Core 16 waits in the way queue of a full set while cores 0 and 1 leave
+  // ordered O for atomic A, which core 24 holds. Their joins queue behind
+  // core 16, and once a way frees they must wait in A behind core 24, also
+  // when a second way of the bank frees around their retries.
+  task ways_ordered_into_held();
+    logic [31:0] tags[$];
+    logic [31:0] ordered_tag;
+    logic [31:0] atomic_tag;
+    core_reset();
+    give_untagged('{0, 1, 12, 13, 14, 15, 16, 24});
+    for (int variant = 0; variant < 32; variant++) begin
+      tags_in_set(variant % BANKS, random_below(128), 5, tags);
+      ordered_tag = fresh_tag();
+      atomic_tag = fresh_tag();
+      for (int i = 0; i < 4; i++) begin
+        switch_to(12 + i, TYPE_ATOMIC, tags[i]);
+      end
+      switch_to(24, TYPE_ATOMIC, atomic_tag);
+      switch_to(0, TYPE_ORDERED, ordered_tag);
+      switch_to(1, TYPE_ORDERED, ordered_tag);
+      send(16, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+      expect_waiting('{16}, 20);
+      send(variant % 2, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      tick(variant % 3);
+      send(1 - variant % 2, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      expect_waiting('{0, 1, 16}, 40);
+      send(12, OP_SWITCH, TYPE_UNTAGGED);
+      tick(variant / 2);
+      send(13, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(16);
+      expect_waiting('{0, 1}, 40);
+      send(24, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(0);
+      expect_waiting('{1}, 20);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(1);
+      send(1, OP_SWITCH, TYPE_UNTAGGED);
+      for (int i = 2; i < 5; i++) begin
+        send(12 + i, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_idle();
+    end
+    settle();
+  endtask
+
+  // Core 0 leaves ordered O for atomic A behind core 16 in the way queue. A
+  // is held by core 24 with core 25 waiting, and core 24 leaves around the
+  // retry of core 0, which must not take A between core 24's leave and the
+  // promotion of core 25.
+  task ways_retry_in_promotion();
+    logic [31:0] tags[$];
+    logic [31:0] ordered_tag;
+    logic [31:0] atomic_tag;
+    core_reset();
+    give_untagged('{0, 1, 12, 13, 14, 15, 16, 24, 25});
+    for (int delay = -6; delay <= 14; delay++) begin
+      tags_in_set((delay + 6) % BANKS, random_below(128), 5, tags);
+      ordered_tag = fresh_tag();
+      atomic_tag = fresh_tag();
+      for (int i = 0; i < 4; i++) begin
+        switch_to(12 + i, TYPE_ATOMIC, tags[i]);
+      end
+      switch_to(24, TYPE_ATOMIC, atomic_tag);
+      send(25, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      switch_to(0, TYPE_ORDERED, ordered_tag);
+      send(16, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+      expect_waiting('{16, 25}, 20);
+      send(0, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      expect_waiting('{0, 16, 25}, 30);
+      if (delay < 0) begin
+        send(24, OP_SWITCH, TYPE_UNTAGGED);
+        tick(-delay);
+        send(12, OP_SWITCH, TYPE_UNTAGGED);
+      end else begin
+        send(12, OP_SWITCH, TYPE_UNTAGGED);
+        tick(delay);
+        send(24, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_done(16);
+      wait_done(24);
+      wait_done(25);
+      expect_waiting('{0}, 30);
+      send(25, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(0);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      for (int i = 1; i < 5; i++) begin
+        send(12 + i, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_idle();
+    end
+    settle();
+  endtask
+
   // While the scoreboard is full, core 36 and one cycle later core 0 join
   // ordered C. Either may be admitted first, so either may hold the flow,
   // and the member must wait for the holder to leave.
@@ -2129,6 +2235,12 @@ class tss_bench;
     end
     if (wanted("ways_admission")) begin
       ways_admission();
+    end
+    if (wanted("ways_ordered_into_held")) begin
+      ways_ordered_into_held();
+    end
+    if (wanted("ways_retry_in_promotion")) begin
+      ways_retry_in_promotion();
     end
   endtask
 
@@ -2466,21 +2578,22 @@ class tss_bench;
   endtask
 
   // Forty-seven cores send GET_WORK again as soon as each NO_WORK grant
-  // arrives, so that the work selection queue stays full and every core
-  // passes through each of its places, and core 47 then does so alone.
+  // arrives, so that the work selection queue stays full and, as 47 is
+  // prime, every core passes through each of its places. Core 47 then does
+  // so alone.
   task work_select_queue();
     int cores[$];
     core_reset();
     for (int c = 0; c < CORES - 1; c++) begin
       cores.push_back(c);
-      get_work_again[c] = CORES;
+      get_work_again[c] = SELECT_ROUNDS;
     end
     foreach (cores[i]) begin
       send(cores[i], OP_GET_WORK);
     end
-    wait_idle(12000);
+    wait_idle(16000);
     $display("work selection queue: %0d NO_WORK grants by edge %0d", model.counter[CNT_NO_WORK_GRANTS], cycle);
-    get_work_again[CORES - 1] = CORES;
+    get_work_again[CORES - 1] = SELECT_ROUNDS;
     send(CORES - 1, OP_GET_WORK);
     wait_idle();
     settle();
@@ -2838,13 +2951,77 @@ class tss_bench;
       ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
     end
 
+    // a join answered FULL that read a bad flow entry waits in the way
+    // queue, and its retry must still be granted PARITY
+    give_untagged('{7, 8, 9, 19, 20, 21, 31, 32, 33, 43, 44, 45});
+    for (int q = 0; q < PORTS; q++) begin
+      logic [31:0] set_tags[$];
+      tags_in_set(q, random_below(128), 5, set_tags);
+      read_counter(CNT_PARITY_ERRORS, count_before);
+      ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+      switch_to(holders[q], TYPE_ATOMIC, set_tags[0]);
+      model.parity_allowed = 1;
+      for (int k = 1; k < 4; k++) begin
+        send(q * 12 + 6 + k, OP_SWITCH, TYPE_ATOMIC, set_tags[k]);
+        wait_done(q * 12 + 6 + k);
+      end
+      send(cores[q], OP_SWITCH, TYPE_ATOMIC, set_tags[4]);
+      expect_waiting('{cores[q]}, 30);
+      send(q * 12 + 7, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(cores[q]);
+      model.parity_allowed = 0;
+      expect_status(cores[q], STATUS_PARITY, "join retried from the way queue after a flow-entry error");
+      model.parity_allowed = 1;
+      send(holders[q], OP_SWITCH, TYPE_UNTAGGED);
+      send(q * 12 + 8, OP_SWITCH, TYPE_UNTAGGED);
+      send(q * 12 + 9, OP_SWITCH, TYPE_UNTAGGED);
+      send(cores[q], OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+      model.parity_allowed = 0;
+      ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
+    end
+
+    // untagged work that carries the tag of a flow with a bad entry reads
+    // no flow when it moves on, so its grants stay OK
+    give_untagged(all_cores_list());
+    tag = fresh_tag();
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+    switch_to(0, TYPE_ORDERED, tag);
+    read_counter(CNT_PARITY_ERRORS, count_before);
+    for (int c = 1; c < CORES; c++) begin
+      send(c, OP_SWITCH, TYPE_UNTAGGED, tag);
+    end
+    wait_idle();
+    for (int c = 1; c < CORES; c++) begin
+      send(c, OP_SWITCH, TYPE_ATOMIC, fresh_tag((tag_bank(tag) + 1 + c % 3) % BANKS));
+    end
+    wait_idle();
+    for (int c = 1; c < CORES; c++) begin
+      send(c, OP_SWITCH, TYPE_UNTAGGED, tag);
+    end
+    wait_idle();
+    for (int c = 1; c < CORES; c++) begin
+      send(c, c % 2 == 0 ? OP_RELEASE : OP_GET_WORK);
+    end
+    wait_idle();
+    read_counter(CNT_PARITY_ERRORS, count_after);
+    if (count_after != count_before) begin
+      fail($sformatf("PARITY_ERRORS counted %0d while only untagged work moved", counter_delta(count_before, count_after)));
+    end
+    model.parity_allowed = 1;
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(0);
+    model.parity_allowed = 0;
+    expect_status(0, STATUS_PARITY, "holder of the flow with the bad entry");
+    ring_write(NODE_CONFIG, REG_STATUS, 16'h0001);
+
     across.delete();
+    give_untagged('{5, 6, 7, 8, 17, 18, 19, 20, 29, 30, 31, 32, 41, 42, 43, 44});
     for (int q = 0; q < PORTS; q++) begin
       for (int k = 5; k < 9; k++) begin
         across.push_back(q * 12 + k);
       end
     end
-    give_untagged('{7, 8, 19, 20, 31, 32, 43, 44});
     for (int gap = 0; gap <= 3; gap++) begin
       read_counter(CNT_PARITY_ERRORS, count_before);
       ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
@@ -3293,7 +3470,7 @@ class tss_bench;
       "workload": return 20.0;
       "latency": return 8.0;
       "flows": return 50.0;
-      "ways": return 60.0;
+      "ways": return 90.0;
       "work": return 60.0;
       "ring": return 80.0;
       "resets": return 40.0;
