@@ -2600,6 +2600,40 @@ class tss_bench;
     check_counters();
   endtask
 
+  // Every core keeps trading its work for new work with GET_WORK while the
+  // ring rewrites group masks, so that context reads, held-descriptor
+  // writes and mask writes meet in the context RAM.
+  task work_context_traffic();
+    int cores[$];
+    logic [14:0] handle;
+    core_reset();
+    void'(all_cores(cores));
+    for (int i = 0; i < 200; i++) begin
+      add_work(i % 2, i % 3 == 0 ? TYPE_UNTAGGED : 2'(i % 2), fresh_tag(), handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    foreach (cores[i]) begin
+      get_work_again[cores[i]] = 6;
+      send(cores[i], OP_GET_WORK);
+    end
+    for (int k = 0; k < 12; k++) begin
+      set_mask(random_below(CORES), 16'(1 + random_below(3)));
+    end
+    wait_idle(8000);
+    foreach (cores[i]) begin
+      check_mask(cores[i]);
+    end
+    check_free();
+    foreach (cores[i]) begin
+      send(cores[i], OP_RELEASE);
+    end
+    wait_idle();
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
   task test_work();
     if (wanted("work_port_order")) begin
       work_port_order();
@@ -2630,6 +2664,9 @@ class tss_bench;
     end
     if (wanted("work_select_queue")) begin
       work_select_queue();
+    end
+    if (wanted("work_context_traffic")) begin
+      work_context_traffic();
     end
   endtask
 
@@ -3273,6 +3310,7 @@ class tss_bench;
   task flows_untagged_tags();
     int cores[$];
     int others[$];
+    logic [14:0] handle;
     logic [31:0] ordered_tag;
     logic [31:0] atomic_tag;
     core_reset();
@@ -3309,6 +3347,41 @@ class tss_bench;
     send(12, OP_SWITCH, TYPE_ATOMIC, ordered_tag);
     wait_done(12);
     send(0, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+    wait_idle();
+
+    // untagged work added with the tags of live flows is taken by GET_WORK,
+    // and must join neither flow
+    give_untagged('{0, 12, 24});
+    ordered_tag = fresh_tag();
+    atomic_tag = fresh_tag();
+    switch_to(0, TYPE_ORDERED, ordered_tag);
+    switch_to(24, TYPE_ORDERED, ordered_tag);
+    switch_to(12, TYPE_ATOMIC, atomic_tag);
+    foreach (others[i]) begin
+      add_work(0, TYPE_UNTAGGED, i % 2 == 0 ? ordered_tag : atomic_tag, handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    foreach (others[i]) begin
+      send(others[i], OP_GET_WORK);
+    end
+    wait_idle(400);
+    foreach (others[i]) begin
+      send(others[i], i % 2 == 0 ? OP_RELEASE : OP_GET_WORK);
+    end
+    wait_idle(400);
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    send(24, OP_SWITCH, TYPE_UNTAGGED);
+    send(12, OP_SWITCH, TYPE_UNTAGGED);
+    wait_idle();
+    give_untagged('{1, 2, 13});
+    switch_to(1, TYPE_ORDERED, ordered_tag);
+    switch_to(2, TYPE_ATOMIC, atomic_tag);
+    switch_to(13, TYPE_ORDERED, ordered_tag);
+    send(13, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{13}, 20);
+    send(1, OP_SWITCH, TYPE_UNTAGGED);
+    send(2, OP_SWITCH, TYPE_UNTAGGED);
     wait_idle();
 
     // every core leaves one ordered flow for untagged work while the flow
@@ -3425,6 +3498,103 @@ class tss_bench;
     check_free();
   endtask
 
+  // Grants of every kind arrive faster than two a cycle, so that many wait
+  // in the grant unit while new ones for other cores of their port arrive.
+  task errors_grant_crowd();
+    int kinds[$];
+    int order[$];
+    logic [14:0] handle;
+    core_reset();
+    for (int c = 0; c < CORES; c++) begin
+      if (c % 12 < 8) begin
+        kinds.push_back(c);
+      end
+    end
+    give_untagged(kinds);
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        add_work(0, 2'(i % 3), fresh_tag(), handle);
+      end
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      order.delete();
+      for (int k = 0; k < 12; k++) begin
+        order.push_back(k);
+      end
+      order.shuffle();
+      for (int q = 0; q < PORTS; q++) begin
+        foreach (order[i]) begin
+          int core;
+          core = q * 12 + order[i];
+          if (!model.holds[core]) begin
+            send(core, i % 2 == 0 ? OP_GET_WORK : OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+          end else begin
+            case ((order[i] + round) % 4)
+              0: send(core, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+              1: send(core, OP_SWITCH, TYPE_UNTAGGED, random32());
+              2: send(core, OP_SWITCH, TYPE_ORDERED, fresh_tag());
+              default: send(core, OP_GET_WORK);
+            endcase
+          end
+        end
+      end
+      wait_idle();
+      for (int c = 0; c < CORES; c++) begin
+        if (model.holds[c] && model.held_kind[c] != TYPE_UNTAGGED) begin
+          send(c, OP_SWITCH, TYPE_UNTAGGED);
+        end
+      end
+      wait_idle();
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // Core 1 joins atomic A, which core 24 holds, out of each kind of work,
+  // and sends a second request a few cycles later, which must be dropped
+  // without waking the first.
+  task errors_busy_race();
+    logic [31:0] atomic_tag;
+    logic [31:0] ordered_tag;
+    logic [14:0] handle;
+    core_reset();
+    give_untagged('{1, 2, 24});
+    for (int variant = 0; variant < 40; variant++) begin
+      atomic_tag = fresh_tag();
+      ordered_tag = fresh_tag();
+      switch_to(24, TYPE_ATOMIC, atomic_tag);
+      case (variant % 5)
+        0: switch_to(1, TYPE_UNTAGGED, random32());
+        1: switch_to(1, TYPE_ORDERED, ordered_tag);
+        2: begin
+          switch_to(2, TYPE_ORDERED, ordered_tag);
+          switch_to(1, TYPE_ORDERED, ordered_tag);
+        end
+        3: switch_to(1, TYPE_ATOMIC, ordered_tag);
+        default: begin
+          add_work(0, TYPE_ORDERED, ordered_tag, handle);
+          wait_adds();
+          tick(ADD_VISIBLE_CYCLES + 2);
+          send(1, OP_GET_WORK);
+          wait_done(1);
+        end
+      endcase
+      send(1, OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      tick(1 + variant / 5);
+      send(1, 2'(1 + variant % 3), TYPE_ATOMIC, fresh_tag());
+      expect_waiting('{1}, 30);
+      if (variant % 5 == 2) begin
+        send(2, OP_SWITCH, TYPE_UNTAGGED);
+      end
+      send(24, OP_SWITCH, TYPE_UNTAGGED);
+      wait_done(1);
+      send(1, OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+    end
+    settle();
+    check_counters();
+  endtask
+
   // On every port, a switch into a new flow, a switch and a release without
   // work, and a GET_WORK without work meet in the grant unit at varied
   // distances.
@@ -3463,6 +3633,12 @@ class tss_bench;
     if (wanted("errors_grant_mix")) begin
       errors_grant_mix();
     end
+    if (wanted("errors_busy_race")) begin
+      errors_busy_race();
+    end
+    if (wanted("errors_grant_crowd")) begin
+      errors_grant_crowd();
+    end
   endtask
 
   function real watchdog_us();
@@ -3474,7 +3650,7 @@ class tss_bench;
       "work": return 60.0;
       "ring": return 80.0;
       "resets": return 40.0;
-      "errors": return 15.0;
+      "errors": return 35.0;
       "random": return 65.0;
       default: return 80.0;
     endcase
