@@ -30,13 +30,12 @@ Figures come from the RTL of commit `0a37fd9` and from the runs that each row na
 Closed:
 - the specification, the interface document and the design review table (`doc/`);
 - the two Murphi models of the flow protocol, which pass with the rules that they found missing (`make model`, outside CI);
-- the RTL of every unit, and the self-checking testbench with its reference model: all ten runs pass on the RTL of both levels;
+- the RTL of every unit, and the self-checking testbench with its reference model: all ten runs pass on the RTL of both levels, and the mutants of both levels reach the bars (top at commit b64c977: eight survivors, listed by `signoff run signoff/tss_top.toml --only mutants`);
 - constraints of both levels in both modes, the flow through placement at both levels, the floorplan check, and the project's own checks for scan shift, unknown outputs after reset, flat timing, the clock table and the design targets.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 - setup timing of the top at placement (-492 ps), from logic depth in the free-descriptor search and the descriptor read path;
 - the top's size, about 2.3 times the specification's planned 32,000 cells, from the scoreboard's matrices and the per-core state;
-- mutants of the top in control logic, where the bench catches fewer than the bar (see `tb/pending`);
 - clock trees, routing, extraction, GDS, the whole `signoff run` of both levels, coverage and RTL freeze.
 
 ## Building
