@@ -3,7 +3,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 8
 LEVELS = tss_bank tss_top
 
-.PHONY: all ci ci-function ci-early model bench signoff clean
+.PHONY: all ci ci-function ci-early bench clean
 
 all: bench
 
