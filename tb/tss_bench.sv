@@ -1019,15 +1019,16 @@ class tss_bench;
     end
   endfunction
 
-  // A join is answered FULL when it issues, when its core becomes the head
-  // of the way queue and when its bank frees a way, so two answers for each
-  // request is a generous bound.
+  // A join is answered FULL when it first issues, when its core becomes the
+  // head of the way queue, and on a retry after a leave answered FREED. Each
+  // request brings at most one of each, so FULL answers stay within three
+  // for each request acted on since the count was read.
   task expect_full_sets(logic [15:0] count_before, int acted_before, int least, string what);
     logic [15:0] count_after;
     int counted;
     read_counter(CNT_FULL_SETS, count_after);
     counted = counter_delta(count_before, count_after);
-    if (counted < least || counted > 2 * (requests_acted - acted_before)) begin
+    if (counted < least || counted > 3 * (requests_acted - acted_before)) begin
       fail($sformatf("%s: FULL_SETS counted %0d for %0d requests, expected at least %0d", what, counted,
                      requests_acted - acted_before, least));
     end
@@ -3498,6 +3499,37 @@ class tss_bench;
     check_free();
   endtask
 
+  // Each port takes, cycle after cycle, a switch without work and a switch
+  // from untagged to untagged work, both answered at admission. Four grants
+  // a cycle against two that can leave keep NO_HELD grants waiting while OK
+  // grants of their port arrive, and the other way round.
+  task errors_grant_backlog();
+    int holders[$];
+    core_reset();
+    for (int c = 0; c < CORES; c++) begin
+      if (c % 2 == 1) begin
+        holders.push_back(c);
+      end
+    end
+    give_untagged(holders);
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        for (int q = 0; q < PORTS; q++) begin
+          int core;
+          core = q * 12 + (k + round + q) % 12;
+          if (model.holds[core]) begin
+            send(core, OP_SWITCH, TYPE_UNTAGGED, random32());
+          end else begin
+            send(core, round % 2 == 0 ? OP_SWITCH : OP_RELEASE, TYPE_ATOMIC, fresh_tag());
+          end
+        end
+      end
+      wait_idle();
+    end
+    settle();
+    check_counters();
+  endtask
+
   // Grants of every kind arrive faster than two a cycle, so that many wait
   // in the grant unit while new ones for other cores of their port arrive.
   task errors_grant_crowd();
@@ -3638,6 +3670,9 @@ class tss_bench;
     end
     if (wanted("errors_grant_crowd")) begin
       errors_grant_crowd();
+    end
+    if (wanted("errors_grant_backlog")) begin
+      errors_grant_backlog();
     end
   endtask
 
