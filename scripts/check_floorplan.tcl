@@ -379,7 +379,9 @@ foreach chain $chains {
     foreach source [sources_of [$last findITerm D]] {
         lassign $source kind object
         if {$kind eq "port" && $object in {rst_n ring_rst_n}} { set first_stage 1 }
-        if {$kind eq "flop" && [clock_port [$object findITerm CLK]] ni [list $clock ""]} { set first_stage 1 }
+        if {$kind ne "flop"} continue
+        set clock_pin [$object findITerm CLK]
+        if {$clock_pin ne "NULL" && [clock_port $clock_pin] ni [list $clock ""]} { set first_stage 1 }
     }
     figure "chain $in_name end" [$last getName] "no synchronizer first stage" [expr {!$first_stage}]
 }
