@@ -72,3 +72,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs, 30 ps
      - not routed
      - 223.3 x 171.7 um, 69%
      - ``place_top_registered.rst``
+   * - the same, after a setup repair pass
+     - 0a37fd9
+     - ``tss_top``
+     - placement repair
+     - -278.3
+     - -516
+     - not read
+     - not routed
+     - not routed
+     - 224.2 x 172.3 um, 69.1%
+     - ``place_top.rst``

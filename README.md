@@ -15,7 +15,7 @@ Figures come from the RTL of commit `0a37fd9` and from the runs that each row na
 | sustained rate, uniform-hash workload | at least 1.5 switches per cycle | 1.688 at 20 scoreboard entries | bench `test=workload` |
 | uncontended switch latency | at most 13 cycles | 13 | bench `test=latency` |
 | setup at SS, 1.111 ns, bank | no negative slack | +30.9 ps at placement, ideal clocks | `runs/place_bank.rst` (commit 185fba7) |
-| setup at SS, 1.111 ns, top | no negative slack | -492.2 ps at placement, ideal clocks | `runs/place_top_registered.rst` |
+| setup at SS, 1.111 ns, top | no negative slack | -492.2 ps at placement, -278.3 ps after a setup repair pass, ideal clocks | `runs/place_top_registered.rst`, `runs/place_top.rst` |
 | hold at FF | no negative slack | bank -4.6 ps, top -11.6 ps, before hold repair | same records |
 | bank utilization and aspect | 52%, 1.6 to 1 | 52.7%, 1.61 to 1 | `runs/place_bank.rst` |
 | channels between banks | at most 12 um | 10.03 um | `make check-design-targets` on the placed top of commit 185fba7 |
