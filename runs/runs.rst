@@ -67,10 +67,10 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs, 30 ps
      - placement
      - -492.2
      - -827.9
-     - not read
+     - -11.6
      - not routed
      - not routed
-     - 223.3 x 171.7 um, 69%
+     - 224.2 x 172.3 um, 69%
      - ``place_top_registered.rst``
    * - the same, after a setup repair pass
      - 0a37fd9
