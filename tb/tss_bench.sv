@@ -3499,10 +3499,10 @@ class tss_bench;
     check_free();
   endtask
 
-  // Each port takes, cycle after cycle, a switch without work and a switch
-  // from untagged to untagged work, both answered at admission. Four grants
-  // a cycle against two that can leave keep NO_HELD grants waiting while OK
-  // grants of their port arrive, and the other way round.
+  // Each port takes, cycle after cycle, a switch without work, answered
+  // NO_HELD at admission, and a switch into a new atomic flow, answered OK
+  // by the scoreboard. Four grants a cycle against two that can leave keep
+  // grants of each kind waiting while the other kind arrives for their port.
   task errors_grant_backlog();
     int holders[$];
     core_reset();
@@ -3512,13 +3512,13 @@ class tss_bench;
       end
     end
     give_untagged(holders);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       for (int k = 0; k < 12; k++) begin
         for (int q = 0; q < PORTS; q++) begin
           int core;
           core = q * 12 + (k + round + q) % 12;
           if (model.holds[core]) begin
-            send(core, OP_SWITCH, TYPE_UNTAGGED, random32());
+            send(core, OP_SWITCH, round % 3 == 2 ? TYPE_UNTAGGED : TYPE_ATOMIC, fresh_tag());
           end else begin
             send(core, round % 2 == 0 ? OP_SWITCH : OP_RELEASE, TYPE_ATOMIC, fresh_tag());
           end
