@@ -3499,29 +3499,35 @@ class tss_bench;
     check_free();
   endtask
 
-  // Each port takes, cycle after cycle, a switch without work, answered
-  // NO_HELD at admission, and a switch into a new atomic flow, answered OK
-  // by the scoreboard. Four grants a cycle against two that can leave keep
-  // grants of each kind waiting while the other kind arrives for their port.
+  // Each port takes, cycle after cycle, a switch into a new atomic flow,
+  // answered by the scoreboard, a switch without work, answered NO_HELD at
+  // admission, and a switch between untagged work, answered OK at
+  // admission. Four grants a cycle against two that can leave keep grants
+  // waiting while grants of other kinds arrive for their port.
   task errors_grant_backlog();
-    int holders[$];
+    int movers[$];
+    int idle[$];
+    int untagged[$];
     core_reset();
     for (int c = 0; c < CORES; c++) begin
-      if (c % 2 == 1) begin
-        holders.push_back(c);
-      end
+      case (c % 3)
+        0: movers.push_back(c);
+        1: idle.push_back(c);
+        default: untagged.push_back(c);
+      endcase
     end
-    give_untagged(holders);
+    give_untagged(movers);
+    give_untagged(untagged);
     for (int round = 0; round < 12; round++) begin
       for (int k = 0; k < 12; k++) begin
         for (int q = 0; q < PORTS; q++) begin
           int core;
-          core = q * 12 + (k + round + q) % 12;
-          if (model.holds[core]) begin
-            send(core, OP_SWITCH, round % 3 == 2 ? TYPE_UNTAGGED : TYPE_ATOMIC, fresh_tag());
-          end else begin
-            send(core, round % 2 == 0 ? OP_SWITCH : OP_RELEASE, TYPE_ATOMIC, fresh_tag());
-          end
+          core = q * 12 + (k + round) % 12;
+          case (core % 3)
+            0: send(core, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+            1: send(core, round % 2 == 0 ? OP_SWITCH : OP_RELEASE, TYPE_ATOMIC, fresh_tag());
+            default: send(core, OP_SWITCH, TYPE_UNTAGGED, random32());
+          endcase
         end
       end
       wait_idle();
