@@ -84,7 +84,9 @@
       "+test=resets",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=15",
+      "+test=random +seed=48"
     ],
     "timescale": "1ns/1ps"
   },

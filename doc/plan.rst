@@ -192,12 +192,12 @@ A JOIN that was answered FULL only because rule 6 withheld allocation behind an 
 Work selection
 ~~~~~~~~~~~~~~
 
-GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back two cycles later, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
 
 Context RAM
 ~~~~~~~~~~~
 
-The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write two cycles later, from a write register, with the RAM held for the update in between, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every third cycle. The write register keeps the RAM's read data off the path to its write data. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
 
 Parity
 ~~~~~~
@@ -391,7 +391,7 @@ Memories
    * - 0
      - even parity over bits 10:0
 
-A RAM read returns the word as it was before any write at the same clock edge. Every RAM write input comes from a flop. Descriptor writes leave from a write register one cycle after they are granted, and a read of that word in the meantime takes it from the register. The RAM models in ``model/ram`` behave so, and their ports are those of the macros' LEF views. The Liberty views of both macros are typical only, so every RAM timing figure here is an estimate and is derated by 10% (the 218 ps clock-to-output becomes 240 ps).
+A RAM read returns the word as it was before any write at the same clock edge. Every descriptor RAM write input comes from a flop. Descriptor writes leave from a write register one cycle after they are granted, and a read of that word in the meantime takes it from the register. The RAM models in ``model/ram`` behave so, and their ports are those of the macros' LEF views. The Liberty views of both macros are typical only, so every RAM timing figure here is an estimate and is derated by 10% (the 218 ps clock-to-output becomes 240 ps).
 
 Clocks, modes and scan
 ----------------------

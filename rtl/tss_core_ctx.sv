@@ -33,10 +33,6 @@ module tss_core_ctx
 
   logic        second_select;
   logic        second_ring;
-  logic        third_select;
-  logic        third_ring;
-  logic [5:0]  write_address;
-  logic [27:0] write_word;
   logic        second_ring_write;
   logic [5:0]  second_address;
   logic        ring_start;
@@ -69,9 +65,8 @@ module tss_core_ctx
   end
 
 
-  // second half of a read-modify-write, with the write one cycle later still
-  // so that the RAM's write inputs come from flops
-  assign busy_second = second_select || (second_ring && second_ring_write) || third_select || third_ring;
+  // second half of a read-modify-write
+  assign busy_second = second_select || (second_ring && second_ring_write);
   assign ring_start = ring_pending && !init_valid && !busy_second;
   assign select_grant = select_request && !init_valid && !busy_second && !ring_pending;
 
@@ -79,13 +74,9 @@ module tss_core_ctx
     if (rst) begin
       second_select <= 1'b0;
       second_ring <= 1'b0;
-      third_select <= 1'b0;
-      third_ring <= 1'b0;
     end else begin
       second_select <= select_grant;
       second_ring <= ring_start;
-      third_select <= second_select;
-      third_ring <= second_ring && second_ring_write;
     end
   end
 
@@ -129,16 +120,6 @@ module tss_core_ctx
     end
   end
 
-  // write stage
-  always_ff @(posedge clk) begin
-    write_address <= second_address;
-    if (second_select) begin
-      write_word <= {read_word[27:11], select_held_valid, select_held_descriptor, held_parity};
-    end else begin
-      write_word <= {new_mask, ^new_mask, read_word[10:0]};
-    end
-  end
-
   // RAM port
   logic        ram_enable;
   logic        ram_write;
@@ -154,11 +135,14 @@ module tss_core_ctx
       ram_enable = 1'b1;
       ram_write = 1'b1;
       ram_address = init_address;
-    end else if (third_select || third_ring) begin
+    end else if (second_select) begin
       ram_enable = 1'b1;
       ram_write = 1'b1;
-      ram_address = write_address;
-      ram_write_data = write_word;
+      ram_write_data = {read_word[27:11], select_held_valid, select_held_descriptor, held_parity};
+    end else if (second_ring && second_ring_write) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_write_data = {new_mask, ^new_mask, read_word[10:0]};
     end else if (ring_start) begin
       ram_enable = 1'b1;
       ram_address = ring_entry;
