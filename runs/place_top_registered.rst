@@ -49,3 +49,5 @@ The RAM write pins no longer appear among the failing endpoints. What remains is
     u_way_queue                 61    -185.5     26  u_scoreboard.leave_state[45]    u_way_queue.u_queue.count[5]
 
 The free-descriptor search (from the work-add head through the 512-bit free map) and the descriptor read that feeds core state, grants and counters in the same cycle are now the deepest cones. Each needs a register stage or a narrower search in the RTL, which is the next work. The top's setup timing stays an open miss until then.
+
+The context RAM's write stage of 6b63a1d was later found to let two cores run in one atomic flow (bench run ``test=random`` with seeds 15, 25 and 48) and was reverted in e28a416. Its path, from the context RAM's read data through the group pick to the RAM's write data, is open again. This placement has not been repeated after the revert.

@@ -8,7 +8,7 @@ The design is not signed off. Both levels have been placed at full size. The top
 
 ## Targets and results
 
-Figures come from the RTL of commit `0a37fd9` and from the runs that each row names (records in `runs/`).
+Figures come from the RTL of commit `0a37fd9` and from the runs that each row names (records in `runs/`). One change of that commit, the context RAM's write stage, let two cores run in one atomic flow under random traffic and was reverted in `e28a416`; the bench figures below hold for both commits, and the placement has not been repeated since the revert.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Figures come from the RTL of commit `0a37fd9` and from the runs that each row na
 Closed:
 - the specification, the interface document and the design review table (`doc/`);
 - the two Murphi models of the flow protocol, which pass with the rules that they found missing (`make model`, outside CI);
-- the RTL of every unit, and the self-checking testbench with its reference model: all ten runs pass on the RTL of both levels, and the mutants of both levels reach the bars (top at commit b64c977: eight survivors, listed by `signoff run signoff/tss_top.toml --only mutants`);
+- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs pass on the RTL of both levels, and the mutants of both levels reach the bars (listed survivors are printed by `signoff run signoff/tss_top.toml --only mutants`);
 - constraints of both levels in both modes, the flow through placement at both levels, the floorplan check, and the project's own checks for scan shift, unknown outputs after reset, flat timing, the clock table and the design targets.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
