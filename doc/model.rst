@@ -200,7 +200,7 @@ The interface now names this case: requests join in the order of admission, whic
 
 Proposed change, in rule 1: "New requests are admitted in order of acceptance, with requests accepted at one edge in port order, and a request waits while an earlier one has not been admitted." The pipeline model calls this ``ADMIT_IN_ORDER`` and then checks acceptance order with no exception. The other way out is to add the full scoreboard to the interface's exception, and the testbench then leaves that order free.
 
-Testbench case: the scoreboard is filled with switches that serialize on one signature, for example SB_DEPTH cores leaving flows of tags that share a signature. While it is full, core 36 (port 3) switches from untagged work to ordered C, and one cycle later core 0 (port 0) does the same. Core 36 must hold ordered C and core 0 must be its member, so that when both switch to untagged work core 36 is granted first.
+Testbench case: the scoreboard is filled with switches that serialize on one signature, for example SB_DEPTH cores leaving flows of tags that share a signature. While it is full, core 36 (port 3) switches from untagged work to ordered C, and one cycle later core 0 (port 0) does the same. Under rule 1 as proposed, core 36 would hold ordered C with core 0 as its member. The interface instead leaves this order free while the scoreboard is full, so the bench accepts either core as the holder, and the case checks only that both are granted and that the flow is left in join order.
 
 Decisions
 ---------
