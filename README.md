@@ -50,4 +50,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bank-place`, `make bank-abstract`, `make top-place` | the flow through placement |
 | `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (each with `LEVEL=`) | the project's own checks |
 
-`build/` holds every build product and is never committed. CI takes about 40 minutes, most of it in the top's mutants and synthesis.
+`build/` holds every build product and is never committed. CI took about 31 minutes in a fresh clone, most of it in the top's mutants and synthesis.
