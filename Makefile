@@ -23,8 +23,7 @@ ci-function:
 	done
 
 # constraints of both levels before routing
-ci-early: bank-abstract
-	$(MAKE) --no-print-directory top-synth
+ci-early: top-synth
 	$(SIGNOFF) run signoff/tss_bank.toml --early build/flow/ci/results/asap7/tss_bank/base/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/ci/tss_bank.early
 	$(SIGNOFF) run signoff/tss_top.toml --early build/flow/results/asap7/tss_top/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/ci/tss_top.early
 

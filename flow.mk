@@ -43,10 +43,10 @@ bank-early:
 	signoff run signoff/tss_bank.toml --early $(FLOW_BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
 
 # top, on the bank's views
-top-synth:
+top-synth: bank-abstract
 	$(FLOW_TOP) synth
 
-top-floorplan: top-synth bank-abstract
+top-floorplan: top-synth
 	$(FLOW_TOP) floorplan
 
 top-place: top-floorplan

@@ -93,6 +93,11 @@ Choice
 
 ``SB_DEPTH`` is 20. The whole design then comes to about 93,000 cells against the requirements' 88,000, and 16 entries would give about 83,000, but at 16 the rate is only 4% above 1.5 switches per cycle. At 20 it is 1.69, 13% above the goal, and each of the four admission lanes holds five entries. The bench run ``test=flows`` also failed at 16 entries with wrong work handles in three GET_WORK grants, which the run at 20 entries does not show. That failure is not yet explained and is listed as open.
 
+Measured at the chosen depth
+----------------------------
+
+The flow's synthesis of commit 0e9fac0, at 20 entries, gave the top 80,802 cells, of which 8,198 are buffers and ties and 12,991 are flops, so about 72,600 logic cells. With four banks of 3,066 cells the whole design has 93,066 cells. Commit 0a37fd9 gave the top 80,293 cells (``runs/place_top_registered.rst``).
+
 Restated sizes
 --------------
 
