@@ -8,6 +8,8 @@ FLOW_BANK_RESULTS = $(FLOW_WORK)/results/asap7/tss_bank/base
 FLOW_TOP_RESULTS = $(FLOW_WORK)/results/asap7/tss_top/base
 FLOW_CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
+include flow/bank.mk flow/top.mk
+
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-paths bank-early
 .PHONY: top-synth top-floorplan top-place top-check top-paths top-early
 .PHONY: ci-flow check-floorplan-case flow-pictures

@@ -1,0 +1,1 @@
+# bank: clock tree, routing, views and GDS

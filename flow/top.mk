@@ -1,0 +1,1 @@
+# top: clock tree, routing and GDS
