@@ -2464,6 +2464,75 @@ class tss_bench;
     check_free();
   endtask
 
+  // The descriptors left free all lie in one RAM, so a work-add into a
+  // listed group finds no RAM apart from its tail's.
+  task work_last_ram();
+    int cores[$];
+    int ram_count[4];
+    int ram;
+    int taker;
+    logic [14:0] handle;
+    logic [14:0] handles[$];
+    core_reset();
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      add_work(0, TYPE_UNTAGGED, random32(), handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_free();
+    if (vif.add_ready !== 1'b0) begin
+      fail("add_ready is high with no descriptor free");
+    end
+    void'(all_cores(cores));
+    foreach (cores[i]) begin
+      send(cores[i], OP_GET_WORK);
+    end
+    wait_idle();
+
+    // free only the descriptors of the RAM that most cores hold
+    foreach (cores[i]) begin
+      ram_count[model.held_desc[cores[i]][1:0]]++;
+    end
+    ram = 0;
+    for (int r = 1; r < 4; r++) begin
+      if (ram_count[r] > ram_count[ram]) begin
+        ram = r;
+      end
+    end
+    taker = -1;
+    foreach (cores[i]) begin
+      if (model.held_desc[cores[i]][1:0] == 2'(ram)) begin
+        send(cores[i], OP_RELEASE);
+        taker = cores[i];
+      end
+    end
+    wait_idle();
+    tick(4);
+    check_free();
+
+    for (int i = 0; i < 3; i++) begin
+      add_work(5, TYPE_UNTAGGED, random32(), handle);
+      handles.push_back(handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_free();
+    set_mask(taker, 16'h0020);
+    foreach (handles[i]) begin
+      send(taker, OP_GET_WORK);
+      wait_done(taker);
+      expect_handle(taker, handles[i]);
+      if (model.last_grant[taker][28:27] != 2'(ram)) begin
+        fail($sformatf("descriptor %0d handed out while only RAM %0d had free descriptors",
+                       model.last_grant[taker][35:27], ram));
+      end
+    end
+    release_work(taker);
+    settle();
+    check_free();
+    check_counters();
+  endtask
+
   // mask write against GET_WORK
   task work_mask_race();
     int line[$];
@@ -2653,6 +2722,9 @@ class tss_bench;
     end
     if (wanted("work_exhaustion")) begin
       work_exhaustion();
+    end
+    if (wanted("work_last_ram")) begin
+      work_last_ram();
     end
     if (wanted("work_mask_race")) begin
       work_mask_race();
