@@ -3162,6 +3162,74 @@ class tss_bench;
     settle();
   endtask
 
+  // Injections that meet answers with no write-back, parked joins and the
+  // work-add link write.
+  task ring_parity_paths();
+    logic [31:0] tag;
+    logic [14:0] first;
+    logic [14:0] second;
+    core_reset();
+    give_untagged('{0, 1, 12});
+
+    // a leave answered NOT_HOLDER writes nothing, so the holder's leave takes the error
+    tag = fresh_tag();
+    switch_to(0, TYPE_ORDERED, tag);
+    switch_to(12, TYPE_ORDERED, tag);
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+    send(12, OP_SWITCH, TYPE_UNTAGGED);
+    expect_waiting('{12}, 20);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0001, 16'h000f);
+    model.parity_allowed = 1;
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(0);
+    wait_done(12);
+    model.parity_allowed = 0;
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    expect_status(0, STATUS_PARITY, "promotion pass over the entry that its own leave wrote");
+    expect_status(12, STATUS_OK, "leave after the promotion rewrote the entry");
+    settle();
+    expect_parity_errors(1);
+
+    // a join that read a bad entry and waited keeps PARITY through its promotion
+    tag = fresh_tag();
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0001);
+    switch_to(0, TYPE_ATOMIC, tag);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    model.parity_allowed = 1;
+    send(12, OP_SWITCH, TYPE_ATOMIC, tag);
+    expect_waiting('{12}, 20);
+    send(0, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(0);
+    wait_done(12);
+    model.parity_allowed = 0;
+    expect_status(0, STATUS_OK, "holder's leave after the waiter's join rewrote the entry");
+    expect_status(12, STATUS_PARITY, "waiter promoted after its join read a bad entry");
+    switch_to(12, TYPE_UNTAGGED, random32());
+    settle();
+    expect_parity_errors(2);
+
+    // the link write of a work-add into a listed group
+    ring_write(NODE_CONFIG, REG_CONTROL, 16'h0004);
+    add_work(3, TYPE_UNTAGGED, random32(), first);
+    add_work(3, TYPE_UNTAGGED, random32(), second);
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_register(NODE_CONFIG, REG_CONTROL, 16'h0000, 16'h000f);
+    set_mask(1, 16'h0008);
+    model.parity_allowed = 1;
+    send(1, OP_GET_WORK);
+    wait_done(1);
+    model.parity_allowed = 0;
+    expect_status(1, STATUS_PARITY, "GET_WORK that followed a bad link");
+    expect_handle_any(1, first);
+    send(1, OP_GET_WORK);
+    wait_done(1);
+    expect_handle(1, second);
+    settle();
+    expect_parity_errors(3);
+    check_free();
+  endtask
+
   task expect_handle_any(int core, logic [14:0] handle);
     if (model.last_grant[core][26:12] != handle) begin
       fail($sformatf("core %0d granted %012h, expected work handle %04h", core, model.last_grant[core], handle));
@@ -3180,6 +3248,9 @@ class tss_bench;
     end
     if (wanted("ring_parity_ports")) begin
       ring_parity_ports();
+    end
+    if (wanted("ring_parity_paths")) begin
+      ring_parity_paths();
     end
   endtask
 
