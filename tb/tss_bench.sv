@@ -3411,6 +3411,38 @@ class tss_bench;
     check_counters();
   endtask
 
+  // A ring reset arrives at varied points of a group-mask write. The write
+  // gets no response and may or may not take effect, and the core end must
+  // answer the next access with its own data.
+  task resets_ring_sweep();
+    int outcome;
+    logic [1:0] status;
+    logic [15:0] value;
+    int word;
+    for (int step = 0; step < 8; step++) begin
+      word = 48 + step;
+      ring_sent = 0;
+      fork
+        ring_access(1'b1, NODE_CONFIG, word, 16'h0100 + 16'(step), outcome, status, value);
+        begin
+          while (!ring_sent) begin
+            @(posedge vif.ring_clk);
+          end
+          repeat (step % 4) @(posedge vif.ring_clk);
+          assert_ring_reset();
+        end
+      join
+      if (outcome != RING_SILENT) begin
+        fail($sformatf("mask write %0d ring cycles ahead of a ring reset was answered", step % 4));
+      end
+      repeat (6 + step / 4) @(posedge vif.ring_clk);
+      release_ring_reset(3);
+      check_mask(word);
+      set_mask(word + 8, 16'h0200 + 16'(step));
+      check_mask(word + 8);
+    end
+  endtask
+
   // A core reset arrives at varied points of a ring access to each node,
   // and the node must answer the next access.
   task resets_handshake();
@@ -3552,6 +3584,9 @@ class tss_bench;
     end
     if (wanted("resets_handshake")) begin
       resets_handshake();
+    end
+    if (wanted("resets_ring_sweep")) begin
+      resets_ring_sweep();
     end
   endtask
 
