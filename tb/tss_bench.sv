@@ -3230,6 +3230,63 @@ class tss_bench;
     check_free();
   endtask
 
+  // the write that spends a CONTROL bit: a flow-entry write-back or a descriptor payload write
+  task inject_use(int bit_index);
+    logic [14:0] handle;
+    if (bit_index == INJECT_FLOW) begin
+      send(3, OP_SWITCH, TYPE_ATOMIC, fresh_tag());
+      wait_done(3);
+    end else begin
+      add_work(0, TYPE_UNTAGGED, random32(), handle);
+      wait_adds();
+    end
+  endtask
+
+  // A CONTROL write that arms a bit again lands at varied points of the
+  // write that spends the earlier arming. Either order is allowed, but one
+  // more such write must leave the bit clear.
+  task inject_race(int bit_index, int first, int last);
+    logic [15:0] armed;
+    logic [15:0] value;
+    armed = 16'(1) << bit_index;
+    for (int offset = first; offset <= last; offset++) begin
+      ring_write(NODE_CONFIG, REG_CONTROL, armed);
+      ring_sent = 0;
+      fork
+        ring_write(NODE_CONFIG, REG_CONTROL, armed);
+        begin
+          while (!ring_sent) begin
+            @(posedge vif.ring_clk);
+          end
+          tick(offset);
+          inject_use(bit_index);
+        end
+      join
+      ring_read(NODE_CONFIG, REG_CONTROL, value);
+      if ((value & armed) != 16'd0) begin
+        inject_use(bit_index);
+        ring_read(NODE_CONFIG, REG_CONTROL, value);
+        if ((value & armed) != 16'd0) begin
+          fail($sformatf("CONTROL bit %0d armed again %0d cycles ahead of its use stays set through a later use",
+                         bit_index, offset));
+          ring_write(NODE_CONFIG, REG_CONTROL, 16'h0000);
+        end
+      end
+    end
+  endtask
+
+  task ring_inject_race();
+    core_reset();
+    give_untagged('{3});
+    model.parity_allowed = 1;
+    inject_race(INJECT_FLOW, 5, 15);
+    inject_race(INJECT_PAYLOAD, 10, 20);
+    send(3, OP_SWITCH, TYPE_UNTAGGED);
+    wait_done(3);
+    model.parity_allowed = 0;
+    settle();
+  endtask
+
   task expect_handle_any(int core, logic [14:0] handle);
     if (model.last_grant[core][26:12] != handle) begin
       fail($sformatf("core %0d granted %012h, expected work handle %04h", core, model.last_grant[core], handle));
@@ -3251,6 +3308,11 @@ class tss_bench;
     end
     if (wanted("ring_parity_paths")) begin
       ring_parity_paths();
+    end
+
+    // runs only when named, since the RTL fails it and a failing run stops the coverage and mutant checks
+    if (part_name == "ring_inject_race") begin
+      ring_inject_race();
     end
   endtask
 
