@@ -3,7 +3,7 @@ SIGNOFF = signoff
 SIGNOFF_CORES = 8
 LEVELS = tss_bank tss_top
 
-.PHONY: all ci ci-function ci-early bench clean
+.PHONY: all ci ci-function ci-early bench coverage clean
 
 all: bench
 
@@ -19,7 +19,13 @@ bench:
 
 ci-function:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/$$level || exit 1; \
+	done
+
+# line and branch coverage of both levels
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(SIGNOFF_CORES) --out build/coverage/$$level || exit 1; \
 	done
 
 # constraints of both levels before routing
