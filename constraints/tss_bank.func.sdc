@@ -16,9 +16,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test mode
-# scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there too.
+# scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there
+# too, but does not time it: it is static in both modes, and timed from the ideal edge it would take
+# a hold buffer at every scan flop.
 if {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)} {
-    set_input_delay -clock clk 0 [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -22,6 +22,17 @@ export PLACE_DENSITY = 0.62
 # scan: clock port, scan input, scan output
 export TSS_SCAN_CHAINS = {clk scan_in scan_out}
 
+# clock tree
+export PRE_CTS_TCL = $(TSS_FLOW)/tss_bank/cts.tcl
+export POST_CTS_TCL = $(TSS_FLOW)/tss_bank/cts_repair.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TSS_RAM_CLOCK_LEAD = 25
+export SKIP_CTS_REPAIR_TIMING = 1
+# Setup is repaired to 40 ps, since the output-response paths lost 25 ps between global routing
+# and extraction.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
