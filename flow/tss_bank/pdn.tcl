@@ -5,12 +5,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, with the M6 straps as the bank's supply pins
+# M5 straps come at half the M6 pitch. At 5.4 um the halo of each ram grid cut one strap of the
+# pair in every pin channel, and the ram clock buffers there dropped 1.1% of the supply.
 set strap_pitch 5.4
 set strap_offset 0.513
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
