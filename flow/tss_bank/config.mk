@@ -37,3 +37,6 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_bank/route.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_bank/final.tcl
