@@ -24,15 +24,20 @@ bank-floorplan: bank-synth
 bank-place: bank-floorplan
 	$(FLOW_BANK) place
 
-# views from the placed bank, one corner a session
-# They are rewritten only when the placed bank changes, since the top's flow restarts on a new LEF.
-bank-abstract: bank-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_BANK_RESULTS)/tss_bank.lef
+# views from the routed bank, one corner a session
+# They are written again only when the routed bank, its parasitics, the view script or the
+# constraints change in content, and each view replaces its file only when it differs, since the
+# top's flow restarts on a new LEF.
+FLOW_BANK_VIEW_INPUTS = $(FLOW_BANK_RESULTS)/6_final.odb $(FLOW_BANK_RESULTS)/6_final.spef flow/tss_bank/abstract.tcl constraints/tss_bank.func.sdc
 
-$(FLOW_BANK_RESULTS)/tss_bank.lef: $(FLOW_BANK_RESULTS)/3_place.odb flow/tss_bank/abstract.tcl
-	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_WC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=WC
-	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_BC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=BC
-	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_TC TSS_ABSTRACT_SOURCE=3_place TSS_ABSTRACT_CORNER=TC
+bank-abstract: bank-final
+	@sums=$$(sha1sum $(FLOW_BANK_VIEW_INPUTS)) || exit 1; \
+	sum=$$(echo "$$sums" | sha1sum | cut -d" " -f1); \
+	if [ "$$sum" = "$$(cat $(FLOW_BANK_RESULTS)/tss_bank.views 2>/dev/null)" ]; then echo "bank views: up to date"; exit 0; fi; \
+	for corner in WC BC TC; do \
+	  $(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner TSS_ABSTRACT_SOURCE=6_final TSS_ABSTRACT_CORNER=$$corner || exit 1; \
+	done; \
+	echo $$sum > $(FLOW_BANK_RESULTS)/tss_bank.views
 
 # checks and reports on the last placed bank
 bank-check:

@@ -1,17 +1,38 @@
 # one corner a session, so that each view keeps its own clock-to-output
 set corner $::env(TSS_ABSTRACT_CORNER)
+set source $::env(TSS_ABSTRACT_SOURCE)
 foreach lib $::env(${corner}_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(TSS_ABSTRACT_SOURCE).odb
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# each view is written to the objects folder and replaces the result only where its content
+# differs, so that the top's flow does not restart on a view that is only newer
+proc replace_if_changed {written target} {
+    if {[file exists $target] && ![catch {exec cmp -s $written $target}]} {
+        file delete $written
+        puts "abstract: [file tail $target] unchanged"
+        return
+    }
+    file rename -force $written $target
+    puts "abstract: [file tail $target] written"
+}
+
 # the bank's constraints without port drivers, which write_timing_model would fold into every arc
+# Past the tree, the clocks are propagated and the port budgets follow the tree. A routed bank is
+# timed on its extracted parasitics.
 set ::tss_abstract_view 1
+set ::clock_tree_built [expr {![string match {[123]_*} $source]}]
 read_sdc $::env(TSS_SDC)
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
+    read_spef $::env(RESULTS_DIR)/$source.spef
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tss_bank_$corner $::env(RESULTS_DIR)/tss_bank_$corner.lib
+write_timing_model -library_name tss_bank_$corner $::env(OBJECTS_DIR)/tss_bank_$corner.lib
+replace_if_changed $::env(OBJECTS_DIR)/tss_bank_$corner.lib $::env(RESULTS_DIR)/tss_bank_$corner.lib
 
 if {$corner ne "WC"} {
     exit
@@ -19,7 +40,7 @@ if {$corner ne "WC"} {
 
 # ports for the top's synthesis
 # The top reads only the bank's pins in synthesis. This copy changes only with them, so that a
-# placement run of the bank does not start the top's synthesis again.
+# new layout of the bank does not start the top's synthesis again.
 proc pin_lines {file} {
     if {![file exists $file]} { return {} }
     set handle [open $file]
@@ -33,7 +54,7 @@ if {[pin_lines $synth_view] ne [pin_lines $::env(RESULTS_DIR)/tss_bank_WC.lib]} 
 }
 
 # layout view
-set lef $::env(RESULTS_DIR)/tss_bank.lef
+set lef $::env(OBJECTS_DIR)/tss_bank.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # M6 obstruction with the top's bands cut out
@@ -69,3 +90,4 @@ set file [open $lef w]
 puts -nonewline $file [join $lines "\n"]
 close $file
 puts "abstract: M6 blocked but for [llength $bands] bands"
+replace_if_changed $lef $::env(RESULTS_DIR)/tss_bank.lef
