@@ -1,10 +1,14 @@
 include = "signoff/tss_bank.limits.toml"
 design = "designs/tss_bank.json"
 
+# flow work folder; a development build is judged with -D flow=build/NAME/flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/tss_bank/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tss_bank/base/6_final.odb"
-gds = "build/flow/results/asap7/tss_bank/base/6_final.gds"
+synth = "$flow/results/asap7/tss_bank/base/1_2_yosys.v"
+odb = "$flow/results/asap7/tss_bank/base/6_final.odb"
+gds = "$flow/results/asap7/tss_bank/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
