@@ -23,9 +23,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 # test mode
 # scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there too.
-if {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)} {
-    set_input_delay -clock clk 0 [get_ports scan_en]
-} else {
+set scan_en_free [expr {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -65,6 +64,13 @@ set_output_delay {*}$core -min 0 [get_ports add_ready]
 # grant ports
 set_output_delay {*}$core -max 500 [get_ports grant*]
 set_output_delay {*}$core -min 0 [get_ports grant*]
+
+# scan enable, in the flow only
+# It counts from the registers' mean clock arrival like the ports. From the clock's edge, every scan
+# enable pin missed hold by up to 440 ps once the tree was built.
+if {$scan_en_free} {
+    set_input_delay {*}$core 0 [get_ports scan_en]
+}
 
 # scan ports of the core chains
 set_input_delay {*}$core -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
