@@ -65,7 +65,8 @@ global_connect
 # ram clock ahead of the flops
 # The ram buffers are fed from the trunk net that brings the ram clock pins nearest to TSS_RAM_CLOCK_LEAD
 # ahead of the flops' mean arrival. The read paths out of the rams are the bank's longest, and the
-# rams' 50 ps hold time is then met without hold buffers on their inputs.
+# rams' 50 ps hold time then needs few hold buffers on their inputs. The ram pins count in the skew
+# across both levels, which keeps the lead small.
 set target [expr {$flop_arrival - $::env(TSS_RAM_CLOCK_LEAD)}]
 set best ""
 foreach net $trunk {
