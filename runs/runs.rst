@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs, 30 ps of setup uncertainty and ideal clocks, on placement parasitics. Hold is the worst at FF (BC) before any hold repair. No run has reached clock tree synthesis, so overflow and DRC counts do not exist yet.
+Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30 ps of setup uncertainty. Placed runs were timed with ideal clocks on placement parasitics, and their hold is the worst at FF (BC) before any hold repair. Routed runs were timed by sign-off on extracted parasitics with propagated clocks, and their hold is the worst at FF after repair.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,58 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs, 30 ps
      - not routed
      - 224.2 x 172.3 um, 69.1%
      - ``place_top.rst``
+   * - bank clock tree, RAM clocks on the nearest leaf
+     - b0e5d1b
+     - ``tss_bank``
+     - clock tree repair, stopped (RSZ-0060)
+     - -9.7
+     - -0.010
+     - -88.6
+     - not routed
+     - not routed
+     - 70.4 x 43.7 um
+     - ``route_bank.rst``
+   * - bank route, run 1
+     - b0e5d1b
+     - ``tss_bank``
+     - GDS
+     - -0.8
+     - -0.001
+     - +8.6
+     - 0
+     - 0
+     - 70.4 x 43.7 um, 53.9%
+     - ``route_bank.rst``
+   * - bank route, run 2
+     - b0e5d1b
+     - ``tss_bank``
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 1 (M6)
+     - not routed
+     - 70.4 x 43.7 um
+     - ``route_bank.rst``
+   * - the same, 10% of M6 held back
+     - b0e5d1b
+     - ``tss_bank``
+     - GDS
+     - -1.6
+     - -0.002
+     - +7.7
+     - 0
+     - 0
+     - 70.4 x 43.7 um, 53.8%
+     - ``route_bank.rst``
+   * - bank route, run 3 and official run
+     - b0e5d1b
+     - ``tss_bank``
+     - GDS and views
+     - +13.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 70.4 x 43.7 um, 53.8%
+     - ``route_bank.rst``
