@@ -49,7 +49,7 @@ With one buffer per RAM, the tap level was chosen from the figures below, taken 
      - 141
      - -15.9
 
-After the tree, on placement parasitics, the flops are clocked at 171.6 ps on average at SS and the RAMs at 146.7 ps. Sign-off reads a mean register arrival of 162 ps at SS and 93 ps at FF, 27.9 ps of skew and 28.9 ps of clock slew at TT.
+After the tree, on placement parasitics, the flops are clocked at 171.6 ps on average at SS and the RAMs at 146.7 ps. Sign-off reads a mean register arrival of 162 ps at SS and 93 ps at FF, 27.9 ps of skew and 28.9 ps of clock slew at TT. On the extracted bank the latest clock pin is reached 190 ps after the clock port at SS with the 5% derate, against the bank's 250 ps budget, and the earliest, a RAM's read clock, at 143 ps.
 
 The flow times ``scan_en`` no longer. It was an input delay on the ideal clock, and after the tree it asked for a hold buffer at every scan flop (-132 ps at SS on the ``SE`` pins). It is static in both modes and sign-off holds it by case analysis.
 
