@@ -238,11 +238,12 @@ module tss_core_state
           parity[core] <= parity[core] || work_parity;
         end
 
-        if (finish_hit && (finish_action[PORT] == FINISH_PARK_LEAVE
-                           || finish_action[PORT] == FINISH_PARK_JOIN)) begin
-          waiting[core] <= 1'b1;
-        end else if (promote_hit) begin
+        // a request that parks after its promotion, or in the same cycle, is woken already
+        if (promote_hit) begin
           waiting[core] <= 1'b0;
+        end else if (finish_hit && !resume[core] && (finish_action[PORT] == FINISH_PARK_LEAVE
+                                                     || finish_action[PORT] == FINISH_PARK_JOIN)) begin
+          waiting[core] <= 1'b1;
         end
 
         if ((promote_hit && (waiting[core] || promote_waiting)) || retry_hit || (work_hit && !work_untagged)) begin
