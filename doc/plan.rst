@@ -189,6 +189,15 @@ The head of the queue is retried through the resume flag when its bank answers a
 
 A JOIN that was answered FULL only because rule 6 withheld allocation behind an unanswered older JOIN of its signature, while the way queue was empty, does not park. It is issued again once that older JOIN has been answered, with allocation allowed if the queue is still empty. Without that, one chance signature match would send every later new flow through the way queue. Such answers still count in FULL_SETS.
 
+Work-add path
+~~~~~~~~~~~~~
+
+An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between. The free map drops the descriptor one cycle after the add cycle, and until then the candidate search skips it.
+
+An added descriptor is in its ready list from the second edge after the word was accepted, or the third when its link takes a second cycle. Two words ahead of it that each take two cycles delay it by three edges more, so added work is in its list six edges after acceptance at the latest, within the 8 cycles of Work-add.
+
+``add_ready`` is registered. It counts as taken every free descriptor that a word in the port registers or the add stage will use, so it falls when the next word would find none. It also falls when both port registers would be full, which lasts one cycle at a time because the add stage takes a word at least every second cycle.
+
 Work selection
 ~~~~~~~~~~~~~~
 

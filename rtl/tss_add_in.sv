@@ -7,7 +7,7 @@ module tss_add_in
   input  logic        add_valid,
   input  logic [63:0] add_data,
   output logic        add_ready,
-  input  logic [9:0]  free_next,
+  input  logic        free_return,
   output logic        work_valid,
   output logic [14:0] work_handle,
   output logic [3:0]  work_group,
@@ -35,13 +35,10 @@ module tss_add_in
   logic             head_valid;
   logic             head_malformed;
   logic             pop;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
 
   assign head_valid = slot_valid[head];
   assign head_malformed = slot_malformed[head];
   assign tail = (slot_valid == 2'b00) ? head : !head;
-  assign count = 2'(slot_valid[0]) + 2'(slot_valid[1]);
 
   assign work_valid = head_valid && !head_malformed;
   assign work_handle = slot_handle[head];
@@ -51,7 +48,6 @@ module tss_add_in
 
   assign add_drop = head_valid && head_malformed;
   assign pop = add_drop || (work_valid && take);
-  assign count_next = count + 2'(transfer) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,12 +74,39 @@ module tss_add_in
     end
   end
 
-  // every word held may need a descriptor of its own
+  // descriptors free and not yet promised to a word held here or in the add stage
+  logic [9:0] spare;
+  logic [9:0] spare_gained;
+
+  assign spare_gained = spare + 10'(add_drop) + 10'(free_return);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare <= 10'(DESCRIPTORS);
+    end else begin
+      spare <= spare_gained - 10'(transfer);
+    end
+  end
+
+  // every word held needs a descriptor of its own, and the next word a slot
+  // both outcomes of this edge's transfer are prepared, since add_valid arrives late
+  logic room_after_transfer;
+  logic room_after_idle;
+  logic spare_after_transfer;
+  logic spare_after_idle;
+
+  assign room_after_transfer = (slot_valid == 2'b00) || (slot_valid != 2'b11 && pop);
+  assign room_after_idle = (slot_valid != 2'b11) || pop;
+  assign spare_after_transfer = spare_gained >= 10'd2;
+  assign spare_after_idle = spare_gained != 10'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       add_ready <= 1'b0;
+    end else if (transfer) begin
+      add_ready <= core_ready && room_after_transfer && spare_after_transfer;
     end else begin
-      add_ready <= core_ready && (count_next <= 2'd1) && (free_next > 10'(count_next));
+      add_ready <= core_ready && room_after_idle && spare_after_idle;
     end
   end
 

@@ -12,7 +12,7 @@ module tss_desc
   input  logic [31:0]             add_tag,
   output logic                    add_take,
   output logic                    work_added,
-  output logic [9:0]              free_next,
+  output logic                    free_return,
   output logic [9:0]              free_count,
 
   input  logic                    free_valid,
@@ -73,6 +73,9 @@ module tss_desc
   logic [DESCRIPTORS-1:0]  free_map_next;
   logic [RAMS-1:0]         candidate_valid;
   logic [RAMS-1:0][6:0]    candidate_row;
+  logic [RAMS-1:0]         candidate_parity;
+  logic                    allocated;
+  logic [8:0]              allocated_descriptor;
 
   // RAM ports
   logic [RAMS-1:0]         read_enable;
@@ -96,20 +99,39 @@ module tss_desc
   logic [RAMS-1:0]         forward_full;
   logic [RAMS-1:0][63:0]   forward_word;
 
+  // add stage
+  logic                    stage_valid;
+  logic                    stage_second;
+  logic [14:0]             stage_handle;
+  logic [3:0]              stage_group;
+  logic [GROUPS-1:0]       stage_group_onehot;
+  logic [1:0]              stage_type;
+  logic [31:0]             stage_tag;
+  logic                    stage_payload_parity;
+  logic [8:0]              stage_tail;
+  logic [RAMS-1:0]         stage_tail_ram;
+  logic                    stage_linked;
+  logic [8:0]              stage_saved;
+  logic                    stage_saved_parity;
+
   // add path
-  logic                    add_second;
-  logic [8:0]              add_saved;
-  logic [8:0]              add_tail;
-  logic                    add_linked;
+  logic                    add_free;
+  logic [8:0]              lookup_tail;
+  logic                    lookup_linked;
+  logic                    lookup_forward;
+  logic [RAMS-1:0]         add_open;
   logic [RAMS-1:0]         add_choice;
   logic                    add_choice_found;
-  logic [1:0]              add_choice_ram;
+  logic [RAMS-1:0]         add_payload_ram;
   logic                    add_allocate;
   logic                    add_append;
+  logic [8:0]              add_new_descriptor;
+  logic                    add_new_parity;
   logic [8:0]              add_descriptor;
-  logic                    add_payload_write;
-  logic [1:0]              add_payload_ram;
+  logic                    add_descriptor_parity;
   logic                    add_link_write;
+  logic [RAMS-1:0]         add_payload_here;
+  logic [RAMS-1:0]         add_link_here;
   logic [GROUPS-1:0]       add_group_hit;
 
   // work selection
@@ -144,54 +166,97 @@ module tss_desc
   logic                    link_spent;
   logic [RAMS-1:0]         link_inject_ram;
 
-  // a descriptor away from the tail's RAM lets payload and link go in one cycle
-  assign add_tail = list_tail[add_group];
-  assign add_linked = list_valid[add_group];
+  // tail lookup for the head word, one cycle ahead of its add
+  // an add to the same group in this cycle is not in the list yet, so its descriptor is forwarded
+  assign lookup_forward = add_append && stage_group == add_group;
+  assign lookup_tail = lookup_forward ? add_descriptor : list_tail[add_group];
+  assign lookup_linked = lookup_forward || list_valid[add_group];
 
-  always_comb begin
-    add_choice = '0;
-    for (int ram = RAMS - 1; ram >= 0; ram--) begin
-      if (candidate_valid[ram] && (!add_linked || add_tail[1:0] != 2'(ram))) begin
-        add_choice = '0;
-        add_choice[ram] = 1'b1;
-      end
-    end
-  end
-
-  assign add_choice_found = |add_choice;
-
-  always_comb begin
-    add_choice_ram = 2'd0;
-    for (int ram = 0; ram < RAMS; ram++) begin
-      if (add_choice[ram]) begin
-        add_choice_ram = 2'(ram);
-      end
-    end
-  end
-
-  // with one RAM for payload and link, the link is written in the next cycle
-  assign add_allocate = add_valid && !add_second;
-  assign add_payload_write = add_allocate;
-  assign add_payload_ram = add_choice_found ? add_choice_ram : add_tail[1:0];
-  assign add_descriptor = add_second ? add_saved
-                          : {candidate_row[add_payload_ram], add_payload_ram};
-  assign add_append = add_second || (add_allocate && add_choice_found);
-  assign add_link_write = add_append && add_linked;
-  assign add_take = add_append;
-  assign work_added = add_append;
+  assign add_free = !stage_valid || add_append;
+  assign add_take = add_valid && add_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      add_second <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_second <= 1'b0;
     end else begin
-      add_second <= add_allocate && !add_choice_found;
+      stage_valid <= add_take || (stage_valid && !add_append);
+      stage_second <= add_allocate && !add_choice_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_take) begin
+      stage_handle <= add_handle;
+      stage_group <= add_group;
+      stage_group_onehot <= GROUPS'(1) << add_group;
+      stage_type <= add_type;
+      stage_tag <= add_tag;
+      stage_payload_parity <= ^{add_handle, add_group, add_type, add_tag};
+      stage_tail <= lookup_tail;
+      stage_tail_ram <= RAMS'(1) << lookup_tail[1:0];
+      stage_linked <= lookup_linked;
+    end
+  end
+
+  // a descriptor away from the tail's RAM lets payload and link go in one cycle
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      add_open[ram] = candidate_valid[ram] && !(stage_linked && stage_tail_ram[ram]);
+    end
+  end
+
+  tss_find_first #(.WIDTH(RAMS)) u_choice (
+    .request(add_open),
+    .found  (add_choice_found),
+    .first  (add_choice),
+    .index  ()
+  );
+
+  // with one RAM for payload and link, the link is written in the next cycle
+  assign add_allocate = stage_valid && !stage_second;
+  assign add_payload_ram = add_choice_found ? add_choice : stage_tail_ram;
+
+  always_comb begin
+    add_new_descriptor = '0;
+    add_new_parity = 1'b0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      add_new_descriptor = add_new_descriptor | ({9{add_payload_ram[ram]}} & {candidate_row[ram], 2'(ram)});
+      add_new_parity = add_new_parity | (add_payload_ram[ram] && candidate_parity[ram]);
+    end
+  end
+
+  assign add_descriptor = stage_second ? stage_saved : add_new_descriptor;
+  assign add_descriptor_parity = stage_second ? stage_saved_parity : add_new_parity;
+  assign add_append = stage_second || (add_allocate && add_choice_found);
+  assign add_link_write = add_append && stage_linked;
+  assign work_added = add_append;
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      add_payload_here[ram] = add_allocate && add_payload_ram[ram];
+      add_link_here[ram] = add_link_write && stage_tail_ram[ram];
     end
   end
 
   always_ff @(posedge clk) begin
     if (add_allocate) begin
-      add_saved <= add_descriptor;
+      stage_saved <= add_new_descriptor;
+      stage_saved_parity <= add_new_parity;
     end
+  end
+
+  // the allocation is registered before it leaves the free map
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= add_allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_descriptor <= add_new_descriptor;
   end
 
   // a returned descriptor is registered before it is marked free
@@ -210,17 +275,17 @@ module tss_desc
     returned_descriptor <= free_descriptor;
   end
 
+  assign free_return = returned;
+
   always_comb begin
     free_map_next = free_map;
-    if (add_allocate) begin
-      free_map_next[add_descriptor] = 1'b0;
+    if (allocated) begin
+      free_map_next[allocated_descriptor] = 1'b0;
     end
     if (returned) begin
       free_map_next[returned_descriptor] = 1'b1;
     end
   end
-
-  assign free_next = free_count - 10'(add_allocate) + 10'(returned);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,47 +293,64 @@ module tss_desc
       free_count <= 10'(DESCRIPTORS);
     end else begin
       free_map <= free_map_next;
-      free_count <= free_next;
+      free_count <= free_count - 10'(add_allocate) + 10'(returned);
     end
   end
 
   // the next candidate is searched beside the current one, so that the
-  // allocation decision does not feed the 128-row search
+  // allocation decision does not feed the 128-row search; a row allocated
+  // in the last cycle is still marked free, so the search skips it too
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_candidate
     logic [ROWS-1:0] rows_free;
+    logic [ROWS-1:0] first;
     logic            found;
     logic [6:0]      row;
-    logic            taken;
+    logic            pending;
+
+    assign pending = allocated && allocated_descriptor[1:0] == 2'(ram);
 
     always_comb begin
       for (int row_index = 0; row_index < ROWS; row_index++) begin
         rows_free[row_index] = free_map[row_index * RAMS + ram]
-                               && !(candidate_valid[ram] && candidate_row[ram] == 7'(row_index));
+                               && !(candidate_valid[ram] && candidate_row[ram] == 7'(row_index))
+                               && !(pending && allocated_descriptor[8:2] == 7'(row_index));
       end
     end
 
     tss_find_first #(.WIDTH(ROWS)) u_first (
       .request(rows_free),
       .found  (found),
-      .first  (),
+      .first  (first),
       .index  (row)
     );
 
-    assign taken = add_allocate && add_payload_ram == 2'(ram);
+    // parity of the whole descriptor number, from the one-hot row
+    logic odd_rows;
+
+    always_comb begin
+      odd_rows = 1'b0;
+      for (int row_index = 0; row_index < ROWS; row_index++) begin
+        if (^(9'(row_index * RAMS + ram))) begin
+          odd_rows = odd_rows | first[row_index];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         candidate_valid[ram] <= 1'b1;
         candidate_row[ram] <= '0;
-      end else if (taken || !candidate_valid[ram]) begin
+        candidate_parity[ram] <= ^(2'(ram));
+      end else if (add_payload_here[ram] || !candidate_valid[ram]) begin
         candidate_valid[ram] <= found;
         candidate_row[ram] <= row;
+        candidate_parity[ram] <= odd_rows;
       end
     end
   end
 
   // ready-list heads and tails
-  assign add_group_hit = add_append ? (GROUPS'(1) << add_group) : '0;
+  assign add_group_hit = add_append ? stage_group_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,19 +503,19 @@ module tss_desc
 
   // a flow-list link write uses a write port that the work add leaves free
   assign link_grant = link_request
-                      && !(add_payload_write && add_payload_ram == link_address[1:0])
-                      && !(add_link_write && add_tail[1:0] == link_address[1:0]);
+                      && !add_payload_here[link_address[1:0]]
+                      && !add_link_here[link_address[1:0]];
 
   // injection, one error each until the ring clears the request
   assign payload_armed = inject_payload && !payload_spent;
   assign link_armed = inject_link && !link_spent;
-  assign payload_injected = add_payload_write && payload_armed;
+  assign payload_injected = add_allocate && payload_armed;
 
   always_comb begin
     link_inject_ram = '0;
     if (link_armed) begin
       if (add_link_write) begin
-        link_inject_ram[add_tail[1:0]] = 1'b1;
+        link_inject_ram = stage_tail_ram;
       end else begin
         if (link_grant) begin
           link_inject_ram[link_address[1:0]] = 1'b1;
@@ -468,8 +550,7 @@ module tss_desc
       logic [63:0] payload;
       logic [9:0]  link_word;
 
-      payload = {add_handle, add_group, add_type, add_tag, 1'b0, 10'd0};
-      payload[10] = ^payload[63:11] ^ payload_armed;
+      payload = {stage_handle, stage_group, stage_type, stage_tag, stage_payload_parity ^ payload_armed, 10'd0};
       link_word = {link_data, ^link_data ^ link_inject_ram[ram]};
 
       write_request[ram] = 1'b0;
@@ -477,15 +558,15 @@ module tss_desc
       write_word[ram] = {54'd0, link_word};
       write_full[ram] = 1'b0;
 
-      if (add_payload_write && add_payload_ram == 2'(ram)) begin
+      if (add_payload_here[ram]) begin
         write_request[ram] = 1'b1;
-        write_row[ram] = add_descriptor[8:2];
+        write_row[ram] = candidate_row[ram];
         write_word[ram] = payload;
         write_full[ram] = 1'b1;
-      end else if (add_link_write && add_tail[1:0] == 2'(ram)) begin
+      end else if (add_link_here[ram]) begin
         write_request[ram] = 1'b1;
-        write_row[ram] = add_tail[8:2];
-        write_word[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
+        write_row[ram] = stage_tail[8:2];
+        write_word[ram] = {54'd0, add_descriptor, add_descriptor_parity ^ link_inject_ram[ram]};
       end else if (link_grant && link_address[1:0] == 2'(ram)) begin
         write_request[ram] = 1'b1;
       end

@@ -185,7 +185,7 @@ module tss_top
   logic                          work_take;
   logic                          add_drop;
   logic                          work_added;
-  logic [9:0]                    free_next;
+  logic                          free_return;
   logic [9:0]                    free_count;
   logic                          chase_request;
   logic [8:0]                    chase_descriptor;
@@ -635,7 +635,7 @@ module tss_top
     .add_valid  (add_valid),
     .add_data   (add_data),
     .add_ready  (add_ready),
-    .free_next  (free_next),
+    .free_return(free_return),
     .work_valid (work_valid),
     .work_handle(work_handle),
     .work_group (work_group),
@@ -656,7 +656,7 @@ module tss_top
     .add_tag                (work_tag),
     .add_take               (work_take),
     .work_added             (work_added),
-    .free_next              (free_next),
+    .free_return            (free_return),
     .free_count             (free_count),
     .free_valid             (free_valid),
     .free_descriptor        (free_descriptor),
