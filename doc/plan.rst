@@ -201,7 +201,7 @@ An added descriptor is in its ready list from the second edge after the word was
 Work selection
 ~~~~~~~~~~~~~~
 
-GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The word read is registered for one cycle before ``tss_core_state`` and ``tss_grant`` take its fields and its parity check, while the head moves in the cycle of the read. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
 
 Context RAM
 ~~~~~~~~~~~
@@ -211,7 +211,7 @@ The context RAM has one word for each of 64 cores, 48 of them used. Each word ho
 Parity
 ~~~~~~
 
-Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
+Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. An error in a descriptor read reaches the counter and STATUS from a register, one cycle after the read. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
 
 Resets and initialization
 -------------------------

@@ -470,13 +470,25 @@ module tss_desc
   assign fetch_payload_error = ^fetch_word[63:10];
   assign fetch_link_error = ^fetch_word[9:0];
 
-  assign work_valid = fetch_valid;
-  assign work_core = fetch_core;
-  assign work_type = fetch_word[44:43];
-  assign work_tag = fetch_word[42:11];
-  assign work_handle = fetch_word[63:49];
-  assign work_group = fetch_word[48:45];
-  assign work_parity = fetch_payload_error || (!fetch_last && fetch_link_error);
+  // the fetched word is registered before it reaches the cores and the grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      work_valid <= 1'b0;
+    end else begin
+      work_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      work_core <= fetch_core;
+      work_type <= fetch_word[44:43];
+      work_tag <= fetch_word[42:11];
+      work_handle <= fetch_word[63:49];
+      work_group <= fetch_word[48:45];
+      work_parity <= fetch_payload_error || (!fetch_last && fetch_link_error);
+    end
+  end
 
   // promotion link reads take a RAM that the work selection leaves free
   assign chase_grant = chase_request && !(pick_valid && pick_found && pick_descriptor[1:0] == chase_descriptor[1:0]);
@@ -499,7 +511,18 @@ module tss_desc
   assign chase_link = chase_word[9:1];
   assign chase_parity = ^chase_word[9:0];
 
-  assign parity_errors = 2'(fetch_valid && work_parity) + 2'(chase_valid && chase_parity);
+  // parity errors are counted from registers
+  logic chase_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_error <= 1'b0;
+    end else begin
+      chase_error <= chase_valid && chase_parity;
+    end
+  end
+
+  assign parity_errors = 2'(work_valid && work_parity) + 2'(chase_error);
 
   // a flow-list link write uses a write port that the work add leaves free
   assign link_grant = link_request
