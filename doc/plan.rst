@@ -201,7 +201,25 @@ An added descriptor is in its ready list from the second edge after the word was
 Work selection
 ~~~~~~~~~~~~~~
 
-GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The word read is registered for one cycle before ``tss_core_state`` and ``tss_grant`` take its fields and its parity check, while the head moves in the cycle of the read. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time in the cycles below. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work selection
+   * - 1
+     - context RAM read of the core's word
+   * - 2
+     - choice of the lowest-numbered non-empty group in the mask, held descriptor written back to the context RAM
+   * - 3
+     - the chosen group's head taken from registers as the core's held descriptor, descriptor RAM read
+   * - 4
+     - descriptor word from the RAM, the group's head moved to its link
+   * - 5
+     - the word's fields and parity check, registered, to ``tss_core_state`` and ``tss_grant``
+
+The next selection can start in cycle 3, so its group choice can meet the head move of cycle 4. The held descriptor that it writes back is then taken from the descriptor word.
 
 Context RAM
 ~~~~~~~~~~~

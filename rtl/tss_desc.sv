@@ -142,9 +142,18 @@ module tss_desc
   logic [GROUPS-1:0]       pick_groups;
   logic [GROUPS-1:0]       pick_group;
   logic                    pick_found;
+  logic [8:0]              pick_head;
+  logic                    pick_moved;
   logic [8:0]              pick_descriptor;
-  logic                    pick_last;
-  logic [8:0]              pick_tail;
+  logic                    chosen_valid;
+  logic                    chosen_found;
+  logic [5:0]              chosen_core;
+  logic [GROUPS-1:0]       chosen_group;
+  logic                    chosen_parity;
+  logic                    chosen_read;
+  logic [8:0]              chosen_descriptor;
+  logic [8:0]              chosen_tail;
+  logic                    chosen_last;
   logic                    fetch_valid;
   logic [5:0]              fetch_core;
   logic [GROUPS-1:0]       fetch_group;
@@ -357,9 +366,9 @@ module tss_desc
       list_valid <= '0;
     end else begin
       for (int list = 0; list < GROUPS; list++) begin
-        if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+        if (add_group_hit[list] && (!list_valid[list] || (chosen_valid && chosen_group[list] && chosen_last))) begin
           list_valid[list] <= 1'b1;
-        end else if (pick_valid && pick_group[list] && pick_last) begin
+        end else if (chosen_valid && chosen_group[list] && chosen_last) begin
           list_valid[list] <= 1'b0;
         end
       end
@@ -371,7 +380,7 @@ module tss_desc
       if (add_group_hit[list]) begin
         list_tail[list] <= add_descriptor;
       end
-      if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+      if (add_group_hit[list] && (!list_valid[list] || (chosen_valid && chosen_group[list] && chosen_last))) begin
         list_head[list] <= add_descriptor;
       end else if (fetch_valid && fetch_group[list] && !fetch_last) begin
         list_head[list] <= fetch_word[9:1];
@@ -413,10 +422,8 @@ module tss_desc
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
-      fetch_valid <= 1'b0;
     end else begin
       pick_valid <= context_grant;
-      fetch_valid <= pick_valid && pick_found;
     end
   end
 
@@ -424,14 +431,9 @@ module tss_desc
     if (context_grant) begin
       pick_core <= queue_core;
     end
-    if (pick_valid) begin
-      fetch_core <= pick_core;
-      fetch_group <= pick_group;
-      fetch_ram <= pick_descriptor[1:0];
-      fetch_last <= pick_last;
-    end
   end
 
+  // group choice, in the cycle of the context read
   assign pick_groups = context_mask & list_valid;
 
   tss_find_first #(.WIDTH(GROUPS)) u_pick_group (
@@ -441,30 +443,74 @@ module tss_desc
     .index  ()
   );
 
+  // the held descriptor for the context word
+  // a head that the previous selection moves at this edge is taken from its RAM word
   always_comb begin
-    pick_descriptor = '0;
+    pick_head = '0;
     for (int list = 0; list < GROUPS; list++) begin
-      pick_descriptor = pick_descriptor | ({9{pick_group[list]}} & list_head[list]);
+      pick_head = pick_head | ({9{pick_group[list]}} & list_head[list]);
     end
   end
 
-  always_comb begin
-    pick_tail = '0;
-    for (int list = 0; list < GROUPS; list++) begin
-      pick_tail = pick_tail | ({9{pick_group[list]}} & list_tail[list]);
-    end
-  end
-
-  assign pick_last = (pick_descriptor == pick_tail);
+  assign pick_moved = fetch_valid && !fetch_last && |(pick_group & fetch_group);
+  assign pick_descriptor = pick_moved ? fetch_word[9:1] : pick_head;
 
   assign context_held_valid = pick_found;
   assign context_held_descriptor = pick_descriptor;
 
-  assign take_valid = pick_valid;
-  assign take_core = pick_core;
-  assign take_found = pick_found;
-  assign take_descriptor = pick_descriptor;
-  assign take_parity = context_parity;
+  // the chosen group's head is read from registers in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      chosen_found <= pick_found;
+      chosen_core <= pick_core;
+      chosen_group <= pick_group;
+      chosen_parity <= context_parity;
+    end
+  end
+
+  always_comb begin
+    chosen_descriptor = '0;
+    chosen_tail = '0;
+    for (int list = 0; list < GROUPS; list++) begin
+      chosen_descriptor = chosen_descriptor | ({9{chosen_group[list]}} & list_head[list]);
+      chosen_tail = chosen_tail | ({9{chosen_group[list]}} & list_tail[list]);
+    end
+  end
+
+  assign chosen_read = chosen_valid && chosen_found;
+  assign chosen_last = (chosen_descriptor == chosen_tail);
+
+  assign take_valid = chosen_valid;
+  assign take_core = chosen_core;
+  assign take_found = chosen_found;
+  assign take_descriptor = chosen_descriptor;
+  assign take_parity = chosen_parity;
+
+  // descriptor fetch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= chosen_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen_read) begin
+      fetch_core <= chosen_core;
+      fetch_group <= chosen_group;
+      fetch_ram <= chosen_descriptor[1:0];
+      fetch_last <= chosen_last;
+    end
+  end
 
   assign fetch_word = read_word[fetch_ram];
   assign fetch_payload_error = ^fetch_word[63:10];
@@ -491,7 +537,7 @@ module tss_desc
   end
 
   // promotion link reads take a RAM that the work selection leaves free
-  assign chase_grant = chase_request && !(pick_valid && pick_found && pick_descriptor[1:0] == chase_descriptor[1:0]);
+  assign chase_grant = chase_request && !(chosen_read && chosen_descriptor[1:0] == chase_descriptor[1:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -596,9 +642,9 @@ module tss_desc
 
       read_enable[ram] = 1'b0;
       read_address[ram] = chase_descriptor[8:2];
-      if (pick_valid && pick_found && pick_descriptor[1:0] == 2'(ram)) begin
+      if (chosen_read && chosen_descriptor[1:0] == 2'(ram)) begin
         read_enable[ram] = 1'b1;
-        read_address[ram] = pick_descriptor[8:2];
+        read_address[ram] = chosen_descriptor[8:2];
       end else if (chase_request && chase_descriptor[1:0] == 2'(ram)) begin
         read_enable[ram] = 1'b1;
       end
