@@ -64,8 +64,10 @@ module tss_add_in
     end
   end
 
+  // the tail slot is free whenever add_ready is high, so it takes the port word without
+  // waiting for add_valid, which arrives late and would drive every slot enable
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (add_ready) begin
       slot_malformed[tail] <= word_malformed;
       slot_handle[tail] <= add_data[63:49];
       slot_group[tail] <= add_data[48:45];
@@ -75,21 +77,25 @@ module tss_add_in
   end
 
   // descriptors free and not yet promised to a word held here or in the add stage
+  // both outcomes of this edge's transfer are prepared, since add_valid arrives late
   logic [9:0] spare;
   logic [9:0] spare_gained;
+  logic [9:0] spare_taken;
 
   assign spare_gained = spare + 10'(add_drop) + 10'(free_return);
+  assign spare_taken = spare_gained - 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spare <= 10'(DESCRIPTORS);
+    end else if (transfer) begin
+      spare <= spare_taken;
     end else begin
-      spare <= spare_gained - 10'(transfer);
+      spare <= spare_gained;
     end
   end
 
   // every word held needs a descriptor of its own, and the next word a slot
-  // both outcomes of this edge's transfer are prepared, since add_valid arrives late
   logic room_after_transfer;
   logic room_after_idle;
   logic spare_after_transfer;

@@ -119,7 +119,6 @@ module tss_desc
   logic [8:0]              lookup_tail;
   logic                    lookup_linked;
   logic                    lookup_forward;
-  logic [RAMS-1:0]         add_open;
   logic [RAMS-1:0]         add_choice;
   logic                    add_choice_found;
   logic [RAMS-1:0]         add_payload_ram;
@@ -128,7 +127,6 @@ module tss_desc
   logic [8:0]              add_new_descriptor;
   logic                    add_new_parity;
   logic [8:0]              add_descriptor;
-  logic                    add_descriptor_parity;
   logic                    add_link_write;
   logic [RAMS-1:0]         add_payload_here;
   logic [RAMS-1:0]         add_link_here;
@@ -209,18 +207,52 @@ module tss_desc
   end
 
   // a descriptor away from the tail's RAM lets payload and link go in one cycle
-  always_comb begin
-    for (int ram = 0; ram < RAMS; ram++) begin
-      add_open[ram] = candidate_valid[ram] && !(stage_linked && stage_tail_ram[ram]);
+  // the choice for each possible tail RAM comes from the candidates alone, so that the
+  // link data for a RAM does not wait for the stage's tail
+  logic [RAMS-1:0]            first_choice;
+  logic                       first_found;
+  logic [RAMS-1:0][RAMS-1:0]  away_choice;
+  logic [RAMS-1:0]            away_found;
+  logic [RAMS-1:0][8:0]       away_descriptor;
+  logic [RAMS-1:0]            away_parity;
+
+  tss_find_first #(.WIDTH(RAMS)) u_first_choice (
+    .request(candidate_valid),
+    .found  (first_found),
+    .first  (first_choice),
+    .index  ()
+  );
+
+  for (genvar tail_ram = 0; tail_ram < RAMS; tail_ram++) begin : g_away
+    tss_find_first #(.WIDTH(RAMS)) u_away (
+      .request(candidate_valid & ~(RAMS'(1) << tail_ram)),
+      .found  (away_found[tail_ram]),
+      .first  (away_choice[tail_ram]),
+      .index  ()
+    );
+
+    always_comb begin
+      away_descriptor[tail_ram] = '0;
+      away_parity[tail_ram] = 1'b0;
+      for (int ram = 0; ram < RAMS; ram++) begin
+        away_descriptor[tail_ram] = away_descriptor[tail_ram] | ({9{away_choice[tail_ram][ram]}} & {candidate_row[ram], 2'(ram)});
+        away_parity[tail_ram] = away_parity[tail_ram] | (away_choice[tail_ram][ram] && candidate_parity[ram]);
+      end
     end
   end
 
-  tss_find_first #(.WIDTH(RAMS)) u_choice (
-    .request(add_open),
-    .found  (add_choice_found),
-    .first  (add_choice),
-    .index  ()
-  );
+  always_comb begin
+    add_choice = first_choice;
+    add_choice_found = first_found;
+    if (stage_linked) begin
+      add_choice = '0;
+      add_choice_found = 1'b0;
+      for (int ram = 0; ram < RAMS; ram++) begin
+        add_choice = add_choice | ({RAMS{stage_tail_ram[ram]}} & away_choice[ram]);
+        add_choice_found = add_choice_found | (stage_tail_ram[ram] && away_found[ram]);
+      end
+    end
+  end
 
   // with one RAM for payload and link, the link is written in the next cycle
   assign add_allocate = stage_valid && !stage_second;
@@ -236,15 +268,14 @@ module tss_desc
   end
 
   assign add_descriptor = stage_second ? stage_saved : add_new_descriptor;
-  assign add_descriptor_parity = stage_second ? stage_saved_parity : add_new_parity;
   assign add_append = stage_second || (add_allocate && add_choice_found);
-  assign add_link_write = add_append && stage_linked;
+  assign add_link_write = |add_link_here;
   assign work_added = add_append;
 
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
       add_payload_here[ram] = add_allocate && add_payload_ram[ram];
-      add_link_here[ram] = add_link_write && stage_tail_ram[ram];
+      add_link_here[ram] = stage_valid && stage_linked && stage_tail_ram[ram] && (stage_second || away_found[ram]);
     end
   end
 
@@ -635,7 +666,11 @@ module tss_desc
       end else if (add_link_here[ram]) begin
         write_request[ram] = 1'b1;
         write_row[ram] = stage_tail[8:2];
-        write_word[ram] = {54'd0, add_descriptor, add_descriptor_parity ^ link_inject_ram[ram]};
+        if (stage_second) begin
+          write_word[ram] = {54'd0, stage_saved, stage_saved_parity ^ link_inject_ram[ram]};
+        end else begin
+          write_word[ram] = {54'd0, away_descriptor[ram], away_parity[ram] ^ link_inject_ram[ram]};
+        end
       end else if (link_grant && link_address[1:0] == 2'(ram)) begin
         write_request[ram] = 1'b1;
       end
