@@ -169,8 +169,10 @@ module tss_desc
   // injection
   logic                    payload_armed;
   logic                    payload_spent;
+  logic                    payload_used;
   logic                    link_armed;
   logic                    link_spent;
+  logic                    link_used;
   logic [RAMS-1:0]         link_inject_ram;
 
   // tail lookup for the head word, one cycle ahead of its add
@@ -609,7 +611,7 @@ module tss_desc
   // injection, one error each until the ring clears the request
   assign payload_armed = inject_payload && !payload_spent;
   assign link_armed = inject_link && !link_spent;
-  assign payload_injected = add_allocate && payload_armed;
+  assign payload_used = add_allocate && payload_armed;
 
   always_comb begin
     link_inject_ram = '0;
@@ -624,23 +626,34 @@ module tss_desc
     end
   end
 
-  assign link_injected = |link_inject_ram;
+  assign link_used = |link_inject_ram;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       payload_spent <= 1'b0;
       link_spent <= 1'b0;
     end else begin
-      if (payload_injected) begin
+      if (payload_used) begin
         payload_spent <= 1'b1;
       end else if (!inject_payload) begin
         payload_spent <= 1'b0;
       end
-      if (link_injected) begin
+      if (link_used) begin
         link_spent <= 1'b1;
       end else if (!inject_link) begin
         link_spent <= 1'b0;
       end
+    end
+  end
+
+  // the ring clears its request a cycle later, while the spent flags hold off a second error
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_injected <= 1'b0;
+      link_injected <= 1'b0;
+    end else begin
+      payload_injected <= payload_used;
+      link_injected <= link_used;
     end
   end
 

@@ -759,6 +759,7 @@ module tss_top
   );
 
   // counters and status for the ring, one cycle late
+  // promotions are counted at the bank launch registers, which the scoreboard's issue logic feeds
   logic [COUNTERS-1:0][2:0] increment;
   logic                     parity_now;
 
@@ -767,6 +768,7 @@ module tss_top
     logic [2:0] drops_malformed;
     logic [2:0] full_sets;
     logic [3:0] parity_errors;
+    logic [2:0] promotes_issued;
     drops_busy = '0;
     drops_malformed = '0;
     for (int port = 0; port < PORTS; port++) begin
@@ -775,9 +777,11 @@ module tss_top
     end
     full_sets = '0;
     parity_errors = 4'(descriptor_parity_errors) + 4'(context_parity_event);
+    promotes_issued = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       full_sets = full_sets + 3'(stat_full[bank]);
       parity_errors = parity_errors + 4'(stat_parity[bank]);
+      promotes_issued = promotes_issued + 3'(bank_valid[bank] && bank_op[bank] == BANK_PROMOTE);
     end
 
     increment = '0;
@@ -792,7 +796,7 @@ module tss_top
     increment[CNT_BANK_CONFLICTS] = bank_conflicts;
     increment[CNT_FULL_SETS] = full_sets;
     increment[CNT_PARITY_ERRORS] = (parity_errors > 4'd7) ? 3'd7 : parity_errors[2:0];
-    increment[CNT_PROMOTES] = promotes;
+    increment[CNT_PROMOTES] = promotes_issued;
     parity_now = (parity_errors != 4'd0);
   end
 
