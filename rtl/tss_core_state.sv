@@ -72,34 +72,71 @@ module tss_core_state
 
   logic [CORES-1:0] free_pending;
   logic [CORES-1:0] waiting;
-  logic [CORES-1:0] free_pick;
+  logic [CORES-1:0] free_sweep;
+  logic [CORES-1:0] free_upper;
+  logic             free_upper_found;
+  logic [CORES-1:0] free_any;
   logic             free_found;
+  logic [CORES-1:0] free_pick;
+  logic             free_chosen_valid;
+  logic [CORES-1:0] free_chosen;
+
+  // finish tags of each port, one cycle late, for the current tags
+  logic [PORTS-1:0][31:0] finish_tag_late;
+
+  always_ff @(posedge clk) begin
+    finish_tag_late <= finish_tag;
+  end
 
   // release engine, one descriptor back to the free list per cycle
-  tss_round_robin #(.WIDTH(CORES)) u_free_pick (
-    .clk    (clk),
-    .rst    (rst),
-    .request(free_pending),
-    .advance(1'b1),
-    .found  (free_found),
-    .grant  (free_pick)
+  // the pick is the first pending core at or above a pointer that moves on by one core
+  // every cycle, so that the pointer does not wait for the pick; the pick is registered
+  // before the descriptor, the work selection and the grant are taken from it
+  tss_find_first #(.WIDTH(CORES)) u_free_upper (
+    .request(free_pending & free_sweep),
+    .found  (free_upper_found),
+    .first  (free_upper),
+    .index  ()
   );
+
+  tss_find_first #(.WIDTH(CORES)) u_free_any (
+    .request(free_pending),
+    .found  (free_found),
+    .first  (free_any),
+    .index  ()
+  );
+
+  assign free_pick = free_upper_found ? free_upper : free_any;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_sweep <= '1;
+      free_chosen_valid <= 1'b0;
+    end else begin
+      free_sweep <= (free_sweep[CORES-1:1] == '0) ? '1 : (free_sweep << 1);
+      free_chosen_valid <= free_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_chosen <= free_pick;
+  end
 
   always_comb begin
     free_descriptor = '0;
     for (int core = 0; core < CORES; core++) begin
-      free_descriptor = free_descriptor | ({9{free_pick[core]}} & held_descriptor[core]);
+      free_descriptor = free_descriptor | ({9{free_chosen[core]}} & held_descriptor[core]);
     end
   end
 
-  assign free_valid = free_found;
+  assign free_valid = free_chosen_valid;
 
   // a GET_WORK that has released its work goes on to the work selection
   always_comb begin
     select_core = '0;
     select_valid = 1'b0;
     for (int core = 0; core < CORES; core++) begin
-      if (free_pick[core] && request_op[core] == OP_GET_WORK) begin
+      if (free_chosen_valid && free_chosen[core] && request_op[core] == OP_GET_WORK) begin
         select_valid = 1'b1;
         select_core = select_core | 6'(core);
       end
@@ -122,6 +159,7 @@ module tss_core_state
     logic join_fire;
     logic work_untagged;
     logic current_write;
+    logic current_write_late;
     logic pending_write;
     logic work_write;
     logic current_clock;
@@ -148,9 +186,19 @@ module tss_core_state
     assign pending_write = fresh_admit || work_hit;
     assign work_write = work_hit;
 
+    // the current tag is written a cycle after the finish, which is before any admission
+    // of the core can read it
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current_write_late <= 1'b0;
+      end else begin
+        current_write_late <= current_write;
+      end
+    end
+
     tss_clock_gate u_current_gate (
       .clk      (clk),
-      .enable   (current_write),
+      .enable   (current_write_late),
       .scan_en  (scan_en),
       .gated_clk(current_clock)
     );
@@ -175,14 +223,15 @@ module tss_core_state
 
     // the current tag matters only while the current type is tagged
     always_ff @(posedge current_clock) begin
-      stored_current <= finish_tag[PORT];
+      stored_current <= finish_tag_late[PORT];
     end
 
+    // the data is chosen by the early work strobe, so the late admission reaches only the gate
     always_ff @(posedge pending_clock) begin
-      if (fresh_admit) begin
-        stored_pending <= {admit_type[PORT], admit_tag[PORT]};
-      end else begin
+      if (work_hit) begin
         stored_pending <= {work_type, work_tag};
+      end else begin
+        stored_pending <= {admit_type[PORT], admit_tag[PORT]};
       end
     end
 
@@ -295,7 +344,7 @@ module tss_core_state
         grant_status[core] = STATUS_NO_HELD;
       end else if (admit_hit && admit_action[PORT] == ADMIT_SWITCH_DONE) begin
         grant_set[core] = 1'b1;
-      end else if (free_pick[core] && request_op[core] == OP_RELEASE) begin
+      end else if (free_chosen_valid && free_chosen[core] && request_op[core] == OP_RELEASE) begin
         grant_set[core] = 1'b1;
         grant_status[core] = parity[core] ? STATUS_PARITY : STATUS_OK;
       end else if (join_fire) begin
