@@ -192,7 +192,7 @@ A JOIN that was answered FULL only because rule 6 withheld allocation behind an 
 Work-add path
 ~~~~~~~~~~~~~
 
-An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between. The free map drops the descriptor one cycle after the add cycle, and until then the candidate search skips it.
+An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead, and the row leaves the free map when it becomes the candidate, so the search never meets it again. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between.
 
 An added descriptor is in its ready list from the second edge after the word was accepted, or the third when its link takes a second cycle. Two words ahead of it that each take two cycles delay it by three edges more, so added work is in its list six edges after acceptance at the latest, within the 8 cycles of Work-add.
 

@@ -74,8 +74,8 @@ module tss_desc
   logic [RAMS-1:0]         candidate_valid;
   logic [RAMS-1:0][6:0]    candidate_row;
   logic [RAMS-1:0]         candidate_parity;
-  logic                    allocated;
-  logic [8:0]              allocated_descriptor;
+  logic [RAMS-1:0]         candidate_load;
+  logic [RAMS-1:0][ROWS-1:0] candidate_first;
 
   // RAM ports
   logic [RAMS-1:0]         read_enable;
@@ -288,19 +288,6 @@ module tss_desc
     end
   end
 
-  // the allocation is registered before it leaves the free map
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      allocated <= 1'b0;
-    end else begin
-      allocated <= add_allocate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    allocated_descriptor <= add_new_descriptor;
-  end
-
   // a returned descriptor is registered before it is marked free
   logic       returned;
   logic [8:0] returned_descriptor;
@@ -319,19 +306,25 @@ module tss_desc
 
   assign free_return = returned;
 
+  // a candidate leaves the free map when it is found, so the search never meets it again
   always_comb begin
     free_map_next = free_map;
-    if (allocated) begin
-      free_map_next[allocated_descriptor] = 1'b0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      for (int row_index = 0; row_index < ROWS; row_index++) begin
+        if (candidate_load[ram] && candidate_first[ram][row_index]) begin
+          free_map_next[row_index * RAMS + ram] = 1'b0;
+        end
+      end
     end
     if (returned) begin
       free_map_next[returned_descriptor] = 1'b1;
     end
   end
 
+  // descriptors 0 to 3 are the first candidates
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_map <= '1;
+      free_map <= {{(DESCRIPTORS - RAMS){1'b1}}, {RAMS{1'b0}}};
       free_count <= 10'(DESCRIPTORS);
     end else begin
       free_map <= free_map_next;
@@ -340,22 +333,16 @@ module tss_desc
   end
 
   // the next candidate is searched beside the current one, so that the
-  // allocation decision does not feed the 128-row search; a row allocated
-  // in the last cycle is still marked free, so the search skips it too
+  // allocation decision does not feed the 128-row search
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_candidate
     logic [ROWS-1:0] rows_free;
     logic [ROWS-1:0] first;
     logic            found;
     logic [6:0]      row;
-    logic            pending;
-
-    assign pending = allocated && allocated_descriptor[1:0] == 2'(ram);
 
     always_comb begin
       for (int row_index = 0; row_index < ROWS; row_index++) begin
-        rows_free[row_index] = free_map[row_index * RAMS + ram]
-                               && !(candidate_valid[ram] && candidate_row[ram] == 7'(row_index))
-                               && !(pending && allocated_descriptor[8:2] == 7'(row_index));
+        rows_free[row_index] = free_map[row_index * RAMS + ram];
       end
     end
 
@@ -365,6 +352,9 @@ module tss_desc
       .first  (first),
       .index  (row)
     );
+
+    assign candidate_load[ram] = add_payload_here[ram] || !candidate_valid[ram];
+    assign candidate_first[ram] = first;
 
     // parity of the whole descriptor number, from the one-hot row
     logic odd_rows;
@@ -383,7 +373,7 @@ module tss_desc
         candidate_valid[ram] <= 1'b1;
         candidate_row[ram] <= '0;
         candidate_parity[ram] <= ^(2'(ram));
-      end else if (add_payload_here[ram] || !candidate_valid[ram]) begin
+      end else if (candidate_load[ram]) begin
         candidate_valid[ram] <= found;
         candidate_row[ram] <= row;
         candidate_parity[ram] <= odd_rows;
