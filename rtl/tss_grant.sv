@@ -138,24 +138,37 @@ module tss_grant
   assign candidate = port_pending | fresh_valid;
 
   // two ports a cycle at most, taken in turn from the port after the last one sent
+  // the ports ahead of each port in this cycle's order come from the turn register alone,
+  // so a late fresh grant passes only a two-of-three vote on its way to the port register
+  logic [PORTS-1:0][PORTS-1:0] ahead;
+
   always_comb begin
-    logic [PORTS-1:0] rotated;
-    logic [PORTS-1:0] chosen_rotated;
-    rotated = (candidate >> turn) | (candidate << (3'(PORTS) - 3'(turn)));
-    chosen_rotated = '0;
     for (int port = 0; port < PORTS; port++) begin
-      logic [2:0] count;
-      count = '0;
-      for (int lower = 0; lower < port; lower++) begin
-        count = count + 3'(rotated[lower]);
+      for (int other = 0; other < PORTS; other++) begin
+        ahead[port][other] = ((other - int'(turn)) & (PORTS - 1)) < ((port - int'(turn)) & (PORTS - 1));
       end
-      chosen_rotated[port] = rotated[port] && (count < 3'd2);
     end
-    send = (chosen_rotated << turn) | (chosen_rotated >> (3'(PORTS) - 3'(turn)));
-    last_rotated = '0;
+  end
+
+  always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      if (chosen_rotated[port]) begin
-        last_rotated = 2'(port);
+      logic two_ahead;
+      two_ahead = 1'b0;
+      for (int first = 0; first < PORTS; first++) begin
+        for (int second = first + 1; second < PORTS; second++) begin
+          two_ahead = two_ahead || (ahead[port][first] && ahead[port][second] && candidate[first] && candidate[second]);
+        end
+      end
+      send[port] = candidate[port] && !two_ahead;
+    end
+  end
+
+  // the turn moves to the port after the last one sent
+  always_comb begin
+    last_rotated = '0;
+    for (int position = 0; position < PORTS; position++) begin
+      if (send[(int'(turn) + position) & (PORTS - 1)]) begin
+        last_rotated = 2'(position);
       end
     end
   end
