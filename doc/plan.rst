@@ -189,10 +189,37 @@ The head of the queue is retried through the resume flag when its bank answers a
 
 A JOIN that was answered FULL only because rule 6 withheld allocation behind an unanswered older JOIN of its signature, while the way queue was empty, does not park. It is issued again once that older JOIN has been answered, with allocation allowed if the queue is still empty. Without that, one chance signature match would send every later new flow through the way queue. Such answers still count in FULL_SETS.
 
+Work-add path
+~~~~~~~~~~~~~
+
+An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead, and the row leaves the free map when it becomes the candidate, so the search never meets it again. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between.
+
+An added descriptor is in its ready list from the second edge after the word was accepted, or the third when its link takes a second cycle. Two words ahead of it that each take two cycles delay it by three edges more, so added work is in its list six edges after acceptance at the latest, within the 8 cycles of Work-add.
+
+``add_ready`` is registered. It counts as taken every free descriptor that a word in the port registers or the add stage will use, so it falls when the next word would find none. It also falls when both port registers would be full, which lasts one cycle at a time because the add stage takes a word at least every second cycle.
+
 Work selection
 ~~~~~~~~~~~~~~
 
-GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time in the cycles below. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work selection
+   * - 1
+     - context RAM read of the core's word
+   * - 2
+     - choice of the lowest-numbered non-empty group in the mask, held descriptor written back to the context RAM
+   * - 3
+     - the chosen group's head taken from registers as the core's held descriptor, descriptor RAM read
+   * - 4
+     - descriptor word from the RAM, the group's head moved to its link
+   * - 5
+     - the word's fields and parity check, registered, to ``tss_core_state`` and ``tss_grant``
+
+The next selection can start in cycle 3, so its group choice can meet the head move of cycle 4. The held descriptor that it writes back is then taken from the descriptor word.
 
 Context RAM
 ~~~~~~~~~~~
@@ -202,7 +229,7 @@ The context RAM has one word for each of 64 cores, 48 of them used. Each word ho
 Parity
 ~~~~~~
 
-Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
+Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. An error in a descriptor read reaches the counter and STATUS from a register, one cycle after the read. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
 
 Resets and initialization
 -------------------------

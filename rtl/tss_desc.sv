@@ -12,7 +12,7 @@ module tss_desc
   input  logic [31:0]             add_tag,
   output logic                    add_take,
   output logic                    work_added,
-  output logic [9:0]              free_next,
+  output logic                    free_return,
   output logic [9:0]              free_count,
 
   input  logic                    free_valid,
@@ -73,6 +73,9 @@ module tss_desc
   logic [DESCRIPTORS-1:0]  free_map_next;
   logic [RAMS-1:0]         candidate_valid;
   logic [RAMS-1:0][6:0]    candidate_row;
+  logic [RAMS-1:0]         candidate_parity;
+  logic [RAMS-1:0]         candidate_load;
+  logic [RAMS-1:0][ROWS-1:0] candidate_first;
 
   // RAM ports
   logic [RAMS-1:0]         read_enable;
@@ -96,20 +99,37 @@ module tss_desc
   logic [RAMS-1:0]         forward_full;
   logic [RAMS-1:0][63:0]   forward_word;
 
+  // add stage
+  logic                    stage_valid;
+  logic                    stage_second;
+  logic [14:0]             stage_handle;
+  logic [3:0]              stage_group;
+  logic [GROUPS-1:0]       stage_group_onehot;
+  logic [1:0]              stage_type;
+  logic [31:0]             stage_tag;
+  logic                    stage_payload_parity;
+  logic [8:0]              stage_tail;
+  logic [RAMS-1:0]         stage_tail_ram;
+  logic                    stage_linked;
+  logic [8:0]              stage_saved;
+  logic                    stage_saved_parity;
+
   // add path
-  logic                    add_second;
-  logic [8:0]              add_saved;
-  logic [8:0]              add_tail;
-  logic                    add_linked;
+  logic                    add_free;
+  logic [8:0]              lookup_tail;
+  logic                    lookup_linked;
+  logic                    lookup_forward;
   logic [RAMS-1:0]         add_choice;
   logic                    add_choice_found;
-  logic [1:0]              add_choice_ram;
+  logic [RAMS-1:0]         add_payload_ram;
   logic                    add_allocate;
   logic                    add_append;
+  logic [8:0]              add_new_descriptor;
+  logic                    add_new_parity;
   logic [8:0]              add_descriptor;
-  logic                    add_payload_write;
-  logic [1:0]              add_payload_ram;
   logic                    add_link_write;
+  logic [RAMS-1:0]         add_payload_here;
+  logic [RAMS-1:0]         add_link_here;
   logic [GROUPS-1:0]       add_group_hit;
 
   // work selection
@@ -120,9 +140,18 @@ module tss_desc
   logic [GROUPS-1:0]       pick_groups;
   logic [GROUPS-1:0]       pick_group;
   logic                    pick_found;
+  logic [8:0]              pick_head;
+  logic                    pick_moved;
   logic [8:0]              pick_descriptor;
-  logic                    pick_last;
-  logic [8:0]              pick_tail;
+  logic                    chosen_valid;
+  logic                    chosen_found;
+  logic [5:0]              chosen_core;
+  logic [GROUPS-1:0]       chosen_group;
+  logic                    chosen_parity;
+  logic                    chosen_read;
+  logic [8:0]              chosen_descriptor;
+  logic [8:0]              chosen_tail;
+  logic                    chosen_last;
   logic                    fetch_valid;
   logic [5:0]              fetch_core;
   logic [GROUPS-1:0]       fetch_group;
@@ -140,57 +169,122 @@ module tss_desc
   // injection
   logic                    payload_armed;
   logic                    payload_spent;
+  logic                    payload_used;
   logic                    link_armed;
   logic                    link_spent;
+  logic                    link_used;
   logic [RAMS-1:0]         link_inject_ram;
 
-  // a descriptor away from the tail's RAM lets payload and link go in one cycle
-  assign add_tail = list_tail[add_group];
-  assign add_linked = list_valid[add_group];
+  // tail lookup for the head word, one cycle ahead of its add
+  // an add to the same group in this cycle is not in the list yet, so its descriptor is forwarded
+  assign lookup_forward = add_append && stage_group == add_group;
+  assign lookup_tail = lookup_forward ? add_descriptor : list_tail[add_group];
+  assign lookup_linked = lookup_forward || list_valid[add_group];
 
-  always_comb begin
-    add_choice = '0;
-    for (int ram = RAMS - 1; ram >= 0; ram--) begin
-      if (candidate_valid[ram] && (!add_linked || add_tail[1:0] != 2'(ram))) begin
-        add_choice = '0;
-        add_choice[ram] = 1'b1;
+  assign add_free = !stage_valid || add_append;
+  assign add_take = add_valid && add_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_valid <= add_take || (stage_valid && !add_append);
+      stage_second <= add_allocate && !add_choice_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_take) begin
+      stage_handle <= add_handle;
+      stage_group <= add_group;
+      stage_group_onehot <= GROUPS'(1) << add_group;
+      stage_type <= add_type;
+      stage_tag <= add_tag;
+      stage_payload_parity <= ^{add_handle, add_group, add_type, add_tag};
+      stage_tail <= lookup_tail;
+      stage_tail_ram <= RAMS'(1) << lookup_tail[1:0];
+      stage_linked <= lookup_linked;
+    end
+  end
+
+  // a descriptor away from the tail's RAM lets payload and link go in one cycle
+  // the choice for each possible tail RAM comes from the candidates alone, so that the
+  // link data for a RAM does not wait for the stage's tail
+  logic [RAMS-1:0]            first_choice;
+  logic                       first_found;
+  logic [RAMS-1:0][RAMS-1:0]  away_choice;
+  logic [RAMS-1:0]            away_found;
+  logic [RAMS-1:0][8:0]       away_descriptor;
+  logic [RAMS-1:0]            away_parity;
+
+  tss_find_first #(.WIDTH(RAMS)) u_first_choice (
+    .request(candidate_valid),
+    .found  (first_found),
+    .first  (first_choice),
+    .index  ()
+  );
+
+  for (genvar tail_ram = 0; tail_ram < RAMS; tail_ram++) begin : g_away
+    tss_find_first #(.WIDTH(RAMS)) u_away (
+      .request(candidate_valid & ~(RAMS'(1) << tail_ram)),
+      .found  (away_found[tail_ram]),
+      .first  (away_choice[tail_ram]),
+      .index  ()
+    );
+
+    always_comb begin
+      away_descriptor[tail_ram] = '0;
+      away_parity[tail_ram] = 1'b0;
+      for (int ram = 0; ram < RAMS; ram++) begin
+        away_descriptor[tail_ram] = away_descriptor[tail_ram] | ({9{away_choice[tail_ram][ram]}} & {candidate_row[ram], 2'(ram)});
+        away_parity[tail_ram] = away_parity[tail_ram] | (away_choice[tail_ram][ram] && candidate_parity[ram]);
       end
     end
   end
 
-  assign add_choice_found = |add_choice;
-
   always_comb begin
-    add_choice_ram = 2'd0;
-    for (int ram = 0; ram < RAMS; ram++) begin
-      if (add_choice[ram]) begin
-        add_choice_ram = 2'(ram);
+    add_choice = first_choice;
+    add_choice_found = first_found;
+    if (stage_linked) begin
+      add_choice = '0;
+      add_choice_found = 1'b0;
+      for (int ram = 0; ram < RAMS; ram++) begin
+        add_choice = add_choice | ({RAMS{stage_tail_ram[ram]}} & away_choice[ram]);
+        add_choice_found = add_choice_found | (stage_tail_ram[ram] && away_found[ram]);
       end
     end
   end
 
   // with one RAM for payload and link, the link is written in the next cycle
-  assign add_allocate = add_valid && !add_second;
-  assign add_payload_write = add_allocate;
-  assign add_payload_ram = add_choice_found ? add_choice_ram : add_tail[1:0];
-  assign add_descriptor = add_second ? add_saved
-                          : {candidate_row[add_payload_ram], add_payload_ram};
-  assign add_append = add_second || (add_allocate && add_choice_found);
-  assign add_link_write = add_append && add_linked;
-  assign add_take = add_append;
+  assign add_allocate = stage_valid && !stage_second;
+  assign add_payload_ram = add_choice_found ? add_choice : stage_tail_ram;
+
+  always_comb begin
+    add_new_descriptor = '0;
+    add_new_parity = 1'b0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      add_new_descriptor = add_new_descriptor | ({9{add_payload_ram[ram]}} & {candidate_row[ram], 2'(ram)});
+      add_new_parity = add_new_parity | (add_payload_ram[ram] && candidate_parity[ram]);
+    end
+  end
+
+  assign add_descriptor = stage_second ? stage_saved : add_new_descriptor;
+  assign add_append = stage_second || (add_allocate && add_choice_found);
+  assign add_link_write = |add_link_here;
   assign work_added = add_append;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      add_second <= 1'b0;
-    end else begin
-      add_second <= add_allocate && !add_choice_found;
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      add_payload_here[ram] = add_allocate && add_payload_ram[ram];
+      add_link_here[ram] = stage_valid && stage_linked && stage_tail_ram[ram] && (stage_second || away_found[ram]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (add_allocate) begin
-      add_saved <= add_descriptor;
+      stage_saved <= add_new_descriptor;
+      stage_saved_parity <= add_new_parity;
     end
   end
 
@@ -210,25 +304,31 @@ module tss_desc
     returned_descriptor <= free_descriptor;
   end
 
+  assign free_return = returned;
+
+  // a candidate leaves the free map when it is found, so the search never meets it again
   always_comb begin
     free_map_next = free_map;
-    if (add_allocate) begin
-      free_map_next[add_descriptor] = 1'b0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      for (int row_index = 0; row_index < ROWS; row_index++) begin
+        if (candidate_load[ram] && candidate_first[ram][row_index]) begin
+          free_map_next[row_index * RAMS + ram] = 1'b0;
+        end
+      end
     end
     if (returned) begin
       free_map_next[returned_descriptor] = 1'b1;
     end
   end
 
-  assign free_next = free_count - 10'(add_allocate) + 10'(returned);
-
+  // descriptors 0 to 3 are the first candidates
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_map <= '1;
+      free_map <= {{(DESCRIPTORS - RAMS){1'b1}}, {RAMS{1'b0}}};
       free_count <= 10'(DESCRIPTORS);
     end else begin
       free_map <= free_map_next;
-      free_count <= free_next;
+      free_count <= free_count - 10'(add_allocate) + 10'(returned);
     end
   end
 
@@ -236,48 +336,62 @@ module tss_desc
   // allocation decision does not feed the 128-row search
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_candidate
     logic [ROWS-1:0] rows_free;
+    logic [ROWS-1:0] first;
     logic            found;
     logic [6:0]      row;
-    logic            taken;
 
     always_comb begin
       for (int row_index = 0; row_index < ROWS; row_index++) begin
-        rows_free[row_index] = free_map[row_index * RAMS + ram]
-                               && !(candidate_valid[ram] && candidate_row[ram] == 7'(row_index));
+        rows_free[row_index] = free_map[row_index * RAMS + ram];
       end
     end
 
     tss_find_first #(.WIDTH(ROWS)) u_first (
       .request(rows_free),
       .found  (found),
-      .first  (),
+      .first  (first),
       .index  (row)
     );
 
-    assign taken = add_allocate && add_payload_ram == 2'(ram);
+    assign candidate_load[ram] = add_payload_here[ram] || !candidate_valid[ram];
+    assign candidate_first[ram] = first;
+
+    // parity of the whole descriptor number, from the one-hot row
+    logic odd_rows;
+
+    always_comb begin
+      odd_rows = 1'b0;
+      for (int row_index = 0; row_index < ROWS; row_index++) begin
+        if (^(9'(row_index * RAMS + ram))) begin
+          odd_rows = odd_rows | first[row_index];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         candidate_valid[ram] <= 1'b1;
         candidate_row[ram] <= '0;
-      end else if (taken || !candidate_valid[ram]) begin
+        candidate_parity[ram] <= ^(2'(ram));
+      end else if (candidate_load[ram]) begin
         candidate_valid[ram] <= found;
         candidate_row[ram] <= row;
+        candidate_parity[ram] <= odd_rows;
       end
     end
   end
 
   // ready-list heads and tails
-  assign add_group_hit = add_append ? (GROUPS'(1) << add_group) : '0;
+  assign add_group_hit = add_append ? stage_group_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       list_valid <= '0;
     end else begin
       for (int list = 0; list < GROUPS; list++) begin
-        if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+        if (add_group_hit[list] && (!list_valid[list] || (chosen_valid && chosen_group[list] && chosen_last))) begin
           list_valid[list] <= 1'b1;
-        end else if (pick_valid && pick_group[list] && pick_last) begin
+        end else if (chosen_valid && chosen_group[list] && chosen_last) begin
           list_valid[list] <= 1'b0;
         end
       end
@@ -289,7 +403,7 @@ module tss_desc
       if (add_group_hit[list]) begin
         list_tail[list] <= add_descriptor;
       end
-      if (add_group_hit[list] && (!list_valid[list] || (pick_valid && pick_group[list] && pick_last))) begin
+      if (add_group_hit[list] && (!list_valid[list] || (chosen_valid && chosen_group[list] && chosen_last))) begin
         list_head[list] <= add_descriptor;
       end else if (fetch_valid && fetch_group[list] && !fetch_last) begin
         list_head[list] <= fetch_word[9:1];
@@ -331,10 +445,8 @@ module tss_desc
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
-      fetch_valid <= 1'b0;
     end else begin
       pick_valid <= context_grant;
-      fetch_valid <= pick_valid && pick_found;
     end
   end
 
@@ -342,14 +454,9 @@ module tss_desc
     if (context_grant) begin
       pick_core <= queue_core;
     end
-    if (pick_valid) begin
-      fetch_core <= pick_core;
-      fetch_group <= pick_group;
-      fetch_ram <= pick_descriptor[1:0];
-      fetch_last <= pick_last;
-    end
   end
 
+  // group choice, in the cycle of the context read
   assign pick_groups = context_mask & list_valid;
 
   tss_find_first #(.WIDTH(GROUPS)) u_pick_group (
@@ -359,45 +466,101 @@ module tss_desc
     .index  ()
   );
 
+  // the held descriptor for the context word
+  // a head that the previous selection moves at this edge is taken from its RAM word
   always_comb begin
-    pick_descriptor = '0;
+    pick_head = '0;
     for (int list = 0; list < GROUPS; list++) begin
-      pick_descriptor = pick_descriptor | ({9{pick_group[list]}} & list_head[list]);
+      pick_head = pick_head | ({9{pick_group[list]}} & list_head[list]);
     end
   end
 
-  always_comb begin
-    pick_tail = '0;
-    for (int list = 0; list < GROUPS; list++) begin
-      pick_tail = pick_tail | ({9{pick_group[list]}} & list_tail[list]);
-    end
-  end
-
-  assign pick_last = (pick_descriptor == pick_tail);
+  assign pick_moved = fetch_valid && !fetch_last && |(pick_group & fetch_group);
+  assign pick_descriptor = pick_moved ? fetch_word[9:1] : pick_head;
 
   assign context_held_valid = pick_found;
   assign context_held_descriptor = pick_descriptor;
 
-  assign take_valid = pick_valid;
-  assign take_core = pick_core;
-  assign take_found = pick_found;
-  assign take_descriptor = pick_descriptor;
-  assign take_parity = context_parity;
+  // the chosen group's head is read from registers in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      chosen_found <= pick_found;
+      chosen_core <= pick_core;
+      chosen_group <= pick_group;
+      chosen_parity <= context_parity;
+    end
+  end
+
+  always_comb begin
+    chosen_descriptor = '0;
+    chosen_tail = '0;
+    for (int list = 0; list < GROUPS; list++) begin
+      chosen_descriptor = chosen_descriptor | ({9{chosen_group[list]}} & list_head[list]);
+      chosen_tail = chosen_tail | ({9{chosen_group[list]}} & list_tail[list]);
+    end
+  end
+
+  assign chosen_read = chosen_valid && chosen_found;
+  assign chosen_last = (chosen_descriptor == chosen_tail);
+
+  assign take_valid = chosen_valid;
+  assign take_core = chosen_core;
+  assign take_found = chosen_found;
+  assign take_descriptor = chosen_descriptor;
+  assign take_parity = chosen_parity;
+
+  // descriptor fetch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= chosen_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen_read) begin
+      fetch_core <= chosen_core;
+      fetch_group <= chosen_group;
+      fetch_ram <= chosen_descriptor[1:0];
+      fetch_last <= chosen_last;
+    end
+  end
 
   assign fetch_word = read_word[fetch_ram];
   assign fetch_payload_error = ^fetch_word[63:10];
   assign fetch_link_error = ^fetch_word[9:0];
 
-  assign work_valid = fetch_valid;
-  assign work_core = fetch_core;
-  assign work_type = fetch_word[44:43];
-  assign work_tag = fetch_word[42:11];
-  assign work_handle = fetch_word[63:49];
-  assign work_group = fetch_word[48:45];
-  assign work_parity = fetch_payload_error || (!fetch_last && fetch_link_error);
+  // the fetched word is registered before it reaches the cores and the grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      work_valid <= 1'b0;
+    end else begin
+      work_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      work_core <= fetch_core;
+      work_type <= fetch_word[44:43];
+      work_tag <= fetch_word[42:11];
+      work_handle <= fetch_word[63:49];
+      work_group <= fetch_word[48:45];
+      work_parity <= fetch_payload_error || (!fetch_last && fetch_link_error);
+    end
+  end
 
   // promotion link reads take a RAM that the work selection leaves free
-  assign chase_grant = chase_request && !(pick_valid && pick_found && pick_descriptor[1:0] == chase_descriptor[1:0]);
+  assign chase_grant = chase_request && !(chosen_read && chosen_descriptor[1:0] == chase_descriptor[1:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -417,23 +580,34 @@ module tss_desc
   assign chase_link = chase_word[9:1];
   assign chase_parity = ^chase_word[9:0];
 
-  assign parity_errors = 2'(fetch_valid && work_parity) + 2'(chase_valid && chase_parity);
+  // parity errors are counted from registers
+  logic chase_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_error <= 1'b0;
+    end else begin
+      chase_error <= chase_valid && chase_parity;
+    end
+  end
+
+  assign parity_errors = 2'(work_valid && work_parity) + 2'(chase_error);
 
   // a flow-list link write uses a write port that the work add leaves free
   assign link_grant = link_request
-                      && !(add_payload_write && add_payload_ram == link_address[1:0])
-                      && !(add_link_write && add_tail[1:0] == link_address[1:0]);
+                      && !add_payload_here[link_address[1:0]]
+                      && !add_link_here[link_address[1:0]];
 
   // injection, one error each until the ring clears the request
   assign payload_armed = inject_payload && !payload_spent;
   assign link_armed = inject_link && !link_spent;
-  assign payload_injected = add_payload_write && payload_armed;
+  assign payload_used = add_allocate && payload_armed;
 
   always_comb begin
     link_inject_ram = '0;
     if (link_armed) begin
       if (add_link_write) begin
-        link_inject_ram[add_tail[1:0]] = 1'b1;
+        link_inject_ram = stage_tail_ram;
       end else begin
         if (link_grant) begin
           link_inject_ram[link_address[1:0]] = 1'b1;
@@ -442,23 +616,34 @@ module tss_desc
     end
   end
 
-  assign link_injected = |link_inject_ram;
+  assign link_used = |link_inject_ram;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       payload_spent <= 1'b0;
       link_spent <= 1'b0;
     end else begin
-      if (payload_injected) begin
+      if (payload_used) begin
         payload_spent <= 1'b1;
       end else if (!inject_payload) begin
         payload_spent <= 1'b0;
       end
-      if (link_injected) begin
+      if (link_used) begin
         link_spent <= 1'b1;
       end else if (!inject_link) begin
         link_spent <= 1'b0;
       end
+    end
+  end
+
+  // the ring clears its request a cycle later, while the spent flags hold off a second error
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_injected <= 1'b0;
+      link_injected <= 1'b0;
+    end else begin
+      payload_injected <= payload_used;
+      link_injected <= link_used;
     end
   end
 
@@ -468,8 +653,7 @@ module tss_desc
       logic [63:0] payload;
       logic [9:0]  link_word;
 
-      payload = {add_handle, add_group, add_type, add_tag, 1'b0, 10'd0};
-      payload[10] = ^payload[63:11] ^ payload_armed;
+      payload = {stage_handle, stage_group, stage_type, stage_tag, stage_payload_parity ^ payload_armed, 10'd0};
       link_word = {link_data, ^link_data ^ link_inject_ram[ram]};
 
       write_request[ram] = 1'b0;
@@ -477,24 +661,28 @@ module tss_desc
       write_word[ram] = {54'd0, link_word};
       write_full[ram] = 1'b0;
 
-      if (add_payload_write && add_payload_ram == 2'(ram)) begin
+      if (add_payload_here[ram]) begin
         write_request[ram] = 1'b1;
-        write_row[ram] = add_descriptor[8:2];
+        write_row[ram] = candidate_row[ram];
         write_word[ram] = payload;
         write_full[ram] = 1'b1;
-      end else if (add_link_write && add_tail[1:0] == 2'(ram)) begin
+      end else if (add_link_here[ram]) begin
         write_request[ram] = 1'b1;
-        write_row[ram] = add_tail[8:2];
-        write_word[ram] = {54'd0, add_descriptor, ^add_descriptor ^ link_inject_ram[ram]};
+        write_row[ram] = stage_tail[8:2];
+        if (stage_second) begin
+          write_word[ram] = {54'd0, stage_saved, stage_saved_parity ^ link_inject_ram[ram]};
+        end else begin
+          write_word[ram] = {54'd0, away_descriptor[ram], away_parity[ram] ^ link_inject_ram[ram]};
+        end
       end else if (link_grant && link_address[1:0] == 2'(ram)) begin
         write_request[ram] = 1'b1;
       end
 
       read_enable[ram] = 1'b0;
       read_address[ram] = chase_descriptor[8:2];
-      if (pick_valid && pick_found && pick_descriptor[1:0] == 2'(ram)) begin
+      if (chosen_read && chosen_descriptor[1:0] == 2'(ram)) begin
         read_enable[ram] = 1'b1;
-        read_address[ram] = pick_descriptor[8:2];
+        read_address[ram] = chosen_descriptor[8:2];
       end else if (chase_request && chase_descriptor[1:0] == 2'(ram)) begin
         read_enable[ram] = 1'b1;
       end
