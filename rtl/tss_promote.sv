@@ -45,10 +45,12 @@ module tss_promote
     end
   end
 
+  // the link read is known to be done from read_valid, a cycle after the grant,
+  // which keeps the work selection's RAM arbitration off match_valid
   assign lookup_take = lookup_valid && !match_valid && !read_valid;
-  assign chase_request = match_valid && !last;
+  assign chase_request = match_valid && !last && !read_valid;
   assign chase_descriptor = head;
-  assign match_done = match_valid && (last || chase_grant);
+  assign match_done = match_valid && (last || read_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,7 +62,7 @@ module tss_promote
       end else if (match_done) begin
         match_valid <= 1'b0;
       end
-      read_valid <= match_valid && !last && chase_grant;
+      read_valid <= chase_grant;
     end
   end
 
