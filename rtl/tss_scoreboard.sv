@@ -147,6 +147,8 @@ module tss_scoreboard
   logic [DEPTH-1:0]             join_unissued;
   logic [DEPTH-1:0]             join_inflight;
   logic [DEPTH-1:0]             join_active;
+  logic [DEPTH-1:0]             leave_ready;
+  logic [DEPTH-1:0]             leave_promote;
   logic [DEPTH-1:0]             done;
   logic [DEPTH-1:0][15:0]       old_signature;
   logic [DEPTH-1:0][15:0]       new_signature;
@@ -180,8 +182,16 @@ module tss_scoreboard
   logic [DEPTH-1:0]             issue_leave;
   logic [DEPTH-1:0]             issue_join;
   logic [BANKS-1:0]             launch;
-  logic [BANKS-1:0][1:0]        launch_op;
   logic [BANKS-1:0]             launch_inject;
+
+  // launch register: the winners, and each entry's operation as it was offered
+  logic [BANKS-1:0][DEPTH-1:0]  launch_pick;
+  logic [DEPTH-1:0][1:0]        sent_op;
+  logic [DEPTH-1:0]             sent_old;
+  logic [DEPTH-1:0]             sent_flag;
+  logic [DEPTH-1:0]             sent_shared;
+  logic [DEPTH-1:0]             issued_leave;
+  logic [DEPTH-1:0]             issued_join;
 
   // answers, aligned with the bank output by the fixed bank latency
   logic [BANKS-1:0][2:0]        shadow_valid;
@@ -212,15 +222,18 @@ module tss_scoreboard
   localparam logic [1:0] INJECT_FLIGHT = 2'd1;
   localparam logic [1:0] INJECT_USED = 2'd2;
 
-  // derived status
+  // derived status, with an operation launched in the last cycle counted as issued,
+  // since the state registers take it a cycle late
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       logic abandoned;
       abandoned = (leave_state[e] == L_NOT_HOLDER);
+      leave_ready[e] = (leave_state[e] == L_READY) && !issued_leave[e];
+      leave_promote[e] = (leave_state[e] == L_PROMOTE) && !issued_leave[e];
       leave_open[e] = valid[e] && (leave_state[e] != L_FINISHED) && !abandoned;
       join_open[e] = valid[e] && (join_state[e] != J_IDLE) && !abandoned;
-      join_unissued[e] = valid[e] && (join_state[e] == J_PENDING) && !abandoned;
-      join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED)
+      join_unissued[e] = valid[e] && (join_state[e] == J_PENDING) && !issued_join[e] && !abandoned;
+      join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED) || issued_join[e]
                                       || (join_state[e] == J_IDLE && join_need[e] && join_result[e] == JOIN_FULL));
       join_active[e] = join_unissued[e] || join_inflight[e];
       old_signature[e] = {old_bank[e], old_set[e], old_tag[e][31:25]};
@@ -368,11 +381,10 @@ module tss_scoreboard
       end
     end
 
-    assign leave_candidate[n] = valid[n] && ((leave_state[n] == L_READY && !blocked_full[n])
-                                             || leave_state[n] == L_PROMOTE);
+    assign leave_candidate[n] = valid[n] && ((leave_ready[n] && !blocked_full[n]) || leave_promote[n]);
     assign join_ready[n] = join_unissued[n] && !blocked_full[n] && !blocked_join[n]
                            && !(join_again[n] && flag_block[n])
-                           && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
+                           && (after_leave[n] ? (leave_state[n] == L_FINISHED) : !leave_ready[n]);
 
     // out of an ordered flow, a JOIN goes behind a busy way queue as if answered FULL,
     // so that it cannot pass a core that left the flow before it
@@ -396,7 +408,7 @@ module tss_scoreboard
         candidate_tag[e] = new_tag[e];
         candidate_atomic[e] = new_atomic[e];
       end
-      if (leave_state[e] == L_PROMOTE) begin
+      if (leave_promote[e]) begin
         candidate_op[e] = BANK_PROMOTE;
         candidate_core[e] = promote_holder[e];
         candidate_descriptor[e] = head[e];
@@ -466,63 +478,64 @@ module tss_scoreboard
     logic taken;
     taken = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      launch_op[bank] = BANK_JOIN;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (win[bank][e]) begin
-          launch_op[bank] = launch_op[bank] | candidate_op[e];
-        end
-      end
       launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && launch[bank];
       taken = taken || launch_inject[bank];
     end
   end
 
   // launch registers toward the banks
+  // The register holds the winners and a copy of every entry's offer, and the fields
+  // are selected after it, which keeps the 20-way select off the issue path.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_valid <= '0;
+      launch_pick <= '0;
+      issued_leave <= '0;
+      issued_join <= '0;
     end else begin
       bank_valid <= launch;
+      launch_pick <= win;
+      issued_leave <= issue_leave;
+      issued_join <= issue_join;
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      sent_op[e] <= candidate_op[e];
+      sent_old[e] <= candidate_leave[e];
+      sent_flag[e] <= candidate_flag[e];
+      sent_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [5:0]  id;
-      logic [6:0]  set;
-      logic [31:0] tag;
-      logic        atomic;
-      logic [5:0]  holder;
-      logic [8:0]  descriptor_bits;
-      logic        flag;
-      id = '0;
-      set = '0;
-      tag = '0;
-      atomic = 1'b0;
-      holder = '0;
-      descriptor_bits = '0;
-      flag = 1'b0;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (win[bank][e]) begin
-          id = id | 6'(e);
-          set = set | candidate_set[e];
-          tag = tag | candidate_tag[e];
-          atomic = atomic | candidate_atomic[e];
-          holder = holder | candidate_core[e];
-          descriptor_bits = descriptor_bits | candidate_descriptor[e];
-          flag = flag | candidate_flag[e];
-        end
-      end
       if (launch[bank]) begin
-        bank_op[bank] <= launch_op[bank];
-        bank_id[bank] <= id;
-        bank_set[bank] <= set;
-        bank_tag[bank] <= tag;
-        bank_type[bank] <= atomic;
-        bank_core[bank] <= holder;
-        bank_descriptor[bank] <= descriptor_bits;
-        bank_flag[bank] <= flag;
         bank_inject[bank] <= launch_inject[bank];
+      end
+    end
+  end
+
+  // operation fields of the launched entries
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_op[bank] = BANK_JOIN;
+      bank_id[bank] = '0;
+      bank_set[bank] = '0;
+      bank_tag[bank] = '0;
+      bank_type[bank] = 1'b0;
+      bank_core[bank] = '0;
+      bank_descriptor[bank] = '0;
+      bank_flag[bank] = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (launch_pick[bank][e]) begin
+          bank_op[bank] = bank_op[bank] | sent_op[e];
+          bank_id[bank] = bank_id[bank] | 6'(e);
+          bank_set[bank] = bank_set[bank] | (sent_old[e] ? old_set[e] : new_set[e]);
+          bank_tag[bank] = bank_tag[bank] | (sent_old[e] ? old_tag[e] : new_tag[e]);
+          bank_type[bank] = bank_type[bank] | (sent_old[e] ? old_atomic[e] : new_atomic[e]);
+          bank_core[bank] = bank_core[bank] | ((sent_op[e] == BANK_PROMOTE) ? promote_holder[e] : core[e]);
+          bank_descriptor[bank] = bank_descriptor[bank] | ((sent_op[e] == BANK_PROMOTE) ? head[e] : descriptor[e]);
+          bank_flag[bank] = bank_flag[bank] | sent_flag[e];
+        end
       end
     end
   end
@@ -877,7 +890,7 @@ module tss_scoreboard
         join_again[e] <= 1'b0;
         parity[e] <= entry_parity[e % LANES];
       end else begin
-        if (issue_leave[e]) begin
+        if (issued_leave[e]) begin
           leave_next = (leave_state[e] == L_PROMOTE) ? L_PROMOTE_ISSUED : L_ISSUED;
         end else if (leave_answered) begin
           if (leave_was_promote) begin
@@ -898,9 +911,9 @@ module tss_scoreboard
         // a JOIN kept from allocating only by an older JOIN on its signature issues
         // again instead of parking, so that two new flows with one signature do not
         // start the way queue
-        if (issue_join[e]) begin
+        if (issued_join[e]) begin
           join_next = J_ISSUED;
-          join_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
+          join_shared[e] <= sent_shared[e];
         end else if (join_answered && join_shared[e] && join_status[1:0] == JOIN_FULL) begin
           join_next = J_PENDING;
           join_again[e] <= 1'b1;
@@ -968,7 +981,7 @@ module tss_scoreboard
     bank_conflicts = (losers > 8'd7) ? 3'd7 : losers[2:0];
     promotes = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      promotes = promotes + 3'(launch[bank] && launch_op[bank] == BANK_PROMOTE);
+      promotes = promotes + 3'(bank_valid[bank] && bank_op[bank] == BANK_PROMOTE);
     end
   end
 
