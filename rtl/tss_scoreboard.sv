@@ -212,7 +212,6 @@ module tss_scoreboard
   logic [DEPTH-1:0]             retire;
   logic [LANES-1:0]             finish_force;
   logic [1:0]                   full_turn;
-  logic [DEPTH-1:0]             full_park;
   logic [LANES-1:0]             lane_enqueue;
   logic [LANES-1:0][1:0]        lane_bank;
 
@@ -660,20 +659,12 @@ module tss_scoreboard
     end
   end
 
-  // a join answered FULL parks only in its lane's turn, so that the way queue
-  // takes one core a cycle
+  // lane whose FULL answers may park
   always_ff @(posedge clk) begin
     if (rst) begin
       full_turn <= '0;
     end else begin
       full_turn <= full_turn + 2'd1;
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      full_park[e] = join_need[e] && join_result[e] == JOIN_FULL && !force_allocate[e]
-                     && leave_state[e] != L_NOT_HOLDER;
     end
   end
 
@@ -685,10 +676,7 @@ module tss_scoreboard
 
     always_comb begin
       for (int slot = 0; slot < LANE_SIZE; slot++) begin
-        lane_done[slot] = (slot * LANES + lane < DEPTH)
-                          ? done[(slot * LANES + lane) % DEPTH]
-                            && !(full_park[(slot * LANES + lane) % DEPTH] && full_turn != 2'(lane))
-                          : 1'b0;
+        lane_done[slot] = (slot * LANES + lane < DEPTH) ? done[(slot * LANES + lane) % DEPTH] : 1'b0;
       end
     end
 
@@ -853,6 +841,8 @@ module tss_scoreboard
       logic        link_done;
       logic [2:0]  leave_next;
       logic [1:0]  join_next;
+      logic [1:0]  result_next;
+      logic        park_full;
 
       leave_answered = 1'b0;
       join_answered = 1'b0;
@@ -883,10 +873,11 @@ module tss_scoreboard
 
       leave_next = leave_state[e];
       join_next = join_state[e];
+      result_next = join_result[e];
       if (allocate[e]) begin
         leave_next = entry_leave[e % LANES] ? L_READY : L_FINISHED;
         join_next = entry_join[e % LANES] ? J_PENDING : J_IDLE;
-        join_result[e] <= JOIN_HOLDER;
+        result_next = JOIN_HOLDER;
         join_again[e] <= 1'b0;
         parity[e] <= entry_parity[e % LANES];
       end else begin
@@ -918,7 +909,7 @@ module tss_scoreboard
           join_next = J_PENDING;
           join_again[e] <= 1'b1;
         end else if (join_answered) begin
-          join_result[e] <= join_status[1:0];
+          result_next = join_status[1:0];
           if ((join_status[1:0] == JOIN_MEMBER || join_status[1:0] == JOIN_WAIT) && join_flag) begin
             join_next = J_LINK;
           end else begin
@@ -928,7 +919,7 @@ module tss_scoreboard
           join_next = J_IDLE;
         end else if (join_queue[e]) begin
           join_next = J_IDLE;
-          join_result[e] <= JOIN_FULL;
+          result_next = JOIN_FULL;
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
@@ -938,11 +929,16 @@ module tss_scoreboard
       end
       leave_state[e] <= leave_next;
       join_state[e] <= join_next;
+      join_result[e] <= result_next;
 
       // completion is decided here, a cycle ahead of the lane that retires the entry
+      // A join answered FULL parks only in its lane's turn, so that the way queue
+      // takes one core a cycle.
+      park_full = join_need[e] && result_next == JOIN_FULL && !force_allocate[e] && leave_next != L_NOT_HOLDER;
       done[e] <= !rst && (allocate[e] || (valid[e] && !retire[e]))
                  && (leave_next == L_FINISHED || leave_next == L_NOT_HOLDER)
-                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING));
+                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING))
+                 && !(park_full && full_turn + 2'd1 != 2'(e % LANES));
 
       if (leave_answered && !leave_was_promote && leave_status[1:0] == LEAVE_PROMOTE) begin
         head[e] <= leave_descriptor;
