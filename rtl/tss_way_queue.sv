@@ -22,6 +22,8 @@ module tss_way_queue
   logic                  kick;
   logic                  head_freed;
   logic                  start;
+  logic                  done_seen;
+  logic                  failed_seen;
 
   // the core is queued a cycle after it parks, and counts as queued meanwhile
   logic       push;
@@ -40,13 +42,25 @@ module tss_way_queue
     push_data <= {enqueue_bank, enqueue_core};
   end
 
+  // the retry's outcome is registered before it moves the queue, which keeps the
+  // scoreboard's completion pick off the queue's count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_seen <= 1'b0;
+      failed_seen <= 1'b0;
+    end else begin
+      done_seen <= retry_done;
+      failed_seen <= retry_failed;
+    end
+  end
+
   tss_core_fifo #(.DEPTH(CORES), .WIDTH(8), .WRITERS(1)) u_queue (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .push     (push),
     .push_data(push_data),
-    .pop      (retry_done),
+    .pop      (done_seen),
     .empty    (queue_empty),
     .head_data(head)
   );
@@ -58,7 +72,7 @@ module tss_way_queue
   assign head_freed = !queue_empty && freed[head_bank];
 
   // the head retries when it arrives and after each way freed in its bank
-  assign start = !queue_empty && (!retrying || retry_failed) && (fresh_head || kick || head_freed);
+  assign start = !queue_empty && (!retrying || failed_seen) && (fresh_head || kick || head_freed);
   assign retry_valid = start;
 
   always_ff @(posedge clk) begin
@@ -67,14 +81,14 @@ module tss_way_queue
       fresh_head <= 1'b0;
       kick <= 1'b0;
     end else begin
-      if (retry_done) begin
+      if (done_seen) begin
         retrying <= 1'b0;
         kick <= 1'b0;
       end else if (start) begin
         retrying <= 1'b1;
         kick <= 1'b0;
       end else begin
-        if (retry_failed) begin
+        if (failed_seen) begin
           retrying <= 1'b0;
         end
         if (retrying && head_freed) begin
@@ -82,7 +96,7 @@ module tss_way_queue
         end
       end
 
-      if (retry_done) begin
+      if (done_seen) begin
         fresh_head <= 1'b1;
       end else if (queue_empty && push) begin
         fresh_head <= 1'b1;
