@@ -26,7 +26,7 @@ module tss_admit
   input  logic [CORES-1:0]          parked,
   input  logic [CORES-1:0][1:0]     kind,
 
-  input  logic [3:0]                lane_free,
+  input  logic [(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room,
 
   output logic                      entry_valid,
   output logic [5:0]                entry_core,
@@ -59,6 +59,7 @@ module tss_admit
 
   localparam int LOCAL_CORES = CORES / PORTS;
   localparam int FIRST_CORE = PORT * LOCAL_CORES;
+  localparam int LANE_SIZE = (SB_DEPTH + PORTS - 1) / PORTS;
 
   logic [LOCAL_CORES-1:0] wake_request;
   logic [LOCAL_CORES-1:0] wake_pick;
@@ -84,6 +85,7 @@ module tss_admit
   logic                   leaves;
   logic                   joins;
   logic                   needs_entry;
+  logic                   room_for_new;
   logic                   entry_ok;
   logic [2:0]             action;
   logic                   act;
@@ -190,7 +192,16 @@ module tss_admit
   end
 
   // a new request leaves at least one entry for every resume flag
-  assign entry_ok = fresh ? (lane_free > resume_count) : (lane_free != 4'd0);
+  always_comb begin
+    room_for_new = 1'b0;
+    for (int count = 0; count < LANE_SIZE; count++) begin
+      if (resume_count == 4'(count)) begin
+        room_for_new = lane_room[count];
+      end
+    end
+  end
+
+  assign entry_ok = fresh ? room_for_new : lane_room[0];
   assign act = (wake_found || candidate_valid) && (!needs_entry || entry_ok);
   assign take = fresh && act;
 

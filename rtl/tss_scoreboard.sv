@@ -25,7 +25,7 @@ module tss_scoreboard
   input  logic [PORTS-1:0][15:0]      entry_new_signature,
   input  logic [PORTS-1:0][8:0]       entry_descriptor,
   input  logic [PORTS-1:0]            entry_after_leave,
-  output logic [PORTS-1:0][3:0]       lane_free,
+  output logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room,
 
   output logic [BANKS-1:0]            bank_valid,
   output logic [BANKS-1:0][1:0]       bank_op,
@@ -242,8 +242,10 @@ module tss_scoreboard
 
   // each lane holds every fourth entry and admits one request a cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_alloc
+    localparam int SLOTS = (DEPTH - lane + LANES - 1) / LANES;
     logic [LANE_SIZE-1:0] lane_empty;
     logic [LANE_SIZE-1:0] lane_first;
+    logic [LANE_SIZE-1:0] room;
 
     always_comb begin
       for (int slot = 0; slot < LANE_SIZE; slot++) begin
@@ -258,12 +260,19 @@ module tss_scoreboard
       .index  ()
     );
 
-    always_comb begin
-      lane_free[lane] = '0;
-      for (int slot = 0; slot < LANE_SIZE; slot++) begin
-        lane_free[lane] = lane_free[lane] + 4'(lane_empty[slot]);
+    // free entries as a thermometer, room[k] set while more than k are free, kept
+    // in step with the admission and the completion instead of counted from valid
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room <= LANE_SIZE'((1 << SLOTS) - 1);
+      end else if (entry_valid[lane] && !finish_valid[lane]) begin
+        room <= room >> 1;
+      end else if (finish_valid[lane] && !entry_valid[lane]) begin
+        room <= {room[LANE_SIZE-2:0], 1'b1};
       end
     end
+
+    assign lane_room[lane] = room;
 
     for (genvar slot = 0; slot < LANE_SIZE; slot++) begin : g_slot
       if (slot * LANES + lane < DEPTH) begin : g_entry

@@ -89,7 +89,7 @@ module tss_top
   logic [PORTS-1:0][15:0]        entry_new_signature;
   logic [PORTS-1:0][8:0]         entry_descriptor;
   logic [PORTS-1:0]              entry_after_leave;
-  logic [PORTS-1:0][3:0]         lane_free;
+  logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room;
   logic [PORTS-1:0]              admit_valid;
   logic [PORTS-1:0][5:0]         admit_core;
   logic [PORTS-1:0][2:0]         admit_action;
@@ -314,7 +314,7 @@ module tss_top
       .resume             (resume),
       .parked             (parked),
       .kind               (kind),
-      .lane_free          (lane_free[port]),
+      .lane_room          (lane_room[port]),
       .entry_valid        (entry_valid[port]),
       .entry_core         (entry_core[port]),
       .entry_op           (entry_op[port]),
@@ -428,7 +428,7 @@ module tss_top
     .entry_new_signature(entry_new_signature),
     .entry_descriptor   (entry_descriptor),
     .entry_after_leave  (entry_after_leave),
-    .lane_free          (lane_free),
+    .lane_room          (lane_room),
     .bank_valid         (bank_valid),
     .bank_op            (bank_op),
     .bank_id            (bank_id),
