@@ -11,6 +11,8 @@ module tss_admit
   input  logic [1:0]                candidate_op,
   input  logic [1:0]                candidate_type,
   input  logic [31:0]               candidate_tag,
+  input  logic [1:0]                candidate_bank,
+  input  logic [6:0]                candidate_set,
   input  logic [CORES/PORTS-1:0]    candidate_select,
   output logic                      take,
 
@@ -213,12 +215,31 @@ module tss_admit
     .signature(entry_old_signature)
   );
 
-  tss_hash u_new_hash (
-    .tag      (new_tag),
-    .bank     (entry_new_bank),
-    .set      (entry_new_set),
-    .signature(entry_new_signature)
+  // a new request's flow was hashed ahead of its port register
+  logic [1:0] pending_bank;
+  logic [6:0] pending_set;
+
+  tss_hash u_pending_hash (
+    .tag      (core_pending_tag),
+    .bank     (pending_bank),
+    .set      (pending_set),
+    .signature()
   );
+
+  always_comb begin
+    if (release_work) begin
+      entry_new_bank = '0;
+      entry_new_set = '0;
+    end else if (fresh) begin
+      entry_new_bank = candidate_bank;
+      entry_new_set = candidate_set;
+    end else begin
+      entry_new_bank = pending_bank;
+      entry_new_set = pending_set;
+    end
+  end
+
+  assign entry_new_signature = {entry_new_bank, entry_new_set, new_tag[31:25]};
 
   assign entry_valid = act && needs_entry;
   assign entry_core = wake_found ? admit_core : candidate_core;

@@ -23,6 +23,8 @@ module tss_req_in
   output logic [1:0]                   candidate_op,
   output logic [1:0]                   candidate_type,
   output logic [31:0]                  candidate_tag,
+  output logic [1:0]                   candidate_bank,
+  output logic [6:0]                   candidate_set,
   output logic [CORES/PORTS-1:0]       candidate_select,
   input  logic                         take
 );
@@ -30,27 +32,18 @@ module tss_req_in
   localparam int LOCAL_CORES = CORES / PORTS;
   localparam int FIRST_CORE = PORT * LOCAL_CORES;
 
-  // checks on the port word, before the port register
+  // core decode and reserved bits ahead of the port register, off the admission path
   logic [1:0]  word_op;
   logic [5:0]  word_core;
   logic [1:0]  word_type;
-  logic        word_core_ok;
-  logic        word_malformed;
+  logic        word_reserved;
   logic [LOCAL_CORES-1:0] word_onehot;
 
   assign word_op = req_data[63:62];
   assign word_core = req_data[61:56];
   assign word_type = req_data[33:32];
-  always_comb begin
-    word_core_ok = 1'b0;
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      word_core_ok = word_core_ok || (word_core == 6'(FIRST_CORE + local_core));
-    end
-  end
-  assign word_malformed = (word_op == 2'd0) || !word_core_ok || (|req_data[55:34])
-                          || (word_op == OP_SWITCH && word_type == 2'd3);
+  assign word_reserved = |req_data[55:34];
 
-  // core decode ahead of the port register, off the admission path
   always_comb begin
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       word_onehot[local_core] = (word_core == 6'(FIRST_CORE + local_core));
@@ -59,11 +52,14 @@ module tss_req_in
 
   // port register
   logic        port_valid;
+  logic        port_reserved;
   logic        port_malformed;
   logic [5:0]  port_core;
   logic [1:0]  port_op;
   logic [1:0]  port_type;
   logic [31:0] port_tag;
+  logic [1:0]  port_bank;
+  logic [6:0]  port_set;
   logic [LOCAL_CORES-1:0] port_onehot;
   logic        transfer;
 
@@ -79,7 +75,7 @@ module tss_req_in
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      port_malformed <= word_malformed;
+      port_reserved <= word_reserved;
       port_core <= word_core;
       port_op <= word_op;
       port_type <= word_type;
@@ -87,6 +83,18 @@ module tss_req_in
       port_onehot <= word_onehot;
     end
   end
+
+  // flow hash of the new tag, kept with the request while it waits
+  tss_hash u_hash (
+    .tag      (port_tag),
+    .bank     (port_bank),
+    .set      (port_set),
+    .signature()
+  );
+
+  // a core that the port does not serve decodes to no bit
+  assign port_malformed = (port_op == 2'd0) || !(|port_onehot) || port_reserved
+                          || (port_op == OP_SWITCH && port_type == 2'd3);
 
   // busy check in the first cycle after acceptance
   logic                   port_busy;
@@ -116,6 +124,8 @@ module tss_req_in
   logic [1:0][1:0]  queue_op;
   logic [1:0][1:0]  queue_type;
   logic [1:0][31:0] queue_tag;
+  logic [1:0][1:0]  queue_bank;
+  logic [1:0][6:0]  queue_set;
   logic [1:0][LOCAL_CORES-1:0] queue_onehot;
   logic             queue_any;
   logic             queue_pop;
@@ -133,6 +143,8 @@ module tss_req_in
   assign candidate_op = queue_any ? queue_op[queue_head] : port_op;
   assign candidate_type = queue_any ? queue_type[queue_head] : port_type;
   assign candidate_tag = queue_any ? queue_tag[queue_head] : port_tag;
+  assign candidate_bank = queue_any ? queue_bank[queue_head] : port_bank;
+  assign candidate_set = queue_any ? queue_set[queue_head] : port_set;
   assign candidate_select = queue_any ? queue_onehot[queue_head] : port_onehot;
 
   assign queue_pop = queue_any && take;
@@ -160,6 +172,8 @@ module tss_req_in
       queue_op[queue_tail] <= port_op;
       queue_type[queue_tail] <= port_type;
       queue_tag[queue_tail] <= port_tag;
+      queue_bank[queue_tail] <= port_bank;
+      queue_set[queue_tail] <= port_set;
       queue_onehot[queue_tail] <= port_onehot;
     end
   end
