@@ -192,12 +192,12 @@ A JOIN that was answered FULL only because rule 6 withheld allocation behind an 
 Work selection
 ~~~~~~~~~~~~~~
 
-GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back in the next cycle, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
+GET_WORK from a core without work goes straight to the work selection, which serves one core at a time. It reads the core's group mask from the context RAM and writes the held descriptor back two or three cycles later, takes the head of the lowest-numbered non-empty group in the mask, reads that descriptor and moves the group's head to its link. The core then holds the descriptor, and joins its flow through the scoreboard as a resumed request. Untagged work is granted at once. GET_WORK from a core with work is admitted to the scoreboard as a RELEASE, and goes to the work selection once the release is complete.
 
 Context RAM
 ~~~~~~~~~~~
 
-The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write that changes only the writer's own field and that field's parity and writes the other field as it was read. A group-mask update from the ring writes in the cycle after its read, with no other access between them. The work selection takes the word and the picked descriptor into a write register and writes them in the next cycle that no selection reads, two or three cycles after its read, which keeps the pick off the RAM's write data. Only another selection's read can come in between, and it leaves the word as it is, while a ring access waits until the write is done. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
 
 Parity
 ~~~~~~

@@ -36,9 +36,15 @@ module tss_core_ctx
   logic        second_ring_write;
   logic [5:0]  second_address;
   logic        ring_start;
+  logic        ring_blocked;
   logic        busy_second;
   logic        inject_armed;
   logic        inject_spent;
+  logic        held_pending;
+  logic        held_write;
+  logic [5:0]  held_address;
+  logic [16:0] held_mask_field;
+  logic [9:0]  held_field;
 
   // ring access waiting for the RAM
   logic        ring_pending;
@@ -64,10 +70,12 @@ module tss_core_ctx
     end
   end
 
-
   // second half of a read-modify-write
+  // A ring access also waits for a held-descriptor write, whose mask field it would
+  // otherwise overwrite with the mask read before it.
   assign busy_second = second_select || (second_ring && second_ring_write);
-  assign ring_start = ring_pending && !init_valid && !busy_second;
+  assign ring_blocked = busy_second || held_pending;
+  assign ring_start = ring_pending && !init_valid && !ring_blocked;
   assign select_grant = select_request && !init_valid && !busy_second && !ring_pending;
 
   always_ff @(posedge clk) begin
@@ -94,13 +102,36 @@ module tss_core_ctx
   logic [27:0] read_word;
   logic        mask_error;
   logic        held_error;
-  logic        held_parity;
   logic [15:0] new_mask;
 
   assign mask_error = ^read_word[27:11];
   assign held_error = ^read_word[10:0];
-  assign held_parity = ^{select_held_valid, select_held_descriptor} ^ inject_armed;
   assign new_mask = ring_data;
+
+  // held-descriptor write of the work selection
+  // The selection's word is taken from the read and the pick into a write register
+  // and written in the next cycle that no selection reads, two or three cycles after
+  // its read, which keeps the pick off the RAM's write data. The only access in
+  // between is another selection's read, which leaves this word as it is.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_pending <= 1'b0;
+    end else if (second_select) begin
+      held_pending <= 1'b1;
+    end else if (held_write) begin
+      held_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_select) begin
+      held_address <= second_address;
+      held_mask_field <= read_word[27:11];
+      held_field <= {select_held_valid, select_held_descriptor};
+    end
+  end
+
+  assign held_write = held_pending && !init_valid && !select_grant;
 
   assign select_mask = read_word[27:12];
   assign select_parity = mask_error || held_error;
@@ -108,7 +139,7 @@ module tss_core_ctx
   // held-descriptor injection, cleared once the ring drops the request
 
   assign inject_armed = inject_context && !inject_spent;
-  assign context_injected = second_select && inject_armed;
+  assign context_injected = held_write && inject_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,14 +166,15 @@ module tss_core_ctx
       ram_enable = 1'b1;
       ram_write = 1'b1;
       ram_address = init_address;
-    end else if (second_select) begin
-      ram_enable = 1'b1;
-      ram_write = 1'b1;
-      ram_write_data = {read_word[27:11], select_held_valid, select_held_descriptor, held_parity};
     end else if (second_ring && second_ring_write) begin
       ram_enable = 1'b1;
       ram_write = 1'b1;
       ram_write_data = {new_mask, ^new_mask, read_word[10:0]};
+    end else if (held_write) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_address = held_address;
+      ram_write_data = {held_mask_field, held_field, ^held_field ^ inject_armed};
     end else if (ring_start) begin
       ram_enable = 1'b1;
       ram_address = ring_entry;
