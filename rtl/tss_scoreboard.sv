@@ -135,8 +135,11 @@ module tss_scoreboard
   logic [DEPTH-1:0][8:0]        descriptor;
   logic [DEPTH-1:0]             after_leave;
   logic [DEPTH-1:0]             leave_ordered;
-  logic [DEPTH-1:0][DEPTH-1:0]  depend_join;
-  logic [DEPTH-1:0][DEPTH-1:0]  depend_full;
+
+  // wait_join[n][e] and wait_full[n][e] are set while entry e is an older entry that
+  // entry n must wait for
+  logic [DEPTH-1:0][DEPTH-1:0]  wait_join;
+  logic [DEPTH-1:0][DEPTH-1:0]  wait_full;
 
   // older[f][e] is set when entry f was admitted before entry e
   logic [DEPTH-1:0][DEPTH-1:0]  older;
@@ -281,7 +284,7 @@ module tss_scoreboard
     end
   end
 
-  // hazard rows of the new requests, against older entries and lower lanes
+  // hazard rows of the new requests, against older entries that stay and lower lanes
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -290,15 +293,17 @@ module tss_scoreboard
         logic match_new_new;
         logic match_old_old;
         logic match_old_new;
+        logic staying;
         other = e % LANES;
+        staying = !retire[e];
         match_new_old = (entry_new_signature[lane] == old_signature[e]);
         match_new_new = (entry_new_signature[lane] == new_signature[e]);
         match_old_old = (entry_old_signature[lane] == old_signature[e]);
         match_old_new = (entry_old_signature[lane] == new_signature[e]);
-        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e];
-        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e])
-                            || (entry_leave[lane] && match_old_old && leave_open[e])
-                            || (entry_leave[lane] && match_old_new && join_open[e]);
+        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e] && staying;
+        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e] && staying)
+                            || (entry_leave[lane] && match_old_old && leave_open[e] && staying)
+                            || (entry_leave[lane] && match_old_new && join_open[e] && staying);
         if (other < lane && allocate[e]) begin
           row_join[lane][e] = entry_join[lane] && entry_join[other]
                               && (entry_new_signature[lane] == entry_new_signature[other]);
@@ -323,8 +328,6 @@ module tss_scoreboard
     logic [41:0]      stored_old;
     logic [41:0]      stored_new;
     logic [8:0]       stored_descriptor;
-    logic [DEPTH-1:0] stored_join;
-    logic [DEPTH-1:0] stored_full;
 
     tss_clock_gate u_gate (
       .clk      (clk),
@@ -341,8 +344,6 @@ module tss_scoreboard
       stored_old <= {entry_old_atomic[LANE], entry_old_tag[LANE], entry_old_bank[LANE], entry_old_set[LANE]};
       stored_new <= {entry_new_atomic[LANE], entry_new_tag[LANE], entry_new_bank[LANE], entry_new_set[LANE]};
       stored_descriptor <= entry_descriptor[LANE];
-      stored_join <= row_join[LANE];
-      stored_full <= row_full[LANE];
     end
 
     assign core[e] = stored_core;
@@ -351,8 +352,22 @@ module tss_scoreboard
     assign {old_atomic[e], old_tag[e], old_bank[e], old_set[e]} = stored_old;
     assign {new_atomic[e], new_tag[e], new_bank[e], new_set[e]} = stored_new;
     assign descriptor[e] = stored_descriptor;
-    assign depend_join[e] = stored_join;
-    assign depend_full[e] = stored_full;
+  end
+
+  // hazard rows, written at admission and cleared column by column as entries retire,
+  // so that the readiness below needs neither the valid bits nor the age order
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < DEPTH; n++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (allocate[n]) begin
+          wait_join[n][e] <= row_join[n % LANES][e];
+          wait_full[n][e] <= row_full[n % LANES][e];
+        end else if (retire[e]) begin
+          wait_join[n][e] <= 1'b0;
+          wait_full[n][e] <= 1'b0;
+        end
+      end
+    end
   end
 
   // age order, one bit for each pair of entries
@@ -383,9 +398,9 @@ module tss_scoreboard
       blocked_join[n] = 1'b0;
       flag_block[n] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        blocked_full[n] = blocked_full[n] || (depend_full[n][e] && older[e][n] && valid[e]);
-        blocked_join[n] = blocked_join[n] || (depend_join[n][e] && older[e][n] && join_unissued[e]);
-        flag_block[n] = flag_block[n] || (depend_join[n][e] && older[e][n] && join_inflight[e]);
+        blocked_full[n] = blocked_full[n] || wait_full[n][e];
+        blocked_join[n] = blocked_join[n] || (wait_join[n][e] && join_unissued[e]);
+        flag_block[n] = flag_block[n] || (wait_join[n][e] && join_inflight[e]);
       end
     end
 
@@ -963,15 +978,14 @@ module tss_scoreboard
   end
 
   // every ready operation that loses its bank counts once a cycle
-  logic [BANKS-1:0][DEPTH-1:0] lost;
+  // All but one of a bank's requests lose, which keeps the pick off the count.
+  logic [BANKS-1:0][DEPTH-1:0] offered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lost <= '0;
+      offered <= '0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        lost[bank] <= request[bank] & ~win[bank];
-      end
+      offered <= request;
     end
   end
 
@@ -980,8 +994,9 @@ module tss_scoreboard
     losers = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        losers = losers + 8'(lost[bank][e]);
+        losers = losers + 8'(offered[bank][e]);
       end
+      losers = losers - 8'(bank_valid[bank]);
     end
     bank_conflicts = (losers > 8'd7) ? 3'd7 : losers[2:0];
     promotes = '0;
