@@ -101,25 +101,76 @@ module tss_admit
   end
 
   // the wake-up pick is made a cycle ahead, leaving out the core admitted now
-  logic [LOCAL_CORES-1:0] wake_next;
-  logic                   wake_next_found;
+  // Both picks, with and without that core, are made in round-robin order from one
+  // pointer, and the admission only chooses between them at the end.
+  logic [LOCAL_CORES-1:0] wake_eligible;
+  logic [LOCAL_CORES-1:0] wake_left;
+  logic                   wake_all_upper_found;
+  logic [LOCAL_CORES-1:0] wake_all_upper;
+  logic                   wake_all_found;
+  logic [LOCAL_CORES-1:0] wake_all_any;
+  logic [LOCAL_CORES-1:0] wake_all_next;
+  logic                   wake_left_upper_found;
+  logic [LOCAL_CORES-1:0] wake_left_upper;
+  logic                   wake_left_found;
+  logic [LOCAL_CORES-1:0] wake_left_any;
+  logic [LOCAL_CORES-1:0] wake_left_next;
+  logic [LOCAL_CORES-1:0] wake_beyond;
+  logic                   wake_admitted;
 
-  tss_round_robin #(.WIDTH(LOCAL_CORES)) u_wake (
-    .clk    (clk),
-    .rst    (rst),
-    .request(wake_request & ~(wake_found && act ? wake_pick : '0)),
-    .advance(wake_found && act),
-    .found  (wake_next_found),
-    .grant  (wake_next)
+  assign wake_left = wake_request & ~wake_pick;
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_all_upper (
+    .request(wake_request & wake_eligible),
+    .found  (wake_all_upper_found),
+    .first  (wake_all_upper),
+    .index  ()
   );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_all_any (
+    .request(wake_request),
+    .found  (wake_all_found),
+    .first  (wake_all_any),
+    .index  ()
+  );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_left_upper (
+    .request(wake_left & wake_eligible),
+    .found  (wake_left_upper_found),
+    .first  (wake_left_upper),
+    .index  ()
+  );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_left_any (
+    .request(wake_left),
+    .found  (wake_left_found),
+    .first  (wake_left_any),
+    .index  ()
+  );
+
+  assign wake_all_next = wake_all_upper_found ? wake_all_upper : wake_all_any;
+  assign wake_left_next = wake_left_upper_found ? wake_left_upper : wake_left_any;
+
+  always_comb begin
+    wake_beyond = wake_left_next << 1;
+    for (int step = 1; step < LOCAL_CORES; step = step * 2) begin
+      wake_beyond = wake_beyond | (wake_beyond << step);
+    end
+  end
+
+  assign wake_admitted = wake_found && act;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      wake_eligible <= '1;
       wake_found <= 1'b0;
       wake_pick <= '0;
     end else begin
-      wake_found <= wake_next_found;
-      wake_pick <= wake_next;
+      if (wake_admitted && wake_left_found) begin
+        wake_eligible <= wake_beyond;
+      end
+      wake_found <= wake_admitted ? wake_left_found : wake_all_found;
+      wake_pick <= wake_admitted ? wake_left_next : wake_all_next;
     end
   end
 

@@ -130,6 +130,7 @@ module tss_req_in
   logic             queue_any;
   logic             queue_pop;
   logic             queue_push;
+  logic             queue_load;
   logic             queue_tail;
   logic [1:0]       queue_count;
   logic [1:0]       queue_count_next;
@@ -149,6 +150,10 @@ module tss_req_in
 
   assign queue_pop = queue_any && take;
   assign queue_push = port_acted && !port_select && (queue_any || !take);
+
+  // the word is loaded whether or not admission takes it at once, which keeps
+  // admission off the queue's data enables; only its valid bit waits for take
+  assign queue_load = port_acted && !port_select;
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -167,7 +172,7 @@ module tss_req_in
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (queue_load) begin
       queue_core[queue_tail] <= port_core;
       queue_op[queue_tail] <= port_op;
       queue_type[queue_tail] <= port_type;
