@@ -939,11 +939,15 @@ module tss_scoreboard
           end else begin
             join_next = J_IDLE;
           end
-        end else if (link_done) begin
-          join_next = J_IDLE;
         end else if (join_queue[e]) begin
           join_next = J_IDLE;
           result_next = JOIN_FULL;
+        end
+
+        // a link write can only end J_LINK, so its grant, which comes late from the
+        // descriptor write ports, is applied last
+        if (link_done) begin
+          join_next = J_IDLE;
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
