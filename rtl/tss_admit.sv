@@ -11,8 +11,7 @@ module tss_admit
   input  logic [1:0]                candidate_op,
   input  logic [1:0]                candidate_type,
   input  logic [31:0]               candidate_tag,
-  input  logic [1:0]                candidate_bank,
-  input  logic [6:0]                candidate_set,
+  input  logic [15:0]               candidate_signature,
   input  logic [CORES/PORTS-1:0]    candidate_select,
   output logic                      take,
 
@@ -279,18 +278,16 @@ module tss_admit
 
   always_comb begin
     if (release_work) begin
-      entry_new_bank = '0;
-      entry_new_set = '0;
+      entry_new_signature = '0;
     end else if (fresh) begin
-      entry_new_bank = candidate_bank;
-      entry_new_set = candidate_set;
+      entry_new_signature = candidate_signature;
     end else begin
-      entry_new_bank = pending_bank;
-      entry_new_set = pending_set;
+      entry_new_signature = {pending_bank, pending_set, core_pending_tag[31:25]};
     end
   end
 
-  assign entry_new_signature = {entry_new_bank, entry_new_set, new_tag[31:25]};
+  assign entry_new_bank = entry_new_signature[15:14];
+  assign entry_new_set = entry_new_signature[13:7];
 
   assign entry_valid = act && needs_entry;
   assign entry_core = wake_found ? admit_core : candidate_core;

@@ -23,8 +23,7 @@ module tss_req_in
   output logic [1:0]                   candidate_op,
   output logic [1:0]                   candidate_type,
   output logic [31:0]                  candidate_tag,
-  output logic [1:0]                   candidate_bank,
-  output logic [6:0]                   candidate_set,
+  output logic [15:0]                  candidate_signature,
   output logic [CORES/PORTS-1:0]       candidate_select,
   input  logic                         take
 );
@@ -124,9 +123,13 @@ module tss_req_in
   logic [1:0][1:0]  queue_op;
   logic [1:0][1:0]  queue_type;
   logic [1:0][31:0] queue_tag;
-  logic [1:0][1:0]  queue_bank;
-  logic [1:0][6:0]  queue_set;
   logic [1:0][LOCAL_CORES-1:0] queue_onehot;
+  logic [1:0][LOCAL_CORES-1:0] queue_next_onehot;
+  logic [1:0][15:0] queue_signature;
+  logic [1:0][15:0] queue_next_signature;
+  logic [LOCAL_CORES-1:0] front_onehot;
+  logic [15:0]      front_signature;
+  logic [15:0]      port_signature;
   logic             queue_any;
   logic             queue_pop;
   logic             queue_push;
@@ -144,9 +147,9 @@ module tss_req_in
   assign candidate_op = queue_any ? queue_op[queue_head] : port_op;
   assign candidate_type = queue_any ? queue_type[queue_head] : port_type;
   assign candidate_tag = queue_any ? queue_tag[queue_head] : port_tag;
-  assign candidate_bank = queue_any ? queue_bank[queue_head] : port_bank;
-  assign candidate_set = queue_any ? queue_set[queue_head] : port_set;
-  assign candidate_select = queue_any ? queue_onehot[queue_head] : port_onehot;
+  assign candidate_select = queue_any ? front_onehot : port_onehot;
+  assign candidate_signature = queue_any ? front_signature : port_signature;
+  assign port_signature = {port_bank, port_set, port_tag[31:25]};
 
   assign queue_pop = queue_any && take;
   assign queue_push = port_acted && !port_select && (queue_any || !take);
@@ -171,15 +174,32 @@ module tss_req_in
     end
   end
 
+  // the head's core and flow signature are also kept apart, so that admission
+  // reads them from a register instead of through the head pointer
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      queue_next_onehot[slot] = queue_onehot[slot];
+      queue_next_signature[slot] = queue_signature[slot];
+      if (queue_load && queue_tail == 1'(slot)) begin
+        queue_next_onehot[slot] = port_onehot;
+        queue_next_signature[slot] = port_signature;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_onehot <= queue_next_onehot[queue_pop ? !queue_head : queue_head];
+    front_signature <= queue_next_signature[queue_pop ? !queue_head : queue_head];
+    queue_onehot <= queue_next_onehot;
+    queue_signature <= queue_next_signature;
+  end
+
   always_ff @(posedge clk) begin
     if (queue_load) begin
       queue_core[queue_tail] <= port_core;
       queue_op[queue_tail] <= port_op;
       queue_type[queue_tail] <= port_type;
       queue_tag[queue_tail] <= port_tag;
-      queue_bank[queue_tail] <= port_bank;
-      queue_set[queue_tail] <= port_set;
-      queue_onehot[queue_tail] <= port_onehot;
     end
   end
 

@@ -65,8 +65,7 @@ module tss_top
   logic [PORTS-1:0][1:0]         candidate_op;
   logic [PORTS-1:0][1:0]         candidate_type;
   logic [PORTS-1:0][31:0]        candidate_tag;
-  logic [PORTS-1:0][1:0]         candidate_bank;
-  logic [PORTS-1:0][6:0]         candidate_set;
+  logic [PORTS-1:0][15:0]        candidate_signature;
   logic [PORTS-1:0][CORES/PORTS-1:0] candidate_select;
   logic [PORTS-1:0]              take;
 
@@ -291,8 +290,7 @@ module tss_top
       .candidate_op   (candidate_op[port]),
       .candidate_type (candidate_type[port]),
       .candidate_tag  (candidate_tag[port]),
-      .candidate_bank (candidate_bank[port]),
-      .candidate_set  (candidate_set[port]),
+      .candidate_signature(candidate_signature[port]),
       .candidate_select(candidate_select[port]),
       .take           (take[port])
     );
@@ -305,8 +303,7 @@ module tss_top
       .candidate_op       (candidate_op[port]),
       .candidate_type     (candidate_type[port]),
       .candidate_tag      (candidate_tag[port]),
-      .candidate_bank     (candidate_bank[port]),
-      .candidate_set      (candidate_set[port]),
+      .candidate_signature(candidate_signature[port]),
       .candidate_select   (candidate_select[port]),
       .take               (take[port]),
       .held_valid         (held_valid),
