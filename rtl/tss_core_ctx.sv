@@ -13,8 +13,8 @@ module tss_core_ctx
   output logic        select_grant,
   output logic [15:0] select_mask,
   output logic        select_parity,
-  input  logic        select_held_valid,
-  input  logic [8:0]  select_held_descriptor,
+  input  logic [CORES-1:0]      held_valid,
+  input  logic [CORES-1:0][8:0] held_descriptor,
 
   input  logic        mask_request,
   input  logic        mask_write,
@@ -45,6 +45,7 @@ module tss_core_ctx
   logic [5:0]  held_address;
   logic [16:0] held_mask_field;
   logic [9:0]  held_field;
+  logic        held_parity;
 
   // ring access waiting for the RAM
   logic        ring_pending;
@@ -109,10 +110,12 @@ module tss_core_ctx
   assign new_mask = ring_data;
 
   // held-descriptor write of the work selection
-  // The selection's word is taken from the read and the pick into a write register
-  // and written in the next cycle that no selection reads, two or three cycles after
-  // its read, which keeps the pick off the RAM's write data. The only access in
-  // between is another selection's read, which leaves this word as it is.
+  // The mask field is taken from the read into a write register, and the held field
+  // from the core state's flops, which take the pick in the cycle after the read.
+  // The word is written in the next cycle that no selection reads, two or three
+  // cycles after its read, which keeps the pick and its wide fanout off the RAM's
+  // write data. The only access in between is another selection's read, which
+  // leaves this word as it is.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_pending <= 1'b0;
@@ -127,9 +130,19 @@ module tss_core_ctx
     if (second_select) begin
       held_address <= second_address;
       held_mask_field <= read_word[27:11];
-      held_field <= {select_held_valid, select_held_descriptor};
     end
   end
+
+  always_comb begin
+    held_field = '0;
+    for (int core = 0; core < CORES; core++) begin
+      if (held_address == 6'(core) && held_valid[core]) begin
+        held_field = {1'b1, held_descriptor[core]};
+      end
+    end
+  end
+
+  assign held_parity = ^held_field ^ inject_armed;
 
   assign held_write = held_pending && !init_valid && !select_grant;
 
@@ -174,7 +187,7 @@ module tss_core_ctx
       ram_enable = 1'b1;
       ram_write = 1'b1;
       ram_address = held_address;
-      ram_write_data = {held_mask_field, held_field, ^held_field ^ inject_armed};
+      ram_write_data = {held_mask_field, held_field, held_parity};
     end else if (ring_start) begin
       ram_enable = 1'b1;
       ram_address = ring_entry;
