@@ -183,23 +183,43 @@ module tss_admit
   assign fresh = !wake_found;
   assign select = wake_found ? wake_pick : candidate_select;
 
+  // flow signature of each core's current flow, ahead of the core select
+  logic [LOCAL_CORES-1:0][15:0] current_signature;
+
+  for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_current
+    tss_hash u_hash (
+      .tag      (current_tag[FIRST_CORE + local_core]),
+      .bank     (),
+      .set      (),
+      .signature(current_signature[local_core])
+    );
+  end
+
   // state of the selected core
+  // Fields that only a new request uses are selected by the candidate, and those
+  // that only a wake-up uses by the wake-up pick, both straight from registers.
   always_comb begin
     core_held = 1'b0;
     core_descriptor = '0;
     core_type = '0;
     core_tag = '0;
+    entry_old_signature = '0;
     core_pending_type = '0;
     core_pending_tag = '0;
     core_op = '0;
     core_parity = 1'b0;
     core_kind = '0;
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      if (select[local_core]) begin
+      if (candidate_select[local_core]) begin
         core_held = core_held | held_valid[FIRST_CORE + local_core];
+      end
+      if (select[local_core]) begin
         core_descriptor = core_descriptor | held_descriptor[FIRST_CORE + local_core];
         core_type = core_type | current_type[FIRST_CORE + local_core];
         core_tag = core_tag | current_tag[FIRST_CORE + local_core];
+        entry_old_signature = entry_old_signature | current_signature[local_core];
+      end
+      if (wake_pick[local_core]) begin
         core_pending_type = core_pending_type | pending_type[FIRST_CORE + local_core];
         core_pending_tag = core_pending_tag | pending_tag[FIRST_CORE + local_core];
         core_op = core_op | request_op[FIRST_CORE + local_core];
@@ -258,12 +278,8 @@ module tss_admit
   assign take = fresh && act;
 
   // entry for the scoreboard
-  tss_hash u_old_hash (
-    .tag      (core_tag),
-    .bank     (entry_old_bank),
-    .set      (entry_old_set),
-    .signature(entry_old_signature)
-  );
+  assign entry_old_bank = entry_old_signature[15:14];
+  assign entry_old_set = entry_old_signature[13:7];
 
   // a new request's flow was hashed ahead of its port register
   logic [1:0] pending_bank;
