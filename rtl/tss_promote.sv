@@ -82,6 +82,16 @@ module tss_promote
   assign done_entry = entry;
   assign done_core = (match_valid && last) ? owner_core : core;
   assign done_link = chase_link;
-  assign done_parity = read_valid && chase_parity;
+
+  // a parity error of the link read is reported for done_entry one cycle after
+  // the promotion is done, off the RAM's read path; the entry still waits for its
+  // PROMOTE then, and done_entry changes only at the next lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_parity <= 1'b0;
+    end else begin
+      done_parity <= read_valid && chase_parity;
+    end
+  end
 
 endmodule

@@ -951,7 +951,7 @@ module tss_scoreboard
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
-            || (promote_valid && promote_entry == 6'(e) && promote_parity)) begin
+            || (promote_parity && promote_entry == 6'(e))) begin
           parity[e] <= 1'b1;
         end
       end
