@@ -804,17 +804,11 @@ module tss_scoreboard
     assign lane_bank[lane] = pick_bank;
   end
 
-  always_comb begin
-    way_enqueue = |lane_enqueue;
-    way_core = '0;
-    way_bank = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_enqueue[lane]) begin
-        way_core = way_core | finish_core[lane];
-        way_bank = way_bank | lane_bank[lane];
-      end
-    end
-  end
+  // only the lane in its turn parks a FULL answer, so the queued core is taken from
+  // that lane without waiting for the outcome
+  assign way_enqueue = |lane_enqueue;
+  assign way_core = finish_core[full_turn];
+  assign way_bank = lane_bank[full_turn];
 
   always_comb begin
     way_done = 1'b0;
