@@ -181,11 +181,7 @@ module tss_scoreboard
   logic [DEPTH-1:0]             candidate_flag;
   logic [BANKS-1:0][DEPTH-1:0]  request;
   logic [BANKS-1:0][DEPTH-1:0]  win;
-  logic [DEPTH-1:0]             issue;
-  logic [DEPTH-1:0]             issue_leave;
-  logic [DEPTH-1:0]             issue_join;
   logic [BANKS-1:0]             launch;
-  logic [BANKS-1:0]             launch_inject;
 
   // launch register: the winners, and each entry's operation as it was offered
   logic [BANKS-1:0][DEPTH-1:0]  launch_pick;
@@ -472,17 +468,6 @@ module tss_scoreboard
     assign launch[bank] = |request[bank];
   end
 
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      issue[e] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        issue[e] = issue[e] || win[bank][e];
-      end
-      issue_leave[e] = issue[e] && candidate_leave[e];
-      issue_join[e] = issue[e] && !candidate_leave[e];
-    end
-  end
-
   // a promoted core may still hold its entry after the answer WAIT or NOT_HOLDER
   always_comb begin
     promote_waiting = 1'b0;
@@ -495,17 +480,6 @@ module tss_scoreboard
     end
   end
 
-  // flow-entry injection rides on the first operation launched, and is spent
-  // unless the answer shows that nothing was written back
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && launch[bank];
-      taken = taken || launch_inject[bank];
-    end
-  end
-
   // launch registers toward the banks
   // The register holds the winners and a copy of every entry's offer, and the fields
   // are selected after it, which keeps the 20-way select off the issue path.
@@ -513,13 +487,9 @@ module tss_scoreboard
     if (rst) begin
       bank_valid <= '0;
       launch_pick <= '0;
-      issued_leave <= '0;
-      issued_join <= '0;
     end else begin
       bank_valid <= launch;
       launch_pick <= win;
-      issued_leave <= issue_leave;
-      issued_join <= issue_join;
     end
   end
 
@@ -530,10 +500,29 @@ module tss_scoreboard
       sent_flag[e] <= candidate_flag[e];
       sent_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (launch[bank]) begin
-        bank_inject[bank] <= launch_inject[bank];
+  end
+
+  // the operations launched in the last cycle, not yet in the entry states
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic launched;
+      launched = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        launched = launched || launch_pick[bank][e];
       end
+      issued_leave[e] = launched && sent_old[e];
+      issued_join[e] = launched && !sent_old[e];
+    end
+  end
+
+  // flow-entry injection rides on the first operation launched, and is spent
+  // unless the answer shows that nothing was written back
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && bank_valid[bank];
+      taken = taken || bank_inject[bank];
     end
   end
 
@@ -602,7 +591,7 @@ module tss_scoreboard
     end else begin
       case (inject_state)
         INJECT_IDLE: begin
-          if (|launch_inject) begin
+          if (|bank_inject) begin
             inject_state <= INJECT_FLIGHT;
           end
         end
