@@ -143,6 +143,7 @@ module tss_scoreboard
 
   // older[f][e] is set when entry f was admitted before entry e
   logic [DEPTH-1:0][DEPTH-1:0]  older;
+  logic [DEPTH-1:0]             admitted;
 
   // derived status
   logic [DEPTH-1:0]             leave_open;
@@ -367,23 +368,48 @@ module tss_scoreboard
   end
 
   // age order, one bit for each pair of entries
+  // The bit is written a cycle after the admission, from a register, and until
+  // then an entry admitted at the last edge counts as younger than every other
+  // entry and older only than those admitted with it in a higher lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admitted <= '0;
+    end else begin
+      admitted <= allocate;
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     assign older[i][i] = 1'b0;
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_age
+      localparam logic LANE_ORDER = ((i % LANES) < (j % LANES));
       logic first_older;
+      logic now_older;
 
       always_ff @(posedge clk) begin
-        if (allocate[i] && allocate[j]) begin
-          first_older <= ((i % LANES) < (j % LANES));
-        end else if (allocate[i]) begin
+        if (admitted[i] && admitted[j]) begin
+          first_older <= LANE_ORDER;
+        end else if (admitted[i]) begin
           first_older <= 1'b0;
-        end else if (allocate[j]) begin
+        end else if (admitted[j]) begin
           first_older <= 1'b1;
         end
       end
 
-      assign older[i][j] = first_older;
-      assign older[j][i] = !first_older;
+      always_comb begin
+        if (admitted[i] && admitted[j]) begin
+          now_older = LANE_ORDER;
+        end else if (admitted[i]) begin
+          now_older = 1'b0;
+        end else if (admitted[j]) begin
+          now_older = 1'b1;
+        end else begin
+          now_older = first_older;
+        end
+      end
+
+      assign older[i][j] = now_older;
+      assign older[j][i] = !now_older;
     end
   end
 
