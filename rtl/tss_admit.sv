@@ -183,15 +183,24 @@ module tss_admit
   assign fresh = !wake_found;
   assign select = wake_found ? wake_pick : candidate_select;
 
-  // flow signature of each core's current flow, ahead of the core select
+  // flow signatures of each core's current and pending flows, ahead of the selects
   logic [LOCAL_CORES-1:0][15:0] current_signature;
+  logic [LOCAL_CORES-1:0][15:0] pending_signature;
+  logic [15:0]                  core_pending_signature;
 
-  for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_current
-    tss_hash u_hash (
+  for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_signature
+    tss_hash u_current_hash (
       .tag      (current_tag[FIRST_CORE + local_core]),
       .bank     (),
       .set      (),
       .signature(current_signature[local_core])
+    );
+
+    tss_hash u_pending_hash (
+      .tag      (pending_tag[FIRST_CORE + local_core]),
+      .bank     (),
+      .set      (),
+      .signature(pending_signature[local_core])
     );
   end
 
@@ -206,6 +215,7 @@ module tss_admit
     entry_old_signature = '0;
     core_pending_type = '0;
     core_pending_tag = '0;
+    core_pending_signature = '0;
     core_op = '0;
     core_parity = 1'b0;
     core_kind = '0;
@@ -222,6 +232,7 @@ module tss_admit
       if (wake_pick[local_core]) begin
         core_pending_type = core_pending_type | pending_type[FIRST_CORE + local_core];
         core_pending_tag = core_pending_tag | pending_tag[FIRST_CORE + local_core];
+        core_pending_signature = core_pending_signature | pending_signature[local_core];
         core_op = core_op | request_op[FIRST_CORE + local_core];
         core_parity = core_parity | parity[FIRST_CORE + local_core];
         core_kind = core_kind | kind[FIRST_CORE + local_core];
@@ -281,24 +292,14 @@ module tss_admit
   assign entry_old_bank = entry_old_signature[15:14];
   assign entry_old_set = entry_old_signature[13:7];
 
-  // a new request's flow was hashed ahead of its port register
-  logic [1:0] pending_bank;
-  logic [6:0] pending_set;
-
-  tss_hash u_pending_hash (
-    .tag      (core_pending_tag),
-    .bank     (pending_bank),
-    .set      (pending_set),
-    .signature()
-  );
-
+  // a new request's flow was hashed in its port register
   always_comb begin
     if (release_work) begin
       entry_new_signature = '0;
     end else if (fresh) begin
       entry_new_signature = candidate_signature;
     end else begin
-      entry_new_signature = {pending_bank, pending_set, core_pending_tag[31:25]};
+      entry_new_signature = core_pending_signature;
     end
   end
 
