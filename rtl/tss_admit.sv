@@ -66,7 +66,7 @@ module tss_admit
   logic [LOCAL_CORES-1:0] wake_pick;
   logic                   wake_found;
   logic [LOCAL_CORES-1:0] select;
-  logic [3:0]             resume_count;
+  logic [LANE_SIZE:0]     resume_at_least;
   logic                   fresh;
 
   logic                   core_held;
@@ -173,10 +173,29 @@ module tss_admit
     end
   end
 
+  // resume flags of the port as a thermometer up to the lane size, counted in
+  // groups of four and merged, which is shallower than a twelve-way count
   always_comb begin
-    resume_count = '0;
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      resume_count = resume_count + 4'(resume[FIRST_CORE + local_core]);
+    resume_at_least = '0;
+    resume_at_least[0] = 1'b1;
+    for (int group = 0; group < LOCAL_CORES / 4; group++) begin
+      logic [2:0]         group_count;
+      logic [LANE_SIZE:0] group_at_least;
+      logic [LANE_SIZE:0] merged;
+      group_count = '0;
+      for (int flag = 0; flag < 4; flag++) begin
+        group_count = group_count + 3'(resume[FIRST_CORE + group * 4 + flag]);
+      end
+      for (int count = 0; count <= LANE_SIZE; count++) begin
+        group_at_least[count] = (count <= 4) && (group_count >= 3'(count));
+      end
+      merged = '0;
+      for (int count = 0; count <= LANE_SIZE; count++) begin
+        for (int part = 0; part <= count; part++) begin
+          merged[count] = merged[count] || (resume_at_least[part] && group_at_least[count - part]);
+        end
+      end
+      resume_at_least = merged;
     end
   end
 
@@ -274,13 +293,12 @@ module tss_admit
     end
   end
 
-  // a new request leaves at least one entry for every resume flag
+  // a new request leaves at least one entry for every resume flag, so it needs
+  // more free entries than flags: room[k] wherever at least k flags are set
   always_comb begin
-    room_for_new = 1'b0;
-    for (int count = 0; count < LANE_SIZE; count++) begin
-      if (resume_count == 4'(count)) begin
-        room_for_new = lane_room[count];
-      end
+    room_for_new = lane_room[0] && !resume_at_least[LANE_SIZE];
+    for (int count = 1; count < LANE_SIZE; count++) begin
+      room_for_new = room_for_new && (!resume_at_least[count] || lane_room[count]);
     end
   end
 
