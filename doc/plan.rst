@@ -143,7 +143,7 @@ The scoreboard sends each bank at most one operation a cycle, and the bank answe
 
 On an append, ``out_flag`` is 1 when the list was not empty, and ``out_desc`` is then the previous tail, whose link the top must set to the new descriptor. On PROMOTE, ``out_desc`` is the head and ``out_flag`` is 1 when the head is also the tail. ``out_status[2]`` reports that a way of the set failed its parity check. ``out_id`` returns ``in_id``.
 
-A promotion takes two passes. The LEAVE answers PROMOTE with the head h. The top reads h's link in the descriptor RAMs, finds the core whose held descriptor is h in ``tss_core_state``, and issues PROMOTE with that core as holder and the link as new head, or with ``in_flag`` low when h was the last waiter. The flow is locked from the LEAVE to the answer of the PROMOTE. A NO_MATCH answer is handled as FREED. It can only follow a corrupted entry.
+A promotion takes two passes. The LEAVE answers PROMOTE with the head h. The top reads h's link in the descriptor RAMs, in a cycle in which the work selection picks no work (a wait of one cycle at most), finds the core whose held descriptor is h in ``tss_core_state``, and issues PROMOTE with that core as holder and the link as new head, or with ``in_flag`` low when h was the last waiter. The flow is locked from the LEAVE to the answer of the PROMOTE. A NO_MATCH answer is handled as FREED. It can only follow a corrupted entry.
 
 Bank pipeline
 ~~~~~~~~~~~~~

@@ -13,9 +13,9 @@ module tss_promote
   input  logic [CORES-1:0]      held_valid,
   input  logic [CORES-1:0][8:0] held_descriptor,
 
+  input  logic                  select_busy,
   output logic                  chase_request,
   output logic [8:0]            chase_descriptor,
-  input  logic                  chase_grant,
   input  logic [8:0]            chase_link,
   input  logic                  chase_parity,
 
@@ -45,10 +45,12 @@ module tss_promote
     end
   end
 
-  // the link read is known to be done from read_valid, a cycle after the grant,
-  // which keeps the work selection's RAM arbitration off match_valid
+  // The link read is asked for only in a cycle in which the work selection picks
+  // no work, so that it is always granted and the pick, which comes late from the
+  // context RAM, stays off the promotion. It waits one cycle at most, since the
+  // selection picks every second cycle at most.
   assign lookup_take = lookup_valid && !match_valid && !read_valid;
-  assign chase_request = match_valid && !last && !read_valid;
+  assign chase_request = match_valid && !last && !read_valid && !select_busy;
   assign chase_descriptor = head;
   assign match_done = match_valid && (last || read_valid);
 
@@ -62,7 +64,7 @@ module tss_promote
       end else if (match_done) begin
         match_valid <= 1'b0;
       end
-      read_valid <= chase_grant;
+      read_valid <= chase_request;
     end
   end
 
