@@ -116,6 +116,7 @@ module tss_admit
   logic [LOCAL_CORES-1:0] wake_left_next;
   logic [LOCAL_CORES-1:0] wake_beyond;
   logic                   wake_admitted;
+  logic [LOCAL_CORES-1:0] wake_next;
 
   assign wake_left = wake_request & ~wake_pick;
 
@@ -158,6 +159,7 @@ module tss_admit
   end
 
   assign wake_admitted = wake_found && act;
+  assign wake_next = wake_admitted ? wake_left_next : wake_all_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,7 +171,7 @@ module tss_admit
         wake_eligible <= wake_beyond;
       end
       wake_found <= wake_admitted ? wake_left_found : wake_all_found;
-      wake_pick <= wake_admitted ? wake_left_next : wake_all_next;
+      wake_pick <= wake_next;
     end
   end
 
@@ -205,7 +207,9 @@ module tss_admit
   // flow signatures of each core's current and pending flows, ahead of the selects
   logic [LOCAL_CORES-1:0][15:0] current_signature;
   logic [LOCAL_CORES-1:0][15:0] pending_signature;
-  logic [15:0]                  core_pending_signature;
+  logic [15:0]                  fresh_old_signature;
+  logic [15:0]                  wake_old_signature;
+  logic [15:0]                  wake_new_signature;
 
   for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_signature
     tss_hash u_current_hash (
@@ -223,6 +227,24 @@ module tss_admit
     );
   end
 
+  // a woken core's signatures go into registers with its pick, a cycle ahead of
+  // its admission, so that the compares against the entries start from a flop;
+  // a parked core's flows do not change meanwhile
+  always_ff @(posedge clk) begin
+    logic [15:0] old_next;
+    logic [15:0] new_next;
+    old_next = '0;
+    new_next = '0;
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      if (wake_next[local_core]) begin
+        old_next = old_next | current_signature[local_core];
+        new_next = new_next | pending_signature[local_core];
+      end
+    end
+    wake_old_signature <= old_next;
+    wake_new_signature <= new_next;
+  end
+
   // state of the selected core
   // Fields that only a new request uses are selected by the candidate, and those
   // that only a wake-up uses by the wake-up pick, both straight from registers.
@@ -231,27 +253,25 @@ module tss_admit
     core_descriptor = '0;
     core_type = '0;
     core_tag = '0;
-    entry_old_signature = '0;
+    fresh_old_signature = '0;
     core_pending_type = '0;
     core_pending_tag = '0;
-    core_pending_signature = '0;
     core_op = '0;
     core_parity = 1'b0;
     core_kind = '0;
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       if (candidate_select[local_core]) begin
         core_held = core_held | held_valid[FIRST_CORE + local_core];
+        fresh_old_signature = fresh_old_signature | current_signature[local_core];
       end
       if (select[local_core]) begin
         core_descriptor = core_descriptor | held_descriptor[FIRST_CORE + local_core];
         core_type = core_type | current_type[FIRST_CORE + local_core];
         core_tag = core_tag | current_tag[FIRST_CORE + local_core];
-        entry_old_signature = entry_old_signature | current_signature[local_core];
       end
       if (wake_pick[local_core]) begin
         core_pending_type = core_pending_type | pending_type[FIRST_CORE + local_core];
         core_pending_tag = core_pending_tag | pending_tag[FIRST_CORE + local_core];
-        core_pending_signature = core_pending_signature | pending_signature[local_core];
         core_op = core_op | request_op[FIRST_CORE + local_core];
         core_parity = core_parity | parity[FIRST_CORE + local_core];
         core_kind = core_kind | kind[FIRST_CORE + local_core];
@@ -307,6 +327,7 @@ module tss_admit
   assign take = fresh && act;
 
   // entry for the scoreboard
+  assign entry_old_signature = wake_found ? wake_old_signature : fresh_old_signature;
   assign entry_old_bank = entry_old_signature[15:14];
   assign entry_old_set = entry_old_signature[13:7];
 
@@ -317,7 +338,7 @@ module tss_admit
     end else if (fresh) begin
       entry_new_signature = candidate_signature;
     end else begin
-      entry_new_signature = core_pending_signature;
+      entry_new_signature = wake_new_signature;
     end
   end
 
