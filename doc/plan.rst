@@ -143,7 +143,7 @@ The scoreboard sends each bank at most one operation a cycle, and the bank answe
 
 On an append, ``out_flag`` is 1 when the list was not empty, and ``out_desc`` is then the previous tail, whose link the top must set to the new descriptor. On PROMOTE, ``out_desc`` is the head and ``out_flag`` is 1 when the head is also the tail. ``out_status[2]`` reports that a way of the set failed its parity check. ``out_id`` returns ``in_id``.
 
-A promotion takes two passes. The LEAVE answers PROMOTE with the head h. The top reads h's link in the descriptor RAMs, finds the core whose held descriptor is h in ``tss_core_state``, and issues PROMOTE with that core as holder and the link as new head, or with ``in_flag`` low when h was the last waiter. The flow is locked from the LEAVE to the answer of the PROMOTE. A NO_MATCH answer is handled as FREED. It can only follow a corrupted entry.
+A promotion takes two passes. The LEAVE answers PROMOTE with the head h. The top reads h's link in the descriptor RAMs, in a cycle in which the work selection picks no work (a wait of one cycle at most), finds the core whose held descriptor is h in ``tss_core_state``, and issues PROMOTE with that core as holder and the link as new head, or with ``in_flag`` low when h was the last waiter. The flow is locked from the LEAVE to the answer of the PROMOTE. A NO_MATCH answer is handled as FREED. It can only follow a corrupted entry.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -185,7 +185,7 @@ Way queue
 
 A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. Together these keep the order of joins that come out of one ordered flow.
 
-The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. It is remembered instead, and the head retries once more if that retry is answered FULL. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head.
+The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. It is remembered instead, and the head retries once more if that retry is answered FULL. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head. The queue learns the outcome of a retry through a register, one cycle after the retry's completion, so it moves to the next head, or retries a head answered FULL again on a remembered FREED, one cycle later than the completion itself would allow. The uniform-hash workload keeps its rate with this stall (1.688 switches per cycle).
 
 A JOIN that was answered FULL only because rule 6 withheld allocation behind an unanswered older JOIN of its signature, while the way queue was empty, does not park. It is issued again once that older JOIN has been answered, with allocation allowed if the queue is still empty. Without that, one chance signature match would send every later new flow through the way queue. Such answers still count in FULL_SETS.
 
@@ -211,7 +211,7 @@ GET_WORK from a core without work goes straight to the work selection, which ser
    * - 1
      - context RAM read of the core's word
    * - 2
-     - choice of the lowest-numbered non-empty group in the mask, held descriptor written back to the context RAM
+     - choice of the lowest-numbered non-empty group in the mask
    * - 3
      - the chosen group's head taken from registers as the core's held descriptor, descriptor RAM read
    * - 4
@@ -219,12 +219,12 @@ GET_WORK from a core without work goes straight to the work selection, which ser
    * - 5
      - the word's fields and parity check, registered, to ``tss_core_state`` and ``tss_grant``
 
-The next selection can start in cycle 3, so its group choice can meet the head move of cycle 4. The held descriptor that it writes back is then taken from the descriptor word.
+The next selection can start in cycle 3, so its group choice can meet the head move of cycle 4. The held descriptor is written back to the context RAM as the context RAM section describes.
 
 Context RAM
 ~~~~~~~~~~~
 
-The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update is a read followed by a write in the next cycle, with no other access between them, and changes only the writer's own field and that field's parity. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update reads the word and writes it back with only the writer's own field and that field's parity changed. A group-mask update from the ring writes in the cycle after its read, with no other access between them. The work selection keeps the mask field that it read in a write register, takes the held descriptor from the flops of ``tss_core_state`` once they hold the pick, and writes the word in the next cycle that no selection reads, two or three cycles after the read. This keeps the group pick off the RAM's write data. Only another core's selection read can come between that read and write, and a ring access waits until the write is done. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
 
 Parity
 ~~~~~~

@@ -11,6 +11,7 @@ module tss_admit
   input  logic [1:0]                candidate_op,
   input  logic [1:0]                candidate_type,
   input  logic [31:0]               candidate_tag,
+  input  logic [15:0]               candidate_signature,
   input  logic [CORES/PORTS-1:0]    candidate_select,
   output logic                      take,
 
@@ -26,7 +27,7 @@ module tss_admit
   input  logic [CORES-1:0]          parked,
   input  logic [CORES-1:0][1:0]     kind,
 
-  input  logic [3:0]                lane_free,
+  input  logic [(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room,
 
   output logic                      entry_valid,
   output logic [5:0]                entry_core,
@@ -59,12 +60,13 @@ module tss_admit
 
   localparam int LOCAL_CORES = CORES / PORTS;
   localparam int FIRST_CORE = PORT * LOCAL_CORES;
+  localparam int LANE_SIZE = (SB_DEPTH + PORTS - 1) / PORTS;
 
   logic [LOCAL_CORES-1:0] wake_request;
   logic [LOCAL_CORES-1:0] wake_pick;
   logic                   wake_found;
   logic [LOCAL_CORES-1:0] select;
-  logic [3:0]             resume_count;
+  logic [LANE_SIZE:0]     resume_at_least;
   logic                   fresh;
 
   logic                   core_held;
@@ -84,6 +86,7 @@ module tss_admit
   logic                   leaves;
   logic                   joins;
   logic                   needs_entry;
+  logic                   room_for_new;
   logic                   entry_ok;
   logic [2:0]             action;
   logic                   act;
@@ -97,55 +100,176 @@ module tss_admit
   end
 
   // the wake-up pick is made a cycle ahead, leaving out the core admitted now
+  // Both picks, with and without that core, are made in round-robin order from one
+  // pointer, and the admission only chooses between them at the end.
+  logic [LOCAL_CORES-1:0] wake_eligible;
+  logic [LOCAL_CORES-1:0] wake_left;
+  logic                   wake_all_upper_found;
+  logic [LOCAL_CORES-1:0] wake_all_upper;
+  logic                   wake_all_found;
+  logic [LOCAL_CORES-1:0] wake_all_any;
+  logic [LOCAL_CORES-1:0] wake_all_next;
+  logic                   wake_left_upper_found;
+  logic [LOCAL_CORES-1:0] wake_left_upper;
+  logic                   wake_left_found;
+  logic [LOCAL_CORES-1:0] wake_left_any;
+  logic [LOCAL_CORES-1:0] wake_left_next;
+  logic [LOCAL_CORES-1:0] wake_beyond;
+  logic                   wake_admitted;
   logic [LOCAL_CORES-1:0] wake_next;
-  logic                   wake_next_found;
 
-  tss_round_robin #(.WIDTH(LOCAL_CORES)) u_wake (
-    .clk    (clk),
-    .rst    (rst),
-    .request(wake_request & ~(wake_found && act ? wake_pick : '0)),
-    .advance(wake_found && act),
-    .found  (wake_next_found),
-    .grant  (wake_next)
+  assign wake_left = wake_request & ~wake_pick;
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_all_upper (
+    .request(wake_request & wake_eligible),
+    .found  (wake_all_upper_found),
+    .first  (wake_all_upper),
+    .index  ()
   );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_all_any (
+    .request(wake_request),
+    .found  (wake_all_found),
+    .first  (wake_all_any),
+    .index  ()
+  );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_left_upper (
+    .request(wake_left & wake_eligible),
+    .found  (wake_left_upper_found),
+    .first  (wake_left_upper),
+    .index  ()
+  );
+
+  tss_find_first #(.WIDTH(LOCAL_CORES)) u_wake_left_any (
+    .request(wake_left),
+    .found  (wake_left_found),
+    .first  (wake_left_any),
+    .index  ()
+  );
+
+  assign wake_all_next = wake_all_upper_found ? wake_all_upper : wake_all_any;
+  assign wake_left_next = wake_left_upper_found ? wake_left_upper : wake_left_any;
+
+  always_comb begin
+    wake_beyond = wake_left_next << 1;
+    for (int step = 1; step < LOCAL_CORES; step = step * 2) begin
+      wake_beyond = wake_beyond | (wake_beyond << step);
+    end
+  end
+
+  assign wake_admitted = wake_found && act;
+  assign wake_next = wake_admitted ? wake_left_next : wake_all_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      wake_eligible <= '1;
       wake_found <= 1'b0;
       wake_pick <= '0;
     end else begin
-      wake_found <= wake_next_found;
+      if (wake_admitted && wake_left_found) begin
+        wake_eligible <= wake_beyond;
+      end
+      wake_found <= wake_admitted ? wake_left_found : wake_all_found;
       wake_pick <= wake_next;
     end
   end
 
+  // resume flags of the port as a thermometer up to the lane size, counted in
+  // groups of four and merged, which is shallower than a twelve-way count
   always_comb begin
-    resume_count = '0;
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      resume_count = resume_count + 4'(resume[FIRST_CORE + local_core]);
+    resume_at_least = '0;
+    resume_at_least[0] = 1'b1;
+    for (int group = 0; group < LOCAL_CORES / 4; group++) begin
+      logic [2:0]         group_count;
+      logic [LANE_SIZE:0] group_at_least;
+      logic [LANE_SIZE:0] merged;
+      group_count = '0;
+      for (int flag = 0; flag < 4; flag++) begin
+        group_count = group_count + 3'(resume[FIRST_CORE + group * 4 + flag]);
+      end
+      for (int count = 0; count <= LANE_SIZE; count++) begin
+        group_at_least[count] = (count <= 4) && (group_count >= 3'(count));
+      end
+      merged = '0;
+      for (int count = 0; count <= LANE_SIZE; count++) begin
+        for (int part = 0; part <= count; part++) begin
+          merged[count] = merged[count] || (resume_at_least[part] && group_at_least[count - part]);
+        end
+      end
+      resume_at_least = merged;
     end
   end
 
   assign fresh = !wake_found;
   assign select = wake_found ? wake_pick : candidate_select;
 
+  // flow signatures of each core's current and pending flows, ahead of the selects
+  logic [LOCAL_CORES-1:0][15:0] current_signature;
+  logic [LOCAL_CORES-1:0][15:0] pending_signature;
+  logic [15:0]                  fresh_old_signature;
+  logic [15:0]                  wake_old_signature;
+  logic [15:0]                  wake_new_signature;
+
+  for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_signature
+    tss_hash u_current_hash (
+      .tag      (current_tag[FIRST_CORE + local_core]),
+      .bank     (),
+      .set      (),
+      .signature(current_signature[local_core])
+    );
+
+    tss_hash u_pending_hash (
+      .tag      (pending_tag[FIRST_CORE + local_core]),
+      .bank     (),
+      .set      (),
+      .signature(pending_signature[local_core])
+    );
+  end
+
+  // a woken core's signatures go into registers with its pick, a cycle ahead of
+  // its admission, so that the compares against the entries start from a flop;
+  // a parked core's flows do not change meanwhile
+  always_ff @(posedge clk) begin
+    logic [15:0] old_next;
+    logic [15:0] new_next;
+    old_next = '0;
+    new_next = '0;
+    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+      if (wake_next[local_core]) begin
+        old_next = old_next | current_signature[local_core];
+        new_next = new_next | pending_signature[local_core];
+      end
+    end
+    wake_old_signature <= old_next;
+    wake_new_signature <= new_next;
+  end
+
   // state of the selected core
+  // Fields that only a new request uses are selected by the candidate, and those
+  // that only a wake-up uses by the wake-up pick, both straight from registers.
   always_comb begin
     core_held = 1'b0;
     core_descriptor = '0;
     core_type = '0;
     core_tag = '0;
+    fresh_old_signature = '0;
     core_pending_type = '0;
     core_pending_tag = '0;
     core_op = '0;
     core_parity = 1'b0;
     core_kind = '0;
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      if (select[local_core]) begin
+      if (candidate_select[local_core]) begin
         core_held = core_held | held_valid[FIRST_CORE + local_core];
+        fresh_old_signature = fresh_old_signature | current_signature[local_core];
+      end
+      if (select[local_core]) begin
         core_descriptor = core_descriptor | held_descriptor[FIRST_CORE + local_core];
         core_type = core_type | current_type[FIRST_CORE + local_core];
         core_tag = core_tag | current_tag[FIRST_CORE + local_core];
+      end
+      if (wake_pick[local_core]) begin
         core_pending_type = core_pending_type | pending_type[FIRST_CORE + local_core];
         core_pending_tag = core_pending_tag | pending_tag[FIRST_CORE + local_core];
         core_op = core_op | request_op[FIRST_CORE + local_core];
@@ -189,25 +313,37 @@ module tss_admit
     end
   end
 
-  // a new request leaves at least one entry for every resume flag
-  assign entry_ok = fresh ? (lane_free > resume_count) : (lane_free != 4'd0);
+  // a new request leaves at least one entry for every resume flag, so it needs
+  // more free entries than flags: room[k] wherever at least k flags are set
+  always_comb begin
+    room_for_new = lane_room[0] && !resume_at_least[LANE_SIZE];
+    for (int count = 1; count < LANE_SIZE; count++) begin
+      room_for_new = room_for_new && (!resume_at_least[count] || lane_room[count]);
+    end
+  end
+
+  assign entry_ok = fresh ? room_for_new : lane_room[0];
   assign act = (wake_found || candidate_valid) && (!needs_entry || entry_ok);
   assign take = fresh && act;
 
   // entry for the scoreboard
-  tss_hash u_old_hash (
-    .tag      (core_tag),
-    .bank     (entry_old_bank),
-    .set      (entry_old_set),
-    .signature(entry_old_signature)
-  );
+  assign entry_old_signature = wake_found ? wake_old_signature : fresh_old_signature;
+  assign entry_old_bank = entry_old_signature[15:14];
+  assign entry_old_set = entry_old_signature[13:7];
 
-  tss_hash u_new_hash (
-    .tag      (new_tag),
-    .bank     (entry_new_bank),
-    .set      (entry_new_set),
-    .signature(entry_new_signature)
-  );
+  // a new request's flow was hashed in its port register
+  always_comb begin
+    if (release_work) begin
+      entry_new_signature = '0;
+    end else if (fresh) begin
+      entry_new_signature = candidate_signature;
+    end else begin
+      entry_new_signature = wake_new_signature;
+    end
+  end
+
+  assign entry_new_bank = entry_new_signature[15:14];
+  assign entry_new_set = entry_new_signature[13:7];
 
   assign entry_valid = act && needs_entry;
   assign entry_core = wake_found ? admit_core : candidate_core;

@@ -13,9 +13,9 @@ module tss_promote
   input  logic [CORES-1:0]      held_valid,
   input  logic [CORES-1:0][8:0] held_descriptor,
 
+  input  logic                  select_busy,
   output logic                  chase_request,
   output logic [8:0]            chase_descriptor,
-  input  logic                  chase_grant,
   input  logic [8:0]            chase_link,
   input  logic                  chase_parity,
 
@@ -45,10 +45,14 @@ module tss_promote
     end
   end
 
+  // The link read is asked for only in a cycle in which the work selection picks
+  // no work, so that it is always granted and the pick, which comes late from the
+  // context RAM, stays off the promotion. It waits one cycle at most, since the
+  // selection picks every second cycle at most.
   assign lookup_take = lookup_valid && !match_valid && !read_valid;
-  assign chase_request = match_valid && !last;
+  assign chase_request = match_valid && !last && !read_valid && !select_busy;
   assign chase_descriptor = head;
-  assign match_done = match_valid && (last || chase_grant);
+  assign match_done = match_valid && (last || read_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,7 +64,7 @@ module tss_promote
       end else if (match_done) begin
         match_valid <= 1'b0;
       end
-      read_valid <= match_valid && !last && chase_grant;
+      read_valid <= chase_request;
     end
   end
 
@@ -80,6 +84,16 @@ module tss_promote
   assign done_entry = entry;
   assign done_core = (match_valid && last) ? owner_core : core;
   assign done_link = chase_link;
-  assign done_parity = read_valid && chase_parity;
+
+  // a parity error of the link read is reported for done_entry one cycle after
+  // the promotion is done, off the RAM's read path; the entry still waits for its
+  // PROMOTE then, and done_entry changes only at the next lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_parity <= 1'b0;
+    end else begin
+      done_parity <= read_valid && chase_parity;
+    end
+  end
 
 endmodule

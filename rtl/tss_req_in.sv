@@ -23,6 +23,7 @@ module tss_req_in
   output logic [1:0]                   candidate_op,
   output logic [1:0]                   candidate_type,
   output logic [31:0]                  candidate_tag,
+  output logic [15:0]                  candidate_signature,
   output logic [CORES/PORTS-1:0]       candidate_select,
   input  logic                         take
 );
@@ -30,27 +31,18 @@ module tss_req_in
   localparam int LOCAL_CORES = CORES / PORTS;
   localparam int FIRST_CORE = PORT * LOCAL_CORES;
 
-  // checks on the port word, before the port register
+  // core decode and reserved bits ahead of the port register, off the admission path
   logic [1:0]  word_op;
   logic [5:0]  word_core;
   logic [1:0]  word_type;
-  logic        word_core_ok;
-  logic        word_malformed;
+  logic        word_reserved;
   logic [LOCAL_CORES-1:0] word_onehot;
 
   assign word_op = req_data[63:62];
   assign word_core = req_data[61:56];
   assign word_type = req_data[33:32];
-  always_comb begin
-    word_core_ok = 1'b0;
-    for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
-      word_core_ok = word_core_ok || (word_core == 6'(FIRST_CORE + local_core));
-    end
-  end
-  assign word_malformed = (word_op == 2'd0) || !word_core_ok || (|req_data[55:34])
-                          || (word_op == OP_SWITCH && word_type == 2'd3);
+  assign word_reserved = |req_data[55:34];
 
-  // core decode ahead of the port register, off the admission path
   always_comb begin
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       word_onehot[local_core] = (word_core == 6'(FIRST_CORE + local_core));
@@ -59,11 +51,14 @@ module tss_req_in
 
   // port register
   logic        port_valid;
+  logic        port_reserved;
   logic        port_malformed;
   logic [5:0]  port_core;
   logic [1:0]  port_op;
   logic [1:0]  port_type;
   logic [31:0] port_tag;
+  logic [1:0]  port_bank;
+  logic [6:0]  port_set;
   logic [LOCAL_CORES-1:0] port_onehot;
   logic        transfer;
 
@@ -79,7 +74,7 @@ module tss_req_in
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      port_malformed <= word_malformed;
+      port_reserved <= word_reserved;
       port_core <= word_core;
       port_op <= word_op;
       port_type <= word_type;
@@ -87,6 +82,18 @@ module tss_req_in
       port_onehot <= word_onehot;
     end
   end
+
+  // flow hash of the new tag, kept with the request while it waits
+  tss_hash u_hash (
+    .tag      (port_tag),
+    .bank     (port_bank),
+    .set      (port_set),
+    .signature()
+  );
+
+  // a core that the port does not serve decodes to no bit
+  assign port_malformed = (port_op == 2'd0) || !(|port_onehot) || port_reserved
+                          || (port_op == OP_SWITCH && port_type == 2'd3);
 
   // busy check in the first cycle after acceptance
   logic                   port_busy;
@@ -117,9 +124,16 @@ module tss_req_in
   logic [1:0][1:0]  queue_type;
   logic [1:0][31:0] queue_tag;
   logic [1:0][LOCAL_CORES-1:0] queue_onehot;
+  logic [1:0][LOCAL_CORES-1:0] queue_next_onehot;
+  logic [1:0][15:0] queue_signature;
+  logic [1:0][15:0] queue_next_signature;
+  logic [LOCAL_CORES-1:0] front_onehot;
+  logic [15:0]      front_signature;
+  logic [15:0]      port_signature;
   logic             queue_any;
   logic             queue_pop;
   logic             queue_push;
+  logic             queue_load;
   logic             queue_tail;
   logic [1:0]       queue_count;
   logic [1:0]       queue_count_next;
@@ -133,10 +147,16 @@ module tss_req_in
   assign candidate_op = queue_any ? queue_op[queue_head] : port_op;
   assign candidate_type = queue_any ? queue_type[queue_head] : port_type;
   assign candidate_tag = queue_any ? queue_tag[queue_head] : port_tag;
-  assign candidate_select = queue_any ? queue_onehot[queue_head] : port_onehot;
+  assign candidate_select = queue_any ? front_onehot : port_onehot;
+  assign candidate_signature = queue_any ? front_signature : port_signature;
+  assign port_signature = {port_bank, port_set, port_tag[31:25]};
 
   assign queue_pop = queue_any && take;
   assign queue_push = port_acted && !port_select && (queue_any || !take);
+
+  // the word is loaded whether or not admission takes it at once, which keeps
+  // admission off the queue's data enables; only its valid bit waits for take
+  assign queue_load = port_acted && !port_select;
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -154,13 +174,32 @@ module tss_req_in
     end
   end
 
+  // the head's core and flow signature are also kept apart, so that admission
+  // reads them from a register instead of through the head pointer
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      queue_next_onehot[slot] = queue_onehot[slot];
+      queue_next_signature[slot] = queue_signature[slot];
+      if (queue_load && queue_tail == 1'(slot)) begin
+        queue_next_onehot[slot] = port_onehot;
+        queue_next_signature[slot] = port_signature;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    front_onehot <= queue_next_onehot[queue_pop ? !queue_head : queue_head];
+    front_signature <= queue_next_signature[queue_pop ? !queue_head : queue_head];
+    queue_onehot <= queue_next_onehot;
+    queue_signature <= queue_next_signature;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_load) begin
       queue_core[queue_tail] <= port_core;
       queue_op[queue_tail] <= port_op;
       queue_type[queue_tail] <= port_type;
       queue_tag[queue_tail] <= port_tag;
-      queue_onehot[queue_tail] <= port_onehot;
     end
   end
 

@@ -25,7 +25,7 @@ module tss_scoreboard
   input  logic [PORTS-1:0][15:0]      entry_new_signature,
   input  logic [PORTS-1:0][8:0]       entry_descriptor,
   input  logic [PORTS-1:0]            entry_after_leave,
-  output logic [PORTS-1:0][3:0]       lane_free,
+  output logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room,
 
   output logic [BANKS-1:0]            bank_valid,
   output logic [BANKS-1:0][1:0]       bank_op,
@@ -135,11 +135,15 @@ module tss_scoreboard
   logic [DEPTH-1:0][8:0]        descriptor;
   logic [DEPTH-1:0]             after_leave;
   logic [DEPTH-1:0]             leave_ordered;
-  logic [DEPTH-1:0][DEPTH-1:0]  depend_join;
-  logic [DEPTH-1:0][DEPTH-1:0]  depend_full;
+
+  // wait_join[n][e] and wait_full[n][e] are set while entry e is an older entry that
+  // entry n must wait for
+  logic [DEPTH-1:0][DEPTH-1:0]  wait_join;
+  logic [DEPTH-1:0][DEPTH-1:0]  wait_full;
 
   // older[f][e] is set when entry f was admitted before entry e
   logic [DEPTH-1:0][DEPTH-1:0]  older;
+  logic [DEPTH-1:0]             admitted;
 
   // derived status
   logic [DEPTH-1:0]             leave_open;
@@ -147,6 +151,8 @@ module tss_scoreboard
   logic [DEPTH-1:0]             join_unissued;
   logic [DEPTH-1:0]             join_inflight;
   logic [DEPTH-1:0]             join_active;
+  logic [DEPTH-1:0]             leave_ready;
+  logic [DEPTH-1:0]             leave_promote;
   logic [DEPTH-1:0]             done;
   logic [DEPTH-1:0][15:0]       old_signature;
   logic [DEPTH-1:0][15:0]       new_signature;
@@ -176,12 +182,16 @@ module tss_scoreboard
   logic [DEPTH-1:0]             candidate_flag;
   logic [BANKS-1:0][DEPTH-1:0]  request;
   logic [BANKS-1:0][DEPTH-1:0]  win;
-  logic [DEPTH-1:0]             issue;
-  logic [DEPTH-1:0]             issue_leave;
-  logic [DEPTH-1:0]             issue_join;
   logic [BANKS-1:0]             launch;
-  logic [BANKS-1:0][1:0]        launch_op;
-  logic [BANKS-1:0]             launch_inject;
+
+  // launch register: the winners, and each entry's operation as it was offered
+  logic [BANKS-1:0][DEPTH-1:0]  launch_pick;
+  logic [DEPTH-1:0][1:0]        sent_op;
+  logic [DEPTH-1:0]             sent_old;
+  logic [DEPTH-1:0]             sent_flag;
+  logic [DEPTH-1:0]             sent_shared;
+  logic [DEPTH-1:0]             issued_leave;
+  logic [DEPTH-1:0]             issued_join;
 
   // answers, aligned with the bank output by the fixed bank latency
   logic [BANKS-1:0][2:0]        shadow_valid;
@@ -202,7 +212,6 @@ module tss_scoreboard
   logic [DEPTH-1:0]             retire;
   logic [LANES-1:0]             finish_force;
   logic [1:0]                   full_turn;
-  logic [DEPTH-1:0]             full_park;
   logic [LANES-1:0]             lane_enqueue;
   logic [LANES-1:0][1:0]        lane_bank;
 
@@ -212,15 +221,18 @@ module tss_scoreboard
   localparam logic [1:0] INJECT_FLIGHT = 2'd1;
   localparam logic [1:0] INJECT_USED = 2'd2;
 
-  // derived status
+  // derived status, with an operation launched in the last cycle counted as issued,
+  // since the state registers take it a cycle late
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       logic abandoned;
       abandoned = (leave_state[e] == L_NOT_HOLDER);
+      leave_ready[e] = (leave_state[e] == L_READY) && !issued_leave[e];
+      leave_promote[e] = (leave_state[e] == L_PROMOTE) && !issued_leave[e];
       leave_open[e] = valid[e] && (leave_state[e] != L_FINISHED) && !abandoned;
       join_open[e] = valid[e] && (join_state[e] != J_IDLE) && !abandoned;
-      join_unissued[e] = valid[e] && (join_state[e] == J_PENDING) && !abandoned;
-      join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED)
+      join_unissued[e] = valid[e] && (join_state[e] == J_PENDING) && !issued_join[e] && !abandoned;
+      join_inflight[e] = valid[e] && ((join_state[e] == J_ISSUED) || issued_join[e]
                                       || (join_state[e] == J_IDLE && join_need[e] && join_result[e] == JOIN_FULL));
       join_active[e] = join_unissued[e] || join_inflight[e];
       old_signature[e] = {old_bank[e], old_set[e], old_tag[e][31:25]};
@@ -230,8 +242,10 @@ module tss_scoreboard
 
   // each lane holds every fourth entry and admits one request a cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_alloc
+    localparam int SLOTS = (DEPTH - lane + LANES - 1) / LANES;
     logic [LANE_SIZE-1:0] lane_empty;
     logic [LANE_SIZE-1:0] lane_first;
+    logic [LANE_SIZE-1:0] room;
 
     always_comb begin
       for (int slot = 0; slot < LANE_SIZE; slot++) begin
@@ -246,12 +260,19 @@ module tss_scoreboard
       .index  ()
     );
 
-    always_comb begin
-      lane_free[lane] = '0;
-      for (int slot = 0; slot < LANE_SIZE; slot++) begin
-        lane_free[lane] = lane_free[lane] + 4'(lane_empty[slot]);
+    // free entries as a thermometer, room[k] set while more than k are free, kept
+    // in step with the admission and the completion instead of counted from valid
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room <= LANE_SIZE'((1 << SLOTS) - 1);
+      end else if (entry_valid[lane] && !finish_valid[lane]) begin
+        room <= room >> 1;
+      end else if (finish_valid[lane] && !entry_valid[lane]) begin
+        room <= {room[LANE_SIZE-2:0], 1'b1};
       end
     end
+
+    assign lane_room[lane] = room;
 
     for (genvar slot = 0; slot < LANE_SIZE; slot++) begin : g_slot
       if (slot * LANES + lane < DEPTH) begin : g_entry
@@ -260,7 +281,7 @@ module tss_scoreboard
     end
   end
 
-  // hazard rows of the new requests, against older entries and lower lanes
+  // hazard rows of the new requests, against older entries that stay and lower lanes
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -269,15 +290,17 @@ module tss_scoreboard
         logic match_new_new;
         logic match_old_old;
         logic match_old_new;
+        logic staying;
         other = e % LANES;
+        staying = !retire[e];
         match_new_old = (entry_new_signature[lane] == old_signature[e]);
         match_new_new = (entry_new_signature[lane] == new_signature[e]);
         match_old_old = (entry_old_signature[lane] == old_signature[e]);
         match_old_new = (entry_old_signature[lane] == new_signature[e]);
-        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e];
-        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e])
-                            || (entry_leave[lane] && match_old_old && leave_open[e])
-                            || (entry_leave[lane] && match_old_new && join_open[e]);
+        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e] && staying;
+        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e] && staying)
+                            || (entry_leave[lane] && match_old_old && leave_open[e] && staying)
+                            || (entry_leave[lane] && match_old_new && join_open[e] && staying);
         if (other < lane && allocate[e]) begin
           row_join[lane][e] = entry_join[lane] && entry_join[other]
                               && (entry_new_signature[lane] == entry_new_signature[other]);
@@ -302,8 +325,6 @@ module tss_scoreboard
     logic [41:0]      stored_old;
     logic [41:0]      stored_new;
     logic [8:0]       stored_descriptor;
-    logic [DEPTH-1:0] stored_join;
-    logic [DEPTH-1:0] stored_full;
 
     tss_clock_gate u_gate (
       .clk      (clk),
@@ -320,8 +341,6 @@ module tss_scoreboard
       stored_old <= {entry_old_atomic[LANE], entry_old_tag[LANE], entry_old_bank[LANE], entry_old_set[LANE]};
       stored_new <= {entry_new_atomic[LANE], entry_new_tag[LANE], entry_new_bank[LANE], entry_new_set[LANE]};
       stored_descriptor <= entry_descriptor[LANE];
-      stored_join <= row_join[LANE];
-      stored_full <= row_full[LANE];
     end
 
     assign core[e] = stored_core;
@@ -330,28 +349,67 @@ module tss_scoreboard
     assign {old_atomic[e], old_tag[e], old_bank[e], old_set[e]} = stored_old;
     assign {new_atomic[e], new_tag[e], new_bank[e], new_set[e]} = stored_new;
     assign descriptor[e] = stored_descriptor;
-    assign depend_join[e] = stored_join;
-    assign depend_full[e] = stored_full;
+  end
+
+  // hazard rows, written at admission and cleared column by column as entries retire,
+  // so that the readiness below needs neither the valid bits nor the age order
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < DEPTH; n++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (allocate[n]) begin
+          wait_join[n][e] <= row_join[n % LANES][e];
+          wait_full[n][e] <= row_full[n % LANES][e];
+        end else if (retire[e]) begin
+          wait_join[n][e] <= 1'b0;
+          wait_full[n][e] <= 1'b0;
+        end
+      end
+    end
   end
 
   // age order, one bit for each pair of entries
+  // The bit is written a cycle after the admission, from a register, and until
+  // then an entry admitted at the last edge counts as younger than every other
+  // entry and older only than those admitted with it in a higher lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admitted <= '0;
+    end else begin
+      admitted <= allocate;
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     assign older[i][i] = 1'b0;
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_age
+      localparam logic LANE_ORDER = ((i % LANES) < (j % LANES));
       logic first_older;
+      logic now_older;
 
       always_ff @(posedge clk) begin
-        if (allocate[i] && allocate[j]) begin
-          first_older <= ((i % LANES) < (j % LANES));
-        end else if (allocate[i]) begin
+        if (admitted[i] && admitted[j]) begin
+          first_older <= LANE_ORDER;
+        end else if (admitted[i]) begin
           first_older <= 1'b0;
-        end else if (allocate[j]) begin
+        end else if (admitted[j]) begin
           first_older <= 1'b1;
         end
       end
 
-      assign older[i][j] = first_older;
-      assign older[j][i] = !first_older;
+      always_comb begin
+        if (admitted[i] && admitted[j]) begin
+          now_older = LANE_ORDER;
+        end else if (admitted[i]) begin
+          now_older = 1'b0;
+        end else if (admitted[j]) begin
+          now_older = 1'b1;
+        end else begin
+          now_older = first_older;
+        end
+      end
+
+      assign older[i][j] = now_older;
+      assign older[j][i] = !now_older;
     end
   end
 
@@ -362,17 +420,16 @@ module tss_scoreboard
       blocked_join[n] = 1'b0;
       flag_block[n] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        blocked_full[n] = blocked_full[n] || (depend_full[n][e] && older[e][n] && valid[e]);
-        blocked_join[n] = blocked_join[n] || (depend_join[n][e] && older[e][n] && join_unissued[e]);
-        flag_block[n] = flag_block[n] || (depend_join[n][e] && older[e][n] && join_inflight[e]);
+        blocked_full[n] = blocked_full[n] || wait_full[n][e];
+        blocked_join[n] = blocked_join[n] || (wait_join[n][e] && join_unissued[e]);
+        flag_block[n] = flag_block[n] || (wait_join[n][e] && join_inflight[e]);
       end
     end
 
-    assign leave_candidate[n] = valid[n] && ((leave_state[n] == L_READY && !blocked_full[n])
-                                             || leave_state[n] == L_PROMOTE);
+    assign leave_candidate[n] = valid[n] && ((leave_ready[n] && !blocked_full[n]) || leave_promote[n]);
     assign join_ready[n] = join_unissued[n] && !blocked_full[n] && !blocked_join[n]
                            && !(join_again[n] && flag_block[n])
-                           && (after_leave[n] ? (leave_state[n] == L_FINISHED) : (leave_state[n] != L_READY));
+                           && (after_leave[n] ? (leave_state[n] == L_FINISHED) : !leave_ready[n]);
 
     // out of an ordered flow, a JOIN goes behind a busy way queue as if answered FULL,
     // so that it cannot pass a core that left the flow before it
@@ -396,7 +453,7 @@ module tss_scoreboard
         candidate_tag[e] = new_tag[e];
         candidate_atomic[e] = new_atomic[e];
       end
-      if (leave_state[e] == L_PROMOTE) begin
+      if (leave_promote[e]) begin
         candidate_op[e] = BANK_PROMOTE;
         candidate_core[e] = promote_holder[e];
         candidate_descriptor[e] = head[e];
@@ -437,17 +494,6 @@ module tss_scoreboard
     assign launch[bank] = |request[bank];
   end
 
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      issue[e] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        issue[e] = issue[e] || win[bank][e];
-      end
-      issue_leave[e] = issue[e] && candidate_leave[e];
-      issue_join[e] = issue[e] && !candidate_leave[e];
-    end
-  end
-
   // a promoted core may still hold its entry after the answer WAIT or NOT_HOLDER
   always_comb begin
     promote_waiting = 1'b0;
@@ -460,69 +506,74 @@ module tss_scoreboard
     end
   end
 
+  // launch registers toward the banks
+  // The register holds the winners and a copy of every entry's offer, and the fields
+  // are selected after it, which keeps the 20-way select off the issue path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_valid <= '0;
+      launch_pick <= '0;
+    end else begin
+      bank_valid <= launch;
+      launch_pick <= win;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      sent_op[e] <= candidate_op[e];
+      sent_old[e] <= candidate_leave[e];
+      sent_flag[e] <= candidate_flag[e];
+      sent_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
+    end
+  end
+
+  // the operations launched in the last cycle, not yet in the entry states
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic launched;
+      launched = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        launched = launched || launch_pick[bank][e];
+      end
+      issued_leave[e] = launched && sent_old[e];
+      issued_join[e] = launched && !sent_old[e];
+    end
+  end
+
   // flow-entry injection rides on the first operation launched, and is spent
   // unless the answer shows that nothing was written back
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      launch_op[bank] = BANK_JOIN;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (win[bank][e]) begin
-          launch_op[bank] = launch_op[bank] | candidate_op[e];
-        end
-      end
-      launch_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && launch[bank];
-      taken = taken || launch_inject[bank];
+      bank_inject[bank] = inject_flow && (inject_state == INJECT_IDLE) && !taken && bank_valid[bank];
+      taken = taken || bank_inject[bank];
     end
   end
 
-  // launch registers toward the banks
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_valid <= '0;
-    end else begin
-      bank_valid <= launch;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // operation fields of the launched entries
+  always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [5:0]  id;
-      logic [6:0]  set;
-      logic [31:0] tag;
-      logic        atomic;
-      logic [5:0]  holder;
-      logic [8:0]  descriptor_bits;
-      logic        flag;
-      id = '0;
-      set = '0;
-      tag = '0;
-      atomic = 1'b0;
-      holder = '0;
-      descriptor_bits = '0;
-      flag = 1'b0;
+      bank_op[bank] = BANK_JOIN;
+      bank_id[bank] = '0;
+      bank_set[bank] = '0;
+      bank_tag[bank] = '0;
+      bank_type[bank] = 1'b0;
+      bank_core[bank] = '0;
+      bank_descriptor[bank] = '0;
+      bank_flag[bank] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        if (win[bank][e]) begin
-          id = id | 6'(e);
-          set = set | candidate_set[e];
-          tag = tag | candidate_tag[e];
-          atomic = atomic | candidate_atomic[e];
-          holder = holder | candidate_core[e];
-          descriptor_bits = descriptor_bits | candidate_descriptor[e];
-          flag = flag | candidate_flag[e];
+        if (launch_pick[bank][e]) begin
+          bank_op[bank] = bank_op[bank] | sent_op[e];
+          bank_id[bank] = bank_id[bank] | 6'(e);
+          bank_set[bank] = bank_set[bank] | (sent_old[e] ? old_set[e] : new_set[e]);
+          bank_tag[bank] = bank_tag[bank] | (sent_old[e] ? old_tag[e] : new_tag[e]);
+          bank_type[bank] = bank_type[bank] | (sent_old[e] ? old_atomic[e] : new_atomic[e]);
+          bank_core[bank] = bank_core[bank] | ((sent_op[e] == BANK_PROMOTE) ? promote_holder[e] : core[e]);
+          bank_descriptor[bank] = bank_descriptor[bank] | ((sent_op[e] == BANK_PROMOTE) ? head[e] : descriptor[e]);
+          bank_flag[bank] = bank_flag[bank] | sent_flag[e];
         end
-      end
-      if (launch[bank]) begin
-        bank_op[bank] <= launch_op[bank];
-        bank_id[bank] <= id;
-        bank_set[bank] <= set;
-        bank_tag[bank] <= tag;
-        bank_type[bank] <= atomic;
-        bank_core[bank] <= holder;
-        bank_descriptor[bank] <= descriptor_bits;
-        bank_flag[bank] <= flag;
-        bank_inject[bank] <= launch_inject[bank];
       end
     end
   end
@@ -566,7 +617,7 @@ module tss_scoreboard
     end else begin
       case (inject_state)
         INJECT_IDLE: begin
-          if (|launch_inject) begin
+          if (|bank_inject) begin
             inject_state <= INJECT_FLIGHT;
           end
         end
@@ -647,20 +698,12 @@ module tss_scoreboard
     end
   end
 
-  // a join answered FULL parks only in its lane's turn, so that the way queue
-  // takes one core a cycle
+  // lane whose FULL answers may park
   always_ff @(posedge clk) begin
     if (rst) begin
       full_turn <= '0;
     end else begin
       full_turn <= full_turn + 2'd1;
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      full_park[e] = join_need[e] && join_result[e] == JOIN_FULL && !force_allocate[e]
-                     && leave_state[e] != L_NOT_HOLDER;
     end
   end
 
@@ -672,10 +715,7 @@ module tss_scoreboard
 
     always_comb begin
       for (int slot = 0; slot < LANE_SIZE; slot++) begin
-        lane_done[slot] = (slot * LANES + lane < DEPTH)
-                          ? done[(slot * LANES + lane) % DEPTH]
-                            && !(full_park[(slot * LANES + lane) % DEPTH] && full_turn != 2'(lane))
-                          : 1'b0;
+        lane_done[slot] = (slot * LANES + lane < DEPTH) ? done[(slot * LANES + lane) % DEPTH] : 1'b0;
       end
     end
 
@@ -779,17 +819,11 @@ module tss_scoreboard
     assign lane_bank[lane] = pick_bank;
   end
 
-  always_comb begin
-    way_enqueue = |lane_enqueue;
-    way_core = '0;
-    way_bank = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_enqueue[lane]) begin
-        way_core = way_core | finish_core[lane];
-        way_bank = way_bank | lane_bank[lane];
-      end
-    end
-  end
+  // only the lane in its turn parks a FULL answer, so the queued core is taken from
+  // that lane without waiting for the outcome
+  assign way_enqueue = |lane_enqueue;
+  assign way_core = finish_core[full_turn];
+  assign way_bank = lane_bank[full_turn];
 
   always_comb begin
     way_done = 1'b0;
@@ -840,6 +874,8 @@ module tss_scoreboard
       logic        link_done;
       logic [2:0]  leave_next;
       logic [1:0]  join_next;
+      logic [1:0]  result_next;
+      logic        park_full;
 
       leave_answered = 1'b0;
       join_answered = 1'b0;
@@ -870,14 +906,15 @@ module tss_scoreboard
 
       leave_next = leave_state[e];
       join_next = join_state[e];
+      result_next = join_result[e];
       if (allocate[e]) begin
         leave_next = entry_leave[e % LANES] ? L_READY : L_FINISHED;
         join_next = entry_join[e % LANES] ? J_PENDING : J_IDLE;
-        join_result[e] <= JOIN_HOLDER;
+        result_next = JOIN_HOLDER;
         join_again[e] <= 1'b0;
         parity[e] <= entry_parity[e % LANES];
       end else begin
-        if (issue_leave[e]) begin
+        if (issued_leave[e]) begin
           leave_next = (leave_state[e] == L_PROMOTE) ? L_PROMOTE_ISSUED : L_ISSUED;
         end else if (leave_answered) begin
           if (leave_was_promote) begin
@@ -898,38 +935,47 @@ module tss_scoreboard
         // a JOIN kept from allocating only by an older JOIN on its signature issues
         // again instead of parking, so that two new flows with one signature do not
         // start the way queue
-        if (issue_join[e]) begin
+        if (issued_join[e]) begin
           join_next = J_ISSUED;
-          join_shared[e] <= !force_allocate[e] && way_empty && flag_block[e];
+          join_shared[e] <= sent_shared[e];
         end else if (join_answered && join_shared[e] && join_status[1:0] == JOIN_FULL) begin
           join_next = J_PENDING;
           join_again[e] <= 1'b1;
         end else if (join_answered) begin
-          join_result[e] <= join_status[1:0];
+          result_next = join_status[1:0];
           if ((join_status[1:0] == JOIN_MEMBER || join_status[1:0] == JOIN_WAIT) && join_flag) begin
             join_next = J_LINK;
           end else begin
             join_next = J_IDLE;
           end
-        end else if (link_done) begin
-          join_next = J_IDLE;
         end else if (join_queue[e]) begin
           join_next = J_IDLE;
-          join_result[e] <= JOIN_FULL;
+          result_next = JOIN_FULL;
+        end
+
+        // a link write can only end J_LINK, so its grant, which comes late from the
+        // descriptor write ports, is applied last
+        if (link_done) begin
+          join_next = J_IDLE;
         end
 
         if ((leave_answered && leave_status[2]) || (join_answered && join_status[2])
-            || (promote_valid && promote_entry == 6'(e) && promote_parity)) begin
+            || (promote_parity && promote_entry == 6'(e))) begin
           parity[e] <= 1'b1;
         end
       end
       leave_state[e] <= leave_next;
       join_state[e] <= join_next;
+      join_result[e] <= result_next;
 
       // completion is decided here, a cycle ahead of the lane that retires the entry
+      // A join answered FULL parks only in its lane's turn, so that the way queue
+      // takes one core a cycle.
+      park_full = join_need[e] && result_next == JOIN_FULL && !force_allocate[e] && leave_next != L_NOT_HOLDER;
       done[e] <= !rst && (allocate[e] || (valid[e] && !retire[e]))
                  && (leave_next == L_FINISHED || leave_next == L_NOT_HOLDER)
-                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING));
+                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING))
+                 && !(park_full && full_turn + 2'd1 != 2'(e % LANES));
 
       if (leave_answered && !leave_was_promote && leave_status[1:0] == LEAVE_PROMOTE) begin
         head[e] <= leave_descriptor;
@@ -945,15 +991,14 @@ module tss_scoreboard
   end
 
   // every ready operation that loses its bank counts once a cycle
-  logic [BANKS-1:0][DEPTH-1:0] lost;
+  // All but one of a bank's requests lose, which keeps the pick off the count.
+  logic [BANKS-1:0][DEPTH-1:0] offered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lost <= '0;
+      offered <= '0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        lost[bank] <= request[bank] & ~win[bank];
-      end
+      offered <= request;
     end
   end
 
@@ -962,13 +1007,14 @@ module tss_scoreboard
     losers = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        losers = losers + 8'(lost[bank][e]);
+        losers = losers + 8'(offered[bank][e]);
       end
+      losers = losers - 8'(bank_valid[bank]);
     end
     bank_conflicts = (losers > 8'd7) ? 3'd7 : losers[2:0];
     promotes = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      promotes = promotes + 3'(launch[bank] && launch_op[bank] == BANK_PROMOTE);
+      promotes = promotes + 3'(bank_valid[bank] && bank_op[bank] == BANK_PROMOTE);
     end
   end
 

@@ -65,6 +65,7 @@ module tss_top
   logic [PORTS-1:0][1:0]         candidate_op;
   logic [PORTS-1:0][1:0]         candidate_type;
   logic [PORTS-1:0][31:0]        candidate_tag;
+  logic [PORTS-1:0][15:0]        candidate_signature;
   logic [PORTS-1:0][CORES/PORTS-1:0] candidate_select;
   logic [PORTS-1:0]              take;
 
@@ -89,7 +90,7 @@ module tss_top
   logic [PORTS-1:0][15:0]        entry_new_signature;
   logic [PORTS-1:0][8:0]         entry_descriptor;
   logic [PORTS-1:0]              entry_after_leave;
-  logic [PORTS-1:0][3:0]         lane_free;
+  logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room;
   logic [PORTS-1:0]              admit_valid;
   logic [PORTS-1:0][5:0]         admit_core;
   logic [PORTS-1:0][2:0]         admit_action;
@@ -289,6 +290,7 @@ module tss_top
       .candidate_op   (candidate_op[port]),
       .candidate_type (candidate_type[port]),
       .candidate_tag  (candidate_tag[port]),
+      .candidate_signature(candidate_signature[port]),
       .candidate_select(candidate_select[port]),
       .take           (take[port])
     );
@@ -301,6 +303,7 @@ module tss_top
       .candidate_op       (candidate_op[port]),
       .candidate_type     (candidate_type[port]),
       .candidate_tag      (candidate_tag[port]),
+      .candidate_signature(candidate_signature[port]),
       .candidate_select   (candidate_select[port]),
       .take               (take[port]),
       .held_valid         (held_valid),
@@ -314,7 +317,7 @@ module tss_top
       .resume             (resume),
       .parked             (parked),
       .kind               (kind),
-      .lane_free          (lane_free[port]),
+      .lane_room          (lane_room[port]),
       .entry_valid        (entry_valid[port]),
       .entry_core         (entry_core[port]),
       .entry_op           (entry_op[port]),
@@ -428,7 +431,7 @@ module tss_top
     .entry_new_signature(entry_new_signature),
     .entry_descriptor   (entry_descriptor),
     .entry_after_leave  (entry_after_leave),
-    .lane_free          (lane_free),
+    .lane_room          (lane_room),
     .bank_valid         (bank_valid),
     .bank_op            (bank_op),
     .bank_id            (bank_id),
@@ -507,9 +510,9 @@ module tss_top
     .lookup_take     (lookup_take),
     .held_valid      (held_valid),
     .held_descriptor (held_descriptor),
+    .select_busy     (take_valid),
     .chase_request   (chase_request),
     .chase_descriptor(chase_descriptor),
-    .chase_grant     (chase_grant),
     .chase_link      (chase_link),
     .chase_parity    (chase_parity),
     .done_valid      (promote_valid),
@@ -708,8 +711,8 @@ module tss_top
     .select_grant          (context_grant),
     .select_mask           (context_mask),
     .select_parity         (context_parity),
-    .select_held_valid     (context_held_valid),
-    .select_held_descriptor(context_held_descriptor),
+    .held_valid            (held_valid),
+    .held_descriptor       (held_descriptor),
     .mask_request          (mask_request),
     .mask_write            (mask_write),
     .mask_entry            (mask_entry),
