@@ -224,7 +224,7 @@ The next selection can start in cycle 3, so its group choice can meet the head m
 Context RAM
 ~~~~~~~~~~~
 
-The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update reads the word and writes it back with only the writer's own field and that field's parity changed. A group-mask update from the ring writes in the cycle after its read, with no other access between them. The work selection keeps the mask field that it read in a write register, takes the held descriptor from the flops of ``tss_core_state`` once they hold the pick, and writes the word in the next cycle that no selection reads, two or three cycles after the read. This keeps the group pick off the RAM's write data. Only another core's selection read can come between that read and write, and a ring access waits until the write is done. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
+The context RAM has one word for each of 64 cores, 48 of them used. Each word holds the group mask with its parity and the held descriptor with its valid bit and parity. Every update reads the word and writes it back with only the writer's own field and that field's parity changed. A group-mask update from the ring writes in the cycle after its read, with no other access between them. The work selection keeps the mask field that it read in a write register, takes the held descriptor from the flops of ``tss_core_state`` once they hold the pick, and writes the word in the first cycle after that which no selection reads, three or four cycles after the read. This keeps the group pick off the RAM's write data. Only another core's selection read can come between that read and write, and a ring access waits until the write is done. Group-mask writes from the ring therefore never overwrite a held descriptor, and work selection never overwrites a mask. The RAM is single-ported, so GET_WORK runs at most every second cycle. The held-descriptor field is written by the work selection only, so after a RELEASE it still names the descriptor just freed, and only the flops of ``tss_core_state`` say whether a core holds work.
 
 Parity
 ~~~~~~

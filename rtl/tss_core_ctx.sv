@@ -41,6 +41,7 @@ module tss_core_ctx
   logic        inject_armed;
   logic        inject_spent;
   logic        held_pending;
+  logic        held_fresh;
   logic        held_write;
   logic [5:0]  held_address;
   logic [16:0] held_mask_field;
@@ -111,11 +112,11 @@ module tss_core_ctx
 
   // held-descriptor write of the work selection
   // The mask field is taken from the read into a write register, and the held field
-  // from the core state's flops, which take the pick in the cycle after the read.
-  // The word is written in the next cycle that no selection reads, two or three
-  // cycles after its read, which keeps the pick and its wide fanout off the RAM's
-  // write data. The only access in between is another selection's read, which
-  // leaves this word as it is.
+  // from the core state's flops, which take the pick two cycles after the read.
+  // The word is written in the next cycle after that which no selection reads,
+  // three or four cycles after its read, which keeps the pick and its wide fanout
+  // off the RAM's write data. The only access in between is another selection's
+  // read, which leaves this word as it is.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_pending <= 1'b0;
@@ -123,6 +124,14 @@ module tss_core_ctx
       held_pending <= 1'b1;
     end else if (held_write) begin
       held_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_fresh <= 1'b0;
+    end else begin
+      held_fresh <= second_select;
     end
   end
 
@@ -144,7 +153,7 @@ module tss_core_ctx
 
   assign held_parity = ^held_field ^ inject_armed;
 
-  assign held_write = held_pending && !init_valid && !select_grant;
+  assign held_write = held_pending && !held_fresh && !init_valid && !select_grant;
 
   assign select_mask = read_word[27:12];
   assign select_parity = mask_error || held_error;
