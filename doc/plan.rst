@@ -282,7 +282,7 @@ Configuration node (0)
      - read and write
      - 0x0001
    * - 0x40
-     - CONTROL: bit 0 injects a parity error into the next flow-entry write-back (an operation answered HOLDER, MEMBER, WAIT, FREED, PROMOTE or DONE), bit 1 into the next descriptor payload write, bit 2 into the next descriptor link write, bit 3 into the next held-descriptor write of the context RAM. Each bit clears itself once used.
+     - CONTROL: bit 0 injects a parity error into the next flow-entry write-back (an operation answered HOLDER, MEMBER, WAIT, FREED, PROMOTE or DONE), bit 1 into the next descriptor payload write, bit 2 into the next descriptor link write, bit 3 into the next held-descriptor write of the context RAM. Each bit clears itself once used. A CONTROL write in the cycle in which a bit is used leaves that bit clear, as if the write came first.
      - read and write
      - 0
    * - 0x41

@@ -187,8 +187,9 @@ module tss_ring
       inject <= '0;
       parity_sticky <= 1'b0;
     end else begin
+      // a write in the cycle of a use leaves the used bit clear, as if written first
       if (config_write_control) begin
-        inject <= config_data[3:0];
+        inject <= config_data[3:0] & ~inject_used;
       end else begin
         inject <= inject & ~inject_used;
       end

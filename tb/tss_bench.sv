@@ -3310,8 +3310,7 @@ class tss_bench;
       ring_parity_paths();
     end
 
-    // runs only when named, since the RTL fails it and a failing run stops the coverage and mutant checks
-    if (part_name == "ring_inject_race") begin
+    if (wanted("ring_inject_race")) begin
       ring_inject_race();
     end
   endtask
