@@ -1002,14 +1002,33 @@ module tss_scoreboard
     end
   end
 
+  // each bank's losers are registered before the sum, so the count is a cycle late
+  logic [BANKS-1:0][5:0] bank_losers;
+  logic [BANKS-1:0][5:0] bank_losers_next;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_losers_next[bank] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        bank_losers_next[bank] = bank_losers_next[bank] + 6'(offered[bank][e]);
+      end
+      bank_losers_next[bank] = bank_losers_next[bank] - 6'(bank_valid[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_losers <= '0;
+    end else begin
+      bank_losers <= bank_losers_next;
+    end
+  end
+
   always_comb begin
     logic [7:0] losers;
     losers = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        losers = losers + 8'(offered[bank][e]);
-      end
-      losers = losers - 8'(bank_valid[bank]);
+      losers = losers + 8'(bank_losers[bank]);
     end
     bank_conflicts = (losers > 8'd7) ? 3'd7 : losers[2:0];
     promotes = '0;
