@@ -138,3 +138,25 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0
      - 70.4 x 43.7 um, 53.8%
      - ``route_bank.rst``
+   * - top placement, shortened paths
+     - 86e45b5
+     - ``tss_top``
+     - placement
+     - -99.4
+     - -13.1
+     - -8.7
+     - not routed
+     - not routed
+     - 229.8 x 176.6 um, 66.4%
+     - ``place_top_merged.rst``
+   * - the same, after a repair pass at placement
+     - 86e45b5
+     - ``tss_top``
+     - placement repair
+     - -2.8
+     - -0.022
+     - -0.1 (after hold repair)
+     - not routed
+     - not routed
+     - 229.8 x 176.6 um, 66.5%
+     - ``place_top_merged.rst``
