@@ -16,12 +16,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test mode
-# scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there
-# too, but does not time it: it is static in both modes, and timed from the ideal edge it would take
-# a hold buffer at every scan flop.
-if {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)} {
-    set_false_path -from [get_ports scan_en]
-} else {
+# scan_en is held low in func. The flow leaves it free so that the shift paths get hold repair there too.
+set scan_en_free [expr {[info exists ::env(TSS_SCAN_EN_FREE)] && $::env(TSS_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -42,3 +39,10 @@ set_input_delay {*}$core -max 700 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 850 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# scan enable in the flow
+# It counts from the registers' mean clock arrival like the ports. From the clock's edge every scan
+# enable pin asked for a hold buffer once the tree was built.
+if {$scan_en_free} {
+    set_input_delay {*}$core 0 [get_ports scan_en]
+}
