@@ -168,3 +168,38 @@ Project checks
 On the routed bank, ``check-design-targets`` passes every figure (utilization 53.8%, aspect 1.610 to 1, no SLVT cell, 250 hold buffers at 4.0% of the cell area, 0.52% of drop from the sign-off run), ``check-scan-shift`` shifts the one chain of 302 flops through ``scan_out`` with its new buffer, and ``check-reset-x`` finds no control output unknown after reset on the synthesized and on the final netlist.
 
 ``check-flat-timing`` and ``check-clock-table`` were run with the bank's sign-off netlist and parasitics and the top's placed database. Both fail on the top, which has no tree yet. Flat timing runs with ideal clocks and misses setup by 492.2 ps and FF hold by 11.6 ps on top-level paths. The clock table stops because 13,736 of the top's clock pins hang on ``clk`` with no buffer. All 1,240 clock pins of the four bank copies are buffered. Neither says anything about the bank's paths in place until the top has its tree.
+
+Scan enable constrained again
+-----------------------------
+
+The false path that took ``scan_en`` out of the flow's timing left every scan flop's ``SE`` pin an unconstrained endpoint, and the CI flow check failed on it at global placement (``ci: unconstrained endpoints or unclocked registers``). The flow now gives ``scan_en`` an input delay of 0 from the registers' mean clock arrival, as the top does, so its pins stay constrained and need no hold buffers after the tree. The bank was rebuilt from synthesis to views with that constraint at commit e45b3ba (``make -f flow.mk bank-abstract FLOW_WORK=build/bank2/flow``) and signed off again (``signoff run signoff/tss_bank.toml -D flow=build/bank2/flow``). Every check passed but ``record``, which then started ``runs/signoff.csv`` with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b0e5d1b
+     - e45b3ba
+   * - setup at SS
+     - +13.2 ps
+     - +32.5 ps
+   * - hold at FF
+     - +8.1 ps
+     - +8.0 ps
+   * - cell area
+     - 451.1 um2
+     - 456.8 um2
+   * - utilization
+     - 53.8%
+     - 54.0%
+   * - mean clock arrival at SS, skew
+     - 162 ps, 27.9 ps
+     - 162 ps, 25.2 ps
+   * - static drop
+     - 0.52%
+     - 0.52%
+   * - DRC violations
+     - 0
+     - 0
+
+The top's runs of this round still read the views of the b0e5d1b bank.

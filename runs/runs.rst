@@ -160,3 +160,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - not routed
      - 229.8 x 176.6 um, 66.5%
      - ``place_top_merged.rst``
+   * - bank route, scan enable constrained
+     - e45b3ba
+     - ``tss_bank``
+     - GDS and views, sign-off
+     - +32.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 70.4 x 43.7 um, 54.0%
+     - ``route_bank.rst``

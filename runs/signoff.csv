@@ -1,0 +1,15 @@
+name,figure,value
+tss_bank,bench_switch_latency_cycles,13
+tss_bank,bench_switches_per_cycle,1.688
+tss_bank,cell_area_um2,456.85
+tss_bank,core_area_um2,3003.95
+tss_bank,die_area_um2,3080
+tss_bank,excepted_endpoints,0
+tss_bank,exceptions,2
+tss_bank,hold_slack_ns,0.008045
+tss_bank,period_ns,1.111
+tss_bank,power_mw,29.5418
+tss_bank,setup_slack_ns,0.032545
+tss_bank,synth_cells,3062
+tss_bank,timed_endpoints,1870
+tss_bank,wire_length_um,32784.2
