@@ -1,5 +1,5 @@
 CHECKS_WORK = $(CURDIR)/build/checks
-CHECKS_RESULTS = $(CURDIR)/build/flow/results/asap7
+CHECKS_RESULTS = $(FLOW_WORK)/results/asap7
 CHECKS_THREADS = 4
 CHECKS_OPENROAD = openroad -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_IVERILOG = iverilog -g2012
@@ -104,21 +104,24 @@ checks_libs = $(foreach vt,LVT RVT SLVT,$(patsubst %,$(CHECKS_NLDM)/asap7sc7p5t_
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(CHECKS_NLDM)/fakeregfile_128x64.lib $(CHECKS_NLDM)/fakeram7_64x28.lib
 
-# views of both levels: signoff's netlist and extracted parasitics once it has run a level,
-# until then the netlist and placement parasitics of the flow's newest database
+# views of both levels: signoff's netlist and extracted parasitics once it has run a level, else the
+# flow's final netlist and extraction, else the netlist and placement parasitics of its newest database
 CHECKS_SIGNOFF = $(CURDIR)/build/signoff
+CHECKS_RUN_tss_bank = $(CHECKS_SIGNOFF)/tss_bank
+CHECKS_RUN_tss_top = $(CHECKS_SIGNOFF)/tss_top
 CHECKS_VIEWS = $(CHECKS_WORK)/views
-checks_signed = $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v)
-checks_netlist = $(if $(call checks_signed,$(1)),$(CHECKS_SIGNOFF)/$(1)/layout/final.v,$(CHECKS_VIEWS)/$(1).v)
-checks_spef = $(if $(call checks_signed,$(1)),$(firstword $(wildcard $(foreach corner,$(2),$(CHECKS_SIGNOFF)/$(1)/parasitics/$(corner).spef)) \
-  $(CHECKS_SIGNOFF)/$(1)/parasitics/$(firstword $(2)).spef),$(CHECKS_VIEWS)/$(1).spef)
+checks_signed = $(wildcard $(CHECKS_RUN_$(1))/layout/final.v)
+checks_final = $(wildcard $(CHECKS_RESULTS)/$(1)/base/6_final.spef)
+checks_netlist = $(if $(call checks_signed,$(1)),$(CHECKS_RUN_$(1))/layout/final.v,$(if $(call checks_final,$(1)),$(CHECKS_RESULTS)/$(1)/base/6_final.v,$(CHECKS_VIEWS)/$(1).v))
+checks_spef = $(if $(call checks_signed,$(1)),$(firstword $(wildcard $(foreach corner,$(2),$(CHECKS_RUN_$(1))/parasitics/$(corner).spef)) \
+  $(CHECKS_RUN_$(1))/parasitics/$(firstword $(2)).spef),$(if $(call checks_final,$(1)),$(call checks_final,$(1)),$(CHECKS_VIEWS)/$(1).spef))
 FLAT_TOP_NETLIST ?= $(call checks_netlist,tss_top)
 FLAT_BANK_NETLIST ?= $(call checks_netlist,tss_bank)
 FLAT_TOP_SPEF_SS ?= $(call checks_spef,tss_top,SS WC)
 FLAT_TOP_SPEF_FF ?= $(call checks_spef,tss_top,FF BC)
 FLAT_BANK_SPEF_SS ?= $(call checks_spef,tss_bank,SS WC)
 FLAT_BANK_SPEF_FF ?= $(call checks_spef,tss_bank,FF BC)
-checks_placed = $(filter %/3_place.odb,$(foreach level,tss_bank tss_top,$(if $(call checks_signed,$(level)),,$(call checks_database,$(level)))))
+checks_placed = $(filter %/3_place.odb,$(foreach level,tss_bank tss_top,$(if $(call checks_signed,$(level))$(call checks_final,$(level)),,$(call checks_database,$(level)))))
 FLAT_CLOCKS ?= $(if $(checks_placed),ideal,propagated)
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_BANK_SPEF_SS) $(FLAT_BANK_SPEF_FF)
 CHECKS_STA = sta -no_splash -threads $(CHECKS_THREADS) -exit
@@ -199,7 +202,8 @@ check-design-targets:
 	@$(call checks_level,design-targets)
 	@test -n "$(TARGETS_DESIGN)" || { echo "design-targets: no placed database of $(LEVEL)"; exit 1; }
 	@mkdir -p $(CHECKS_WORK)/design_targets
-	@TARGETS_LEVEL=$(LEVEL) TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_HOLD_PREFIX=$(CHECKS_HOLD_PREFIX) TARGETS_SIGNOFF=$(CHECKS_SIGNOFF) \
+	@TARGETS_LEVEL=$(LEVEL) TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_HOLD_PREFIX=$(CHECKS_HOLD_PREFIX) \
+	  TARGETS_RUN_tss_bank=$(CHECKS_RUN_tss_bank) TARGETS_RUN_tss_top=$(CHECKS_RUN_tss_top) \
 	  TARGETS_ROOT=$(CURDIR) $(CHECKS_OPENROAD) $(CURDIR)/scripts/design_targets.tcl \
 	  > $(CHECKS_WORK)/design_targets/$(LEVEL).log 2>&1; \
 	status=$$?; \
@@ -211,7 +215,8 @@ check-design-targets:
 check-design-targets-case:
 	@mkdir -p $(CHECKS_WORK)
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-design-targets LEVEL=tss_bank \
-	  TARGETS_DESIGN=$(CHECKS_CASES)/checks_design_targets_bank.def CHECKS_SIGNOFF=$(CHECKS_WORK)/cases/no_signoff \
+	  TARGETS_DESIGN=$(CHECKS_CASES)/checks_design_targets_bank.def \
+	  CHECKS_RUN_tss_bank=$(CHECKS_WORK)/cases/no_signoff CHECKS_RUN_tss_top=$(CHECKS_WORK)/cases/no_signoff \
 	  > $(CHECKS_WORK)/design_targets_case.log 2>&1
 	@grep -E "^(utilization|aspect|SLVT|hold|IR drop).* MISS" $(CHECKS_WORK)/design_targets_case.log
 	@echo "design-targets: failed on the bad input, as expected"

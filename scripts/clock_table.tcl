@@ -17,7 +17,7 @@ proc output_net {inst} {
     return [expr {$net eq "NULL" ? "" : $net}]
 }
 
-# clock network from the clk port: buffers and inverters counted within each level, clock gates passed
+# clock networks from the clock ports: buffers and inverters counted within each level, clock gates passed
 # A sink that no buffer of its own level drives means that level was not given a tree.
 set register_clocks {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -26,46 +26,48 @@ foreach pin [sta::all_registers -clock_pins] {
 set sinks {}
 set unbuffered 0
 set visited {}
-set frontier [list [list [get_nets clk] top 0]]
-while {[llength $frontier]} {
-    set next {}
-    foreach item $frontier {
-        lassign $item net driver_level depth
-        set pins [$net connected_pin_iterator]
-        while {[$pins has_next]} {
-            set pin [$pins next]
-            if {![$pin is_leaf] || ![$pin is_load]} continue
-            set inst [$pin instance]
-            set level [level_of $inst]
-            set level_depth [expr {$level eq $driver_level ? $depth : 0}]
-            set cell [get_lib_cells -of_objects $inst]
-            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                set out [output_net $inst]
-                if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
-                    dict set visited [get_full_name $inst] 1
-                    lappend next [list $out $level [expr {$level_depth + 1}]]
+foreach clock {clk ring_clk} {
+    set frontier [list [list [get_nets $clock] top 0]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach item $frontier {
+            lassign $item net driver_level depth
+            set pins [$net connected_pin_iterator]
+            while {[$pins has_next]} {
+                set pin [$pins next]
+                if {![$pin is_leaf] || ![$pin is_load]} continue
+                set inst [$pin instance]
+                set level [level_of $inst]
+                set level_depth [expr {$level eq $driver_level ? $depth : 0}]
+                set cell [get_lib_cells -of_objects $inst]
+                if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set out [output_net $inst]
+                    if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
+                        dict set visited [get_full_name $inst] 1
+                        lappend next [list $out $level [expr {$level_depth + 1}]]
+                    }
+                } elseif {[string match ICG* [get_name $cell]]} {
+                    set out [output_net $inst]
+                    if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
+                        dict set visited [get_full_name $inst] 1
+                        lappend next [list $out $level $level_depth]
+                    }
+                } elseif {[string match fake* [get_name $cell]] || [dict exists $register_clocks $pin]} {
+                    lappend sinks [list $pin $level $clock]
+                    if {$level_depth == 0} { incr unbuffered }
                 }
-            } elseif {[string match ICG* [get_name $cell]]} {
-                set out [output_net $inst]
-                if {$out ne "" && ![dict exists $visited [get_full_name $inst]]} {
-                    dict set visited [get_full_name $inst] 1
-                    lappend next [list $out $level $level_depth]
-                }
-            } elseif {[string match fake* [get_name $cell]] || [dict exists $register_clocks $pin]} {
-                lappend sinks [list $pin $level]
-                if {$level_depth == 0} { incr unbuffered }
             }
+            $pins finish
         }
-        $pins finish
+        set frontier $next
     }
-    set frontier $next
 }
-if {![llength $sinks]} {
+if {![llength [lsearch -all -index 2 $sinks clk]]} {
     puts "clock-table: clk reaches no register"
     exit 1
 }
 if {$unbuffered} {
-    puts "clock-table: no clock tree, $unbuffered of [llength $sinks] clock pins are driven from clk without a buffer of their level"
+    puts "clock-table: no clock tree, $unbuffered of [llength $sinks] clock pins are driven from a clock port without a buffer of their level"
     exit 1
 }
 
@@ -83,9 +85,9 @@ proc arrival {pin} {
 set groups {}
 set missing 0
 foreach sink $sinks {
-    lassign $sink pin level
+    lassign $sink pin level clock
     set ram [string match fake* [get_property [$pin instance] ref_name]]
-    set group $level
+    set group [expr {$clock eq "clk" ? $level : "$level $clock"}]
     append group [expr {$ram ? " RAM pins" : " flops"}]
     set time [arrival $pin]
     if {$time eq ""} { incr missing; continue }
@@ -114,21 +116,26 @@ if {$missing} {
 }
 
 # table
+# Skew is taken across both levels among the sinks of clk. Insertion is bounded at every sink of
+# either clock.
 set limit_insertion 595.0
 set limit_skew 100.0
 puts [format "%-28s %7s %10s %10s %10s" group pins "min (ps)" "max (ps)" "spread"]
 set all {}
+set core {}
 foreach group [lsort -dictionary [dict keys $groups]] {
     set times [dict get $groups $group]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     puts [format "%-28s %7d %10.1f %10.1f %10.1f" $group [llength $times] $low $high [expr {$high - $low}]]
-    if {![string match "* clock port" $group]} { lappend all {*}$times }
+    if {[string match "* clock port" $group]} continue
+    lappend all {*}$times
+    if {![string match "*ring_clk*" $group]} { lappend core {*}$times }
 }
 set insertion [tcl::mathfunc::max {*}$all]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+set skew [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}]
 set insertion_ok [expr {$insertion <= $limit_insertion}]
 set skew_ok [expr {$skew <= $limit_skew}]
 puts [format "%-28s %7d %10s %10.1f %10s  limit %.0f ps, %s" "max insertion" [llength $all] "" $insertion "" $limit_insertion [expr {$insertion_ok ? "ok" : "MISS"}]]
-puts [format "%-28s %7d %10s %10s %10.1f  limit %.0f ps, %s" "skew, both levels" [llength $all] "" "" $skew $limit_skew [expr {$skew_ok ? "ok" : "MISS"}]]
+puts [format "%-28s %7d %10s %10s %10.1f  limit %.0f ps, %s" "clk skew, both levels" [llength $core] "" "" $skew $limit_skew [expr {$skew_ok ? "ok" : "MISS"}]]
 exit [expr {$insertion_ok && $skew_ok ? 0 : 1}]

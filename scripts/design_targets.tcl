@@ -105,7 +105,7 @@ figure "hold buffers ($prefix*)" [format "%d, %.1f%% of area" $hold_cells $hold_
 
 # static drop, from signoff's own run of each level
 proc drop_of {name} {
-    set report $::env(TARGETS_SIGNOFF)/$name/report.json
+    set report $::env(TARGETS_RUN_$name)/report.json
     if {![file readable $report]} { return "" }
     set handle [open $report]
     set text [read $handle]
