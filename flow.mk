@@ -50,14 +50,12 @@ bank-early:
 	signoff run signoff/tss_bank.toml --early $(FLOW_BANK_RESULTS)/3_place.odb --out build/flow/signoff/tss_bank.early
 
 # top, on the bank's views
-top-synth: bank-abstract
-	$(FLOW_TOP) synth
+# Each stage runs again only when its inputs change in content (flow/top.mk).
+top-synth: $(FLOW_TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-synth
-	$(FLOW_TOP) floorplan
+top-floorplan: $(FLOW_TOP_RESULTS)/2_floorplan.odb
 
-top-place: top-floorplan
-	$(FLOW_TOP) place
+top-place: $(FLOW_TOP_RESULTS)/3_place.odb
 
 # checks and reports on the last placed top
 top-check:

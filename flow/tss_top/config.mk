@@ -14,22 +14,44 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATF
 export WC_BLOCK_LIBS = $(BANK_VIEWS)/tss_bank_WC.lib
 export BC_BLOCK_LIBS = $(BANK_VIEWS)/tss_bank_BC.lib
 export TC_BLOCK_LIBS = $(BANK_VIEWS)/tss_bank_TC.lib
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export TSS_SPINE_UTILIZATION = 0.55
+export TSS_SPINE_UTILIZATION = 0.45
 export TSS_TOP_ASPECT = 1.3
 export TSS_CHANNEL = 10.0
 export TSS_EDGE = 1.08
 export TSS_PIN_CHANNEL = 10.0
 export TSS_PLACE_GROWTH = 0.08
+# core grid straps that the pins keep clear of: offset of the first strap's centre, pitch, width
+# and spacing in um
+export TSS_M5_STRAPS = 0.3 5.4 0.12 0.072
+export TSS_M7_STRAPS = 2.0 10.8 0.544 0.128
 
 # placement
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place.tcl
+export TSS_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # scan: clock port, scan input, scan output; chains 0 to 3 pass the banks in the netlist
 export TSS_SCAN_CHAINS = {clk scan_in[4] scan_out[4]} {clk scan_in[5] scan_out[5]} {clk scan_in[6] scan_out[6]} {ring_clk scan_in[7] scan_out[7]}
 
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TSS_FLOW)/tss_top/clock_trunk.tcl
+export POST_CTS_TCL = $(TSS_FLOW)/tss_top/clock_join.tcl
+export TSS_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export TSS_CLOCK_GATE = ICGx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 20
+export TSS_HOLD_BUFFER_PERCENT = 6
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_top/final.tcl
+export POST_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_top/final_timing.tcl

@@ -79,8 +79,14 @@ foreach ram [by_master fakeram7_64x28] {
     puts [format "macros: %s R0 at %.3f %.3f" $name $x $y]
 }
 
-# pin channels
-# Cells in a pin channel would crowd the ram pins' escape routes, so the placer keeps logic out of them.
+# pin and bank channels
+# Cells in a pin channel would crowd the ram pins' escape routes. Logic in the channel between two
+# banks reaches the rest of the top only across a bank, where the bank leaves the top a third of M6
+# as its one horizontal layer. The placer keeps logic out of both, and the clock trunk and the scan
+# port buffers are still put in the lower bank channel.
+foreach y [list $edge $spine_top] {
+    lappend pin_channels [list [expr {$west_x + $bank_width}] $y $east_x [expr {$y + $bank_height}]]
+}
 foreach box $pin_channels {
     lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]

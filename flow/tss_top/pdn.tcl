@@ -9,9 +9,61 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+lassign $::env(TSS_M5_STRAPS) offset pitch width spacing
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# M6 straps clear of the banks' M6 bands
+# Each bank leaves a third of its M6 tracks to the top, in bands between its own M6 straps. pdngen
+# put the core's M6 straps wherever the bank's obstructions left room, which is in those bands, and
+# the top's routes lost the one horizontal layer they have over a bank. The offset is chosen so that
+# every strap pair falls on a bank's obstructed strips instead, where pdngen leaves it out.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set pair [expr {2 * $m6_width + $m6_spacing}]
+set bands {}
+set master [[ord::get_db] findMaster tss_bank]
+set ends {}
+foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M6"} {
+        lappend ends [list [ord::dbu_to_microns [$obstruction yMin]] [ord::dbu_to_microns [$obstruction yMax]]]
+    }
+}
+set ends [lsort -real -index 0 $ends]
+set bank_height [ord::dbu_to_microns [$master getHeight]]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set y0 [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    foreach below [lrange $ends 0 end-1] above [lrange $ends 1 end] {
+        set low [lindex $below 1]
+        set high [lindex $above 0]
+        if {[$inst getOrient] eq "MX"} {
+            lassign [list [expr {$y0 + $bank_height - $high}] [expr {$y0 + $bank_height - $low}]] low high
+        } else {
+            lassign [list [expr {$y0 + $low}] [expr {$y0 + $high}]] low high
+        }
+        lappend bands [list $low $high]
+    }
+}
+set m6_offset 0.513
+set best -1.0
+for {set offset 0.0} {$offset < $m6_pitch} {set offset [expr {$offset + 0.012}]} {
+    set bottom [expr {$offset - $m6_width / 2}]
+    set clearance 1e9
+    foreach band $bands {
+        lassign $band low high
+        set phase [expr {fmod($low - $bottom, $m6_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $m6_pitch}] }
+        set gap [expr {min($phase - $pair, $m6_pitch - $phase - ($high - $low))}]
+        set clearance [expr {min($clearance, $gap)}]
+    }
+    if {$clearance > $best} { lassign [list $offset $clearance] m6_offset best }
+}
+puts [format "pdn: M6 straps at offset %.3f um, %.3f um clear of the banks' bands" $m6_offset $best]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+lassign $::env(TSS_M7_STRAPS) offset pitch width spacing
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -15,17 +15,29 @@ proc ports {patterns} {
     return $names
 }
 
-# pins in order along one edge between two points, on the tracks of a layer
+# pins in order along one edge between two points, on the tracks of a layer that the core grid's
+# straps on that layer leave free
+# A pin under a strap pair has no track of its own layer to leave by, and its route had to turn on a
+# horizontal layer at the die's edge, which above a bank has none.
 proc line_up {names layer offset pitch edge from to} {
+    lassign $::env(TSS_${layer}_STRAPS) strap_offset strap_pitch strap_width strap_spacing
+    set clear 0.5
+    set span [expr {2 * $strap_width + $strap_spacing}]
+    set tracks {}
+    for {set x [expr {$offset + $pitch * ceil(($from - $offset) / $pitch)}]} {$x <= $to} {set x [expr {$x + $pitch}]} {
+        set phase [expr {fmod($x - $strap_offset + $strap_width / 2 + $clear, $strap_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+        if {$phase > $span + 2 * $clear} { lappend tracks $x }
+    }
     set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-    set step [expr {($to - $from) / max(1, [llength $names] - 1)}]
     set size [expr {$layer eq "M7" ? {0.032 0.256} : {0.024 0.192}}]
-    set position $from
+    set y [expr {$edge eq "north" ? $height : 0}]
+    set last [expr {max(1, [llength $names] - 1)}]
+    set index 0
     foreach name $names {
-        set x [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
-        set y [expr {$edge eq "north" ? $height : 0}]
+        set x [lindex $tracks [expr {round(double($index) * ([llength $tracks] - 1) / $last)}]]
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
-        set position [expr {$position + $step}]
+        incr index
     }
 }
 

@@ -1,0 +1,42 @@
+# timing repair with a bound on hold buffers
+# Hold repair stalled some 4,000 buffers in, on scan inputs whose launching flop sits behind a clock
+# gate: at FF the gated branches, mostly wire, come up to 60 ps before the free ones, mostly
+# buffers, which the tree builder matched at SS. It went on adding a buffer an iteration with total
+# hold slack steady. The bound stops it there, and each endpoint still missing hold then gets a chain
+# of hold buffers right at its pin, where setup leaves room for them.
+if {[info commands orfs_repair_timing_helper] eq ""} {
+    rename repair_timing_helper orfs_repair_timing_helper
+    proc repair_timing_helper {args} {
+        if {[catch {orfs_repair_timing_helper {*}$args -max_buffer_percent $::env(TSS_HOLD_BUFFER_PERCENT)} message]} {
+            if {![string match *RSZ-0060* $message]} {
+                error $message
+            }
+            utl::warn FLW 922 "hold repair stopped at $::env(TSS_HOLD_BUFFER_PERCENT)% of the instances in buffers"
+        }
+        mend_hold
+    }
+
+    proc mend_hold {} {
+        set margin $::env(HOLD_SLACK_MARGIN)
+        set buffer $::env(HOLD_BUF_CELL)
+        set chains {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set count [expr {int(ceil(($margin - [get_property $path slack]) / 10.0))}]
+            lappend chains [list $pin $count]
+        }
+        set mended 0
+        set chained 0
+        foreach chain $chains {
+            lassign $chain pin count
+            set setup [find_timing_paths -path_delay max -to [get_pins $pin]]
+            if {![llength $setup] || [get_property [lindex $setup 0] slack] < 30.0 * $count} continue
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name hold_mend -net_name hold_mend
+                incr chained
+            }
+            incr mended
+        }
+        utl::info FLW 923 "$chained hold buffers in chains at $mended endpoints"
+    }
+}
