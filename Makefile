@@ -28,10 +28,11 @@ coverage:
 	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(SIGNOFF_CORES) --out build/coverage/$$level || exit 1; \
 	done
 
-# constraints of both levels before routing
-ci-early: top-synth
-	$(SIGNOFF) run signoff/tss_bank.toml --early build/flow/ci/results/asap7/tss_bank/base/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/ci/tss_bank.early
-	$(SIGNOFF) run signoff/tss_top.toml --early build/flow/results/asap7/tss_top/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/ci/tss_top.early
+# constraints of both levels before routing, on the bank that ci-flow placed and the top synthesized
+# on that bank's views
+ci-early: ci-top-synth
+	$(SIGNOFF) run signoff/tss_bank.toml --early $(FLOW_WORK)/ci/results/asap7/tss_bank/base/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/ci/tss_bank.early
+	$(SIGNOFF) run signoff/tss_top.toml --early $(FLOW_WORK)/ci/results/asap7/tss_top/base/1_2_yosys.v -D work=$(FLOW_WORK)/ci -j $(SIGNOFF_CORES) --out build/ci/tss_top.early
 
 CI_STEPS = ci-function ci-flow ci-early check-floorplan-case
 

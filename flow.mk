@@ -12,7 +12,7 @@ include flow/bank.mk flow/top.mk
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-paths bank-early
 .PHONY: top-synth top-floorplan top-place top-check top-paths top-early
-.PHONY: ci-flow check-floorplan-case flow-pictures
+.PHONY: ci-flow ci-top-synth check-floorplan-case flow-pictures
 
 # bank
 bank-synth:
@@ -69,6 +69,16 @@ top-early:
 
 # continuous integration: the bank through global placement, on four cores
 FLOW_CI_BANK = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/tss_bank/config.mk SKIP_REPORT_METRICS=1
+
+# views of the placed bank for the top's synthesis and early checks in CI, each corner in a session
+# of its own, so that CI need not route the bank
+FLOW_CI_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK)/ci NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_CONFIG=$(CURDIR)/flow/tss_top/config.mk SKIP_REPORT_METRICS=1
+
+ci-top-synth:
+	for corner in WC BC TC; do \
+	  $(FLOW_CI_BANK) run RUN_SCRIPT=$(CURDIR)/flow/tss_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner TSS_ABSTRACT_SOURCE=3_3_place_gp TSS_ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+	$(FLOW_CI_TOP) do-yosys-canonicalize do-yosys
 
 ci-flow:
 	$(FLOW_CI_BANK) 3_3_place_gp

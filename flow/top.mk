@@ -19,6 +19,9 @@ endef
 
 top-stamps:
 
+# the bank's views, which bank-abstract writes or keeps
+$(addprefix $(FLOW_BANK_RESULTS)/,tss_bank_ports.lib tss_bank_WC.lib tss_bank_BC.lib tss_bank_TC.lib tss_bank.lef 6_final.gds): bank-abstract ;
+
 $(TOP_STAMPS)/synth: $(TOP_BANK_VIEWS)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(FLOW_BANK_RESULTS)/tss_bank_ports.lib, \

@@ -1,10 +1,16 @@
 include = "signoff/tss_top.limits.toml"
 design = "designs/tss_top.json"
+patience = 4
+
+# the flow's build folder, and the bank's own sign-off run
+[vars]
+work = "build/flow"
+bank_run = "build/signoff/tss_bank"
 
 [files]
-synth = "build/flow/results/asap7/tss_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tss_top/base/6_final.odb"
-gds = "build/flow/results/asap7/tss_top/base/6_final.gds"
+synth = "$work/results/asap7/tss_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/tss_top/base/6_final.odb"
+gds = "$work/results/asap7/tss_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -20,9 +26,10 @@ model = ["model/ram/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "tss_bank"
-lef = "build/flow/results/asap7/tss_bank/base/tss_bank.lef"
-gds = "build/flow/results/asap7/tss_bank/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/tss_bank/base/tss_bank_WC.lib", typical = "build/flow/results/asap7/tss_bank/base/tss_bank_TC.lib", fast = "build/flow/results/asap7/tss_bank/base/tss_bank_BC.lib" }
+lef = "$work/results/asap7/tss_bank/base/tss_bank.lef"
+gds = "$work/results/asap7/tss_bank/base/6_final.gds"
+lib = { slow = "$work/results/asap7/tss_bank/base/tss_bank_WC.lib", typical = "$work/results/asap7/tss_bank/base/tss_bank_TC.lib", fast = "$work/results/asap7/tss_bank/base/tss_bank_BC.lib" }
+report = "$bank_run/report.json"
 
 [[mode]]
 name = "func"
@@ -31,6 +38,24 @@ sdc = ["constraints/tss_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tss_top.shift.sdc"]
+
+# supply bumps on the M9 straps of the top's grid, each rail's 43.2 um apart across the straps and
+# 50 um along them, with the two rails' grids offset by about half a pitch; each 16 um pad feeds its
+# strap at three points
+[power]
+sources.VDD = [
+    ["M9", 27.6, 19.0], ["M9", 27.6, 25.0], ["M9", 27.6, 31.0], ["M9", 70.8, 19.0], ["M9", 70.8, 25.0], ["M9", 70.8, 31.0], ["M9", 114.0, 19.0], ["M9", 114.0, 25.0], ["M9", 114.0, 31.0],
+    ["M9", 157.2, 19.0], ["M9", 157.2, 25.0], ["M9", 157.2, 31.0], ["M9", 200.4, 19.0], ["M9", 200.4, 25.0], ["M9", 200.4, 31.0], ["M9", 27.6, 69.0], ["M9", 27.6, 75.0], ["M9", 27.6, 81.0],
+    ["M9", 70.8, 69.0], ["M9", 70.8, 75.0], ["M9", 70.8, 81.0], ["M9", 114.0, 69.0], ["M9", 114.0, 75.0], ["M9", 114.0, 81.0], ["M9", 157.2, 69.0], ["M9", 157.2, 75.0], ["M9", 157.2, 81.0],
+    ["M9", 200.4, 69.0], ["M9", 200.4, 75.0], ["M9", 200.4, 81.0], ["M9", 27.6, 119.0], ["M9", 27.6, 125.0], ["M9", 27.6, 131.0], ["M9", 70.8, 119.0], ["M9", 70.8, 125.0], ["M9", 70.8, 131.0],
+    ["M9", 114.0, 119.0], ["M9", 114.0, 125.0], ["M9", 114.0, 131.0], ["M9", 157.2, 119.0], ["M9", 157.2, 125.0], ["M9", 157.2, 131.0], ["M9", 200.4, 119.0], ["M9", 200.4, 125.0], ["M9", 200.4, 131.0]
+]
+sources.VSS = [
+    ["M9", 47.2, 44.0], ["M9", 47.2, 50.0], ["M9", 47.2, 56.0], ["M9", 90.4, 44.0], ["M9", 90.4, 50.0], ["M9", 90.4, 56.0], ["M9", 133.6, 44.0], ["M9", 133.6, 50.0], ["M9", 133.6, 56.0],
+    ["M9", 176.8, 44.0], ["M9", 176.8, 50.0], ["M9", 176.8, 56.0], ["M9", 47.2, 94.0], ["M9", 47.2, 100.0], ["M9", 47.2, 106.0], ["M9", 90.4, 94.0], ["M9", 90.4, 100.0], ["M9", 90.4, 106.0],
+    ["M9", 133.6, 94.0], ["M9", 133.6, 100.0], ["M9", 133.6, 106.0], ["M9", 176.8, 94.0], ["M9", 176.8, 100.0], ["M9", 176.8, 106.0], ["M9", 47.2, 144.0], ["M9", 47.2, 150.0], ["M9", 47.2, 156.0],
+    ["M9", 90.4, 144.0], ["M9", 90.4, 150.0], ["M9", 90.4, 156.0], ["M9", 133.6, 144.0], ["M9", 133.6, 150.0], ["M9", 133.6, 156.0], ["M9", 176.8, 144.0], ["M9", 176.8, 150.0], ["M9", 176.8, 156.0]
+]
 
 # scan ports in func, which the specification's budgets leave out: as the request ports
 [[timing.port]]
