@@ -1196,6 +1196,41 @@ class tss_bench;
       fail($sformatf("FULL_SETS counted %0d with every join in a signature of its own", counter_delta(full_before, full_after)));
     end
     $display("FIGURE switch_latency_cycles %0d", latency_max);
+    latency_untagged_work();
+  endtask
+
+  // Untagged work is granted straight from the work selection, which has
+  // the word three cycles after the group choice that answers NO_WORK.
+  task latency_untagged_work();
+    logic [47:0] word;
+    logic [14:0] handle;
+    longint empty_latency;
+    longint worst;
+    worst = -100;
+    core_reset();
+    for (int c = 0; c < CORES; c++) begin
+      request(c, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+      if (word[39:38] != STATUS_NO_WORK) begin
+        fail($sformatf("core %0d GET_WORK with every group empty granted status %0d", c, word[39:38]));
+      end
+      empty_latency = model.last_latency[c];
+      add_work(0, TYPE_UNTAGGED, random32(), handle);
+      wait_adds();
+      tick(ADD_VISIBLE_CYCLES + 2);
+      request(c, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+      expect_handle(c, handle);
+      if (model.last_latency[c] - empty_latency > worst) begin
+        worst = model.last_latency[c] - empty_latency;
+      end
+      if (model.last_latency[c] > empty_latency + 3) begin
+        fail($sformatf("core %0d untagged work granted after %0d cycles, NO_WORK after %0d", c,
+                       model.last_latency[c], empty_latency));
+      end
+      tick(8);
+    end
+    $display("latency untagged work: at most %0d cycles later than NO_WORK", worst);
+    settle();
+    check_counters();
   endtask
 
   // joins of one flow
