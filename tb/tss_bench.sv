@@ -2739,6 +2739,36 @@ class tss_bench;
     check_free();
   endtask
 
+  // Work left in group 1 takes up RAMs 0 and 1, so that new work in group 0
+  // fills RAMs 2 and 3 from their lowest rows, and each RAM's next candidate
+  // is searched past rows that are still listed.
+  task work_upper_rams();
+    logic [14:0] handles[$];
+    logic [14:0] handle;
+    logic [47:0] word;
+    core_reset();
+    for (int i = 0; i < DESCRIPTORS / 2; i++) begin
+      add_work(1, TYPE_UNTAGGED, random32(), handle);
+    end
+    wait_adds();
+    for (int i = 0; i < 16; i++) begin
+      add_work(0, 2'(random_below(3)), fresh_tag(), handle);
+      handles.push_back(handle);
+    end
+    wait_adds();
+    tick(ADD_VISIBLE_CYCLES + 2);
+    check_free();
+    foreach (handles[i]) begin
+      request(5, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
+      expect_handle(5, handles[i]);
+      $display("upper RAMs: work %0d in descriptor %0d", i, word[35:27]);
+    end
+    release_work(5);
+    settle();
+    check_free();
+    check_counters();
+  endtask
+
   task test_work();
     if (wanted("work_port_order")) begin
       work_port_order();
@@ -2775,6 +2805,9 @@ class tss_bench;
     end
     if (wanted("work_context_traffic")) begin
       work_context_traffic();
+    end
+    if (wanted("work_upper_rams")) begin
+      work_upper_rams();
     end
   endtask
 
