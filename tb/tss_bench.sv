@@ -1747,6 +1747,58 @@ class tss_bench;
     settle();
   endtask
 
+  // Cores of port 0 join one flow one at a time, each after the one before
+  // has parked or been granted, so that every link write comes from the
+  // port's first scoreboard entry. Work left in group 1 pushes their
+  // descriptors above 127, and in the second round above 447.
+  task flows_port_links();
+    int waiters[$];
+    logic [14:0] handle;
+    logic [31:0] tag;
+    int fill[2];
+    fill = '{64, 232};
+    for (int k = 1; k < 12; k++) begin
+      waiters.push_back(k);
+    end
+    foreach (fill[round]) begin
+      core_reset();
+      for (int i = 0; i < fill[round]; i++) begin
+        add_work(1, TYPE_UNTAGGED, 32'd0, handle);
+      end
+      wait_adds();
+      give_untagged('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11});
+      $display("port links: cores 0 to 11 hold descriptors %0d to %0d", model.held_desc[0], model.held_desc[11]);
+
+      tag = fresh_tag();
+      switch_to(0, TYPE_ATOMIC, tag);
+      foreach (waiters[i]) begin
+        send(waiters[i], OP_SWITCH, TYPE_ATOMIC, tag);
+        tick(24);
+      end
+      expect_waiting(waiters, 4);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      foreach (waiters[i]) begin
+        wait_done(waiters[i]);
+        send(waiters[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+      wait_idle();
+
+      tag = fresh_tag();
+      switch_to(0, TYPE_ORDERED, tag);
+      foreach (waiters[i]) begin
+        switch_to(waiters[i], TYPE_ORDERED, tag);
+        tick(4);
+      end
+      for (int i = waiters.size() - 1; i >= 0; i--) begin
+        send(waiters[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+      expect_waiting(waiters, 30);
+      send(0, OP_SWITCH, TYPE_UNTAGGED);
+      wait_idle();
+    end
+    settle();
+  endtask
+
   task test_flows();
     if (wanted("flows_forwarding")) begin
       flows_forwarding();
@@ -1780,6 +1832,9 @@ class tss_bench;
     end
     if (wanted("flows_shared_set")) begin
       flows_shared_set();
+    end
+    if (wanted("flows_port_links")) begin
+      flows_port_links();
     end
   endtask
 
