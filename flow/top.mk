@@ -20,13 +20,13 @@ endef
 top-stamps:
 
 # the bank's views, which bank-abstract writes or keeps
-$(addprefix $(FLOW_BANK_RESULTS)/,tss_bank_ports.lib tss_bank_WC.lib tss_bank_BC.lib tss_bank_TC.lib tss_bank.lef 6_final.gds): bank-abstract ;
+$(addprefix $(FLOW_BANK_RESULTS)/,tss_bank_ports.lib tss_bank_WC.lib tss_bank_BC.lib tss_bank_TC.lib tss_bank.lef tss_bank_route.lef 6_final.gds): bank-abstract ;
 
 $(TOP_STAMPS)/synth: $(TOP_BANK_VIEWS)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(FLOW_BANK_RESULTS)/tss_bank_ports.lib, \
   SYNTH_HDL_FRONTEND SYNTH_ARGS CORNER ASAP7_USE_VT ABC_AREA DONT_USE_CELLS TSS_SCAN_EN_FREE))
-$(eval $(call top_stamp,floorplan,$(FLOW_TOP_RESULTS)/1_2_yosys.v $(FLOW_BANK_RESULTS)/tss_bank.lef \
+$(eval $(call top_stamp,floorplan,$(FLOW_TOP_RESULTS)/1_2_yosys.v $(FLOW_BANK_RESULTS)/tss_bank.lef $(FLOW_BANK_RESULTS)/tss_bank_route.lef \
   flow/tss_top/outline.tcl flow/tss_top/pins.tcl flow/tss_top/macros.tcl flow/tss_top/pdn.tcl flow/scan_swap.tcl, \
   TSS_SPINE_UTILIZATION TSS_TOP_ASPECT TSS_CHANNEL TSS_EDGE TSS_PIN_CHANNEL TSS_PLACE_GROWTH \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO TSS_M5_STRAPS TSS_M7_STRAPS))

@@ -91,3 +91,13 @@ puts -nonewline $file [join $lines "\n"]
 close $file
 puts "abstract: M6 blocked but for [llength $bands] bands"
 replace_if_changed $lef $::env(RESULTS_DIR)/tss_bank.lef
+
+# routing copy for the top's flow, without the M6 obstruction
+# OpenROAD's global router gives M7 no capacity above a block's M6 obstruction, which left the north
+# ports no vertical track across the upper banks. The top's floorplan blocks M6 over each bank by
+# routing blockages of its own instead, taken from the obstruction in tss_bank.lef.
+set route_lef $::env(OBJECTS_DIR)/tss_bank_route.lef
+set file [open $route_lef w]
+puts -nonewline $file [join [lreplace $lines $index [expr {$index + [llength $strips]}]] "\n"]
+close $file
+replace_if_changed $route_lef $::env(RESULTS_DIR)/tss_bank_route.lef

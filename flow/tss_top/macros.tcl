@@ -39,6 +39,40 @@ foreach bank $banks place $places {
     puts [format "macros: %s %s at %.3f %.3f" $name $orientation $x $y]
 }
 
+# M6 blockages over the banks, from the obstruction in the bank's abstract
+# The flow reads a copy of the abstract without it, since the global router would take M7 from the
+# top above every obstructed strip.
+set file [open $::env(TSS_BANK_LEF)]
+set layer ""
+set strips {}
+set obstruction 0
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+    if {!$obstruction || [regexp {LAYER\s+(\S+)} $line -> layer]} continue
+    if {$layer eq "M6" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+        lappend strips [list $x1 $y1 $x2 $y2]
+    }
+}
+close $file
+if {![llength $strips]} {
+    utl::error FLW 910 "no M6 obstruction in $::env(TSS_BANK_LEF)"
+}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach bank $banks {
+    set inst [lindex $bank 1]
+    set box [$inst getBBox]
+    foreach strip $strips {
+        lassign $strip x1 y1 x2 y2
+        if {[$inst getOrient] eq "MX"} {
+            lassign [list [expr {$bank_height - $y2}] [expr {$bank_height - $y1}]] y1 y2
+        }
+        odb::dbObstruction_create $block $m6 \
+            [expr {[$box xMin] + [ord::microns_to_dbu $x1]}] [expr {[$box yMin] + [ord::microns_to_dbu $y1]}] \
+            [expr {[$box xMin] + [ord::microns_to_dbu $x2]}] [expr {[$box yMin] + [ord::microns_to_dbu $y2]}]
+    }
+}
+puts "macros: [llength $strips] M6 blockages over each bank"
+
 # descriptor rams: two facing pairs, one each side of the scoreboard and crossbar, which take the
 # spine between the bank rows
 # They stand on the spine's floor, and each pair's pins face each other across its pin channel.

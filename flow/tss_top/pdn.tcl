@@ -13,37 +13,33 @@ lassign $::env(TSS_M5_STRAPS) offset pitch width spacing
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
 # M6 straps clear of the banks' M6 bands
-# Each bank leaves a third of its M6 tracks to the top, in bands between its own M6 straps. pdngen
-# put the core's M6 straps wherever the bank's obstructions left room, which is in those bands, and
-# the top's routes lost the one horizontal layer they have over a bank. The offset is chosen so that
-# every strap pair falls on a bank's obstructed strips instead, where pdngen leaves it out.
+# Each bank leaves a third of its M6 tracks to the top, in bands between the M6 blockages that the
+# floorplan puts over it. pdngen put the core's M6 straps wherever the blockages left room, which is
+# in those bands, and the top's routes lost the one horizontal layer they have over a bank. The
+# offset is chosen so that every strap pair falls on a blocked strip instead, where pdngen leaves it
+# out.
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set pair [expr {2 * $m6_width + $m6_spacing}]
 set bands {}
-set master [[ord::get_db] findMaster tss_bank]
-set ends {}
-foreach obstruction [$master getObstructions] {
-    if {[[$obstruction getTechLayer] getName] eq "M6"} {
-        lappend ends [list [ord::dbu_to_microns [$obstruction yMin]] [ord::dbu_to_microns [$obstruction yMax]]]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "tss_bank"} continue
+    set box [$inst getBBox]
+    set strips {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set strip [$obstruction getBBox]
+        if {[[$strip getTechLayer] getName] ne "M6"} continue
+        if {[$strip xMin] < [$box xMin] || [$strip xMax] > [$box xMax] || [$strip yMin] < [$box yMin] || [$strip yMax] > [$box yMax]} continue
+        lappend strips [list [ord::dbu_to_microns [$strip yMin]] [ord::dbu_to_microns [$strip yMax]]]
+    }
+    set strips [lsort -real -index 0 $strips]
+    foreach below [lrange $strips 0 end-1] above [lrange $strips 1 end] {
+        lappend bands [list [lindex $below 1] [lindex $above 0]]
     }
 }
-set ends [lsort -real -index 0 $ends]
-set bank_height [ord::dbu_to_microns [$master getHeight]]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] ne $master} continue
-    set y0 [ord::dbu_to_microns [[$inst getBBox] yMin]]
-    foreach below [lrange $ends 0 end-1] above [lrange $ends 1 end] {
-        set low [lindex $below 1]
-        set high [lindex $above 0]
-        if {[$inst getOrient] eq "MX"} {
-            lassign [list [expr {$y0 + $bank_height - $high}] [expr {$y0 + $bank_height - $low}]] low high
-        } else {
-            lassign [list [expr {$y0 + $low}] [expr {$y0 + $high}]] low high
-        }
-        lappend bands [list $low $high]
-    }
+if {![llength $bands]} {
+    utl::error FLW 911 "no M6 blockage over the banks"
 }
 set m6_offset 0.513
 set best -1.0

@@ -4,9 +4,22 @@
 # buffers, which the tree builder matched at SS. It went on adding a buffer an iteration with total
 # hold slack steady. The bound stops it there, and each endpoint still missing hold then gets a chain
 # of hold buffers right at its pin, where setup leaves room for them.
+#
+# The nets between the ports and their port buffers are left alone. Hold repair had put buffers on
+# the north ports' nets, which the legalizer set down beside the upper banks, and each such net then
+# crossed a bank on the horizontal layers that the bank takes (global route overflow at the banks'
+# north corners). On the buffer's far side the same repair lands in the spine, near the flops.
 if {[info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
     proc repair_timing_helper {args} {
+        set port_nets 0
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set_dont_touch [get_nets [$net getName]]
+            incr port_nets
+        }
+        utl::info FLW 924 "$port_nets port nets kept from repair"
         if {[catch {orfs_repair_timing_helper {*}$args -max_buffer_percent $::env(TSS_HOLD_BUFFER_PERCENT)} message]} {
             if {![string match *RSZ-0060* $message]} {
                 error $message
@@ -29,6 +42,8 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
         set chained 0
         foreach chain $chains {
             lassign $chain pin count
+            # an output port is no pin, and its net is kept from repair
+            if {![llength [get_pins -quiet $pin]]} continue
             set setup [find_timing_paths -path_delay max -to [get_pins $pin]]
             if {![llength $setup] || [get_property [lindex $setup 0] slack] < 30.0 * $count} continue
             for {set index 0} {$index < $count} {incr index} {
