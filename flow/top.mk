@@ -36,7 +36,7 @@ $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_
   $(FLOW_BANK_RESULTS)/tss_bank_WC.lib $(FLOW_BANK_RESULTS)/tss_bank_BC.lib, \
   TSS_CLOCK_BUFFER TSS_CLOCK_GATE CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/repair.tcl, \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT))
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,FILL_CELLS))
 $(eval $(call top_stamp,final,$(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_BANK_RESULTS)/6_final.gds flow/tss_top/final.tcl flow/tss_top/final_timing.tcl, \
   GDS_ALLOW_EMPTY))

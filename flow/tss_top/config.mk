@@ -52,6 +52,8 @@ export TSS_HOLD_BUFFER_PERCENT = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
+export TSS_ROUTE_HOLD_MARGIN = 5
+export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_top/final.tcl

@@ -7,4 +7,11 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.05
 
+# hold repair after global routing, with a smaller margin and bound
+# With the tree stage's 20 ps margin, repair here went on at two buffers an iteration with the
+# total hold slack unchanged (1,641 buffers in 820 iterations, at -8.5 ps total), to the bound of
+# 6% of the instances. The figure that counts is hold at FF on the extracted layout.
+set ::env(HOLD_SLACK_MARGIN) $::env(TSS_ROUTE_HOLD_MARGIN)
+set ::env(TSS_HOLD_BUFFER_PERCENT) $::env(TSS_ROUTE_HOLD_BUFFER_PERCENT)
+
 source $::env(TSS_FLOW)/tss_top/repair.tcl

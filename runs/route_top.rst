@@ -1,0 +1,35 @@
+Top routing
+===========
+
+The top was taken from placement through its own clock tree, global and detailed routing, fill and GDS with the targets of ``flow/top.mk`` (ORFS on 8 threads of the shared machine). The first development runs started from the placed top of commit 0a37fd9. Once the shortened RTL had landed, the top was synthesized again from commit 86e45b5 and taken through every stage. Every run used the routed bank's views (LEF, Liberty at SS, TT and FF, GDS) from the bank's official run. Every figure that involves a RAM rests on its typical-only Liberty view, and every figure at the top rests on the bank's Liberty view, so all of them are estimates.
+
+.. image:: pictures/tss_top_route.png
+
+Clock tree
+----------
+
+``clk`` enters at the south edge in the lower bank channel. A BUFx16f beside the port drives the trunk on M5 up the channel to a second BUFx16f at the spine's centre. From there one branch feeds the tree builder's register tree, and a second, through a BUFx16f of its own, feeds the four bank clock ports, each through a BUFx12f beside the port on the spine side of its bank. The RAM and bank clock pins are taken off ``clk`` before the tree is built and joined to it afterwards (``flow/tss_top/clock_trunk.tcl`` and ``clock_join.tcl``). Clock wires are estimated on M5 throughout. ``ring_clk`` gets a tree of its own from its port at the south-east corner.
+
+The trunk's cell is kept out of the tree builder's list (BUFx12f only), since the builder skips every net that one of its own buffers drives::
+
+    [WARNING CTS-0105] Net "clk_spine" already has clock buffer clk_spine_buffer. Skipping...
+
+The 260 clock gates come out of synthesis as ICGx1 in RVT, whose 200 ps output slew made every gated branch about 80 ps longer than the free ones. The tree builder then delayed the whole free tree by 12 buffers to match, and the top's flops arrived at 506 ps on average. The gates are now resized to ICGx4 in LVT, which brought the mean to 414 ps with 7 delay buffers. The builder gives every gate the same arrival, but the branches below them differed by up to 70 ps, so a gate whose flops arrive more than 10 ps before the mean now gets buffers of the tree's cell after it. On the old netlist that raised the earliest flop from 380 to 395 ps.
+
+The bank branch is balanced to the banks' mean arrival, taken from their Liberty view as the midpoint of the clock tree paths (139 ps at SS). The bank ports were first hung on the spine net itself, where their four 77 um branches slowed the top tree by 31 ps, so they now have a branch of their own. Each RAM gets a BUFx12f at its clock pins, fed from the branch net nearest it. A RAM that then arrives more than 20 ps after the flops takes its clock from the first level up the tree that makes it early, with buffers after that.
+
+Global routing
+--------------
+
+The first global routes of the top overflowed at the north edge and did not converge: 1,905 after five extra iterations, 298 after fifteen and 427 after thirty (RTL of commit 86e45b5), nearly all of it on M7 above the upper banks and all of it on request, work-add and grant nets. The congestion report named gcells that the router gave no vertical capacity::
+
+    violation type: Vertical congestion
+        srcs: net:grant2_data[27]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (145.9200, 177.2700) - (146.4900, 177.8400) on Layer -
+
+Two causes were found.
+
+Hold repair at the clock tree stage had buffered the port nets themselves (``hold29306`` on ``req1_data[11]``), and the legalizer set those buffers down beside the upper banks, so that the nets crossed a bank sideways on layers that the bank takes. The nets between ports and their port buffers are now kept from repair (``flow/tss_top/repair.tcl``), and the same repair lands on the far side of the port buffer, in the spine.
+
+With those buffers gone the overflow stayed at the north edge (1,814 after five iterations, 638 after twenty-five, in a run that was stopped). A global route of the 579 port nets alone, on the same database, still overflowed by 6,452 on M7. The zero-capacity gcells lay exactly over the bank's obstructed M6 strips and not over the bands between them. A small case of three port nets over the banks gave the same overflow with the bank's abstract as written, and none with the abstract's M6 obstruction left out, or put in as routing blockages of the top: OpenROAD's global router takes M7 away above a block's M6 obstruction, but not above a routing blockage. The top's flow now reads a copy of the abstract without the M6 obstruction (``tss_bank_route.lef``, written beside the abstract), and its floorplan puts the same strips back as M6 blockages over each bank (``flow/tss_top/macros.tcl``). pdngen leaves its M6 straps off those blockages as it did off the obstruction (no core M6 strap over a bank in the new floorplan), and the detailed router honours them. The abstract that ``signoff`` reads keeps its obstruction. The old clock-tree database, read again with the routing copy and the blockages, routed globally with no overflow, and M7's capacity rose from 808,536 to 994,660. The run of commit 696610b then routed globally with no overflow after its first pass.
