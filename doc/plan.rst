@@ -438,6 +438,13 @@ Clocks, modes and scan
 
 The two clocks are asynchronous. In mode ``func`` both run at speed. In mode ``shift`` both are driven at 10 ns by the scan shift clock with ``scan_en`` at 1, and every port has 4 ns. Every flop is a scan flop. Each chain stays in one clock domain, and none ends on a synchronizer's first stage. The top has eight chains: chains 0 to 3 pass through bank 0 to 3, chains 4 to 6 through the top's ``clk`` flops, and chain 7 through the ``ring_clk`` flops. Clock gates are the ICG cell behind ``tss_clock_gate``, with the test enable on ``scan_en``. RAM enables are held off while ``scan_en`` is 1.
 
+Power
+-----
+
+Both levels run from one supply, VDD and VSS. A bank has M1 and M2 rails, M5 straps over its RAMs' M4 supply pins and M6 straps that are its supply pins. The top joins those pins with M7 straps and carries its own M8 and M9 straps, which are its supply pins. The static drop is at most 3% of the supply, 1% inside a bank and 2% in the top, with 2 mW for each 128x64 RAM and 1 mW for the 64x28 RAM.
+
+The top's drop is taken with the chip's bumps on its M9 straps. VDD and VSS bumps each stand on a grid of 43.2 um across the straps and 50 um along them, the two grids offset by about half a pitch. A bump is a 16 um pad that feeds its strap at three points, 6 um apart along it.
+
 Sizing
 ------
 

@@ -33,3 +33,21 @@ Two causes were found.
 Hold repair at the clock tree stage had buffered the port nets themselves (``hold29306`` on ``req1_data[11]``), and the legalizer set those buffers down beside the upper banks, so that the nets crossed a bank sideways on layers that the bank takes. The nets between ports and their port buffers are now kept from repair (``flow/tss_top/repair.tcl``), and the same repair lands on the far side of the port buffer, in the spine.
 
 With those buffers gone the overflow stayed at the north edge (1,814 after five iterations, 638 after twenty-five, in a run that was stopped). A global route of the 579 port nets alone, on the same database, still overflowed by 6,452 on M7. The zero-capacity gcells lay exactly over the bank's obstructed M6 strips and not over the bands between them. A small case of three port nets over the banks gave the same overflow with the bank's abstract as written, and none with the abstract's M6 obstruction left out, or put in as routing blockages of the top: OpenROAD's global router takes M7 away above a block's M6 obstruction, but not above a routing blockage. The top's flow now reads a copy of the abstract without the M6 obstruction (``tss_bank_route.lef``, written beside the abstract), and its floorplan puts the same strips back as M6 blockages over each bank (``flow/tss_top/macros.tcl``). pdngen leaves its M6 straps off those blockages as it did off the obstruction (no core M6 strap over a bank in the new floorplan), and the detailed router honours them. The abstract that ``signoff`` reads keeps its obstruction. The old clock-tree database, read again with the routing copy and the blockages, routed globally with no overflow, and M7's capacity rose from 808,536 to 994,660. The run of commit 696610b then routed globally with no overflow after its first pass.
+
+Repair after global routing
+---------------------------
+
+After the tree, repair left the top at -1.9 ps of setup on one endpoint, and bounded hold repair added 5,732 buffers and 1,389 more in chains at 411 endpoints. On global-route parasitics setup read -82.0 ps over 552 endpoints before repair and -16.5 ps on one endpoint after it (``req2_valid`` to ``g_port[2].u_req_in.port_reserved``, a port path whose net repair may not touch). Hold repair there with the tree stage's 20 ps margin went on at two buffers an iteration with the total unchanged (1,641 buffers in 820 iterations, at -8.5 ps in total) and was stopped. With a margin of 5 ps and a bound of 1% of the instances (``TSS_ROUTE_HOLD_MARGIN``, ``TSS_ROUTE_HOLD_BUFFER_PERCENT``) it repaired all 481 endpoints with 504 buffers. The design area was then 26,704 um2, 58% of the core with the macros.
+
+Detailed routing
+----------------
+
+The first pass of the detailed router (8 threads, 45 minutes, 36 GB at its peak) left 50,516 violations, most of them on M2 in the spine::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   2933      0    655      0    482      0     31      0      6      0      0
+    Metal Spacing      606      0   1343      0   2982      0   1429      0    251      0     26      0      2
+    Short               13      1   4937    193   1309     50   1487     74    262     22    159      5      5
+    eolKeepOut           0      0  15021      0   2228      0   2263      0    198      0     60      0      3
+
+The route was still in its repair passes when this record was written, so the top has no routed database, GDS or sign-off run yet.

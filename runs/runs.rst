@@ -171,3 +171,36 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0
      - 70.4 x 43.7 um, 54.0%
      - ``route_bank.rst``
+   * - top global route, port buffers below their pins
+     - 86e45b5
+     - ``tss_top``
+     - global route, stopped
+     - -21.3 after the tree
+     - -0.077
+     - not read
+     - 427 after 30 iterations
+     - not routed
+     - 245.4 x 188.5 um
+     - ``route_top.rst``
+   * - the same, port nets kept from repair
+     - 86e45b5
+     - ``tss_top``
+     - global route, stopped
+     - -13.6 after the tree
+     - -0.053
+     - not read
+     - 638 after 25 iterations
+     - not routed
+     - 245.4 x 188.5 um
+     - ``route_top.rst``
+   * - the same, M6 blocked at the top instead of in the abstract
+     - 86e45b5
+     - ``tss_top``
+     - global route
+     - -16.5 after repair at global route
+     - -0.055
+     - 5 ps margin met after repair
+     - 0
+     - 50,516 after the first detailed pass
+     - 245.4 x 188.5 um
+     - ``route_top.rst``

@@ -4,11 +4,11 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 ![tss_top placed](runs/pictures/tss_top_place.png)
 
-The design is not signed off. The bank is routed to GDS, and its whole sign-off run ends SIGNOFF PASS (commit `e45b3ba`). The top is placed at full size from the current RTL and meets setup at placement within 2.8 ps after one repair pass. Its clock tree, routing and whole sign-off run are not done on this RTL, and its cell count is above the specification's limit.
+The design is not signed off. The bank is routed to GDS, and its whole sign-off run ends SIGNOFF PASS. The top is placed, has its own clock tree and routes globally with no overflow from the RTL of commit `86e45b5` with the flow of commit `99f53d4`. Its detailed route was running when these figures were written and had not converged, so the top has no routed database, GDS or sign-off run yet, and its cell count is above the specification's limit.
 
 ## Targets and results
 
-Bench and coverage figures come from the RTL of commit `86e45b5`, the top's placement from the same commit (`runs/place_top_merged.rst`), and the bank's routed figures from its sign-off run at commit `e45b3ba`, whose bank RTL is the same (`runs/route_bank.rst`). Every routed figure of the bank rests on the RAMs' typical-only Liberty views.
+Bench and coverage figures come from the RTL of commit `94ed24c`, whose design RTL is that of commit `86e45b5`. The bank's routed figures come from its whole sign-off run on the bank built at commit `e45b3ba` (same bank RTL), run again at commit `7125122` with the same verdict (`runs/route_bank.rst`). The top's figures come from the flow of commit `99f53d4` on the RTL of commit `86e45b5` (`runs/route_top.rst`), and are the flow's own estimates, not sign-off's. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -16,37 +16,42 @@ Bench and coverage figures come from the RTL of commit `86e45b5`, the top's plac
 | uncontended switch latency | at most 13 cycles | 13 | bench `test=latency` |
 | setup at SS, 1.111 ns, bank | no negative slack | +32.5 ps, routed and extracted | `signoff run signoff/tss_bank.toml` |
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
-| setup at SS, 1.111 ns, top | no negative slack | -99.4 ps as placed, -2.8 ps after a repair pass at placement, ideal clocks | `runs/place_top_merged.rst` |
-| hold at FF, top | no negative slack | -0.1 ps after the placement repair pass, ideal clocks | same |
+| setup at SS, 1.111 ns, top | no negative slack | -16.5 ps after repair at global route, one endpoint (`req2_valid` to `g_port[2].u_req_in.port_reserved`), propagated clocks on global-route parasitics | `runs/route_top.rst` |
+| hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
+| top clock arrival at SS | balanced to the banks' mean | top flops 420.7 ps mean, bank flops about 424.5 ps, RAM clock pins 424.8 to 435.5 ps (the flow's estimate after the tree) | same |
+| top global route | no overflow | 0 | same |
+| top skew, insertion delay, IR drop, hold-buffer area, SLVT share | as in the specification | not measured: the top has no routed database | |
+| channels between banks | at most 12 um | 10.03 um | `make check-design-targets` on the placed top of commit 185fba7 |
 | bank clock insertion | at most 250 ps | 190 ps latest pin, 162 ps mean at SS | `runs/route_bank.rst` |
 | bank clock skew | within the 100 ps across both levels | 25.2 ps inside the bank | same |
 | bank utilization and aspect | 52%, 1.6 to 1 | 54.0%, 1.61 to 1 | `make check-design-targets LEVEL=tss_bank` on the routed bank |
 | bank IR drop | at most 1% | 0.52% static | `signoff run signoff/tss_bank.toml` |
 | hold-buffer area, bank | under 10% of cell area | 4.0% | `make check-design-targets LEVEL=tss_bank` |
-| SLVT share | at most 25% of cells | 0% in the bank (LVT and RVT only) | same |
-| channels between banks | at most 12 um | 10.03 um | `make check-design-targets` on the placed top of commit 185fba7 |
+| SLVT share, bank | at most 25% of cells | 0% (LVT and RVT only) | same |
 | top aspect | about 2 to 1 | 1.30 to 1 (a known miss, see the design review, R13) | `runs/place_top.rst` |
 | line and branch coverage | at least 90% each | top 99.77% and 98.90%, bank 100% and 97.30% | `signoff run ... --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 and 16, bank 29 and 20 | `signoff run ... --only mutants` |
-| cells, top | 32,000 planned, 48,000 allowed after synthesis | 86,541 (about 77,900 without buffers and ties) | `runs/place_top_merged.rst` |
-| cells, bank | 36,000 planned | 3,741 placed cells after routing | `runs/route_bank.rst` |
-| top skew, insertion delay and IR drop | as in the specification | not measured: the top has no routed database from the current RTL | |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 and 17, bank 29 and 20 | `signoff run ... --only mutants` at commit 94ed24c |
+| cells, top | 32,000 planned, 48,000 allowed after synthesis | 86,541 synthesized (about 77,900 without buffers and ties) | `runs/place_top_merged.rst` |
+| cells, bank | 36,000 planned | 3,062 synthesized, 3,741 placed after routing | `runs/route_bank.rst` |
 
 ## Closed and open
 
 Closed:
 - the specification, the interface document and the design review table (`doc/`);
 - the two Murphi models of the flow protocol, which pass with the rules that they found missing (`make model`, outside CI);
-- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs pass on the RTL of both levels, coverage and mutants of both levels reach their bars, and CI runs all three;
-- the top's logic depth: placed with scan flops, the top meets setup at SS within 2.8 ps after one repair pass at placement (it missed by 492 ps before the path changes of this round);
-- the bank's back end: clock tree with the RAM clock pins joined after it, routing, fill, GDS, its timing views written from the routed bank one corner a session, and its whole sign-off run, whose figures start the record in `runs/signoff.csv`.
+- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs of each level pass, coverage and mutants of both levels reach their bars, and CI runs all three;
+- the bank's back end and its whole sign-off run (SIGNOFF PASS, 28 checks);
+- the top's clock tree as designed: the trunk from `clk` up the lower channel to the spine centre, the bank ports on a branch of their own balanced to the banks' mean arrival, and the RAM clock pins joined after the tree (`runs/route_top.rst`);
+- the top's global route, which overflowed at the north edge until the port nets were kept from repair and the banks' M6 obstruction was taken out of the abstract that the flow reads and put back as routing blockages of the top (OpenROAD's global router gives M7 no capacity above a block's M6 obstruction);
+- CI: it failed at the last landing, since the top's synthesis named a bank view with no rule to make it; it now synthesizes the top on views of the bank that it places, and runs the function and flow groups side by side.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
-- the top's clock tree, routing, GDS and whole sign-off run on the current RTL, and with them flat timing across both levels and the clock table;
-- `make signoff`, which is to rebuild both levels from a clean checkout and run every sign-off check;
+- the top's detailed route (50,516 violations after its first pass, mostly M2 end-of-line keep-out and spacing in the spine), GDS and whole sign-off run, and with them flat timing across both levels, the clock table and the top's design targets (`make signoff` runs them all once the route is done);
+- one setup path of the top, -16.5 ps at global route, from the request port 2 valid input to the port's reservation flop: the port net is kept from repair, so repair cannot buffer it, and the path needs an ECO or a change in its logic;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
-- RTL freeze, which waits for the top's routed timing;
-- surviving mutants of the last run (top 3, 17, 24, 93, 102 and more in `mutants.csv`) have no dedicated test yet, although both bars are met.
+- RTL freeze, which waits for the top's routed sign-off;
+- five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test;
+- the descriptor and switch-path changes kept on side branches after the last merge are not in this RTL.
 
 ## Building
 
@@ -54,11 +59,12 @@ The project needs the `signoff` command installed on this machine (it is the pro
 
 | command | does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants of both levels, the bank through global placement with its checks, the early constraint checks of both levels and the floorplan check on a bad input |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants of both levels beside the bank through global placement with its checks, the top synthesized on views of that placed bank, the early constraint checks of both levels, and the floorplan check on a bad input |
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
-| `make bank-final`, `make bank-abstract` | the bank to GDS (about 18 minutes on eight threads), and its views from the routed bank, one corner a session |
-| `make top-place` | the top through placement on the bank's views |
-| `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (each with `LEVEL=`) | the project's own checks |
+| `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top through each stage on the bank's views; a stage runs again only when the content of its inputs or settings changes |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
+| `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`) | the project's own checks, each with a `-case` target that must fail on a bad input |
 
-`build/` holds every build product and is never committed. The top's synthesis in CI takes the bank's views, so CI also routes the bank. A rehearsal of `.ci/run` in a fresh clone with an empty home folder took 42 minutes at commit 4ae5c7e, beside other runs on the same machine, against an aim of 20. Its flow step failed there on the bank's scan enable pins, which the next commit constrains again, and `make ci-flow` then passed alone.
+`build/` holds every build product and is never committed. @CITIME@
