@@ -39,6 +39,24 @@ Repair after global routing
 
 After the tree, repair left the top at -1.9 ps of setup on one endpoint, and bounded hold repair added 5,732 buffers and 1,389 more in chains at 411 endpoints. On global-route parasitics setup read -82.0 ps over 552 endpoints before repair and -16.5 ps on one endpoint after it (``req2_valid`` to ``g_port[2].u_req_in.port_reserved``, a port path whose net repair may not touch). Hold repair there with the tree stage's 20 ps margin went on at two buffers an iteration with the total unchanged (1,641 buffers in 820 iterations, at -8.5 ps in total) and was stopped. With a margin of 5 ps and a bound of 1% of the instances (``TSS_ROUTE_HOLD_MARGIN``, ``TSS_ROUTE_HOLD_BUFFER_PERCENT``) it repaired all 481 endpoints with 504 buffers. The design area was then 26,704 um2, 58% of the core with the macros.
 
+The missing path, read again on the global-route database at SS (``report_checks`` with propagated clocks and global-route parasitics)::
+
+    Startpoint: req2_data[37] (input port clocked by clk)
+    Endpoint: g_port[2].u_req_in.port_reserved$_DFFE_PP_
+                          438.9  438.9   clock network delay (propagated)
+                          500.0  938.9 v input external delay
+         1    9.4   39.7   20.3  959.2 v req2_data[37] (in)
+         1   12.7   14.8   29.3  988.5 v input278/Y (BUFx12f_ASAP7_75t_L)
+         1    0.6   18.0   64.3 1052.8 v _147321_/Y (OR4x1_ASAP7_75t_L)
+         1   14.4   90.4   90.2 1142.9 v _147322_/Y (OR5x2_ASAP7_75t_L)
+         1   14.7   82.4  111.7 1254.7 v _147325_/Y (OR3x2_ASAP7_75t_L)
+         1   13.0   83.8  132.3 1386.9 v _147327_/Y (OR5x2_ASAP7_75t_L)
+         1    2.8   25.4   52.1 1439.1 v _147328_/Y (OA21x2_ASAP7_75t_L)
+                          359.6 1470.6   clock network delay (propagated)
+                                 -19.0   slack (VIOLATED)
+
+It is the reserved-bit check of request port 2, an OR of bits that arrive along some 40 um of the north edge, with each gate driving 13 to 15 fF of wire. The input's budget counts from the mean clock arrival (438.9 ps late at SS), and the reservation flop's clock comes 79 ps earlier on the early side, so the check has about 480 ps. Four scoreboard ``wait_full`` endpoints follow at -13 to -15 ps on the same reading.
+
 Detailed routing
 ----------------
 
