@@ -43,6 +43,7 @@ Closed:
 - the bank's back end and its whole sign-off run (SIGNOFF PASS, 28 checks);
 - the top's clock tree as designed: the trunk from `clk` up the lower channel to the spine centre, the bank ports on a branch of their own balanced to the banks' mean arrival, and the RAM clock pins joined after the tree (`runs/route_top.rst`);
 - the top's global route, which overflowed at the north edge until the port nets were kept from repair and the banks' M6 obstruction was taken out of the abstract that the flow reads and put back as routing blockages of the top (OpenROAD's global router gives M7 no capacity above a block's M6 obstruction);
+- the placed top's constraints and taps: `signoff run signoff/tss_top.toml --early` on the placed top of this flow passes lock, placement (taps), constrained, exceptions and sdc;
 - CI: it failed at the last landing, since the top's synthesis named a bank view with no rule to make it; it now synthesizes the top on views of the bank that it places, and runs the function and flow groups side by side.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
