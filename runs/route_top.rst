@@ -68,4 +68,4 @@ The first pass of the detailed router (8 threads, 45 minutes, 36 GB at its peak)
     Short               13      1   4937    193   1309     50   1487     74    262     22    159      5      5
     eolKeepOut           0      0  15021      0   2228      0   2263      0    198      0     60      0      3
 
-The route was still in its repair passes when this record was written, so the top has no routed database, GDS or sign-off run yet.
+The second pass (78 minutes, beside CI and other runs) brought the count to 11,540. The route was in its third pass when this record was written, so the top has no routed database, GDS or sign-off run yet.

@@ -47,7 +47,7 @@ Closed:
 - CI: it failed at the last landing, since the top's synthesis named a bank view with no rule to make it; it now synthesizes the top on views of the bank that it places, and runs the function and flow groups side by side.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
-- the top's detailed route (50,516 violations after its first pass, mostly M2 end-of-line keep-out and spacing in the spine), GDS and whole sign-off run, and with them flat timing across both levels, the clock table and the top's design targets (`make signoff` runs them all once the route is done);
+- the top's detailed route (50,516 violations after its first pass, mostly M2 end-of-line keep-out and spacing in the spine, and 11,540 after its second), GDS and whole sign-off run, and with them flat timing across both levels, the clock table and the top's design targets (`make signoff` runs them all once the route is done);
 - one setup path of the top, -16.5 ps at global route, from the request port 2 valid input to the port's reservation flop: the port net is kept from repair, so repair cannot buffer it, and the path needs an ECO or a change in its logic;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - RTL freeze, which waits for the top's routed sign-off;
