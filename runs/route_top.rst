@@ -3,7 +3,9 @@ Top routing
 
 The top was taken from placement through its own clock tree, global and detailed routing, fill and GDS with the targets of ``flow/top.mk`` (ORFS on 8 threads of the shared machine). The first development runs started from the placed top of commit 0a37fd9. Once the shortened RTL had landed, the top was synthesized again from commit 86e45b5 and taken through every stage. Every run used the routed bank's views (LEF, Liberty at SS, TT and FF, GDS) from the bank's official run. Every figure that involves a RAM rests on its typical-only Liberty view, and every figure at the top rests on the bank's Liberty view, so all of them are estimates.
 
-.. image:: pictures/tss_top_route.png
+.. image:: pictures/tss_top_grt.png
+
+The picture shows the top after global routing (cells and macros, from ``5_1_grt.odb`` of the flow of commit 99f53d4); it has no routed layout yet.
 
 Clock tree
 ----------
@@ -37,7 +39,7 @@ With those buffers gone the overflow stayed at the north edge (1,814 after five 
 Repair after global routing
 ---------------------------
 
-After the tree, repair left the top at -1.9 ps of setup on one endpoint, and bounded hold repair added 5,732 buffers and 1,389 more in chains at 411 endpoints. On global-route parasitics setup read -82.0 ps over 552 endpoints before repair and -16.5 ps on one endpoint after it (``req2_valid`` to ``g_port[2].u_req_in.port_reserved``, a port path whose net repair may not touch). Hold repair there with the tree stage's 20 ps margin went on at two buffers an iteration with the total unchanged (1,641 buffers in 820 iterations, at -8.5 ps in total) and was stopped. With a margin of 5 ps and a bound of 1% of the instances (``TSS_ROUTE_HOLD_MARGIN``, ``TSS_ROUTE_HOLD_BUFFER_PERCENT``) it repaired all 481 endpoints with 504 buffers. The design area was then 26,704 um2, 58% of the core with the macros.
+After the tree, repair left the top at -1.9 ps of setup on one endpoint, and bounded hold repair added 5,732 buffers and 1,389 more in chains at 411 endpoints. On global-route parasitics setup read -82.0 ps over 552 endpoints before repair and -16.5 ps on one endpoint after it (the reserved bits of ``req2_data`` to ``g_port[2].u_req_in.port_reserved``, a port path whose port net repair may not touch). Hold repair there with the tree stage's 20 ps margin went on at two buffers an iteration with the total unchanged (1,641 buffers in 820 iterations, at -8.5 ps in total) and was stopped. With a margin of 5 ps and a bound of 1% of the instances (``TSS_ROUTE_HOLD_MARGIN``, ``TSS_ROUTE_HOLD_BUFFER_PERCENT``) it repaired all 481 endpoints with 504 buffers. The design area was then 26,704 um2, 58% of the core with the macros.
 
 The missing path, read again on the global-route database at SS (``report_checks`` with propagated clocks and global-route parasitics)::
 
@@ -68,4 +70,4 @@ The first pass of the detailed router (8 threads, 45 minutes, 36 GB at its peak)
     Short               13      1   4937    193   1309     50   1487     74    262     22    159      5      5
     eolKeepOut           0      0  15021      0   2228      0   2263      0    198      0     60      0      3
 
-The second pass (78 minutes, beside CI and other runs) brought the count to 11,540. The route was in its third pass when this record was written, so the top has no routed database, GDS or sign-off run yet.
+The second pass (78 minutes, beside CI and other runs) brought the count to 11,540. The route was stopped in its third pass at landing, since it could not end before the session did, so the top has no routed database, GDS or sign-off run yet. The global-route database is kept, and ``make top-final`` runs the detailed route again from it.

@@ -201,6 +201,6 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - -0.055
      - 5 ps margin met after repair
      - 0
-     - 50,516 after the first detailed pass, 11,540 after the second
+     - 50,516 after the first detailed pass, 11,540 after the second (stopped in the third)
      - 245.4 x 188.5 um
      - ``route_top.rst``

@@ -4,7 +4,7 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 ![tss_top placed](runs/pictures/tss_top_place.png)
 
-The design is not signed off. The bank is routed to GDS, and its whole sign-off run ends SIGNOFF PASS. The top is placed, has its own clock tree and routes globally with no overflow from the RTL of commit `86e45b5` with the flow of commit `99f53d4`. Its detailed route was running when these figures were written and had not converged, so the top has no routed database, GDS or sign-off run yet, and its cell count is above the specification's limit.
+The design is not signed off. The bank is routed to GDS, and its whole sign-off run ends SIGNOFF PASS. The top is placed, has its own clock tree and routes globally with no overflow from the RTL of commit `86e45b5` with the flow of commit `99f53d4`. Its detailed route had not converged when it was stopped at landing, in its third pass, so the top has no routed database, GDS or sign-off run yet, and its cell count is above the specification's limit.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Bench and coverage figures come from the RTL of commit `94ed24c`, whose design R
 | uncontended switch latency | at most 13 cycles | 13 | bench `test=latency` |
 | setup at SS, 1.111 ns, bank | no negative slack | +32.5 ps, routed and extracted | `signoff run signoff/tss_bank.toml` |
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
-| setup at SS, 1.111 ns, top | no negative slack | -16.5 ps after repair at global route, one endpoint (`req2_valid` to `g_port[2].u_req_in.port_reserved`), propagated clocks on global-route parasitics | `runs/route_top.rst` |
+| setup at SS, 1.111 ns, top | no negative slack | -16.5 ps after repair at global route, one endpoint (the reserved bits of `req2_data` to `g_port[2].u_req_in.port_reserved`), propagated clocks on global-route parasitics | `runs/route_top.rst` |
 | hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
 | top clock arrival at SS | balanced to the banks' mean | top flops 420.7 ps mean, bank flops about 424.5 ps, RAM clock pins 424.8 to 435.5 ps (the flow's estimate after the tree) | same |
 | top global route | no overflow | 0 | same |
@@ -47,8 +47,8 @@ Closed:
 - CI: it failed at the last landing, since the top's synthesis named a bank view with no rule to make it; it now synthesizes the top on views of the bank that it places, and runs the function and flow groups side by side.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
-- the top's detailed route (50,516 violations after its first pass, mostly M2 end-of-line keep-out and spacing in the spine, and 11,540 after its second), GDS and whole sign-off run, and with them flat timing across both levels, the clock table and the top's design targets (`make signoff` runs them all once the route is done);
-- one setup path of the top, -16.5 ps at global route, from the request port 2 valid input to the port's reservation flop: the port net is kept from repair, so repair cannot buffer it, and the path needs an ECO or a change in its logic;
+- the top's detailed route (50,516 violations after its first pass, mostly M2 end-of-line keep-out and spacing in the spine, and 11,540 after its second; stopped at landing and to be run again from the saved global-route database), GDS and whole sign-off run, and with them flat timing across both levels, the clock table and the top's design targets (`make signoff` runs them all once the route is done);
+- one setup path of the top, -16.5 ps at global route, from the reserved bits of request port 2 to the port's reservation flop: the port net is kept from repair, so repair cannot buffer it, and the path needs an ECO or a change in its logic;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - RTL freeze, which waits for the top's routed sign-off;
 - five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test;
