@@ -32,16 +32,18 @@ module tss_req_in
   localparam int FIRST_CORE = PORT * LOCAL_CORES;
 
   // core decode and reserved bits ahead of the port register, off the admission path
+  // The reserved bits are ORed in four groups of neighbouring bits, each into a flop of its own,
+  // since their pins spread along the die edge and one 22-input OR there missed the clock.
   logic [1:0]  word_op;
   logic [5:0]  word_core;
   logic [1:0]  word_type;
-  logic        word_reserved;
+  logic [3:0]  word_reserved;
   logic [LOCAL_CORES-1:0] word_onehot;
 
   assign word_op = req_data[63:62];
   assign word_core = req_data[61:56];
   assign word_type = req_data[33:32];
-  assign word_reserved = |req_data[55:34];
+  assign word_reserved = {|req_data[55:50], |req_data[49:45], |req_data[44:40], |req_data[39:34]};
 
   always_comb begin
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
@@ -51,7 +53,7 @@ module tss_req_in
 
   // port register
   logic        port_valid;
-  logic        port_reserved;
+  logic [3:0]  port_reserved;
   logic        port_malformed;
   logic [5:0]  port_core;
   logic [1:0]  port_op;
@@ -92,7 +94,7 @@ module tss_req_in
   );
 
   // a core that the port does not serve decodes to no bit
-  assign port_malformed = (port_op == 2'd0) || !(|port_onehot) || port_reserved
+  assign port_malformed = (port_op == 2'd0) || !(|port_onehot) || (|port_reserved)
                           || (port_op == OP_SWITCH && port_type == 2'd3);
 
   // busy check in the first cycle after acceptance
