@@ -1,5 +1,5 @@
 # top: clock tree, routing and GDS
-.PHONY: top-cts top-grt top-route top-final top-route-picture top-stamps signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-route-picture top-stamps signoff
 
 # Each stage of the top runs again only when the content of its inputs changes, files and settings
 # alike. A stage's stamp holds their checksums and values, and is rewritten only when they differ.
@@ -37,7 +37,9 @@ $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_
   TSS_CLOCK_BUFFER TSS_CLOCK_GATE CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/repair.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT))
-$(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,FILL_CELLS))
+$(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,))
+$(eval $(call top_stamp,eco,$(FLOW_TOP_RESULTS)/5_2_route.odb flow/tss_top/eco.tcl, \
+  FILL_CELLS TSS_ECO_SETUP_MARGIN TSS_ECO_HOLD_MARGIN TSS_ECO_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,final,$(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_BANK_RESULTS)/6_final.gds flow/tss_top/final.tcl flow/tss_top/final_timing.tcl, \
   GDS_ALLOW_EMPTY))
 
@@ -57,8 +59,14 @@ $(FLOW_TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 $(FLOW_TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(FLOW_TOP) do-5_1_grt
 
-$(FLOW_TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(FLOW_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
+	$(FLOW_TOP) do-5_2_route
+
+# the ECO on the routed top and fill (flow/tss_top/eco.tcl), in place of the flow's fill step
+$(FLOW_TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/tss_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_extract TSS_ECO_STEP=extract
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/tss_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco TSS_ECO_STEP=repair
+	$(FLOW_TOP) do-5_route do-5_route.sdc
 
 $(FLOW_TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(FLOW_TOP) do-finish do-gds
@@ -67,7 +75,9 @@ top-cts: $(FLOW_TOP_RESULTS)/4_cts.odb
 
 top-grt: $(FLOW_TOP_RESULTS)/5_1_grt.odb
 
-top-route: $(FLOW_TOP_RESULTS)/5_route.odb
+top-route: $(FLOW_TOP_RESULTS)/5_2_route.odb
+
+top-eco: $(FLOW_TOP_RESULTS)/5_route.odb
 
 top-final: $(FLOW_TOP_RESULTS)/6_final.gds
 

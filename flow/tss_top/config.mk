@@ -31,7 +31,10 @@ export TSS_M5_STRAPS = 0.3 5.4 0.12 0.072
 export TSS_M7_STRAPS = 2.0 10.8 0.544 0.128
 
 # placement
-export PLACE_DENSITY = 0.55
+# At 0.55 the placer left the spine's corners empty and packed the rest, and the first detailed-route
+# pass left 50,516 violations, most of them M2 end-of-line and spacing faults in the packed spine;
+# 0.48 spreads the same cells over the whole spine, whose cells fill about 42% of it as placed.
+export PLACE_DENSITY = 0.48
 export POST_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place.tcl
 export TSS_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
@@ -54,6 +57,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
 export TSS_ROUTE_HOLD_MARGIN = 5
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
+
+# ECO on the routed top (flow/tss_top/eco.tcl): repair where the worst slack on extracted
+# parasitics is below these margins in ps, with hold buffers bounded in percent of the instances
+export TSS_ECO_SETUP_MARGIN = 0
+export TSS_ECO_HOLD_MARGIN = 2
+export TSS_ECO_HOLD_BUFFER_PERCENT = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_top/final.tcl
