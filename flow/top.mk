@@ -10,10 +10,11 @@ TOP_SDC = constraints/tss_top.func.sdc
 TOP_BANK_VIEWS = bank-abstract
 
 # stage, input files, settings
+# With no settings the flow is not called at all: called with no target, it would run its whole flow.
 define top_stamp
 $(TOP_STAMPS)/$(1): $(2) top-stamps
 	@mkdir -p $$(@D)
-	@{ sha1sum $(2) | cut -d" " -f1 && $(FLOW_TOP) $(addprefix print-,$(3)); } > $$@.new
+	@{ sha1sum $(2) | cut -d" " -f1 && $(if $(strip $(3)),$(FLOW_TOP) $(addprefix print-,$(3)),true); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tss_top: inputs of $(1) changed"; fi
 endef
 
@@ -37,7 +38,7 @@ $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_
   TSS_CLOCK_BUFFER TSS_CLOCK_GATE CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/repair.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT))
-$(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,))
+$(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT))
 $(eval $(call top_stamp,eco,$(FLOW_TOP_RESULTS)/5_2_route.odb flow/tss_top/eco.tcl, \
   FILL_CELLS TSS_ECO_SETUP_MARGIN TSS_ECO_HOLD_MARGIN TSS_ECO_HOLD_BUFFER_PERCENT))
 $(eval $(call top_stamp,final,$(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_BANK_RESULTS)/6_final.gds flow/tss_top/final.tcl flow/tss_top/final_timing.tcl, \
