@@ -77,21 +77,22 @@ module tss_add_in
   end
 
   // descriptors free and not yet promised to a word held here or in the add stage
-  // both outcomes of this edge's transfer are prepared, since add_valid arrives late
+  // A transfer's descriptor is taken off the count one edge later, from a register, so that
+  // add_valid, which arrives late, stays out of the counter's carry chain. spare_gained is the count
+  // after this edge's drops and returns, with the last edge's transfer taken off.
   logic [9:0] spare;
   logic [9:0] spare_gained;
-  logic [9:0] spare_taken;
+  logic       transfer_taken;
 
-  assign spare_gained = spare + 10'(add_drop) + 10'(free_return);
-  assign spare_taken = spare_gained - 10'd1;
+  assign spare_gained = spare + 10'(add_drop) + 10'(free_return) - 10'(transfer_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spare <= 10'(DESCRIPTORS);
-    end else if (transfer) begin
-      spare <= spare_taken;
+      transfer_taken <= 1'b0;
     end else begin
       spare <= spare_gained;
+      transfer_taken <= transfer;
     end
   end
 
