@@ -203,3 +203,19 @@ The false path that took ``scan_en`` out of the flow's timing left every scan fl
      - 0
 
 The top's runs of this round still read the views of the b0e5d1b bank.
+
+Rebuild from the committed files
+--------------------------------
+
+The bank was built again on a new machine from the committed files at commit d165292 (``make bank-abstract``, 8 threads, 24 minutes from synthesis to the three views), and signed off again (``signoff run signoff/tss_bank.toml -j 6``, 8 minutes). The run ends SIGNOFF PASS with 28 checks, and its figures equal those of the e45b3ba bank: setup +32.5 ps at SS, hold +8.0 ps at FF, clock latency 162 ps and skew 25.2 ps, IR drop 0.52%, 3,741 placed cells, 0 DRC and router violations. The bank's own checks on the routed bank all pass::
+
+    utilization                54.0%                  52% within 3 points            ok
+    aspect, width to height    1.610 to 1             1.6 to 1 within 5%             ok
+    SLVT cells                 0 of 3741, 0.0%        at most 25%                    ok
+    hold buffers (hold*)       288, 4.6% of area      under 10% of cell area         ok
+    IR drop, tss_bank          0.52%                  at most 1.0%                   ok
+    scan-shift: tss_bank, 302 scan flops on 1 chains, 0 on none
+    0     scan_in to scan_out                                       302       302       true      true    ok
+    reset-x: every control output known after reset
+
+The platform's steps follow file dates, and a touched RTL file of the top took this bank from synthesis through global route once more in the same build; the run was stopped in detailed routing, and the routed database, GDS and views of the signed-off bank were kept by dating their files after the rerun ones, so that the platform took them as current. The synthesized netlist that signoff reads was written again by that rerun, byte for byte the one that the sign-off run had read (the SHA-256 in its report.json). The bank's flow now reruns only when the content of its inputs changes (``flow/bank.mk``).

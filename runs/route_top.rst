@@ -71,3 +71,56 @@ The first pass of the detailed router (8 threads, 45 minutes, 36 GB at its peak)
     eolKeepOut           0      0  15021      0   2228      0   2263      0    198      0     60      0      3
 
 The second pass (78 minutes, beside CI and other runs) brought the count to 11,540. The route was stopped in its third pass at landing, since it could not end before the session did, so the top has no routed database, GDS or sign-off run yet. The global-route database is kept, and ``make top-final`` runs the detailed route again from it.
+
+Second pass from synthesis
+--------------------------
+
+The top was built again from synthesis with the RTL of commit d165292, whose request ports register their reserved bits as four partial ORs, and the flow of commits 81c39d1 to 4668bff (``make top-final``, 8 threads through global routing, 11 in detailed routing), on the bank rebuilt at the same commit (SIGNOFF PASS, 28 checks). The placement density fell from 0.55 to 0.48, so that the cells take the whole spine, and the global router keeps 35% of M2 back instead of 25%.
+
+.. image:: pictures/tss_top_place_spread.png
+
+The picture shows the placed top of this pass (``3_place.odb``, drawn by ``flow/picture.tcl``); the corners of the spine that the first pass left empty now hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 86,276
+   * - die
+     - 245.4 x 188.5 um
+   * - clock after the tree, at SS (the flow's estimate)
+     - top flops 424.8 ps mean, bank flops about 424.4 ps, RAM clock pins 431.7 to 438.1 ps
+   * - setup after repair at the tree
+     - -46.4 ps, 4 endpoints
+   * - hold buffers at the tree
+     - 5,793 (the 6% bound), then 1,369 in chains at 438 endpoints
+   * - global route
+     - 0 overflow after 9 extra iterations; M2 56.3%, M3 44.2%, M4 39.7% of their derated tracks
+   * - setup after repair at global route
+     - -89.0 ps, 5 endpoints, -253.6 ps in total
+   * - hold after repair at global route
+     - 626 buffers at 615 endpoints, every endpoint to the 5 ps margin
+   * - design area after global route
+     - 26,696 um2, 58% of the core
+
+The reserved-bit path is gone from the list. The worst path now runs from ``add_valid`` through the 10-bit spare-descriptor count of the work-add port to ``u_add_in.spare[7]``. The RTL prepared both outcomes of the transfer, but synthesis folded the select into the adder, and the late input ripples through seven half adders (read on the tree's database, propagated clocks, placement parasitics, SS)::
+
+    Startpoint: add_valid (input port clocked by clk)
+    Endpoint: u_add_in.spare[7]$_SDFF_PP0_
+                      610.0 1080.0 v input external delay
+     1   10.4   44.4   25.6 1105.7 v add_valid (in)
+     1    9.5   15.7   31.6 1137.3 v input117/Y (BUFx12f_ASAP7_75t_L)
+     1    2.4   49.6   29.5 1166.7 ^ _087028_/Y (NAND2x2_ASAP7_75t_L)
+     3   16.8   20.1   30.0 1196.8 ^ place22570/Y (BUFx12f_ASAP7_75t_L)
+     1    1.1   16.4   30.3 1227.1 v _091118_/Y (INVx3_ASAP7_75t_L)
+     1    0.7   32.3   19.5 1246.6 ^ _154227_/CON (HAxp5_ASAP7_75t_L)
+       ... six more half adders, each behind an inverter ...
+     1    0.6   15.5   22.3 1521.1 ^ _118362_/Y (AND2x2_ASAP7_75t_L)
+                            1475.1   data required time
+                             -45.9   slack (VIOLATED)
+
+Repair at global route could not shorten it. The change that takes a transfer off the count one edge later, from a register, was made beside this run (commit 98d5c29, merged at commit 13e0340, where RTL freeze is declared), and has not been through the flow.
+
+The flow's SDC leaves ``scan_en`` free, so the flow also times ``scan_en`` into the ring node's scan flops against the ring crossing's 1,111 ps bound (-37.8 ps at the tree). In sign-off's func mode ``scan_en`` is held at 0 and these paths do not exist.

@@ -204,3 +204,25 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 50,516 after the first detailed pass, 11,540 after the second (stopped in the third)
      - 245.4 x 188.5 um
      - ``route_top.rst``
+   * - bank route, rebuilt from the committed files on a new machine
+     - d165292
+     - ``tss_bank``
+     - GDS and whole sign-off run (SIGNOFF PASS)
+     - +32.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 70.4 x 43.7 um, 54.0%
+     - ``route_bank.rst``
+   * - top, second pass from synthesis, placement spread
+     - d165292
+     - ``tss_top``
+     - global route
+     - -89.0 after repair at global route
+     - -0.254
+     - 5 ps margin met after repair
+     - 0 after 9 extra iterations
+     - not routed
+     - 245.4 x 188.5 um, 58%
+     - ``route_top.rst``
