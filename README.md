@@ -24,8 +24,9 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
 | top clock arrival at SS | balanced to the banks' mean | top flops 424.8 ps mean, bank flops about 424.4 ps, RAM clock pins 431.7 to 438.1 ps (the flow's estimate after the tree) | same |
 | top global route | no overflow | 0 after 9 extra iterations | same |
-| top skew, insertion delay, IR drop, hold-buffer area, SLVT share | as in the specification | not measured: the top has no routed database | |
-| channels between banks | at most 12 um | 10.03 um | `make check-design-targets` on the placed top of commit 185fba7 |
+| hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | 3.9% (7,788 buffers); 0 of 98,829 cells SLVT | `make check-design-targets LEVEL=tss_top` on the global-route database |
+| channels between banks | at most 12 um | 10.03 um above and below | same |
+| top skew, insertion delay, IR drop | as in the specification | not measured: the top has no routed database (the same check reads the IR drop as not run) | |
 | bank clock insertion | at most 250 ps | 162 ps mean arrival at SS (sign-off's clock latency); 190 ps latest pin | `signoff run signoff/tss_bank.toml`, `runs/route_bank.rst` |
 | bank clock skew | within the 100 ps across both levels | 25.2 ps inside the bank | `signoff run signoff/tss_bank.toml` |
 | bank utilization and aspect | 52%, 1.6 to 1 | 54.0%, 1.61 to 1 | `make check-design-targets LEVEL=tss_bank` on the routed bank |
@@ -57,7 +58,7 @@ Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and design targets (`make signoff` runs them all);
 - one setup path of the top, -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]`: synthesis folded the transfer select into the count's adder. The frozen RTL takes the transfer off the count one edge later, from a register; that RTL has not been through the flow;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
-- the top's hold buffers: 5,793 at the tree (its 6% bound), 1,369 more in chains at 438 endpoints, and 626 after global route, not yet measured against the 10% area target;
+- the top's hold buffers: 5,793 at the tree (its 6% bound), 1,369 more in chains at 438 endpoints, and 626 after global route, 3.9% of the cell area on the global-route database, within the 10% target but many;
 - five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
