@@ -12,7 +12,8 @@ bank-route: bank-cts
 # RTL, would otherwise take the bank from synthesis to GDS again, with a new GDS and new views for
 # the top. The stamp holds the inputs' checksums and is written after the GDS.
 BANK_STAMP = $(FLOW_WORK)/stamps/tss_bank/final
-BANK_INPUTS = $(sort $(wildcard rtl/*.sv) constraints/tss_bank.func.sdc flow/common.mk flow/bank.mk \
+include flow/tss_bank/rtl.mk
+BANK_INPUTS = $(sort $(addprefix rtl/,$(TSS_BANK_RTL)) constraints/tss_bank.func.sdc flow/common.mk flow/bank.mk \
   $(wildcard flow/tss_bank/*) flow/scan_swap.tcl flow/scan_stitch.tcl)
 BANK_OUTPUTS = $(addprefix $(FLOW_BANK_RESULTS)/,6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.sdc 1_2_yosys.v)
 

@@ -1,6 +1,10 @@
 export DESIGN_NAME = tss_bank
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# only the bank's own hierarchy, so that a change to the top's RTL leaves the bank's flow alone
+include $(TSS_FLOW)/tss_bank/rtl.mk
+export VERILOG_FILES = $(addprefix $(TSS_ROOT)/rtl/,$(TSS_BANK_RTL))
+
 export SDC_FILE = $(TSS_ROOT)/constraints/tss_bank.func.sdc
 export TSS_SDC = $(SDC_FILE)
 
