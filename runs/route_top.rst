@@ -124,3 +124,18 @@ The reserved-bit path is gone from the list. The worst path now runs from ``add_
 Repair at global route could not shorten it. The change that takes a transfer off the count one edge later, from a register, was made beside this run (commit 98d5c29, merged at commit 13e0340, where RTL freeze is declared), and has not been through the flow.
 
 The flow's SDC leaves ``scan_en`` free, so the flow also times ``scan_en`` into the ring node's scan flops against the ring crossing's 1,111 ps bound (-37.8 ps at the tree). In sign-off's func mode ``scan_en`` is held at 0 and these paths do not exist.
+
+The detailed route of this pass (ORFS's step, 11 threads) left 43,304 violations after its first iteration, against 50,516 in the first pass, again mostly on M2, and took 75 minutes and 37 GB at its peak, beside a CI rehearsal::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    621      0    500      0     67      0     39      0
+    EOL                  0      0   2324      0    480      0    378      0     38      0     14      0      0
+    Metal Spacing      584      0    993      0   2517      0   1359      0    269      0     60      0      9
+    Recheck             21      0   5107      0   3152      0   1086      0    265      0    130      0     16
+    Short                7      1   3458    145    966     27   1390     54    253     18    177     11     24
+    eolKeepOut           0      0  12928      0   1708      0   1818      0    190      0     92      0      6
+    [INFO DRT-0267] cpu time = 12:28:20, elapsed time = 01:14:52, memory = 34762.77 (MB), peak = 37117.46 (MB)
+
+The spread placement took a seventh off the first iteration's violations. Per placed cell the top's first iteration leaves about as many violations as the bank's (0.44 against 0.46, 1,718 on the bank's 3,741 cells), and the bank routes clean, so the route's length comes mostly from the top's size. At this rate the whole route would not have ended within the working session, and it was stopped in its second iteration once the RTL for the spare-descriptor path was frozen, since the top of that RTL needed a new pass from synthesis anyway.
+
+A detailed route that resumes was tried and dropped. A script ran the router for a few iterations, saved the database, and started the router again on it in a new session; on a copy of the bank's global route it reached 388 violations after two iterations and 395 after two more from the saved database. Started again, the router begins with its first iteration's settings, which left the violations where they were, and it offers no way to start at a later iteration. A second ``detailed_route`` in the same session also counted the first one's violations again (1,425, 2,850, 4,275). The top's detailed route therefore has to run whole, in one session, and the flow keeps the platform's step.
