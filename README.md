@@ -6,7 +6,7 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 The top as placed at commit `d165292` (cells and macros, from `3_place.odb`, drawn by `flow/picture.tcl`): the four banks, the RAMs beside and between them, and the top's logic spread over the spine.
 
-The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. At that rate the top's whole detailed route takes about four hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in a session that starts from a kept global route. Its cell count is above the specification's limit.
+The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in a session that starts from a kept global route. Its cell count is above the specification's limit.
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the routed top in one change, made for this run's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`), and has not been through the flow.
 
@@ -55,7 +55,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
-- the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and IR drop (`make signoff` runs them all). The detailed route alone takes about four hours at the top's size, and the router cannot resume a stopped route;
+- the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and IR drop (`make signoff` runs them all). By its first iterations' pace the detailed route alone takes more than three hours at the top's size, and the router cannot resume a stopped route;
 - one setup path of the top, -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]`: synthesis folded the transfer select into the count's adder. The frozen RTL takes the transfer off the count one edge later, from a register; that RTL has not been through the flow;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - the top's hold buffers: 5,793 at the tree (its 6% bound), 1,369 more in chains at 438 endpoints, and 626 after global route, 3.9% of the cell area on the global-route database, within the 10% target but many;
