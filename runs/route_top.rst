@@ -139,3 +139,8 @@ The detailed route of this pass (ORFS's step, 11 threads) left 43,304 violations
 The spread placement took a seventh off the first iteration's violations. Per placed cell the top's first iteration leaves about as many violations as the bank's (0.44 against 0.46, 1,718 on the bank's 3,741 cells), and the bank routes clean, so the route's length comes mostly from the top's size. At this rate the whole route would not have ended within the working session, and it was stopped in its second iteration once the RTL for the spare-descriptor path was frozen, since the top of that RTL needed a new pass from synthesis anyway.
 
 A detailed route that resumes was tried and dropped. A script ran the router for a few iterations, saved the database, and started the router again on it in a new session; on a copy of the bank's global route it reached 388 violations after two iterations and 395 after two more from the saved database. Started again, the router begins with its first iteration's settings, which left the violations where they were, and it offers no way to start at a later iteration. A second ``detailed_route`` in the same session also counted the first one's violations again (1,425, 2,850, 4,275). The top's detailed route therefore has to run whole, in one session, and the flow keeps the platform's step.
+
+Third pass, frozen RTL
+----------------------
+
+The frozen RTL (commit 13e0340, the spare-descriptor change) was started from synthesis with the same flow once the second pass's route had been stopped (``make top-grt``, 11 threads). It synthesizes to 86,892 cells, and the die is 245.4 x 189.0 um. The tree puts the top flops at 434.9 ps and the bank flops near 441.4 ps, with the RAM clock pins at 429.5 to 451.1 ps (the flow's estimate at SS). After repair at the tree, setup reads -18.2 ps on one endpoint, the enable of a scoreboard entry's clock gate (``u_scoreboard.g_entry[0].u_gate.u_icg/ENA``), against -46.4 ps on four endpoints in the second pass; the spare-descriptor path is no longer among them. Hold repair at the tree added 5,830 buffers (the 6% bound) and 2,369 more in chains at 704 endpoints. The global route has no overflow after 10 extra iterations (M2 56.1%, M3 43.7%, M4 39.0% of their derated tracks). Repair on global-route parasitics started from 1,111 endpoints and stood at -17.6 ps (``u_grant.grant_data[8]``), -252 ps in total, at its 926th iteration, when this was written; its end and the hold repair that follows are not recorded here.

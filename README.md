@@ -8,7 +8,9 @@ The top as placed at commit `d165292` (cells and macros, from `3_place.odb`, dra
 
 The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in a session that starts from a kept global route. Its cell count is above the specification's limit.
 
-RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the routed top in one change, made for this run's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`), and has not been through the flow.
+The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow; its repair at global route was still running when this was written (`runs/route_top.rst`).
+
+RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the second pass in one change, made for that pass's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`).
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and IR drop (`make signoff` runs them all). By its first iterations' pace the detailed route alone takes more than three hours at the top's size, and the router cannot resume a stopped route;
-- one setup path of the top, -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]`: synthesis folded the transfer select into the count's adder. The frozen RTL takes the transfer off the count one edge later, from a register; that RTL has not been through the flow;
+- one setup path of the top, -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]`: synthesis folded the transfer select into the count's adder. The frozen RTL takes the transfer off the count one edge later, from a register, and the path is gone from its tree-stage repair (-18.2 ps on one other endpoint);
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - the top's hold buffers: 5,793 at the tree (its 6% bound), 1,369 more in chains at 438 endpoints, and 626 after global route, 3.9% of the cell area on the global-route database, within the 10% target but many;
 - five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
