@@ -143,4 +143,8 @@ A detailed route that resumes was tried and dropped. A script ran the router for
 Third pass, frozen RTL
 ----------------------
 
-The frozen RTL (commit 13e0340, the spare-descriptor change) was started from synthesis with the same flow once the second pass's route had been stopped (``make top-grt``, 11 threads). It synthesizes to 86,892 cells, and the die is 245.4 x 189.0 um. The tree puts the top flops at 434.9 ps and the bank flops near 441.4 ps, with the RAM clock pins at 429.5 to 451.1 ps (the flow's estimate at SS). After repair at the tree, setup reads -18.2 ps on one endpoint, the enable of a scoreboard entry's clock gate (``u_scoreboard.g_entry[0].u_gate.u_icg/ENA``), against -46.4 ps on four endpoints in the second pass; the spare-descriptor path is no longer among them. Hold repair at the tree added 5,830 buffers (the 6% bound) and 2,369 more in chains at 704 endpoints. The global route has no overflow after 10 extra iterations (M2 56.1%, M3 43.7%, M4 39.0% of their derated tracks). Repair on global-route parasitics started from 1,111 endpoints and stood at -17.6 ps (``u_grant.grant_data[8]``), -252 ps in total, at its 926th iteration, when this was written; its end and the hold repair that follows are not recorded here.
+The frozen RTL (commit 13e0340, the spare-descriptor change) was started from synthesis with the same flow once the second pass's route had been stopped (``make top-grt``, 11 threads). It synthesizes to 86,892 cells, and the die is 245.4 x 189.0 um. The tree puts the top flops at 434.9 ps and the bank flops near 441.4 ps, with the RAM clock pins at 429.5 to 451.1 ps (the flow's estimate at SS). After repair at the tree, setup reads -18.2 ps on one endpoint, the enable of a scoreboard entry's clock gate (``u_scoreboard.g_entry[0].u_gate.u_icg/ENA``), against -46.4 ps on four endpoints in the second pass; the spare-descriptor path is no longer among them. Hold repair at the tree added 5,830 buffers (the 6% bound) and 2,369 more in chains at 704 endpoints. The global route has no overflow after 10 extra iterations (M2 56.1%, M3 43.7%, M4 39.0% of their derated tracks). Repair on global-route parasitics started from 1,111 endpoints and ended with setup met: +0.007 ps at ``u_scoreboard.wait_full[115]``, no endpoint failing, after 245 resizes, 137 buffers and 30 removed buffers (propagated clocks, global-route parasitics, SS)::
+
+    final |      30 |     245 |      137 |      1 |    71 |    +0.0% |    0.007 |        0.0 |        0.0 |      0 | u_scoreboard.wait_full\[115\]$_SDFFCE_PN0P_/D
+
+Hold repair then started on 563 endpoints; its end is not recorded here.

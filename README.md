@@ -8,7 +8,7 @@ The top as placed at commit `d165292` (cells and macros, from `3_place.odb`, dra
 
 The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in a session that starts from a kept global route. Its cell count is above the specification's limit.
 
-The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow; its repair at global route was still running when this was written (`runs/route_top.rst`).
+The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow. After repair at global route, setup is met on the flow's global-route parasitics (+0.007 ps, no endpoint failing); its hold repair there was still running when this was written (`runs/route_top.rst`).
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the second pass in one change, made for that pass's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`).
 
@@ -22,7 +22,8 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | uncontended switch latency | at most 13 cycles | 13 | bench `test=latency` |
 | setup at SS, 1.111 ns, bank | no negative slack | +32.5 ps, routed and extracted | `signoff run signoff/tss_bank.toml` |
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
-| setup at SS, 1.111 ns, top | no negative slack | -89.0 ps after repair at global route, 5 endpoints and -253.6 ps in total; the worst runs from `add_valid` to `u_add_in.spare[7]` (propagated clocks on global-route parasitics) | `runs/route_top.rst` |
+| setup at SS, 1.111 ns, top, second pass (RTL `d165292`) | no negative slack | -89.0 ps after repair at global route, 5 endpoints and -253.6 ps in total; the worst runs from `add_valid` to `u_add_in.spare[7]` (propagated clocks on global-route parasitics) | `runs/route_top.rst` |
+| setup at SS, 1.111 ns, top, frozen RTL | no negative slack | +0.007 ps after repair at global route, no endpoint failing (propagated clocks on global-route parasitics; no detailed route yet) | `runs/route_top.rst`, third pass |
 | hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
 | top clock arrival at SS | balanced to the banks' mean | top flops 424.8 ps mean, bank flops about 424.4 ps, RAM clock pins 431.7 to 438.1 ps (the flow's estimate after the tree) | same |
 | top global route | no overflow | 0 after 9 extra iterations | same |
