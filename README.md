@@ -6,7 +6,7 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 The top as placed at commit `d165292` (cells and macros, from `3_place.odb`, drawn by `flow/picture.tcl`): the four banks, the RAMs beside and between them, and the top's logic spread over the spine.
 
-The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in a session that starts from a kept global route. Its cell count is above the specification's limit.
+The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in one uninterrupted run of that length, best started from a kept global-route database. Its cell count is above the specification's limit.
 
 The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow. After repair at global route, setup is met on the flow's global-route parasitics (+0.007 ps, no endpoint failing); hold is repaired there to the 5 ps margin at every endpoint, with 8,789 hold buffers in all (4.4% of the cell area). Its detailed route has not been started (`runs/route_top.rst`).
 
