@@ -18,7 +18,8 @@ BANK_INPUTS = $(sort $(addprefix rtl/,$(TSS_BANK_RTL)) constraints/tss_bank.func
 BANK_OUTPUTS = $(addprefix $(FLOW_BANK_RESULTS)/,6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.sdc 1_2_yosys.v)
 
 bank-final:
-	@sum=$$({ sha1sum $(BANK_INPUTS) && echo "$(FLOW_DONT_USE)"; } | sha1sum | cut -d" " -f1) || exit 1; \
+	@sums=$$(sha1sum $(BANK_INPUTS)) || exit 1; \
+	sum=$$(echo "$$sums $(FLOW_DONT_USE)" | sha1sum | cut -d" " -f1); \
 	if [ "$$sum" = "$$(cat $(BANK_STAMP) 2>/dev/null)" ] && ls $(BANK_OUTPUTS) > /dev/null 2>&1; then \
 	  echo "bank: up to date"; \
 	else \

@@ -148,3 +148,7 @@ The frozen RTL (commit 13e0340, the spare-descriptor change) was started from sy
     final |      30 |     245 |      137 |      1 |    71 |    +0.0% |    0.007 |        0.0 |        0.0 |      0 | u_scoreboard.wait_full\[115\]$_SDFFCE_PN0P_/D
 
 Hold repair then fixed all 563 endpoints to the 5 ps margin with 590 buffers. The stage took 105 minutes from synthesis on 11 threads. On this global-route database ``make check-design-targets LEVEL=tss_top`` reads 8,789 hold buffers, 4.4% of the cell area, and no SLVT cell of 100,453. The database is kept in the build for the detailed route, which has not been started.
+
+.. image:: pictures/tss_top_grt_frozen.png
+
+The picture shows this pass's top after global routing (cells and macros, from ``5_1_grt.odb``, drawn by ``flow/picture.tcl``).

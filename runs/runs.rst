@@ -226,3 +226,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - not routed
      - 245.4 x 188.5 um, 58%
      - ``route_top.rst``
+   * - top, third pass, frozen RTL
+     - 13e0340
+     - ``tss_top``
+     - global route
+     - +0.007 after repair at global route
+     - 0
+     - 5 ps margin met after repair
+     - 0 after 10 extra iterations
+     - not routed
+     - 245.4 x 189.0 um
+     - ``route_top.rst``

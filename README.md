@@ -25,10 +25,10 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | setup at SS, 1.111 ns, top, second pass (RTL `d165292`) | no negative slack | -89.0 ps after repair at global route, 5 endpoints and -253.6 ps in total; the worst runs from `add_valid` to `u_add_in.spare[7]` (propagated clocks on global-route parasitics) | `runs/route_top.rst` |
 | setup at SS, 1.111 ns, top, frozen RTL | no negative slack | +0.007 ps after repair at global route, no endpoint failing (propagated clocks on global-route parasitics; no detailed route yet) | `runs/route_top.rst`, third pass |
 | hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
-| top clock arrival at SS | balanced to the banks' mean | top flops 424.8 ps mean, bank flops about 424.4 ps, RAM clock pins 431.7 to 438.1 ps (the flow's estimate after the tree) | same |
-| top global route | no overflow | 0 after 9 extra iterations | same |
-| hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | 3.9% (7,788 buffers); 0 of 98,829 cells SLVT | `make check-design-targets LEVEL=tss_top` on the global-route database |
-| channels between banks | at most 12 um | 10.03 um above and below | same |
+| top clock arrival at SS | balanced to the banks' mean | frozen RTL: top flops 434.9 ps mean, bank flops about 441.4 ps, RAM clock pins 429.5 to 451.1 ps; second pass: 424.8, about 424.4, and 431.7 to 438.1 ps (the flow's estimates after the tree) | `runs/route_top.rst` |
+| top global route | no overflow | 0, after 10 extra iterations (frozen RTL) and 9 (second pass) | same |
+| hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | frozen RTL: 4.4% (8,789 buffers), 0 of 100,453 cells SLVT; second pass: 3.9% (7,788), 0 of 98,829 | `make check-design-targets LEVEL=tss_top` on each pass's global-route database |
+| channels between banks | at most 12 um | 10.03 um above and below | same, second pass |
 | top skew, insertion delay, IR drop | as in the specification | not measured: the top has no routed database (the same check reads the IR drop as not run) | |
 | bank clock insertion | at most 250 ps | 162 ps mean arrival at SS (sign-off's clock latency); 190 ps latest pin | `signoff run signoff/tss_bank.toml`, `runs/route_bank.rst` |
 | bank clock skew | within the 100 ps across both levels | 25.2 ps inside the bank | `signoff run signoff/tss_bank.toml` |
@@ -41,7 +41,7 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | top aspect | about 2 to 1 | 1.30 to 1 (a known miss, see the design review, R13) | `runs/place_top.rst` |
 | line and branch coverage | at least 90% each | top 99.77% and 98.89%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
-| cells, top | 32,000 planned, 48,000 allowed after synthesis | 86,276 synthesized | `runs/route_top.rst` |
+| cells, top | 32,000 planned, 48,000 allowed after synthesis | 86,892 synthesized (frozen RTL), 86,276 (second pass) | `runs/route_top.rst` |
 | cells, bank | 36,000 planned | 3,062 synthesized, 3,741 placed after routing | `runs/route_bank.rst` |
 
 ## Closed and open
@@ -59,9 +59,9 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and IR drop (`make signoff` runs them all). By its first iterations' pace the detailed route alone takes more than three hours at the top's size, and the router cannot resume a stopped route;
-- one setup path of the top, -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]`: synthesis folded the transfer select into the count's adder. The frozen RTL takes the transfer off the count one edge later, from a register, and the path is gone from its tree-stage repair (-18.2 ps on one other endpoint);
+- the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but that is the flow's estimate before detailed routing;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
-- the top's hold buffers: 5,793 at the tree (its 6% bound), 1,369 more in chains at 438 endpoints, and 626 after global route, 3.9% of the cell area on the global-route database, within the 10% target but many;
+- the top's hold buffers: for the frozen RTL 5,830 at the tree (its 6% bound), 2,369 more in chains at 704 endpoints, and 590 after global route, 4.4% of the cell area, within the 10% target but many;
 - five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
