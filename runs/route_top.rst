@@ -152,3 +152,81 @@ Hold repair then fixed all 563 endpoints to the 5 ps margin with 590 buffers. Th
 .. image:: pictures/tss_top_grt_frozen.png
 
 The picture shows this pass's top after global routing (cells and macros, from ``5_1_grt.odb``, drawn by ``flow/picture.tcl``).
+
+Detailed route of the frozen RTL
+--------------------------------
+
+The detailed route of the third pass was started from its kept global-route database at the start of a working session, with nothing else heavy beside it (``make top-final FLOW_CORES=13 SKIP_REPORT_METRICS=1``; every stamp up to global route matched the committed files, so the make went straight to the router's step). Pin access took 7 minutes. The iterations, each on 13 threads, with the router's count after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - minutes
+     - violations after it
+   * - 0
+     - 67
+     - 43,096
+   * - 1
+     - 92
+     - 8,782
+   * - 2
+     - 77
+     - 6,912
+   * - 3
+     - 44
+     - 302
+   * - 4
+     - 7
+     - 86
+   * - 5 to 11
+     - 20 in all
+     - 46, 46, 8, 8, 2, 2, 0
+
+Memory peaked at 42.5 GB of the machine's 47 in the second iteration. The first iteration left fewer violations than in the second pass (43,096 against 43,304) and the second far fewer (8,782 against 11,540), but each of the first three took more than an hour. The violations after the third iteration, still mostly M2 end-of-line keep-outs and M3 spacing::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Corner Spacing       0      2      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    153      0     93      0      5      0
+    EOL                  0    471      0    107      0    114      0     10      0      0
+    Metal Spacing      363    153      0   1064      0    171      0     26      0      5
+    Recheck              8    206      0    171      0     20      0      0      0      0
+    Short                1    341     14    220      1    161      2     10      1      6
+    eolKeepOut           0   2103      0    360      0    499      0     48      0      3
+    [INFO DRT-0267] cpu time = 15:33:08, elapsed time = 01:17:03, memory = 37671.12 (MB), peak = 42460.03 (MB)
+
+The counts fall as the bank's did (1,718, 388 and 304 in its first three iterations; its route ended with none), at about 25 times the bank's time per iteration for about 27 times its cells. From the fourth iteration on (the router's "3rd"), the counts fell fast: 302, then 86, and none after the twelfth, 5 hours 7 minutes in all (the router's ``elapsed time = 05:06:44``), 1,001,696 um of wire and 1,276,893 vias. The antenna check after the route found no net or pin violation, so the flow's antenna repair did not call the router again. The routed database (``5_2_route.odb``) is kept in the build. The make then went on to the ECO stage (below), which stopped; the top therefore has no final database, GDS or sign-off run yet.
+
+ECO on the routed top
+---------------------
+
+The ECO stage (``flow/tss_top/eco.tcl``) extracted the routed top in 2 minutes and timed it on those parasitics at both corners: setup -75.3 ps on 675 endpoints, hold -17.8 ps on 55. That reading is off on the nets that share an instance's name, since the stage then renamed them only at its end: the SPEF names a node of such a net like a pin of the instance, and the timer could not place more than 1,000 of them (``STA-1652 ... pin hold_mend33342:12 not found``). Its setup repair then stopped at once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place17758/Y' and net 'net17756' at grid (225435, 41895): found route to 1 pins, expected 5
+
+A database read from disk holds no global routes, and the incremental global route that the repair uses for its new nets had none to start from. Both faults are mended in commit @@ECO_COMMIT@@: the nets are renamed in both sessions right after the database is read, and the global route is built again before the incremental one starts. The mended stage has not yet been run on the top.
+
+Extracted again with the nets renamed, the routed top has no unread node, and reads (the flow's timer, the bank as its Liberty view, propagated clocks, both corners)::
+
+    routed: setup -72.8 ps (666 endpoints missing), hold -17.8 ps (26 endpoints missing), both corners, extracted
+
+The worst setup path starts at a bank output: ``u_bank3/out_id[0]`` leaves the bank 365.9 ps after its clock pin with a 193.7 ps slew into 23.9 fF of top wire and a buffer, and ends at ``u_scoreboard.done[16]`` after thirteen more cells. The global route's estimate had this path met; the detailed route's wires load it more. The worst hold misses are scan inputs (``u_desc.free_map[3]/SI`` at -17.8 ps, then two scoreboard ``stored_core`` flops at -5.3 ps), which only the shift mode times in sign-off, since func holds ``scan_en`` at 0. These are the ECO's work.
+
+Own checks on the frozen RTL before its detailed route
+------------------------------------------------------
+
+The top's own checks were first run on its databases before the detailed route, beside it on one thread each, to try them on the top's size.
+
+``make check-scan-shift LEVEL=tss_top`` on the global-route database stopped in Icarus: 2,583 nets share an instance's name (``hold_mend35087`` is both a hold buffer and a net), which a Verilog netlist cannot declare. The tree's hold repair (``flow/tss_top/repair.tcl``) names its buffers and their nets from one stem, and the two counters meet. The ECO stage now gives each such net the suffix ``_net`` and fails if one remains (commit a3efe4a). On a copy of the global-route database with the nets renamed that way, the check shifted every chain at its netlist length and inversion, in 27 minutes on one thread::
+
+    scan-shift: tss_top, 14538 scan flops on 8 chains, 0 on none
+    scan-shift: shift clock on ring_clk, clk
+    0     scan_in[0] to scan_out[0] through u_bank0                 302       302       true      true    ok
+    4     scan_in[4] to scan_out[4]                                4788      4788       true      true    ok
+    6     scan_in[6] to scan_out[6]                                4787      4787   inverted  inverted    ok
+    7     scan_in[7] to scan_out[7]                                 175       175   inverted  inverted    ok
+    scan-shift: every chain delivered the pattern at its netlist length and inversion
+
+``make check-clock-table`` on the tree's database (``4_cts.odb``, the platform's wire model and placement parasitics, SS, late arrival with the 5% derate) reads the latest sink at 535.5 ps, within the 595 ps limit, but 132.3 ps of skew across both levels against 100 ps. The top's own flops spread from 436.6 to 535.5 ps, nearly evenly over that range; the latest are whole leaf buffers (``clkbuf_leaf_245_clk_spine_regs`` and its neighbour, which clock ``u_add_in`` and request port 3), not the gated branches. The bank flops sit at 417.5 to 446.2 ps. The figure that counts is read on the routed and extracted top.
+
+``make check-flat-timing`` on the same database runs through (SS setup -121.6 ps, FF hold -34.9 ps), but that database is from before the repair at global route, so no figure of it stands.

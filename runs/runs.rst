@@ -229,11 +229,11 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
    * - top, third pass, frozen RTL
      - 13e0340
      - ``tss_top``
-     - global route
-     - +0.007 after repair at global route
-     - 0
-     - 5 ps margin met after repair
+     - detailed route; the ECO stopped
+     - -72.8 routed and extracted, before the ECO (+0.007 after repair at global route)
+     - not read after the renaming (-12.1 on the first, partly unread extraction)
+     - -17.8 routed, before the ECO
      - 0 after 10 extra iterations
-     - not routed
+     - 0 router violations after 12 iterations (43,096 after the first); no DRC deck run
      - 245.4 x 189.0 um
      - ``route_top.rst``

@@ -11,6 +11,39 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_2_eco.rpt
 
+# A net and an instance of one name cannot both be declared in a Verilog netlist, and in the
+# extracted SPEF a node of such a net reads as a pin of the instance (STA-1652, over 1,000 on the
+# routed top). The tree's hold repair names its buffers and their nets from one stem, and the two
+# counters meet (2,583 nets of the frozen RTL's global-route database), so a net that shares an
+# instance's name takes the suffix _net, in both sessions before anything else. The renaming
+# follows the database's order, so both sessions give the same names. It returns the count of
+# nets renamed.
+proc eco_net_names {} {
+    set block [ord::get_db_block]
+    set instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances [$inst getName] 1
+    }
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $instances $name]} continue
+        set new ${name}_net
+        set index 0
+        while {[$block findNet $new] ne "NULL" || [dict exists $instances $new]} {
+            set new ${name}_net[incr index]
+        }
+        if {![$net rename $new]} {
+            error "ECO: cannot rename net $name"
+        }
+        incr renamed
+    }
+    return $renamed
+}
+
+set renamed [eco_net_names]
+puts "names: $renamed nets renamed that shared an instance's name"
+
 # Extraction keeps its results in the database, and the detailed router then broke nets
 # (checkConnectivity, then a crash), so the parasitics are extracted in a session of their own.
 if {$::env(TSS_ECO_STEP) eq "extract"} {
@@ -44,33 +77,6 @@ proc eco_net_state {} {
     return $state
 }
 
-# A net and an instance of one name cannot both be declared in a Verilog netlist. The tree's hold
-# repair names its buffers and their nets from one stem, and the two counters meet (2,583 nets of
-# the frozen RTL's global-route database), so a net that shares an instance's name takes the
-# suffix _net. It returns the count of nets renamed.
-proc eco_net_names {} {
-    set block [ord::get_db_block]
-    set instances [dict create]
-    foreach inst [$block getInsts] {
-        dict set instances [$inst getName] 1
-    }
-    set renamed 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $instances $name]} continue
-        set new ${name}_net
-        set index 0
-        while {[$block findNet $new] ne "NULL" || [dict exists $instances $new]} {
-            set new ${name}_net[incr index]
-        }
-        if {![$net rename $new]} {
-            error "ECO: cannot rename net $name"
-        }
-        incr renamed
-    }
-    return $renamed
-}
-
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 lassign [eco_slack] setup setup_count hold hold_count
 set lines [list [format "routed: setup %.1f ps (%d endpoints missing), hold %.1f ps (%d endpoints missing), both corners, extracted" \
@@ -86,7 +92,10 @@ if {$setup_short || $hold_short} {
     set before [eco_net_state]
     set instances [llength [$block getInsts]]
     # the platform's layer range and capacities, as in the flow's global route
+    # A database read from disk holds no global routes, and repair on the routed top then stopped
+    # (RSZ-0074, found route to 1 pins, expected 5), so the global route is built again first.
     source $::env(FASTROUTE_TCL)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
     global_route -start_incremental
     if {$setup_short} {
         repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
@@ -122,8 +131,7 @@ if {$setup_short || $hold_short} {
     puts [lindex $lines end]
 }
 
-lappend lines [format "names: %d nets renamed that shared an instance's name" [eco_net_names]]
-puts [lindex $lines end]
+lappend lines "names: $renamed nets renamed that shared an instance's name"
 if {[eco_net_names] != 0} {
     error "ECO: nets still share an instance's name"
 }

@@ -8,13 +8,13 @@ The top as placed at commit `d165292` (cells and macros, from `3_place.odb`, dra
 
 The design is not signed off. The bank was rebuilt from the committed files on a new machine, from synthesis to GDS and views, and its whole sign-off run ends SIGNOFF PASS with the same figures as before. The top was built again from synthesis with the RTL of commit `d165292` and the flow of commits `81c39d1` to `4668bff`: it is placed, has its own clock tree and routes globally with no overflow. Its detailed route was stopped in its second iteration (43,304 violations after the first, 75 minutes on 11 threads), so it has no routed database, GDS or sign-off run. By the pace of its first iterations in this pass and the last (75, 45 and 78 minutes), the top's whole detailed route takes more than three hours, and the router cannot resume a stopped route (`runs/route_top.rst`): the top can be routed only in one uninterrupted run of that length, best started from a kept global-route database. Its cell count is above the specification's limit.
 
-The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow. After repair at global route, setup is met on the flow's global-route parasitics (+0.007 ps, no endpoint failing); hold is repaired there to the 5 ps margin at every endpoint, with 8,789 hold buffers in all (4.4% of the cell area). Its detailed route has not been started (`runs/route_top.rst`).
+The frozen RTL (commit `13e0340`) was then started through the same flow: after repair at its tree, setup reads -18.2 ps on one endpoint (a scoreboard clock gate's enable) instead of -46.4 ps, and it routes globally with no overflow. After repair at global route, setup is met on the flow's global-route parasitics (+0.007 ps, no endpoint failing); hold is repaired there to the 5 ps margin at every endpoint, with 8,789 hold buffers in all (4.4% of the cell area). Its detailed route was then started from that kept database and ran alone on 13 threads: 43,096 violations after its first iteration, 8,782 after the second and 6,912 after the third, each of these taking more than an hour, and none after its twelfth, 5 hours 7 minutes in all, with no antenna violation. On its extracted parasitics the flow then reads setup -72.8 ps on 666 endpoints and hold -17.8 ps on 26, both corners. The ECO stage's repair stopped on the top, since a database read from disk holds no global routes; the stage is mended but has not been run again, so the top has no final database, GDS or sign-off run yet (`runs/route_top.rst`).
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the second pass in one change, made for that pass's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`).
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the RTL of commits `d165292` and `98d5c29` (the same figures at both). The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d165292` (its RTL unchanged since commit `86e45b5`; `runs/route_bank.rst`). The top's figures come from the flow of commits `81c39d1` to `4668bff` on the RTL of commit `d165292` (`runs/route_top.rst`), and are the flow's own estimates, not sign-off's. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views.
+Bench, coverage and mutant figures come from the RTL of commits `d165292` and `98d5c29` (the same figures at both). The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d165292` (its RTL unchanged since commit `86e45b5`; `runs/route_bank.rst`). The top's figures come from the flow of commits `81c39d1` to `4668bff` on the RTL of commit `d165292` (`runs/route_top.rst`), and are the flow's own estimates, not sign-off's. The top's scan-shift and clock-table figures come from the frozen RTL's databases (commit `13e0340`, flow of commit `010fdd4`), the scan shift on a copy renamed as the ECO stage of commit `a3efe4a` renames it. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -23,13 +23,16 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | setup at SS, 1.111 ns, bank | no negative slack | +32.5 ps, routed and extracted | `signoff run signoff/tss_bank.toml` |
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
 | setup at SS, 1.111 ns, top, second pass (RTL `d165292`) | no negative slack | -89.0 ps after repair at global route, 5 endpoints and -253.6 ps in total; the worst runs from `add_valid` to `u_add_in.spare[7]` (propagated clocks on global-route parasitics) | `runs/route_top.rst` |
-| setup at SS, 1.111 ns, top, frozen RTL | no negative slack | +0.007 ps after repair at global route, no endpoint failing (propagated clocks on global-route parasitics; no detailed route yet) | `runs/route_top.rst`, third pass |
-| hold, top | no negative slack | every endpoint repaired to 5 ps at global route, at SS and FF | same |
+| setup at SS, 1.111 ns, top, frozen RTL | no negative slack | -72.8 ps on 666 endpoints, routed and extracted, before the ECO (the flow's timer, both corners); +0.007 ps after repair at global route on that stage's parasitics | `runs/route_top.rst`, third pass and ECO |
+| hold, top | no negative slack | frozen RTL, routed and extracted, before the ECO: -17.8 ps on 26 endpoints, the worst on scan inputs; every endpoint had been repaired to 5 ps at global route | same |
 | top clock arrival at SS | balanced to the banks' mean | frozen RTL: top flops 434.9 ps mean, bank flops about 441.4 ps, RAM clock pins 429.5 to 451.1 ps; second pass: 424.8, about 424.4, and 431.7 to 438.1 ps (the flow's estimates after the tree) | `runs/route_top.rst` |
 | top global route | no overflow | 0, after 10 extra iterations (frozen RTL) and 9 (second pass) | same |
 | hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | frozen RTL: 4.4% (8,789 buffers), 0 of 100,453 cells SLVT; second pass: 3.9% (7,788), 0 of 98,829 | `make check-design-targets LEVEL=tss_top` on each pass's global-route database |
 | channels between banks | at most 12 um | 10.03 um above and below | same, second pass |
-| top skew, insertion delay, IR drop | as in the specification | not measured: the top has no routed database (the same check reads the IR drop as not run) | |
+| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | not measured on routed data. On the frozen RTL's tree database (placement parasitics, SS, late and derated): 132.3 ps of skew, a miss, with the top flops spread from 436.6 to 535.5 ps; latest sink 535.5 ps | `make check-clock-table` on `4_cts.odb` |
+| top detailed route | no violation | 0 after 12 iterations (43,096 after the first), 5 h 7 min on 13 threads; 0 antenna violations (frozen RTL; no DRC deck run yet) | `make top-route`, `runs/route_top.rst` |
+| top IR drop | at most 2% | not measured: the top has no final database and extraction yet (the design-targets check reads it as not run) | |
+| top scan shift | every chain shifts | 8 chains of 14,538 flops in all, each at its netlist length and inversion, on a copy of the frozen RTL's global-route database with its nets renamed as the ECO stage renames them | `make check-scan-shift LEVEL=tss_top` |
 | bank clock insertion | at most 250 ps | 162 ps mean arrival at SS (sign-off's clock latency); 190 ps latest pin | `signoff run signoff/tss_bank.toml`, `runs/route_bank.rst` |
 | bank clock skew | within the 100 ps across both levels | 25.2 ps inside the bank | `signoff run signoff/tss_bank.toml` |
 | bank utilization and aspect | 52%, 1.6 to 1 | 54.0%, 1.61 to 1 | `make check-design-targets LEVEL=tss_bank` on the routed bank |
@@ -54,11 +57,14 @@ Closed:
 - the top's clock tree as designed: the trunk from `clk` up the lower channel to the spine centre, the bank ports on a branch of their own balanced to the banks' mean arrival, and the RAM clock pins joined after the tree (`runs/route_top.rst`);
 - the top's global route with no overflow, on a placement spread over the whole spine;
 - the reserved-bit path of the request ports, the last setup miss of the previous pass, which no longer appears;
-- a scripted ECO stage on the routed top (`make top-eco`), tried on a copy of the routed bank;
+- a scripted ECO stage on the routed top (`make top-eco`), tried on a copy of the routed bank; it also renames the 2,583 nets that share a hold buffer's name, which kept the top's netlist from compiling in Icarus;
+- the top's detailed route of the frozen RTL: no router violation after 12 iterations and no antenna violation (`runs/route_top.rst`);
+- the top's scan chains: all eight shift end to end on the frozen RTL's global-route database (a copy with the nets renamed), 27 minutes in Icarus;
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them):
-- the top's detailed route, ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift and IR drop (`make signoff` runs them all). By its first iterations' pace the detailed route alone takes more than three hours at the top's size, and the router cannot resume a stopped route;
+- the top's ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift on its final netlist and IR drop (`make signoff` runs them all). The ECO stage stopped on the routed top and is mended, not yet run again. The detailed route of the frozen RTL ended with no violation, but took 5 hours 7 minutes on 13 threads and 42.5 GB at its peak, its first three iterations more than an hour each, and the router cannot resume a stopped route. The top's size is the cause, and fewer cells the cure;
+- the top's clock skew: on the tree's database, before routing, the top's own flops spread over about 99 ps, and the skew across both levels reads 132.3 ps against 100 ps. The latest sinks are whole leaf buffers of the register tree, not the gated branches;
 - the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but that is the flow's estimate before detailed routing;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - the top's hold buffers: for the frozen RTL 5,830 at the tree (its 6% bound), 2,369 more in chains at 704 endpoints, and 590 after global route, 4.4% of the cell area, within the 10% target but many;
