@@ -204,13 +204,33 @@ The ECO stage (``flow/tss_top/eco.tcl``) extracted the routed top in 2 minutes a
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place17758/Y' and net 'net17756' at grid (225435, 41895): found route to 1 pins, expected 5
 
-A database read from disk holds no global routes, and the incremental global route that the repair uses for its new nets had none to start from. Both faults are mended in commit @@ECO_COMMIT@@: the nets are renamed in both sessions right after the database is read, and the global route is built again before the incremental one starts. The mended stage has not yet been run on the top.
+A database read from disk holds no global routes, and the incremental global route that the repair uses for its new nets had none to start from. Both faults are mended in commit f35313d: the nets are renamed in both sessions right after the database is read, and the global route is built again before the incremental one starts. The mended stage has not yet been run on the top.
 
 Extracted again with the nets renamed, the routed top has no unread node, and reads (the flow's timer, the bank as its Liberty view, propagated clocks, both corners)::
 
     routed: setup -72.8 ps (666 endpoints missing), hold -17.8 ps (26 endpoints missing), both corners, extracted
 
 The worst setup path starts at a bank output: ``u_bank3/out_id[0]`` leaves the bank 365.9 ps after its clock pin with a 193.7 ps slew into 23.9 fF of top wire and a buffer, and ends at ``u_scoreboard.done[16]`` after thirteen more cells. The global route's estimate had this path met; the detailed route's wires load it more. The worst hold misses are scan inputs (``u_desc.free_map[3]/SI`` at -17.8 ps, then two scoreboard ``stored_core`` flops at -5.3 ps), which only the shift mode times in sign-off, since func holds ``scan_en`` at 0. These are the ECO's work.
+
+The own clock table and flat timing were then run on the routed top before the ECO, with its netlist written from ``5_2_route.odb`` with the nets renamed as the ECO stage renames them, and the ECO stage's extraction (``5_2_eco.spef``; the flow's extraction rules have one corner, so the FF run reads the same parasitics). ``make check-clock-table`` passes on them: 91.5 ps of skew across both levels against 100 ps, and the latest sink at 485.0 ps against 595 ps (SS, late, derated)::
+
+    group                           pins   min (ps)   max (ps)     spread
+    top flops                      14363      393.5      463.4       69.9
+    top RAM pins                       9      426.6      452.8       26.1
+    u_bank0 clock port                 1      307.7      307.7        0.0
+    u_bank0 flops                    302      450.9      480.2       29.3
+    u_bank3 flops                    302      455.7      485.0       29.3
+    max insertion                  15787                 485.0             limit 595 ps, ok
+    clk skew, both levels          15612                             91.5  limit 100 ps, ok
+
+The tree database's 132.3 ps came from the platform's wire model on the clock nets; the routed wires give the top's flops 69.9 ps of spread. They now arrive some 40 ps before the bank flops, where the tree had balanced them to the banks' mean. ``make check-flat-timing`` misses, as the flow's own reading does::
+
+    corner check  worst (ps)  total (ps)  endpoints  result
+    SS     setup       -78.2    -13250.0        725  MISS
+    SS     hold         -1.3        -1.3          1  MISS
+    FF     hold        -21.6       -59.9         18  MISS
+
+Its worst setup path runs from the top into a bank (``u_scoreboard.launch_pick[13]`` to ``u_bank0/input_tag[11]``), and its worst hold from ``scan_in[4]`` to ``u_desc.free_map[3]``. Neither check has run on a final database.
 
 Own checks on the frozen RTL before its detailed route
 ------------------------------------------------------

@@ -29,7 +29,8 @@ Bench, coverage and mutant figures come from the RTL of commits `d165292` and `9
 | top global route | no overflow | 0, after 10 extra iterations (frozen RTL) and 9 (second pass) | same |
 | hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | frozen RTL: 4.4% (8,789 buffers), 0 of 100,453 cells SLVT; second pass: 3.9% (7,788), 0 of 98,829 | `make check-design-targets LEVEL=tss_top` on each pass's global-route database |
 | channels between banks | at most 12 um | 10.03 um above and below | same, second pass |
-| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | not measured on routed data. On the frozen RTL's tree database (placement parasitics, SS, late and derated): 132.3 ps of skew, a miss, with the top flops spread from 436.6 to 535.5 ps; latest sink 535.5 ps | `make check-clock-table` on `4_cts.odb` |
+| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | frozen RTL, routed and extracted, before the ECO: 91.5 ps of skew and the latest sink at 485.0 ps (SS, late, derated), top flops 393.5 to 463.4 ps, bank flops 449.9 to 485.0 ps; on the tree's database, with the platform's wire model, 132.3 ps | `make check-clock-table` with the routed netlist and the ECO stage's extraction |
+| flat timing, both levels | no negative slack | frozen RTL, routed and extracted, before the ECO: SS setup -78.2 ps on 725 endpoints, SS hold -1.3 ps, FF hold -21.6 ps on 18 | `make check-flat-timing`, same views |
 | top detailed route | no violation | 0 after 12 iterations (43,096 after the first), 5 h 7 min on 13 threads; 0 antenna violations (frozen RTL; no DRC deck run yet) | `make top-route`, `runs/route_top.rst` |
 | top IR drop | at most 2% | not measured: the top has no final database and extraction yet (the design-targets check reads it as not run) | |
 | top scan shift | every chain shifts | 8 chains of 14,538 flops in all, each at its netlist length and inversion, on a copy of the frozen RTL's global-route database with its nets renamed as the ECO stage renames them | `make check-scan-shift LEVEL=tss_top` |
@@ -64,7 +65,7 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift on its final netlist and IR drop (`make signoff` runs them all). The ECO stage stopped on the routed top and is mended, not yet run again. The detailed route of the frozen RTL ended with no violation, but took 5 hours 7 minutes on 13 threads and 42.5 GB at its peak, its first three iterations more than an hour each, and the router cannot resume a stopped route. The top's size is the cause, and fewer cells the cure;
-- the top's clock skew: on the tree's database, before routing, the top's own flops spread over about 99 ps, and the skew across both levels reads 132.3 ps against 100 ps. The latest sinks are whole leaf buffers of the register tree, not the gated branches;
+- the top's clock table and flat timing on its final database. On the routed top before the ECO, the clock table passes (91.5 ps of skew, 485.0 ps of insertion), but the top's flops arrive some 40 ps before the bank flops, and flat timing misses setup by 78.2 ps on 725 endpoints and FF hold by 21.6 ps, mostly on paths between the top and the banks;
 - the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but that is the flow's estimate before detailed routing;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - the top's hold buffers: for the frozen RTL 5,830 at the tree (its 6% bound), 2,369 more in chains at 704 endpoints, and 590 after global route, 4.4% of the cell area, within the 10% target but many;
