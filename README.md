@@ -14,7 +14,7 @@ RTL freeze is declared at commit `13e0340`. From it on, every RTL change names t
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the RTL of commits `d165292` and `98d5c29` (the same figures at both). The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d165292` (its RTL unchanged since commit `86e45b5`; `runs/route_bank.rst`). The top's figures come from the flow of commits `81c39d1` to `4668bff` on the RTL of commit `d165292` (`runs/route_top.rst`), and are the flow's own estimates, not sign-off's. The top's scan-shift and clock-table figures come from the frozen RTL's databases (commit `13e0340`, flow of commit `010fdd4`), the scan shift on a copy renamed as the ECO stage of commit `a3efe4a` renames it. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views.
+Bench, coverage and mutant figures come from the RTL of commits `d165292` and `98d5c29` (the same figures at both). The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d165292` (its RTL unchanged since commit `86e45b5`; `runs/route_bank.rst`). The top's figures come from the flow of commits `81c39d1` to `4668bff` on the RTL of commit `d165292` (`runs/route_top.rst`), and are the flow's own estimates, not sign-off's. The top's routed figures (detailed route, extracted timing, clock table, flat timing) and its scan shift come from the frozen RTL (commit `13e0340`) with the flow of commit `010fdd4`, read with the net renaming of the ECO stage of commit `f35313d`. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Closed:
 - the top's clock tree as designed: the trunk from `clk` up the lower channel to the spine centre, the bank ports on a branch of their own balanced to the banks' mean arrival, and the RAM clock pins joined after the tree (`runs/route_top.rst`);
 - the top's global route with no overflow, on a placement spread over the whole spine;
 - the reserved-bit path of the request ports, the last setup miss of the previous pass, which no longer appears;
-- a scripted ECO stage on the routed top (`make top-eco`), tried on a copy of the routed bank; it also renames the 2,583 nets that share a hold buffer's name, which kept the top's netlist from compiling in Icarus;
+- a scripted ECO stage (`make top-eco`), tried on a copy of the routed bank; its first run on the top stopped (see Open). It renames the 2,583 nets that share a hold buffer's name, which kept the top's netlist from compiling in Icarus and its extraction from being read whole;
 - the top's detailed route of the frozen RTL: no router violation after 12 iterations and no antenna violation (`runs/route_top.rst`);
 - the top's scan chains: all eight shift end to end on the frozen RTL's global-route database (a copy with the nets renamed), 27 minutes in Icarus;
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
@@ -66,7 +66,7 @@ Closed:
 Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift on its final netlist and IR drop (`make signoff` runs them all). The ECO stage stopped on the routed top and is mended, not yet run again. The detailed route of the frozen RTL ended with no violation, but took 5 hours 7 minutes on 13 threads and 42.5 GB at its peak, its first three iterations more than an hour each, and the router cannot resume a stopped route. The top's size is the cause, and fewer cells the cure;
 - the top's clock table and flat timing on its final database. On the routed top before the ECO, the clock table passes (91.5 ps of skew, 485.0 ps of insertion), but the top's flops arrive some 40 ps before the bank flops, and flat timing misses setup by 78.2 ps on 725 endpoints and FF hold by 21.6 ps, mostly on paths between the top and the banks;
-- the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but that is the flow's estimate before detailed routing;
+- the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but routed and extracted, before the ECO, the flow reads -72.8 ps on 666 endpoints, the worst from a bank output (`u_bank3/out_id[0]`) into the scoreboard;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
 - the top's hold buffers: for the frozen RTL 5,830 at the tree (its 6% bound), 2,369 more in chains at 704 endpoints, and 590 after global route, 4.4% of the cell area, within the 10% target but many;
 - five mutants survive the last run. Two are equivalent by reasoning and by an assertion run on a copy of the RTL (top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
