@@ -156,7 +156,7 @@ The picture shows this pass's top after global routing (cells and macros, from `
 Detailed route of the frozen RTL
 --------------------------------
 
-The detailed route of the third pass was started from its kept global-route database at the start of a working session, with nothing else heavy beside it (``make top-final FLOW_CORES=13 SKIP_REPORT_METRICS=1``; every stamp up to global route matched the committed files, so the make went straight to the router's step). Pin access took 7 minutes. The iterations, each on 13 threads, with the router's count after it:
+The detailed route of the third pass was started from its kept global-route database, with nothing else heavy beside it (``make top-final FLOW_CORES=13 SKIP_REPORT_METRICS=1``; every stamp up to global route matched the committed files, so the make went straight to the router's step). Pin access took 7 minutes. The iterations, each on 13 threads, with the router's count after it:
 
 .. list-table::
    :header-rows: 1
