@@ -85,4 +85,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`) | the project's own checks, each with a `-case` target that must fail on a bad input |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `13e0340` in 19 minutes 45 seconds, beside the top's detailed route on 11 threads of the same machine (10 minutes 49 seconds at commit `c085159`).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `019809e` in 15 minutes 49 seconds on an otherwise idle machine (19 minutes 45 seconds at commit `13e0340`, beside the top's detailed route).
