@@ -206,13 +206,13 @@ The ECO stage (``flow/tss_top/eco.tcl``) extracted the routed top in 2 minutes a
 
 A database read from disk holds no global routes, and the incremental global route that the repair uses for its new nets had none to start from. Both faults are mended in commit f35313d: the nets are renamed in both sessions right after the database is read, and the global route is built again before the incremental one starts. The mended stage has not yet been run on the top.
 
-Extracted again with the nets renamed, the routed top has no unread node, and reads (the flow's timer, the bank as its Liberty view, propagated clocks, both corners)::
+Extracted again with the nets renamed (the mended stage's extraction step alone), the routed top has no unread node. A one-off script outside the repository, which loads the routed database as the stage does, renames the nets with the stage's procedure and reads that extraction, then reports (the flow's timer, the bank as its Liberty view, propagated clocks, both corners)::
 
     routed: setup -72.8 ps (666 endpoints missing), hold -17.8 ps (26 endpoints missing), both corners, extracted
 
 The worst setup path starts at a bank output: ``u_bank3/out_id[0]`` leaves the bank 365.9 ps after its clock pin with a 193.7 ps slew into 23.9 fF of top wire and a buffer, and ends at ``u_scoreboard.done[16]`` after thirteen more cells. The global route's estimate had this path met; the detailed route's wires load it more. The worst hold misses are scan inputs (``u_desc.free_map[3]/SI`` at -17.8 ps, then two scoreboard ``stored_core`` flops at -5.3 ps), which only the shift mode times in sign-off, since func holds ``scan_en`` at 0. These are the ECO's work.
 
-The own clock table and flat timing were then run on the routed top before the ECO, with its netlist written from ``5_2_route.odb`` with the nets renamed as the ECO stage renames them, and the ECO stage's extraction (``5_2_eco.spef``; the flow's extraction rules have one corner, so the FF run reads the same parasitics). ``make check-clock-table`` passes on them: 91.5 ps of skew across both levels against 100 ps, and the latest sink at 485.0 ps against 595 ps (SS, late, derated)::
+The own clock table and flat timing were then run on the routed top before the ECO (``make check-clock-table`` and ``make check-flat-timing`` with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF_SS``/``_FF`` set), with its netlist written from ``5_2_route.odb`` by a one-off script outside the repository (the ECO stage's renaming, then ``write_verilog`` without the physical cells, as ``scripts/level_views.tcl`` writes it), and the ECO stage's extraction (``5_2_eco.spef``; the flow's extraction rules have one corner, so the FF run reads the same parasitics). ``make check-clock-table`` passes on them: 91.5 ps of skew across both levels against 100 ps, and the latest sink at 485.0 ps against 595 ps (SS, late, derated)::
 
     group                           pins   min (ps)   max (ps)     spread
     top flops                      14363      393.5      463.4       69.9
@@ -223,7 +223,7 @@ The own clock table and flat timing were then run on the routed top before the E
     max insertion                  15787                 485.0             limit 595 ps, ok
     clk skew, both levels          15612                             91.5  limit 100 ps, ok
 
-The tree database's 132.3 ps came from the platform's wire model on the clock nets; the routed wires give the top's flops 69.9 ps of spread. They now arrive some 40 ps before the bank flops, where the tree had balanced them to the banks' mean. ``make check-flat-timing`` misses, as the flow's own reading does::
+The tree database's 132.3 ps was read with the platform's wire model and placement parasitics; on the routed wires the top's flops spread over 69.9 ps. Which part of the difference the wire model makes was not measured apart. They now arrive some 40 ps before the bank flops, where the tree had balanced them to the banks' mean. ``make check-flat-timing`` misses, as the flow's own reading does::
 
     corner check  worst (ps)  total (ps)  endpoints  result
     SS     setup       -78.2    -13250.0        725  MISS
@@ -237,7 +237,7 @@ Own checks on the frozen RTL before its detailed route
 
 The top's own checks were first run on its databases before the detailed route, beside it on one thread each, to try them on the top's size.
 
-``make check-scan-shift LEVEL=tss_top`` on the global-route database stopped in Icarus: 2,583 nets share an instance's name (``hold_mend35087`` is both a hold buffer and a net), which a Verilog netlist cannot declare. The tree's hold repair (``flow/tss_top/repair.tcl``) names its buffers and their nets from one stem, and the two counters meet. The ECO stage now gives each such net the suffix ``_net`` and fails if one remains (commit a3efe4a). On a copy of the global-route database with the nets renamed that way, the check shifted every chain at its netlist length and inversion, in 27 minutes on one thread::
+``make check-scan-shift LEVEL=tss_top`` on the global-route database stopped in Icarus: 2,583 nets share an instance's name (``hold_mend35087`` is both a hold buffer and a net), which a Verilog netlist cannot declare. The tree's hold repair (``flow/tss_top/repair.tcl``) names its buffers and their nets from one stem, and the two counters meet. The ECO stage now gives each such net the suffix ``_net`` and fails if one remains (commit a3efe4a). On a copy of the global-route database with the nets renamed that way (by a one-off script outside the repository, with the same procedure; ``SCAN_DESIGN`` pointed at the copy), the check shifted every chain at its netlist length and inversion, in 27 minutes on one thread::
 
     scan-shift: tss_top, 14538 scan flops on 8 chains, 0 on none
     scan-shift: shift clock on ring_clk, clk

@@ -230,7 +230,7 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 13e0340
      - ``tss_top``
      - detailed route; the ECO stopped
-     - -72.8 routed and extracted, before the ECO (+0.007 after repair at global route)
+     - -72.8 routed and extracted, before the ECO, the flow's timer and not sign-off (+0.007 after repair at global route)
      - not read after the renaming (-12.1 on the first, partly unread extraction)
      - -17.8 routed, before the ECO
      - 0 after 10 extra iterations

@@ -65,6 +65,7 @@ Closed:
 
 Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's ECO, GDS and whole sign-off run, and with them flat timing across both levels, the clock table, the top's scan shift on its final netlist and IR drop (`make signoff` runs them all). The ECO stage stopped on the routed top and is mended, not yet run again. The detailed route of the frozen RTL ended with no violation, but took 5 hours 7 minutes on 13 threads and 42.5 GB at its peak, its first three iterations more than an hour each, and the router cannot resume a stopped route. The top's size is the cause, and fewer cells the cure;
+- the shared net names are mended in the ECO stage, not at their source: the tree's hold repair (`flow/tss_top/repair.tcl`) still names buffers and nets from one stem, since changing it would rebuild the top from its tree and discard the 5-hour route. The pre-ECO routed readings (timing, clock table, flat timing) and the scan shift on the renamed copy used one-off scripts outside the repository to write the renamed views;
 - the top's clock table and flat timing on its final database. On the routed top before the ECO, the clock table passes (91.5 ps of skew, 485.0 ps of insertion), but the top's flops arrive some 40 ps before the bank flops, and flat timing misses setup by 78.2 ps on 725 endpoints and FF hold by 21.6 ps, mostly on paths between the top and the banks;
 - the top's setup on routed and extracted data: the second pass read -89.0 ps after repair at global route, from `add_valid` through the spare-descriptor count of the work-add port to `u_add_in.spare[7]` (synthesis had folded the transfer select into the count's adder). The frozen RTL takes the transfer off the count one edge later, from a register, and meets setup at global route (+0.007 ps), but routed and extracted, before the ECO, the flow reads -72.8 ps on 666 endpoints, the worst from a bank output (`u_bank3/out_id[0]`) into the scoreboard;
 - the top's size, about 2.7 times the specification's planned 32,000 cells, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths;
