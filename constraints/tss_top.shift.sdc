@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # shift clocks
-# Both clocks come from the one scan shift clock in shift, so paths between them are timed.
+# Both clocks come from the one scan shift clock in shift, so paths between them are timed for setup.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -44,3 +44,11 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# paths between the two clocks
+# In shift every scan flop takes its scan input, since scan_en holds each one's mux, and the flow
+# stitches each chain within one clock domain (flow/scan_stitch.tcl), so a path between clk and
+# ring_clk ends only on a data input that shift does not sample. Their hold is not timed, as in func.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+

@@ -6,8 +6,8 @@ CHECKS_IVERILOG = iverilog -g2012
 CHECKS_CASES = $(CURDIR)/tests/cases
 LEVEL ?= tss_bank
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-table check-design-targets
-.PHONY: check-scan-shift-case check-reset-x-case check-flat-timing-case check-clock-table-case check-design-targets-case
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-table check-design-targets check-gate-replay
+.PHONY: check-scan-shift-case check-reset-x-case check-flat-timing-case check-clock-table-case check-design-targets-case check-gate-replay-case
 .PHONY: checks-views
 
 # newest database of a level, from the routed one back to placement
@@ -97,6 +97,70 @@ check-reset-x-case:
 	  RESET_X_WORK=$(CHECKS_WORK)/cases/reset_x > $(CHECKS_WORK)/reset_x_case.log 2>&1
 	@grep -E "^stat_ready .* MISS" $(CHECKS_WORK)/reset_x_case.log
 	@echo "reset-x: failed on the bad input, as expected"
+
+# gate-level replay of the top
+# The RTL bench records the top's ports (scripts/replay_record.sv, bound into the bench), and the
+# top's synthesized netlist, with the bank's synthesized netlist, the RAM models and the kit's cell
+# models, replays them in Icarus and compares every output at each falling edge of clk
+# (scripts/replay_top_tb.sv). It stands in for signoff's gate simulation of the top, whose
+# simulation of the synthesized netlist lost a combinational update (see signoff/pending, gatesim).
+# A test with a seed is written test/seed.
+REPLAY_TESTS ?= latency workload flows random/1
+REPLAY_WORK = $(CHECKS_WORK)/replay
+REPLAY_NETLIST ?= $(call checks_synthesized,tss_top)
+REPLAY_BANK_NETLIST ?= $(call checks_synthesized,tss_bank)
+REPLAY_LIMIT_NS ?= 0
+REPLAY_RTL = $(shell grep -o '"rtl/[^"]*"' designs/tss_top.json | tr -d '"')
+REPLAY_BENCH = tb/tss_tb_if.sv tb/tss_ref_model.sv tb/tss_bench.sv tb/tss_tb.sv
+
+$(REPLAY_WORK)/rtl/bench: $(REPLAY_RTL) $(REPLAY_BENCH) $(CHECKS_RAMS) scripts/replay_icg.sv scripts/replay_record.sv
+	@mkdir -p $(REPLAY_WORK)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tss_tb -Irtl -Itb --Mdir $(REPLAY_WORK)/rtl -o bench -j $(CHECKS_THREADS) \
+	  $(REPLAY_RTL) $(CHECKS_RAMS) scripts/replay_icg.sv $(REPLAY_BENCH) scripts/replay_record.sv \
+	  > $(REPLAY_WORK)/rtl_build.log 2>&1 || { tail -20 $(REPLAY_WORK)/rtl_build.log; exit 1; }
+
+$(REPLAY_WORK)/replay.vvp: $(REPLAY_NETLIST) $(REPLAY_BANK_NETLIST) $(CHECKS_RAMS) scripts/replay_top_tb.sv $(CHECKS_CELLS)/done
+	@test -n "$(REPLAY_NETLIST)" || { echo "gate-replay: no synthesized netlist of tss_top"; exit 1; }
+	@test -n "$(REPLAY_BANK_NETLIST)" || { echo "gate-replay: no synthesized netlist of tss_bank"; exit 1; }
+	@mkdir -p $(REPLAY_WORK)
+	@perl -0pe 's/\btss_bank\s+#\((?:\s*\.\w+\([^()]*\)\s*,?)*\s*\)/tss_bank/g' $(REPLAY_NETLIST) > $(REPLAY_WORK)/netlist.v
+	@$(CHECKS_IVERILOG) -s replay_top_tb -o $@ scripts/replay_top_tb.sv $(REPLAY_WORK)/netlist.v $(REPLAY_BANK_NETLIST) \
+	  $(CHECKS_RAMS) $(CHECKS_CELLS)/*.v > $(REPLAY_WORK)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(REPLAY_WORK)/compile.log | tail -20; exit 1; }
+
+# each test is recorded on the RTL, which must pass the bench, then replayed; all replays run side by side
+check-gate-replay: $(REPLAY_WORK)/rtl/bench $(REPLAY_WORK)/replay.vvp
+	@echo "gate-replay: tss_top from $(REPLAY_NETLIST)"
+	@for test in $(REPLAY_TESTS); do \
+	  name=$$(echo $$test | tr / _); \
+	  args="+test=$${test%%/*}"; case $$test in */*) args="$$args +seed=$${test##*/}";; esac; \
+	  $(REPLAY_WORK)/rtl/bench $$args +period_ns=1.111 +replay_file=$(REPLAY_WORK)/$$name.txt > $(REPLAY_WORK)/rtl_$$name.log 2>&1; \
+	  grep -q "^BENCH PASS" $(REPLAY_WORK)/rtl_$$name.log || { echo "gate-replay: the RTL bench fails $$test"; exit 1; }; \
+	done
+	@for test in $(REPLAY_TESTS); do \
+	  name=$$(echo $$test | tr / _); \
+	  timeout 4h vvp -n $(REPLAY_WORK)/replay.vvp +replay_file=$(REPLAY_WORK)/$$name.txt +replay_limit_ns=$(REPLAY_LIMIT_NS) \
+	    > $(REPLAY_WORK)/replay_$$name.log 2>&1 & \
+	done; wait
+	@failed=0; for test in $(REPLAY_TESTS); do \
+	  name=$$(echo $$test | tr / _); \
+	  line=$$(grep -E "^replay: [0-9]+ lines" $(REPLAY_WORK)/replay_$$name.log); \
+	  if grep -q "^replay: PASS" $(REPLAY_WORK)/replay_$$name.log; then result=ok; else result=MISS; failed=1; \
+	    grep "^replay: " $(REPLAY_WORK)/replay_$$name.log | head -5; fi; \
+	  echo "gate-replay: $$test: $${line#replay: } $$result"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate-replay: the netlist differs from the RTL"; exit 1; fi; \
+	echo "gate-replay: every replayed output equals the RTL's"
+
+# the latency test's recording with one output sample changed: add_ready at the first sample after
+# 100 ns is flipped, so the replay must report it
+check-gate-replay-case: $(REPLAY_WORK)/rtl/bench $(REPLAY_WORK)/replay.vvp
+	@$(REPLAY_WORK)/rtl/bench +test=latency +period_ns=1.111 +replay_file=$(REPLAY_WORK)/case.txt > $(REPLAY_WORK)/rtl_case.log 2>&1
+	@awk '!done && $$1 == "O" && $$2 > 100000 { $$4 = 1 - $$4; done = 1 } { print }' $(REPLAY_WORK)/case.txt > $(REPLAY_WORK)/case_bad.txt
+	@vvp -n $(REPLAY_WORK)/replay.vvp +replay_file=$(REPLAY_WORK)/case_bad.txt +replay_limit_ns=400 > $(REPLAY_WORK)/replay_case.log 2>&1; \
+	  grep -q "^replay: FAIL" $(REPLAY_WORK)/replay_case.log || { echo "gate-replay: did not fail on the bad input"; exit 1; }
+	@grep -E "add_ready recorded" $(REPLAY_WORK)/replay_case.log
+	@echo "gate-replay: failed on the bad input, as expected"
 
 # libraries of a corner, every threshold voltage and both RAM views
 CHECKS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -24,9 +24,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
 model = ["model/ram/fakeram7_64x28.sv"]
 
+# The top is built with the bank's routing abstract, which leaves out the M6 obstruction; the top's
+# floorplan puts that obstruction over each bank as routing blockages of its own.
 [[macro]]
 name = "tss_bank"
-lef = "$work/results/asap7/tss_bank/base/tss_bank.lef"
+lef = "$work/results/asap7/tss_bank/base/tss_bank_route.lef"
 gds = "$work/results/asap7/tss_bank/base/6_final.gds"
 lib = { slow = "$work/results/asap7/tss_bank/base/tss_bank_WC.lib", typical = "$work/results/asap7/tss_bank/base/tss_bank_TC.lib", fast = "$work/results/asap7/tss_bank/base/tss_bank_BC.lib" }
 report = "$bank_run/report.json"
@@ -70,6 +72,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every top flop for its scan flop after floorplan and stitches chains 4 to 7 after global placement"
 
+# constant outputs of the final netlist
+[[allow]]
+what = "constant_output"
+names = ["grant0_data[46]", "grant0_data[47]", "grant1_data[47]", "grant3_data[46]"]
+reason = "bits 47:42 of a grant carry the core's number, and port p serves cores 12p to 12p+11, so bit 4 of the number is 0 on ports 0 and 3 and bit 5 on ports 0 and 1"
+
 # crossings, drafted from the synthesized netlist
 [[crossing]]
 scheme = "reset"
@@ -84,8 +92,8 @@ reason = "four-phase handshake: each request, acknowledge and the core ready fla
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_node0.request_write", "u_ring.u_node0.request_address", "u_ring.u_node0.request_data", "u_ring.u_node1.request_write", "u_ring.u_node1.request_address", "u_ring.u_node1.request_data"]
-reason = "request fields are held while the request is high, and the core end loads them only when its synchronized request is accepted"
+from = ["u_ring.u_node0.request_write", "u_ring.u_node0.request_address", "u_ring.u_node0.request_data", "u_ring.u_node1.request_write", "u_ring.u_node1.request_address"]
+reason = "request fields are held while the request is high, and the core end loads them only when its synchronized request is accepted; the counter node's request data crosses nowhere, since the counter target leaves its write data unconnected"
 
 [[crossing]]
 scheme = "qualified"

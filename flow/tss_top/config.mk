@@ -58,11 +58,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
 export TSS_ROUTE_HOLD_MARGIN = 5
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 
-# ECO on the routed top (flow/tss_top/eco.tcl): repair where the worst slack on extracted
-# parasitics is below these margins in ps, with hold buffers bounded in percent of the instances
-export TSS_ECO_SETUP_MARGIN = 0
-export TSS_ECO_HOLD_MARGIN = 2
-export TSS_ECO_HOLD_BUFFER_PERCENT = 1
+# ECO on the routed top (flow/tss_top/eco.tcl): threshold-flavour swaps where the worst slack on
+# extracted parasitics is below these margins in ps, in at most TSS_ECO_ROUNDS rounds; a cell
+# goes to LVT for setup only where hold through it has TSS_ECO_SETUP_HOLD_FLOOR ps, and to RVT for
+# hold only where setup through it has TSS_ECO_HOLD_SETUP_FLOOR ps
+export TSS_ECO_SETUP_MARGIN = 10
+export TSS_ECO_HOLD_MARGIN = 5
+export TSS_ECO_SETUP_HOLD_FLOOR = 20
+export TSS_ECO_HOLD_SETUP_FLOOR = 40
+export TSS_ECO_ROUNDS = 4
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TSS_FLOW)/tss_top/final.tcl

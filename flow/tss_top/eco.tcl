@@ -1,9 +1,9 @@
 # ECO on the routed top, then fill
 # The detailed route's database is timed at both corners on parasitics extracted from its wires.
-# Where setup or hold slack is below the stage's margin, repair runs once more on
-# those parasitics, the nets whose pins were added, moved or resized lose their wires, and the
-# global and detailed routers route them again incrementally. Fill follows in any case, and the
-# result is written where the flow's fill step would write it.
+# Where setup or hold slack is below the stage's margin, cells on the failing paths change their
+# threshold flavour, which moves no cell and changes no wire; the extraction is read again after
+# each round. Fill follows in any case, and the result is written where the flow's fill step
+# would write it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -53,81 +53,200 @@ if {$::env(TSS_ECO_STEP) eq "extract"} {
     exit
 }
 
-# worst setup and hold slack over both corners, in ps, and the endpoints that miss each
+# worst setup and hold slack over both corners, in ps, with the count of endpoints that miss each
+# and the sum of their slacks
+# The worst slack is read from the worst path of each group: after cells were swapped,
+# sta::worst_slack_cmd read -285 ps on a copy of the bank whose worst path had +56.7 ps.
 proc eco_slack {} {
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set setup_count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    set hold_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    return [list [sta::time_sta_ui $setup] $setup_count [sta::time_sta_ui $hold] $hold_count]
-}
-
-# each signal net with its pins and their cells' places and masters
-proc eco_net_state {} {
-    set state [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set result {}
+    foreach side {max min} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
         }
-        dict set state [$net getName] [lsort $pins]
+        if {$worst eq ""} {
+            error "ECO: no $side path was found"
+        }
+        set total 0.0
+        set failing [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        lappend result $worst [llength $failing] $total
     }
-    return $state
+    return $result
 }
 
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-lassign [eco_slack] setup setup_count hold hold_count
-set lines [list [format "routed: setup %.1f ps (%d endpoints missing), hold %.1f ps (%d endpoints missing), both corners, extracted" \
-    $setup $setup_count $hold $hold_count]]
+lassign [eco_slack] setup setup_count setup_total hold hold_count hold_total
+set lines [list [format "routed: setup %.1f ps (%d endpoints missing, %.1f ps in all), hold %.1f ps (%d endpoints missing, %.1f ps in all), both corners, extracted" \
+    $setup $setup_count $setup_total $hold $hold_count $hold_total]]
 puts [lindex $lines end]
 
-# repair runs where the worst slack of a kind is below that kind's margin
+# Repair swaps only the threshold flavour of cells (LVT and RVT). The kit's flavours of a cell
+# have the same outline and pins, their LEFs differing only in the implant layers, so no cell
+# moves and no wire changes. Buffers and resizing would need new wires, and this router's
+# detailed route then works over the whole die again: on a copy of the routed bank, 127 hold
+# buffers took 26 minutes and 939 violations after the first iteration, as long as the bank's
+# whole route. On the top that is another five hours.
+
+# each instance with its master, place and orientation
+proc eco_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# the same cell in another threshold flavour (L or R), or "" if the kit has none
+proc eco_flavour {master flavour} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem]} {
+        return ""
+    }
+    set other [[ord::get_db] findMaster $stem$flavour]
+    if {$other eq "NULL" || [$other getName] eq $name} {
+        return ""
+    }
+    return $other
+}
+
+# Cells on the data paths of endpoints whose slack of one kind is below its margin, and whose slack
+# of the other kind through their output keeps a floor, go to the other threshold flavour: RVT to
+# LVT for setup, LVT to RVT for hold. Clock gates, latches and macros are left alone, and so are
+# registers for setup. The
+# paths' pins are all read before any timing query, since a query for a pin's slack frees the
+# paths that were found, and every cell is chosen before any is swapped, since a swapped cell's
+# nets lose their parasitics until the extraction is read again (on a copy of the bank, hold read
+# 1.5 ps after swaps that had changed no worst path, and 5.4 ps again with the parasitics
+# estimated anew). The resizer's repair_timing is not used: with only threshold swaps allowed,
+# it still left 19 of the bank's nets without wires. It returns each swapped instance with its
+# former master.
+proc eco_swaps {kind margin floor} {
+    if {$kind eq "setup"} {
+        lassign {max min _R L} side other from to
+    } else {
+        lassign {min max _L R} side other from to
+    }
+    set block [ord::get_db_block]
+    set pins {}
+    foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+    }
+    set chosen {}
+    foreach name [lsort -unique $pins] {
+        # ports are no cells' pins
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+        set inst [get_cells -of_objects $pin]
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {$db_inst eq "NULL"} continue
+        set master [$db_inst getMaster]
+        # A scan flop takes part as a path's launching register, for hold only: its slower
+        # clock-to-output then serves each path that it starts.
+        if {[regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} continue
+        if {$kind eq "setup" && [string match SDF* [$master getName]]} continue
+        if {![string match *$from [$master getName]]} continue
+        set flavour [eco_flavour $master $to]
+        if {$flavour eq ""} continue
+        if {[get_property $pin slack_$other] < $floor} continue
+        lappend chosen [list $inst $master $flavour]
+    }
+    set swapped {}
+    foreach cell $chosen {
+        lassign $cell inst master flavour
+        replace_cell $inst [lindex [get_lib_cells */[$flavour getName]] 0]
+        lappend swapped [list $inst $master]
+    }
+    return $swapped
+}
+
+# each swapped instance back to its former master
+proc eco_restore {swapped} {
+    foreach cell $swapped {
+        lassign $cell inst master
+        replace_cell $inst [lindex [get_lib_cells */[$master getName]] 0]
+    }
+}
+
 set setup_margin $::env(TSS_ECO_SETUP_MARGIN)
 set hold_margin $::env(TSS_ECO_HOLD_MARGIN)
-set setup_short [expr {$setup < $setup_margin}]
-set hold_short [expr {$hold < $hold_margin}]
-if {$setup_short || $hold_short} {
-    set before [eco_net_state]
-    set instances [llength [$block getInsts]]
-    # the platform's layer range and capacities, as in the flow's global route
-    # A database read from disk holds no global routes, and repair on the routed top then stopped
-    # (RSZ-0074, found route to 1 pins, expected 5), so the global route is built again first.
-    source $::env(FASTROUTE_TCL)
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+if {$setup < $setup_margin || $hold < $hold_margin} {
+    set before [eco_cells]
+    # A cell swap calls the global router back, which fails (a crash) unless its incremental mode
+    # is on. The incremental route is never ended, since ending it takes the wires off every net
+    # that the swaps touched; the routed database holds no global routes, and none are built.
     global_route -start_incremental
-    if {$setup_short} {
-        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-    }
-    if {$hold_short} {
-        if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(TSS_ECO_HOLD_BUFFER_PERCENT)} message]} {
-            if {![string match *RSZ-0060* $message]} {
-                error $message
+    for {set round 1} {$round <= $::env(TSS_ECO_ROUNDS)} {incr round} {
+        # A round of swaps of one kind stands only if its missing slack shrinks without its worst
+        # slack falling, and the other kind's worst stays above its margin or loses nothing.
+        set moved {}
+        foreach kind {setup hold} {
+            if {$kind eq "setup"} {
+                if {$setup >= $setup_margin} continue
+                set swapped [eco_swaps setup $setup_margin $::env(TSS_ECO_SETUP_HOLD_FLOOR)]
+            } else {
+                if {$hold >= $hold_margin} continue
+                set swapped [eco_swaps hold $hold_margin $::env(TSS_ECO_HOLD_SETUP_FLOOR)]
             }
-            utl::warn FLW 930 "ECO hold repair stopped at $::env(TSS_ECO_HOLD_BUFFER_PERCENT)% of the instances in buffers"
+            if {$swapped eq {}} continue
+            read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+            lassign [eco_slack] new_setup new_setup_count new_setup_total new_hold new_hold_count new_hold_total
+            if {$kind eq "setup"} {
+                set stands [expr {$new_setup >= $setup && $new_setup_total > $setup_total && ($new_hold >= $hold_margin || $new_hold >= $hold)}]
+            } else {
+                set stands [expr {$new_hold >= $hold && $new_hold_total > $hold_total && ($new_setup >= $setup_margin || $new_setup >= $setup)}]
+            }
+            if {$stands} {
+                lappend moved "[llength $swapped] for $kind"
+                lassign [list $new_setup $new_setup_count $new_setup_total $new_hold $new_hold_count $new_hold_total] \
+                    setup setup_count setup_total hold hold_count hold_total
+            } else {
+                lappend lines [format "round %d: %d swaps for %s undone (setup %.1f ps, hold %.1f ps with them)" \
+                    $round [llength $swapped] $kind $new_setup $new_hold]
+                puts [lindex $lines end]
+                eco_restore $swapped
+                read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+                lassign [eco_slack] setup setup_count setup_total hold hold_count hold_total
+            }
         }
+        lappend lines [format "round %d: setup %.1f ps (%d endpoints missing, %.1f ps in all), hold %.1f ps (%d endpoints missing, %.1f ps in all), swaps: %s" \
+            $round $setup $setup_count $setup_total $hold $hold_count $hold_total [expr {$moved eq {} ? "none" : [join $moved ", "]}]]
+        puts [lindex $lines end]
+        if {$setup >= $setup_margin && $hold >= $hold_margin} break
+        if {$moved eq {}} break
     }
-    detailed_placement
-    check_placement -verbose
-    global_connect
 
-    # every net whose pins changed loses its wires, and is routed again
-    set after [eco_net_state]
-    set rerouted 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    # no cell may be added, removed or moved, and a changed master must keep the outline
+    set after [eco_cells]
+    if {[dict size $after] != [dict size $before]} {
+        error "ECO: the instance count changed from [dict size $before] to [dict size $after]"
     }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-    lappend lines [format "ECO: %d instances added, %d nets routed again; the final stage extracts and times the result" \
-        [expr {[llength [$block getInsts]] - $instances}] $rerouted]
+    set to_lvt 0
+    set to_rvt 0
+    dict for {name cell} $after {
+        if {![dict exists $before $name]} {
+            error "ECO: instance $name is new"
+        }
+        lassign [dict get $before $name] old location orient
+        lassign $cell new new_location new_orient
+        if {$location ne $new_location || $orient ne $new_orient} {
+            error "ECO: instance $name moved"
+        }
+        if {$old eq $new} continue
+        if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+            error "ECO: instance $name changed its outline ([$old getName] to [$new getName])"
+        }
+        if {[string match *_L [$new getName]]} {incr to_lvt} else {incr to_rvt}
+    }
+    lappend lines [format "ECO: %d cells swapped to LVT and %d to RVT, none added or moved, no wire changed; the final stage extracts and times the result" \
+        $to_lvt $to_rvt]
     puts [lindex $lines end]
 }
 
