@@ -210,7 +210,7 @@ Extracted again with the nets renamed (the mended stage's extraction step alone)
 
     routed: setup -72.8 ps (666 endpoints missing), hold -17.8 ps (26 endpoints missing), both corners, extracted
 
-The worst setup path starts at a bank output: ``u_bank3/out_id[0]`` leaves the bank 365.9 ps after its clock pin with a 193.7 ps slew into 23.9 fF of top wire and a buffer, and ends at ``u_scoreboard.done[16]`` after thirteen more cells. The global route's estimate had this path met; the detailed route's wires load it more. The worst hold misses are scan inputs (``u_desc.free_map[3]/SI`` at -17.8 ps, then two scoreboard ``stored_core`` flops at -5.3 ps), which only the shift mode times in sign-off, since func holds ``scan_en`` at 0. These are the ECO's work.
+The worst setup path starts at a bank output: ``u_bank3/out_id[0]`` leaves the bank 365.9 ps after its clock pin with a 193.7 ps slew into 23.9 fF of top wire and a buffer, and ends at ``u_scoreboard.done[16]`` after thirteen more cells. The global route's estimate had this path met; the detailed route's wires load it more. The worst hold misses are scan inputs (``u_desc.free_map[3]/SI`` at -17.8 ps, then two scoreboard ``stored_core`` flops at -5.3 ps). Sign-off times them in func too: holding ``scan_en`` at 0 by case analysis does not take the scan inputs' hold checks off. These are the ECO's work.
 
 The own clock table and flat timing were then run on the routed top before the ECO (``make check-clock-table`` and ``make check-flat-timing`` with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF_SS``/``_FF`` set), with its netlist written from ``5_2_route.odb`` by a one-off script outside the repository (the ECO stage's renaming, then ``write_verilog`` without the physical cells, as ``scripts/level_views.tcl`` writes it), and the ECO stage's extraction (``5_2_eco.spef``; the flow's extraction rules have one corner, so the FF run reads the same parasitics). ``make check-clock-table`` passes on them: 91.5 ps of skew across both levels against 100 ps, and the latest sink at 485.0 ps against 595 ps (SS, late, derated)::
 
@@ -230,7 +230,98 @@ The tree database's 132.3 ps was read with the platform's wire model and placeme
     SS     hold         -1.3        -1.3          1  MISS
     FF     hold        -21.6       -59.9         18  MISS
 
-Its worst setup path runs from the top into a bank (``u_scoreboard.launch_pick[13]`` to ``u_bank0/input_tag[11]``), and its worst hold from ``scan_in[4]`` to ``u_desc.free_map[3]``. Neither check has run on a final database.
+Its worst setup path runs from the top into a bank (``u_scoreboard.launch_pick[13]`` to ``u_bank0/input_tag[11]``), and its worst hold from ``scan_in[4]`` to ``u_desc.free_map[3]``. Both were run again on the final database (below).
+
+
+The ECO stage as run: threshold swaps only
+------------------------------------------
+
+The mended stage was started on the routed database at the start of the next working session (``make top-final FLOW_CORES=14 SKIP_REPORT_METRICS=1``). Two findings changed its design before it got far:
+
+- ``global_route`` on a detailed-routed database routes nothing: on a copy of the routed bank it reported ``Routed nets: 0`` and ``Maximum degree: 1``, since it skips every net that already has wires. The rebuilt global route was therefore empty, and the repair stopped again at once with the same ``RSZ-0074``.
+- The incremental detailed route after an ECO does not stay local on this router. The stage's earlier trial on a copy of the routed bank (127 hold buffers) took 26 minutes 22 seconds and found 939 violations after its first iteration, working over the whole die as the bank's own route does. On the top that is another five-hour route, and ending the incremental global route (``global_route -end_incremental``) takes the wires off every net that it marks.
+
+The stage (``flow/tss_top/eco.tcl``, this commit) therefore changes only the threshold flavour of cells: RVT to LVT on the data paths of endpoints below the setup margin, LVT to RVT on those below the hold margin. The kit's flavours of a cell have the same outline and pins (their LEFs differ only in the implant layers), so no cell moves, no wire changes and nothing is routed again; the stage fails if a cell is added, removed, moved or changes its outline. The resizer's ``repair_timing`` is not used: with only threshold swaps allowed (``-sequence vt_swap``) it still left 19 of the bank copy's nets without wires. Each round reads the extraction again, and keeps a round's swaps only if the missing slack of their kind shrinks without the worst slack falling, and the other kind's worst slack stays above its margin or loses nothing. Two more traps of the timer were met on the bank copy and are handled in the script: ``sta::worst_slack_cmd`` read -285 ps after swaps on a design whose worst path had +56.7 ps, so the worst slack is read from each path group's worst path; and a timing query frees the paths that a search found before it (the flow's final report of the top crashed on that, ``flow/tss_top/final_timing.tcl`` is mended).
+
+The stage's report (``5_2_eco.rpt``; the flow's timer, both corners, on the stage's own extraction of the routed wires; margins 10 ps for setup and 5 ps for hold)::
+
+    routed: setup -72.8 ps (666 endpoints missing, -10902.1 ps in all), hold -17.8 ps (26 endpoints missing, -87.3 ps in all), both corners, extracted
+    round 1: setup -26.9 ps (86 endpoints missing, -611.0 ps in all), hold -17.8 ps (26 endpoints missing, -87.3 ps in all), swaps: 1620 for setup
+    round 2: setup -18.2 ps (40 endpoints missing, -180.4 ps in all), hold -17.8 ps (26 endpoints missing, -87.3 ps in all), swaps: 348 for setup
+    round 3: setup -14.4 ps (15 endpoints missing, -64.9 ps in all), hold -17.8 ps (26 endpoints missing, -87.3 ps in all), swaps: 86 for setup
+    round 4: setup -13.4 ps (8 endpoints missing, -45.7 ps in all), hold -17.8 ps (26 endpoints missing, -87.3 ps in all), swaps: 17 for setup
+    ECO: 2071 cells swapped to LVT and 0 to RVT, none added or moved, no wire changed; the final stage extracts and times the result
+
+Every round also tried three cells for hold and undid them, since hold did not gain. The hold misses' paths hold no LVT cell whose setup allows a slower one: the worst, ``scan_in[4]`` to ``u_desc.free_map[3]/SI``, runs through a port buffer and a hold buffer that are RVT already, and the scoreboard's scan inputs are driven straight from other entries' flops through one RVT hold buffer. They need more buffers, which only a new route can take. The setup misses left start at a bank output or in the promotion logic, where every cell is LVT already. The stage took 27 minutes on 6 threads (extraction 3 minutes), and the final stage with its report, drop analysis and GDS 17 minutes more.
+
+The flow's final report (``flow/tss_top/final_timing.tcl``, extraction read for each corner)::
+
+    final: WC max worst -13.4 ps, total -45.7 ps, 8 failing endpoints
+    final: WC min worst -0.5 ps, total -0.5 ps, 1 failing endpoints
+    final: BC max worst 247.0 ps, total 0.0 ps, 0 failing endpoints
+    final: BC min worst -20.7 ps, total -59.0 ps, 18 failing endpoints
+
+The flow's drop analysis, with its own sources and not sign-off's bumps, read 2.06% on VDD and 2.15% on VSS at WC (114 mW of total power).
+
+.. image:: pictures/tss_top_route.png
+
+The final top (cells, fill and macros, from ``6_final.odb``, drawn by ``flow/picture.tcl``).
+
+.. image:: pictures/tss_top_final_routing.png
+
+Its wires, as the flow's final report draws them (``final_routing.webp.png`` of ``make top-final``, copied).
+
+Own checks on the final top
+---------------------------
+
+On the final database and its extraction (``6_final.v``, ``6_final.spef``):
+
+- ``make check-scan-shift LEVEL=tss_top``: every one of the 8 chains (14,538 scan flops) delivers the pattern at its netlist length and inversion (Icarus, one thread, 27 minutes).
+- ``make check-clock-table``: 91.5 ps of skew across both levels against 100 ps, the latest sink at 485.0 ps against 595 ps, as before the ECO (threshold swaps of data cells leave the tree alone).
+- ``make check-flat-timing``::
+
+    corner check  worst (ps)  total (ps)  endpoints  result
+    SS     setup       -46.2      -425.6         37  MISS
+    SS     hold         -1.3        -1.3          1  MISS
+    FF     hold        -21.6       -59.9         18  MISS
+
+  Flat timing reads the bank's own netlist and parasitics in place of its Liberty view, and misses setup by more than the flow does (-46.2 ps against -13.4 ps), on paths between the top and the banks.
+- ``make check-design-targets LEVEL=tss_top``: 61.6% utilization, 1.298 to 1, both channels 10.03 um, no SLVT cell of 100,453, 8,789 hold buffers (4.4% of the cell area); the top's drop is read from sign-off's run.
+
+Sign-off of the final top
+-------------------------
+
+``signoff run signoff/tss_top.toml -j 10 --record -D work=build/flow -D bank_run=build/signoff/tss_bank`` on the final top (flow of commit e937e27) ends ``SIGNOFF FAIL tss_top (not signed off): 20 passed; failed: rtl, power, ir, levels; open: gatesim, size, slack, clocks, electrical``, after 103 minutes on 10 cores (the rtl check ended last; the DRC deck ended 48 minutes in). The items that do not pass are now each listed in ``signoff/pending``:
+
+- slack (open): setup at SS -13.4 ps on 8 endpoints (``u_promote.chase_descriptor[3]`` to ``u_core_state.resume[36]``); hold in func -3.8 ps at SS, -15.3 ps at TT and -23.4 ps at FF on 18 endpoints (``scan_in[4]`` to ``u_desc.free_map[3]/SI``, then scoreboard scan inputs); hold in shift -39.6 ps at FF on 20, from ``rst_n`` to the core reset synchronizer, then the same scan inputs, ``ring_rst_n`` and the ring's input ports. The shift constraints time the reset inputs, which func's treat as asynchronous.
+- electrical (open): 156 pins over the 320 ps slew limit at SS, 97 of them scan flops' SE pins up to 649 ps, the rest logic nets up to about 415 ps.
+- clocks (open): 71.8 ps of clock slew at TT against 60 ps at 8 flops of one scoreboard entry's gated branch.
+- size (open): 78,015 cells without buffers and ties, against 48,000.
+- gatesim (open, 'tool:'): see below.
+- power and ir (fail): the activity run simulates the final netlist with the workload and stops with the gate simulation's symptom (``core 1 not granted after 2000 cycles``), so neither power nor drop is read. A run of these two checks alone (``--only power,ir``) ended the same way.
+- rtl (fail): ``1 of 218 outputs differ from the RTL: grant2_data[45]``; ``1161 of 14508 registers' next states differ``; ``71 of 909 macro inputs differ`` (the read addresses of one descriptor RAM, among others); ``61 registers of the RTL have no partner: bank_rst[2], bank_rst[1], u_desc.pick_valid, take_valid, u_desc.chase_valid and 56 more``. Synthesis merged registers whose values are equal in every reachable state (``bank_rst[1]`` and ``[2]`` with ``[0]``; ``grant2_data[46]`` is driven from ``grant2_data[45]``, since cores 24 to 35 have equal bits 4 and 3), and a next-state comparison from arbitrary states counts such merges as differences. Whether every reported difference is of that kind was not worked out; the gate replay from reset found none at the ports.
+- levels (fail): ``build/signoff/tss_bank/report.json says PASS, but changed since: rtl/tss_add_in.sv``. The bank's run of commit d165292 had hashed that file, which the frozen RTL changed (it is a top module; the bank's own RTL is unchanged since 86e45b5). The bank's whole run was repeated after the top's (below).
+
+A first run on the same final netlist, before the configuration was mended, had also failed three items that were the configuration's: the grant bits that the core numbering holds constant (bits 47:42 of a grant carry the core, and port p serves cores 12p to 12p+11), the counter node's request data named as a crossing (its target leaves the write data unconnected, so nothing crosses), and the bank's LEF (the top is built with its routing abstract, which leaves the M6 obstruction to the top's own blockages). In shift it had also timed hold between clk and ring_clk, with up to -282 ps from ``u_ring.u_node0.request`` to the core-side synchronizer; those paths end only on data inputs, which shift does not sample, and each chain stays in one clock domain, so the shift constraints now leave their hold out, as func does.
+
+The bank's whole run was then repeated on its unchanged build (``signoff run signoff/tss_bank.toml -j 10 --record``, 8 minutes): ``SIGNOFF PASS tss_bank: 27 passed``, with the same figures as before (setup +32.5 ps, hold +8.0 ps, 29.5 mW). The top's next run reads it.
+
+Gate simulation
+---------------
+
+Sign-off's gate simulation of the top fails every test from every start: core 1 is never granted, while the bench passes on the RTL. To find the first difference, a one-off copy of the bench outside the repository ran sign-off's flattened netlist beside the RTL in one Verilator model and compared every port and 2,336 register bits (request ports, grant, work queue and smaller units) at each falling edge of clk. The first register to differ was ``g_port[0].u_req_in.port_onehot`` at 270 ns, which never loads core 1's bit. Its input cone in the synthesized netlist is an OAI22 of the register's own output, the port's transfer, an OR4 (cell ``_136043_``: ``req0_data[60]``, ``req0_data[61]``, the inverse of ``req0_data[56]``, ``req0_data[57]``) and an OR3, which by the cells' Liberty functions computes the RTL's decode. In the simulation, 0.5 ns after the edge at 269 ns, the four inputs of the OR4 read 0, 0, 0 and 0 (``req0_data[63:56]`` = 81) while its output read 1; it had not followed its inputs since the previous edge::
+
+    DBG 269000 mid: data=81 in56=1 in57=0 in60=0 in61=0 B1=1 B2=0 D=0 s=0
+
+The simulator thus lost a combinational update on this netlist; the netlist itself is right there. ``make check-gate-replay`` stands in: the RTL bench, built with Verilator, records the top's ports (``scripts/replay_record.sv``), and Icarus replays them on the synthesized top with the bank's synthesized netlist, the RAM models and the kit's cell models (``scripts/replay_top_tb.sv``), comparing every output at each falling edge of clk once every replayed output is known (from 18.9 ns, after reset)::
+
+    gate-replay: latency: 16392 lines, 4593 output samples compared from 18887 ps (the ring's outputs left out at 2 that share an instant with a ring_clk edge), 0 mismatches, to 5120599 ps ok
+    gate-replay: workload: 30353 lines, 7091 output samples compared from 18887 ps (the ring's outputs left out at 3 that share an instant with a ring_clk edge), 0 mismatches, to 7895877 ps ok
+    gate-replay: flows: 70342 lines, 19092 output samples compared from 18887 ps (the ring's outputs left out at 8 that share an instant with a ring_clk edge), 0 mismatches, to 21228988 ps ok
+    gate-replay: random/1: 82009 lines, 19476 output samples compared from 18887 ps (the ring's outputs left out at 8 that share an instant with a ring_clk edge), 0 mismatches, to 21655612 ps ok
+    gate-replay: every replayed output equals the RTL's
+
+It ran the synthesized netlist, not the final one; sign-off's equivalence check proves the two equal. It compares ports only, at falling edges of clk, and leaves out the ring's outputs where a ring_clk edge falls on the same instant (the recording may hold either value there; a first version compared them and reported one such sample in the random test). It covers four of the bench's twelve runs. ``make check-gate-replay-case`` flips one recorded output sample, and the replay reports it and fails.
 
 Own checks on the frozen RTL before its detailed route
 ------------------------------------------------------

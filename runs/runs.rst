@@ -237,3 +237,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0 router violations after 12 iterations (43,096 after the first); no DRC deck run
      - 245.4 x 189.0 um
      - ``route_top.rst``
+   * - top, third pass, frozen RTL, ECO by threshold swaps, final and GDS
+     - 13e0340
+     - ``tss_top``
+     - GDS and whole sign-off run (SIGNOFF FAIL: rtl, power, ir, levels fail; gatesim, size, slack, clocks, electrical open)
+     - -13.4 (sign-off; -72.8 routed before the ECO)
+     - -0.046
+     - -23.4 at FF in func, -39.6 in shift
+     - 0 after 10 extra iterations
+     - 0 router violations; sign-off's DRC deck passes (95 of 475 windows), LVS trace passes
+     - 245.4 x 189.0 um, 61.6%
+     - ``route_top.rst``
