@@ -136,7 +136,7 @@ The detailed route of this pass (ORFS's step, 11 threads) left 43,304 violations
     eolKeepOut           0      0  12928      0   1708      0   1818      0    190      0     92      0      6
     [INFO DRT-0267] cpu time = 12:28:20, elapsed time = 01:14:52, memory = 34762.77 (MB), peak = 37117.46 (MB)
 
-The spread placement took a seventh off the first iteration's violations. Per placed cell the top's first iteration leaves about as many violations as the bank's (0.44 against 0.46, 1,718 on the bank's 3,741 cells), and the bank routes clean, so the route's length comes mostly from the top's size. At this rate the whole route would not have ended within the working session, and it was stopped in its second iteration once the RTL for the spare-descriptor path was frozen, since the top of that RTL needed a new pass from synthesis anyway.
+The spread placement took a seventh off the first iteration's violations. Per placed cell the top's first iteration leaves about as many violations as the bank's (0.44 against 0.46, 1,718 on the bank's 3,741 cells), and the bank routes clean, so the route's length comes mostly from the top's size. At this rate the whole route would not have ended within the time available for it, and it was stopped in its second iteration once the RTL for the spare-descriptor path was frozen, since the top of that RTL needed a new pass from synthesis anyway.
 
 A detailed route that resumes was tried and dropped. A script ran the router for a few iterations, saved the database, and started the router again on it in a new session; on a copy of the bank's global route it reached 388 violations after two iterations and 395 after two more from the saved database. Started again, the router begins with its first iteration's settings, which left the violations where they were, and it offers no way to start at a later iteration. A second ``detailed_route`` in the same session also counted the first one's violations again (1,425, 2,850, 4,275). The top's detailed route therefore has to run whole, in one session, and the flow keeps the platform's step.
 
@@ -236,7 +236,7 @@ Its worst setup path runs from the top into a bank (``u_scoreboard.launch_pick[1
 The ECO stage as run: threshold swaps only
 ------------------------------------------
 
-The mended stage was started on the routed database at the start of the next working session (``make top-final FLOW_CORES=14 SKIP_REPORT_METRICS=1``). Two findings changed its design before it got far:
+The mended stage was started on the kept routed database (``make top-final FLOW_CORES=14 SKIP_REPORT_METRICS=1``). Two findings changed its design before it got far:
 
 - ``global_route`` on a detailed-routed database routes nothing: on a copy of the routed bank it reported ``Routed nets: 0`` and ``Maximum degree: 1``, since it skips every net that already has wires. The rebuilt global route was therefore empty, and the repair stopped again at once with the same ``RSZ-0074``.
 - The incremental detailed route after an ECO does not stay local on this router. The stage's earlier trial on a copy of the routed bank (127 hold buffers) took 26 minutes 22 seconds and found 939 violations after its first iteration, working over the whole die as the bank's own route does. On the top that is another five-hour route, and ending the incremental global route (``global_route -end_incremental``) takes the wires off every net that it marks.
