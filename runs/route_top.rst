@@ -241,7 +241,7 @@ The mended stage was started on the kept routed database (``make top-final FLOW_
 - ``global_route`` on a detailed-routed database routes nothing: on a copy of the routed bank it reported ``Routed nets: 0`` and ``Maximum degree: 1``, since it skips every net that already has wires. The rebuilt global route was therefore empty, and the repair stopped again at once with the same ``RSZ-0074``.
 - The incremental detailed route after an ECO does not stay local on this router. The stage's earlier trial on a copy of the routed bank (127 hold buffers) took 26 minutes 22 seconds and found 939 violations after its first iteration, working over the whole die as the bank's own route does. On the top that is another five-hour route, and ending the incremental global route (``global_route -end_incremental``) takes the wires off every net that it marks.
 
-The stage (``flow/tss_top/eco.tcl``, this commit) therefore changes only the threshold flavour of cells: RVT to LVT on the data paths of endpoints below the setup margin, LVT to RVT on those below the hold margin. The kit's flavours of a cell have the same outline and pins (their LEFs differ only in the implant layers), so no cell moves, no wire changes and nothing is routed again; the stage fails if a cell is added, removed, moved or changes its outline. The resizer's ``repair_timing`` is not used: with only threshold swaps allowed (``-sequence vt_swap``) it still left 19 of the bank copy's nets without wires. Each round reads the extraction again, and keeps a round's swaps only if the missing slack of their kind shrinks without the worst slack falling, and the other kind's worst slack stays above its margin or loses nothing. Two more traps of the timer were met on the bank copy and are handled in the script: ``sta::worst_slack_cmd`` read -285 ps after swaps on a design whose worst path had +56.7 ps, so the worst slack is read from each path group's worst path; and a timing query frees the paths that a search found before it (the flow's final report of the top crashed on that, ``flow/tss_top/final_timing.tcl`` is mended).
+The stage (``flow/tss_top/eco.tcl``, commit e937e27) therefore changes only the threshold flavour of cells: RVT to LVT on the data paths of endpoints below the setup margin, LVT to RVT on those below the hold margin. The kit's flavours of a cell have the same outline and pins (their LEFs differ only in the implant layers), so no cell moves, no wire changes and nothing is routed again; the stage fails if a cell is added, removed, moved or changes its outline. The resizer's ``repair_timing`` is not used: with only threshold swaps allowed (``-sequence vt_swap``) it still left 19 of the bank copy's nets without wires. Each round reads the extraction again, and keeps a round's swaps only if the missing slack of their kind shrinks without the worst slack falling, and the other kind's worst slack stays above its margin or loses nothing. Two more traps of the timer were met on the bank copy and are handled in the script: ``sta::worst_slack_cmd`` read -285 ps after swaps on a design whose worst path had +56.7 ps, so the worst slack is read from each path group's worst path; and a timing query frees the paths that a search found before it (the flow's final report of the top crashed on that, ``flow/tss_top/final_timing.tcl`` is mended).
 
 The stage's report (``5_2_eco.rpt``; the flow's timer, both corners, on the stage's own extraction of the routed wires; margins 10 ps for setup and 5 ps for hold)::
 
