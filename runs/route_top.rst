@@ -236,7 +236,7 @@ Its worst setup path runs from the top into a bank (``u_scoreboard.launch_pick[1
 The ECO stage as run: threshold swaps only
 ------------------------------------------
 
-The mended stage was started on the kept routed database (``make top-final FLOW_CORES=14 SKIP_REPORT_METRICS=1``). Two findings changed its design before it got far:
+The mended stage was started on the kept routed database (``make top-final FLOW_CORES=14 SKIP_REPORT_METRICS=1``). Two findings changed its design before it got far (the trials on the routed bank here and below were one-off scripts outside the repository, run on the bank's routed database; only the stage itself is committed):
 
 - ``global_route`` on a detailed-routed database routes nothing: on a copy of the routed bank it reported ``Routed nets: 0`` and ``Maximum degree: 1``, since it skips every net that already has wires. The rebuilt global route was therefore empty, and the repair stopped again at once with the same ``RSZ-0074``.
 - The incremental detailed route after an ECO does not stay local on this router. The stage's earlier trial on a copy of the routed bank (127 hold buffers) took 26 minutes 22 seconds and found 939 violations after its first iteration, working over the whole die as the bank's own route does. On the top that is another five-hour route, and ending the incremental global route (``global_route -end_incremental``) takes the wires off every net that it marks.
@@ -285,7 +285,7 @@ On the final database and its extraction (``6_final.v``, ``6_final.spef``):
     SS     hold         -1.3        -1.3          1  MISS
     FF     hold        -21.6       -59.9         18  MISS
 
-  Flat timing reads the bank's own netlist and parasitics in place of its Liberty view, and misses setup by more than the flow does (-46.2 ps against -13.4 ps), on paths between the top and the banks.
+  Flat timing reads the bank's own netlist and parasitics in place of its Liberty view, and misses setup by more than the flow does (-46.2 ps against -13.4 ps). Its worst setup path runs from the scoreboard into a bank (``u_scoreboard.launch_pick[51]`` to ``u_bank2/input_tag[21]``), its worst hold from ``scan_in[4]`` to ``u_desc.free_map[3]``; the other failing paths were not read one by one.
 - ``make check-design-targets LEVEL=tss_top``: 61.6% utilization, 1.298 to 1, both channels 10.03 um, no SLVT cell of 100,453, 8,789 hold buffers (4.4% of the cell area); the top's drop is read from sign-off's run.
 
 Sign-off of the final top
@@ -298,7 +298,7 @@ Sign-off of the final top
 - clocks (open): 71.8 ps of clock slew at TT against 60 ps at 8 flops of one scoreboard entry's gated branch.
 - size (open): 78,015 cells without buffers and ties, against 48,000.
 - gatesim (open, 'tool:'): see below.
-- power and ir (fail): the activity run simulates the final netlist with the workload and stops with the gate simulation's symptom (``core 1 not granted after 2000 cycles``), so neither power nor drop is read. A run of these two checks alone (``--only power,ir``) ended the same way.
+- power and ir (fail): the activity run simulates the final netlist with the workload and stops with the gate simulation's symptom (``core 1 not granted after 2000 cycles``), so neither power nor drop is read. That the cause is the same lost update is inferred from the symptom; the activity run's simulation was not traced. A run of these two checks alone (``--only power,ir``) ended the same way.
 - rtl (fail): ``1 of 218 outputs differ from the RTL: grant2_data[45]``; ``1161 of 14508 registers' next states differ``; ``71 of 909 macro inputs differ`` (the read addresses of one descriptor RAM, among others); ``61 registers of the RTL have no partner: bank_rst[2], bank_rst[1], u_desc.pick_valid, take_valid, u_desc.chase_valid and 56 more``. Synthesis merged registers whose values are equal in every reachable state (``bank_rst[1]`` and ``[2]`` with ``[0]``; ``grant2_data[46]`` is driven from ``grant2_data[45]``, since cores 24 to 35 have equal bits 4 and 3), and a next-state comparison from arbitrary states counts such merges as differences. Whether every reported difference is of that kind was not worked out; the gate replay from reset found none at the ports.
 - levels (fail): ``build/signoff/tss_bank/report.json says PASS, but changed since: rtl/tss_add_in.sv``. The bank's run of commit d165292 had hashed that file, which the frozen RTL changed (it is a top module; the bank's own RTL is unchanged since 86e45b5). The bank's whole run was repeated after the top's (below).
 

@@ -67,7 +67,7 @@ Open (listed in `signoff/pending` where `signoff` judges them):
 - the top's slews: 97 scan-enable pins up to 649 ps against 320 ps at SS, some logic nets up to about 415 ps, and 71.8 ps of clock slew at TT against 60 ps at 8 flops of one gated branch;
 - the top's drop and power: sign-off's power check simulates the final netlist with the workload and fails with the gate simulation's symptom (a row starting with 'tool:'), so the drop check has no power to read. The flow's own drop analysis, with its own activity and sources, reads 2.06% on VDD and 2.15% on VSS, above the 2% limit; no own check stands in for either;
 - the proof of the final netlist against the RTL (sign-off's rtl check): 1 of 218 outputs, 1,161 of 14,508 registers' next states and 71 of 909 RAM inputs differ, and 61 RTL registers have no partner in the netlist (synthesis merged `bank_rst[1]` and `bank_rst[2]` with `bank_rst[0]`, for one). That registers merged on equal reachable values explain every difference is likely but not shown; the gate replay from reset agrees with the RTL on four bench runs;
-- flat timing across both levels on the final top: SS setup -46.2 ps on 37 endpoints, SS hold -1.3 ps, FF hold -21.6 ps on 18, mostly between the top and the banks and on scan inputs;
+- flat timing across both levels on the final top: SS setup -46.2 ps on 37 endpoints, SS hold -1.3 ps, FF hold -21.6 ps on 18; the worst setup path runs from the scoreboard into a bank (`u_scoreboard.launch_pick[51]` to `u_bank2/input_tag[21]`) and the worst hold from `scan_in[4]`; the other failing paths were not read one by one;
 - sign-off's gate simulation of the top (a row starting with 'tool:'): with the RTL bench's stimulus, a combinational net of its simulated netlist (an OR4 of four request bits) kept its old value while its inputs changed, so core 1 was never granted; the same netlist passes in Icarus (`make check-gate-replay`, four of the twelve bench runs, ports only). The replay is the project's own check, not sign-off;
 - the top's size, 78,015 cells by sign-off's count (buffers and ties aside) against 48,000 allowed, about 2.4 times the specification's planned 32,000, from the scoreboard's matrices, the per-core state and the register stages that shortened its paths. It is also why a detailed route takes 5 hours and 42.5 GB, and why the next pass cannot run from the tree to a signed-off GDS in one working day: the tree and global route (about 1 h 45 min), the detailed route (5 h), the ECO and final stage (45 min) and a sign-off run (about 1 h) take about 8.5 hours;
 - the shared net names are mended in the ECO stage, not at their source: the tree's hold repair (`flow/tss_top/repair.tcl`) still names buffers and nets from one stem. The next pass from the tree should change it;
