@@ -29,7 +29,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # core clock ports
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n req*_valid req*_data* add_valid add_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {req*_valid req*_data* add_valid add_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {req*_ready add_ready grant* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -38,12 +38,20 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # ring clock ports
 set ring [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[7]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[7]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[7]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# resets
+# rst_n and ring_rst_n are asynchronous in shift as in func, and only enter two-flop synchronizers, so
+# each is bounded by its clock's period instead of timed.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # paths between the two clocks
 # In shift every scan flop takes its scan input, since scan_en holds each one's mux, and the flow

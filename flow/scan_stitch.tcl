@@ -125,6 +125,47 @@ proc scan_output_sink {bterm} {
     return $sink
 }
 
+# place of a point along a serpentine of columns over a box {x y width height}, in column order and
+# up and down the columns in turn
+proc serpentine {x y box columns} {
+    lassign $box x_min y_min width height
+    set column [expr {min($columns - 1, int(($x - $x_min) * $columns / $width))}]
+    set key [expr {$column % 2 ? $height - ($y - $y_min) : $y - $y_min}]
+    return [expr {$column * ($height + 1.0) + $key}]
+}
+
+# column count that balances the vertical runs against the zigzag inside a column
+proc serpentine_columns {count box} {
+    lassign $box x_min y_min width height
+    return [expr {max(2, 2 * round(sqrt($count * $width / (3.0 * $height)) / 2))}]
+}
+
+# clock gate behind a clock pin, through buffers and inverters, or "" for a free clock; each net's
+# answer is kept, since a free clock net has thousands of pins to search for its driver
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set name [$net getName]
+    if {![dict exists $::tss_clock_gates $name]} {
+        set gate ""
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set input [$inst findITerm A]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set gate [$inst getName]
+            } elseif {$input ne "NULL"} {
+                set gate [clock_gate $input]
+            }
+        }
+        dict set ::tss_clock_gates $name $gate
+    }
+    return [dict get $::tss_clock_gates $name]
+}
+set ::tss_clock_gates [dict create]
+
+set group_gates [expr {[info exists ::env(TSS_SCAN_GATE_GROUPS)] && $::env(TSS_SCAN_GATE_GROUPS)}]
+
 # chains, each through a serpentine of the domain's flops
 foreach chain $::env(TSS_SCAN_CHAINS) {
     dict lappend chains [lindex $chain 0] [lrange $chain 1 2]
@@ -150,18 +191,48 @@ dict for {clock ports} $chains {
         utl::error FLW 905 "$clock: [expr {[llength $members] - $listed}] flops sit in a loop of flops"
     }
 
-    # column count that balances the vertical runs against the zigzag inside a column
     set x_min [tcl::mathfunc::min {*}$xs]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
     set y_min [tcl::mathfunc::min {*}$ys]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min + 1}]
-    set columns [expr {max(2, 2 * round(sqrt([llength $members] * $width / (3.0 * $height)) / 2))}]
+    set box [list $x_min $y_min [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}] [expr {[tcl::mathfunc::max {*}$ys] - $y_min + 1}]]
+    set columns [serpentine_columns [llength $members] $box]
+
+    # flops behind one clock gate go into the chain together
+    # A scan path from one clock branch to another met hold at FF only through hold buffers, since
+    # the tree matches its branches at SS alone: on the top, 6,952 of its 8,789 hold buffers sat on
+    # the 6,427 scan paths between branches, and 686 on the 8,107 within one. Each gate's flops
+    # form one block, in a serpentine of their own, at their centre's place in the domain's.
     set ranked {}
+    set groups {}
     foreach unit $units {
-        lassign [[lindex $unit 0] getLocation] x y
-        set column [expr {min($columns - 1, int(($x - $x_min) * $columns / $width))}]
-        set key [expr {$column % 2 ? $height - ($y - $y_min) : $y - $y_min}]
-        lappend ranked [list $column $key $unit]
+        set first [lindex $unit 0]
+        set gate [expr {$group_gates ? [clock_gate [$first findITerm CLK]] : ""}]
+        if {$gate ne ""} {
+            dict lappend groups $gate $unit
+            continue
+        }
+        lassign [$first getLocation] x y
+        lappend ranked [list [serpentine $x $y $box $columns] $unit]
+    }
+    dict for {gate gated_units} $groups {
+        set gx {}
+        set gy {}
+        foreach unit $gated_units {
+            lassign [[lindex $unit 0] getLocation] x y
+            lappend gx $x
+            lappend gy $y
+        }
+        set gx_min [tcl::mathfunc::min {*}$gx]
+        set gy_min [tcl::mathfunc::min {*}$gy]
+        set gate_box [list $gx_min $gy_min [expr {[tcl::mathfunc::max {*}$gx] - $gx_min + 1}] [expr {[tcl::mathfunc::max {*}$gy] - $gy_min + 1}]]
+        set gate_columns [serpentine_columns [llength $gated_units] $gate_box]
+        set local {}
+        foreach unit $gated_units x $gx y $gy {
+            lappend local [list [serpentine $x $y $gate_box $gate_columns] $unit]
+        }
+        set block_flops [concat {*}[lmap item [lsort -real -index 0 $local] {lindex $item 1}]]
+        set centre_x [expr {[tcl::mathop::+ {*}$gx] / double([llength $gx])}]
+        set centre_y [expr {[tcl::mathop::+ {*}$gy] / double([llength $gy])}]
+        lappend ranked [list [serpentine $centre_x $centre_y $box $columns] $block_flops]
     }
 
     # split into the domain's chains, whole units each
@@ -169,8 +240,8 @@ dict for {clock ports} $chains {
     set size [expr {double([llength $members]) / $count}]
     set index 0
     set chain_flops {}
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
-        set unit [lindex $item 2]
+    foreach item [lsort -real -index 0 $ranked] {
+        set unit [lindex $item 1]
         set chain [expr {min($count - 1, int($index / $size))}]
         dict lappend chain_flops $chain {*}$unit
         incr index [llength $unit]

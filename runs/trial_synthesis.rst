@@ -102,3 +102,44 @@ Restated sizes
 --------------
 
 The planned sizes do not hold at either level. The bank is about 2,500 cells against the plan's 18,000, because its pipeline and its four RAMs are all that it needs. The top is about 80,000 against the plan's 16,000 and the architecture's 25,000 to 30,000, because of the scoreboard's matrices and the per-core state. The specification's limits give the top 32,000 cells, and sign-off allows 1.5 times that in the synthesized netlist, so the top's size is an open miss (signoff/pending) until the scoreboard is made smaller.
+
+Size by unit, frozen RTL
+------------------------
+
+To see where the top's cells lie, the frozen RTL (commit 13e0340) was synthesized once more with the flow's own settings but with its hierarchy kept (``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0``, in a scratch build folder, not committed). Kept hierarchy stops optimization across units, so the total is 97,202 cells against the flat 86,892. Each unit's figure includes its submodules (hashes, find-first and round-robin pickers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+   * - ``u_scoreboard``
+     - 34,146
+     - 35.1%
+   * - ``u_core_state``
+     - 20,892
+     - 21.5%
+   * - ``u_desc``
+     - 14,036
+     - 14.4%
+   * - ``u_admit``, four ports
+     - 11,604
+     - 11.9%
+   * - ``u_req_in``, four ports
+     - 4,803
+     - 4.9%
+   * - ``u_grant``
+     - 4,497
+     - 4.6%
+   * - ``u_ring``
+     - 2,750
+     - 2.8%
+   * - ``u_way_queue``
+     - 1,801
+     - 1.9%
+   * - ``u_promote``, ``u_core_ctx``, ``u_add_in``, ``u_reset`` and the top's own cells
+     - 2,673
+     - 2.8%
+
+The top's limit of 48,000 cells cannot be met by trimming one unit: without its scoreboard the top would still hold 63,056 cells in this count. Meeting it needs the top's logic to shrink by about half, or part of it to move into the banks, each of which holds about 3,000 cells against the plan's 18,000. Either is a change of the architecture and not made here.

@@ -65,6 +65,65 @@ proc move_above {inst input late} {
     return ""
 }
 
+# long leaves
+# A scoreboard entry's 106 flops sit by the logic that reads them, over more than 100 um, and a leaf
+# buffer of such a gated branch drove 18 of them with 78 ps of clock slew at SS (72 ps at TT in
+# sign-off, whose limit is 60). A leaf whose worst sink slew here is above TSS_CLOCK_LEAF_SLEW gets
+# a second buffer on the same input, which takes the half of the sinks on the far side from the
+# first, so the level count and the arrival stay as they were.
+proc split_leaf {inst} {
+    set block [ord::get_db_block]
+    set output [[$inst findITerm Y] getNet]
+    set sinks [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+    set points [lmap iterm $sinks {concat $iterm [centre_of $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    lassign [centre_of [$inst findITerm A]] x y
+    set own [expr {$axis == 1 ? $x : $y}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    set far [expr {abs($own - [lindex $low 0 $axis]) > abs($own - [lindex $high end $axis]) ? $low : $high}]
+    set name clkbuf_split_[incr ::tss_leaf_splits]
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $net
+    foreach point $far {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / [llength $far]}]
+    $clone setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+    $clone setPlacementStatus PLACED
+}
+
+set ::tss_leaf_splits 0
+for {set round 0} {$round < 3} {incr round} {
+    set long {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set worst 0.0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $::env(TSS_CLOCK_LEAF_SLEW)} { lappend long $inst }
+    }
+    if {$long eq {}} break
+    foreach inst $long {
+        split_leaf $inst
+    }
+    estimate_parasitics -placement
+}
+puts "clock: $::tss_leaf_splits long leaves split"
+
 # bank latency, midway between the earliest and the latest bank flop in the slow view
 proc bank_latency {lib} {
     set handle [open $lib]

@@ -37,6 +37,8 @@ export TSS_M7_STRAPS = 2.0 10.8 0.544 0.128
 export PLACE_DENSITY = 0.48
 export POST_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place.tcl
 export TSS_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# each clock gate's flops go into the chains as one block (flow/scan_stitch.tcl)
+export TSS_SCAN_GATE_GROUPS = 1
 
 # scan: clock port, scan input, scan output; chains 0 to 3 pass the banks in the netlist
 export TSS_SCAN_CHAINS = {clk scan_in[4] scan_out[4]} {clk scan_in[5] scan_out[5]} {clk scan_in[6] scan_out[6]} {ring_clk scan_in[7] scan_out[7]}
@@ -48,14 +50,21 @@ export POST_CTS_TCL = $(TSS_FLOW)/tss_top/clock_join.tcl
 export TSS_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export TSS_CLOCK_GATE = ICGx4_ASAP7_75t_L
+# a leaf whose sinks see more clock slew than this, in ps at SS on placement parasitics, is split
+export TSS_CLOCK_LEAF_SLEW = 50
 export HOLD_SLACK_MARGIN = 20
 export TSS_HOLD_BUFFER_PERCENT = 6
+# hold margin added for paths from input ports, in ps, and the slew margin of the last design
+# repair, in percent (flow/tss_top/repair.tcl)
+export TSS_PORT_HOLD_MARGIN = 25
+export TSS_SLEW_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
-export TSS_ROUTE_HOLD_MARGIN = 5
+export TSS_ROUTE_SETUP_MARGIN = 30
+export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 
 # ECO on the routed top (flow/tss_top/eco.tcl): threshold-flavour swaps where the worst slack on

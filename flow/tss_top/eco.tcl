@@ -90,8 +90,8 @@ puts [lindex $lines end]
 # have the same outline and pins, their LEFs differing only in the implant layers, so no cell
 # moves and no wire changes. Buffers and resizing would need new wires, and this router's
 # detailed route then works over the whole die again: on a copy of the routed bank, 127 hold
-# buffers took 26 minutes and 939 violations after the first iteration, as long as the bank's
-# whole route. On the top that is another five hours.
+# buffers took 26 minutes and left 939 violations after the first iteration. On the top that would
+# be another full route, which took five hours.
 
 # each instance with its master, place and orientation
 proc eco_cells {} {

@@ -27,15 +27,27 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
             utl::warn FLW 922 "hold repair stopped at $::env(TSS_HOLD_BUFFER_PERCENT)% of the instances in buffers"
         }
         mend_hold
+
+        # The timing repair can undo the placement's repair of slews: at global route it left one
+        # scan-enable buffer driving 97 pins, at 406 ps against the 320 ps limit (649 ps in sign-off).
+        # Design repair runs again last, with a margin for the extraction.
+        repair_design -slew_margin $::env(TSS_SLEW_MARGIN) -verbose
     }
 
+    # Chains for paths from an input port keep a larger margin: the scan input into the first flop
+    # of a chain met hold at global route and missed it by 23 ps at FF once extracted.
     proc mend_hold {} {
         set margin $::env(HOLD_SLACK_MARGIN)
+        set port_margin [expr {$margin + $::env(TSS_PORT_HOLD_MARGIN)}]
         set buffer $::env(HOLD_BUF_CELL)
         set chains {}
-        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay min -slack_max $port_margin -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_full_name [get_property $path endpoint]]
-            set count [expr {int(ceil(($margin - [get_property $path slack]) / 10.0))}]
+            set slack [get_property $path slack]
+            set start [get_full_name [get_property $path startpoint]]
+            set from_port [llength [get_ports -quiet $start]]
+            if {$slack >= ($from_port ? $port_margin : 0.0)} continue
+            set count [expr {int(ceil((($from_port ? $port_margin : $margin) - $slack) / 10.0))}]
             lappend chains [list $pin $count]
         }
         set mended 0
@@ -47,7 +59,7 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
             set setup [find_timing_paths -path_delay max -to [get_pins $pin]]
             if {![llength $setup] || [get_property [lindex $setup 0] slack] < 30.0 * $count} continue
             for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name hold_mend -net_name hold_mend
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name hold_mend -net_name hold_mend_net
                 incr chained
             }
             incr mended
