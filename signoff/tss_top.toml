@@ -2,14 +2,16 @@ include = "signoff/tss_top.limits.toml"
 design = "designs/tss_top.json"
 patience = 4
 
-# the flow's build folder, and the bank's own sign-off run
+# the flow's build folder, the bank's own sign-off run, and the top's database by stage: 6_final
+# for sign-off; 1_synth lets the rtl check read the synthesized netlist alone
 [vars]
 work = "build/flow"
 bank_run = "build/signoff/tss_bank"
+stage = "6_final"
 
 [files]
 synth = "$work/results/asap7/tss_top/base/1_2_yosys.v"
-odb = "$work/results/asap7/tss_top/base/6_final.odb"
+odb = "$work/results/asap7/tss_top/base/$stage.odb"
 gds = "$work/results/asap7/tss_top/base/6_final.gds"
 
 [[macro]]

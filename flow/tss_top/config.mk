@@ -52,7 +52,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export TSS_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # a leaf whose sinks see more clock slew than this, in ps at SS on placement parasitics, is split
 export TSS_CLOCK_LEAF_SLEW = 50
-export HOLD_SLACK_MARGIN = 20
+# With each gate's flops together in the chains, hold repair at the tree counted 11,032 endpoints
+# under a 20 ps margin, -6,316 ps in all or 0.57 ps each on average, and spent about a buffer an
+# endpoint on them (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved).
+export HOLD_SLACK_MARGIN = 10
 export TSS_HOLD_BUFFER_PERCENT = 6
 # hold margin added for paths from input ports, in ps, and the slew margin of the last design
 # repair, in percent (flow/tss_top/repair.tcl)

@@ -84,7 +84,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
 | `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing on extracted parasitics, repair where it misses, incremental routing and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing on extracted parasitics, threshold-flavour swaps where it misses, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input |
 
