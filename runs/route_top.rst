@@ -341,3 +341,89 @@ The top's own checks were first run on its databases before the detailed route, 
 ``make check-clock-table`` on the tree's database (``4_cts.odb``, the platform's wire model and placement parasitics, SS, late arrival with the 5% derate) reads the latest sink at 535.5 ps, within the 595 ps limit, but 132.3 ps of skew across both levels against 100 ps. The top's own flops spread from 436.6 to 535.5 ps, nearly evenly over that range; the latest are whole leaf buffers (``clkbuf_leaf_245_clk_spine_regs`` and its neighbour, which clock ``u_add_in`` and request port 3), not the gated branches. The bank flops sit at 417.5 to 446.2 ps. The figure that counts is read on the routed and extracted top.
 
 ``make check-flat-timing`` on the same database runs through (SS setup -121.6 ps, FF hold -34.9 ps), but that database is from before the repair at global route, so no figure of it stands.
+
+Fourth pass, from placement
+---------------------------
+
+The final top's sign-off run and the flow's own reports of the third pass were read for causes before the next pass, which starts from placement on the same synthesized netlist and floorplan (commit 5bcf80b and later):
+
+- Hold buffers. On the third pass's global-route database, a one-off script outside the repository followed every scan input back to the flop that launches it, through any buffers, and compared the clock gate behind each end: 6,952 of the 8,789 hold buffers sat on the 6,427 scan paths whose ends hang on different clock branches (gated to free 1,954, gated to gated 4,595, free to gated 403), and 686 on the 8,107 within one branch. The tree matches its branches at SS, and at FF a gated branch, mostly wire, comes up to 60 ps before a free one. ``flow/scan_stitch.tcl`` now puts the flops of each clock gate into the chain as one block, in a serpentine of its own, at the place of its centre in the domain's serpentine (``TSS_SCAN_GATE_GROUPS``, set for the top only; the bank's order is unchanged). On the new placement 334 scan paths cross between branches, against 6,427, and the chains' Manhattan length between flops rose from 27.9 mm to 61.1 mm, about 5% of the top's wire.
+- Scan-enable slews. The 649 ps at ``u_core_state.g_core[43].stored_pending[27]/SE`` comes from one buffer (``place26188``, BUFx5 in RVT) driving 97 SE pins, 406 ps in the flow's own timer. That net had 36 pins on the placed and tree databases and 98 on the global-route one: the timing repair at global route, which runs after design repair there, had merged its branches. ``flow/tss_top/repair.tcl`` now runs ``repair_design`` after the timing repair, with a 15% slew margin (``TSS_SLEW_MARGIN``).
+- Clock slew. A scoreboard entry's 106 flops sit by the logic that reads them (the tree builder reports 122.7 um of average sink wire for ``u_scoreboard.g_entry[3].entry_clock``), and the leaf that drives 18 of them reads 73.4 ps at SS on the tree's placement parasitics, 78.2 ps on the final extraction in the flow's timer, and 71.8 ps at TT in sign-off. ``flow/tss_top/clock_join.tcl`` now clones a leaf buffer whose sinks see more than 50 ps at SS there, onto the same input, and gives the clone the far half of the sinks (``TSS_CLOCK_LEAF_SLEW``).
+- Port hold. The chains for hold at input ports keep 25 ps more margin (``TSS_PORT_HOLD_MARGIN``), since ``scan_in[4]`` lost 23 ps between the global route's estimate and the extraction. The hold buffers' nets now have their own stem (``hold_mend_net``), so no net shares an instance's name.
+- Routing. The detailed route's first three iterations took four of its five hours, with most faults on M2 and M3. On the third pass's tree database, global routes with 50% of M2, 35% of M3 and 15% of M4 held back (5% above), and with 60%, 45%, 20% and 10%, both ended with no overflow, after 10 and 14 extra iterations, where 35%, 20% and 5% had taken 10:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - held back (M2, M3, M4, above)
+       - M2 demand
+       - M3 demand
+       - M4 demand
+       - wire (um)
+     * - 35%, 20%, 5%, 5%
+       - 384,017
+       - 507,606
+       - 417,973
+       - 1,189,896
+     * - 50%, 35%, 15%, 5%
+       - 316,581
+       - 444,750
+       - 433,024
+       - 1,200,583
+     * - 60%, 45%, 20%, 10%
+       - 251,650
+       - 409,195
+       - 469,582
+       - 1,239,724
+
+  ``flow/tss_top/route.tcl`` takes 60% and 45% on M2 and M3 with 15% on M4 and 5% above, and repairs setup with 30 ps of margin (``TSS_ROUTE_SETUP_MARGIN``), since the third pass's worst routed path met timing at global route and missed it by 72.8 ps once extracted; its hold margin there is 10 ps (5 before).
+- Shift constraints. ``rst_n`` and ``ring_rst_n`` are now asynchronous in shift as in func: bounded by the period, their hold not timed.
+
+The pass ran from placement (``make top-grt FLOW_CORES=6``; the synthesized netlist and floorplan stamps matched, so it began at placement):
+
+- Placement: the chains hold 4,788, 4,790 and 4,785 flops on clk and 175 on ring_clk, with 105 flops held behind the flop that feeds them.
+- Tree: 4 long leaves split, the top flops at 424.8 ps and the bank flops near 424.7 ps after 8 delay buffers (the flow's estimate at SS). Setup repair ended met (+0.020 ps). A first run with the tree's 20 ps hold margin counted 11,032 endpoints under it, -6,316 ps in all, so 0.57 ps each on average, and spent about a buffer an endpoint (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved). It was stopped, and the margin lowered to 10 ps: hold repair then met it at all 1,248 endpoints with 2,005 buffers, and 536 more went into chains at 257 endpoints (the port paths' extra margin among them), against 5,830 and 2,369 in the third pass. The last design repair found 50 slew violations and inserted 88 buffers. The database has 94,010 instances against 100,453.
+- Global route: no overflow after 14 extra iterations; M2 64.2%, M3 55.2% and M4 50.6% of their derated tracks, with M2's demand at 257,690 against 384,017, and 1,249,622 um of wire (5% more, the longer chains included). Setup repair with the 30 ps margin ended at +19.3 ps, one endpoint short of the margin (``RSZ-0062``), after 1,332 resizes and 406 buffers; hold repair met the 10 ps margin at 243 endpoints with 241 buffers and 133 more in chains; the last design repair inserted 72 buffers on 50 slew violations. The stage took 78 minutes on 6 threads. The database is kept in the build.
+- Detailed route, stopped: the router (12 threads) ended its first iteration after 42 minutes 23 seconds with 35,085 violations, against 66 minutes 44 seconds and 43,096 in the third pass, most of them now M2 end-of-line keep-outs (9,511) and rechecks. It was stopped 95 minutes in, in its second iteration at 26,832 (against 32,988 at the same point before), because the working day ended before it could finish. The detailed route, ECO, final stage and sign-off of this pass are the next run.
+
+Proof of the netlist at each stage
+----------------------------------
+
+The rtl check was run alone on the top's databases of earlier stages, with the top's configuration and the database changed (``signoff run ... --only rtl``, 2 cores each; ``signoff/tss_top.toml`` now takes the stage from ``-D stage=``). Where a clock buffer and its net share a name (the tree's own buffers), a copy of the database with those nets renamed was read, as the ECO stage renames them. On every one, each item of the comparison passed; the only failure is the pending row, under which nothing then fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - items passed
+     - points resting on 20,000 random cycles
+     - time
+   * - ``1_synth`` (the synthesized netlist)
+     - 7 of 8
+     - 57 of 44,676
+     - 23 min
+   * - ``2_floorplan`` (scan flops swapped in)
+     - 7 of 8
+     - 57 of 44,676
+     - 21 min
+   * - ``3_place``, fourth pass (chains stitched, design repair)
+     - 7 of 8
+     - 55 of 44,676
+     - 23 min
+   * - ``4_cts``, fourth pass (tree, timing repair with 6 cloned gates, 55 removed buffers)
+     - 7 of 8
+     - 59 of 44,676
+     - 20 min
+   * - ``5_1_grt``, fourth pass (repair on global-route parasitics)
+     - 7 of 8
+     - 59 of 44,676
+     - 23 min
+
+So the registers that synthesis merged (``bank_rst[1]`` to ``[3]``, ``take_valid`` and the others) are paired in all of these, and the third pass's final netlist is the first that fails. The third pass's routed database could not be read (``hold_mend35066`` is both a net and an instance). Whether the detailed route, the ECO's swaps and renaming or the final stage loses the pairing is therefore not yet known. Sign-off's equiv check proved the third pass's final netlist equal to its synthesized netlist, which this check proves equal to the RTL.
+
+Other findings
+--------------
+
+- The 'tool:' rows were tried again with ``signoff`` 1.6d (``--only gatesim,power,ir``, 4 cores): the same symptom, core 1 never granted, in every gate simulation and in the activity run.
+- The RTL bench, built with Verilator's random initial values (``--x-initial unique``, ``+verilator+rand+reset+2``, two seeds, test ``latency``), passes, so the RTL does not depend on its registers' or RAMs' power-up values. That was checked since sign-off's gate simulation starts from random values; it does not explain the gate simulation's failure.
