@@ -6,7 +6,7 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 The final top of the frozen RTL (commit `13e0340`) with the flow of commit `e937e27`: its wires as the flow's final report draws them, from `6_final.odb` (copied from `make top-final`). The four banks sit above and below the spine, with RAMs beside and between them.
 
-The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The top now has a final database and GDS, and its first whole sign-off run ends SIGNOFF FAIL: 20 checks pass, among them the DRC deck, the LVS trace, routing, placement, equivalence of the final and synthesized netlists, and mutants; gatesim, size, slack, clocks and electrical are open; rtl, power, ir and levels fail. Its detailed route (5 hours 7 minutes on 13 threads, no router or antenna violation) was followed by an ECO that swaps the threshold flavour of cells only, since an incremental detailed route on this router works over the whole die again (another five hours): setup at SS went from -72.8 ps on 666 endpoints to -13.4 ps on 8, with 2,071 cells moved to LVT. The hold misses (up to -23.4 ps at FF in func, on scan inputs), the slews on the scan-enable tree and one gated clock branch's slew need more buffers, hence a new route from the tree. Sign-off's gate simulation of the top fails from a fault of its own (a combinational net that does not follow its inputs); `make check-gate-replay`, which replays the RTL bench's ports on the same netlist in Icarus, stands in and passes. The power and drop checks simulate the final netlist the same way and fail with the same symptom, so the top's drop is not read by sign-off, and the flow's own estimate (2.06%) is above the 2% limit. The proof of the final netlist against the RTL finds differing next states, with 61 RTL registers that synthesis merged or removed; whether they differ only in unreachable states is not shown yet. The levels check failed because the bank's run predates a change to a top file that it hashed; the bank's run has been repeated since. Its cell count is above the specification's limit (`runs/route_top.rst`). A fourth pass from placement (flow of commits `5bcf80b` and `0a92238`) keeps each clock gate's flops together in the scan chains, splits long clock leaves, repairs slews after timing repair and holds more of M2 and M3 back at global route: its global route has no overflow, with 2,941 hold buffers at the tree and global route against 8,789, and its detailed route's first iteration left 35,085 violations in 42 minutes against 43,096 in 67; that route was stopped unfinished, so the fourth pass has no routed database yet. The rtl check passes every comparison item on the synthesized netlist and on the fourth pass's floorplan, placed, tree and global-route databases (`runs/route_top.rst`).
+The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The top now has a final database and GDS, and its first whole sign-off run ends SIGNOFF FAIL: 20 checks pass, among them the DRC deck, the LVS trace, routing, placement, equivalence of the final and synthesized netlists, and mutants; gatesim, size, slack, clocks and electrical are open; rtl, power, ir and levels fail. Its detailed route (5 hours 7 minutes on 13 threads, no router or antenna violation) was followed by an ECO that swaps the threshold flavour of cells only, since an incremental detailed route on this router works over the whole die again (another five hours): setup at SS went from -72.8 ps on 666 endpoints to -13.4 ps on 8, with 2,071 cells moved to LVT. The hold misses (up to -23.4 ps at FF in func, on scan inputs), the slews on the scan-enable tree and one gated clock branch's slew need more buffers, hence a new route from the tree. Sign-off's gate simulation of the top fails from a fault of its own (a combinational net that does not follow its inputs); `make check-gate-replay`, which replays the RTL bench's ports on the same netlist in Icarus, stands in and passes. The power and drop checks simulate the final netlist the same way and fail with the same symptom, so the top's drop is not read by sign-off, and the flow's own estimate (2.06%) is above the 2% limit. The proof of the final netlist against the RTL finds differing next states, with 61 RTL registers that synthesis merged or removed; whether they differ only in unreachable states is not shown yet. The levels check failed because the bank's run predates a change to a top file that it hashed; the bank's run has been repeated since. Its cell count is above the specification's limit (`runs/route_top.rst`). A fourth pass from placement (flow of commits `5bcf80b` and `0a92238`) keeps each clock gate's flops together in the scan chains, splits long clock leaves, repairs slews after timing repair and holds more of M2 and M3 back at global route: its global route has no overflow, with 2,915 hold buffers at the tree and global route against 8,789, and its detailed route's first iteration left 35,085 violations in 42 minutes against 43,096 in 67; that route was stopped unfinished, so the fourth pass has no routed database yet. The rtl check passes every comparison item on the synthesized netlist and on the fourth pass's floorplan, placed, tree and global-route databases (`runs/route_top.rst`).
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. The frozen RTL differs from that of the second pass in one change, made for that pass's worst setup path (the spare-descriptor count of the work-add port, `runs/route_top.rst`).
 
