@@ -385,7 +385,14 @@ The pass ran from placement (``make top-grt FLOW_CORES=6``; the synthesized netl
 - Placement: the chains hold 4,788, 4,790 and 4,785 flops on clk and 175 on ring_clk, with 105 flops held behind the flop that feeds them.
 - Tree: 4 long leaves split, the top flops at 424.8 ps and the bank flops near 424.7 ps after 8 delay buffers (the flow's estimate at SS). Setup repair ended met (+0.020 ps). A first run with the tree's 20 ps hold margin counted 11,032 endpoints under it, -6,316 ps in all, so 0.57 ps each on average, and spent about a buffer an endpoint (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved). It was stopped, and the margin lowered to 10 ps: hold repair then met it at all 1,248 endpoints with 2,005 buffers, and 536 more went into chains at 257 endpoints (the port paths' extra margin among them), against 5,830 and 2,369 in the third pass. The last design repair found 50 slew violations and inserted 88 buffers. The database has 94,010 instances against 100,453.
 - Global route: no overflow after 14 extra iterations; M2 64.2%, M3 55.2% and M4 50.6% of their derated tracks, with M2's demand at 257,690 against 384,017, and 1,249,622 um of wire (5% more, the longer chains included). Setup repair with the 30 ps margin ended at +19.3 ps, one endpoint short of the margin (``RSZ-0062``), after 1,332 resizes and 406 buffers; hold repair met the 10 ps margin at 243 endpoints with 241 buffers and 133 more in chains; the last design repair inserted 72 buffers on 50 slew violations. The stage took 78 minutes on 6 threads. The database is kept in the build.
-- Detailed route, stopped: the router (12 threads) ended its first iteration after 42 minutes 23 seconds with 35,085 violations, against 66 minutes 44 seconds and 43,096 in the third pass, most of them now M2 end-of-line keep-outs (9,511) and rechecks. It was stopped 95 minutes in, in its second iteration at 26,832 (against 32,988 at the same point before), because the working day ended before it could finish. The detailed route, ECO, final stage and sign-off of this pass are the next run.
+- Detailed route, stopped. The router's line after its first iteration, against the third pass's::
+
+    [INFO DRT-0199]   Number of violations = 35085.
+    [INFO DRT-0267] cpu time = 08:01:54, elapsed time = 00:42:23, memory = 33107.34 (MB), peak = 36851.41 (MB)
+    [INFO DRT-0199]   Number of violations = 43096.
+    [INFO DRT-0267] cpu time = 13:24:37, elapsed time = 01:06:44, memory = 34691.61 (MB), peak = 37549.85 (MB)
+
+  The router (12 threads) thus ended its first iteration after 42 minutes 23 seconds with 35,085 violations, against 66 minutes 44 seconds and 43,096 in the third pass, most of them now M2 end-of-line keep-outs (9,511) and rechecks. It was stopped 95 minutes in, in its second iteration at 26,832 (against 32,988 at the same point before), because the working day ended before it could finish. The detailed route, ECO, final stage and sign-off of this pass are the next run.
 
 Proof of the netlist at each stage
 ----------------------------------

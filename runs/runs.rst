@@ -248,3 +248,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0 router violations; sign-off's DRC deck passes (95 of 475 windows), LVS trace passes
      - 245.4 x 189.0 um, 61.6%
      - ``route_top.rst``
+   * - top, fourth pass, frozen RTL, scan chains by clock gate, M2 and M3 held back more
+     - 13e0340
+     - ``tss_top``
+     - global route; the detailed route stopped in its second iteration
+     - +19.3 after repair at global route (the flow's timer, global-route parasitics, 30 ps margin sought)
+     - 0 against the margin but one endpoint
+     - hold met to the 10 ps margin at global route; not routed
+     - 0 after 14 extra iterations
+     - 35,085 router violations after the first iteration (42 min), 26,832 halfway through the second; not finished
+     - 245.4 x 189.0 um, 94,010 instances after the tree
+     - ``route_top.rst``
