@@ -385,6 +385,10 @@ The pass ran from placement (``make top-grt FLOW_CORES=6``; the synthesized netl
 - Placement: the chains hold 4,788, 4,790 and 4,785 flops on clk and 175 on ring_clk, with 105 flops held behind the flop that feeds them.
 - Tree: 4 long leaves split, the top flops at 424.8 ps and the bank flops near 424.7 ps after 8 delay buffers (the flow's estimate at SS). Setup repair ended met (+0.020 ps). A first run with the tree's 20 ps hold margin counted 11,032 endpoints under it, -6,316 ps in all, so 0.57 ps each on average, and spent about a buffer an endpoint (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved). It was stopped, and the margin lowered to 10 ps: hold repair then met it at all 1,248 endpoints with 2,005 buffers, and 536 more went into chains at 257 endpoints (the port paths' extra margin among them), against 5,830 and 2,369 in the third pass. The last design repair found 50 slew violations and inserted 88 buffers. The database has 94,010 instances against 100,453.
 - Global route: no overflow after 14 extra iterations; M2 64.2%, M3 55.2% and M4 50.6% of their derated tracks, with M2's demand at 257,690 against 384,017, and 1,249,622 um of wire (5% more, the longer chains included). Setup repair with the 30 ps margin ended at +19.3 ps, one endpoint short of the margin (``RSZ-0062``), after 1,332 resizes and 406 buffers; hold repair met the 10 ps margin at 243 endpoints with 241 buffers and 133 more in chains; the last design repair inserted 72 buffers on 50 slew violations. The stage took 78 minutes on 6 threads. The database is kept in the build.
+.. image:: pictures/tss_top_grt_pass4.png
+
+  The picture shows the fourth pass's top after global routing (cells and macros, from ``5_1_grt.odb``, drawn by ``flow/picture.tcl``).
+
 - Detailed route, stopped. The router's line after its first iteration, against the third pass's::
 
     [INFO DRT-0199]   Number of violations = 35085.
