@@ -219,3 +219,5 @@ The bank was built again on a new machine from the committed files at commit d16
     reset-x: every control output known after reset
 
 The platform's steps follow file dates, and a touched RTL file of the top took this bank from synthesis through global route once more in the same build; the run was stopped in detailed routing, and the routed database, GDS and views of the signed-off bank were kept by dating their files after the rerun ones, so that the platform took them as current. The synthesized netlist that signoff reads was written again by that rerun, byte for byte the one that the sign-off run had read (the SHA-256 in its report.json). The bank's flow now reruns only when the content of its inputs changes (``flow/bank.mk``).
+
+On another new machine, at commit c3895cb, ``make bank-abstract FLOW_CORES=8`` took the bank from synthesis to its three views in 17 minutes, and ``signoff run signoff/tss_bank.toml -j 4 --record`` ended ``SIGNOFF PASS tss_bank: 27 passed`` with the same figures: setup +32.5 ps, hold +8.0 ps, 29.542 mW, 3,062 synthesized cells, 32,784 um of wire.

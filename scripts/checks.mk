@@ -6,8 +6,8 @@ CHECKS_IVERILOG = iverilog -g2012
 CHECKS_CASES = $(CURDIR)/tests/cases
 LEVEL ?= tss_bank
 
-.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-table check-design-targets check-gate-replay
-.PHONY: check-scan-shift-case check-reset-x-case check-flat-timing-case check-clock-table-case check-design-targets-case check-gate-replay-case
+.PHONY: check-scan-shift check-reset-x check-flat-timing check-clock-table check-design-targets check-gate-replay check-power-drop
+.PHONY: check-scan-shift-case check-reset-x-case check-flat-timing-case check-clock-table-case check-design-targets-case check-gate-replay-case check-power-drop-case
 .PHONY: checks-views
 
 # newest database of a level, from the routed one back to placement
@@ -284,3 +284,65 @@ check-design-targets-case:
 	  > $(CHECKS_WORK)/design_targets_case.log 2>&1
 	@grep -E "^(utilization|aspect|SLVT|hold|IR drop).* MISS" $(CHECKS_WORK)/design_targets_case.log
 	@echo "design-targets: failed on the bad input, as expected"
+
+# power and static drop of the top at TT
+# Stands in for signoff's power and ir checks of the top, whose activity run fails like its gate
+# simulation (pending row tss_top:power). The activity is the gate replay's dump of the
+# synthesized netlist over a window of the workload test's sustained traffic. Each bank takes the
+# logic power of its own sign-off run, and each RAM, in the banks and at the top, the
+# specification's figure.
+POWER_DESIGN ?= $(call checks_database,tss_top)
+POWER_SPEF ?= $(wildcard $(basename $(POWER_DESIGN)).spef)
+POWER_CONFIG ?= signoff/tss_top.toml
+POWER_BANK_REPORT ?= $(CHECKS_RUN_tss_bank)/report.json
+POWER_BANK_LIB ?= $(CHECKS_RESULTS)/tss_bank/base/tss_bank_TC.lib
+POWER_BANK_NETLIST ?= $(call checks_netlist,tss_bank)
+POWER_WORK = $(CHECKS_WORK)/power_drop
+POWER_OUT ?= $(POWER_WORK)
+# the TT supply, and the width of the M9 straps that each bump feeds
+POWER_VOLTS = 0.70
+POWER_BUMP_UM = 1.6
+# The workload test sustains its traffic from about cycle 400 to 4,800, so the window starts after
+# 1,000 cycles. Its 2,000 cycles dump 280 MB in about 3 minutes.
+POWER_VCD_FROM = 1000
+POWER_VCD_CYCLES = 2000
+POWER_VCD ?= $(POWER_WORK)/workload_$(POWER_VCD_FROM)_$(POWER_VCD_CYCLES).vcd
+# share of the register outputs that must take their activity from the dump, in percent
+POWER_ANNOTATED_FLOOR = 95
+
+$(POWER_WORK)/workload_%.vcd: $(REPLAY_WORK)/rtl/bench $(REPLAY_WORK)/replay.vvp
+	@mkdir -p $(@D)
+	@rm -f $(@D)/workload_*.vcd
+	@$(REPLAY_WORK)/rtl/bench +test=workload +period_ns=1.111 +replay_file=$(@D)/workload.txt > $(@D)/rtl_workload.log 2>&1; \
+	  grep -q "^BENCH PASS" $(@D)/rtl_workload.log || { echo "power-drop: the RTL bench fails workload"; exit 1; }
+	@timeout 1h vvp -n $(REPLAY_WORK)/replay.vvp +replay_file=$(@D)/workload.txt +vcd_file=$@.part \
+	  +vcd_from_cycle=$(POWER_VCD_FROM) +vcd_cycles=$(POWER_VCD_CYCLES) > $(@D)/replay_workload.log 2>&1; \
+	  grep -q "^replay: PASS" $(@D)/replay_workload.log || { grep "^replay: " $(@D)/replay_workload.log | tail -5; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep "^replay: activity" $(@D)/replay_workload.log
+
+check-power-drop: $(POWER_VCD)
+	@test -n "$(POWER_DESIGN)" || { echo "power-drop: no placed database of tss_top"; exit 1; }
+	@$(call checks_readable,$(POWER_DESIGN) $(POWER_SPEF) $(POWER_BANK_LIB) $(POWER_BANK_NETLIST) $(POWER_VCD),power-drop)
+	@mkdir -p $(POWER_OUT)
+	@python3 scripts/power_inputs.py $(POWER_CONFIG) $(POWER_BANK_REPORT) $(POWER_BANK_NETLIST) $(POWER_VOLTS) $(POWER_BUMP_UM) $(POWER_OUT)
+	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_VCD=$(POWER_VCD) \
+	  POWER_LIBS="$(call checks_libs,TT) $(POWER_BANK_LIB)" POWER_ANNOTATED_FLOOR=$(POWER_ANNOTATED_FLOOR) \
+	  $(CHECKS_OPENROAD) $(CURDIR)/scripts/power_drop.tcl > $(POWER_OUT)/power_drop.log 2>&1; \
+	status=$$?; \
+	if grep -q "^figure " $(POWER_OUT)/power_drop.log; then \
+	  grep "^power-drop: tss_top from" $(POWER_OUT)/power_drop.log; \
+	  sed -n '/^figure /,$$p' $(POWER_OUT)/power_drop.log; \
+	else \
+	  grep "^power-drop: " $(POWER_OUT)/power_drop.log || tail -20 $(POWER_OUT)/power_drop.log; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# the top's grid fed by one bump a rail, VDD at the lower left corner and VSS at the upper right
+check-power-drop-case:
+	@mkdir -p $(CHECKS_WORK)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power-drop POWER_CONFIG=$(CHECKS_CASES)/power_drop_corner.toml \
+	  POWER_OUT=$(CHECKS_WORK)/cases/power_drop > $(CHECKS_WORK)/power_drop_case.log 2>&1
+	@grep -E "^VDD worst drop .* MISS" $(CHECKS_WORK)/power_drop_case.log
+	@echo "power-drop: failed on the bad input, as expected"

@@ -69,6 +69,9 @@ module replay_top_tb;
   logic [47:0] grant_expected [4];
   logic [15:0] ring_data_expected;
   real limit_ns = 0.0;
+  string vcd_name = "";
+  integer vcd_from = 0, vcd_cycles = 0, cycles = 0;
+  bit window_done = 0;
 
   task automatic report(input string port, input logic [63:0] expected, input logic [63:0] actual);
     mismatches++;
@@ -81,6 +84,14 @@ module replay_top_tb;
       $finish;
     end
     void'($value$plusargs("replay_limit_ns=%f", limit_ns));
+    // The activity dump holds the top's nets and those of its cells, over +vcd_cycles rising edges
+    // of clk after the first +vcd_from_cycle; the run ends with it.
+    if ($value$plusargs("vcd_file=%s", vcd_name)) begin
+      if (!$value$plusargs("vcd_from_cycle=%d", vcd_from) || !$value$plusargs("vcd_cycles=%d", vcd_cycles) || vcd_cycles <= 0) begin
+        $display("replay: +vcd_file needs +vcd_from_cycle and a positive +vcd_cycles");
+        $finish;
+      end
+    end
     file = $fopen(name, "r");
     if (file == 0) begin
       $display("replay: cannot open %s", name);
@@ -96,6 +107,20 @@ module replay_top_tb;
         if (count != 2) begin $display("replay: unread clock line at %0d ps", stamp); $finish; end
         #((stamp / 1000.0) - $realtime);
         if (ring_value !== ring_clk) ring_edge = stamp;
+        if (clk_value === 1'b1 && clk === 1'b0) begin
+          cycles++;
+          if (vcd_name != "" && cycles == vcd_from + 1) begin
+            $dumpfile(vcd_name);
+            $dumpvars(2, dut);
+            $display("replay: activity from %0d ps, after %0d cycles, into %s", stamp, vcd_from, vcd_name);
+          end
+          if (vcd_name != "" && cycles == vcd_from + vcd_cycles + 1) begin
+            $dumpflush;
+            $display("replay: activity to %0d ps, %0d cycles", stamp, vcd_cycles);
+            window_done = 1;
+            break;
+          end
+        end
         clk = clk_value;
         ring_clk = ring_value;
       end else if (kind == "D") begin
@@ -147,6 +172,7 @@ module replay_top_tb;
     $display("replay: %0d lines, %0d output samples compared from %0d ps (the ring's outputs left out at %0d that share an instant with a ring_clk edge), %0d mismatches, to %0d ps",
       lines, compared, first_known, ring_skipped, mismatches, stamp);
     if (compared == 0) $display("replay: FAIL, nothing compared");
+    else if (vcd_name != "" && !window_done) $display("replay: FAIL, the recording ended before the activity window did");
     else if (mismatches != 0) $display("replay: FAIL");
     else $display("replay: PASS");
     $finish;

@@ -44,21 +44,24 @@ name = "shift"
 sdc = ["constraints/tss_top.shift.sdc"]
 
 # supply bumps on the M9 straps of the top's grid, each rail's 43.2 um apart across the straps and
-# 50 um along them, with the two rails' grids offset by about half a pitch; each 16 um pad feeds its
-# strap at three points
+# 50 um along them, with the two rails' grids offset by about half a pitch, over the whole
+# 245.4 x 189.0 um die; each 16 um pad feeds its strap at three points
 [power]
 sources.VDD = [
     ["M9", 27.6, 19.0], ["M9", 27.6, 25.0], ["M9", 27.6, 31.0], ["M9", 70.8, 19.0], ["M9", 70.8, 25.0], ["M9", 70.8, 31.0], ["M9", 114.0, 19.0], ["M9", 114.0, 25.0], ["M9", 114.0, 31.0],
     ["M9", 157.2, 19.0], ["M9", 157.2, 25.0], ["M9", 157.2, 31.0], ["M9", 200.4, 19.0], ["M9", 200.4, 25.0], ["M9", 200.4, 31.0], ["M9", 27.6, 69.0], ["M9", 27.6, 75.0], ["M9", 27.6, 81.0],
     ["M9", 70.8, 69.0], ["M9", 70.8, 75.0], ["M9", 70.8, 81.0], ["M9", 114.0, 69.0], ["M9", 114.0, 75.0], ["M9", 114.0, 81.0], ["M9", 157.2, 69.0], ["M9", 157.2, 75.0], ["M9", 157.2, 81.0],
     ["M9", 200.4, 69.0], ["M9", 200.4, 75.0], ["M9", 200.4, 81.0], ["M9", 27.6, 119.0], ["M9", 27.6, 125.0], ["M9", 27.6, 131.0], ["M9", 70.8, 119.0], ["M9", 70.8, 125.0], ["M9", 70.8, 131.0],
-    ["M9", 114.0, 119.0], ["M9", 114.0, 125.0], ["M9", 114.0, 131.0], ["M9", 157.2, 119.0], ["M9", 157.2, 125.0], ["M9", 157.2, 131.0], ["M9", 200.4, 119.0], ["M9", 200.4, 125.0], ["M9", 200.4, 131.0]
+    ["M9", 114.0, 119.0], ["M9", 114.0, 125.0], ["M9", 114.0, 131.0], ["M9", 157.2, 119.0], ["M9", 157.2, 125.0], ["M9", 157.2, 131.0], ["M9", 200.4, 119.0], ["M9", 200.4, 125.0], ["M9", 200.4, 131.0],
+    ["M9", 27.6, 169.0], ["M9", 27.6, 175.0], ["M9", 27.6, 181.0], ["M9", 70.8, 169.0], ["M9", 70.8, 175.0], ["M9", 70.8, 181.0], ["M9", 114.0, 169.0], ["M9", 114.0, 175.0], ["M9", 114.0, 181.0],
+    ["M9", 157.2, 169.0], ["M9", 157.2, 175.0], ["M9", 157.2, 181.0], ["M9", 200.4, 169.0], ["M9", 200.4, 175.0], ["M9", 200.4, 181.0]
 ]
 sources.VSS = [
     ["M9", 47.2, 44.0], ["M9", 47.2, 50.0], ["M9", 47.2, 56.0], ["M9", 90.4, 44.0], ["M9", 90.4, 50.0], ["M9", 90.4, 56.0], ["M9", 133.6, 44.0], ["M9", 133.6, 50.0], ["M9", 133.6, 56.0],
-    ["M9", 176.8, 44.0], ["M9", 176.8, 50.0], ["M9", 176.8, 56.0], ["M9", 47.2, 94.0], ["M9", 47.2, 100.0], ["M9", 47.2, 106.0], ["M9", 90.4, 94.0], ["M9", 90.4, 100.0], ["M9", 90.4, 106.0],
-    ["M9", 133.6, 94.0], ["M9", 133.6, 100.0], ["M9", 133.6, 106.0], ["M9", 176.8, 94.0], ["M9", 176.8, 100.0], ["M9", 176.8, 106.0], ["M9", 47.2, 144.0], ["M9", 47.2, 150.0], ["M9", 47.2, 156.0],
-    ["M9", 90.4, 144.0], ["M9", 90.4, 150.0], ["M9", 90.4, 156.0], ["M9", 133.6, 144.0], ["M9", 133.6, 150.0], ["M9", 133.6, 156.0], ["M9", 176.8, 144.0], ["M9", 176.8, 150.0], ["M9", 176.8, 156.0]
+    ["M9", 176.8, 44.0], ["M9", 176.8, 50.0], ["M9", 176.8, 56.0], ["M9", 220.0, 44.0], ["M9", 220.0, 50.0], ["M9", 220.0, 56.0], ["M9", 47.2, 94.0], ["M9", 47.2, 100.0], ["M9", 47.2, 106.0],
+    ["M9", 90.4, 94.0], ["M9", 90.4, 100.0], ["M9", 90.4, 106.0], ["M9", 133.6, 94.0], ["M9", 133.6, 100.0], ["M9", 133.6, 106.0], ["M9", 176.8, 94.0], ["M9", 176.8, 100.0], ["M9", 176.8, 106.0],
+    ["M9", 220.0, 94.0], ["M9", 220.0, 100.0], ["M9", 220.0, 106.0], ["M9", 47.2, 144.0], ["M9", 47.2, 150.0], ["M9", 47.2, 156.0], ["M9", 90.4, 144.0], ["M9", 90.4, 150.0], ["M9", 90.4, 156.0],
+    ["M9", 133.6, 144.0], ["M9", 133.6, 150.0], ["M9", 133.6, 156.0], ["M9", 176.8, 144.0], ["M9", 176.8, 150.0], ["M9", 176.8, 156.0], ["M9", 220.0, 144.0], ["M9", 220.0, 150.0], ["M9", 220.0, 156.0]
 ]
 
 # scan ports in func, which the specification's budgets leave out: as the request ports
