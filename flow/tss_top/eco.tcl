@@ -175,9 +175,62 @@ proc eco_restore {swapped} {
     }
 }
 
+# pins over their slew limit at either corner, from the timer's own report
+proc eco_slew_pins {} {
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The RVT drivers of nets over their slew limit go to LVT, whose output edges are faster, where
+# hold through their output keeps the floor. It returns each swapped instance with its former
+# master.
+proc eco_slew_swaps {floor} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [eco_slew_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $pin] != 1} continue
+        lappend drivers [get_full_name $pin]
+    }
+    set chosen {}
+    foreach name [lsort -unique $drivers] {
+        set pin [get_pins $name]
+        set inst [get_cells -of_objects $pin]
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {$db_inst eq "NULL"} continue
+        set master [$db_inst getMaster]
+        if {[regexp {^(DFF|DHL|DLL|ICG|SDF)} [$master getName]]} continue
+        if {![string match *_R [$master getName]]} continue
+        set flavour [eco_flavour $master L]
+        if {$flavour eq ""} continue
+        if {[get_property $pin slack_min] < $floor} continue
+        lappend chosen [list $inst $master $flavour]
+    }
+    set swapped {}
+    foreach cell $chosen {
+        lassign $cell inst master flavour
+        replace_cell $inst [lindex [get_lib_cells */[$flavour getName]] 0]
+        lappend swapped [list $inst $master]
+    }
+    return $swapped
+}
+
 set setup_margin $::env(TSS_ECO_SETUP_MARGIN)
 set hold_margin $::env(TSS_ECO_HOLD_MARGIN)
-if {$setup < $setup_margin || $hold < $hold_margin} {
+set slews [llength [eco_slew_pins]]
+lappend lines "routed: $slews pins over their slew limit"
+puts [lindex $lines end]
+if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
     set before [eco_cells]
     # A cell swap calls the global router back, which fails (a crash) unless its incremental mode
     # is on. The incremental route is never ended, since ending it takes the wires off every net
@@ -221,6 +274,31 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
         puts [lindex $lines end]
         if {$setup >= $setup_margin && $hold >= $hold_margin} break
         if {$moved eq {}} break
+    }
+
+    # slews, once timing is settled
+    # The swaps stand only if fewer pins miss their limit and neither slack falls below its margin
+    # or its worst so far.
+    if {$slews > 0} {
+        set swapped [eco_slew_swaps $::env(TSS_ECO_SETUP_HOLD_FLOOR)]
+        if {$swapped ne {}} {
+            read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+            set new_slews [llength [eco_slew_pins]]
+            lassign [eco_slack] new_setup new_setup_count new_setup_total new_hold new_hold_count new_hold_total
+            set stands [expr {$new_slews < $slews && ($new_setup >= $setup_margin || $new_setup >= $setup) && ($new_hold >= $hold_margin || $new_hold >= $hold)}]
+            if {$stands} {
+                lassign [list $new_slews $new_setup $new_setup_count $new_setup_total $new_hold $new_hold_count $new_hold_total] \
+                    slews setup setup_count setup_total hold hold_count hold_total
+                lappend lines [format "slews: %d drivers swapped to LVT, %d pins over their limit, setup %.1f ps, hold %.1f ps" \
+                    [llength $swapped] $slews $setup $hold]
+            } else {
+                lappend lines [format "slews: %d swaps undone (%d pins over their limit, setup %.1f ps, hold %.1f ps with them)" \
+                    [llength $swapped] $new_slews $new_setup $new_hold]
+                eco_restore $swapped
+                read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+            }
+            puts [lindex $lines end]
+        }
     }
 
     # no cell may be added, removed or moved, and a changed master must keep the outline
