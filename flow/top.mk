@@ -94,7 +94,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_CHECKS = check-flat-timing check-clock-table \
   check-design-targets-tss_bank check-design-targets-tss_top check-scan-shift-tss_bank check-scan-shift-tss_top \
-  check-reset-x-tss_bank check-reset-x-tss_top check-gate-replay
+  check-reset-x-tss_bank check-reset-x-tss_top check-gate-replay check-power-drop
 
 signoff: bank-abstract top-final
 	@failed=""; \

@@ -259,3 +259,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 35,085 router violations after the first iteration (42 min), 26,832 halfway through the second; not finished
      - 245.4 x 189.0 um, 94,010 instances after the tree
      - ``route_top.rst``
+   * - top, fourth pass rebuilt on a new machine, routed, ECO for timing and slews, final and GDS
+     - 13e0340
+     - ``tss_top``
+     - GDS and whole sign-off run (SIGNOFF OPEN, 24 passed; gatesim, size, power, ir and electrical open)
+     - +2.6 (sign-off; -21.0 routed before the ECO, the flow's timer)
+     - 0
+     - +3.3 at FF, func and shift
+     - 0 after 14 extra iterations
+     - 0 router violations after 8 iterations (35,085 after the first), 1 h 48 min; sign-off's DRC deck passes (95 of 475 windows), LVS trace passes
+     - 245.4 x 189.0 um, 60.8%, 94,931 instances
+     - ``route_top.rst``
