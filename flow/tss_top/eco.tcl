@@ -118,29 +118,35 @@ proc eco_flavour {master flavour} {
 # Cells on the data paths of endpoints whose slack of one kind is below its margin, and whose slack
 # of the other kind through their output keeps a floor, go to the other threshold flavour: RVT to
 # LVT for setup, LVT to RVT for hold. Clock gates, latches and macros are left alone, and so are
-# registers for setup. The
-# paths' pins are all read before any timing query, since a query for a pin's slack frees the
-# paths that were found, and every cell is chosen before any is swapped, since a swapped cell's
-# nets lose their parasitics until the extraction is read again (on a copy of the bank, hold read
-# 1.5 ps after swaps that had changed no worst path, and 5.4 ps again with the parasitics
-# estimated anew). The resizer's repair_timing is not used: with only threshold swaps allowed,
-# it still left 19 of the bank's nets without wires. It returns each swapped instance with its
-# former master.
+# registers for setup. A scan flop takes part as a path's launching register, for hold only: its
+# slower clock-to-output then serves each path that it starts. The paths' pins are all read before
+# any timing query, since a query for a pin's slack frees the paths that were found. The resizer's
+# repair_timing is not used: with only threshold swaps allowed, it still left 19 of the bank's nets
+# without wires. It returns each swapped instance with its former master.
 proc eco_swaps {kind margin floor} {
     if {$kind eq "setup"} {
-        lassign {max min _R L} side other from to
+        lassign {max min R L {^(DFF|DHL|DLL|ICG|SDF)}} side other from to skip
     } else {
-        lassign {min max _L R} side other from to
+        lassign {min max L R {^(DFF|DHL|DLL|ICG)}} side other from to skip
     }
-    set block [ord::get_db_block]
     set pins {}
     foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             lappend pins [get_full_name [get_property $point pin]]
         }
     }
+    return [eco_swap_drivers $pins $from $to $other $floor $skip]
+}
+
+# The cells of the given output pins whose master is of flavour from, and whose slack of kind other
+# through the pin keeps the floor, go to flavour to. Every cell is chosen before any is swapped,
+# since a swapped cell's nets lose their parasitics until the extraction is read again (on a copy
+# of the bank, hold read 1.5 ps after swaps that had changed no worst path, and 5.4 ps again with
+# the parasitics estimated anew). It returns each swapped instance with its former master.
+proc eco_swap_drivers {names from to other floor skip} {
+    set block [ord::get_db_block]
     set chosen {}
-    foreach name [lsort -unique $pins] {
+    foreach name [lsort -unique $names] {
         # ports are no cells' pins
         set pin [get_pins -quiet $name]
         if {$pin eq "" || [get_property $pin direction] ne "output"} continue
@@ -148,11 +154,8 @@ proc eco_swaps {kind margin floor} {
         set db_inst [$block findInst [get_full_name $inst]]
         if {$db_inst eq "NULL"} continue
         set master [$db_inst getMaster]
-        # A scan flop takes part as a path's launching register, for hold only: its slower
-        # clock-to-output then serves each path that it starts.
-        if {[regexp {^(DFF|DHL|DLL|ICG)} [$master getName]]} continue
-        if {$kind eq "setup" && [string match SDF* [$master getName]]} continue
-        if {![string match *$from [$master getName]]} continue
+        if {[regexp $skip [$master getName]]} continue
+        if {![string match *_$from [$master getName]]} continue
         set flavour [eco_flavour $master $to]
         if {$flavour eq ""} continue
         if {[get_property $pin slack_$other] < $floor} continue
@@ -191,7 +194,6 @@ proc eco_slew_pins {} {
 # hold through their output keeps the floor. It returns each swapped instance with its former
 # master.
 proc eco_slew_swaps {floor} {
-    set block [ord::get_db_block]
     set drivers {}
     foreach name [eco_slew_pins] {
         set pin [get_pins -quiet $name]
@@ -202,27 +204,7 @@ proc eco_slew_swaps {floor} {
         if {[llength $pin] != 1} continue
         lappend drivers [get_full_name $pin]
     }
-    set chosen {}
-    foreach name [lsort -unique $drivers] {
-        set pin [get_pins $name]
-        set inst [get_cells -of_objects $pin]
-        set db_inst [$block findInst [get_full_name $inst]]
-        if {$db_inst eq "NULL"} continue
-        set master [$db_inst getMaster]
-        if {[regexp {^(DFF|DHL|DLL|ICG|SDF)} [$master getName]]} continue
-        if {![string match *_R [$master getName]]} continue
-        set flavour [eco_flavour $master L]
-        if {$flavour eq ""} continue
-        if {[get_property $pin slack_min] < $floor} continue
-        lappend chosen [list $inst $master $flavour]
-    }
-    set swapped {}
-    foreach cell $chosen {
-        lassign $cell inst master flavour
-        replace_cell $inst [lindex [get_lib_cells */[$flavour getName]] 0]
-        lappend swapped [list $inst $master]
-    }
-    return $swapped
+    return [eco_swap_drivers $drivers R L min $floor {^(DFF|DHL|DLL|ICG|SDF)}]
 }
 
 set setup_margin $::env(TSS_ECO_SETUP_MARGIN)
