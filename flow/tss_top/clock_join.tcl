@@ -22,12 +22,14 @@ proc mean_arrival {pins} {
 }
 
 # a buffer of the tree's cell ahead of some pins of one net, renamed since insert_buffer numbers its names
+# The output net takes the suffix _net: a net and an instance of one name cannot both be declared in
+# a Verilog netlist.
 proc clock_buffer {pins location name} {
-    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location $location -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
     set inst [sta::sta_to_db_inst [get_cells $name*]]
     $inst rename $name
     set output [[$inst findITerm Y] getNet]
-    $output rename $name
+    $output rename ${name}_net
     $output setSigType CLOCK
     return $inst
 }
@@ -303,7 +305,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set early {}
 for {set index 0} {$index < [dict size $rams]} {incr index} {
-    set pin [lindex [get_pins -of_objects [get_nets clk_ram_$index] -filter "direction == input"] 0]
+    set pin [lindex [get_pins -of_objects [get_nets clk_ram_${index}_net] -filter "direction == input"] 0]
     set late [expr {[arrival $pin] - $flops_at}]
     if {$late > 20.0} {
         set remaining [move_above [$block findInst clk_ram_$index] A $late]
