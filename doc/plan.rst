@@ -443,7 +443,7 @@ Power
 
 Both levels run from one supply, VDD and VSS. A bank has M1 and M2 rails, M5 straps over its RAMs' M4 supply pins and M6 straps that are its supply pins. The top joins those pins with M7 straps and carries its own M8 and M9 straps, which are its supply pins. The static drop is at most 3% of the supply, 1% inside a bank and 2% in the top, with 2 mW for each 128x64 RAM and 1 mW for the 64x28 RAM.
 
-The top's drop is taken with the chip's bumps on its M9 straps. VDD and VSS bumps each stand on a grid of 43.2 um across the straps and 50 um along them, the two grids offset by about half a pitch. A bump is a 16 um pad that feeds its strap at three points, 6 um apart along it.
+The top's M8 and M9 carry no signal. Their straps come in VDD and VSS pairs every 5.4 um, each strap 1.9 um wide, just under the kit's 2 um limit. The top's drop is taken with the chip's bumps on its M9 straps. VDD and VSS bumps each stand on a grid of 43.2 um across the straps and 50 um along them, the two grids offset by about half a pitch. A bump is a 16 um pad over three M9 straps of its rail, 5.4 um apart, and feeds each of them at three points, 6 um apart along it.
 
 Sizing
 ------

@@ -301,7 +301,7 @@ POWER_WORK = $(CHECKS_WORK)/power_drop
 POWER_OUT ?= $(POWER_WORK)
 # the TT supply, and the width of the M9 straps that each bump feeds
 POWER_VOLTS = 0.70
-POWER_BUMP_UM = 1.6
+POWER_BUMP_UM = 1.9
 # The workload test sustains its traffic from about cycle 400 to 4,800, so the window starts after
 # 1,000 cycles. Its 2,000 cycles dump 280 MB in about 3 minutes.
 POWER_VCD_FROM = 1000

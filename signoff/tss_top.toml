@@ -45,23 +45,47 @@ sdc = ["constraints/tss_top.shift.sdc"]
 
 # supply bumps on the M9 straps of the top's grid, each rail's 43.2 um apart across the straps and
 # 50 um along them, with the two rails' grids offset by about half a pitch, over the whole
-# 245.4 x 189.0 um die; each 16 um pad feeds its strap at three points
+# 245.4 x 189.0 um die; each 16 um pad lies over three straps of its rail, 5.4 um apart, and feeds
+# each of them at three points, 6 um apart
 [power]
 sources.VDD = [
-    ["M9", 27.6, 19.0], ["M9", 27.6, 25.0], ["M9", 27.6, 31.0], ["M9", 70.8, 19.0], ["M9", 70.8, 25.0], ["M9", 70.8, 31.0], ["M9", 114.0, 19.0], ["M9", 114.0, 25.0], ["M9", 114.0, 31.0],
-    ["M9", 157.2, 19.0], ["M9", 157.2, 25.0], ["M9", 157.2, 31.0], ["M9", 200.4, 19.0], ["M9", 200.4, 25.0], ["M9", 200.4, 31.0], ["M9", 27.6, 69.0], ["M9", 27.6, 75.0], ["M9", 27.6, 81.0],
-    ["M9", 70.8, 69.0], ["M9", 70.8, 75.0], ["M9", 70.8, 81.0], ["M9", 114.0, 69.0], ["M9", 114.0, 75.0], ["M9", 114.0, 81.0], ["M9", 157.2, 69.0], ["M9", 157.2, 75.0], ["M9", 157.2, 81.0],
-    ["M9", 200.4, 69.0], ["M9", 200.4, 75.0], ["M9", 200.4, 81.0], ["M9", 27.6, 119.0], ["M9", 27.6, 125.0], ["M9", 27.6, 131.0], ["M9", 70.8, 119.0], ["M9", 70.8, 125.0], ["M9", 70.8, 131.0],
-    ["M9", 114.0, 119.0], ["M9", 114.0, 125.0], ["M9", 114.0, 131.0], ["M9", 157.2, 119.0], ["M9", 157.2, 125.0], ["M9", 157.2, 131.0], ["M9", 200.4, 119.0], ["M9", 200.4, 125.0], ["M9", 200.4, 131.0],
-    ["M9", 27.6, 169.0], ["M9", 27.6, 175.0], ["M9", 27.6, 181.0], ["M9", 70.8, 169.0], ["M9", 70.8, 175.0], ["M9", 70.8, 181.0], ["M9", 114.0, 169.0], ["M9", 114.0, 175.0], ["M9", 114.0, 181.0],
-    ["M9", 157.2, 169.0], ["M9", 157.2, 175.0], ["M9", 157.2, 181.0], ["M9", 200.4, 169.0], ["M9", 200.4, 175.0], ["M9", 200.4, 181.0]
+    ["M9", 22.05, 19.0], ["M9", 22.05, 25.0], ["M9", 22.05, 31.0], ["M9", 27.45, 19.0], ["M9", 27.45, 25.0], ["M9", 27.45, 31.0], ["M9", 32.85, 19.0], ["M9", 32.85, 25.0], ["M9", 32.85, 31.0],
+    ["M9", 65.25, 19.0], ["M9", 65.25, 25.0], ["M9", 65.25, 31.0], ["M9", 70.65, 19.0], ["M9", 70.65, 25.0], ["M9", 70.65, 31.0], ["M9", 76.05, 19.0], ["M9", 76.05, 25.0], ["M9", 76.05, 31.0],
+    ["M9", 108.45, 19.0], ["M9", 108.45, 25.0], ["M9", 108.45, 31.0], ["M9", 113.85, 19.0], ["M9", 113.85, 25.0], ["M9", 113.85, 31.0], ["M9", 119.25, 19.0], ["M9", 119.25, 25.0], ["M9", 119.25, 31.0],
+    ["M9", 151.65, 19.0], ["M9", 151.65, 25.0], ["M9", 151.65, 31.0], ["M9", 157.05, 19.0], ["M9", 157.05, 25.0], ["M9", 157.05, 31.0], ["M9", 162.45, 19.0], ["M9", 162.45, 25.0], ["M9", 162.45, 31.0],
+    ["M9", 194.85, 19.0], ["M9", 194.85, 25.0], ["M9", 194.85, 31.0], ["M9", 200.25, 19.0], ["M9", 200.25, 25.0], ["M9", 200.25, 31.0], ["M9", 205.65, 19.0], ["M9", 205.65, 25.0], ["M9", 205.65, 31.0],
+    ["M9", 22.05, 69.0], ["M9", 22.05, 75.0], ["M9", 22.05, 81.0], ["M9", 27.45, 69.0], ["M9", 27.45, 75.0], ["M9", 27.45, 81.0], ["M9", 32.85, 69.0], ["M9", 32.85, 75.0], ["M9", 32.85, 81.0],
+    ["M9", 65.25, 69.0], ["M9", 65.25, 75.0], ["M9", 65.25, 81.0], ["M9", 70.65, 69.0], ["M9", 70.65, 75.0], ["M9", 70.65, 81.0], ["M9", 76.05, 69.0], ["M9", 76.05, 75.0], ["M9", 76.05, 81.0],
+    ["M9", 108.45, 69.0], ["M9", 108.45, 75.0], ["M9", 108.45, 81.0], ["M9", 113.85, 69.0], ["M9", 113.85, 75.0], ["M9", 113.85, 81.0], ["M9", 119.25, 69.0], ["M9", 119.25, 75.0], ["M9", 119.25, 81.0],
+    ["M9", 151.65, 69.0], ["M9", 151.65, 75.0], ["M9", 151.65, 81.0], ["M9", 157.05, 69.0], ["M9", 157.05, 75.0], ["M9", 157.05, 81.0], ["M9", 162.45, 69.0], ["M9", 162.45, 75.0], ["M9", 162.45, 81.0],
+    ["M9", 194.85, 69.0], ["M9", 194.85, 75.0], ["M9", 194.85, 81.0], ["M9", 200.25, 69.0], ["M9", 200.25, 75.0], ["M9", 200.25, 81.0], ["M9", 205.65, 69.0], ["M9", 205.65, 75.0], ["M9", 205.65, 81.0],
+    ["M9", 22.05, 119.0], ["M9", 22.05, 125.0], ["M9", 22.05, 131.0], ["M9", 27.45, 119.0], ["M9", 27.45, 125.0], ["M9", 27.45, 131.0], ["M9", 32.85, 119.0], ["M9", 32.85, 125.0], ["M9", 32.85, 131.0],
+    ["M9", 65.25, 119.0], ["M9", 65.25, 125.0], ["M9", 65.25, 131.0], ["M9", 70.65, 119.0], ["M9", 70.65, 125.0], ["M9", 70.65, 131.0], ["M9", 76.05, 119.0], ["M9", 76.05, 125.0], ["M9", 76.05, 131.0],
+    ["M9", 108.45, 119.0], ["M9", 108.45, 125.0], ["M9", 108.45, 131.0], ["M9", 113.85, 119.0], ["M9", 113.85, 125.0], ["M9", 113.85, 131.0], ["M9", 119.25, 119.0], ["M9", 119.25, 125.0], ["M9", 119.25, 131.0],
+    ["M9", 151.65, 119.0], ["M9", 151.65, 125.0], ["M9", 151.65, 131.0], ["M9", 157.05, 119.0], ["M9", 157.05, 125.0], ["M9", 157.05, 131.0], ["M9", 162.45, 119.0], ["M9", 162.45, 125.0], ["M9", 162.45, 131.0],
+    ["M9", 194.85, 119.0], ["M9", 194.85, 125.0], ["M9", 194.85, 131.0], ["M9", 200.25, 119.0], ["M9", 200.25, 125.0], ["M9", 200.25, 131.0], ["M9", 205.65, 119.0], ["M9", 205.65, 125.0], ["M9", 205.65, 131.0],
+    ["M9", 22.05, 169.0], ["M9", 22.05, 175.0], ["M9", 22.05, 181.0], ["M9", 27.45, 169.0], ["M9", 27.45, 175.0], ["M9", 27.45, 181.0], ["M9", 32.85, 169.0], ["M9", 32.85, 175.0], ["M9", 32.85, 181.0],
+    ["M9", 65.25, 169.0], ["M9", 65.25, 175.0], ["M9", 65.25, 181.0], ["M9", 70.65, 169.0], ["M9", 70.65, 175.0], ["M9", 70.65, 181.0], ["M9", 76.05, 169.0], ["M9", 76.05, 175.0], ["M9", 76.05, 181.0],
+    ["M9", 108.45, 169.0], ["M9", 108.45, 175.0], ["M9", 108.45, 181.0], ["M9", 113.85, 169.0], ["M9", 113.85, 175.0], ["M9", 113.85, 181.0], ["M9", 119.25, 169.0], ["M9", 119.25, 175.0], ["M9", 119.25, 181.0],
+    ["M9", 151.65, 169.0], ["M9", 151.65, 175.0], ["M9", 151.65, 181.0], ["M9", 157.05, 169.0], ["M9", 157.05, 175.0], ["M9", 157.05, 181.0], ["M9", 162.45, 169.0], ["M9", 162.45, 175.0], ["M9", 162.45, 181.0],
+    ["M9", 194.85, 169.0], ["M9", 194.85, 175.0], ["M9", 194.85, 181.0], ["M9", 200.25, 169.0], ["M9", 200.25, 175.0], ["M9", 200.25, 181.0], ["M9", 205.65, 169.0], ["M9", 205.65, 175.0], ["M9", 205.65, 181.0]
 ]
 sources.VSS = [
-    ["M9", 47.2, 44.0], ["M9", 47.2, 50.0], ["M9", 47.2, 56.0], ["M9", 90.4, 44.0], ["M9", 90.4, 50.0], ["M9", 90.4, 56.0], ["M9", 133.6, 44.0], ["M9", 133.6, 50.0], ["M9", 133.6, 56.0],
-    ["M9", 176.8, 44.0], ["M9", 176.8, 50.0], ["M9", 176.8, 56.0], ["M9", 220.0, 44.0], ["M9", 220.0, 50.0], ["M9", 220.0, 56.0], ["M9", 47.2, 94.0], ["M9", 47.2, 100.0], ["M9", 47.2, 106.0],
-    ["M9", 90.4, 94.0], ["M9", 90.4, 100.0], ["M9", 90.4, 106.0], ["M9", 133.6, 94.0], ["M9", 133.6, 100.0], ["M9", 133.6, 106.0], ["M9", 176.8, 94.0], ["M9", 176.8, 100.0], ["M9", 176.8, 106.0],
-    ["M9", 220.0, 94.0], ["M9", 220.0, 100.0], ["M9", 220.0, 106.0], ["M9", 47.2, 144.0], ["M9", 47.2, 150.0], ["M9", 47.2, 156.0], ["M9", 90.4, 144.0], ["M9", 90.4, 150.0], ["M9", 90.4, 156.0],
-    ["M9", 133.6, 144.0], ["M9", 133.6, 150.0], ["M9", 133.6, 156.0], ["M9", 176.8, 144.0], ["M9", 176.8, 150.0], ["M9", 176.8, 156.0], ["M9", 220.0, 144.0], ["M9", 220.0, 150.0], ["M9", 220.0, 156.0]
+    ["M9", 41.25, 44.0], ["M9", 41.25, 50.0], ["M9", 41.25, 56.0], ["M9", 46.65, 44.0], ["M9", 46.65, 50.0], ["M9", 46.65, 56.0], ["M9", 52.05, 44.0], ["M9", 52.05, 50.0], ["M9", 52.05, 56.0],
+    ["M9", 84.45, 44.0], ["M9", 84.45, 50.0], ["M9", 84.45, 56.0], ["M9", 89.85, 44.0], ["M9", 89.85, 50.0], ["M9", 89.85, 56.0], ["M9", 95.25, 44.0], ["M9", 95.25, 50.0], ["M9", 95.25, 56.0],
+    ["M9", 127.65, 44.0], ["M9", 127.65, 50.0], ["M9", 127.65, 56.0], ["M9", 133.05, 44.0], ["M9", 133.05, 50.0], ["M9", 133.05, 56.0], ["M9", 138.45, 44.0], ["M9", 138.45, 50.0], ["M9", 138.45, 56.0],
+    ["M9", 170.85, 44.0], ["M9", 170.85, 50.0], ["M9", 170.85, 56.0], ["M9", 176.25, 44.0], ["M9", 176.25, 50.0], ["M9", 176.25, 56.0], ["M9", 181.65, 44.0], ["M9", 181.65, 50.0], ["M9", 181.65, 56.0],
+    ["M9", 214.05, 44.0], ["M9", 214.05, 50.0], ["M9", 214.05, 56.0], ["M9", 219.45, 44.0], ["M9", 219.45, 50.0], ["M9", 219.45, 56.0], ["M9", 224.85, 44.0], ["M9", 224.85, 50.0], ["M9", 224.85, 56.0],
+    ["M9", 41.25, 94.0], ["M9", 41.25, 100.0], ["M9", 41.25, 106.0], ["M9", 46.65, 94.0], ["M9", 46.65, 100.0], ["M9", 46.65, 106.0], ["M9", 52.05, 94.0], ["M9", 52.05, 100.0], ["M9", 52.05, 106.0],
+    ["M9", 84.45, 94.0], ["M9", 84.45, 100.0], ["M9", 84.45, 106.0], ["M9", 89.85, 94.0], ["M9", 89.85, 100.0], ["M9", 89.85, 106.0], ["M9", 95.25, 94.0], ["M9", 95.25, 100.0], ["M9", 95.25, 106.0],
+    ["M9", 127.65, 94.0], ["M9", 127.65, 100.0], ["M9", 127.65, 106.0], ["M9", 133.05, 94.0], ["M9", 133.05, 100.0], ["M9", 133.05, 106.0], ["M9", 138.45, 94.0], ["M9", 138.45, 100.0], ["M9", 138.45, 106.0],
+    ["M9", 170.85, 94.0], ["M9", 170.85, 100.0], ["M9", 170.85, 106.0], ["M9", 176.25, 94.0], ["M9", 176.25, 100.0], ["M9", 176.25, 106.0], ["M9", 181.65, 94.0], ["M9", 181.65, 100.0], ["M9", 181.65, 106.0],
+    ["M9", 214.05, 94.0], ["M9", 214.05, 100.0], ["M9", 214.05, 106.0], ["M9", 219.45, 94.0], ["M9", 219.45, 100.0], ["M9", 219.45, 106.0], ["M9", 224.85, 94.0], ["M9", 224.85, 100.0], ["M9", 224.85, 106.0],
+    ["M9", 41.25, 144.0], ["M9", 41.25, 150.0], ["M9", 41.25, 156.0], ["M9", 46.65, 144.0], ["M9", 46.65, 150.0], ["M9", 46.65, 156.0], ["M9", 52.05, 144.0], ["M9", 52.05, 150.0], ["M9", 52.05, 156.0],
+    ["M9", 84.45, 144.0], ["M9", 84.45, 150.0], ["M9", 84.45, 156.0], ["M9", 89.85, 144.0], ["M9", 89.85, 150.0], ["M9", 89.85, 156.0], ["M9", 95.25, 144.0], ["M9", 95.25, 150.0], ["M9", 95.25, 156.0],
+    ["M9", 127.65, 144.0], ["M9", 127.65, 150.0], ["M9", 127.65, 156.0], ["M9", 133.05, 144.0], ["M9", 133.05, 150.0], ["M9", 133.05, 156.0], ["M9", 138.45, 144.0], ["M9", 138.45, 150.0], ["M9", 138.45, 156.0],
+    ["M9", 170.85, 144.0], ["M9", 170.85, 150.0], ["M9", 170.85, 156.0], ["M9", 176.25, 144.0], ["M9", 176.25, 150.0], ["M9", 176.25, 156.0], ["M9", 181.65, 144.0], ["M9", 181.65, 150.0], ["M9", 181.65, 156.0],
+    ["M9", 214.05, 144.0], ["M9", 214.05, 150.0], ["M9", 214.05, 156.0], ["M9", 219.45, 144.0], ["M9", 219.45, 150.0], ["M9", 219.45, 156.0], ["M9", 224.85, 144.0], ["M9", 224.85, 150.0], ["M9", 224.85, 156.0]
 ]
 
 # scan ports in func, which the specification's budgets leave out: as the request ports

@@ -60,8 +60,12 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 
 lassign $::env(TSS_M7_STRAPS) offset pitch width spacing
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+
+# M8 and M9 carry no signal, so they are filled with strap pairs close to the kit's 2 um width
+# limit, and a 16 um bump then lands on three straps of its rail. With 1.6 um every 21.6 um the
+# routed top dropped 3.39% on VDD and 4.13% on VSS against 2%.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 0.5 -pitch 5.4 -offset 3.45
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 0.5 -pitch 5.4 -offset 3.45
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,11 +73,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# rams: M5 straps over their M4 supply pins
+# rams: M5 straps over their M4 supply pins, and M6 and M7 straps up to the core's M8
+# A ram's current otherwise reached M7 through the one or two core M6 straps over it: on the placed
+# top with the dense M8 and M9, the context RAM dropped 1.70% on VDD, of which 0.79 points were on
+# M6 and 0.23 on M7. With these straps it dropped 0.97%.
 define_pdn_grid -name ram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_64x28} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid ram -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid ram -layers {M7 M8}
 
 # banks: the top's M7 straps join their M6 supply pins
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells tss_bank
