@@ -32,6 +32,32 @@ if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tss_bank_$corner $::env(OBJECTS_DIR)/tss_bank_$corner.lib
+
+# slew limit on the data inputs
+# The view's setup and hold checks are scalars, taken with no driver on the inputs, so the delay
+# that a slow edge adds inside the bank is not in them: on the fourth pass's top, a 251 ps edge into
+# in_tag[15] made the bank's first hold buffer take 122.7 ps, and flat timing missed setup by 55.7 ps
+# where the view met it. Each input but the clock gets a max_transition of 80 ps, which the top's
+# repair meets and sign-off checks.
+set handle [open $::env(OBJECTS_DIR)/tss_bank_$corner.lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set limited {}
+set limits 0
+foreach line $lines next [lrange $lines 1 end] {
+    lappend limited $line
+    if {[string trim $line] eq "direction : input;" && [string trim $next] ne "clock : true;"} {
+        lappend limited "[regsub {\S.*$} $line {}]max_transition : 80;"
+        incr limits
+    }
+}
+if {!$limits} {
+    utl::error FLW 912 "no data input in the bank's view"
+}
+set handle [open $::env(OBJECTS_DIR)/tss_bank_$corner.lib w]
+puts -nonewline $handle [join $limited "\n"]
+close $handle
+puts "abstract: max_transition of 80 ps on $limits inputs"
 replace_if_changed $::env(OBJECTS_DIR)/tss_bank_$corner.lib $::env(RESULTS_DIR)/tss_bank_$corner.lib
 
 if {$corner ne "WC"} {
