@@ -59,8 +59,10 @@ export HOLD_SLACK_MARGIN = 10
 export TSS_HOLD_BUFFER_PERCENT = 6
 # hold margin added for paths from input ports, in ps, and the slew margin of the last design
 # repair, in percent (flow/tss_top/repair.tcl)
+# With a slew margin of 15%, 15 pins of the routed top came out over the 320 ps limit once
+# extracted, the worst at 341.9 ps, so the global route's estimate ran up to 23% short.
 export TSS_PORT_HOLD_MARGIN = 25
-export TSS_SLEW_MARGIN = 15
+export TSS_SLEW_MARGIN = 25
 
 # routing
 export MIN_ROUTING_LAYER = M2
