@@ -270,3 +270,14 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0 router violations after 8 iterations (35,085 after the first), 1 h 48 min; sign-off's DRC deck passes (95 of 475 windows), LVS trace passes
      - 245.4 x 189.0 um, 60.8%, 94,931 instances
      - ``route_top.rst``
+   * - top, fifth pass, frozen RTL, dense power grid, RAM straps to M8, bank input slews limited in the views, 25% slew margin
+     - 13e0340
+     - ``tss_top``
+     - GDS and whole sign-off run (SIGNOFF FAIL: slack, clocks fail; gatesim, size, power, ir and electrical open)
+     - -61.7 (sign-off; -103.5 routed before the ECO, the flow's timer; +8.7 after repair at global route, -57.5 in the global route's own report)
+     - -0.808
+     - +4.9 at FF, func and shift
+     - 0 after 19 extra iterations
+     - 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min; sign-off's DRC deck passes, LVS trace passes
+     - 245.4 x 189.0 um, 61.2%, 96,549 instances
+     - ``route_top.rst``

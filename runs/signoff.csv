@@ -15,15 +15,15 @@ tss_bank,timed_endpoints,1870
 tss_bank,wire_length_um,32784.2
 tss_top,bench_switch_latency_cycles,13
 tss_top,bench_switches_per_cycle,1.688
-tss_top,cell_area_um2,14332.3
+tss_top,cell_area_um2,14511.8
 tss_top,core_area_um2,46111.1
 tss_top,die_area_um2,46376.1
 tss_top,excepted_endpoints,230
 tss_top,exceptions,16
-tss_top,hold_slack_ns,0.003301
+tss_top,hold_slack_ns,0.004898
 tss_top,max_delays_ns,16.111
 tss_top,period_ns,1.111
-tss_top,setup_slack_ns,0.002583
+tss_top,setup_slack_ns,-0.061658
 tss_top,synth_cells,86883
 tss_top,timed_endpoints,60787
-tss_top,wire_length_um,1.0378e+06
+tss_top,wire_length_um,1.05051e+06
