@@ -56,7 +56,7 @@ Closed:
 - the bank's back end and its whole sign-off run (SIGNOFF PASS), rebuilt from the committed files on two new machines with the same figures, and its own checks (design targets, scan shift, reset);
 - the top's clock tree as designed: the trunk from `clk` up the lower channel to the spine centre, the bank ports on a branch of their own balanced to the banks' mean arrival, and the RAM clock pins joined after the tree, within 100 ps of skew in the fourth pass (the fifth pass's bank ports arrive 61 ps apart, see Open; `runs/route_top.rst`);
 - the top's back end from synthesis to GDS, rebuilt from the committed files (`make top-final`): global route with no overflow, detailed route with no router or antenna violation, an ECO by threshold swaps for timing and slews (no cell added or moved, no wire changed), final stage and GDS;
-- the top's power grid: dense M8 and M9 straps, and RAM straps on M6 and M7 up to M8, so that `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS on the fifth pass's final top, within the top's 2% share (the check also fails on one bump a rail, `make check-power-drop-case`);
+- the top's power grid: dense M8 and M9 straps, and RAM straps on M6 and M7 up to M8, so that `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS on the fifth pass's final top, within the top's 2% share, and 1.67% and 1.44% with each bump feeding only the strap under it (`tests/cases/power_drop_one_strap.toml`); the check fails on one bump a rail (`make check-power-drop-case`, 48.7% on VDD);
 - on the fifth pass's final top, sign-off's hold in both modes and setup in shift, and its DRC deck, LVS trace, routing, placement, grid, macros, parasitics, corners, structure, crossings, equivalence and constraint checks;
 - on the fourth pass's final top, sign-off's setup, hold and clock checks in both modes and its proof of the final netlist against the RTL, and the own clock table (81.4 ps of skew, 466.4 ps latest sink) and scan shift (all eight chains, 14,538 flops);
 - the function of the top's synthesized netlist against the RTL on four bench runs, by `make check-gate-replay` (Icarus), which stands in for sign-off's gate simulation;
