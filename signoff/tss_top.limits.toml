@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 160000
 
 [limits]
 ir_drop_pct = 2.0
@@ -76,3 +76,7 @@ min = 1.5
 [[goal]]
 figure = "bench_switch_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 46400
