@@ -1,7 +1,8 @@
 module tss_admit
   import tss_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT = 0,
+  parameter int ENTRY_GROUPS = 4
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -13,6 +14,10 @@ module tss_admit
   input  logic [31:0]               candidate_tag,
   input  logic [15:0]               candidate_signature,
   input  logic [CORES/PORTS-1:0]    candidate_select,
+  input  logic [ENTRY_GROUPS-1:0][CORES/PORTS-1:0] group_select,
+  input  logic [ENTRY_GROUPS-1:0][15:0] group_signature,
+  input  logic [ENTRY_GROUPS-1:0][1:0] group_op,
+  input  logic [ENTRY_GROUPS-1:0][1:0] group_type,
   output logic                      take,
 
   input  logic [CORES-1:0]          held_valid,
@@ -40,15 +45,18 @@ module tss_admit
   output logic [31:0]               entry_old_tag,
   output logic [1:0]                entry_old_bank,
   output logic [6:0]                entry_old_set,
-  output logic [15:0]               entry_old_signature,
   output logic                      entry_join,
   output logic                      entry_new_atomic,
   output logic [31:0]               entry_new_tag,
   output logic [1:0]                entry_new_bank,
   output logic [6:0]                entry_new_set,
-  output logic [15:0]               entry_new_signature,
   output logic [8:0]                entry_descriptor,
   output logic                      entry_after_leave,
+
+  output logic [ENTRY_GROUPS-1:0]      group_leave,
+  output logic [ENTRY_GROUPS-1:0]      group_join,
+  output logic [ENTRY_GROUPS-1:0][15:0] group_old_signature,
+  output logic [ENTRY_GROUPS-1:0][15:0] group_new_signature,
 
   output logic                      admit_valid,
   output logic [5:0]                admit_core,
@@ -90,6 +98,10 @@ module tss_admit
   logic                   entry_ok;
   logic [2:0]             action;
   logic                   act;
+  logic [15:0]            entry_old_signature;
+  logic [15:0]            entry_new_signature;
+  logic                   wake_release;
+  logic [1:0]             wake_new_type;
 
   // wake-ups of this port's cores take the slot ahead of new requests
   always_comb begin
@@ -280,6 +292,9 @@ module tss_admit
   end
 
   // what the request needs
+  assign wake_release = (core_op != OP_SWITCH) && (core_kind == PARK_LEAVE);
+  assign wake_new_type = wake_release ? TYPE_UNTAGGED : core_pending_type;
+
   always_comb begin
     if (fresh) begin
       op = candidate_op;
@@ -287,8 +302,8 @@ module tss_admit
       new_type = release_work ? TYPE_UNTAGGED : candidate_type;
     end else begin
       op = core_op;
-      release_work = (core_op != OP_SWITCH) && (core_kind == PARK_LEAVE);
-      new_type = release_work ? TYPE_UNTAGGED : core_pending_type;
+      release_work = wake_release;
+      new_type = wake_new_type;
     end
     if (release_work) begin
       new_tag = '0;
@@ -359,6 +374,39 @@ module tss_admit
   assign entry_new_tag = new_tag;
   assign entry_descriptor = core_descriptor;
   assign entry_after_leave = !entry_old_atomic || (entry_old_signature == entry_new_signature);
+
+  // hazard fields for each group of scoreboard entries, from the port's copies of the candidate
+  for (genvar group = 0; group < ENTRY_GROUPS; group++) begin : g_group
+    logic [LOCAL_CORES-1:0] group_core_select;
+    logic [1:0]             group_core_type;
+    logic [15:0]            group_fresh_old;
+    logic                   group_release;
+    logic [1:0]             group_new_type;
+
+    assign group_core_select = wake_found ? wake_pick : group_select[group];
+
+    always_comb begin
+      group_core_type = '0;
+      group_fresh_old = '0;
+      for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
+        if (group_core_select[local_core]) begin
+          group_core_type = group_core_type | current_type[FIRST_CORE + local_core];
+        end
+        if (group_select[group][local_core]) begin
+          group_fresh_old = group_fresh_old | current_signature[local_core];
+        end
+      end
+    end
+
+    assign group_release = fresh ? (group_op[group] != OP_SWITCH) : wake_release;
+    assign group_new_type = !fresh ? wake_new_type : group_release ? TYPE_UNTAGGED : group_type[group];
+
+    assign group_leave[group] = fresh ? (group_core_type == TYPE_ORDERED || group_core_type == TYPE_ATOMIC)
+                                      : (core_kind == PARK_LEAVE);
+    assign group_join[group] = (group_new_type == TYPE_ORDERED) || (group_new_type == TYPE_ATOMIC);
+    assign group_old_signature[group] = wake_found ? wake_old_signature : group_fresh_old;
+    assign group_new_signature[group] = group_release ? '0 : fresh ? group_signature[group] : wake_new_signature;
+  end
 
   // events for the core state
   always_comb begin

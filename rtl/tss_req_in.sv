@@ -1,7 +1,8 @@
 module tss_req_in
   import tss_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT = 0,
+  parameter int ENTRY_GROUPS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -25,6 +26,10 @@ module tss_req_in
   output logic [31:0]                  candidate_tag,
   output logic [15:0]                  candidate_signature,
   output logic [CORES/PORTS-1:0]       candidate_select,
+  output logic [ENTRY_GROUPS-1:0][CORES/PORTS-1:0] group_select,
+  output logic [ENTRY_GROUPS-1:0][15:0]   group_signature,
+  output logic [ENTRY_GROUPS-1:0][1:0]    group_op,
+  output logic [ENTRY_GROUPS-1:0][1:0]    group_type,
   input  logic                         take
 );
 
@@ -173,6 +178,38 @@ module tss_req_in
       if (queue_push) begin
         queue_valid[queue_tail] <= 1'b1;
       end
+    end
+  end
+
+  // copies of the valid bits for each group of scoreboard entries
+  // The fields that the hazard compares read are selected in each group by a copy of their own, so
+  // that no net from one queue register spans the scoreboard. The copies have equal inputs, and
+  // keep stops synthesis from merging them back into one.
+  (* keep *) logic [ENTRY_GROUPS-1:0][1:0] group_queue_valid;
+  logic [ENTRY_GROUPS-1:0]                 group_any;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < ENTRY_GROUPS; group++) begin
+      if (rst) begin
+        group_queue_valid[group] <= 2'b00;
+      end else begin
+        if (queue_pop) begin
+          group_queue_valid[group][queue_head] <= 1'b0;
+        end
+        if (queue_push) begin
+          group_queue_valid[group][queue_tail] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < ENTRY_GROUPS; group++) begin
+      group_any[group] = |group_queue_valid[group];
+      group_select[group] = group_any[group] ? front_onehot : port_onehot;
+      group_signature[group] = group_any[group] ? front_signature : port_signature;
+      group_op[group] = group_any[group] ? queue_op[queue_head] : port_op;
+      group_type[group] = group_any[group] ? queue_type[queue_head] : port_type;
     end
   end
 

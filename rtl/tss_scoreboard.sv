@@ -1,6 +1,8 @@
 module tss_scoreboard
   import tss_pkg::*;
-(
+#(
+  parameter int ENTRY_GROUPS = 4
+) (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
@@ -16,15 +18,17 @@ module tss_scoreboard
   input  logic [PORTS-1:0][31:0]      entry_old_tag,
   input  logic [PORTS-1:0][1:0]       entry_old_bank,
   input  logic [PORTS-1:0][6:0]       entry_old_set,
-  input  logic [PORTS-1:0][15:0]      entry_old_signature,
   input  logic [PORTS-1:0]            entry_join,
   input  logic [PORTS-1:0]            entry_new_atomic,
   input  logic [PORTS-1:0][31:0]      entry_new_tag,
   input  logic [PORTS-1:0][1:0]       entry_new_bank,
   input  logic [PORTS-1:0][6:0]       entry_new_set,
-  input  logic [PORTS-1:0][15:0]      entry_new_signature,
   input  logic [PORTS-1:0][8:0]       entry_descriptor,
   input  logic [PORTS-1:0]            entry_after_leave,
+  input  logic [PORTS-1:0][ENTRY_GROUPS-1:0] group_leave,
+  input  logic [PORTS-1:0][ENTRY_GROUPS-1:0] group_join,
+  input  logic [PORTS-1:0][ENTRY_GROUPS-1:0][15:0] group_old_signature,
+  input  logic [PORTS-1:0][ENTRY_GROUPS-1:0][15:0] group_new_signature,
   output logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room,
 
   output logic [BANKS-1:0]            bank_valid,
@@ -88,6 +92,7 @@ module tss_scoreboard
   localparam int DEPTH = SB_DEPTH;
   localparam int LANES = PORTS;
   localparam int LANE_SIZE = (DEPTH + LANES - 1) / LANES;
+  localparam int GROUP_SIZE = (DEPTH + ENTRY_GROUPS - 1) / ENTRY_GROUPS;
 
   // leave phase, with a PROMOTE when the leave returns a waiter
   localparam logic [2:0] L_FINISHED = 3'd0;
@@ -282,34 +287,37 @@ module tss_scoreboard
   end
 
   // hazard rows of the new requests, against older entries that stay and lower lanes
+  // Each column reads the admission fields of its own group of entries.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int e = 0; e < DEPTH; e++) begin
         int other;
+        int group;
         logic match_new_old;
         logic match_new_new;
         logic match_old_old;
         logic match_old_new;
         logic staying;
         other = e % LANES;
+        group = e / GROUP_SIZE;
         staying = !retire[e];
-        match_new_old = (entry_new_signature[lane] == old_signature[e]);
-        match_new_new = (entry_new_signature[lane] == new_signature[e]);
-        match_old_old = (entry_old_signature[lane] == old_signature[e]);
-        match_old_new = (entry_old_signature[lane] == new_signature[e]);
-        row_join[lane][e] = entry_join[lane] && match_new_new && join_active[e] && staying;
-        row_full[lane][e] = (entry_join[lane] && match_new_old && leave_open[e] && staying)
-                            || (entry_leave[lane] && match_old_old && leave_open[e] && staying)
-                            || (entry_leave[lane] && match_old_new && join_open[e] && staying);
+        match_new_old = (group_new_signature[lane][group] == old_signature[e]);
+        match_new_new = (group_new_signature[lane][group] == new_signature[e]);
+        match_old_old = (group_old_signature[lane][group] == old_signature[e]);
+        match_old_new = (group_old_signature[lane][group] == new_signature[e]);
+        row_join[lane][e] = group_join[lane][group] && match_new_new && join_active[e] && staying;
+        row_full[lane][e] = (group_join[lane][group] && match_new_old && leave_open[e] && staying)
+                            || (group_leave[lane][group] && match_old_old && leave_open[e] && staying)
+                            || (group_leave[lane][group] && match_old_new && join_open[e] && staying);
         if (other < lane && allocate[e]) begin
-          row_join[lane][e] = entry_join[lane] && entry_join[other]
-                              && (entry_new_signature[lane] == entry_new_signature[other]);
-          row_full[lane][e] = (entry_join[lane] && entry_leave[other]
-                               && entry_new_signature[lane] == entry_old_signature[other])
-                              || (entry_leave[lane] && entry_leave[other]
-                                  && entry_old_signature[lane] == entry_old_signature[other])
-                              || (entry_leave[lane] && entry_join[other]
-                                  && entry_old_signature[lane] == entry_new_signature[other]);
+          row_join[lane][e] = group_join[lane][group] && group_join[other][group]
+                              && (group_new_signature[lane][group] == group_new_signature[other][group]);
+          row_full[lane][e] = (group_join[lane][group] && group_leave[other][group]
+                               && group_new_signature[lane][group] == group_old_signature[other][group])
+                              || (group_leave[lane][group] && group_leave[other][group]
+                                  && group_old_signature[lane][group] == group_old_signature[other][group])
+                              || (group_leave[lane][group] && group_join[other][group]
+                                  && group_old_signature[lane][group] == group_new_signature[other][group]);
         end
       end
     end

@@ -42,6 +42,9 @@ module tss_top
   output logic [7:0]  scan_out
 );
 
+  // scoreboard entries fall into four groups, each with its own copy of the admission fields
+  localparam int ENTRY_GROUPS = 4;
+
   // resets
   logic                          core_rst;
   logic [BANKS-1:0]              bank_rst;
@@ -67,6 +70,10 @@ module tss_top
   logic [PORTS-1:0][31:0]        candidate_tag;
   logic [PORTS-1:0][15:0]        candidate_signature;
   logic [PORTS-1:0][CORES/PORTS-1:0] candidate_select;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][CORES/PORTS-1:0] group_select;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][15:0] group_signature;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][1:0] group_op;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][1:0] group_type;
   logic [PORTS-1:0]              take;
 
   // admission
@@ -81,15 +88,17 @@ module tss_top
   logic [PORTS-1:0][31:0]        entry_old_tag;
   logic [PORTS-1:0][1:0]         entry_old_bank;
   logic [PORTS-1:0][6:0]         entry_old_set;
-  logic [PORTS-1:0][15:0]        entry_old_signature;
   logic [PORTS-1:0]              entry_join;
   logic [PORTS-1:0]              entry_new_atomic;
   logic [PORTS-1:0][31:0]        entry_new_tag;
   logic [PORTS-1:0][1:0]         entry_new_bank;
   logic [PORTS-1:0][6:0]         entry_new_set;
-  logic [PORTS-1:0][15:0]        entry_new_signature;
   logic [PORTS-1:0][8:0]         entry_descriptor;
   logic [PORTS-1:0]              entry_after_leave;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0] group_leave;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0] group_join;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][15:0] group_old_signature;
+  logic [PORTS-1:0][ENTRY_GROUPS-1:0][15:0] group_new_signature;
   logic [PORTS-1:0][(SB_DEPTH + PORTS - 1) / PORTS - 1:0] lane_room;
   logic [PORTS-1:0]              admit_valid;
   logic [PORTS-1:0][5:0]         admit_core;
@@ -269,7 +278,7 @@ module tss_top
 
   // request ports and admission
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    tss_req_in #(.PORT(port)) u_req_in (
+    tss_req_in #(.PORT(port), .ENTRY_GROUPS(ENTRY_GROUPS)) u_req_in (
       .clk            (clk),
       .rst            (core_rst),
       .core_ready     (core_ready),
@@ -292,10 +301,14 @@ module tss_top
       .candidate_tag  (candidate_tag[port]),
       .candidate_signature(candidate_signature[port]),
       .candidate_select(candidate_select[port]),
+      .group_select   (group_select[port]),
+      .group_signature(group_signature[port]),
+      .group_op       (group_op[port]),
+      .group_type     (group_type[port]),
       .take           (take[port])
     );
 
-    tss_admit #(.PORT(port)) u_admit (
+    tss_admit #(.PORT(port), .ENTRY_GROUPS(ENTRY_GROUPS)) u_admit (
       .clk                (clk),
       .rst                (core_rst),
       .candidate_valid    (candidate_valid[port]),
@@ -305,6 +318,10 @@ module tss_top
       .candidate_tag      (candidate_tag[port]),
       .candidate_signature(candidate_signature[port]),
       .candidate_select   (candidate_select[port]),
+      .group_select       (group_select[port]),
+      .group_signature    (group_signature[port]),
+      .group_op           (group_op[port]),
+      .group_type         (group_type[port]),
       .take               (take[port]),
       .held_valid         (held_valid),
       .held_descriptor    (held_descriptor),
@@ -329,15 +346,17 @@ module tss_top
       .entry_old_tag      (entry_old_tag[port]),
       .entry_old_bank     (entry_old_bank[port]),
       .entry_old_set      (entry_old_set[port]),
-      .entry_old_signature(entry_old_signature[port]),
       .entry_join         (entry_join[port]),
       .entry_new_atomic   (entry_new_atomic[port]),
       .entry_new_tag      (entry_new_tag[port]),
       .entry_new_bank     (entry_new_bank[port]),
       .entry_new_set      (entry_new_set[port]),
-      .entry_new_signature(entry_new_signature[port]),
       .entry_descriptor   (entry_descriptor[port]),
       .entry_after_leave  (entry_after_leave[port]),
+      .group_leave        (group_leave[port]),
+      .group_join         (group_join[port]),
+      .group_old_signature(group_old_signature[port]),
+      .group_new_signature(group_new_signature[port]),
       .admit_valid        (admit_valid[port]),
       .admit_core         (admit_core[port]),
       .admit_action       (admit_action[port]),
@@ -407,7 +426,7 @@ module tss_top
     .grant_status   (grant_status)
   );
 
-  tss_scoreboard u_scoreboard (
+  tss_scoreboard #(.ENTRY_GROUPS(ENTRY_GROUPS)) u_scoreboard (
     .clk                (clk),
     .rst                (core_rst),
     .scan_en            (scan_en),
@@ -422,15 +441,17 @@ module tss_top
     .entry_old_tag      (entry_old_tag),
     .entry_old_bank     (entry_old_bank),
     .entry_old_set      (entry_old_set),
-    .entry_old_signature(entry_old_signature),
     .entry_join         (entry_join),
     .entry_new_atomic   (entry_new_atomic),
     .entry_new_tag      (entry_new_tag),
     .entry_new_bank     (entry_new_bank),
     .entry_new_set      (entry_new_set),
-    .entry_new_signature(entry_new_signature),
     .entry_descriptor   (entry_descriptor),
     .entry_after_leave  (entry_after_leave),
+    .group_leave        (group_leave),
+    .group_join         (group_join),
+    .group_old_signature(group_old_signature),
+    .group_new_signature(group_new_signature),
     .lane_room          (lane_room),
     .bank_valid         (bank_valid),
     .bank_op            (bank_op),
