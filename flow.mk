@@ -11,7 +11,7 @@ FLOW_CHECK = openroad -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 include flow/bank.mk flow/top.mk
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-paths bank-early
-.PHONY: top-synth top-floorplan top-place top-check top-paths top-early
+.PHONY: top-synth top-floorplan top-place top-check top-paths top-units top-bumps top-early
 .PHONY: ci-flow ci-top-synth check-floorplan-case flow-pictures
 
 # bank
@@ -63,6 +63,18 @@ top-check:
 
 top-paths:
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths TSS_REPORT_SOURCE=3_place
+
+# registers of each unit by region (flanks, spine, channels), and cell density by region, on a stage of
+# the top (TOP_UNITS_SOURCE, 3_place by default)
+TOP_UNITS_SOURCE ?= 3_place
+top-units:
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_units.tcl RUN_LOG_NAME_STEM=units_$(TOP_UNITS_SOURCE) TSS_REPORT_SOURCE=$(TOP_UNITS_SOURCE)
+
+# the supply bumps in the top's sign-off configuration, drawn on the floorplan's M9 straps
+top-bumps:
+	test -r $(FLOW_TOP_RESULTS)/2_floorplan.odb
+	BUMPS_DESIGN=$(FLOW_TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=$(FLOW_WORK)/bumps.toml openroad -no_splash -exit $(CURDIR)/scripts/power_bumps.tcl
+	python3 scripts/power_bumps.py signoff/tss_top.toml $(FLOW_WORK)/bumps.toml
 
 top-early:
 	signoff run signoff/tss_top.toml --early $(FLOW_TOP_RESULTS)/3_place.odb --out build/flow/signoff/tss_top.early

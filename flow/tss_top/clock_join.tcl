@@ -203,8 +203,11 @@ dict for {inst times} $gates {
 set flops_at [mean_arrival $flops]
 puts [format "clock: %d buffers after %d early clock gates, top flops at %.1f ps" $delayed $early_gates $flops_at]
 
-# banks: a branch of their own from the trunk's end, so that its wire leaves the top tree's edge
-# alone, and a buffer beside each clock port on the spine side of the bank
+# banks: an H of their own from the trunk's end, so that its wire leaves the top tree's edge alone
+# A buffer beside each clock port, on the spine side of the bank, one midway between the two ports of
+# each bank column, and the root midway between the columns. Each net then has one driver at the
+# middle of two equal straight runs. With one buffer at the spine centre driving all four ports, the
+# routed branches differed by 66 ps.
 # The ports join the trunk first, since insert_buffer needs parasitics estimated with them.
 set banks {}
 foreach pin $::tss_macro_clocks {
@@ -215,13 +218,32 @@ foreach port $bank_ports {
     connect_pin clk_trunk $port
 }
 estimate_parasitics -placement
-set bank_root [clock_buffer $bank_ports $::tss_spine clk_banks]
+set columns {}
 foreach pin $banks port $bank_ports {
     lassign $pin name terminal
     lassign [centre_of [[$block findInst $name] findITerm $terminal]] x y
     set y [expr {$y < [lindex $::tss_spine 1] ? $y + 2.5 : $y - 2.5}]
     clock_buffer $port [list $x $y] clk_${name}
+    dict lappend columns [expr {round($x)}] [list clk_${name} $x $y]
 }
+if {[dict size $columns] != 2} {
+    utl::error FLW 925 "bank clock ports in [dict size $columns] columns, two expected"
+}
+estimate_parasitics -placement
+set sides {}
+foreach side {west east} column [lsort -integer [dict keys $columns]] {
+    set leaves [dict get $columns $column]
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
+    clock_buffer [lmap leaf $leaves {get_pins [lindex $leaf 0]/A}] [list $x $y] clk_banks_$side
+    lappend sides [list clk_banks_$side $x $y]
+}
+estimate_parasitics -placement
+set x [expr {([lindex $sides 0 1] + [lindex $sides 1 1]) / 2}]
+set y [expr {([lindex $sides 0 2] + [lindex $sides 1 2]) / 2}]
+set bank_root [clock_buffer [lmap side $sides {get_pins [lindex $side 0]/A}] [list $x $y] clk_banks]
+puts [format "clock: bank H rooted at %.2f %.2f, columns at %.2f and %.2f" $x $y [lindex $sides 0 1] [lindex $sides 1 1]]
+estimate_parasitics -placement
 set banks_at [expr {[mean_arrival $bank_ports] + $bank_latency}]
 set flops_at [mean_arrival $flops]
 puts [format "clock: bank ports at %s ps, bank flops near %.1f ps, top flops at %.1f ps" \

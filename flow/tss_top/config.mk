@@ -20,7 +20,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export TSS_SPINE_UTILIZATION = 0.45
-export TSS_TOP_ASPECT = 1.3
+export TSS_TOP_ASPECT = 2.0
+# the specification's die area for the top, in um2
+export TSS_DIE_AREA_LIMIT = 46400
 export TSS_CHANNEL = 10.0
 export TSS_EDGE = 1.08
 export TSS_PIN_CHANNEL = 10.0
@@ -49,9 +51,14 @@ export PRE_CTS_TCL = $(TSS_FLOW)/tss_top/clock_trunk.tcl
 export POST_CTS_TCL = $(TSS_FLOW)/tss_top/clock_join.tcl
 export TSS_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Leaves at most 30 um across and of 16 sinks. With the tree builder's own choice of 50 um and 20, a
+# gated leaf of scoreboard entry 3 spanned 52 um and its far flop saw 134.9 ps of clock slew at TT
+# once routed, against the limit of 60.
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 16
 export TSS_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # a leaf whose sinks see more clock slew than this, in ps at SS on placement parasitics, is split
-export TSS_CLOCK_LEAF_SLEW = 50
+export TSS_CLOCK_LEAF_SLEW = 40
 # With each gate's flops together in the chains, hold repair at the tree counted 11,032 endpoints
 # under a 20 ps margin, -6,316 ps in all or 0.57 ps each on average, and spent about a buffer an
 # endpoint on them (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved).

@@ -73,28 +73,23 @@ foreach bank $banks {
 }
 puts "macros: [llength $strips] M6 blockages over each bank"
 
-# descriptor rams: two facing pairs, one each side of the scoreboard and crossbar, which take the
-# spine between the bank rows
-# They stand on the spine's floor, and each pair's pins face each other across its pin channel.
+# descriptor rams: a facing pair against the outer edge of each flank, level with the spine
+# The descriptor store that reads them takes the flanks, and the inner part of each flank stays free
+# for the wires between the spine and the flank's logic. Each pair's pins face each other across its
+# pin channel.
 set rams [by_master fakeregfile_128x64]
-if {[llength $rams] % 2} {
-    utl::error FLW 909 "the descriptor rams must come in pairs, found [llength $rams]"
+if {[llength $rams] != 4} {
+    utl::error FLW 909 "four descriptor rams expected, found [llength $rams]"
 }
 lassign [size_of [lindex $rams 0 1]] ram_width ram_height
 set channel $::env(TSS_PIN_CHANNEL)
 set pair_width [expr {2 * $ram_width + $channel}]
 set centre [expr {$width / 2}]
-set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL)}]
-set y [expr {$spine_bottom + $halo + 0.5}]
+set y [expr {0.54 * round((($spine_bottom + $spine_top) / 2 - $ram_height / 2) / 0.54)}]
 set pin_channels {}
-set pairs [expr {[llength $rams] / 2}]
-for {set pair 0} {$pair < $pairs} {incr pair} {
-    set side [expr {$pair % 2 ? 1 : -1}]
-    set step [expr {$pair / 2}]
-    set pair_centre [expr {$centre + $side * ($rows_width / 2 + $halo + $pair_width / 2 + $step * ($pair_width + 2 * $halo))}]
-    set pair_centre [expr {min(max($pair_centre, $edge + $halo + $pair_width / 2), $width - $edge - $halo - $pair_width / 2)}]
-    set ram_west [expr {0.048 * round(($pair_centre - $pair_width / 2) / 0.048)}]
-    set ram_east [expr {0.048 * round(($pair_centre + $channel / 2) / 0.048)}]
+foreach pair {0 1} west [list [expr {$edge + $halo}] [expr {$width - $edge - $halo - $pair_width}]] {
+    set ram_west [expr {0.048 * round($west / 0.048)}]
+    set ram_east [expr {0.048 * round(($west + $ram_width + $channel) / 0.048)}]
     lassign [lindex $rams [expr {2 * $pair}]] west_name
     lassign [lindex $rams [expr {2 * $pair + 1}]] east_name
     place_macro -macro_name $west_name -location [list $ram_west $y] -orientation MY

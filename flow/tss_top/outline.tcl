@@ -39,13 +39,17 @@ set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL) + 2 * $edge}]
 set banks_area [expr {4 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
 set logic_area [expr {$cell_area * (1.0 + $::env(TSS_PLACE_GROWTH)) / $::env(TSS_SPINE_UTILIZATION) + $ram_area}]
 set aspect $::env(TSS_TOP_ASPECT)
-set width [expr {max($rows_width, sqrt(($banks_area + $logic_area) * $aspect))}]
-set width [expr {0.432 * ceil($width / 0.432)}]
-set height [expr {max(($banks_area + $logic_area) / $width, 2 * ($edge + $bank_height) + $ram_height + 2 * $halo + 2.0)}]
-set height [expr {$row_pair * ceil($height / $row_pair)}]
+
+# the die stays within the specification's area, so the spine's utilization gives way above it
+set area [expr {min($banks_area + $logic_area, $::env(TSS_DIE_AREA_LIMIT))}]
+set width [expr {max($rows_width, sqrt($area * $aspect))}]
+set width [expr {0.432 * floor($width / 0.432)}]
+set height [expr {max($area / $width, 2 * ($edge + $bank_height) + $ram_height + 2 * $halo + 2.0)}]
+set height [expr {$row_pair * floor($height / $row_pair)}]
 set spine [expr {$height - 2 * ($edge + $bank_height)}]
-puts [format "outline: cells %.1f um2, rams %.1f um2, bank %.3f x %.3f um, spine %.2f um, die %.3f x %.3f um (%.2f to 1)" \
-    $cell_area $ram_area $bank_width $bank_height $spine $width $height [expr {$width / $height}]]
+puts [format "outline: cells %.1f um2, rams %.1f um2, bank %.3f x %.3f um, spine %.2f um, die %.3f x %.3f um (%.2f to 1, %.0f um2), spine utilization %.3f" \
+    $cell_area $ram_area $bank_width $bank_height $spine $width $height [expr {$width / $height}] [expr {$width * $height}] \
+    [expr {$cell_area * (1.0 + $::env(TSS_PLACE_GROWTH)) / ($width * $height - $banks_area - $ram_area)}]]
 
 # the core keeps a row pair from the south and north edges, so that the outer rails get their vias
 set ::env(DIE_AREA) "0 0 $width $height"

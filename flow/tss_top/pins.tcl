@@ -41,24 +41,36 @@ proc line_up {names layer offset pitch edge from to} {
     }
 }
 
-# north edge: request and grant port 0 and 1, work add, request and grant port 2 and 3
-# The pins are on M7, which crosses the upper banks.
-set north {}
-foreach group {{req0_* grant0_*} {req1_* grant1_*} {add_*} {req2_* grant2_*} {req3_* grant3_*}} {
-    lappend north {*}[ports $group]
-}
+# bank columns, as the macro placement puts them
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster tss_bank] getWidth]]
+set west_x [expr {0.048 * round(($width - 2 * $bank_width - $::env(TSS_CHANNEL)) / 2 / 0.048)}]
+set east_x [expr {$west_x + $bank_width + $::env(TSS_CHANNEL)}]
 set margin [expr {$::env(TSS_EDGE) + 1.0}]
-line_up $north M7 0.016 0.064 north $margin [expr {$width - $margin}]
+
+# north edge in mesh order: port 0 over the west flank, port 1 over the upper west bank, work add over
+# the upper channel, port 2 over the upper east bank and port 3 over the east flank
+# The pins are on M7, which crosses the upper banks. Each group keeps 1 um from the banks' edges.
+set spans [list \
+    {req0_* grant0_*} [list $margin [expr {$west_x - 1.0}]] \
+    {req1_* grant1_*} [list [expr {$west_x + 1.0}] [expr {$west_x + $bank_width - 1.0}]] \
+    {add_*} [list [expr {$west_x + $bank_width + 0.5}] [expr {$east_x - 0.5}]] \
+    {req2_* grant2_*} [list [expr {$east_x + 1.0}] [expr {$east_x + $bank_width - 1.0}]] \
+    {req3_* grant3_*} [list [expr {$east_x + $bank_width + 1.0}] [expr {$width - $margin}]]]
+set north 0
+foreach {group span} $spans {
+    set names [ports $group]
+    line_up $names M7 0.016 0.064 north {*}$span
+    incr north [llength $names]
+}
 
 # south edge at the lower channel: clock, reset and scan
-set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster tss_bank] getWidth]]
-set channel_west [expr {0.048 * round(($width - 2 * $bank_width - $::env(TSS_CHANNEL)) / 2 / 0.048) + $bank_width}]
-set channel_east [expr {$channel_west + $::env(TSS_CHANNEL)}]
+set channel_west [expr {$west_x + $bank_width}]
+set channel_east $east_x
 set south [concat [ports {scan_in*}] rst_n clk scan_en [ports {scan_out*}]]
 line_up $south M5 0.012 0.048 south [expr {$channel_west + 1.0}] [expr {$channel_east - 1.0}]
 
-# southeast corner: the ring, on M7 over the lower east bank
+# southeast corner: the ring, on M7 over the east flank
 set ring [concat ring_clk ring_rst_n [ports {ring_in_* ring_out_*}]]
 set span [expr {0.256 * [llength $ring]}]
 line_up $ring M7 0.016 0.064 south [expr {$width - $margin - $span}] [expr {$width - $margin}]
-puts "pins: [llength $north] north, [llength $south] at the lower channel, [llength $ring] at the southeast corner"
+puts "pins: $north north, [llength $south] at the lower channel, [llength $ring] at the southeast corner"
