@@ -2250,6 +2250,61 @@ class tss_bench;
     settle();
   endtask
 
+  // Core 12 releases atomic flow R from a full set of bank 1, and core 36 joins a
+  // new flow of that set in the same cycle. Meanwhile cores 24 to 26 leave
+  // three flows of signature 0, each waiting for the one before it, so that
+  // port 2's third entry stays open across the release. The release waits for
+  // none of them and is older than the join, so its LEAVE frees the way before
+  // the JOIN issues, and no JOIN may be answered FULL.
+  task ways_release_before_join();
+    logic [31:0] tags[$];
+    logic [31:0] chain[$];
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    int chain_cores[$];
+    chain_cores = '{24, 25, 26};
+    core_reset();
+    give_untagged('{12, 13, 14, 15, 24, 25, 26, 36});
+
+    // equal halves hash to bank 0 and set 0, and below 0x0200 the signature is 0
+    for (int k = 1; k <= 3; k++) begin
+      chain.push_back({16'(k), 16'(k)});
+      if (tag_signature(chain[k - 1]) != 16'd0) begin
+        fail($sformatf("tag %08h has signature %04h, not 0", chain[k - 1], tag_signature(chain[k - 1])));
+      end
+    end
+    tags_in_set(1, random_below(128), 5, tags);
+    for (int i = 1; i < 4; i++) begin
+      switch_to(12 + i, TYPE_ATOMIC, tags[i]);
+    end
+
+    for (int delay = 0; delay <= 12; delay++) begin
+      if (!model.holds[12]) begin
+        give_untagged('{12});
+      end
+      switch_to(12, TYPE_ATOMIC, tags[0]);
+      foreach (chain_cores[i]) begin
+        switch_to(chain_cores[i], TYPE_ATOMIC, chain[i]);
+      end
+      read_counter(CNT_FULL_SETS, count_before);
+      foreach (chain_cores[i]) begin
+        send(chain_cores[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+      tick(delay);
+      send(12, OP_RELEASE);
+      send(36, OP_SWITCH, TYPE_ATOMIC, tags[4]);
+      wait_idle();
+      expect_same_edge('{12, 36}, "release and join in one full set");
+      read_counter(CNT_FULL_SETS, count_after);
+      if (count_after != count_before) begin
+        fail($sformatf("release %0d cycles behind three leaves of signature 0: FULL_SETS counted %0d for a join behind an older release of its set",
+                       delay, counter_delta(count_before, count_after)));
+      end
+      switch_to(36, TYPE_UNTAGGED, random32());
+    end
+    settle();
+  endtask
+
   // While the scoreboard is full, core 36 and one cycle later core 0 join
   // ordered C. Either may be admitted first, so either may hold the flow,
   // and the member must wait for the holder to leave.
@@ -2332,6 +2387,9 @@ class tss_bench;
     end
     if (wanted("ways_retry_in_promotion")) begin
       ways_retry_in_promotion();
+    end
+    if (wanted("ways_release_before_join")) begin
+      ways_release_before_join();
     end
   endtask
 
