@@ -10,6 +10,7 @@ all: bench
 include flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # function checks of both levels
 bench:

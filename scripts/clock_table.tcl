@@ -76,13 +76,16 @@ source [file dirname [info script]]/flat_constraints.tcl
 sta::worst_slack_cmd max
 
 # late arrival of the rising edge at each sink, and at the first cell inside each bank's clock port
+# CLOCK_TABLE_SIDE min takes the early arrival instead.
+set side [expr {[info exists ::env(CLOCK_TABLE_SIDE)] ? $::env(CLOCK_TABLE_SIDE) : "max"}]
 proc arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $::side]
     if {$path eq "NULL"} { return "" }
     return [expr {[$path arrival] * 1e12}]
 }
 
 set groups {}
+set rows {}
 set missing 0
 foreach sink $sinks {
     lassign $sink pin level clock
@@ -92,6 +95,7 @@ foreach sink $sinks {
     set time [arrival $pin]
     if {$time eq ""} { incr missing; continue }
     dict lappend groups $group $time
+    lappend rows [list [expr {$ram ? "ram" : "flop"}] $clock $level [get_full_name $pin] $time]
 }
 foreach bank $banks {
     set times {}
@@ -109,6 +113,7 @@ foreach bank $banks {
     }
     if {![llength $times]} { incr missing; continue }
     dict set groups "[get_full_name $bank] clock port" [tcl::mathfunc::min {*}$times]
+    lappend rows [list port clk [get_full_name $bank] [get_full_name $bank]/clk [tcl::mathfunc::min {*}$times]]
 }
 if {$missing} {
     puts "clock-table: $missing clock pins have no arrival"
@@ -138,4 +143,17 @@ set insertion_ok [expr {$insertion <= $limit_insertion}]
 set skew_ok [expr {$skew <= $limit_skew}]
 puts [format "%-28s %7d %10s %10.1f %10s  limit %.0f ps, %s" "max insertion" [llength $all] "" $insertion "" $limit_insertion [expr {$insertion_ok ? "ok" : "MISS"}]]
 puts [format "%-28s %7d %10s %10s %10.1f  limit %.0f ps, %s" "clk skew, both levels" [llength $core] "" "" $skew $limit_skew [expr {$skew_ok ? "ok" : "MISS"}]]
+
+# every sink's arrival for the hand-off's clock table, which reports a miss instead of failing on it
+if {[info exists ::env(CLOCK_TABLE_ROWS)]} {
+    lappend rows [list insertion all both "" $insertion $limit_insertion [expr {$insertion_ok ? "ok" : "MISS"}]]
+    lappend rows [list skew clk both "" $skew $limit_skew [expr {$skew_ok ? "ok" : "MISS"}]]
+    set handle [open $::env(CLOCK_TABLE_ROWS).part w]
+    foreach row $rows {
+        puts $handle [join [lmap field $row {expr {[string is double -strict $field] ? [format %.1f $field] : $field}}] "\t"]
+    }
+    close $handle
+    file rename -force $::env(CLOCK_TABLE_ROWS).part $::env(CLOCK_TABLE_ROWS)
+    exit 0
+}
 exit [expr {$insertion_ok && $skew_ok ? 0 : 1}]
