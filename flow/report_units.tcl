@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set west [expr {min($west, [microns [$box xMin]])}]
     set east [expr {max($east, [microns [$box xMax]])}]
-    set banks_area [expr {$banks_area + [microns [$box dx]] * [microns [$box dy]]}]
+    set banks_area [expr {$banks_area + [microns [$box getDX]] * [microns [$box getDY]]}]
     if {[$inst getOrient] eq "MX"} {
         set spine_bottom [expr {max($spine_bottom, [microns [$box yMax]])}]
     } else {

@@ -73,10 +73,10 @@ foreach bank $banks {
 }
 puts "macros: [llength $strips] M6 blockages over each bank"
 
-# descriptor rams: a facing pair against the outer edge of each flank, level with the spine
-# The descriptor store that reads them takes the flanks, and the inner part of each flank stays free
-# for the wires between the spine and the flank's logic. Each pair's pins face each other across its
-# pin channel.
+# descriptor rams: a facing pair in each flank beside the bank rows, level with the spine
+# The descriptor store selects across all four RAMs in one cycle. With the pairs against the die's
+# outer edges, 273 um apart, its candidate row missed by 289 ps as placed, its wires spanning the die.
+# Each pair's pins face each other across its pin channel.
 set rams [by_master fakeregfile_128x64]
 if {[llength $rams] != 4} {
     utl::error FLW 909 "four descriptor rams expected, found [llength $rams]"
@@ -85,9 +85,10 @@ lassign [size_of [lindex $rams 0 1]] ram_width ram_height
 set channel $::env(TSS_PIN_CHANNEL)
 set pair_width [expr {2 * $ram_width + $channel}]
 set centre [expr {$width / 2}]
+set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL)}]
 set y [expr {0.54 * round((($spine_bottom + $spine_top) / 2 - $ram_height / 2) / 0.54)}]
 set pin_channels {}
-foreach pair {0 1} west [list [expr {$edge + $halo}] [expr {$width - $edge - $halo - $pair_width}]] {
+foreach pair {0 1} west [list [expr {$centre - $rows_width / 2 - $halo - $pair_width}] [expr {$centre + $rows_width / 2 + $halo}]] {
     set ram_west [expr {0.048 * round($west / 0.048)}]
     set ram_east [expr {0.048 * round(($west + $ram_width + $channel) / 0.048)}]
     lassign [lindex $rams [expr {2 * $pair}]] west_name

@@ -49,13 +49,16 @@ set margin [expr {$::env(TSS_EDGE) + 1.0}]
 
 # north edge in mesh order: port 0 over the west flank, port 1 over the upper west bank, work add over
 # the upper channel, port 2 over the upper east bank and port 3 over the east flank
-# The pins are on M7, which crosses the upper banks. Each group keeps 1 um from the banks' edges.
+# The pins are on M7, which crosses the upper banks. Each group keeps 1 um from the banks' edges, and
+# ports 0 and 3 take the half of their flank next to the banks, since their registers sit at the
+# scoreboard and their grants come from it.
+set flank [expr {$west_x / 2}]
 set spans [list \
-    {req0_* grant0_*} [list $margin [expr {$west_x - 1.0}]] \
+    {req0_* grant0_*} [list [expr {$west_x - $flank}] [expr {$west_x - 1.0}]] \
     {req1_* grant1_*} [list [expr {$west_x + 1.0}] [expr {$west_x + $bank_width - 1.0}]] \
     {add_*} [list [expr {$west_x + $bank_width + 0.5}] [expr {$east_x - 0.5}]] \
     {req2_* grant2_*} [list [expr {$east_x + 1.0}] [expr {$east_x + $bank_width - 1.0}]] \
-    {req3_* grant3_*} [list [expr {$east_x + $bank_width + 1.0}] [expr {$width - $margin}]]]
+    {req3_* grant3_*} [list [expr {$east_x + $bank_width + 1.0}] [expr {$east_x + $bank_width + $flank}]]]
 set north 0
 foreach {group span} $spans {
     set names [ports $group]
