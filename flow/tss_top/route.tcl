@@ -1,3 +1,7 @@
+# wire resistance and capacitance by layer, fitted to the last routed top's extraction
+# With the platform's figures the fifth pass's estimate read -57.5 ps where the extraction read -103.5.
+source $::env(TSS_FLOW)/tss_top/estimate_rc.tcl
+
 # global route capacity by layer
 # The platform takes a quarter of every layer's tracks. Above the banks the top's horizontal routes
 # have only the third of M6 that each bank leaves free, and in the spine M4 and M6 carry the long
