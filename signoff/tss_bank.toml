@@ -52,3 +52,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan flop after floorplan and stitches the chain after global placement"
+
+# hand-off views that make views writes, against the committed copies
+[[rebuilt]]
+committed = "views/tss_bank/*.lef"
+built = "build/views/tss_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/tss_bank/*.lib"
+built = "build/views/tss_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/tss_bank/*.sdc"
+built = "build/views/tss_bank/*.sdc"
