@@ -87,8 +87,8 @@ top-final: $(FLOW_TOP_RESULTS)/6_final.gds
 top-route-picture:
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=route_picture TSS_PICTURE_SOURCE=6_final TSS_PICTURE=$(CURDIR)/runs/pictures/tss_top_route.png
 
-# sign-off of both levels from a clean checkout: the bank to GDS and views, the top to GDS, signoff on
-# each level, then the project's own checks
+# sign-off of both levels from a clean checkout: the bank to GDS and views, the top to GDS, the hand-off
+# views and clock table, signoff on each level, then the project's own checks
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUNS = build/signoff
@@ -98,6 +98,7 @@ SIGNOFF_CHECKS = check-flat-timing check-clock-table \
 
 signoff: bank-abstract top-final
 	@failed=""; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views clock-table || failed="$$failed views"; \
 	$(SIGNOFF) run signoff/tss_bank.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/tss_bank || failed="$$failed tss_bank"; \
 	$(SIGNOFF) run signoff/tss_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/tss_top -D work=$(FLOW_WORK) \
 	  -D bank_run=$(SIGNOFF_RUNS)/tss_bank || failed="$$failed tss_top"; \

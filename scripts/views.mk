@@ -6,11 +6,14 @@ VIEWS_STA = sta -no_splash -threads 1 -exit
 VIEWS_OPENROAD = openroad -no_splash -threads 1 -exit
 VIEWS_CORNERS = SS TT FF
 
-.PHONY: views clock-table budgets integration views-sdc-case views-gds-case clock-table-case budgets-case
+.PHONY: views views-update clock-table budgets integration views-sdc-case views-gds-case clock-table-case budgets-case
 
-# final views of a level: the flow's database, netlist and GDS, and sign-off's parasitics of each corner
+# final views of a level: the flow's database, netlist, GDS and extraction
+# The kit has one set of extraction rules, so every corner takes the flow's extraction, which equals
+# sign-off's but for its header. The views can then be built ahead of the sign-off run that compares
+# them with the committed copies.
 views_results = $(CHECKS_RESULTS)/$(1)/base
-views_spef = $(CHECKS_RUN_$(1))/parasitics/$(2).spef
+views_spef = $(call views_results,$(1))/6_final.spef
 VIEWS_BANK_LIB_SS = $(call views_results,tss_bank)/tss_bank_WC.lib
 VIEWS_BANK_LIB_TT = $(call views_results,tss_bank)/tss_bank_TC.lib
 VIEWS_BANK_LIB_FF = $(call views_results,tss_bank)/tss_bank_BC.lib
@@ -23,12 +26,6 @@ views_inputs = $(foreach stage,6_final.odb 6_final.v 6_final.gds,$(call views_re
 comma := ,
 views_hash := \#
 views_label = { printf '%s\n' '$(if $(filter liberty,$(1)),/* $(2) */,$(views_hash) $(2))'; cat $(3); } > $(4)
-
-# sign-off must have judged the database whose parasitics the views take
-views_judged = $(VIEWS_PYTHON) -c 'import json, sys, hashlib; \
-  inputs = json.load(open(sys.argv[1]))["inputs"].values(); \
-  sys.exit(0 if hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in inputs else "views: sign-off has not judged " + sys.argv[2] + ", so its parasitics are not of that database")' \
-  $(CHECKS_RUN_$(1))/report.json $(call views_results,$(1))/6_final.odb
 
 # SDC of one mode, written by the timer with all three corners, then read back
 views_sdc_environment = VIEWS_LEVEL=$(1) VIEWS_NETLIST=$(call views_results,$(1))/6_final.v \
@@ -52,12 +49,10 @@ views_wait = status=0; for job in $$jobs; do wait $${job%%:*} || { status=1; ech
 views:
 	@$(call checks_readable,$(call views_inputs,tss_bank) $(call views_inputs,tss_top) $(VIEWS_BANK_LIB_SS) $(VIEWS_BANK_LIB_TT) $(VIEWS_BANK_LIB_FF) \
 	  $(call views_results,tss_bank)/tss_bank.lef,views)
-	@$(call views_judged,tss_bank)
-	@$(call views_judged,tss_top)
 	@rm -rf $(VIEWS_BUILD)/tss_bank $(VIEWS_BUILD)/tss_top $(VIEWS_WORK)/tss_bank $(VIEWS_WORK)/tss_top
 	@mkdir -p $(VIEWS_BUILD)/tss_bank $(VIEWS_BUILD)/tss_top $(VIEWS_WORK)/tss_bank $(VIEWS_WORK)/tss_top
-	@echo "views: tss_bank from $(call views_results,tss_bank) and $(CHECKS_RUN_tss_bank)"
-	@echo "views: tss_top from $(call views_results,tss_top) and $(CHECKS_RUN_tss_top)"
+	@echo "views: tss_bank from $(call views_results,tss_bank)"
+	@echo "views: tss_top from $(call views_results,tss_top)"
 	@jobs=""; \
 	for mode in func shift; do \
 	  for level in tss_bank tss_top; do \
@@ -93,18 +88,23 @@ views:
 	@for level in tss_bank tss_top; do \
 	  cp $(CHECKS_RESULTS)/$$level/base/6_final.v $(VIEWS_BUILD)/$$level/$$level.v && \
 	  cp $(CHECKS_RESULTS)/$$level/base/6_final.odb $(VIEWS_BUILD)/$$level/$$level.odb || exit 1; \
-	  for corner in $(VIEWS_CORNERS); do cp $(CHECKS_SIGNOFF)/$$level/parasitics/$$corner.spef $(VIEWS_BUILD)/$$level/$${level}_$$corner.spef || exit 1; done; \
-	done
-	@for level in tss_bank tss_top; do \
-	  mkdir -p $(VIEWS_COMMITTED)/$$level; \
-	  rm -f $(VIEWS_COMMITTED)/$$level/*.lef $(VIEWS_COMMITTED)/$$level/*.lib $(VIEWS_COMMITTED)/$$level/*.sdc; \
-	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_COMMITTED)/$$level/ || exit 1; \
+	  for corner in $(VIEWS_CORNERS); do cp $(CHECKS_RESULTS)/$$level/base/6_final.spef $(VIEWS_BUILD)/$$level/$${level}_$$corner.spef || exit 1; done; \
 	done
 	@cd $(VIEWS_BUILD) && find . -type f ! -name manifest.txt | sort | sed 's|^\./||' | \
 	  while read -r file; do printf "%12d  %s  %s\n" $$(stat -c %s $$file) $$(sha256sum $$file | cut -d" " -f1) $$file; done > manifest.txt
 	@echo "views: manifest of $(VIEWS_BUILD), in bytes"
 	@cat $(VIEWS_BUILD)/manifest.txt
-	@echo "views: the LEF, Liberty and SDC views copied to views/"
+	@echo "views: built in $(VIEWS_BUILD); make views-update copies the LEF, Liberty, SDC and clock table to views/"
+
+# the committed text views, replaced by the built ones; sign-off's rebuilt check compares the two
+views-update:
+	@for level in tss_bank tss_top; do \
+	  mkdir -p $(VIEWS_COMMITTED)/$$level; \
+	  rm -f $(VIEWS_COMMITTED)/$$level/*.lef $(VIEWS_COMMITTED)/$$level/*.lib $(VIEWS_COMMITTED)/$$level/*.sdc; \
+	  cp $(VIEWS_BUILD)/$$level/*.lef $(VIEWS_BUILD)/$$level/*.lib $(VIEWS_BUILD)/$$level/*.sdc $(VIEWS_COMMITTED)/$$level/ || exit 1; \
+	done
+	@cp $(CLOCK_TABLE_VIEW) $(VIEWS_COMMITTED)/tss_top.clock_table.rst
+	@echo "views: LEF, Liberty, SDC and the clock table copied to views/"
 
 # a written SDC that names a port the bank lacks and a period the source does not set
 views-sdc-case:
@@ -146,8 +146,6 @@ clock-table: checks-views
 	@$(VIEWS_PYTHON) scripts/views_report.py clock-table --late $(CLOCK_TABLE_ROWS)/SS.tsv --early $(CLOCK_TABLE_ROWS)/FF.tsv \
 	  --top-database $(call checks_database,tss_top) --bank-database $(call checks_database,tss_bank) --out $(CLOCK_TABLE_VIEW) \
 	  $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_BANK_SPEF_SS) $(FLAT_BANK_SPEF_FF)
-	@mkdir -p $(VIEWS_COMMITTED)
-	@cp $(CLOCK_TABLE_VIEW) $(VIEWS_COMMITTED)/
 	@grep -v "^Warning\|^Found .* drivers\|^clock-table: clk" $(CLOCK_TABLE_ROWS)/SS.log | sed 's/^/SS late: /'
 	@grep -v "^Warning\|^Found .* drivers\|^clock-table: clk" $(CLOCK_TABLE_ROWS)/FF.log | sed 's/^/FF early: /'
 
@@ -155,7 +153,7 @@ clock-table: checks-views
 clock-table-case:
 	@mkdir -p $(VIEWS_WORK)/cases
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-table $(checks_flat_case) \
-	  CLOCK_TABLE_ROWS=$(VIEWS_WORK)/cases/clock_table CLOCK_TABLE_VIEW=$(VIEWS_WORK)/cases/clock_table.rst VIEWS_COMMITTED=$(VIEWS_WORK)/cases/views \
+	  CLOCK_TABLE_ROWS=$(VIEWS_WORK)/cases/clock_table CLOCK_TABLE_VIEW=$(VIEWS_WORK)/cases/clock_table.rst \
 	  > $(VIEWS_WORK)/cases/clock_table.log 2>&1
 	@grep "^clock-table: no clock tree" $(VIEWS_WORK)/cases/clock_table.log
 	@test ! -e $(VIEWS_WORK)/cases/clock_table.rst
