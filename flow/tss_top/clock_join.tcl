@@ -25,8 +25,13 @@ proc mean_arrival {pins} {
 # The output net takes the suffix _net: a net and an instance of one name cannot both be declared in
 # a Verilog netlist.
 proc clock_buffer {pins location name} {
+    set before [lmap cell [get_cells -quiet $name*] {get_full_name $cell}]
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-    set inst [sta::sta_to_db_inst [get_cells $name*]]
+    set added [lmap cell [get_cells $name*] {expr {[get_full_name $cell] in $before ? [continue] : [get_full_name $cell]}}]
+    if {[llength $added] != 1} {
+        utl::error FLW 926 "clock buffer $name: [llength $added] new cells"
+    }
+    set inst [[ord::get_db_block] findInst [lindex $added 0]]
     $inst rename $name
     set output [[$inst findITerm Y] getNet]
     $output rename ${name}_net

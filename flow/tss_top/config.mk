@@ -58,7 +58,7 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_CLUSTER_SIZE = 16
 export TSS_CLOCK_GATE = ICGx4_ASAP7_75t_L
 # a leaf whose sinks see more clock slew than this, in ps at SS on placement parasitics, is split
-export TSS_CLOCK_LEAF_SLEW = 40
+export TSS_CLOCK_LEAF_SLEW = 50
 # With each gate's flops together in the chains, hold repair at the tree counted 11,032 endpoints
 # under a 20 ps margin, -6,316 ps in all or 0.57 ps each on average, and spent about a buffer an
 # endpoint on them (4,681 in its first 4,150 iterations, with the worst at -17.4 ps unmoved).
