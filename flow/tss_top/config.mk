@@ -75,6 +75,7 @@ export TSS_SLEW_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route_repair.tcl
 export TSS_ROUTE_SETUP_MARGIN = 30
 export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
