@@ -11,3 +11,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 utl::info FLW 927 [format "second setup repair: worst slack %.1f ps before, %.1f ps after legalization and routing" \
     [expr {$before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# cones that the floorplan review watches: the request queues' valid bits into the scoreboard, and the
+# request ports at both ends of the north edge
+set cones [list \
+    "queue_valid" [get_pins -quiet {*u_req_in*queue_valid*/CLK}] \
+    "port 0 inputs" [get_ports {req0_*}] \
+    "port 3 inputs" [get_ports {req3_*}]]
+foreach {name from} $cones {
+    if {![llength $from]} {
+        utl::error FLW 928 "no start points for the cone $name"
+    }
+    set path [lindex [find_timing_paths -from $from -path_delay max -group_path_count 1] 0]
+    utl::info FLW 929 [format "cone %s: %d start points, worst setup slack %.1f ps to %s" $name [llength $from] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
