@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements" before any design work, by readers who had no part in it and worked concrete cases through it. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its severity, the change that was made, and the test or run that covers it. Every case in this table held for the plan as reviewed.
+The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements" before any design work, by readers who had no part in it and worked concrete cases through it. A second reading of the plan added cases S1 to S5, and a reading of its revision after RTL freeze added R14 to R17. Each row gives the failing case, its severity, the change that was made, and the test or run that covers it. Every case in this table held for the plan as reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,8 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
    * - R13
      - Four 1.6 to 1 banks in two rows with channels of 12 um or less cannot make a 2 to 1 top.
      - medium
-     - No fix without empty die. The banks' targets are kept and the top's aspect is a listed miss.
-     - floorplan check script; README
+     - Fixed by the revised outline. The top's logic takes more area than the four banks, so it fills a spine between the bank rows and two flanks beside them, and the die is 304.56 x 152.28 um (2.00 to 1, 46,378 um2) with no empty area.
+     - ``make check-design-targets LEVEL=tss_top`` (aspect within 1.9 to 2.1); floorplan log of the sixth pass
    * - S1
      - A core promoted while its request still holds its entry was never woken, because only a parked request's promotion set the resume flag.
      - high
@@ -102,3 +102,23 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
      - medium
      - GET_WORK from a core with work first performs a full RELEASE.
      - bench run ``test=work``
+   * - R14
+     - The revised plan kept 20 scoreboard entries without stating the rate there. A rough queue model gives about 1.39 switches per cycle at 20 entries, below the 1.5 goal.
+     - high as read
+     - None to the design. The RTL bench sustains 1.688 switches per cycle at 20 entries (1.56 at 16, 1.76 at 24), and the specification now states that rate at the chosen depth and that the model is pessimistic (Sizing).
+     - bench run ``test=workload``, ``FIGURE switches_per_cycle`` (1.688 at commit 77f8926)
+   * - R15
+     - A spine of about 151 x 63 um cannot hold the scoreboard, the admission lanes, the request registers and two descriptor RAM pairs.
+     - medium
+     - The RAM pairs stand in the flanks beside the bank rows, level with the spine. The placer has no fence, since only registers keep their unit's name in the flattened netlist. As placed on the sixth pass, 2,953 of the scoreboard's 4,238 registers are in the spine, and the admission lanes sit in the flanks beside the core state that they read.
+     - ``make top-units`` on the placed top (registers by unit and region, density by region) and the placement picture
+   * - R16
+     - Request registers below the pins of ports 0 and 3 would add about 183 um of wire to the ``queue_valid`` to ``wait_full`` path.
+     - high
+     - Ports 0 and 3 take the half of their flank next to the banks, and each request port keeps four copies of ``queue_valid``, one for each group of five scoreboard entries (R17). The placer puts the request registers with the admission lanes in the flanks (27 of 956 in the spine as placed), not at the scoreboard.
+     - timing at global route of the ``queue_valid`` paths and the input paths of ports 0 and 3 (runs document, sixth pass)
+   * - R17
+     - Duplicated registers with equal inputs are merged back into one by synthesis, unseen by equivalence.
+     - medium
+     - Each copy carries a keep attribute.
+     - the synthesized netlist of commit 77f8926 holds all 32 copies (``g_port[p].u_req_in.group_queue_valid[i]``, four ports of four groups of two bits)

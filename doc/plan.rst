@@ -173,6 +173,8 @@ The scoreboard has ``SB_DEPTH`` entries (see Sizing). Each holds one request and
 2. Operations. A request's operations are LEAVE of its old flow, PROMOTE of the old flow when the leave returns a head, and JOIN of its new flow. A request on untagged work has no LEAVE, and one to untagged work no JOIN.
 3. Order within a request. The LEAVE issues first. Out of an ordered flow, or into a flow with the same signature, the JOIN issues only after the LEAVE has completed, PROMOTE included. Out of an atomic flow it issues in any later cycle.
 4. Hazards between requests. An operation on signature S waits for every older entry that has S as its old or new flow. A JOIN waits until every older JOIN on S has issued, and until every older LEAVE and PROMOTE on S has been answered. A LEAVE waits until every older operation on S has been answered and the link write of every older JOIN on S is done.
+The hazard rows of rule 4 are written when an entry is admitted, from compares of the new request's signatures against every entry. The entries fall into four groups of five, and each request port keeps a copy of its queue's valid bits and selects its candidate's fields once for each group, so that the compares of one group never wait on a net that spans the scoreboard.
+
 5. Issue. Each bank takes the ready operation of the oldest entry. A ready operation that loses its bank is replayed in the next cycle and counted in BANK_CONFLICTS.
 6. Allocation. A JOIN is issued with ``in_flag`` = 1 only while the way queue is empty and no older JOIN on the same signature is issued and unanswered. The retry of the way queue's head always allocates.
 7. Link writes. A JOIN answered with ``out_flag`` = 1 writes the new descriptor into the previous tail's link. A LEAVE of that flow waits for it (rule 4).
@@ -448,7 +450,64 @@ The top's M8 and M9 carry no signal. Their straps come in VDD and VSS pairs ever
 Sizing
 ------
 
-``SB_DEPTH`` is the number of scoreboard entries, allowed from 16 to 48. It is set from the first synthesis so that the whole design comes nearest 88,000 cells, and the sustained rate is restated at the chosen depth. The counts and the choice are recorded in the runs document.
+``SB_DEPTH`` is the number of scoreboard entries, allowed from 16 to 48. It is 20. On the RTL testbench the uniform-hash workload then completes 1.688 switches per cycle, against 1.56 at 16 entries and 1.76 at 24 ("Trial synthesis and scoreboard depth", in the runs). A rough queue model of the schedule gives only about 1.39 at 20 entries, and Little's law at about 13 cycles of residency asks for 19.5 entries at 1.5 switches per cycle. The model is pessimistic against the measured schedule, and the bench figure is the one that this document holds the design to.
+
+The requirements estimate about 88,000 cells for the whole design. Trial synthesis gives 3,062 cells for a bank, whose pipeline and four RAMs are all that it needs, and about 87,000 to 93,000 for the top at 20 entries, where the scoreboard's hazard and age matrices and the per-core state take most of it. The planned sizes are therefore 3,100 cells for a bank and 80,000 for the top, with ceilings of twice those (6,200 and 160,000), and the whole design comes to about 99,000 synthesized cells. The split between the levels, not the total, is what departs from the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - ceiling
+     - die area
+   * - ``tss_bank``
+     - 3,100
+     - 6,200
+     - at most 3,120 um2 (70.4 x 43.7 um at 52% utilization)
+   * - ``tss_top``
+     - 80,000
+     - 160,000
+     - at most 46,400 um2, at 2 to 1 (1.9 to 2.1)
+
+Floorplan
+---------
+
+The top is a rectangle twice as wide as it is tall, about 304 x 152 um. Its four banks stand in the middle of the die in two rows, ``u_bank0`` and ``u_bank1`` in R0 against the north edge and ``u_bank2`` and ``u_bank3`` in MX against the south edge, with 10 um channels between the two banks of a row. Every bank's port edge faces the spine, the 62 um band between the rows. The top's logic fills the spine and two flanks of about 76 um, east and west of the banks, over the die's full height.
+
+The spine holds the scoreboard, the four admission lanes and every port's request registers. The flanks hold the units with the fewest wires to the scoreboard: the descriptor store with its two RAM pairs, one pair in each flank beside the bank rows and level with the spine, so that the store's selects across all four RAMs span about 180 um, the work-add path, the ring in the east flank's south end, and the counters. The context RAM stands at the top of the spine's centre. The placer has no fence, because synthesis flattens the top and only registers keep their unit's name, so the spine's contents follow from the wires to the scoreboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - request and grant port 0
+     - north, M7
+     - over the half of the west flank next to the banks
+   * - request and grant port 1
+     - north, M7
+     - over ``u_bank0``
+   * - work add
+     - north, M7
+     - over the upper channel
+   * - request and grant port 2
+     - north, M7
+     - over ``u_bank1``
+   * - request and grant port 3
+     - north, M7
+     - over the half of the east flank next to the banks
+   * - ``clk``, ``rst_n``, scan
+     - south, M5
+     - in the lower channel
+   * - ring and ``ring_clk``
+     - south, M7
+     - at the southeast corner
+
+The request registers sit at the scoreboard, not below their pins, and the input budget carries the wire from the pin. After the 500 ps input delay, the uncertainty, OCV and setup, about 530 ps remain for at most 250 um. The grant registers stay near their pins, since the output budget covers the same distance.
+
+The clock enters in the lower channel and runs up it to the spine's centre. From there an H of buffers reaches the four bank clock ports, with a buffer beside each port, one midway between the two ports of each bank column and the root midway between the columns, so that the four branches match in length and load. The top's own tree covers the spine and flanks and is balanced to the banks' mean arrival. Its leaves are at most 30 um across.
 
 Verification
 ------------
