@@ -285,6 +285,19 @@ check-design-targets-case:
 	@grep -E "^(utilization|aspect|SLVT|hold|IR drop).* MISS" $(CHECKS_WORK)/design_targets_case.log
 	@echo "design-targets: failed on the bad input, as expected"
 
+# a square top over the die area goal, with no bank copies and no signoff run
+.PHONY: check-design-targets-top-case
+
+check-design-targets-top-case:
+	@mkdir -p $(CHECKS_WORK)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-design-targets LEVEL=tss_top \
+	  TARGETS_DESIGN=$(CHECKS_CASES)/checks_design_targets_top.def CHECKS_WORK=$(CHECKS_WORK)/cases/design_targets_top \
+	  CHECKS_RUN_tss_bank=$(CHECKS_WORK)/cases/no_signoff CHECKS_RUN_tss_top=$(CHECKS_WORK)/cases/no_signoff \
+	  > $(CHECKS_WORK)/design_targets_top_case.log 2>&1
+	@grep -E "^aspect.* MISS" $(CHECKS_WORK)/design_targets_top_case.log
+	@grep -E "^die area.* MISS" $(CHECKS_WORK)/design_targets_top_case.log
+	@echo "design-targets: failed on the bad top, as expected"
+
 # power and static drop of the top at TT
 # Stands in for signoff's power and ir checks of the top, whose activity run fails like its gate
 # simulation (pending row tss_top:power). The activity is the gate replay's dump of the

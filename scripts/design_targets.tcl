@@ -5,7 +5,7 @@ set misses 0
 
 proc figure {name value target ok} {
     set result [expr {$ok eq "-" ? "-" : ($ok ? "ok" : "MISS")}]
-    puts [format "%-26s %-22s %-30s %s" $name $value $target $result]
+    puts [format "%-26s %-28s %-30s %s" $name $value $target $result]
     if {$result eq "MISS"} { incr ::misses }
 }
 
@@ -30,7 +30,7 @@ if {[file extension $design] eq ".odb"} {
 }
 set block [ord::get_db_block]
 puts "design-targets: $level from $design"
-puts [format "%-26s %-22s %-30s %s" figure measured target result]
+puts [format "%-26s %-28s %-30s %s" figure measured target result]
 
 # cells: logic, taps and macros; fill and decap left out
 set cells 0
@@ -73,8 +73,28 @@ if {$level eq "tss_bank"} {
     figure "aspect, width to height" [format "%.3f to 1" $aspect] "1.6 to 1 within 5%" [expr {abs($aspect / 1.6 - 1.0) <= 0.05}]
 } else {
     figure "utilization" [format "%.1f%%" $utilization] "none at the top" -
-    figure "aspect, width to height" [format "%.3f to 1" $aspect] "none at the top" -
+    figure "aspect, width to height" [format "%.3f to 1" $aspect] "2 to 1, from 1.9 to 2.1" [expr {$aspect >= 1.9 && $aspect <= 2.1}]
 }
+
+# die area against the specification's goal
+proc goal_of {name figure} {
+    set handle [open $::env(TARGETS_ROOT)/signoff/$name.limits.toml]
+    set text [read $handle]
+    close $handle
+    foreach table [lrange [split [regsub -all -line {^\s*\[} $text "\x01\["] "\x01"] 1 end] {
+        if {[regexp {^\[\[goal\]\]} $table] && [regexp -line "^\\s*figure\\s*=\\s*\"$figure\"\\s*\$" $table]
+            && [regexp -line {^\s*max\s*=\s*([0-9.]+)\s*$} $table -> value]} {
+            return $value
+        }
+    }
+    puts "design-targets: signoff/$name.limits.toml sets no goal with figure $figure and a max"
+    exit 1
+}
+
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set die_goal [goal_of $level die_area_um2]
+figure "die area" [format "%.1f x %.1f um, %.0f um2" [microns [$die dx]] [microns [$die dy]] $die_area] \
+    [format "at most %s um2" $die_goal] [expr {$die_area <= $die_goal}]
 
 # channels between the bank copies, west to east in the upper and the lower pair
 if {$level eq "tss_top"} {
