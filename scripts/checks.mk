@@ -100,16 +100,29 @@ check-reset-x-case:
 
 # gate-level replay of the top
 # The RTL bench records the top's ports (scripts/replay_record.sv, bound into the bench), and the
-# top's synthesized netlist, with the bank's synthesized netlist, the RAM models and the kit's cell
-# models, replays them in Icarus and compares every output at each falling edge of clk
-# (scripts/replay_top_tb.sv). It stands in for signoff's gate simulation of the top, whose
-# simulation of the synthesized netlist lost a combinational update (see signoff/pending, gatesim).
-# A test with a seed is written test/seed.
-REPLAY_TESTS ?= latency workload flows random/1
+# top's synthesized and final netlists, each with the bank's netlist of the same stage, the RAM
+# models and the kit's cell models, replay them in Icarus (scripts/replay_top_tb.sv). It stands in
+# for signoff's gate simulation of the top, whose simulation of the synthesized netlist lost a
+# combinational update (see signoff/pending, gatesim). The final netlists are those of signoff's
+# run of each level when it has run, else the flow's. A test with a seed is written test/seed.
+REPLAY_TESTS ?= workload latency flows ways work ring resets errors random/1 random/2 random/15 random/48
+REPLAY_NETLISTS ?= synth final
+REPLAY_JOBS ?= 4
+REPLAY_TIMEOUT ?= 1h
+REPLAY_LIMIT_NS ?= 0
 REPLAY_WORK = $(CHECKS_WORK)/replay
+REPLAY_SIGNOFF = $(CURDIR)/build/signoff
+replay_final = $(firstword $(wildcard $(REPLAY_SIGNOFF)/$(1)/layout/final.v $(CHECKS_RESULTS)/$(1)/base/6_final.v))
 REPLAY_NETLIST ?= $(call checks_synthesized,tss_top)
 REPLAY_BANK_NETLIST ?= $(call checks_synthesized,tss_bank)
-REPLAY_LIMIT_NS ?= 0
+REPLAY_FINAL_NETLIST ?= $(call replay_final,tss_top)
+REPLAY_FINAL_BANK_NETLIST ?= $(call replay_final,tss_bank)
+REPLAY_TOP_synth = $(REPLAY_NETLIST)
+REPLAY_BANK_synth = $(REPLAY_BANK_NETLIST)
+REPLAY_VVP_synth = $(REPLAY_WORK)/replay.vvp
+REPLAY_TOP_final = $(REPLAY_FINAL_NETLIST)
+REPLAY_BANK_final = $(REPLAY_FINAL_BANK_NETLIST)
+REPLAY_VVP_final = $(REPLAY_WORK)/replay_final.vvp
 REPLAY_RTL = $(shell grep -o '"rtl/[^"]*"' designs/tss_top.json | tr -d '"')
 REPLAY_BENCH = tb/tss_tb_if.sv tb/tss_ref_model.sv tb/tss_bench.sv tb/tss_tb.sv
 
@@ -120,47 +133,99 @@ $(REPLAY_WORK)/rtl/bench: $(REPLAY_RTL) $(REPLAY_BENCH) $(CHECKS_RAMS) scripts/r
 	  $(REPLAY_RTL) $(CHECKS_RAMS) scripts/replay_icg.sv $(REPLAY_BENCH) scripts/replay_record.sv \
 	  > $(REPLAY_WORK)/rtl_build.log 2>&1 || { tail -20 $(REPLAY_WORK)/rtl_build.log; exit 1; }
 
-$(REPLAY_WORK)/replay.vvp: $(REPLAY_NETLIST) $(REPLAY_BANK_NETLIST) $(CHECKS_RAMS) scripts/replay_top_tb.sv $(CHECKS_CELLS)/done
-	@test -n "$(REPLAY_NETLIST)" || { echo "gate-replay: no synthesized netlist of tss_top"; exit 1; }
-	@test -n "$(REPLAY_BANK_NETLIST)" || { echo "gate-replay: no synthesized netlist of tss_bank"; exit 1; }
-	@mkdir -p $(REPLAY_WORK)
-	@perl -0pe 's/\btss_bank\s+#\((?:\s*\.\w+\([^()]*\)\s*,?)*\s*\)/tss_bank/g' $(REPLAY_NETLIST) > $(REPLAY_WORK)/netlist.v
-	@$(CHECKS_IVERILOG) -s replay_top_tb -o $@ scripts/replay_top_tb.sv $(REPLAY_WORK)/netlist.v $(REPLAY_BANK_NETLIST) \
-	  $(CHECKS_RAMS) $(CHECKS_CELLS)/*.v > $(REPLAY_WORK)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(REPLAY_WORK)/compile.log | tail -20; exit 1; }
+# The kit's models start every flop and latch unknown, and the RAM models every word, where the RTL
+# bench starts them at 0. The top's registers without reset and its unwritten RAM words then make
+# outputs unknown through the netlist's reconvergent logic, so the replay's copies start them at 0.
+$(REPLAY_WORK)/models/done: $(CHECKS_CELLS)/done $(CHECKS_RAMS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(CHECKS_CELLS)/*.v; do \
+	  perl -0pe 's/\n(\s*)table\n/\n$$1initial q = 1\x27b0;\n$$1table\n/g' $$file > $(@D)/$$(basename $$file) || exit 1; \
+	done
+	@test $$(cat $(@D)/*.v | grep -c "^primitive") -eq $$(cat $(@D)/*.v | grep -c "initial q = ") \
+	  || { echo "gate-replay: a primitive of the kit's models has no initial state"; exit 1; }
+	@for file in $(CHECKS_RAMS); do \
+	  perl -0pe 's/^(\s*)logic \[\d+:0\] memory \[(\d+)\];\n/$$&$$1initial for (int i = 0; i < $$2; i++) memory[i] = \x270;\n/m or die "gate-replay: no memory array in $$ARGV\n"' \
+	    $$file > $(@D)/$$(basename $$file) || exit 1; \
+	done
+	@touch $@
 
-# each test is recorded on the RTL, which must pass the bench, then replayed; all replays run side by side
-check-gate-replay: $(REPLAY_WORK)/rtl/bench $(REPLAY_WORK)/replay.vvp
-	@echo "gate-replay: tss_top from $(REPLAY_NETLIST)"
+# The netlists are not prerequisites, since the flow's own rules write them and make would run
+# those. A list of their checksums, written again only when it changes, stands in for them.
+.PHONY: replay-netlists
+replay-netlists:
+
+$(REPLAY_WORK)/%/netlists: replay-netlists
+	@test -n "$(REPLAY_TOP_$*)" || { echo "gate-replay: no $* netlist of tss_top"; exit 1; }
+	@test -n "$(REPLAY_BANK_$*)" || { echo "gate-replay: no $* netlist of tss_bank"; exit 1; }
+	@mkdir -p $(@D)
+	@sha1sum $(REPLAY_TOP_$*) $(REPLAY_BANK_$*) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Yosys writes the bank's local parameters as an override on its black box, which the bank's own
+# netlist does not declare, so the copy under test drops it.
+define replay_compile
+	@perl -0pe 's/\btss_bank\s+#\((?:\s*\.\w+\([^()]*\)\s*,?)*\s*\)/tss_bank/g' $(REPLAY_TOP_$(1)) > $(REPLAY_WORK)/$(1)/netlist.v
+	@$(CHECKS_IVERILOG) -s replay_top_tb -o $@ scripts/replay_top_tb.sv $(REPLAY_WORK)/$(1)/netlist.v $(REPLAY_BANK_$(1)) \
+	  $(REPLAY_WORK)/models/*.v $(REPLAY_WORK)/models/*.sv > $(REPLAY_WORK)/$(1)/compile.log 2>&1 \
+	  || { grep -v "sorry: ifnone" $(REPLAY_WORK)/$(1)/compile.log | tail -20; exit 1; }
+endef
+
+$(REPLAY_VVP_synth): $(REPLAY_WORK)/synth/netlists scripts/replay_top_tb.sv $(REPLAY_WORK)/models/done
+	$(call replay_compile,synth)
+
+$(REPLAY_VVP_final): $(REPLAY_WORK)/final/netlists scripts/replay_top_tb.sv $(REPLAY_WORK)/models/done
+	$(call replay_compile,final)
+
+# runs as "netlist test vvp", the test with _ for /
+REPLAY_RUNS = $(foreach netlist,$(REPLAY_NETLISTS),$(foreach test,$(REPLAY_TESTS),"$(netlist) $(subst /,_,$(test)) $(REPLAY_VVP_$(netlist))"))
+replay_netlists = for netlist in $(REPLAY_NETLISTS); do case $$netlist in synth|final) ;; \
+  *) echo "gate-replay: REPLAY_NETLISTS takes synth and final, not '$$netlist'"; exit 1;; esac; done
+
+# Each test is recorded on the RTL, which must pass the bench. The replays run REPLAY_JOBS at a time,
+# each in about 0.45 GB on the synthesized netlist and 0.75 GB on the final one.
+check-gate-replay: $(REPLAY_WORK)/rtl/bench $(foreach netlist,$(REPLAY_NETLISTS),$(REPLAY_VVP_$(netlist)))
+	@$(replay_netlists)
+	@$(foreach netlist,$(REPLAY_NETLISTS),echo "gate-replay: $(netlist) tss_top $(REPLAY_TOP_$(netlist)), tss_bank $(REPLAY_BANK_$(netlist))";)
 	@for test in $(REPLAY_TESTS); do \
 	  name=$$(echo $$test | tr / _); \
 	  args="+test=$${test%%/*}"; case $$test in */*) args="$$args +seed=$${test##*/}";; esac; \
 	  $(REPLAY_WORK)/rtl/bench $$args +period_ns=1.111 +replay_file=$(REPLAY_WORK)/$$name.txt > $(REPLAY_WORK)/rtl_$$name.log 2>&1; \
 	  grep -q "^BENCH PASS" $(REPLAY_WORK)/rtl_$$name.log || { echo "gate-replay: the RTL bench fails $$test"; exit 1; }; \
 	done
-	@for test in $(REPLAY_TESTS); do \
-	  name=$$(echo $$test | tr / _); \
-	  timeout 4h vvp -n $(REPLAY_WORK)/replay.vvp +replay_file=$(REPLAY_WORK)/$$name.txt +replay_limit_ns=$(REPLAY_LIMIT_NS) \
-	    > $(REPLAY_WORK)/replay_$$name.log 2>&1 & \
-	done; wait
-	@failed=0; for test in $(REPLAY_TESTS); do \
-	  name=$$(echo $$test | tr / _); \
-	  line=$$(grep -E "^replay: [0-9]+ lines" $(REPLAY_WORK)/replay_$$name.log); \
-	  if grep -q "^replay: PASS" $(REPLAY_WORK)/replay_$$name.log; then result=ok; else result=MISS; failed=1; \
-	    grep "^replay: " $(REPLAY_WORK)/replay_$$name.log | head -5; fi; \
-	  echo "gate-replay: $$test: $${line#replay: } $$result"; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "gate-replay: the netlist differs from the RTL"; exit 1; fi; \
+	@rm -f $(foreach netlist,$(REPLAY_NETLISTS),$(REPLAY_WORK)/$(netlist)/run_*.log)
+	@start=$$(date +%s); \
+	printf '%s\n' $(REPLAY_RUNS) | xargs -P $(REPLAY_JOBS) -L 1 sh -c 'begin=$$(date +%s); \
+	  timeout $(REPLAY_TIMEOUT) vvp -n $$3 +replay_file=$(REPLAY_WORK)/$$2.txt +replay_limit_ns=$(REPLAY_LIMIT_NS) \
+	    > $(REPLAY_WORK)/$$1/run_$$2.log 2>&1; \
+	  echo "status $$? seconds $$(($$(date +%s) - begin))" >> $(REPLAY_WORK)/$$1/run_$$2.log' replay; \
+	seconds=$$(($$(date +%s) - start)); \
+	failed=0; runs=0; \
+	for netlist in $(REPLAY_NETLISTS); do for test in $(REPLAY_TESTS); do \
+	  log=$(REPLAY_WORK)/$$netlist/run_$$(echo $$test | tr / _).log; runs=$$((runs + 1)); \
+	  summary=$$(grep -E "^replay: [0-9]+ lines" $$log | sed "s/^replay: //"); \
+	  status=$$(sed -n "s/^status \([0-9]*\) .*/\1/p" $$log); \
+	  took=$$(sed -n "s/^status .* seconds //p" $$log); \
+	  if [ "$$status" = 0 ] && grep -q "^replay: PASS" $$log; then result=ok; else result=MISS; failed=$$((failed + 1)); fi; \
+	  case "$$status" in 124) summary="timed out after $(REPLAY_TIMEOUT)";; 0) ;; *) summary="$${summary:-no summary}, exit $$status";; esac; \
+	  echo "gate-replay: $$netlist $$test: $${summary:-no summary}, $$took s $$result"; \
+	  if [ $$result = MISS ]; then grep "^replay: " $$log | grep -v "^replay: [0-9]* lines" | head -4 | sed "s/^/  /"; fi; \
+	done; done; \
+	echo "gate-replay: $$runs runs in $$seconds s, $(REPLAY_JOBS) at a time"; \
+	if [ $$failed -ne 0 ]; then echo "gate-replay: $$failed of $$runs runs differ from the RTL"; exit 1; fi; \
 	echo "gate-replay: every replayed output equals the RTL's"
 
 # the latency test's recording with one output sample changed: add_ready at the first sample after
-# 100 ns is flipped, so the replay must report it
-check-gate-replay-case: $(REPLAY_WORK)/rtl/bench $(REPLAY_WORK)/replay.vvp
+# 100 ns is flipped, so the replay of each netlist must report it
+check-gate-replay-case: $(REPLAY_WORK)/rtl/bench $(foreach netlist,$(REPLAY_NETLISTS),$(REPLAY_VVP_$(netlist)))
+	@$(replay_netlists)
 	@$(REPLAY_WORK)/rtl/bench +test=latency +period_ns=1.111 +replay_file=$(REPLAY_WORK)/case.txt > $(REPLAY_WORK)/rtl_case.log 2>&1
 	@awk '!done && $$1 == "O" && $$2 > 100000 { $$4 = 1 - $$4; done = 1 } { print }' $(REPLAY_WORK)/case.txt > $(REPLAY_WORK)/case_bad.txt
-	@vvp -n $(REPLAY_WORK)/replay.vvp +replay_file=$(REPLAY_WORK)/case_bad.txt +replay_limit_ns=400 > $(REPLAY_WORK)/replay_case.log 2>&1; \
-	  grep -q "^replay: FAIL" $(REPLAY_WORK)/replay_case.log || { echo "gate-replay: did not fail on the bad input"; exit 1; }
-	@grep -E "add_ready recorded" $(REPLAY_WORK)/replay_case.log
-	@echo "gate-replay: failed on the bad input, as expected"
+	@$(foreach netlist,$(REPLAY_NETLISTS),\
+	  vvp -n $(REPLAY_VVP_$(netlist)) +replay_file=$(REPLAY_WORK)/case_bad.txt +replay_limit_ns=400 > $(REPLAY_WORK)/$(netlist)/case.log 2>&1; \
+	  grep -q "^replay: FAIL" $(REPLAY_WORK)/$(netlist)/case.log || { echo "gate-replay: the $(netlist) netlist did not fail on the bad input"; exit 1; }; \
+	  grep -E "add_ready recorded" $(REPLAY_WORK)/$(netlist)/case.log | sed "s/^replay:/gate-replay: $(netlist)/";)
+	@echo "gate-replay: failed on the bad input on every netlist, as expected"
 
 # libraries of a corner, every threshold voltage and both RAM views
 CHECKS_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM

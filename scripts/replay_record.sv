@@ -1,7 +1,8 @@
-// Records the top's ports while the RTL bench runs, for a replay on the synthesized netlist.
-// Lines: "C time clk ring_clk" at each clock edge, "D time ..." whenever an input changes (the
-// bench drives them by nonblocking assignment, after the registers have sampled), and "O time ..."
-// with every output at each falling edge of clk. Times are in ps.
+// Records the top's ports while the RTL bench runs, for a replay on a gate-level netlist.
+// Lines: "C time clk ring_clk" at each edge of either clock, "D time ..." with every input whenever
+// one changes, "O time ..." with the outputs of the clk domain at each falling edge of clk, and
+// "R time ..." with the ring's outputs at each falling edge of ring_clk. Times are in ps.
+// scan_out is left out, since the RTL ties it low and the netlist carries the scan chains on it.
 module replay_record;
 
   timeunit 1ps;
@@ -33,10 +34,13 @@ module replay_record;
   end
 
   always @(negedge tss_tb.bus.clk) begin
-    if (file != 0) $fdisplay(file, "O %0d %h %b %h %h %h %h %h %b %h", $time,
+    if (file != 0) $fdisplay(file, "O %0d %h %b %h %h %h %h %h", $time,
       tss_tb.bus.req_ready, tss_tb.bus.add_ready, tss_tb.bus.grant_valid,
-      tss_tb.bus.grant_data[0], tss_tb.bus.grant_data[1], tss_tb.bus.grant_data[2], tss_tb.bus.grant_data[3],
-      tss_tb.bus.ring_out_valid, tss_tb.bus.ring_out_data);
+      tss_tb.bus.grant_data[0], tss_tb.bus.grant_data[1], tss_tb.bus.grant_data[2], tss_tb.bus.grant_data[3]);
+  end
+
+  always @(negedge tss_tb.bus.ring_clk) begin
+    if (file != 0) $fdisplay(file, "R %0d %b %h", $time, tss_tb.bus.ring_out_valid, tss_tb.bus.ring_out_data);
   end
 
   final begin
