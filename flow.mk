@@ -70,6 +70,51 @@ TOP_UNITS_SOURCE ?= 3_place
 top-units:
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/report_units.tcl RUN_LOG_NAME_STEM=units_$(TOP_UNITS_SOURCE) TSS_REPORT_SOURCE=$(TOP_UNITS_SOURCE)
 
+# layer figures for the top's global-route estimate (flow/tss_top/estimate_rc.tcl), fitted on the
+# global-route database against the extraction of the detailed route, at SS
+# Each session of scripts/rc_fit.tcl reads one database, and scripts/rc_fit.py fits between them.
+# The file is written only once the calibrated estimate has been timed.
+.PHONY: rc-fit rc-fit-case
+RC_FIT_GRT ?= $(FLOW_TOP_RESULTS)/5_1_grt.odb
+RC_FIT_ROUTED ?= $(FLOW_TOP_RESULTS)/5_2_route.odb
+RC_FIT_SPEF ?= $(FLOW_TOP_RESULTS)/5_2_eco.spef
+RC_FIT_SDC ?= $(FLOW_TOP_RESULTS)/5_1_grt.sdc
+RC_FIT_BANK_LIB ?= $(FLOW_BANK_RESULTS)/tss_bank_WC.lib
+RC_FIT_OUT ?= flow/tss_top/estimate_rc.tcl
+RC_FIT_WORK ?= $(CURDIR)/build/calibration/rc_fit
+RC_FIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RC_FIT_LIBS = $(foreach vt,LVT RVT,$(patsubst %,$(RC_FIT_NLDM)/asap7sc7p5t_%,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(RC_FIT_NLDM)/fakeregfile_128x64.lib $(RC_FIT_NLDM)/fakeram7_64x28.lib $(RC_FIT_BANK_LIB)
+RC_FIT_INPUTS = $(RC_FIT_GRT) $(RC_FIT_ROUTED) $(RC_FIT_SPEF) $(RC_FIT_SDC) $(RC_FIT_BANK_LIB)
+RC_FIT_PYTHON = python3 scripts/rc_fit.py --work $(RC_FIT_WORK) --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl
+rc_fit_session = RC_FIT_SESSION=$(1) RC_FIT_DATABASE=$(2) RC_FIT_SPEF=$(RC_FIT_SPEF) RC_FIT_SDC=$(RC_FIT_SDC) RC_FIT_WORK=$(RC_FIT_WORK) \
+  RC_FIT_LIBS="$(RC_FIT_LIBS)" openroad -no_splash -threads 4 -exit $(CURDIR)/scripts/rc_fit.tcl > $(RC_FIT_WORK)/$(1).log 2>&1; \
+  status=$$?; grep "^rc-fit: " $(RC_FIT_WORK)/$(1).log; \
+  if [ $$status -ne 0 ]; then grep -E "^\[?ERROR|^Error" $(RC_FIT_WORK)/$(1).log | head -5; echo "rc-fit: the $(1) session failed, log in $(RC_FIT_WORK)/$(1).log"; exit 1; fi
+
+rc-fit:
+	@for file in $(RC_FIT_INPUTS); do test -r $$file || { echo "rc-fit: cannot read $$file"; exit 1; }; done
+	@rm -rf $(RC_FIT_WORK) && mkdir -p $(RC_FIT_WORK)
+	@$(call rc_fit_session,paths,$(RC_FIT_ROUTED))
+	@$(call rc_fit_session,platform,$(RC_FIT_GRT))
+	@$(call rc_fit_session,extraction,$(RC_FIT_ROUTED))
+	@$(RC_FIT_PYTHON) capacitance
+	@$(call rc_fit_session,capacitance,$(RC_FIT_GRT))
+	@$(RC_FIT_PYTHON) resistance
+	@$(call rc_fit_session,calibrated,$(RC_FIT_GRT))
+	@$(RC_FIT_PYTHON) report --out $(RC_FIT_OUT) --inputs $(RC_FIT_INPUTS)
+
+# the fit must stop on an extraction that misses the nets of its paths, here one that holds a
+# single net off them
+rc-fit-case:
+	@rm -rf $(RC_FIT_WORK)_case && mkdir -p $(RC_FIT_WORK)_case
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rc-fit RC_FIT_SPEF=$(CURDIR)/tests/cases/rc_fit_one_net.spef \
+	  RC_FIT_WORK=$(RC_FIT_WORK)_case/run RC_FIT_OUT=$(RC_FIT_WORK)_case/estimate_rc.tcl > $(RC_FIT_WORK)_case/case.log 2>&1
+	@grep "^rc-fit: paths: .* path nets have no parasitics" $(RC_FIT_WORK)_case/case.log
+	@test ! -e $(RC_FIT_WORK)_case/estimate_rc.tcl
+	@echo "rc-fit: stopped on the extraction without the path nets, as expected"
+
 # the supply bumps in the top's sign-off configuration, drawn on the floorplan's M9 straps
 top-bumps:
 	test -r $(FLOW_TOP_RESULTS)/2_floorplan.odb
