@@ -30,7 +30,7 @@ $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(FLOW_BANK_RESULTS)/tss_ban
 $(eval $(call top_stamp,floorplan,$(FLOW_TOP_RESULTS)/1_2_yosys.v $(FLOW_BANK_RESULTS)/tss_bank.lef $(FLOW_BANK_RESULTS)/tss_bank_route.lef \
   flow/tss_top/outline.tcl flow/tss_top/pins.tcl flow/tss_top/macros.tcl flow/tss_top/pdn.tcl flow/scan_swap.tcl, \
   TSS_SPINE_UTILIZATION TSS_TOP_ASPECT TSS_DIE_AREA_LIMIT TSS_CHANNEL TSS_EDGE TSS_PIN_CHANNEL TSS_PLACE_GROWTH \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO TSS_M5_STRAPS TSS_M7_STRAPS))
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO TSS_M5_STRAPS TSS_M7_STRAPS TSS_M8_STRAP_PITCH MAX_ROUTING_LAYER))
 $(eval $(call top_stamp,place,$(FLOW_TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/tss_top/place.tcl, \
   PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TSS_SCAN_CHAINS TSS_PORT_BUFFER TSS_SCAN_GATE_GROUPS))
 $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_top/clock_trunk.tcl flow/tss_top/clock_join.tcl flow/tss_top/repair.tcl \

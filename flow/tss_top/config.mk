@@ -31,6 +31,8 @@ export TSS_PLACE_GROWTH = 0.08
 # and spacing in um
 export TSS_M5_STRAPS = 0.3 5.4 0.12 0.072
 export TSS_M7_STRAPS = 2.0 10.8 0.544 0.128
+# pitch of the M8 strap pairs in um (flow/tss_top/pdn.tcl)
+export TSS_M8_STRAP_PITCH = 10.8
 
 # placement
 # At 0.55 the placer left the spine's corners empty and packed the rest, and the first detailed-route
@@ -73,7 +75,7 @@ export TSS_SLEW_MARGIN = 25
 
 # routing
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M8
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route_repair.tcl
 export TSS_ROUTE_SETUP_MARGIN = 30

@@ -73,10 +73,13 @@ foreach bank $banks {
 }
 puts "macros: [llength $strips] M6 blockages over each bank"
 
-# descriptor rams: a facing pair in each flank beside the bank rows, level with the spine
+# descriptor rams: a facing pair in each flank beside the lower bank row
 # The descriptor store selects across all four RAMs in one cycle. With the pairs against the die's
 # outer edges, 273 um apart, its candidate row missed by 289 ps as placed, its wires spanning the die.
-# Each pair's pins face each other across its pin channel.
+# Level with the spine they stood in its mouths, and about half of a global-route trial's overflow
+# lay in the 10 um column between the west pair and the banks. Beside the lower banks they block only
+# horizontal tracks that the banks block already. Each pair's pins face each other across its pin
+# channel.
 set rams [by_master fakeregfile_128x64]
 if {[llength $rams] != 4} {
     utl::error FLW 909 "four descriptor rams expected, found [llength $rams]"
@@ -86,7 +89,7 @@ set channel $::env(TSS_PIN_CHANNEL)
 set pair_width [expr {2 * $ram_width + $channel}]
 set centre [expr {$width / 2}]
 set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL)}]
-set y [expr {0.54 * round((($spine_bottom + $spine_top) / 2 - $ram_height / 2) / 0.54)}]
+set y [expr {0.54 * round(($spine_bottom - $halo - 1.0 - $ram_height) / 0.54)}]
 set pin_channels {}
 foreach pair {0 1} west [list [expr {$centre - $rows_width / 2 - $halo - $pair_width}] [expr {$centre + $rows_width / 2 + $halo}]] {
     set ram_west [expr {0.048 * round($west / 0.048)}]

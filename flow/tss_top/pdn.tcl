@@ -61,10 +61,13 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 lassign $::env(TSS_M7_STRAPS) offset pitch width spacing
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
-# M8 and M9 carry no signal, so they are filled with strap pairs close to the kit's 2 um width
-# limit, and a 16 um bump then lands on three straps of its rail. With 1.6 um every 21.6 um the
-# routed top dropped 3.39% on VDD and 4.13% on VSS against 2%.
-add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 0.5 -pitch 5.4 -offset 3.45
+# M9 carries no signal, so it is filled with strap pairs close to the kit's 2 um width limit, and a
+# 16 um bump then lands on three straps of its rail. With 1.6 um every 21.6 um on M8 and M9 the
+# routed fourth pass dropped 3.39% on VDD and 4.13% on VSS against 2%.
+# M8 is the top's third horizontal layer over the banks, where the banks take M2 to M5 and two
+# thirds of M6, so its pairs stand further apart (TSS_M8_STRAP_PITCH). With pairs every 5.4 um and
+# no signal on M8, the global route of the 2 to 1 top kept over 10,000 horizontal overflows.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 0.5 -pitch $::env(TSS_M8_STRAP_PITCH) -offset 3.45
 add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 0.5 -pitch 5.4 -offset 3.45
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
