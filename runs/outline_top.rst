@@ -1,0 +1,137 @@
+Top at 2 to 1
+=============
+
+The sixth pass rebuilt the top on the outline that the revised plan gives: a die twice as wide as it is tall, the four banks in two rows in its middle, and the top's logic in a spine between the bank rows and in two flanks beside them. It ran from synthesis to the global route twice on one netlist. Neither global route converged, so no detailed route, ECO, final stage or sign-off run was made on this outline, and the routed figures of the README are still those of the fifth pass (``route_top.rst``). Every timing figure below is at SS (WC) with the flow's timer.
+
+Inputs
+------
+
+The RTL is commit 77f8926, which duplicates each request queue's valid bits for each group of five scoreboard entries (the fifth pass's sign-off timing report was its reason). The bench passes its 16 items with the same figures (1.688 switches per cycle, 13 cycles), coverage and mutants pass (``signoff run signoff/tss_top.toml --only lock,design,coverage,mutants``), and the synthesized netlist holds all 32 copies. It has 92,671 cells, against 86,883 for the frozen RTL. Two mutants survived in the new logic: one was killed by a new directed part of the bench run ``test=ways`` (commit a696015), and the other is equivalent, since a core's current type is never the unused code 3 (README, Open).
+
+The flow is that of commits 0f2a18a to d253661 for the first run and a037384 for the second. The bank is the one signed off before (its stamp matched).
+
+Floorplan and placement
+-----------------------
+
+The outline script (``flow/tss_top/outline.tcl``) sizes the die from the cells at the spine's utilization, caps it at the specification's 46,400 um2 and shapes it at 2 to 1::
+
+    outline: cells 13692.3 um2, rams 1641.8 um2, bank 70.416 x 43.740 um, spine 62.64 um, die 304.560 x 152.280 um (2.00 to 1, 46378 um2), spine utilization 0.471
+
+Three placements were read (``make top-paths``, ideal clocks, placement parasitics, before any timing repair; ``make top-units``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - descriptor RAM pairs
+     - setup WNS (ps)
+     - TNS (ns)
+     - worst unit
+     - scoreboard registers in the spine
+   * - against the die's outer edges, 273 um apart
+     - -289.0
+     - -120.3
+     - ``u_desc``, candidate row
+     - 3,036 of 4,238 (global placement)
+   * - in the flanks beside the bank rows, level with the spine
+     - -205.1
+     - -129.1
+     - ``u_desc``, candidate row
+     - 2,953
+   * - beside the lower bank row (second run)
+     - -286.1
+     - not read
+     - ``u_desc``, fetch to parity
+     - 3,422
+
+In all three the placer put the admission lanes, the request registers and the core state in the flanks, the cores of ports 0 and 1 in the west one and those of ports 2 and 3 in the east one, and nearly all of the scoreboard in the spine. The request registers are therefore not at the scoreboard, as the plan asks (design review R16), and the cone from the core state through admission into the scoreboard's hazard matrix crosses from a flank into the spine. No fence was used, since only registers keep their unit's name in the flattened netlist.
+
+.. image:: pictures/tss_top_place_pass6b.png
+
+The picture is the second run's placed top (``3_place.odb``, ``flow/picture.tcl``).
+
+Clock tree
+----------
+
+The tree of the first run took 31.5 minutes. The four bank clock ports now hang on an H from the spine's centre and arrive within 0.4 ps of each other on the tree's estimate (140.2 to 140.6 ps), where the fifth pass's routed ports were 61 ps apart. Leaves are at most 30 um across. With the leaf-split threshold at 40 ps the tree stage split 484 leaves, and at 50 ps 232 (7 in the fifth pass).
+
+``make check-clock-table`` on the tree's database (netlist and placement parasitics written by ``scripts/level_views.tcl``) reads the bank ports at 335.7 to 336.9 ps and the bank flops at 477.9 to 508.5 ps, but the top's flops from 459.1 to 685.6 ps, so 226.4 ps of skew and 685.6 ps of insertion, both misses. On the flow's own clock wire model the top's flops span 414.0 to 509.4 ps, the latest ones behind split leaves of the scoreboard's gated entries 0, 4 and 16. The fifth pass read 132.3 ps on its tree's database and 86.4 ps once routed, so neither estimate settles the routed figure.
+
+The tree stage's setup repair ended at -69.8 ps on 717 endpoints (the fifth pass: +0.4 ps), with 2,566 hold buffers and 710 more in chains at 335 endpoints. The failing endpoints start at many registers, most of them at ``u_scoreboard.done`` (135), ``u_scoreboard.launch_pick`` (103), the admission's wake-up picks (185) and the core state's resume flags (68). The worst into the hazard matrix runs from a core's stored tag through its flow hash and the admission's group select, then over about 250 ps of buffered wire from the flank into the spine, to the compares::
+
+    u_core_state.g_core[32].stored_current[1]  -> XNOR2 x2 (hash) -> OA22, AND3, AOI21 (select)
+      -> place26642 .. place26639 (four buffers, 925.2 to 1173.4 ps) -> XOR2, OR5 x3 -> wait_full[128]
+    slack -79.8 ps
+
+Global route, first run
+-----------------------
+
+With M2 to M7 and 60%, 45% and 15% of M2, M3 and M4 held back, the global route did not converge. After five extra iterations 10,194 global-route cells overflowed, and after ten 10,154. The run was stopped after 28 minutes. Nearly all of the overflow was horizontal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - horizontal overflow cells
+     - of them with no horizontal track
+   * - over the banks
+     - 6,357
+     - 4,396
+   * - spine
+     - 3,300
+     - 2
+   * - flanks
+     - 318
+     - 23
+   * - channels
+     - 25
+     - 18
+
+Over a bank the top has only the third of M6 that the bank leaves free, and the flanks reach the spine only through its two mouths, 62.6 um tall. 2,483 nets cross the west flank's edge and 2,104 the east's (``4_cts.odb``, nets whose pins lie on both sides).
+
+Trials on the tree's database (``global_route -allow_congestion`` in a scratch session, not committed), each from the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - held back on M2, M3, M4
+     - M8 for signals
+     - banks' M6 strips
+     - overflowing cells
+   * - first run (flow)
+     - 60, 45, 15%
+     - no
+     - all
+     - 10,154 after ten iterations
+   * - E
+     - 35, 25, 10%
+     - half the M8 straps taken out
+     - half taken out
+     - 759 after two iterations, 360 after eight, about 380 in the router's second round
+   * - F
+     - 35, 25, 10%
+     - three quarters of the M8 straps taken out
+     - all
+     - 1,383 after two, 770 after four, about 520 in the second round
+   * - A, B, C, D
+     - (A: 60, 45, 15% with half the M6 strips; B: 35, 25, 10%; C: both; D: M8 with half its straps)
+     -
+     -
+     - no overflow figure read: each still overflowed after its first eleven iterations and was stopped
+
+In trial E about half of the rest lay in the 10 um column along the west flank's edge, beside the west RAM pair, which stood in the spine's mouth. The rest of E's and most of F's lay over the banks. Over the banks E kept 137 cells and F 253 in their second rounds, which is the banks' M6 share at work, since F had more of M8.
+
+``make check-power-drop`` on the tree's database reads 1.429% on VDD and 1.076% on VSS against 2%. Copies with half and with three quarters of the M8 straps taken out both read 1.381% and 1.073%; since taking the straps out left their vias in place, those two figures do not measure the loss of M8, and the second run's own grid was read instead (below).
+
+Second run
+----------
+
+The second run (commit a037384) routes signals on M8, whose strap pairs now stand every 10.8 um, holds back 35%, 25% and 10% of M2, M3 and M4, and puts the RAM pairs beside the lower bank row, out of the spine's mouths. The banks' M6 share is unchanged, since that needs the bank rebuilt and signed off again.
+
+Next
+----
+
+- Give the top two thirds of M6 over the banks (``TSS_M6_SHARE`` of the bank) if the second run's overflow stays over the banks, and sign off the bank again.
+- Register each core's flow signature in the core state, so that the hazard cone from the core state starts after the hash.
+- Read the tree stage's split leaves again: at leaves of 30 um, 232 of them were over 50 ps at SS.
+- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow once the global route converges.
