@@ -128,10 +128,15 @@ Second run
 
 The second run (commit a037384) routes signals on M8, whose strap pairs now stand every 10.8 um, holds back 35%, 25% and 10% of M2, M3 and M4, and puts the RAM pairs beside the lower bank row, out of the spine's mouths. The banks' M6 share is unchanged, since that needs the bank rebuilt and signed off again.
 
+Its placement reads -286.1 ps (``u_desc``, from a RAM fetch register to the work parity), with 3,422 of the scoreboard's registers in the spine. Its tree took 26.7 minutes and split only 2 leaves, where the first run's split 232 at the same threshold; the cause of the difference was not traced. The four bank clock ports arrive within 0.4 ps on the tree's estimate. ``make check-clock-table`` on the tree's database now reads the top's flops from 488.0 to 584.2 ps, the bank ports at 352.2 to 353.1 ps and the bank flops at 494.5 to 524.6 ps: 103.4 ps of skew, just over the 100 ps limit, and 584.2 ps of insertion, within 595 ps. The tree stage's setup repair ended at -82.2 ps on 958 endpoints, again mostly into the scoreboard's hazard matrix. ``make check-power-drop`` on the placed top, with its own grid of half the M8 straps and the new bump list, reads 1.147% on VDD and 1.177% on VSS against 2% (placement parasitics, the workload's activity from the gate replay of the sixth pass's synthesized netlist).
+
+The bank cannot give the top more of M6. Built in a work folder of its own with two thirds of its M6 left to the top (``make bank-final FLOW_WORK=build/flow_m6 TSS_M6_SHARE=0.667``), the bank's own global route ended with congestion (GRT-0116), so the bank would have to grow past its 3,120 um2 goal.
+
+``make check-gate-replay REPLAY_NETLISTS=synth`` replays all twelve bench runs on the sixth pass's synthesized netlist (RTL of commit 77f8926) with no mismatch (1,299 s, three at a time).
+
 Next
 ----
 
-- Give the top two thirds of M6 over the banks (``TSS_M6_SHARE`` of the bank) if the second run's overflow stays over the banks, and sign off the bank again.
 - Register each core's flow signature in the core state, so that the hazard cone from the core state starts after the hash.
 - Read the tree stage's split leaves again: at leaves of 30 um, 232 of them were over 50 ps at SS.
 - The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow once the global route converges.
