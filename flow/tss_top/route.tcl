@@ -21,6 +21,18 @@ set_global_routing_layer_adjustment M5-M8 0.05
 # fitted
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 
+# legalization with room to leave a bank
+# Design repair at global route puts repeaters along long nets, also over a bank, where there are no
+# rows. One such repeater (wire40645) was more than the legalizer's default 500 sites or 100 rows
+# from any free site, and the stage stopped (DPL-0036). The legalizer may now move a cell up to
+# 50 um, more than half a bank's width or height.
+if {[info commands orfs_detailed_placement] eq ""} {
+    rename detailed_placement orfs_detailed_placement
+    proc detailed_placement {args} {
+        orfs_detailed_placement -max_displacement {50 50} {*}$args
+    }
+}
+
 # setup repair after global routing, with a margin for the extraction
 # The routed top's worst setup path, from a bank output into the scoreboard, met timing here and
 # missed by 72.8 ps once extracted.
