@@ -130,13 +130,32 @@ The second run (commit a037384) routes signals on M8, whose strap pairs now stan
 
 Its placement reads -286.1 ps (``u_desc``, from a RAM fetch register to the work parity), with 3,422 of the scoreboard's registers in the spine. Its tree took 26.7 minutes and split only 2 leaves, where the first run's split 232 at the same threshold; the cause of the difference was not traced. The four bank clock ports arrive within 0.4 ps on the tree's estimate. ``make check-clock-table`` on the tree's database now reads the top's flops from 488.0 to 584.2 ps, the bank ports at 352.2 to 353.1 ps and the bank flops at 494.5 to 524.6 ps: 103.4 ps of skew, just over the 100 ps limit, and 584.2 ps of insertion, within 595 ps. The tree stage's setup repair ended at -82.2 ps on 958 endpoints, again mostly into the scoreboard's hazard matrix. ``make check-power-drop`` on the placed top, with its own grid of half the M8 straps and the new bump list, reads 1.147% on VDD and 1.177% on VSS against 2% (placement parasitics, the workload's activity from the gate replay of the sixth pass's synthesized netlist).
 
+Its global route converged: no overflow after 21 extra iterations (113 overflowing cells after five, 82 after ten, 44 after fifteen, 3 after twenty, most of the rest around the context RAM at the top of the spine's centre), with 1,530,669 um of wire against the fifth pass's 1,268,660 um. M8 carries 157,924 of its 546,858 resources (29%)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              685123        423412           61.80%             0 /  0 /  0
+    M4              981118        487238           49.66%             0 /  0 /  0
+    M6              744149        266408           35.80%             0 /  0 /  0
+    M8              546858        157924           28.88%             0 /  0 /  0
+    Total          6130853       2250497           36.71%             0 /  0 /  0
+
+Design repair then placed a repeater over a bank, more than the legalizer's default reach from any free site, and the stage stopped (DPL-0036). With the legalizer allowed 50 um in that stage (commit 58d7a6b), the stage was run again.
+
+On the calibrated estimate, with propagated clocks and the 30 ps margin sought, the stage's setup repair then started from -320.0 ps on 3,592 endpoints (TNS -156.0 ns), with the worst endpoints again in the scoreboard's ``wait_full`` matrix. The fifth pass's repair started from -187.3 ps on 2,133 endpoints on the platform's figures, which read about 49 ps kinder than the calibrated ones at that pass's worst endpoint. The repair was stopped after about 370 iterations, still at -320.0 ps, so this run has no repaired figure and no ``5_1_grt`` database.
+
 The bank cannot give the top more of M6. Built in a work folder of its own with two thirds of its M6 left to the top (``make bank-final FLOW_WORK=build/flow_m6 TSS_M6_SHARE=0.667``), the bank's own global route ended with congestion (GRT-0116), so the bank would have to grow past its 3,120 um2 goal.
 
 ``make check-gate-replay REPLAY_NETLISTS=synth`` replays all twelve bench runs on the sixth pass's synthesized netlist (RTL of commit 77f8926) with no mismatch (1,299 s, three at a time).
 
+Judgement
+---------
+
+The 2 to 1 outline routes globally once M8 carries signals and the RAM pairs leave the spine's mouths, and its drop and clock insertion stay within their limits on the estimates. Its timing is far from closed: the tree stage's repair ends near -70 to -82 ps on placement parasitics, and the global route's starts at -320 ps on the calibrated estimate. The placer puts the core state, the admission lanes and the request registers in the flanks and the scoreboard in the spine, so the hazard cone crosses a flank's edge with the flow hash, the group select and 100 to 150 um of wire in one cycle, and the grants travel the other way. The RTL change of this pass removed the broadcast inside the scoreboard, not that crossing.
+
 Next
 ----
 
-- Register each core's flow signature in the core state, so that the hazard cone from the core state starts after the hash.
-- Read the tree stage's split leaves again: at leaves of 30 um, 232 of them were over 50 ps at SS.
-- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow once the global route converges.
+- Register each core's flow signature in the core state, so that the hazard cone from the core state starts after the hash, and read the placed and globally routed top again.
+- Weigh keeping the admission lanes' hazard fields in the spine, a register stage between the flanks and the scoreboard where the specification's cycles allow it, or SLVT for the crossing paths (the design targets allow 25% of cells).
+- Read the tree stage's split leaves again: at leaves of 30 um the first run split 232 and the second 2.
+- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow once the global route's repair comes near the margin.

@@ -281,3 +281,27 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min; sign-off's DRC deck passes, LVS trace passes
      - 245.4 x 189.0 um, 61.2%, 96,549 instances
      - ``route_top.rst``
+   * - top at 2 to 1, first run, M2 to M7, RAM pairs level with the spine
+     - 77f8926
+     - ``tss_top``
+     - global route, stopped without converging
+     - -69.8 after the tree's repair (the flow's timer, placement parasitics)
+     - -14.6
+     - met at the tree (10 ps margin)
+     - 10,154 cells after ten extra iterations, nearly all horizontal
+     - not routed
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
+   * - top at 2 to 1, second run, M2 to M8, half the M8 straps, RAM pairs beside the lower banks
+     - 77f8926
+     - ``tss_top``
+     - global route converged; its repair stopped
+     - -82.2 after the tree's repair; -320.0 at the start of the global route's repair (calibrated estimate, 30 ps margin sought)
+     - -27.7 after the tree's repair
+     - met at the tree (10 ps margin)
+     - 0 after 21 extra iterations, 1,530,669 um of wire
+     - not routed
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
+
+The calibration of the global route's estimate against the fifth pass's extraction is recorded in ``rc_calibration.rst``.

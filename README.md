@@ -8,7 +8,7 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks. Its RTL (commit `77f8926`) keeps a copy of each request queue's valid bits for each group of five scoreboard entries, for the fifth pass's worst setup cone, and its tree hangs the bank clock ports on an H from the spine's centre. It is placed and has its tree, but its global route has not yet converged: most overflow is horizontal, over the banks, where the top has only a third of M6, and through the spine's two mouths (`runs/outline_top.rst`). A second run with signals on M8 was under way when these figures were written; the README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks. Its RTL (commit `77f8926`) keeps a copy of each request queue's valid bits for each group of five scoreboard entries, for the fifth pass's worst setup cone, and its tree hangs the bank clock ports on an H from the spine's centre. It is placed and has its tree. With M2 to M7 its global route did not converge (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths). With signals on M8 and the RAM pairs out of the spine's mouths it converged with no overflow, but its setup repair started from -320 ps on the calibrated estimate and was stopped, so no detailed route was made (`runs/outline_top.rst`). The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been two: the spare-descriptor count of the work-add port (second pass) and the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report).
 
@@ -64,7 +64,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): the sixth pass's outline is placed and has its tree, but its global route did not converge with M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks and in the spine). Trials with M8 for signals came to a few hundred, and a run on M2 to M8 with the RAM pairs out of the spine's mouths followed. Giving the top two thirds of M6 over the banks, which needs the bank rebuilt, is the next step if overflow stays over the banks (`runs/outline_top.rst`);
+- the top at 2 to 1 (`top_aspect`): the sixth pass's outline is placed, has its tree and routes globally with no overflow on M2 to M8, but its timing is far from closed: the tree stage's repair ends at -82.2 ps on placement parasitics and the global route's repair starts at -320 ps on the calibrated estimate, since the core state and admission sit in the flanks and the scoreboard in the spine. The bank cannot leave the top more of M6 (its own global route then overflows). The next steps are RTL and placement changes for that crossing (`runs/outline_top.rst`);
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast, but on the 2 to 1 outline its tree stage's repair ended at -69.8 ps on 717 endpoints, mostly paths from the core state and admission in the flanks into the scoreboard in the spine and from the scoreboard to the grants;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -92,4 +92,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
