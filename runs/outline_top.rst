@@ -145,7 +145,7 @@ On the calibrated estimate, with propagated clocks and the 30 ps margin sought, 
 
 The bank cannot give the top more of M6. Built in a work folder of its own with two thirds of its M6 left to the top (``make bank-final FLOW_WORK=build/flow_m6 TSS_M6_SHARE=0.667``), the bank's own global route ended with congestion (GRT-0116), so the bank would have to grow past its 3,120 um2 goal.
 
-``make check-gate-replay REPLAY_NETLISTS=synth`` replays all twelve bench runs on the sixth pass's synthesized netlist (RTL of commit 77f8926) with no mismatch (1,299 s, three at a time).
+``make check-gate-replay REPLAY_NETLISTS=synth`` replays all twelve bench runs on the sixth pass's synthesized netlist (RTL of commit 77f8926) with no mismatch (1,299 s, three at a time). Sign-off's own gate simulation of the same netlist (``signoff run signoff/tss_top.toml --only lock,gatesim``, signoff 1.6d) still fails every run with the old symptom (core 1 not granted after 2,000 cycles in the workload run), so its 'tool:' row stays.
 
 Judgement
 ---------
