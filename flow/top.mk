@@ -41,7 +41,7 @@ $(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TSS_ROUTE_SETUP_MARGIN TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT TSS_PORT_HOLD_MARGIN \
   TSS_SLEW_MARGIN))
 $(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb,SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT))
-$(eval $(call top_stamp,eco,$(FLOW_TOP_RESULTS)/5_2_route.odb flow/tss_top/eco.tcl, \
+$(eval $(call top_stamp,eco,$(FLOW_TOP_RESULTS)/5_2_route.odb flow/tss_top/eco.tcl flow/tss_top/net_names.tcl, \
   FILL_CELLS TSS_ECO_SETUP_MARGIN TSS_ECO_HOLD_MARGIN TSS_ECO_SETUP_HOLD_FLOOR TSS_ECO_HOLD_SETUP_FLOOR TSS_ECO_ROUNDS))
 $(eval $(call top_stamp,final,$(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_BANK_RESULTS)/6_final.gds flow/tss_top/final.tcl flow/tss_top/final_timing.tcl, \
   GDS_ALLOW_EMPTY))

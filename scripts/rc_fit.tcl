@@ -190,22 +190,8 @@ set_propagated_clock [all_clocks]
 if {$session in {paths extraction}} {
     # The ECO stage renames the nets that share an instance's name before it extracts, so the same
     # renaming, in the database's order, comes ahead of its SPEF.
-    set instances [dict create]
-    foreach inst [$block getInsts] {
-        dict set instances [$inst getName] 1
-    }
-    set renamed 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $instances $name]} continue
-        set new ${name}_net
-        set index 0
-        while {[$block findNet $new] ne "NULL" || [dict exists $instances $new]} {
-            set new ${name}_net[incr index]
-        }
-        $net rename $new
-        incr renamed
-    }
+    source [file join [file dirname [file normalize [info script]]] .. flow tss_top net_names.tcl]
+    set renamed [eco_net_names]
     puts "rc-fit: $session: $renamed nets renamed that shared an instance's name"
     if {[catch {read_spef $::env(RC_FIT_SPEF)} message]} {
         stop "cannot read the extraction $::env(RC_FIT_SPEF): $message"
