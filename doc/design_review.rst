@@ -110,12 +110,12 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
    * - R15
      - A spine of about 151 x 63 um cannot hold the scoreboard, the admission lanes, the request registers and two descriptor RAM pairs.
      - medium
-     - The RAM pairs stand in the flanks beside the bank rows, level with the spine. The placer has no fence, since only registers keep their unit's name in the flattened netlist. As placed on the sixth pass, 2,953 of the scoreboard's 4,238 registers are in the spine, and the admission lanes sit in the flanks beside the core state that they read.
+     - The RAM pairs stand in the flanks beside the lower bank row, out of the spine's mouths. The placer has no fence, since only registers keep their unit's name in the flattened netlist. As placed in the sixth pass's second run, 3,422 of the scoreboard's 4,238 registers are in the spine, and the admission lanes sit in the flanks beside the core state that they read.
      - ``make top-units`` on the placed top (registers by unit and region, density by region) and the placement picture
    * - R16
      - Request registers below the pins of ports 0 and 3 would add about 183 um of wire to the ``queue_valid`` to ``wait_full`` path.
      - high
-     - Ports 0 and 3 take the half of their flank next to the banks, and each request port keeps four copies of ``queue_valid``, one for each group of five scoreboard entries (R17). The placer puts the request registers with the admission lanes in the flanks (27 of 956 in the spine as placed), not at the scoreboard.
+     - Ports 0 and 3 take the half of their flank next to the banks, and each request port keeps four copies of ``queue_valid``, one for each group of five scoreboard entries (R17). The placer puts the request registers with the admission lanes in the flanks (none of 956 in the spine as placed in the sixth pass's second run), not at the scoreboard.
      - timing at global route of the ``queue_valid`` paths and the input paths of ports 0 and 3 (runs document, sixth pass)
    * - R17
      - Duplicated registers with equal inputs are merged back into one by synthesis, unseen by equivalence.

@@ -52,7 +52,7 @@ The picture is the second run's placed top (``3_place.odb``, ``flow/picture.tcl`
 Clock tree
 ----------
 
-The tree of the first run took 31.5 minutes. The four bank clock ports now hang on an H from the spine's centre and arrive within 0.4 ps of each other on the tree's estimate (140.2 to 140.6 ps), where the fifth pass's routed ports were 61 ps apart. Leaves are at most 30 um across. With the leaf-split threshold at 40 ps the tree stage split 484 leaves, and at 50 ps 232 (7 in the fifth pass).
+On the fifth pass's final top (``6_final.odb`` and ``6_final.spef`` read in a scratch session, SS), one ``BUFx12f`` at the spine's centre drove the four bank port buffers over a net of 72.5 fF, and the stage through each port buffer took 52.9 ps (``u_bank0``), 67.8 ps (``u_bank2``), 105.3 ps (``u_bank3``) and 119.5 ps (``u_bank1``), most of it in that net's routed branches. The tree of the first run took 31.5 minutes. The four bank clock ports now hang on an H from the spine's centre and arrive within 0.4 ps of each other on the tree's estimate (140.2 to 140.6 ps), where the fifth pass's routed ports were 61 ps apart. Leaves are at most 30 um across. With the leaf-split threshold at 40 ps the tree stage split 484 leaves, and at 50 ps 232 (7 in the fifth pass).
 
 ``make check-clock-table`` on the tree's database (netlist and placement parasitics written by ``scripts/level_views.tcl``) reads the bank ports at 335.7 to 336.9 ps and the bank flops at 477.9 to 508.5 ps, but the top's flops from 459.1 to 685.6 ps, so 226.4 ps of skew and 685.6 ps of insertion, both misses. On the flow's own clock wire model the top's flops span 414.0 to 509.4 ps, the latest ones behind split leaves of the scoreboard's gated entries 0, 4 and 16. The fifth pass read 132.3 ps on its tree's database and 86.4 ps once routed, so neither estimate settles the routed figure.
 
