@@ -173,7 +173,7 @@ The scoreboard has ``SB_DEPTH`` entries (see Sizing). Each holds one request and
 2. Operations. A request's operations are LEAVE of its old flow, PROMOTE of the old flow when the leave returns a head, and JOIN of its new flow. A request on untagged work has no LEAVE, and one to untagged work no JOIN.
 3. Order within a request. The LEAVE issues first. Out of an ordered flow, or into a flow with the same signature, the JOIN issues only after the LEAVE has completed, PROMOTE included. Out of an atomic flow it issues in any later cycle.
 4. Hazards between requests. An operation on signature S waits for every older entry that has S as its old or new flow. A JOIN waits until every older JOIN on S has issued, and until every older LEAVE and PROMOTE on S has been answered. A LEAVE waits until every older operation on S has been answered and the link write of every older JOIN on S is done.
-The hazard rows of rule 4 are written when an entry is admitted, from compares of the new request's signatures against every entry. The entries fall into four groups of five, and each request port keeps a copy of its queue's valid bits and selects its candidate's fields once for each group, so that the compares of one group never wait on a net that spans the scoreboard.
+The hazard rows of rule 4 are written when an entry is admitted, from compares of the new request's signatures against every entry. The entries fall into four groups of five, and each request port keeps a copy of its queue's valid bits and selects its candidate's fields once for each group, so that the compares of one group never wait on a net that spans the scoreboard. The core state keeps each core's current signature in flops beside its current tag, hashed on the way in, so that the compares start from a register and not from a hash of the stored tag.
 
 5. Issue. Each bank takes the ready operation of the oldest entry. A ready operation that loses its bank is replayed in the next cycle and counted in BANK_CONFLICTS.
 6. Allocation. A JOIN is issued with ``in_flag`` = 1 only while the way queue is empty and no older JOIN on the same signature is issued and unanswered. The retry of the way queue's head always allocates.

@@ -24,6 +24,7 @@ module tss_admit
   input  logic [CORES-1:0][8:0]     held_descriptor,
   input  logic [CORES-1:0][1:0]     current_type,
   input  logic [CORES-1:0][31:0]    current_tag,
+  input  logic [CORES-1:0][15:0]    current_signature,
   input  logic [CORES-1:0][1:0]     pending_type,
   input  logic [CORES-1:0][31:0]    pending_tag,
   input  logic [CORES-1:0][1:0]     request_op,
@@ -216,20 +217,15 @@ module tss_admit
   assign fresh = !wake_found;
   assign select = wake_found ? wake_pick : candidate_select;
 
-  // flow signatures of each core's current and pending flows, ahead of the selects
-  logic [LOCAL_CORES-1:0][15:0] current_signature;
+  // flow signatures of each core's current flow (stored by the core state) and pending flow
+  logic [LOCAL_CORES-1:0][15:0] local_signature;
   logic [LOCAL_CORES-1:0][15:0] pending_signature;
   logic [15:0]                  fresh_old_signature;
   logic [15:0]                  wake_old_signature;
   logic [15:0]                  wake_new_signature;
 
   for (genvar local_core = 0; local_core < LOCAL_CORES; local_core++) begin : g_signature
-    tss_hash u_current_hash (
-      .tag      (current_tag[FIRST_CORE + local_core]),
-      .bank     (),
-      .set      (),
-      .signature(current_signature[local_core])
-    );
+    assign local_signature[local_core] = current_signature[FIRST_CORE + local_core];
 
     tss_hash u_pending_hash (
       .tag      (pending_tag[FIRST_CORE + local_core]),
@@ -249,7 +245,7 @@ module tss_admit
     new_next = '0;
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       if (wake_next[local_core]) begin
-        old_next = old_next | current_signature[local_core];
+        old_next = old_next | local_signature[local_core];
         new_next = new_next | pending_signature[local_core];
       end
     end
@@ -274,7 +270,7 @@ module tss_admit
     for (int local_core = 0; local_core < LOCAL_CORES; local_core++) begin
       if (candidate_select[local_core]) begin
         core_held = core_held | held_valid[FIRST_CORE + local_core];
-        fresh_old_signature = fresh_old_signature | current_signature[local_core];
+        fresh_old_signature = fresh_old_signature | local_signature[local_core];
       end
       if (select[local_core]) begin
         core_descriptor = core_descriptor | held_descriptor[FIRST_CORE + local_core];
@@ -393,7 +389,7 @@ module tss_admit
           group_core_type = group_core_type | current_type[FIRST_CORE + local_core];
         end
         if (group_select[group][local_core]) begin
-          group_fresh_old = group_fresh_old | current_signature[local_core];
+          group_fresh_old = group_fresh_old | local_signature[local_core];
         end
       end
     end

@@ -49,6 +49,7 @@ module tss_core_state
   output logic [CORES-1:0][8:0]         held_descriptor,
   output logic [CORES-1:0][1:0]         current_type,
   output logic [CORES-1:0][31:0]        current_tag,
+  output logic [CORES-1:0][15:0]        current_signature,
   output logic [CORES-1:0][1:0]         pending_type,
   output logic [CORES-1:0][31:0]        pending_tag,
   output logic [CORES-1:0][14:0]        handle,
@@ -218,12 +219,24 @@ module tss_core_state
     );
 
     logic [31:0] stored_current;
+    logic [8:0]  stored_current_mix;
+    logic [15:0] finish_signature;
     logic [33:0] stored_pending;
     logic [18:0] stored_work;
+
+    // the current flow's signature is hashed on the way in and stored with the tag, so that
+    // admission's hazard compares start from a register; its top seven bits are the tag's own
+    tss_hash u_current_hash (
+      .tag      (finish_tag_late[PORT]),
+      .bank     (),
+      .set      (),
+      .signature(finish_signature)
+    );
 
     // the current tag matters only while the current type is tagged
     always_ff @(posedge current_clock) begin
       stored_current <= finish_tag_late[PORT];
+      stored_current_mix <= finish_signature[15:7];
     end
 
     // the data is chosen by the early work strobe, so the late admission reaches only the gate
@@ -240,6 +253,7 @@ module tss_core_state
     end
 
     assign current_tag[core] = stored_current;
+    assign current_signature[core] = {stored_current_mix, stored_current[31:25]};
     assign {pending_type[core], pending_tag[core]} = stored_pending;
     assign {handle[core], group[core]} = stored_work;
 

@@ -115,6 +115,7 @@ module tss_top
   logic [CORES-1:0][8:0]         held_descriptor;
   logic [CORES-1:0][1:0]         current_type;
   logic [CORES-1:0][31:0]        current_tag;
+  logic [CORES-1:0][15:0]        current_signature;
   logic [CORES-1:0][1:0]         pending_type;
   logic [CORES-1:0][31:0]        pending_tag;
   logic [CORES-1:0][14:0]        handle;
@@ -327,6 +328,7 @@ module tss_top
       .held_descriptor    (held_descriptor),
       .current_type       (current_type),
       .current_tag        (current_tag),
+      .current_signature  (current_signature),
       .pending_type       (pending_type),
       .pending_tag        (pending_tag),
       .request_op         (request_op),
@@ -409,6 +411,7 @@ module tss_top
     .held_descriptor(held_descriptor),
     .current_type   (current_type),
     .current_tag    (current_tag),
+    .current_signature(current_signature),
     .pending_type   (pending_type),
     .pending_tag    (pending_tag),
     .handle         (handle),
