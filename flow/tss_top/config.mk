@@ -74,8 +74,10 @@ export TSS_PORT_HOLD_MARGIN = 25
 export TSS_SLEW_MARGIN = 25
 
 # routing
+# The requirements route the top to M7 and keep M8 and M9 for power, as the specification's routing
+# limit does. The second 2 to 1 run (commit a037384) routed signals on M8, which broke both.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M8
+export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route_repair.tcl
 export TSS_ROUTE_SETUP_MARGIN = 30

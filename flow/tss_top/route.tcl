@@ -4,22 +4,17 @@ source $::env(TSS_FLOW)/tss_top/estimate_rc.tcl
 
 # global route capacity by layer
 # The platform takes a quarter of every layer's tracks. Over the banks the top's horizontal routes
-# have only the third of M6 that each bank leaves free and M8, and the 2 to 1 top's flanks reach
-# the spine only through its two mouths, so the horizontal layers keep most of their tracks. With
-# 60% of M2, 45% of M3 and 15% of M4 held back and no M8, the global route of the 2 to 1 top kept
-# 10,154 overflowing cells after ten extra iterations, nearly all horizontal (6,357 over the banks,
-# 3,300 in the spine). Held back as below and with M8, trials on the same tree database came to 360
-# after eight iterations with half the M8 straps (and half the banks' M6 strips taken out, which the
-# flow does not do) and to 770 after four with a quarter of them (runs/outline_top.rst). M2 and M3
-# then carry more of the detailed router's faults than at 60% and 45% (runs/route_top.rst).
+# have only the third of M6 that each bank leaves free, and the 2 to 1 top's flanks reach the spine
+# only through its two mouths, so the horizontal layers keep most of their tracks. With 60% of M2,
+# 45% of M3 and 15% of M4 held back, the global route of the first 2 to 1 run kept 10,154
+# overflowing cells after ten extra iterations, nearly all horizontal (6,357 over the banks, 3,300
+# in the spine). The second run converged only with signals on M8, which the requirements keep for
+# power (runs/outline_top.rst). M2 and M3 then carry more of the detailed router's faults than at
+# 60% and 45% (runs/route_top.rst).
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5-M8 0.05
-
-# M8 for the estimate, from the extraction rules, since no signal used it when estimate_rc.tcl was
-# fitted
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_global_routing_layer_adjustment M5-M7 0.05
 
 # legalization with room to leave a bank
 # Design repair at global route puts repeaters along long nets, also over a bank, where there are no
