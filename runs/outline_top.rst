@@ -1,7 +1,7 @@
 Top at 2 to 1
 =============
 
-The sixth pass rebuilt the top on the outline that the revised plan gives: a die twice as wide as it is tall, the four banks in two rows in its middle, and the top's logic in a spine between the bank rows and in two flanks beside them. It ran from synthesis to the global route twice on one netlist. Neither global route converged, so no detailed route, ECO, final stage or sign-off run was made on this outline, and the routed figures of the README are still those of the fifth pass (``route_top.rst``). Every timing figure below is at SS (WC) with the flow's timer.
+The sixth pass rebuilt the top on the outline that the revised plan gives: a die twice as wide as it is tall, the four banks in two rows in its middle, and the top's logic in a spine between the bank rows and in two flanks beside them. It ran from synthesis to the global route three times, twice on the RTL of commit 77f8926 and once on that of commit 284c29d. No run reached a detailed route, so no ECO, final stage or sign-off run was made on this outline, and the routed figures of the README are still those of the fifth pass (``route_top.rst``). The second run routed signals on M8, which the requirements and the specification's routing limit keep for power; its convergence therefore does not count. Every timing figure below is at SS (WC) with the flow's timer.
 
 Inputs
 ------
@@ -126,7 +126,7 @@ In trial E about half of the rest lay in the 10 um column along the west flank's
 Second run
 ----------
 
-The second run (commit a037384) routes signals on M8, whose strap pairs now stand every 10.8 um, holds back 35%, 25% and 10% of M2, M3 and M4, and puts the RAM pairs beside the lower bank row, out of the spine's mouths. The banks' M6 share is unchanged, since that needs the bank rebuilt and signed off again.
+The second run (commit a037384) routes signals on M8, against the requirements (the top routes to M7, and M8 and M9 carry power) and the specification's routing limit (``top_layer = "M7"``); the project's floorplan check also fails on its setting. That breach was found in the third run's preparation and undone in commit 93c310d. Its M8 strap pairs stand every 10.8 um, it holds back 35%, 25% and 10% of M2, M3 and M4, and it puts the RAM pairs beside the lower bank row, out of the spine's mouths. The banks' M6 share is unchanged, since that needs the bank rebuilt and signed off again.
 
 Its placement reads -286.1 ps (``u_desc``, from a RAM fetch register to the work parity), with 3,422 of the scoreboard's registers in the spine. Its tree took 26.7 minutes and split only 2 leaves, where the first run's split 232 at the same threshold; the cause of the difference was not traced. The four bank clock ports arrive within 0.4 ps on the tree's estimate. ``make check-clock-table`` on the tree's database now reads the top's flops from 488.0 to 584.2 ps, the bank ports at 352.2 to 353.1 ps and the bank flops at 494.5 to 524.6 ps: 103.4 ps of skew, just over the 100 ps limit, and 584.2 ps of insertion, within 595 ps. The tree stage's setup repair ended at -82.2 ps on 958 endpoints, again mostly into the scoreboard's hazard matrix. ``make check-power-drop`` on the placed top, with its own grid of half the M8 straps and the new bump list, reads 1.147% on VDD and 1.177% on VSS against 2% (placement parasitics, the workload's activity from the gate replay of the sixth pass's synthesized netlist).
 
@@ -147,15 +147,46 @@ The bank cannot give the top more of M6. Built in a work folder of its own with 
 
 ``make check-gate-replay REPLAY_NETLISTS=synth`` replays all twelve bench runs on the sixth pass's synthesized netlist (RTL of commit 77f8926) with no mismatch (1,299 s, three at a time). Sign-off's own gate simulation of the same netlist (``signoff run signoff/tss_top.toml --only lock,gatesim``, signoff 1.6d) still fails every run with the old symptom (core 1 not granted after 2,000 cycles in the workload run), so its 'tool:' row stays.
 
+Third run
+---------
+
+Inputs. The RTL is commit 284c29d: the core state hashes each core's finish tag on the way in and stores the signature's nine mixed bits beside the tag, and admission takes the stored signatures in place of hashing the tags. The second run's tree-stage report was its reason (the worst path into the hazard matrix began with two XNOR2 levels of the hash). The bench passes its 16 items with the same figures (1.688 switches per cycle, 13 cycles), coverage and mutants pass (``signoff run signoff/tss_top.toml --only lock,design,bench,coverage,mutants``; survivors 1 and 18 of all, 93, 102 and 105 of control, where 18 lies in port 1's finish pick, which sets the completion order that the earlier survivor 17 changed), and the synthesized netlist holds the 432 new flops (92,364 cells, against 92,671). The flow is that of commit 93c310d: M2 to M7 as the requirements ask, with the second run's floorplan (RAM pairs beside the lower bank row).
+
+Placement (``make top-paths``, ideal clocks, placement parasitics) reads -240.0 ps, against -286.1 ps in the second run. The worst paths are now inside the core state (its free-descriptor pick, ``free_pending[25]`` to ``free_pending[45]``, 21 levels), from the core state's resume flags into the scoreboard's ``done`` (-200.0 ps) and from the scoreboard to the grants (-181.4 ps). ``make top-units`` shows the same split as before: the core state spans 295 um (2,706 of its registers in the west flank, 2,834 in the east) and the descriptor store 289 um (554 west, 324 spine, 1,193 east), since its RAM pairs stand in both flanks. ``make top-check`` passes every figure, the routing layer M7 included.
+
+.. image:: pictures/tss_top_place_pass6c.png
+
+The tree took 26 minutes and split 8 long leaves. Its setup repair ended at -49.0 ps on 794 endpoints (second run: -82.2 ps on 958), with 2,224 hold buffers and 675 more in chains at 319 endpoints. ``make check-clock-table`` on the tree's database (netlist and placement parasitics by ``scripts/level_views.tcl``) reads the top's flops from 497.6 to 586.7 ps, the bank ports at 369.5 to 370.3 ps and the bank flops at 511.8 to 541.8 ps: 89.2 ps of skew and 586.7 ps of insertion, both within their limits on this estimate.
+
+Global route trials on this tree database, in scratch sessions without the flow's pin access, M2 to M7 (not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 held back
+     - overflowing cells after 5, 10, 15 extra iterations
+     - end
+   * - 35% (the second run's figure)
+     - 1,817 (801 over the banks, 956 in the spine), 783, not read
+     - stopped after 14 iterations
+   * - 20%
+     - 454, 100, 50
+     - a total overflow of 2 after 30 iterations, 1,539,691 um of wire
+
+The second run's own tree database, routed on M2 to M7 with 35% of M2 held back, still overflowed after 30 iterations and was stopped in the router's second round. (A first try of that trial set only the signal layers; the database kept M8 for clock nets from the second run's floorplan, the router took M8 as its top layer, and it converged after 9 iterations. Only the second try, with the clock layers set too, routed on M2 to M7.)
+
+On the 20% trial's global route, the calibrated estimate reads -524.8 ps (TNS -485.0 ns). The worst path runs from a descriptor RAM's fetch register in one flank to the work parity register, through nets of 100 to 170 um (half-perimeter) that each take 213 to 339 ps; the next runs inside the core state's free pick, through three nets of 150 to 340 ps. Without M8 the long nets between the flanks and the spine run on M2 to M7 beside the spine's own wiring, and each single-cycle path that the outline stretches across the die (the descriptor store between its two RAM pairs, the core state's pick over all 48 cores, admission into the scoreboard) loses 200 ps or more to wire.
+
+The flow's own global route (``make top-grt``, commit 93c310d with 20% of M2 held back in ``flow/tss_top/route.tcl``, pin access first, 8 threads) did not converge: after 30 extra iterations 39 overflows remained (17 on M6, 11 on M4, 10 on M2, 1 on M7), with 1,537,808 um of wire, and the stage stopped with GRT-0116 after 38 minutes. Its congestion reports read 363 overflowing cells after 5 iterations, 143 after 10, 155 after 15, 62 after 20 and 96 after 25, nearly all horizontal, in the spine and over the banks. No setup repair ran, so no figure of the flow's own at this stage exists; the trial's -524.8 ps above stands for it. The failed database (``5_1_grt-failed.odb``) holds no route that the timer can read back.
+
 Judgement
 ---------
 
-The 2 to 1 outline routes globally once M8 carries signals and the RAM pairs leave the spine's mouths, and its drop and clock insertion stay within their limits on the estimates. Its timing is far from closed: the tree stage's repair ends near -70 to -82 ps on placement parasitics, and the global route's starts at -320 ps on the calibrated estimate. The placer puts the core state, the admission lanes and the request registers in the flanks and the scoreboard in the spine, so the hazard cone crosses a flank's edge with the flow hash, the group select and 100 to 150 um of wire in one cycle, and the grants travel the other way. The RTL change of this pass removed the broadcast inside the scoreboard, not that crossing.
+Two runs at 2 to 1 stayed within the requirements' layers (the first and the third); the second's convergence rested on M8 and does not count. On M2 to M7 the outline now comes close to routing globally once only 20% of M2 is held back, and on the tree's estimate its skew (89.2 ps) and insertion (586.7 ps) are within their limits. Its timing is not: with the stored signatures the placed top's worst path reads 46 ps better and the tree stage's repair ends 33 ps better (the layer setting changed too, so not all of that is the RTL's), but the global route's estimate reads about -525 ps. The cause is the outline's distances, not one cone: the descriptor store works between RAM pairs in both flanks, the core state's free pick covers cores placed in both flanks, and admission feeds a scoreboard in the spine, each in one cycle, and the wires that join them are 100 to 300 um long on layers no higher than M7, over banks that leave the top only a third of M6.
 
 Next
 ----
 
-- Register each core's flow signature in the core state, so that the hazard cone from the core state starts after the hash, and read the placed and globally routed top again.
-- Weigh keeping the admission lanes' hazard fields in the spine, a register stage between the flanks and the scoreboard where the specification's cycles allow it, or SLVT for the crossing paths (the design targets allow 25% of cells).
-- Read the tree stage's split leaves again: at leaves of 30 um the first run split 232 and the second 2.
-- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow once the global route's repair comes near the margin.
+- A third attempt within the requirements: both descriptor RAM pairs in the east flank beside the work-add port, so that the descriptor store stays on one side; regions that keep each port's core state and admission lane together and the free pick's registers near the spine's mouths; and SLVT for the paths that cross a flank's edge (the design targets allow 25% of cells). Judge it at placement and at the global route before any detailed route.
+- If that attempt also misses, the aspect stays a listed miss (``top_aspect``) with its best figure, and the release is built on the 1.30 to 1 outline of the fifth pass with the current RTL, whose flow routed and closed hold.
+- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow only once the global route's repair comes near the margin.

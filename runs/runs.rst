@@ -292,7 +292,7 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - not routed
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
      - ``outline_top.rst``
-   * - top at 2 to 1, second run, M2 to M8, half the M8 straps, RAM pairs beside the lower banks
+   * - top at 2 to 1, second run, M2 to M8 (against the requirements, which keep M8 for power), half the M8 straps, RAM pairs beside the lower banks
      - 77f8926
      - ``tss_top``
      - global route converged; its repair stopped
@@ -300,6 +300,17 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - -27.7 after the tree's repair
      - met at the tree (10 ps margin)
      - 0 after 21 extra iterations, 1,530,669 um of wire
+     - not routed
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
+   * - top at 2 to 1, third run, M2 to M7, 20% of M2 held back, stored flow signatures
+     - 284c29d
+     - ``tss_top``
+     - global route, stopped with 39 overflows after 30 extra iterations (GRT-0116)
+     - -240.0 at placement (ideal clocks); -49.0 after the tree's repair; -524.8 on a trial global route (calibrated estimate, no repair)
+     - -6.9 after the tree's repair
+     - met at the tree (10 ps margin)
+     - 39 after 30 extra iterations (a trial without pin access: 2)
      - not routed
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
      - ``outline_top.rst``

@@ -9,9 +9,12 @@ source $::env(TSS_FLOW)/tss_top/estimate_rc.tcl
 # 45% of M3 and 15% of M4 held back, the global route of the first 2 to 1 run kept 10,154
 # overflowing cells after ten extra iterations, nearly all horizontal (6,357 over the banks, 3,300
 # in the spine). The second run converged only with signals on M8, which the requirements keep for
-# power (runs/outline_top.rst). M2 and M3 then carry more of the detailed router's faults than at
-# 60% and 45% (runs/route_top.rst).
-set_global_routing_layer_adjustment M2 0.35
+# power (runs/outline_top.rst). On M2 to M7, trials on the third run's tree database kept 1,817
+# overflowing cells after five extra iterations with 35% of M2 held back (801 over the banks, 956 in
+# the spine), and 454 after five and 100 after ten with 20%; the third run's own global route with 20%
+# kept 39 overflows after 30 iterations. M2 and M3 then carry more of the
+# detailed router's faults than at 60% and 45% (runs/route_top.rst).
+set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M5-M7 0.05

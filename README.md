@@ -8,13 +8,18 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks. Its RTL (commit `77f8926`) keeps a copy of each request queue's valid bits for each group of five scoreboard entries, for the fifth pass's worst setup cone, and its tree hangs the bank clock ports on an H from the spine's centre. It is placed and has its tree. With M2 to M7 its global route did not converge (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths). With signals on M8 and the RAM pairs out of the spine's mouths it converged with no overflow, but its setup repair started from -320 ps on the calibrated estimate and was stopped, so no detailed route was made (`runs/outline_top.rst`). The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run three times to the global route, and no 2 to 1 top is routed (`runs/outline_top.rst`):
+- the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
+- the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
+- the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) reads -240.0 ps at placement and -49.0 ps after the tree's repair, and its tree's estimate meets skew (89.2 ps) and insertion (586.7 ps). With 20% of M2 held back its global route kept 39 overflows after 30 iterations, and on a trial global route its calibrated estimate reads about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretch 100 to 300 um across the die on layers no higher than M7.
 
-RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been two: the spare-descriptor count of the work-add port (second pass) and the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report).
+The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
+
+RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been three: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report) and the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report).
 
 ## Targets and results
 
-The top's bench, coverage and mutant figures come from the RTL of commit `77f8926` with the bench of commit `a696015`; the bank's from commits `d165292` and `98d5c29`. The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The top's bench, coverage and mutant figures come from the RTL of commit `284c29d` with the bench of commit `a696015`; the bank's from commits `d165292` and `98d5c29`. The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -26,7 +31,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `77f892
 | hold, top | no negative slack | +4.9 ps at FF, func and shift | same |
 | top global route | no overflow | 0, after 19 extra iterations | `make top-grt`, `runs/route_top.rst` |
 | top detailed route and layout checks | no violation | 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min on 11 threads; 0 antenna violations; sign-off's DRC deck, LVS trace, routing and placement checks pass | `make top-final`, `signoff run signoff/tss_top.toml` |
-| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's tree (not routed) the bank ports arrive within 0.4 ps of each other on the flow's estimate | `make check-clock-table` on the final top |
+| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's third tree (not routed, placement parasitics) 89.2 ps of skew and 586.7 ps of insertion, the bank ports within 0.8 ps of each other | `make check-clock-table` on the final top |
 | flat timing, both levels | no negative slack | SS setup -61.7 ps on 35 endpoints, at sign-off's own worst path; SS hold +22.4 ps, FF hold +4.9 ps | `make check-flat-timing` on the final top |
 | top slews | Liberty's and the specification's limits | 2 pins over 320 ps at SS (`place26003/A` at 387.2 ps, `clone31433/A` at 345.4 ps); 6 clock pins over the 60 ps clock slew limit at TT (134.9 ps at worst); no bank input over its 80 ps view limit | `signoff run signoff/tss_top.toml` |
 | hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | 1.8% (3,547 hold buffers), 0 of 96,549 cells SLVT; 61.2% utilization | `make check-design-targets LEVEL=tss_top` on the final top |
@@ -54,7 +59,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `77f892
 Closed:
 - the specification (with the restated sizes, the rate at 20 entries and the 2 to 1 floorplan), the interface document and the design review table, R13 to R17 included (`doc/`);
 - the two Murphi models of the flow protocol, which pass with the rules that they found missing (`make model`, outside CI);
-- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs of each level pass, coverage and mutants of both levels reach their bars, and CI runs all three; RTL freeze at commit `13e0340`, with one later change of its own reason (commit `77f8926`);
+- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs of each level pass, coverage and mutants of both levels reach their bars, and CI runs all three; RTL freeze at commit `13e0340`, with later changes of their own reasons (commits `77f8926` and `284c29d`);
 - the bank's back end and its whole sign-off run (SIGNOFF PASS), rebuilt from the committed files on two new machines with the same figures, and its own checks (design targets with the die area, scan shift, reset);
 - the top's back end from synthesis to GDS at 1.30 to 1 (fifth pass, `make top-final`): global route with no overflow, detailed route with no router or antenna violation, an ECO by threshold swaps, final stage and GDS, with sign-off's hold in both modes, setup in shift, DRC deck, LVS trace, routing, placement, grid, macros, parasitics, corners, structure, crossings, equivalence and constraint checks passing;
 - the top's power grid with bumps drawn from the floorplan's M9 straps (`make top-bumps`): `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS on the fifth pass's final top, and 1.43% and 1.08% on the sixth pass's tree with the new bump list, against the top's 2%;
@@ -64,15 +69,15 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): the sixth pass's outline is placed, has its tree and routes globally with no overflow on M2 to M8, but its timing is far from closed: the tree stage's repair ends at -82.2 ps on placement parasitics and the global route's repair starts at -320 ps on the calibrated estimate, since the core state and admission sit in the flanks and the scoreboard in the spine. The bank cannot leave the top more of M6 (its own global route then overflows). The next steps are RTL and placement changes for that crossing (`runs/outline_top.rst`);
-- setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast, but on the 2 to 1 outline its tree stage's repair ended at -69.8 ps on 717 endpoints, mostly paths from the core state and admission in the flanks into the scoreboard in the spine and from the scoreboard to the grants;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. Within the requirements' layers (M2 to M7) the third run's global route kept 39 overflows after 30 iterations, and a trial global route reads about -525 ps of setup on the calibrated estimate, since single-cycle paths of the descriptor store (RAM pairs in both flanks), the core state's free pick (cores in both flanks) and admission into the scoreboard stretch 100 to 300 um across the die. The bank cannot leave the top more of M6 (its own global route then overflows). Two of the runs count as attempts; the next attempt keeps the descriptor store in one flank, groups each port's core state and admission by region and allows SLVT on the crossings, and if it misses too the release is built on the 1.30 to 1 outline (`runs/outline_top.rst`);
+- setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures, but on the 2 to 1 outline the third run's tree stage's repair ended at -49.0 ps on 794 endpoints, and its global route reads far worse (above);
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
 - sign-off's power and drop checks on the top (rows starting with 'tool:'): their activity run simulates the final netlist with the workload and fails with the gate simulation's symptom, so sign-off reads no power or drop for the top, and the project's stand-in above takes their place;
 - sign-off's gate simulation of the top (a row starting with 'tool:'): with the RTL bench's stimulus, a combinational net of its simulated netlist (an OR4 of four request bits) kept its old value while its inputs changed, so core 1 was never granted; the same netlists pass all twelve runs in Icarus (`make check-gate-replay`), the project's own check, not sign-off;
 - flat timing across both levels on the fifth pass's final top: SS setup -61.7 ps on 35 endpoints. The partition budgets (`doc/integration.rst`) show the bank's input budget too kind on that top (inputs arrive 906.8 ps after the bank's mean clock against 700 ps); restating it needs the bank rebuilt and the top's budgets of a routed 2 to 1 top;
 - the locked `cells` figure: the specification gives 80,000 cells as the top's plan and 160,000 as its ceiling, and `signoff` reads the locked 160,000 as the plan and allows 1.5 times that. The top's 83,054 cells are within both readings;
-- six mutants survive the last runs. Three are equivalent by reasoning and by an assertion run on a copy of the RTL: top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared; and top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
+- six mutants survive the last runs. Three are equivalent by reasoning and by an assertion run on a copy of the RTL: top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared; and top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17 on the RTL of commit `77f8926`; on that of commit `284c29d` survivor 18 lies in port 1's finish pick, which sets that order), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
 
