@@ -1,6 +1,12 @@
 export DESIGN_NAME = tss_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# SLVT as well as LVT and RVT, for the top alone (LVT first, so flops and clock buffers stay LVT)
+# Placed with LVT and RVT only, the third 2 to 1 run read -240.0 ps and a trial global route -604.8 ps
+# on 3,171 endpoints; with SLVT the same trial read -511.0 ps on 1,625, and with the descriptor RAMs
+# in one flank as well -200.1 ps on 632, with 13% of the cells SLVT (the limit is 25%).
+export ASAP7_USE_VT = LVT RVT SLVT
+
 export SDC_FILE = $(TSS_ROOT)/constraints/tss_top.func.sdc
 export TSS_SDC = $(SDC_FILE)
 

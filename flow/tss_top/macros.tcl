@@ -73,25 +73,30 @@ foreach bank $banks {
 }
 puts "macros: [llength $strips] M6 blockages over each bank"
 
-# descriptor rams: a facing pair in each flank beside the lower bank row
+# descriptor rams: both facing pairs in the east flank, one beside each bank row
 # The descriptor store selects across all four RAMs in one cycle. With the pairs against the die's
 # outer edges, 273 um apart, its candidate row missed by 289 ps as placed, its wires spanning the die.
 # Level with the spine they stood in its mouths, and about half of a global-route trial's overflow
-# lay in the 10 um column between the west pair and the banks. Beside the lower banks they block only
-# horizontal tracks that the banks block already. Each pair's pins face each other across its pin
-# channel.
+# lay in the 10 um column between the west pair and the banks. With one pair beside the lower bank
+# row in each flank, the store's registers spread over 289 um and a trial global route read -511 ps
+# from a fetch register to the work parity even with SLVT. With both pairs in the east flank, beside
+# the lower and the upper bank row, the same trial read -41 ps in the store (runs/outline_top.rst).
+# Beside the banks they block only horizontal tracks that the banks block already. Each pair's pins
+# face each other across its pin channel.
 set rams [by_master fakeregfile_128x64]
 if {[llength $rams] != 4} {
     utl::error FLW 909 "four descriptor rams expected, found [llength $rams]"
 }
 lassign [size_of [lindex $rams 0 1]] ram_width ram_height
 set channel $::env(TSS_PIN_CHANNEL)
-set pair_width [expr {2 * $ram_width + $channel}]
 set centre [expr {$width / 2}]
 set rows_width [expr {2 * $bank_width + $::env(TSS_CHANNEL)}]
 set y [expr {0.54 * round(($spine_bottom - $halo - 1.0 - $ram_height) / 0.54)}]
 set pin_channels {}
-foreach pair {0 1} west [list [expr {$centre - $rows_width / 2 - $halo - $pair_width}] [expr {$centre + $rows_width / 2 + $halo}]] {
+set y_upper [expr {0.54 * round(($spine_top + $halo + 1.0) / 0.54)}]
+set east_flank [expr {$centre + $rows_width / 2 + $halo}]
+foreach pair {0 1} west [list $east_flank $east_flank] pair_y [list $y $y_upper] {
+    set y $pair_y
     set ram_west [expr {0.048 * round($west / 0.048)}]
     set ram_east [expr {0.048 * round(($west + $ram_width + $channel) / 0.048)}]
     lassign [lindex $rams [expr {2 * $pair}]] west_name
