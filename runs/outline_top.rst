@@ -1,7 +1,7 @@
 Top at 2 to 1
 =============
 
-The sixth pass rebuilt the top on the outline that the revised plan gives: a die twice as wide as it is tall, the four banks in two rows in its middle, and the top's logic in a spine between the bank rows and in two flanks beside them. It ran from synthesis to the global route three times, twice on the RTL of commit 77f8926 and once on that of commit 284c29d. No run reached a detailed route, so no ECO, final stage or sign-off run was made on this outline, and the routed figures of the README are still those of the fifth pass (``route_top.rst``). The second run routed signals on M8, which the requirements and the specification's routing limit keep for power; its convergence therefore does not count. Every timing figure below is at SS (WC) with the flow's timer.
+The sixth pass rebuilt the top on the outline that the revised plan gives: a die twice as wide as it is tall, the four banks in two rows in its middle, and the top's logic in a spine between the bank rows and in two flanks beside them. It ran from synthesis to the global route four times, twice on the RTL of commit 77f8926 and twice on that of commit 284c29d. The fourth run, with SLVT allowed and both descriptor RAM pairs in the east flank, is the first whose global route converges on M2 to M7 with setup met to the margin. No run reached a detailed route, so no ECO, final stage or sign-off run was made on this outline, and the routed figures of the README are still those of the fifth pass (``route_top.rst``). The second run routed signals on M8, which the requirements and the specification's routing limit keep for power; its convergence therefore does not count. Every timing figure below is at SS (WC) with the flow's timer.
 
 Inputs
 ------
@@ -179,14 +179,56 @@ On the 20% trial's global route, the calibrated estimate reads -524.8 ps (TNS -4
 
 The flow's own global route (``make top-grt``, commit 93c310d with 20% of M2 held back in ``flow/tss_top/route.tcl``, pin access first, 8 threads) did not converge: after 30 extra iterations 39 overflows remained (17 on M6, 11 on M4, 10 on M2, 1 on M7), with 1,537,808 um of wire, and the stage stopped with GRT-0116 after 38 minutes. Its congestion reports read 363 overflowing cells after 5 iterations, 143 after 10, 155 after 15, 62 after 20 and 96 after 25, nearly all horizontal, in the spine and over the banks. No setup repair ran, so no figure of the flow's own at this stage exists; the trial's -524.8 ps above stands for it. The failed database (``5_1_grt-failed.odb``) holds no route that the timer can read back.
 
+Trials toward a fourth run
+--------------------------
+
+To find what the third run's distances cost, three placed tops were routed globally in scratch sessions in the same way (M2 to M7, 20% of M2 held back, ideal clocks, calibrated estimate, no repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - placement WNS (ps)
+     - global route
+     - WNS (ps), failing endpoints
+     - worst units (ps)
+   * - third run (LVT and RVT, RAM pairs in both flanks)
+     - -240.0
+     - total overflow 1 after 11 iterations, 1,430,639 um
+     - -604.8, 3,171
+     - core state -604.8, descriptor store -555.7, grants -400.4, scoreboard -261.7
+   * - resynthesized with SLVT allowed (``ASAP7_USE_VT`` LVT RVT SLVT on the command line, own work folder)
+     - -80.1
+     - no overflow after 10 iterations, 1,398,378 um
+     - -511.0, 1,625
+     - descriptor store -511.0, grants -177.4, scoreboard -148.4, core state -109.4
+   * - SLVT and both RAM pairs in the east flank (a copy of ``macros.tcl``)
+     - -140.2
+     - no overflow after 3 iterations, 1,282,238 um
+     - -200.1, 632
+     - counters -200.1, scoreboard -184.0, grants -91.2, core state -44.9, descriptor store -41.1
+
+With SLVT allowed, 13% of the placed cells are SLVT (the limit is 25%), and the cell area fell from 14,365 to 14,036 um2, since repair buffered less. Both changes went into the flow (commit 9c7471f) and the fourth run was made from it.
+
+.. image:: pictures/tss_top_grt_pass6d.png
+
+Fourth run
+----------
+
+The fourth run (RTL of commit 284c29d, flow of commit 9c7471f, ``make top-grt`` from synthesis on 12 threads) placed the same top as the trial above (-140.2 ps at placement, the same report line for line). The tree split 17 long leaves, and its setup repair ended at +0.2 ps with 2,118 hold buffers and 716 more in chains at 320 endpoints. ``make check-clock-table`` on the tree's database (placement parasitics) reads the top's flops from 454.3 to 544.4 ps, the bank ports at 318.2 to 319.3 ps and the bank flops at 460.5 to 490.9 ps: 97.6 ps of skew against 100 ps, and 544.4 ps of insertion against 595 ps.
+
+The global route converged on M2 to M7 after 5 extra iterations with no overflow and 1,333,831 um of wire (107 seconds). On the calibrated estimate the setup repair started from -101.5 ps on 747 endpoints and reached +30.2 ps (the margin sought), and hold repair put in 431 buffers to a 10 ps margin, and 200 more in chains at 179 endpoints. After legalization and routing the repaired cells the stage read -45.5 ps, and the second repair brought it back to +30.2 ps. The watched cones read +30.4 ps (``queue_valid`` into ``wait_full``), +36.9 ps (port 0 inputs) and +57.7 ps (port 3 inputs). The picture above is this run's ``5_1_grt.odb``. On it 12,592 of 99,693 cells are SLVT (12.6%), and the cell area is 14,923 um2. The stage took 23.5 minutes.
+
+This is the first 2 to 1 top within the requirements' layers whose global route converges with setup met to the margin on the calibrated estimate. The fifth pass went from +8.7 ps at this stage to -103.5 ps routed and extracted before the calibration; the calibrated estimate read within 12 ps of that extraction (``rc_calibration.rst``), but it was fitted without SLVT cells and on the 1.30 to 1 outline. No detailed route was started, since it took about 2.5 hours on the fifth pass and would have ended past the session's time.
+
 Judgement
 ---------
 
-Two runs at 2 to 1 stayed within the requirements' layers (the first and the third); the second's convergence rested on M8 and does not count. On M2 to M7 the outline now comes close to routing globally once only 20% of M2 is held back, and on the tree's estimate its skew (89.2 ps) and insertion (586.7 ps) are within their limits. Its timing is not: with the stored signatures the placed top's worst path reads 46 ps better and the tree stage's repair ends 33 ps better (the layer setting changed too, so not all of that is the RTL's), but the global route's estimate reads about -525 ps. The cause is the outline's distances, not one cone: the descriptor store works between RAM pairs in both flanks, the core state's free pick covers cores placed in both flanks, and admission feeds a scoreboard in the spine, each in one cycle, and the wires that join them are 100 to 300 um long on layers no higher than M7, over banks that leave the top only a third of M6.
+The first run and the third, within the requirements' layers, failed at the global route; the second's convergence rested on M8 and does not count. The third run's trials showed why: single-cycle paths of the descriptor store between RAM pairs in both flanks, of the core state's free pick and of admission into the scoreboard stretched 100 to 300 um across the die on layers no higher than M7. SLVT took the gates' share of those paths down, and both RAM pairs in one flank took the descriptor store's wires out. With both, the fourth run routes globally in 5 iterations with no overflow and meets setup at the global route with the 30 ps margin, and its tree's estimate meets skew (97.6 ps, close to the 100 ps limit) and insertion (544.4 ps). The stored signatures of commit 284c29d are part of every figure since the third run; how much of the gain they give alone was not measured.
 
 Next
 ----
 
-- A third attempt within the requirements: both descriptor RAM pairs in the east flank beside the work-add port, so that the descriptor store stays on one side; regions that keep each port's core state and admission lane together and the free pick's registers near the spine's mouths; and SLVT for the paths that cross a flank's edge (the design targets allow 25% of cells). Judge it at placement and at the global route before any detailed route.
-- If that attempt also misses, the aspect stays a listed miss (``top_aspect``) with its best figure, and the release is built on the 1.30 to 1 outline of the fifth pass with the current RTL, whose flow routed and closed hold.
-- The detailed route, ECO, final stage, sign-off and own checks at 2 to 1 follow only once the global route's repair comes near the margin.
+- The detailed route of the fourth run (``make top-route``, about 2.5 hours, nothing heavy beside it; record its peak memory), then the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
+- Fit the estimate again (``make rc-fit``) on the routed 2 to 1 top: its libraries list (``RC_FIT_LIBS``) holds LVT and RVT only and must take SLVT too.
+- The bank's input budget, found too kind on the fifth pass, is restated from the routed 2 to 1 top.

@@ -8,10 +8,11 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run three times to the global route, and no 2 to 1 top is routed (`runs/outline_top.rst`):
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run four times to the global route, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
 - the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
 - the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
-- the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) reads -240.0 ps at placement and -49.0 ps after the tree's repair, and its tree's estimate meets skew (89.2 ps) and insertion (586.7 ps). With 20% of M2 held back its global route kept 39 overflows after 30 iterations, and on a trial global route its calibrated estimate reads about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretch 100 to 300 um across the die on layers no higher than M7.
+- the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
+- the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT, and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route has not been run.
 
 The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
@@ -31,7 +32,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 | hold, top | no negative slack | +4.9 ps at FF, func and shift | same |
 | top global route | no overflow | 0, after 19 extra iterations | `make top-grt`, `runs/route_top.rst` |
 | top detailed route and layout checks | no violation | 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min on 11 threads; 0 antenna violations; sign-off's DRC deck, LVS trace, routing and placement checks pass | `make top-final`, `signoff run signoff/tss_top.toml` |
-| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's third tree (not routed, placement parasitics) 89.2 ps of skew and 586.7 ps of insertion, the bank ports within 0.8 ps of each other | `make check-clock-table` on the final top |
+| top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's fourth tree (not routed, placement parasitics) 97.6 ps of skew and 544.4 ps of insertion, the bank ports within 1.1 ps of each other | `make check-clock-table` on the final top |
 | flat timing, both levels | no negative slack | SS setup -61.7 ps on 35 endpoints, at sign-off's own worst path; SS hold +22.4 ps, FF hold +4.9 ps | `make check-flat-timing` on the final top |
 | top slews | Liberty's and the specification's limits | 2 pins over 320 ps at SS (`place26003/A` at 387.2 ps, `clone31433/A` at 345.4 ps); 6 clock pins over the 60 ps clock slew limit at TT (134.9 ps at worst); no bank input over its 80 ps view limit | `signoff run signoff/tss_top.toml` |
 | hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | 1.8% (3,547 hold buffers), 0 of 96,549 cells SLVT; 61.2% utilization | `make check-design-targets LEVEL=tss_top` on the final top |
@@ -48,7 +49,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 | SLVT share, bank | at most 25% of cells | 0% (LVT and RVT only) | same |
 | bank scan shift and reset | every chain shifts, no control output unknown after reset | 1 chain of 302 flops shifted at its length and inversion; 4 control outputs known | `make check-scan-shift`, `make check-reset-x`, `LEVEL=tss_bank` |
 | top reset | no control output unknown after reset | every control output known, on the synthesized netlist of the frozen RTL (rerun at commit `1deba7c`) | `make check-reset-x LEVEL=tss_top` |
-| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); placed: 2.00 to 1, 46,378 um2 (sixth pass, global route not converged) | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
+| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth run), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
 | line and branch coverage | at least 90% each | top 99.77% and 98.95%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
 | cells, top | 80,000 planned, 160,000 the ceiling | 83,054 counted by sign-off without buffers and ties, which it judges against 1.5 times the locked 160,000 (92,662 synthesized, RTL of commit `77f8926`) | `signoff run signoff/tss_top.toml --only size` |
@@ -69,8 +70,8 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. Within the requirements' layers (M2 to M7) the third run's global route kept 39 overflows after 30 iterations, and a trial global route reads about -525 ps of setup on the calibrated estimate, since single-cycle paths of the descriptor store (RAM pairs in both flanks), the core state's free pick (cores in both flanks) and admission into the scoreboard stretch 100 to 300 um across the die. The bank cannot leave the top more of M6 (its own global route then overflows). Two of the runs count as attempts; the next attempt keeps the descriptor store in one flank, groups each port's core state and admission by region and allows SLVT on the crossings, and if it misses too the release is built on the 1.30 to 1 outline (`runs/outline_top.rst`);
-- setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures, but on the 2 to 1 outline the third run's tree stage's repair ended at -49.0 ps on 794 endpoints, and its global route reads far worse (above);
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route, ECO, final stage and sign-off are next. The bank cannot leave the top more of M6 (its own global route then overflows);
+- setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
 - sign-off's power and drop checks on the top (rows starting with 'tool:'): their activity run simulates the final netlist with the workload and fails with the gate simulation's symptom, so sign-off reads no power or drop for the top, and the project's stand-in above takes their place;
