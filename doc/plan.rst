@@ -445,7 +445,7 @@ Power
 
 Both levels run from one supply, VDD and VSS. A bank has M1 and M2 rails, M5 straps over its RAMs' M4 supply pins and M6 straps that are its supply pins. The top joins those pins with M7 straps and carries its own M8 and M9 straps, which are its supply pins. The static drop is at most 3% of the supply, 1% inside a bank and 2% in the top, with 2 mW for each 128x64 RAM and 1 mW for the 64x28 RAM.
 
-The top's M9 carries no signal. Its straps come in VDD and VSS pairs every 5.4 um, each strap 1.9 um wide, just under the kit's 2 um limit. M8 has pairs of the same straps every 10.8 um and carries signals between them, since over the banks it is the top's only horizontal layer besides a third of M6. The top's drop is taken with the chip's bumps on its M9 straps. VDD and VSS bumps each stand on a grid of 43.2 um across the straps and 50 um along them, the two grids offset by about half a pitch. A bump is a 16 um pad over three M9 straps of its rail, 5.4 um apart, and feeds each of them at three points, 6 um apart along it.
+The top's M9 carries no signal. Its straps come in VDD and VSS pairs every 5.4 um, each strap 1.9 um wide, just under the kit's 2 um limit. M8 has pairs of the same straps every 10.8 um and carries no signal either, since the top routes to M7; over the banks the top's only horizontal layer is the third of M6 that the banks leave free. The top's drop is taken with the chip's bumps on its M9 straps. VDD and VSS bumps each stand on a grid of 43.2 um across the straps and 50 um along them, the two grids offset by about half a pitch. A bump is a 16 um pad over three M9 straps of its rail, 5.4 um apart, and feeds each of them at three points, 6 um apart along it.
 
 Sizing
 ------
@@ -475,7 +475,7 @@ Floorplan
 
 The top is a rectangle twice as wide as it is tall, about 304 x 152 um. Its four banks stand in the middle of the die in two rows, ``u_bank0`` and ``u_bank1`` in R0 against the north edge and ``u_bank2`` and ``u_bank3`` in MX against the south edge, with 10 um channels between the two banks of a row. Every bank's port edge faces the spine, the 62 um band between the rows. The top's logic fills the spine and two flanks of about 76 um, east and west of the banks, over the die's full height.
 
-The spine is meant to hold the scoreboard, the four admission lanes and every port's request registers, and the flanks the units with the fewest wires to the scoreboard: the descriptor store with its two RAM pairs, the work-add path, the ring in the east flank's south end, and the counters. One RAM pair stands in each flank beside the lower bank row, so that the store's selects across all four RAMs span about 180 um and the spine's two mouths stay free for the wires between spine and flanks. As placed so far, the scoreboard takes the spine, and the admission lanes and request registers go with the core state into the flanks (runs document "Top at 2 to 1"). The context RAM stands at the top of the spine's centre. The placer has no fence, because synthesis flattens the top and only registers keep their unit's name, so the spine's contents follow from the wires to the scoreboard.
+The spine is meant to hold the scoreboard, the four admission lanes and every port's request registers, and the flanks the units with the fewest wires to the scoreboard: the descriptor store with its two RAM pairs, the work-add path, the ring in the east flank's south end, and the counters. Both RAM pairs stand in the east flank, one beside each bank row, so that the store's selects across all four RAMs stay on one side of the die and the spine's two mouths stay free for the wires between spine and flanks. With one pair in each flank the store's single-cycle paths spanned the die and read about -500 ps at the global route. The top's cells may be SLVT as well as LVT and RVT, within the 25% limit. As placed so far, the scoreboard takes the spine, and the admission lanes and request registers go with the core state into the flanks (runs document "Top at 2 to 1"). The context RAM stands at the top of the spine's centre. The placer has no fence, because synthesis flattens the top and only registers keep their unit's name, so the spine's contents follow from the wires to the scoreboard.
 
 .. list-table::
    :header-rows: 1
