@@ -152,7 +152,13 @@ foreach inst [$block getInsts] {
 figure "cells inside a macro keep-out" $intruders "0" [expr {$intruders == 0}]
 
 proc check_pairs {rams label channel} {
-    set rams [lsort -real -command {apply {{a b} {expr {[lindex [bbox $a] 0] < [lindex [bbox $b] 0] ? -1 : 1}}}} $rams]
+    # pairs stand side by side in a row; rows may be stacked, so order by row, then west to east
+    set rams [lsort -command {apply {{a b} {
+        set ya [lindex [bbox $a] 1]
+        set yb [lindex [bbox $b] 1]
+        if {abs($ya - $yb) > 0.01} { return [expr {$ya < $yb ? -1 : 1}] }
+        expr {[lindex [bbox $a] 0] < [lindex [bbox $b] 0] ? -1 : 1}
+    }}} $rams]
     if {[llength $rams] % 2} {
         figure "$label pairs" "[llength $rams] rams" "facing pairs" 0
         return
