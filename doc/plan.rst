@@ -475,7 +475,7 @@ Floorplan
 
 The top is a rectangle twice as wide as it is tall, about 304 x 152 um. Its four banks stand in the middle of the die in two rows, ``u_bank0`` and ``u_bank1`` in R0 against the north edge and ``u_bank2`` and ``u_bank3`` in MX against the south edge, with 10 um channels between the two banks of a row. Every bank's port edge faces the spine, the 62 um band between the rows. The top's logic fills the spine and two flanks of about 76 um, east and west of the banks, over the die's full height.
 
-The spine is meant to hold the scoreboard, the four admission lanes and every port's request registers, and the flanks the units with the fewest wires to the scoreboard: the descriptor store with its two RAM pairs, the work-add path, the ring in the east flank's south end, and the counters. Both RAM pairs stand in the east flank, one beside each bank row, so that the store's selects across all four RAMs stay on one side of the die and the spine's two mouths stay free for the wires between spine and flanks. With one pair in each flank the store's single-cycle paths spanned the die and read about -500 ps at the global route. The top's cells may be SLVT as well as LVT and RVT, within the 25% limit. As placed so far, the scoreboard takes the spine, and the admission lanes and request registers go with the core state into the flanks (runs document "Top at 2 to 1"). The context RAM stands at the top of the spine's centre. The placer has no fence, because synthesis flattens the top and only registers keep their unit's name, so the spine's contents follow from the wires to the scoreboard.
+The spine is meant to hold the scoreboard, the four admission lanes and every port's request registers, and the flanks the units with the fewest wires to the scoreboard: the descriptor store with its two RAM pairs, the work-add path, the ring in the east flank's south end, and the counters. Both RAM pairs stand in the east flank, one beside each bank row, so that the store's selects across all four RAMs stay on one side of the die and the spine's two mouths stay free for the wires between spine and flanks. With one pair in each flank the store's single-cycle paths spanned the die and read -511 to -556 ps on trial global routes (runs document "Top at 2 to 1", trials toward a fourth run, RTL of commit 284c29d). The top's cells may be SLVT as well as LVT and RVT, within the 25% limit. As placed so far, the scoreboard takes the spine, and the admission lanes and request registers go with the core state into the flanks (runs document "Top at 2 to 1"). The context RAM stands at the top of the spine's centre. The placer has no fence, because synthesis flattens the top and only registers keep their unit's name, so the spine's contents follow from the wires to the scoreboard.
 
 .. list-table::
    :header-rows: 1

@@ -217,7 +217,19 @@ Fourth run
 
 The fourth run (RTL of commit 284c29d, flow of commit 9c7471f, ``make top-grt`` from synthesis on 12 threads) placed the same top as the trial above (-140.2 ps at placement, the same report line for line). The tree split 17 long leaves, and its setup repair ended at +0.2 ps with 2,118 hold buffers and 716 more in chains at 320 endpoints. ``make check-clock-table`` on the tree's database (placement parasitics) reads the top's flops from 454.3 to 544.4 ps, the bank ports at 318.2 to 319.3 ps and the bank flops at 460.5 to 490.9 ps: 97.6 ps of skew against 100 ps, and 544.4 ps of insertion against 595 ps.
 
-The global route converged on M2 to M7 after 5 extra iterations with no overflow and 1,333,831 um of wire (107 seconds). On the calibrated estimate the setup repair started from -101.5 ps on 747 endpoints and reached +30.2 ps (the margin sought), and hold repair put in 431 buffers to a 10 ps margin, and 200 more in chains at 179 endpoints. After legalization and routing the repaired cells the stage read -45.5 ps, and the second repair brought it back to +30.2 ps. The watched cones read +30.4 ps (``queue_valid`` into ``wait_full``), +36.9 ps (port 0 inputs) and +57.7 ps (port 3 inputs). The picture above is this run's ``5_1_grt.odb``. On it 12,592 of 99,693 cells are SLVT (12.6%), and the cell area is 14,923 um2. The stage took 23.5 minutes.
+The global route converged on M2 to M7 after 5 extra iterations with no overflow and 1,333,831 um of wire (107 seconds). On the calibrated estimate the setup repair started from -101.5 ps on 747 endpoints and reached +30.2 ps (the margin sought), and hold repair put in 431 buffers to a 10 ps margin, and 200 more in chains at 179 endpoints. After legalization and routing the repaired cells the stage read -45.5 ps, and the second repair brought it back to +30.2 ps. The watched cones read +30.4 ps (``queue_valid`` into ``wait_full``), +36.9 ps (port 0 inputs) and +57.7 ps (port 3 inputs). The picture above is this run's ``5_1_grt.odb``. The stage took 23.5 minutes. Its log reads::
+
+    M2              859472        478663           55.69%             0 /  0 /  0
+    M4              980535        428717           43.72%             0 /  0 /  0
+    M6              744759        208513           28.00%             0 /  0 /  0
+    M7              996855         42445            4.26%             0 /  0 /  0
+    Total          5759241       1949144           33.84%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1333831 um
+    [INFO RSZ-0032] Inserted 431 hold buffers.
+    [INFO FLW-0927] second setup repair: worst slack -45.5 ps before, 30.2 ps after legalization and routing
+    [INFO FLW-0929] cone queue_valid: 40 start points, worst setup slack 30.4 ps to u_scoreboard.wait_full[301]$_SDFFCE_PN0P_/D
+
+``make check-design-targets LEVEL=tss_top TARGETS_DESIGN=.../5_1_grt.odb`` on that database: 2.000 to 1 and 46,378 um2, both channels 10.03 um, 12,592 of 99,741 cells SLVT (12.6%, limit 25%), 3,501 hold buffers at 1.7% of the cell area, and the top's drop not run (no sign-off run of this top), two misses as in ``ir_split``.
 
 This is the first 2 to 1 top within the requirements' layers whose global route converges with setup met to the margin on the calibrated estimate. The fifth pass went from +8.7 ps at this stage to -103.5 ps routed and extracted before the calibration; the calibrated estimate read within 12 ps of that extraction (``rc_calibration.rst``), but it was fitted without SLVT cells and on the 1.30 to 1 outline. No detailed route was started, since it took about 2.5 hours on the fifth pass and would have ended past the session's time.
 
