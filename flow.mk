@@ -83,7 +83,7 @@ RC_FIT_BANK_LIB ?= $(FLOW_BANK_RESULTS)/tss_bank_WC.lib
 RC_FIT_OUT ?= flow/tss_top/estimate_rc.tcl
 RC_FIT_WORK ?= $(CURDIR)/build/calibration/rc_fit
 RC_FIT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-RC_FIT_LIBS = $(foreach vt,LVT RVT,$(patsubst %,$(RC_FIT_NLDM)/asap7sc7p5t_%,AO_$(vt)_SS_nldm_211120.lib.gz \
+RC_FIT_LIBS = $(foreach vt,LVT RVT SLVT,$(patsubst %,$(RC_FIT_NLDM)/asap7sc7p5t_%,AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
   $(RC_FIT_NLDM)/fakeregfile_128x64.lib $(RC_FIT_NLDM)/fakeram7_64x28.lib $(RC_FIT_BANK_LIB)
 RC_FIT_INPUTS = $(RC_FIT_GRT) $(RC_FIT_ROUTED) $(RC_FIT_SPEF) $(RC_FIT_SDC) $(RC_FIT_BANK_LIB)

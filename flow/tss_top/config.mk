@@ -92,8 +92,9 @@ export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 
 # ECO on the routed top (flow/tss_top/eco.tcl): threshold-flavour swaps where the worst slack on
 # extracted parasitics is below these margins in ps, in at most TSS_ECO_ROUNDS rounds; a cell
-# goes to LVT for setup only where hold through it has TSS_ECO_SETUP_HOLD_FLOOR ps, and to RVT for
-# hold only where setup through it has TSS_ECO_HOLD_SETUP_FLOOR ps
+# goes one flavour faster (RVT to LVT, LVT to SLVT) for setup only where hold through it has
+# TSS_ECO_SETUP_HOLD_FLOOR ps, and one slower (SLVT to LVT, LVT to RVT) for hold only where setup
+# through it has TSS_ECO_HOLD_SETUP_FLOOR ps
 export TSS_ECO_SETUP_MARGIN = 10
 export TSS_ECO_HOLD_MARGIN = 5
 export TSS_ECO_SETUP_HOLD_FLOOR = 20

@@ -57,7 +57,7 @@ set lines [list [format "routed: setup %.1f ps (%d endpoints missing, %.1f ps in
     $setup $setup_count $setup_total $hold $hold_count $hold_total]]
 puts [lindex $lines end]
 
-# Repair swaps only the threshold flavour of cells (LVT and RVT). The kit's flavours of a cell
+# Repair swaps only the threshold flavour of cells (SLVT, LVT and RVT). The kit's flavours of a cell
 # have the same outline and pins, their LEFs differing only in the implant layers, so no cell
 # moves and no wire changes. Buffers and resizing would need new wires, and this router's
 # detailed route then works over the whole die again: on a copy of the routed bank, 127 hold
@@ -73,10 +73,10 @@ proc eco_cells {} {
     return $cells
 }
 
-# the same cell in another threshold flavour (L or R), or "" if the kit has none
+# the same cell in another threshold flavour (SL, L or R), or "" if the kit has none
 proc eco_flavour {master flavour} {
     set name [$master getName]
-    if {![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem]} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem]} {
         return ""
     }
     set other [[ord::get_db] findMaster $stem$flavour]
@@ -87,8 +87,9 @@ proc eco_flavour {master flavour} {
 }
 
 # Cells on the data paths of endpoints whose slack of one kind is below its margin, and whose slack
-# of the other kind through their output keeps a floor, go to the other threshold flavour: RVT to
-# LVT for setup, LVT to RVT for hold. Clock gates, latches and macros are left alone, and so are
+# of the other kind through their output keeps a floor, go one step along the threshold flavours:
+# RVT to LVT and LVT to SLVT for setup, SLVT to LVT and LVT to RVT for hold. The top's synthesis
+# maps to all three (ASAP7_USE_VT). Clock gates, latches and macros are left alone, and so are
 # registers for setup. A scan flop takes part as a path's launching register, for hold only: its
 # slower clock-to-output then serves each path that it starts. The paths' pins are all read before
 # any timing query, since a query for a pin's slack frees the paths that were found. The resizer's
@@ -96,9 +97,9 @@ proc eco_flavour {master flavour} {
 # without wires. It returns each swapped instance with its former master.
 proc eco_swaps {kind margin floor} {
     if {$kind eq "setup"} {
-        lassign {max min R L {^(DFF|DHL|DLL|ICG|SDF)}} side other from to skip
+        lassign {max min {R L L SL} {^(DFF|DHL|DLL|ICG|SDF)}} side other steps skip
     } else {
-        lassign {min max L R {^(DFF|DHL|DLL|ICG)}} side other from to skip
+        lassign {min max {SL L L R} {^(DFF|DHL|DLL|ICG)}} side other steps skip
     }
     set pins {}
     foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
@@ -106,15 +107,15 @@ proc eco_swaps {kind margin floor} {
             lappend pins [get_full_name [get_property $point pin]]
         }
     }
-    return [eco_swap_drivers $pins $from $to $other $floor $skip]
+    return [eco_swap_drivers $pins $steps $other $floor $skip]
 }
 
-# The cells of the given output pins whose master is of flavour from, and whose slack of kind other
-# through the pin keeps the floor, go to flavour to. Every cell is chosen before any is swapped,
+# The cells of the given output pins whose master's flavour is a key of steps, and whose slack of
+# kind other through the pin keeps the floor, go to the flavour that steps gives for it. Every cell is chosen before any is swapped,
 # since a swapped cell's nets lose their parasitics until the extraction is read again (on a copy
 # of the bank, hold read 1.5 ps after swaps that had changed no worst path, and 5.4 ps again with
 # the parasitics estimated anew). It returns each swapped instance with its former master.
-proc eco_swap_drivers {names from to other floor skip} {
+proc eco_swap_drivers {names steps other floor skip} {
     set block [ord::get_db_block]
     set chosen {}
     foreach name [lsort -unique $names] {
@@ -126,8 +127,8 @@ proc eco_swap_drivers {names from to other floor skip} {
         if {$db_inst eq "NULL"} continue
         set master [$db_inst getMaster]
         if {[regexp $skip [$master getName]]} continue
-        if {![string match *_$from [$master getName]]} continue
-        set flavour [eco_flavour $master $to]
+        if {![regexp {_(SL|L|R)$} [$master getName] -> from] || ![dict exists $steps $from]} continue
+        set flavour [eco_flavour $master [dict get $steps $from]]
         if {$flavour eq ""} continue
         if {[get_property $pin slack_$other] < $floor} continue
         lappend chosen [list $inst $master $flavour]
@@ -161,8 +162,8 @@ proc eco_slew_pins {} {
     return [lsort -unique $pins]
 }
 
-# The RVT drivers of nets over their slew limit go to LVT, whose output edges are faster, where
-# hold through their output keeps the floor. It returns each swapped instance with its former
+# The RVT and LVT drivers of nets over their slew limit go one step faster (RVT to LVT, LVT to
+# SLVT), whose output edges are faster, where hold through their output keeps the floor. It returns each swapped instance with its former
 # master.
 proc eco_slew_swaps {floor} {
     set drivers {}
@@ -175,7 +176,7 @@ proc eco_slew_swaps {floor} {
         if {[llength $pin] != 1} continue
         lappend drivers [get_full_name $pin]
     }
-    return [eco_swap_drivers $drivers R L min $floor {^(DFF|DHL|DLL|ICG|SDF)}]
+    return [eco_swap_drivers $drivers {R L L SL} min $floor {^(DFF|DHL|DLL|ICG|SDF)}]
 }
 
 set setup_margin $::env(TSS_ECO_SETUP_MARGIN)
@@ -242,7 +243,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
             if {$stands} {
                 lassign [list $new_slews $new_setup $new_setup_count $new_setup_total $new_hold $new_hold_count $new_hold_total] \
                     slews setup setup_count setup_total hold hold_count hold_total
-                lappend lines [format "slews: %d drivers swapped to LVT, %d pins over their limit, setup %.1f ps, hold %.1f ps" \
+                lappend lines [format "slews: %d drivers swapped one flavour faster, %d pins over their limit, setup %.1f ps, hold %.1f ps" \
                     [llength $swapped] $slews $setup $hold]
             } else {
                 lappend lines [format "slews: %d swaps undone (%d pins over their limit, setup %.1f ps, hold %.1f ps with them)" \
@@ -259,6 +260,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
     if {[dict size $after] != [dict size $before]} {
         error "ECO: the instance count changed from [dict size $before] to [dict size $after]"
     }
+    set to_slvt 0
     set to_lvt 0
     set to_rvt 0
     dict for {name cell} $after {
@@ -274,10 +276,16 @@ if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
         if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
             error "ECO: instance $name changed its outline ([$old getName] to [$new getName])"
         }
-        if {[string match *_L [$new getName]]} {incr to_lvt} else {incr to_rvt}
+        if {[string match *_SL [$new getName]]} {
+            incr to_slvt
+        } elseif {[string match *_L [$new getName]]} {
+            incr to_lvt
+        } else {
+            incr to_rvt
+        }
     }
-    lappend lines [format "ECO: %d cells swapped to LVT and %d to RVT, none added or moved, no wire changed; the final stage extracts and times the result" \
-        $to_lvt $to_rvt]
+    lappend lines [format "ECO: %d cells swapped to SLVT, %d to LVT and %d to RVT, none added or moved, no wire changed; the final stage extracts and times the result" \
+        $to_slvt $to_lvt $to_rvt]
     puts [lindex $lines end]
 }
 
