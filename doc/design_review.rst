@@ -110,13 +110,13 @@ The plan "duffel-TSS architecture" was reviewed against "duffel-TSS requirements
    * - R15
      - A spine of about 151 x 63 um cannot hold the scoreboard, the admission lanes, the request registers and two descriptor RAM pairs.
      - medium
-     - The RAM pairs stand in the flanks beside the lower bank row, out of the spine's mouths. The placer has no fence, since only registers keep their unit's name in the flattened netlist. As placed in the sixth pass's second run, 3,422 of the scoreboard's 4,238 registers are in the spine, and the admission lanes sit in the flanks beside the core state that they read.
-     - ``make top-units`` on the placed top (registers by unit and region, density by region) and the placement picture
+     - Both RAM pairs stand in the east flank, one beside each bank row, so that the descriptor store's single-cycle paths stay in one flank (the third run, with a pair in each flank, stretched them across the die). The placer has no fence, since only registers keep their unit's name in the flattened netlist. As placed in the sixth pass's fourth run (flow of commit 9c7471f), 2,772 of the scoreboard's 4,238 registers are in the spine and 1,461 in the west flank, 2,059 of the descriptor store's 2,071 are in the east flank, and the regions' cell densities are 0.469 (west), 0.429 (spine) and 0.376 (east).
+     - ``make top-units`` on the fourth run's placed top (registers by unit and region, density by region) and its placement picture
    * - R16
      - Request registers below the pins of ports 0 and 3 would add about 183 um of wire to the ``queue_valid`` to ``wait_full`` path.
      - high
-     - Ports 0 and 3 take the half of their flank next to the banks, and each request port keeps four copies of ``queue_valid``, one for each group of five scoreboard entries (R17). The placer puts the request registers with the admission lanes in the flanks (none of 956 in the spine as placed in the sixth pass's second run), not at the scoreboard.
-     - timing at global route of the ``queue_valid`` paths and the input paths of ports 0 and 3 (runs document, sixth pass)
+     - Ports 0 and 3 take the half of their flank next to the banks, and each request port keeps four copies of ``queue_valid``, one for each group of five scoreboard entries (R17). The placer still puts most request registers in the flanks with the admission lanes, not at the scoreboard: 255 of 956 are in the spine in the fourth run (none in the second). The wire that this leaves is repaired, not removed: at the fourth run's global route the ``queue_valid`` to ``wait_full`` cone reads +30.4 ps, port 0's inputs +36.9 ps and port 3's +57.7 ps at SS on the calibrated estimate.
+     - timing at global route of the ``queue_valid`` paths and the input paths of ports 0 and 3 (runs document, sixth pass, fourth run)
    * - R17
      - Duplicated registers with equal inputs are merged back into one by synthesis, unseen by equivalence.
      - medium

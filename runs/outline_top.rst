@@ -215,7 +215,7 @@ With SLVT allowed, 13% of the placed cells are SLVT (the limit is 25%), and the 
 Fourth run
 ----------
 
-The fourth run (RTL of commit 284c29d, flow of commit 9c7471f, ``make top-grt`` from synthesis on 12 threads) placed the same top as the trial above (-140.2 ps at placement, the same report line for line). The tree split 17 long leaves, and its setup repair ended at +0.2 ps with 2,118 hold buffers and 716 more in chains at 320 endpoints. ``make check-clock-table`` on the tree's database (placement parasitics) reads the top's flops from 454.3 to 544.4 ps, the bank ports at 318.2 to 319.3 ps and the bank flops at 460.5 to 490.9 ps: 97.6 ps of skew against 100 ps, and 544.4 ps of insertion against 595 ps.
+The fourth run (RTL of commit 284c29d, flow of commit 9c7471f, ``make top-grt`` from synthesis on 12 threads) placed the same top as the trial above (-140.2 ps at placement, the same report line for line). ``make top-units`` on its ``3_place.odb`` reads cell densities of 0.469 in the west flank, 0.429 in the spine and 0.376 in the east flank; 2,772 of the scoreboard's 4,238 registers in the spine and 1,461 in the west flank; 2,059 of the descriptor store's 2,071 in the east flank; the core state across the die (2,873 west, 1,114 spine, 1,854 east); and 255 of the 956 request registers in the spine. The tree split 17 long leaves, and its setup repair ended at +0.2 ps with 2,118 hold buffers and 716 more in chains at 320 endpoints. ``make check-clock-table`` on the tree's database (placement parasitics) reads the top's flops from 454.3 to 544.4 ps, the bank ports at 318.2 to 319.3 ps and the bank flops at 460.5 to 490.9 ps: 97.6 ps of skew against 100 ps, and 544.4 ps of insertion against 595 ps.
 
 The global route converged on M2 to M7 after 5 extra iterations with no overflow and 1,333,831 um of wire (107 seconds). On the calibrated estimate the setup repair started from -101.5 ps on 747 endpoints and reached +30.2 ps (the margin sought), and hold repair put in 431 buffers to a 10 ps margin, and 200 more in chains at 179 endpoints. After legalization and routing the repaired cells the stage read -45.5 ps, and the second repair brought it back to +30.2 ps. The watched cones read +30.4 ps (``queue_valid`` into ``wait_full``), +36.9 ps (port 0 inputs) and +57.7 ps (port 3 inputs). The picture above is this run's ``5_1_grt.odb``. The stage took 23.5 minutes. Its log reads::
 
