@@ -233,6 +233,43 @@ The global route converged on M2 to M7 after 5 extra iterations with no overflow
 
 This is the first 2 to 1 top within the requirements' layers whose global route converges with setup met to the margin on the calibrated estimate. The fifth pass went from +8.7 ps at this stage to -103.5 ps routed and extracted before the calibration; the calibrated estimate read within 12 ps of that extraction (``rc_calibration.rst``), but it was fitted without SLVT cells and on the 1.30 to 1 outline. No detailed route was started, since it took about 2.5 hours on the fifth pass and would have ended past the session's time.
 
+Detailed route of the fourth run
+--------------------------------
+
+``make top-route FLOW_CORES=12`` was started from the fourth run's kept global-route database (flow of commit 9c7471f, unchanged for this stage: every stamp up to the global route matched, and the make went straight to the router). Nothing else heavy ran beside it. Pin access took 3 minutes. The router's count after each iteration, on 12 threads, from its log (``DRT-0199`` and ``DRT-0267``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - minutes
+     - violations after it
+   * - 0
+     - 46
+     - 62,926
+   * - 1
+     - 61
+     - 17,241
+   * - 2
+     - 58
+     - 14,519
+   * - 3
+     - 37
+     - 2,503
+   * - 4 to 8
+     - 13, 9, 9, 9, 10
+     - 1,190, 735, 486, 295, 256
+   * - 9 to 11
+     - 10, 11, 12
+     - 236, 168, 94
+   * - 12
+     - 26
+     - 65
+
+The first iteration left more violations than the fifth pass's (62,926 against 35,867), most of them M2 end-of-line keep-outs (18,156) and shorts (6,648), and the first three iterations took 2 hours 45 minutes; the first thirteen, with pin access, 5 hours 13 minutes. From iteration 4 to 11, each took 9 to 13 minutes whatever its count (iteration 12, 26), with the router's CPU time falling from 1 h 45 min to 22 minutes an iteration: the work left lay in a few windows, which few threads share. The router's report after iteration 10 (``5_route_drc.rpt-10.rpt``, 168 violations) puts all of them in the spine, in two clusters: 92 around x 85 to 95 um, y 50 to 65 um, and 76 around x 105 to 120 um, y 95 to 100 um, mostly shorts and end-of-line keep-outs on M2 to M4. Memory peaked at 44.3 GB (the router's own peak, in iteration 1) of the machine's 48, as the fifth pass's did.
+
+The route was still running at the end of this record, in iteration 13, the router's first over guide tiles, with 65 violations left. A scratch script waits for it and then runs ``make top-final FLOW_CORES=12`` (the ECO with the threshold ladder of commit c1bc333, and the final stage), sign-off's timing items alone (``signoff run signoff/tss_top.toml --only slack,clocks,electrical --out build/signoff/tss_top.timing``) and ``make check-flat-timing``, ``make check-clock-table`` and ``make check-design-targets LEVEL=tss_top`` on the flow's own extraction. None of their results is recorded here.
+
 Judgement
 ---------
 
@@ -241,6 +278,7 @@ The first run and the third, within the requirements' layers, failed at the glob
 Next
 ----
 
-- The detailed route of the fourth run (``make top-route``, about 2.5 hours, nothing heavy beside it; record its peak memory), then the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
-- Fit the estimate again (``make rc-fit``) on the routed 2 to 1 top: its libraries list (``RC_FIT_LIBS``) holds LVT and RVT only and must take SLVT too.
+- If the build folder kept them, read the fourth run's routed database (``5_2_route.odb``, the route's log and its final DRC report) and what followed it; else run ``make top-route`` again from the kept global-route database (about 5 hours on 12 threads, nothing heavy beside it). Then the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
+- The detailed route's time: its first three iterations took 2 hours 45 minutes, and the tail 10 minutes an iteration in two clusters of the spine. Read those windows on the routed top (cell density, pins, the clock H's centre) before the next placement, so that the next run's route fits in a working day.
+- Fit the estimate again (``make rc-fit``) on the routed 2 to 1 top; its libraries list now takes SLVT too (commit c1bc333).
 - The bank's input budget, found too kind on the fifth pass, is restated from the routed 2 to 1 top.
