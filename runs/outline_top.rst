@@ -265,10 +265,25 @@ Detailed route of the fourth run
    * - 12
      - 26
      - 65
+   * - 13
+     - 28
+     - 62
 
-The first iteration left more violations than the fifth pass's (62,926 against 35,867), most of them M2 end-of-line keep-outs (18,156) and shorts (6,648), and the first three iterations took 2 hours 45 minutes; the first thirteen, with pin access, 5 hours 13 minutes. From iteration 4 to 11, each took 9 to 13 minutes whatever its count (iteration 12, 26), with the router's CPU time falling from 1 h 45 min to 22 minutes an iteration: the work left lay in a few windows, which few threads share. The router's report after iteration 10 (``5_route_drc.rpt-10.rpt``, 168 violations) puts all of them in the spine, in two clusters: 92 around x 85 to 95 um, y 50 to 65 um, and 76 around x 105 to 120 um, y 95 to 100 um, mostly shorts and end-of-line keep-outs on M2 to M4. Memory peaked at 44.3 GB (the router's own peak, in iteration 1) of the machine's 48, as the fifth pass's did.
+The first iteration left more violations than the fifth pass's (62,926 against 35,867), most of them M2 end-of-line keep-outs (18,156) and shorts (6,648), and the first three iterations took 2 hours 45 minutes; the first fourteen, with pin access, 5 hours 41 minutes. From iteration 4 to 11, each took 9 to 13 minutes whatever its count (iterations 12 and 13, 26 and 28), with the router's CPU time falling from 1 h 45 min to 22 minutes an iteration: the work left lay in a few windows, which few threads share. The router's report after iteration 10 (``5_route_drc.rpt-10.rpt``, 168 violations) puts all of them in the spine, in two clusters: 92 around x 85 to 95 um, y 50 to 65 um, and 76 around x 105 to 120 um, y 95 to 100 um, mostly shorts and end-of-line keep-outs on M2 to M4. Memory peaked at 44.3 GB (the router's own peak, in iteration 1) of the machine's 48, as the fifth pass's did.
 
-The route was still running at the end of this record, in iteration 13, the router's first over guide tiles, with 65 violations left. A scratch script waits for it and then runs ``make top-final FLOW_CORES=12`` (the ECO with the threshold ladder of commit c1bc333, and the final stage), sign-off's timing items alone (``signoff run signoff/tss_top.toml --only slack,clocks,electrical --out build/signoff/tss_top.timing``) and ``make check-flat-timing``, ``make check-clock-table`` and ``make check-design-targets LEVEL=tss_top`` on the flow's own extraction. None of their results is recorded here.
+The route was stopped at the start of iteration 14, 5 hours 41 minutes in, since it was no longer converging within the working day: iteration 13, the router's first over guide tiles, took 28 minutes to go from 65 violations to 62. Its last count, from the log::
+
+    [INFO DRT-0199]   Number of violations = 62.
+    Viol/Layer          M1     M2     V2     M3     M4     V4
+    CutSpcTbl            0      0      0      0      0      1
+    EOL                  0      2      0      3      0      0
+    Metal Spacing        4      3      0      7      2      0
+    Short                0     13      1      3      5      0
+    eolKeepOut           0      9      0      9      0      0
+    [INFO DRT-0267] cpu time = 00:32:24, elapsed time = 00:28:20, memory = 33954.71 (MB), peak = 44280.90 (MB)
+    Total wire length = 1139130 um.
+
+The router writes its database only when it ends, so the stopped route left none: there is no routed 2 to 1 top, no picture of one, and no ECO, final stage or sign-off run. The kept global-route database (``5_1_grt.odb``) and the router's reports after iterations 5 and 10 (``5_route_drc.rpt-5.rpt``, ``5_route_drc.rpt-10.rpt``) are in the build folder, which is not committed. This run's global-route picture is ``pictures/tss_top_grt_pass6d.png`` above.
 
 Judgement
 ---------
@@ -278,7 +293,6 @@ The first run and the third, within the requirements' layers, failed at the glob
 Next
 ----
 
-- If the build folder kept them, read the fourth run's routed database (``5_2_route.odb``, the route's log and its final DRC report) and what followed it; else run ``make top-route`` again from the kept global-route database (about 5 hours on 12 threads, nothing heavy beside it). Then the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
-- The detailed route's time: its first three iterations took 2 hours 45 minutes, and the tail 10 minutes an iteration in two clusters of the spine. Read those windows on the routed top (cell density, pins, the clock H's centre) before the next placement, so that the next run's route fits in a working day.
+- The two clusters of the route's tail first: read their windows on the placed and globally routed top (cell density, pin density, the clock H's centre, the hold buffers there) and relieve them at placement, so that the next detailed route ends within a working day. Then the detailed route (nothing heavy beside it), the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
 - Fit the estimate again (``make rc-fit``) on the routed 2 to 1 top; its libraries list now takes SLVT too (commit c1bc333).
 - The bank's input budget, found too kind on the fifth pass, is restated from the routed 2 to 1 top.

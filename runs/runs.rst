@@ -317,12 +317,12 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
    * - top at 2 to 1, fourth run, M2 to M7, SLVT allowed, both descriptor RAM pairs in the east flank
      - 284c29d
      - ``tss_top``
-     - global route converged, setup and hold repaired; detailed route running (not ended when recorded)
+     - global route converged, setup and hold repaired; detailed route stopped with 62 violations, no routed database
      - -140.2 at placement (ideal clocks); +0.2 after the tree's repair; -101.5 at the start of the global route's repair, +30.2 after both repairs (calibrated estimate)
      - 0.0 after the global route's repair
      - met at the global route (10 ps margin)
      - 0 after 5 extra iterations, 1,333,831 um
-     - 65 router violations after 13 iterations (62,926 after the first), 5 h 13 min for those 13 on 12 threads, 44.3 GB at its peak; not ended
+     - 62 router violations after 14 iterations (62,926 after the first), stopped after 5 h 41 min on 12 threads, 44.3 GB at its peak
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 99,693 cells, 12.6% SLVT
      - ``outline_top.rst``
 

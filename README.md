@@ -12,7 +12,7 @@ The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x
 - the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
 - the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
 - the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
-- the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads) was started from that database and was still running when this README was written: 65 router violations after its thirteenth iteration, 5 hours 13 minutes in, with 62,926 after the first, and 44.3 GB of memory at its peak. The rest lay in two clusters in the spine.
+- the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
 
 The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
@@ -70,7 +70,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route had not ended when this README was written (65 violations after 13 iterations, 5 hours 13 minutes), and its ECO, final stage and sign-off are next. The bank cannot leave the top more of M6 (its own global route then overflows);
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine, which the next placement must relieve before the route, ECO, final stage and sign-off. The bank cannot leave the top more of M6 (its own global route then overflows);
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
