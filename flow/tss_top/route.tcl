@@ -44,3 +44,65 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TSS_ROUTE_HOLD_MARGIN)
 set ::env(TSS_HOLD_BUFFER_PERCENT) $::env(TSS_ROUTE_HOLD_BUFFER_PERCENT)
 
 source $::env(TSS_FLOW)/tss_top/repair.tcl
+
+# pin-dense cells spread before the global route
+# The fourth 2 to 1 run's detailed route ended its eleventh iteration with all 168 violations left in
+# two windows of the spine, shorts and end-of-line keep-outs on M2 to M4, and did not converge. On its
+# placed top the two densest 5 x 5 um tiles of the die, by signal pins, lie in the first window (488
+# and 458 pins against a mean of 272 a tile), packed with OA33x2 cells, and the second holds 149
+# OAI22x1 cells in 75 um2, at a cell density of only 0.39 to 0.45. Cells of five or more signal pins,
+# at most two sites wide a pin, get a site of padding on each side, and the legalizer moves them
+# apart. The padding holds for every later legalization of this stage. Legalizing moves cells at most
+# 1.3 um, so tiles as dense in pins stay; the global route keeps more of M2 to M4 free in each of
+# them, for the pins' own wires.
+set spread {}
+set spread_cells 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isCore] || [$master isBlock]} continue
+        set pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+        }
+        set sites [expr {[$master getWidth] / [[$master getSite] getWidth]}]
+        if {$pins >= $::env(TSS_SPREAD_PINS) && 2 * $pins >= $sites} { lappend spread [$master getName] }
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $spread} { incr spread_cells }
+}
+if {![llength $spread]} {
+    utl::error FLW 930 "no pin-dense master found to spread"
+}
+set_placement_padding -masters $spread -left 1 -right 1
+detailed_placement
+puts "route: $spread_cells cells of [llength $spread] pin-dense masters padded by a site on each side and legalized"
+
+# 5 x 5 um tiles with more signal pins than TSS_HOT_TILE_PINS keep TSS_HOT_TILE_ADJUSTMENT of M2 to
+# M4 back from the global route
+# With 60% held back in the 39 such tiles of the fourth run's tree database, a trial global route
+# still overflowed after 25 extra iterations, in the densest tiles themselves (13 horizontal tracks
+# for 14 nets), so these tiles keep 40%.
+set tile_um 5.0
+set tile [ord::microns_to_dbu $tile_um]
+array set tile_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr tile_pins($key) }
+    }
+}
+set hot 0
+foreach key [array names tile_pins] {
+    if {$tile_pins($key) <= $::env(TSS_HOT_TILE_PINS)} continue
+    lassign [split $key ,] tx ty
+    set region [list [expr {$tx * $tile_um}] [expr {$ty * $tile_um}] [expr {($tx + 1) * $tile_um}] [expr {($ty + 1) * $tile_um}]]
+    foreach layer {M2 M3 M4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(TSS_HOT_TILE_ADJUSTMENT)
+    }
+    incr hot
+}
+puts "route: $hot tiles over $::env(TSS_HOT_TILE_PINS) signal pins keep $::env(TSS_HOT_TILE_ADJUSTMENT) of M2 to M4 back"
