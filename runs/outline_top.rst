@@ -285,6 +285,96 @@ The route was stopped at the start of iteration 14, 5 hours 41 minutes in, since
 
 The router writes its database only when it ends, so the stopped route left none: there is no routed 2 to 1 top, no picture of one, and no ECO, final stage or sign-off run. The kept global-route database (``5_1_grt.odb``) and the router's reports after iterations 5 and 10 (``5_route_drc.rpt-5.rpt``, ``5_route_drc.rpt-10.rpt``) are in the build folder, which is not committed. This run's global-route picture is ``pictures/tss_top_grt_pass6d.png`` above.
 
+Fifth run: the pin-dense tiles
+------------------------------
+
+The machine was replaced, and the build folder with it. Both levels were built again from the committed files: the bank (``make bank-abstract FLOW_CORES=8``, 32 minutes), then the top to its tree (``make top-cts FLOW_CORES=12``, 62 minutes: synthesis 8 minutes, global placement 14, the tree stage 23). The top's flow up to the tree is that of commit 9c7471f, and with the thread count pinned at 12 it gave the fourth run's tree again: 17 long leaves split, 2,118 hold buffers and 716 more in chains at 320 endpoints. The bank's sign-off run on this build (``signoff run signoff/tss_bank.toml -j 3 --record``) passed 28 checks with the same figures as before (setup +32.5 ps, hold +8.0 ps, 29.542 mW) and failed ``rebuilt`` alone, since the hand-off views are built only from a final top (``make views``), and there is none.
+
+The two windows of the fourth route's tail were read on this placed top (a session outside the flow, not committed, counting the signal pins of the cells whose centres lie in each window and in each 5 x 5 um tile of the die):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - cells
+     - cell density
+     - signal pins per um2
+     - most frequent cells
+   * - x 85 to 95, y 50 to 65 (the first cluster)
+     - 466
+     - 0.445
+     - 15.7
+     - 148 OA33x2, 55 OR3x1, 48 SDFHx1
+   * - x 105 to 120, y 95 to 100 (the second)
+     - 214
+     - 0.387
+     - 13.7
+     - 149 OAI22x1, 41 OR4x1
+   * - the band between the bank rows, flanks included (y 47 to 105)
+     - 54,988
+     - 0.462
+     - 12.4
+     - 8,459 SDFHx1, 3,896 AO21x1, 3,700 OAI22x1
+
+The two densest tiles of the whole die by signal pins are both in the first window (x 90 to 95 um, y 50 to 55 and 60 to 65: 488 and 458 pins, against a mean of 272 a tile), and the second window holds 149 OAI22x1 cells in 75 um2. Neither window is dense in cell area; both are clumps of cells with five to seven pins each in eight to ten sites. No hold buffer and no clock buffer lies in either. The cause named: pin density, from clumped wide-input cells, not cell density, hold buffers or the clock H.
+
+The fix, in ``flow/tss_top/route.tcl`` before the global route:
+
+- Cells of five or more signal pins at most two sites wide a pin (210 masters, 21,715 cells) get a site of padding on each side, and the legalizer moves them apart. Legalizing moved no cell more than 1.3 um, so it keeps neighbours of such cells off their pins but does not thin a tile.
+- The 39 tiles of 5 x 5 um with more than 400 signal pins keep 40% of M2, M3 and M4 back from the global route, so that wires passing through leave those tracks to the pins' own wires.
+
+The layers held back across the die stay at 20%, 25% and 10% of M2, M3 and M4. Global-route trials on this tree database with the fix (sessions outside the flow, 4 threads each, not committed) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held back (M2, M3, M4; hot tiles)
+     - overflow reports after 5, 10, 15, 20 and 25 extra iterations
+   * - 20%, 25%, 10%; 60%
+     - 118, 17, 9, 2, 5: not converging; the last ones in the densest tiles (13 horizontal tracks for 14 nets) and at the upper channel's mouth
+   * - 40%, 35%, 15%; 60%
+     - 757 after 5; stopped
+   * - 50%, 40%, 15%; 60%
+     - 1,442 after 5; stopped
+
+So the die keeps the fourth run's layer figures, where more of M2 and M3 held back overflows: the 2 to 1 top is short of horizontal tracks (M2, M4 and M6), not of vertical ones. The hot tiles keep 40%.
+
+The flow's stage (``make top-grt FLOW_CORES=12``, commit c3536ec) padded 21,715 cells (legalizing moved none more than 1.6 um) and held back 40% in 39 tiles. Its global route ended with no overflow after 10 extra iterations (its report after 5 listed 100 overflowing cells), with 1,362,805 um of wire against the fourth run's 1,333,831, in 474 seconds against 107. Its usage::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              843556        478737           56.75%             0 /  0 /  0
+    M3             1116588        583982           52.30%             0 /  0 /  0
+    M4              964957        435810           45.16%             0 /  0 /  0
+    M5             1042723        229725           22.03%             0 /  0 /  0
+    M6              744759        201442           27.05%             0 /  0 /  0
+    M7              996855         48873            4.90%             0 /  0 /  0
+
+On the calibrated estimate the setup repair started from -157.4 ps on 946 endpoints (the fourth run: -101.5 ps on 747) and reached +30.1 ps; hold repair put in 232 buffers to the 10 ps margin and 278 more in chains at 236 endpoints. Legalizing the repaired cells moved one 37.2 um, and after it and the routing of their nets the stage read -131.8 ps (the fourth run: -45.5 ps). The second repair reached +30.1 ps again on 243 endpoints, and after its own legalization (no cell moved more than 1.0 um) and routing the stage ended at -15.3 ps, in the ``queue_valid`` cone into ``wait_full``; the port 0 and port 3 inputs read +35.8 and +59.8 ps. So the margin sought is not held at the end of the stage: the routing of the repaired nets alone takes 45 ps off the worst path, with cells hardly moved. The stage took 58 minutes. ``make check-design-targets LEVEL=tss_top`` on its database: 2.000 to 1, 46,378 um2, both channels 10.03 um, 12,811 of 100,296 cells SLVT (12.8%), 3,684 hold buffers at 1.8% of the cell area, and the top's drop not run (two misses, as in ``ir_split``).
+
+.. image:: pictures/tss_top_grt_pass6e.png
+
+  The fifth run's top after the global route (cells and macros, from ``5_1_grt.odb``, drawn by ``flow/picture.tcl``).
+
+Setup at -15.3 ps on the estimate is not the margin that the closure asks for before a detailed route. The route was started all the same, since the question that this run answers is whether the fix lets the router end within a working day; the setup left is for the ECO's threshold swaps or for the next run's repair.
+
+Detailed route of the fifth run
+-------------------------------
+
+``make top-route FLOW_CORES=12`` started from this run's global-route database with nothing else heavy beside it. The router's first iteration (``DRT-0199`` and ``DRT-0267``) read::
+
+    [INFO DRT-0199]   Number of violations = 64353.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   3630      0    973      0    733      0     90      0     20      0      1
+    Metal Spacing      627      0   1684      0   3345      0   1911      0    382      0     54      0      4
+    Recheck             33      0   5322      0   3800      0   1575      0    398      0    130      0     33
+    Short               18      1   6415    333   2184     68   2170     85    349      7    317      7     13
+    eolKeepOut           0      0  18204      0   3469      0   3597      0    426      0     85      0      3
+    [INFO DRT-0267] cpu time = 15:19:07, elapsed time = 01:20:01, memory = 37501.75 (MB), peak = 40104.74 (MB)
+
+(the table's rows for corner and cut spacing, with 1,857 violations in all, are left out here). That is as many as the fourth run's first iteration (62,926; M2 end-of-line keep-outs 18,204 against 18,156, M2 shorts 6,415 against 6,648), and it took 80 minutes against 46 on the machine of that run. The second iteration reached 40% in 46 minutes (51,123 violations counted then, over the windows done and those not yet reached) and was stopped there at 2 h 12 min, since the route could not end before the working day's end; it wrote no database. The machine's memory in use peaked at 44.6 GB of 47.2 (the router's own peak, 40.1 GB, in the first iteration).
+
+So the fix leaves the first iterations, which took 2 h 45 min of the fourth run's route, as they were: their faults are M2 end-of-line keep-outs and shorts spread over the die, and follow from its M2 demand (56.75% of the derated tracks here), not from the two windows. Whether the fix shortens the tail was not seen, since the route did not reach it.
+
 Judgement
 ---------
 
@@ -293,6 +383,7 @@ The first run and the third, within the requirements' layers, failed at the glob
 Next
 ----
 
-- The two clusters of the route's tail first: read their windows on the placed and globally routed top (cell density, pin density, the clock H's centre, the hold buffers there) and relieve them at placement, so that the next detailed route ends within a working day. Then the detailed route (nothing heavy beside it), the ECO, the final stage, sign-off and the own checks at 2 to 1. Read the extracted setup against the +30.2 ps of the global route, and the clock table against 100 ps of skew, since the estimate reads 97.6 ps.
-- Fit the estimate again (``make rc-fit``) on the routed 2 to 1 top; its libraries list now takes SLVT too (commit c1bc333).
-- The bank's input budget, found too kind on the fifth pass, is restated from the routed 2 to 1 top.
+- The route of this outline does not fit a working day from a fresh build: the build to the global route took 2 h 32 min here (bank 32 minutes, the top to its tree 62, the global route 58), and the route's first two iterations take about 2 to 3 hours. Either the build folder survives into the day of the route, or the route is made in parts that each write a database; whether the router, started again on a database that it left with violations, keeps its routes rather than starting over has not been tried.
+- The first iterations' M2 faults follow from the die's M2 demand. Holding more of M2 back overflowed in the trials above, since the 2 to 1 top is short of horizontal tracks (M2, M4, and M6, of which the banks leave a third), while the vertical M5 and M7 carry 22% and 5% of theirs. What shortens the horizontal wires (the placement of the spine's units along the die, the port pins' order) is the next thing to read on the global-route database.
+- The global route's setup: the repaired cells, legalized and routed again, lose 45 ps at the worst path even where they move 1 um or less. A repair round repeated until the reading after legalization and routing holds the margin, at most a few rounds, is the fix to try there.
+- Then the detailed route (nothing heavy beside it), the ECO, the final stage, sign-off and the own checks at 2 to 1; the fit of the estimate again (``make rc-fit``) on the routed 2 to 1 top; and the bank's input budget, found too kind on the fifth pass, restated from it.

@@ -325,5 +325,16 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 62 router violations after 14 iterations (62,926 after the first), stopped after 5 h 41 min on 12 threads, 44.3 GB at its peak
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 99,693 cells, 12.6% SLVT
      - ``outline_top.rst``
+   * - top at 2 to 1, fifth run: the fourth run rebuilt, pin-dense cells padded and the densest tiles' M2 to M4 held back at the global route
+     - 284c29d
+     - ``tss_top``
+     - global route converged, setup and hold repaired; detailed route stopped in its second iteration, no routed database
+     - +0.2 after the tree's repair; -157.4 at the start of the global route's repair, -15.3 at the end of the stage (calibrated estimate)
+     - not read
+     - met at the global route (10 ps margin)
+     - 0 after 10 extra iterations, 1,362,805 um
+     - 64,353 router violations after the first iteration (80 min on 12 threads); stopped at 40% of the second, 2 h 12 min in
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 100,296 cells, 12.8% SLVT
+     - ``outline_top.rst``
 
 The calibration of the global route's estimate against the fifth pass's extraction is recorded in ``rc_calibration.rst``.

@@ -6,13 +6,14 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `1deba7c` (the fifth pass, 1.30 to 1), drawn by the flow's final report from `6_final.odb` (`make top-final`). The four banks sit above and below the spine, with RAMs beside and between them. The placed 2 to 1 top of the sixth pass is in `runs/outline_top.rst`.
 
-The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS. The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
+The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
 The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run four times to the global route, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
 - the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
 - the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
 - the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
 - the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
+- the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts over the whole die, so the fix does not touch the route's first hours; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
 
 The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
@@ -49,7 +50,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 | SLVT share, bank | at most 25% of cells | 0% (LVT and RVT only) | same |
 | bank scan shift and reset | every chain shifts, no control output unknown after reset | 1 chain of 302 flops shifted at its length and inversion; 4 control outputs known | `make check-scan-shift`, `make check-reset-x`, `LEVEL=tss_bank` |
 | top reset | no control output unknown after reset | every control output known, on the synthesized netlist of the frozen RTL (rerun at commit `1deba7c`) | `make check-reset-x LEVEL=tss_top` |
-| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth run), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
+| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth and fifth runs), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
 | line and branch coverage | at least 90% each | top 99.77% and 98.95%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
 | cells, top | 80,000 planned, 160,000 the ceiling | 83,054 counted by sign-off without buffers and ties, which it judges against 1.5 times the locked 160,000 (92,662 synthesized, RTL of commit `77f8926`) | `signoff run signoff/tss_top.toml --only size` |
@@ -70,7 +71,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine, which the next placement must relieve before the route, ECO, final stage and sign-off. The bank cannot leave the top more of M6 (its own global route then overflows);
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run relieves those clusters at the global route, but its route's first iteration is as long and as faulty as before (M2 end-of-line keep-outs and shorts over the whole die), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows);
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
