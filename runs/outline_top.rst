@@ -316,11 +316,11 @@ The two windows of the fourth route's tail were read on this placed top (a sessi
      - 12.4
      - 8,459 SDFHx1, 3,896 AO21x1, 3,700 OAI22x1
 
-The two densest tiles of the whole die by signal pins are both in the first window (x 90 to 95 um, y 50 to 55 and 60 to 65: 488 and 458 pins, against a mean of 272 a tile), and the second window holds 149 OAI22x1 cells in 75 um2. Neither window is dense in cell area; both are clumps of cells with five to seven pins each in eight to ten sites. No hold buffer and no clock buffer lies in either. The cause named: pin density, from clumped wide-input cells, not cell density, hold buffers or the clock H.
+The two densest tiles of the whole die by signal pins are both in the first window (x 90 to 95 um, y 50 to 55 and 60 to 65: 488 and 458 pins, against a mean of 272 a tile), and the second window holds 149 OAI22x1 cells in 75 um2. Neither window is dense in cell area; both are clumps of cells with five to seven pins each in eight to ten sites. The placed top has no hold buffers and no clock tree yet, and neither was counted in these windows on the tree or global-route database, so those two candidates were not read. The cause named from what was read: pin density, from clumped wide-input cells, not cell density.
 
 The fix, in ``flow/tss_top/route.tcl`` before the global route:
 
-- Cells of five or more signal pins at most two sites wide a pin (210 masters, 21,715 cells) get a site of padding on each side, and the legalizer moves them apart. Legalizing moved no cell more than 1.3 um, so it keeps neighbours of such cells off their pins but does not thin a tile.
+- Cells of five or more signal pins at most two sites wide a pin (210 masters, 21,715 cells) get a site of padding on each side, and the legalizer moves them apart. Legalizing the placed top so moved no cell more than 1.3 um, so it keeps neighbours of such cells off their pins but does not thin a tile.
 - The 39 tiles of 5 x 5 um with more than 400 signal pins keep 40% of M2, M3 and M4 back from the global route, so that wires passing through leave those tracks to the pins' own wires.
 
 The layers held back across the die stay at 20%, 25% and 10% of M2, M3 and M4. Global-route trials on this tree database with the fix (sessions outside the flow, 4 threads each, not committed) read:
@@ -331,13 +331,13 @@ The layers held back across the die stay at 20%, 25% and 10% of M2, M3 and M4. G
    * - held back (M2, M3, M4; hot tiles)
      - overflow reports after 5, 10, 15, 20 and 25 extra iterations
    * - 20%, 25%, 10%; 60%
-     - 118, 17, 9, 2, 5: not converging; the last ones in the densest tiles (13 horizontal tracks for 14 nets) and at the upper channel's mouth
+     - 118, 17, 9, 2, 5: not converging; the last ones in the densest tiles (13 horizontal tracks for 14 nets) and on gcells of no capacity at the upper banks' lower edge
    * - 40%, 35%, 15%; 60%
      - 757 after 5; stopped
    * - 50%, 40%, 15%; 60%
      - 1,442 after 5; stopped
 
-So the die keeps the fourth run's layer figures, where more of M2 and M3 held back overflows: the 2 to 1 top is short of horizontal tracks (M2, M4 and M6), not of vertical ones. The hot tiles keep 40%.
+So the die keeps the fourth run's layer figures, where more of M2 and M3 held back overflows. Every overflow report read here (the first trial's) was horizontal, which fits a top short of horizontal tracks (M2, M4 and M6); the second and third trials' reports were not read by direction. The hot tiles keep 40%.
 
 The flow's stage (``make top-grt FLOW_CORES=12``, commit c3536ec) padded 21,715 cells (legalizing moved none more than 1.6 um) and held back 40% in 39 tiles. Its global route ended with no overflow after 10 extra iterations (its report after 5 listed 100 overflowing cells), with 1,362,805 um of wire against the fourth run's 1,333,831, in 474 seconds against 107. Its usage::
 
@@ -371,9 +371,9 @@ Detailed route of the fifth run
     eolKeepOut           0      0  18204      0   3469      0   3597      0    426      0     85      0      3
     [INFO DRT-0267] cpu time = 15:19:07, elapsed time = 01:20:01, memory = 37501.75 (MB), peak = 40104.74 (MB)
 
-(the table's rows for corner and cut spacing, with 1,857 violations in all, are left out here). That is as many as the fourth run's first iteration (62,926; M2 end-of-line keep-outs 18,204 against 18,156, M2 shorts 6,415 against 6,648), and it took 80 minutes against 46 on the machine of that run. The second iteration reached 40% in 46 minutes (51,123 violations counted then, over the windows done and those not yet reached) and was stopped there at 2 h 12 min, since the route could not end before the working day's end; it wrote no database. The machine's memory in use peaked at 44.6 GB of 47.2 (the router's own peak, 40.1 GB, in the first iteration).
+(the table's rows for corner and cut spacing, with 1,857 violations in all, are left out here). That is as many as the fourth run's first iteration (62,926; M2 end-of-line keep-outs 18,204 against 18,156, M2 shorts 6,415 against 6,648), and it took 80 minutes against 46 on the machine of that run. The second iteration reached 40% in 46 minutes (51,123 violations counted then, over the windows done and those not yet reached) and was stopped there at 2 h 12 min, since the route could not end before the working day's end; it wrote no database. The machine's memory in use peaked at 44.6 GB of 47.2, sampled each minute; the router's last reported peak was 40.1 GB, after the first iteration, and the second wrote no figure before it was stopped.
 
-So the fix leaves the first iterations, which took 2 h 45 min of the fourth run's route, as they were: their faults are M2 end-of-line keep-outs and shorts spread over the die, and follow from its M2 demand (56.75% of the derated tracks here), not from the two windows. Whether the fix shortens the tail was not seen, since the route did not reach it.
+So the fix leaves the first iterations, which took 2 h 45 min of the fourth run's route, as they were: their faults are mostly M2 end-of-line keep-outs and shorts, and they cannot lie mostly in the two windows, which hold under 1% of the die's signal pins (about 3,400 of about 365,000). Where they lie was not read, since the router writes its report every fifth iteration only; that they follow from the die's M2 demand (56.75% of the derated tracks here) is the likeliest reading, not a measured one. Whether the fix shortens the tail was not seen, since the route did not reach it.
 
 Judgement
 ---------
@@ -384,6 +384,6 @@ Next
 ----
 
 - The route of this outline does not fit a working day from a fresh build: the build to the global route took 2 h 32 min here (bank 32 minutes, the top to its tree 62, the global route 58), and the route's first two iterations take about 2 to 3 hours. Either the build folder survives into the day of the route, or the route is made in parts that each write a database; whether the router, started again on a database that it left with violations, keeps its routes rather than starting over has not been tried.
-- The first iterations' M2 faults follow from the die's M2 demand. Holding more of M2 back overflowed in the trials above, since the 2 to 1 top is short of horizontal tracks (M2, M4, and M6, of which the banks leave a third), while the vertical M5 and M7 carry 22% and 5% of theirs. What shortens the horizontal wires (the placement of the spine's units along the die, the port pins' order) is the next thing to read on the global-route database.
+- The first iterations' M2 faults most likely follow from the die's M2 demand (not yet located; a router report after the first iteration would place them). Holding more of M2 back overflowed in the trials above, since the 2 to 1 top is short of horizontal tracks (M2, M4, and M6, of which the banks leave a third), while the vertical M5 and M7 carry 22% and 5% of theirs. What shortens the horizontal wires (the placement of the spine's units along the die, the port pins' order) is the next thing to read on the global-route database.
 - The global route's setup: the repaired cells, legalized and routed again, lose 45 ps at the worst path even where they move 1 um or less. A repair round repeated until the reading after legalization and routing holds the margin, at most a few rounds, is the fix to try there.
 - Then the detailed route (nothing heavy beside it), the ECO, the final stage, sign-off and the own checks at 2 to 1; the fit of the estimate again (``make rc-fit``) on the routed 2 to 1 top; and the bank's input budget, found too kind on the fifth pass, restated from it.

@@ -331,7 +331,7 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - global route converged, setup and hold repaired; detailed route stopped in its second iteration, no routed database
      - +0.2 after the tree's repair; -157.4 at the start of the global route's repair, -15.3 at the end of the stage (calibrated estimate)
      - not read
-     - met at the global route (10 ps margin)
+     - met by the global route's hold repair (10 ps margin); not read after the second setup repair
      - 0 after 10 extra iterations, 1,362,805 um
      - 64,353 router violations after the first iteration (80 min on 12 threads); stopped at 40% of the second, 2 h 12 min in
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 100,296 cells, 12.8% SLVT

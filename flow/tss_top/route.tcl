@@ -52,9 +52,9 @@ source $::env(TSS_FLOW)/tss_top/repair.tcl
 # and 458 pins against a mean of 272 a tile), packed with OA33x2 cells, and the second holds 149
 # OAI22x1 cells in 75 um2, at a cell density of only 0.39 to 0.45. Cells of five or more signal pins,
 # at most two sites wide a pin, get a site of padding on each side, and the legalizer moves them
-# apart. The padding holds for every later legalization of this stage. Legalizing moves cells at most
-# 1.3 um, so tiles as dense in pins stay; the global route keeps more of M2 to M4 free in each of
-# them, for the pins' own wires.
+# apart. The padding holds for every later legalization of this stage. Legalizing moves cells under
+# 2 um (1.3 um on the placed top, 1.6 um in the fifth 2 to 1 run's stage), so tiles as dense in pins
+# stay; the global route keeps more of M2 to M4 free in each of them, for the pins' own wires.
 set spread {}
 set spread_cells 0
 foreach lib [[ord::get_db] getLibs] {
