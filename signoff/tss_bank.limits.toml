@@ -4,6 +4,7 @@ cells = 6200
 
 [limits]
 ir_drop_pct = 1.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M6"

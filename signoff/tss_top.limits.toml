@@ -4,6 +4,7 @@ cells = 160000
 
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
