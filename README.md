@@ -53,8 +53,8 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 | top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth and fifth runs), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
 | line and branch coverage | at least 90% each | top 99.77% and 98.95%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
-| cells, top | 80,000 planned, 160,000 the ceiling | 83,054 counted by sign-off without buffers and ties, which it judges against 1.5 times the locked 160,000 (92,662 synthesized, RTL of commit `77f8926`) | `signoff run signoff/tss_top.toml --only size` |
-| cells, bank | 3,100 planned, 6,200 the ceiling | 3,062 synthesized, 3,741 placed after routing | `runs/route_bank.rst` |
+| cells, top | at most 160,000, the specification's ceiling (80,000 planned) | 83,112 counted by sign-off without buffers and ties, within the ceiling itself (92,733 synthesized, RTL of commit `284c29d`) | `signoff run signoff/tss_top.toml --only size` at commit `3a48624` |
+| cells, bank | at most 6,200, the specification's ceiling (3,100 planned) | 2,824 counted by sign-off without buffers and ties, within the ceiling itself (3,062 synthesized); 3,741 placed after routing | `signoff run signoff/tss_bank.toml --only size` at commit `3a48624`, `runs/route_bank.rst` |
 
 ## Closed and open
 
@@ -78,7 +78,6 @@ Open (listed in `signoff/pending` where `signoff` judges them, or under a key wi
 - sign-off's power and drop checks on the top (rows starting with 'tool:'): their activity run simulates the final netlist with the workload and fails with the gate simulation's symptom, so sign-off reads no power or drop for the top, and the project's stand-in above takes their place;
 - sign-off's gate simulation of the top (a row starting with 'tool:'): with the RTL bench's stimulus, a combinational net of its simulated netlist (an OR4 of four request bits) kept its old value while its inputs changed, so core 1 was never granted; the same netlists pass all twelve runs in Icarus (`make check-gate-replay`), the project's own check, not sign-off;
 - flat timing across both levels on the fifth pass's final top: SS setup -61.7 ps on 35 endpoints. The partition budgets (`doc/integration.rst`) show the bank's input budget too kind on that top (inputs arrive 906.8 ps after the bank's mean clock against 700 ps); restating it needs the bank rebuilt and the top's budgets of a routed 2 to 1 top;
-- the locked `cells` figure: the specification gives 80,000 cells as the top's plan and 160,000 as its ceiling, and `signoff` reads the locked 160,000 as the plan and allows 1.5 times that. The top's 83,054 cells are within both readings;
 - six mutants survive the last runs. Three are equivalent by reasoning and by an assertion run on a copy of the RTL: top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared; and top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17 on the RTL of commit `77f8926`; on that of commit `284c29d` survivor 18 lies in port 1's finish pick, which sets that order), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
