@@ -115,7 +115,7 @@ Every output comes straight from a register. Every input goes to a register, thr
 Transfers
 ---------
 
-``req{q}`` and ``add`` are valid/ready ports. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. Valid must not depend on ready. Ready may fall and rise in any cycle, and the source must hold its word until it is taken. Ready is low throughout the core reset and the initialization that follows it.
+``req{q}`` and ``add`` are valid/ready ports. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. Valid must not depend on ready. Ready may fall and rise in any cycle, and the source must hold its word until it is taken. Ready is low throughout the core reset and the initialization that follows it. A transfer can still take place at the first three ``clk`` edges after ``rst_n`` falls, counting as the first the edge that samples it low. Its word is lost, with no grant and no count.
 
 Grants are valid-only. A grant word is valid for exactly the one cycle in which ``grant{q}_valid`` is high, and the core must take it. While ``grant{q}_valid`` is low, ``grant{q}_data`` holds the last grant of that port (zero after reset).
 
@@ -197,9 +197,9 @@ Two requests meet when they are in flight together and share a flow, a set, a co
    * - where they meet
      - outcome
    * - one core
-     - A request from a core that has a request accepted and not yet granted is dropped and counted in BUSY_DROPS. It produces no grant and changes nothing else. A request accepted in the cycle after the core's grant appeared, or later, is acted on.
+     - A request from a core that has a request accepted and not yet granted is dropped and counted in BUSY_DROPS. It produces no grant and changes nothing else. A request accepted at the edge that raises the core's grant is dropped as busy. One accepted at a later edge is acted on.
    * - one flow, joins
-     - Two requests that join one flow, neither of which parks before its join issues, join in the order of their admission to the scoreboard. That is the order of acceptance, except that a request can wait at its port while the scoreboard has no room for it or while a woken request of the same port takes the slot, so that a request accepted later on another port is admitted first. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores leaving one ordered flow always join their next flows in the order in which they left, ahead of any core that leaves the flow later.
+     - Two requests that join one flow, neither of which parks before its join issues, join in the order of their admission to the scoreboard. That is the order of acceptance, except that a request can wait at its port while the scoreboard has no room for it or while a woken request of the same port takes the slot, so that a request accepted later on another port is admitted first. A request that parks before its join (a leave answered NOT_HOLDER, or a join answered FULL) joins in the order of its wake-up, so its order against others is free. Cores that switch out of one ordered flow join their next flows in the order in which they left it, ahead of any core that switches out of it later. A GET_WORK releases its work, so the join of its new work is not ordered against them.
    * - one atomic flow
      - Exactly one core runs in it at a time. Waiters are promoted in the order in which they joined.
    * - one ordered flow

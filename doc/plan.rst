@@ -36,6 +36,8 @@ Requests
      - granted at once with status NO_HELD
      - leaves the flow and frees the descriptor; granted once the leave is done
 
+Granted at once means that the request needs no bank operation. One answered NO_HELD still waits behind the earlier requests and wake-ups of its port, and a GET_WORK answered NO_WORK waits in the work selection, behind earlier GET_WORK requests and for the context RAM. Both then wait in the grant unit.
+
 A switch is complete when the core has left its old flow and joined the new one:
 
 - Leaving an atomic or untagged flow is immediate, because the core is its holder or has no flow.
@@ -61,7 +63,7 @@ Within one group, descriptors are taken in the order in which they were added. G
 Grants
 ------
 
-Grants leave on four valid-only ports, grant port c / 12 for core c. The scheduler sends at most two grants in a cycle, one on each of two ports. A pending grant waits in ``tss_grant``, which holds at most one for each core and picks up to two of them each cycle in round-robin order of cores. A core's busy bit is cleared when its grant appears on the port, and a request from that core accepted in the next cycle or later is acted on.
+Grants leave on four valid-only ports, grant port c / 12 for core c. The scheduler sends at most two grants in a cycle, one on each of two ports. A pending grant waits in ``tss_grant``, which holds at most one for each core and picks up to two of them each cycle in round-robin order of cores. A core's busy bit is cleared when its grant leaves. A request accepted at the edge that raises the core's grant is dropped as busy. One accepted at a later edge is acted on.
 
 .. list-table:: Grant fields by outcome
    :header-rows: 1
@@ -92,7 +94,7 @@ Untagged work is reported with type untagged (2) and the tag[7:0] that it carrie
 Throughput and latency
 ----------------------
 
-The scheduler accepts one request on each port in every cycle while ``req{q}_ready`` is high. An uncontended switch is granted at most 13 cycles after it is accepted, counting the accepting clock edge as cycle 0 and the edge that raises ``grant{q}_valid`` as the last. Uncontended means that its flows have no other member, that its banks and descriptor RAMs serve nothing else and that the scoreboard is otherwise empty.
+The scheduler accepts one request on each port in every cycle while ``req{q}_ready`` is high. An uncontended switch is granted at most 13 cycles after it is accepted, counting the accepting clock edge as cycle 0 and the edge that raises ``grant{q}_valid`` as the last. Uncontended means that its flows have no other member, that its banks and descriptor RAMs serve nothing else and that the scoreboard is otherwise empty. With nothing else in flight, and counted in the same way, a NO_HELD grant rises 2 cycles after its request is accepted, and the NO_WORK grant of a GET_WORK from a core without work 6 cycles after.
 
 The uniform-hash workload has all 48 cores send a SWITCH to a uniformly random atomic tag as soon as the grant of their previous one arrives, from a start in which every core holds work in an atomic flow of its own. The scheduler must complete at least 1.5 switches per cycle on it, averaged over 4,000 cycles after 500 cycles of warm-up.
 
@@ -185,7 +187,7 @@ The hazard rows of rule 4 are written when an entry is admitted, from compares o
 Way queue
 ~~~~~~~~~
 
-A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. Together these keep the order of joins that come out of one ordered flow.
+A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. Together these keep the order of switches out of one ordered flow.
 
 The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. It is remembered instead, and the head retries once more if that retry is answered FULL. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head. The queue learns the outcome of a retry through a register, one cycle after the retry's completion, so it moves to the next head, or retries a head answered FULL again on a remembered FREED, one cycle later than the completion itself would allow. The uniform-hash workload keeps its rate with this stall (1.688 switches per cycle).
 
@@ -194,7 +196,7 @@ A JOIN that was answered FULL only because rule 6 withheld allocation behind an 
 Work-add path
 ~~~~~~~~~~~~~
 
-An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead, and the row leaves the free map when it becomes the candidate, so the search never meets it again. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between.
+An accepted word waits in one of two port registers of ``tss_add_in``. While it is at the head, its group's tail and list-valid flag are read into the add stage of ``tss_desc``. An add of the same group that appends in that cycle is not in the list yet, so its descriptor is taken as the tail instead. In the next cycle, the add cycle, the word takes the candidate descriptor of a RAM other than the tail's, writes its payload there and its number into the tail's link, and becomes the group's tail. Each RAM keeps one free row as its candidate, found a cycle ahead, and the row leaves the free map when it becomes the candidate, so the search never meets it again. When only the tail's RAM has a candidate, the payload is written in the add cycle and the link in the cycle after, and the stage takes no word in between. A link is written only when a descriptor is appended to a non-empty list (a ready list or a waiter list), into the previous tail's link.
 
 An added descriptor is in its ready list from the second edge after the word was accepted, or the third when its link takes a second cycle. Two words ahead of it that each take two cycles delay it by three edges more, so added work is in its list six edges after acceptance at the latest, within the 8 cycles of Work-add.
 
@@ -231,7 +233,7 @@ The context RAM has one word for each of 64 cores, 48 of them used. Each word ho
 Parity
 ~~~~~~
 
-Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. An error in a descriptor read reaches the counter and STATUS from a register, one cycle after the read. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The CONTROL register can inject one error of each kind for test.
+Flow entries, descriptor payloads, descriptor links and both context fields carry even parity. Parity is checked on every read that is used. An error changes nothing in what the scheduler does with the data: it is counted in PARITY_ERRORS, sets the sticky PARITY bit of STATUS, and turns the grant of the request whose operation made the read into status PARITY. An error in a descriptor read reaches the counter and STATUS from a register, one cycle after the read. A flow entry is read for an operation when its set is read, so an error in any valid way of the set counts. Only valid ways are checked, so an error in a way that is later freed is never seen. The work selection's read checks both fields of the core's word, so an error in the held-descriptor field is counted and turns the core's next GET_WORK grant from OK into PARITY. No other access checks that field. The CONTROL register can inject one error of each kind for test.
 
 Resets and initialization
 -------------------------
@@ -301,7 +303,7 @@ Entries 48 to 63 of the context RAM serve no core but can be written and read. A
 Counter node (1)
 ~~~~~~~~~~~~~~~~
 
-Every counter is 16 bits, wraps, is cleared by a core reset, and is cleared by any write.
+Every counter is 16 bits, wraps, and is cleared by a core reset and by a write to it, whatever the data.
 
 .. list-table::
    :header-rows: 1
