@@ -87,6 +87,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSS_FLOW)/tss_top/route_repair.tcl
 export TSS_ROUTE_SETUP_MARGIN = 30
+export TSS_ROUTE_REPAIR_ROUNDS = 4
 export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 # cells of this many signal pins or more, at most two sites wide a pin, get a site of padding on each
