@@ -79,14 +79,14 @@
       "+test=latency",
       "+test=flows",
       "+test=ways",
+      "+test=order",
       "+test=work",
       "+test=ring",
       "+test=resets",
+      "+test=reset_ports",
       "+test=errors",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=15",
-      "+test=random +seed=48"
+      "+test=random +seeds=1,15",
+      "+test=random +seeds=2,48"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,6 +8,10 @@ package tss_bench_pkg;
   localparam int ERROR_LIMIT = 10;
   localparam int PENDING_LIMIT = 4000;
   localparam int RESET_SETTLE = 8;
+  localparam int RESET_TAKES_HOLD = 3;
+  localparam int ORDER_LEAD = 400;
+  localparam int ORDER_TURNS = 8;
+  localparam int ORDER_FLOW_TRIALS = 80;
   localparam int READY_LIMIT = 200;
   localparam int LATENCY_LIMIT = 13;
   localparam real RING_PERIOD_NS = 5.0;
@@ -32,6 +36,12 @@ package tss_bench_pkg;
   localparam int RING_SILENT = 2;
 
 typedef int int_queue[$];
+
+typedef struct {
+  int core;
+  longint edge_number;
+  logic [47:0] word;
+} grant_entry_t;
 
 class tss_bench;
 
@@ -75,6 +85,13 @@ class tss_bench;
   bit random_ring_on;
   logic [31:0] pool_tag [$];
   logic [1:0] pool_kind [$];
+  bit steady [CORES];
+  int churn_guard;
+  int lost_requests;
+  int lost_adds;
+  grant_entry_t grant_log [$];
+  bit grant_logging;
+  int seeds [$];
 
   function void fail(string message);
     errors++;
@@ -173,6 +190,9 @@ class tss_bench;
     logic [63:0] next;
     core = int'(word[47:42]);
     model.grant(cycle - 1, port, word);
+    if (grant_logging) begin
+      grant_log.push_back('{core, cycle - 1, word});
+    end
     if (core < CORES && get_work_again[core] > 0 && word[41:40] == OP_GET_WORK) begin
       get_work_again[core]--;
       push_request(core / 12, request_word(core, OP_GET_WORK));
@@ -185,9 +205,20 @@ class tss_bench;
         break;
       end
     end
-    if (traffic == TRAFFIC_WORKLOAD && workload_switches && core < CORES && word[41:40] == OP_SWITCH) begin
-      push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, workload_distinct ? roomy_tag() : random32()));
+    if (traffic == TRAFFIC_WORKLOAD && workload_switches && core < CORES && !steady[core] && word[41:40] == OP_SWITCH) begin
+      push_request(core / 12, request_word(core, OP_SWITCH, TYPE_ATOMIC, workload_tag()));
     end
+  endfunction
+
+  function logic [31:0] workload_tag();
+    logic [31:0] tag;
+    if (workload_distinct) begin
+      return roomy_tag();
+    end
+    do begin
+      tag = random32();
+    end while (int'(hash_index(tag)) == churn_guard);
+    return tag;
   endfunction
 
   function void take_request(int port, logic [63:0] word);
@@ -210,6 +241,16 @@ class tss_bench;
         frozen[release_on_accept[core]]--;
         release_on_accept[core] = -1;
       end
+    end
+  endfunction
+
+  function void lose_request(int port);
+    logic [63:0] word;
+    int core;
+    word = port_queue[port].pop_front();
+    core = int'(word[61:56]);
+    if (core < CORES && core / 12 == port && queued[core] > 0) begin
+      queued[core]--;
     end
   endfunction
 
@@ -390,15 +431,39 @@ class tss_bench;
           fail("add_ready is not low during the core reset");
         end
       end
+
+      // words taken before the core reset takes hold are lost
       for (int q = 0; q < PORTS; q++) begin
-        if (vif.req_valid[q] === 1'b1 && vif.req_ready[q] === 1'b1 && port_queue[q].size() != 0) begin
-          void'(port_queue[q].pop_front());
+        if (vif.req_valid[q] === 1'b1 && vif.req_ready[q] === 1'b1) begin
+          if (cycle - reset_edge > RESET_TAKES_HOLD) begin
+            fail($sformatf("req%0d transfer at edge %0d after rst_n fell, in the core reset", q, cycle - reset_edge));
+          end
+          if (port_queue[q].size() != 0) begin
+            lose_request(q);
+          end
+          lost_requests++;
         end
       end
-      if (vif.add_valid === 1'b1 && vif.add_ready === 1'b1 && add_queue.size() != 0) begin
-        void'(add_queue.pop_front());
+      if (vif.add_valid === 1'b1 && vif.add_ready === 1'b1) begin
+        if (cycle - reset_edge > RESET_TAKES_HOLD) begin
+          fail($sformatf("work-add transfer at edge %0d after rst_n fell, in the core reset", cycle - reset_edge));
+        end
+        if (add_queue.size() != 0) begin
+          void'(add_queue.pop_front());
+        end
+        lost_adds++;
       end
     end else begin
+      if (core_phase == PHASE_INIT && cycle - reset_edge <= RESET_TAKES_HOLD) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (vif.req_valid[q] === 1'b1 && vif.req_ready[q] === 1'b1) begin
+            fail($sformatf("req%0d transfer at edge %0d after rst_n rose, in the core reset", q, cycle - reset_edge));
+          end
+        end
+        if (vif.add_valid === 1'b1 && vif.add_ready === 1'b1) begin
+          fail($sformatf("work-add transfer at edge %0d after rst_n rose, in the core reset", cycle - reset_edge));
+        end
+      end
       if (core_phase == PHASE_INIT) begin
         for (int q = 0; q < PORTS; q++) begin
           if (vif.req_ready[q] === 1'b1 && !ready_seen[q]) begin
@@ -880,7 +945,9 @@ class tss_bench;
       frozen[c] = 0;
       release_on_accept[c] = -1;
       get_work_again[c] = 0;
+      steady[c] = 0;
     end
+    churn_guard = -1;
     traffic = TRAFFIC_NONE;
     workload_switches = 0;
     workload_distinct = 0;
@@ -890,6 +957,10 @@ class tss_bench;
   task assert_core_reset();
     @(negedge vif.clk);
     #0.2;
+    drop_core_reset();
+  endtask
+
+  function void drop_core_reset();
     vif.rst_n = 1'b0;
     core_phase = PHASE_RESET;
     reset_edge = cycle;
@@ -898,7 +969,7 @@ class tss_bench;
     for (int q = 0; q < PORTS; q++) begin
       port_grant[q] = 48'd0;
     end
-  endtask
+  endfunction
 
   task release_core_reset();
     int waited;
@@ -4102,6 +4173,420 @@ class tss_bench;
     end
   endtask
 
+  // way queue order
+  function bit listed(int cores[$], int core);
+    foreach (cores[i]) begin
+      if (cores[i] == core) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the first logged grant of one of some cores, at or after index from
+  task wait_logged(int cores[$], int from, output int index, input int limit = 1000);
+    int waited;
+    index = -1;
+    waited = 0;
+    forever begin
+      for (int i = from; i < grant_log.size(); i++) begin
+        if (listed(cores, grant_log[i].core)) begin
+          index = i;
+          return;
+        end
+      end
+      if (waited == limit) begin
+        fail($sformatf("none of %0d waiting cores granted after %0d cycles", cores.size(), limit));
+        report_pending();
+        return;
+      end
+      tick();
+      waited++;
+    end
+  endtask
+
+  // Joins of new flows into a full set, accepted three cycles apart, are
+  // answered FULL in that order and must take freed ways in that order. The
+  // first join is accepted start edges after a fixed lead from the core
+  // reset, which steps it through the scoreboard's turns. Each way is freed
+  // once the way before has been taken.
+  task order_full_joins(int holders[$], logic [31:0] held_tags[$], int joiners[$], logic [31:0] join_tags[$],
+                        int start, string what);
+    int cores[$];
+    int waiting[$];
+    int taken[$];
+    int freer;
+    int index;
+    int next;
+    int taker;
+    bit wrong;
+    string join_order;
+    string take_order;
+    longint origin;
+    longint joined[$];
+    core_reset();
+    origin = cycle;
+    cores = {holders, joiners};
+    give_untagged(cores);
+    foreach (holders[i]) begin
+      switch_to(holders[i], TYPE_ATOMIC, held_tags[i]);
+    end
+    if (cycle >= origin + ORDER_LEAD + start) begin
+      fail($sformatf("%s: set-up took until edge %0d after the reset, past the lead of %0d", what, cycle - origin, ORDER_LEAD));
+    end
+    tick(int'(origin + ORDER_LEAD + start - cycle));
+    foreach (joiners[i]) begin
+      send(joiners[i], OP_SWITCH, TYPE_ATOMIC, join_tags[i]);
+      tick(3);
+    end
+    foreach (joiners[i]) begin
+      wait_accepted(joiners[i]);
+      if (i > 0 && accept_edge[joiners[i]] != accept_edge[joiners[i - 1]] + 3) begin
+        fail($sformatf("%s: core %0d accepted at edge %0d, core %0d at edge %0d, not three cycles apart", what,
+                       joiners[i - 1], accept_edge[joiners[i - 1]], joiners[i], accept_edge[joiners[i]]));
+      end
+    end
+    foreach (joiners[i]) begin
+      joined.push_back(accept_edge[joiners[i]]);
+    end
+    expect_waiting(joiners, 60);
+
+    grant_log.delete();
+    grant_logging = 1;
+    waiting = joiners;
+    next = 0;
+    wrong = 0;
+    take_order = "";
+    for (int step = 0; step < joiners.size(); step++) begin
+      freer = step < holders.size() ? holders[step] : taken[step - holders.size()];
+      switch_to(freer, TYPE_UNTAGGED, random32());
+      wait_logged(waiting, next, index);
+      if (index < 0) begin
+        wrong = 1;
+        break;
+      end
+      next = index + 1;
+      taker = grant_log[index].core;
+      wrong |= taker != joiners[step];
+      take_order = {take_order, $sformatf(" %0d (edge %0d)", taker, grant_log[index].edge_number)};
+      taken.push_back(taker);
+      foreach (waiting[i]) begin
+        if (waiting[i] == taker) begin
+          waiting.delete(i);
+          break;
+        end
+      end
+    end
+    grant_logging = 0;
+    if (wrong) begin
+      join_order = "";
+      foreach (joiners[i]) begin
+        join_order = {join_order, $sformatf(" %0d (edge %0d)", joiners[i], joined[i])};
+      end
+      fail($sformatf("%s, start %0d: freed ways taken by cores%s, joins accepted from cores%s", what, start,
+                     take_order, join_order));
+    end
+  endtask
+
+  // three joins of port 3 into bank 2, set 104
+  task order_one_port();
+    logic [31:0] held_tags[$];
+    logic [31:0] join_tags[$];
+    held_tags = '{32'ha090_4f45, 32'hd9d9_320e, 32'h363f_89c2, 32'h4ee1_7958};
+    join_tags = '{32'hc3a0_5a4e, 32'h664b_a98e, 32'h72e1_634b};
+    foreach (held_tags[i]) begin
+      tag_used[held_tags[i]] = 1;
+    end
+    foreach (join_tags[i]) begin
+      tag_used[join_tags[i]] = 1;
+      if (tag_bank(join_tags[i]) != 2 || tag_set(join_tags[i]) != 104) begin
+        fail($sformatf("tag %08h hashes to bank %0d set %0d", join_tags[i], tag_bank(join_tags[i]), tag_set(join_tags[i])));
+      end
+    end
+    for (int start = 0; start < ORDER_TURNS; start++) begin
+      order_full_joins('{0, 13, 26, 47}, held_tags, '{36, 37, 38}, join_tags, start, "three joins of port 3");
+    end
+  endtask
+
+  // eight joins from all four ports into one full set
+  task order_all_ports();
+    logic [31:0] tags[$];
+    logic [31:0] held_tags[$];
+    logic [31:0] join_tags[$];
+    for (int start = 0; start < ORDER_TURNS; start++) begin
+      tags_in_set(random_below(BANKS), random_below(128), 12, tags);
+      held_tags = tags[0:3];
+      join_tags = tags[4:11];
+      order_full_joins('{8, 21, 34, 46}, held_tags, '{4, 17, 30, 43, 44, 31, 18, 5}, join_tags, start,
+                       "eight joins of four ports");
+    end
+  endtask
+
+  function void shuffle(ref int cores[$]);
+    int other;
+    int kept;
+    for (int i = cores.size() - 1; i > 0; i--) begin
+      other = random_below(i + 1);
+      kept = cores[i];
+      cores[i] = cores[other];
+      cores[other] = kept;
+    end
+  endfunction
+
+  // a set that no live flow and no waiting request uses
+  function bit place_free(logic [31:0] tag);
+    if (int'(hash_index(tag)) == churn_guard) begin
+      return 0;
+    end
+    foreach (model.live[i]) begin
+      if (hash_index(model.members[model.live[i]].flow[31:0]) == hash_index(tag)) begin
+        return 0;
+      end
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      foreach (port_queue[q][i]) begin
+        if (hash_index(port_queue[q][i][31:0]) == hash_index(tag)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Members of an ordered flow, all of one port, move into a new atomic flow
+  // of a full set while every other core switches among random atomic flows.
+  // The first member's FULL answer starts the way queue, so the churn's joins
+  // queue behind it and crowd the members' lane while the others leave.
+  task order_flow_trial(int trial, int members[$], logic [31:0] atomic_tag);
+    int holders[$];
+    int others[$];
+    int roles[$];
+    int ran[$];
+    longint edges[$];
+    logic [31:0] set_tags[$];
+    logic [31:0] ordered_tag;
+    int gap;
+    int index;
+    int next;
+    bit wrong;
+    string left_order;
+    string run_order;
+
+    // roles and sets, chosen while every core is idle
+    for (int c = 0; c < CORES; c++) begin
+      if (c / 12 != members[0] / 12) begin
+        others.push_back(c);
+      end
+    end
+    shuffle(others);
+    holders = others[0:3];
+    roles = {members, holders};
+    churn_guard = int'(hash_index(atomic_tag));
+    tags_in_set(tag_bank(atomic_tag), tag_set(atomic_tag), 5, set_tags);
+    foreach (set_tags[i]) begin
+      if (tag_signature(set_tags[i]) == tag_signature(atomic_tag)) begin
+        set_tags.delete(i);
+        break;
+      end
+    end
+    do begin
+      ordered_tag = fresh_tag();
+    end while (!place_free(ordered_tag));
+
+    // churn on every other core
+    foreach (roles[i]) begin
+      steady[roles[i]] = 1;
+    end
+    workload_switches = 1;
+    for (int c = 0; c < CORES; c++) begin
+      if (!steady[c]) begin
+        send(c, OP_SWITCH, TYPE_ATOMIC, workload_tag());
+      end
+    end
+
+    // the set fills, and the members join the ordered flow one at a time
+    foreach (holders[i]) begin
+      send(holders[i], OP_SWITCH, TYPE_ATOMIC, set_tags[i]);
+    end
+    foreach (holders[i]) begin
+      wait_done(holders[i]);
+    end
+    foreach (members[i]) begin
+      switch_to(members[i], TYPE_ORDERED, ordered_tag);
+    end
+
+    // they leave it for the full set in reverse order, and each leaves the
+    // atomic flow as soon as it runs there
+    next = grant_log.size();
+    gap = 1 + random_below(3);
+    for (int i = members.size() - 1; i >= 0; i--) begin
+      send_on_grant(members[i], OP_SWITCH, TYPE_UNTAGGED);
+      send(members[i], OP_SWITCH, TYPE_ATOMIC, atomic_tag);
+      tick(gap);
+    end
+    expect_waiting(members, 80);
+
+    // The churn stops here, so the way queue drains in one pass. A way of
+    // the set is freed after the members have all queued.
+    workload_switches = 0;
+    send(holders[random_below(holders.size())], OP_SWITCH, TYPE_UNTAGGED);
+
+    while (ran.size() < members.size()) begin
+      wait_logged(members, next, index, 3000);
+      if (index < 0) begin
+        break;
+      end
+      next = index + 1;
+      if (grant_log[index].word[37:36] == TYPE_ATOMIC) begin
+        ran.push_back(grant_log[index].core);
+        edges.push_back(grant_log[index].edge_number);
+      end
+    end
+    wrong = ran.size() != members.size();
+    left_order = "";
+    run_order = "";
+    foreach (members[i]) begin
+      left_order = {left_order, $sformatf(" %0d", members[i])};
+      if (i < ran.size()) begin
+        run_order = {run_order, $sformatf(" %0d (edge %0d)", ran[i], edges[i])};
+        wrong |= ran[i] != members[i];
+      end
+    end
+    if (wrong) begin
+      fail($sformatf("ordered flow, trial %0d: cores ran in atomic %08h in the order%s, and left ordered %08h in the order%s",
+                     trial, atomic_tag, run_order, ordered_tag, left_order));
+    end
+
+    // back to idle
+    foreach (holders[i]) begin
+      if (model.held_kind[holders[i]] != TYPE_UNTAGGED) begin
+        send(holders[i], OP_SWITCH, TYPE_UNTAGGED);
+      end
+    end
+    wait_idle();
+    foreach (roles[i]) begin
+      steady[roles[i]] = 0;
+    end
+    churn_guard = -1;
+  endtask
+
+  // The first trial moves cores 14, 16, 17 and 19 into atomic 2c9f9dc4 of
+  // bank 3, set 64. Later ones take three cores of a random port, which
+  // leaves nine of its cores in the churn.
+  task order_ordered_flow();
+    int cores[$];
+    int members[$];
+    int port;
+    logic [31:0] atomic_tag;
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    core_reset();
+    void'(all_cores(cores));
+    give_untagged(cores);
+    read_counter(CNT_FULL_SETS, count_before);
+    grant_log.delete();
+    grant_logging = 1;
+    traffic = TRAFFIC_WORKLOAD;
+    atomic_tag = 32'h2c9f_9dc4;
+    tag_used[atomic_tag] = 1;
+    order_flow_trial(0, '{14, 16, 17, 19}, atomic_tag);
+    for (int trial = 1; trial < ORDER_FLOW_TRIALS; trial++) begin
+      port = random_below(PORTS);
+      cores.delete();
+      for (int c = 0; c < 12; c++) begin
+        cores.push_back(port * 12 + c);
+      end
+      shuffle(cores);
+      members = cores[0:2];
+      do begin
+        atomic_tag = fresh_tag();
+      end while (!place_free(atomic_tag));
+      order_flow_trial(trial, members, atomic_tag);
+    end
+    traffic = TRAFFIC_NONE;
+    grant_logging = 0;
+    settle();
+    read_counter(CNT_FULL_SETS, count_after);
+    $display("ordered flow into a full set: %0d trials, FULL_SETS counted %0d", ORDER_FLOW_TRIALS,
+             counter_delta(count_before, count_after));
+    check_counters();
+    check_free();
+  endtask
+
+  task test_order();
+    if (wanted("order_one_port")) begin
+      order_one_port();
+    end
+    if (wanted("order_all_ports")) begin
+      order_all_ports();
+    end
+    if (wanted("order_ordered_flow")) begin
+      order_ordered_flow();
+    end
+  endtask
+
+  // Request and work-add words stay valid on every port while rst_n falls.
+  // The words still waiting are queued again, since the fall clears the
+  // bench's traffic.
+  task reset_ports_once(real after_rise, int hold, int variant);
+    logic [63:0] held [PORTS][$];
+    logic [63:0] adds [$];
+    logic [14:0] handle;
+    int core;
+    for (int q = 0; q < PORTS; q++) begin
+      for (int k = 0; k < 12; k++) begin
+        core = q * 12 + (k + variant) % 12;
+        case ((k + q + variant) % 3)
+          0: send(core, OP_GET_WORK);
+          1: send(core, OP_RELEASE);
+          default: send(core, OP_SWITCH, 2'(random_below(3)), random32());
+        endcase
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      add_work(k % 2, 2'(random_below(3)), random32(), handle);
+    end
+    tick(2);
+    @(posedge vif.clk);
+    #(after_rise);
+    for (int q = 0; q < PORTS; q++) begin
+      held[q] = port_queue[q];
+    end
+    adds = add_queue;
+    lost_requests = 0;
+    lost_adds = 0;
+    drop_core_reset();
+    for (int q = 0; q < PORTS; q++) begin
+      foreach (held[q][i]) begin
+        push_request(q, held[q][i]);
+      end
+    end
+    add_queue = adds;
+    tick(hold);
+    release_core_reset();
+    wait_ready();
+    $display("rst_n fell %0.3f ns after a rising edge: %0d request words and %0d work-add words lost", after_rise,
+             lost_requests, lost_adds);
+    wait_idle();
+    settle();
+    check_counters();
+    check_free();
+  endtask
+
+  task test_reset_ports();
+    real period;
+    realtime rise;
+    real fractions[$];
+    fractions = '{0.02, 0.2, 0.4, 0.6, 0.8, 0.98};
+    @(posedge vif.clk);
+    rise = $realtime;
+    @(posedge vif.clk);
+    period = $realtime - rise;
+    foreach (fractions[i]) begin
+      reset_ports_once(fractions[i] * period, 4 + 2 * i, i);
+    end
+  endtask
+
   function real watchdog_us();
     case (test_name)
       "workload": return 20.0;
@@ -4112,7 +4597,9 @@ class tss_bench;
       "ring": return 80.0;
       "resets": return 40.0;
       "errors": return 35.0;
-      "random": return 65.0;
+      "random": return 65.0 * seeds.size();
+      "order": return 250.0;
+      "reset_ports": return 20.0;
       default: return 80.0;
     endcase
   endfunction
@@ -4263,6 +4750,37 @@ class tss_bench;
     $finish;
   endfunction
 
+  // +seeds=1,15 runs the random test once for each seed
+  function void read_seeds();
+    string text;
+    int value;
+    bit digits;
+    seeds.delete();
+    if ($value$plusargs("seeds=%s", text)) begin
+      value = 0;
+      digits = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+          value = value * 10 + int'(text[i] - "0");
+          digits = 1;
+        end else if (digits) begin
+          seeds.push_back(value);
+          value = 0;
+          digits = 0;
+        end
+      end
+    end
+    if (seeds.size() == 0) begin
+      seeds.push_back(seed);
+    end
+  endfunction
+
+  function void reseed(int value);
+    seed = value;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    void'(random32());
+  endfunction
+
   function new(virtual tss_tb_if bus);
     vif = bus;
     errors = 0;
@@ -4273,8 +4791,8 @@ class tss_bench;
     part_name = "";
     void'($value$plusargs("part=%s", part_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
-    void'(random32());
+    read_seeds();
+    reseed(seeds[0]);
     model = new();
     model.verbose = $test$plusargs("verbose");
     next_handle = '0;
@@ -4345,7 +4863,18 @@ class tss_bench;
       "ring": test_ring();
       "resets": test_resets();
       "errors": test_errors();
-      "random": test_random(seed, 12000);
+      "random": begin
+        foreach (seeds[i]) begin
+          if (i > 0) begin
+            core_reset();
+            tag_used.delete();
+            reseed(seeds[i]);
+          end
+          test_random(seed, 12000);
+        end
+      end
+      "order": test_order();
+      "reset_ports": test_reset_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
