@@ -415,13 +415,17 @@ class tss_bench;
       finish_run();
     end
     if (core_phase == PHASE_RESET) begin
+      if (cycle - reset_edge > RESET_TAKES_HOLD) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (vif.grant_valid[q] !== 1'b0) begin
+            fail($sformatf("grant%0d_valid at edge %0d after rst_n fell, in the core reset", q, cycle - reset_edge));
+          end
+        end
+      end
       if (cycle - reset_edge > RESET_SETTLE) begin
         for (int q = 0; q < PORTS; q++) begin
           if (vif.req_ready[q] !== 1'b0) begin
             fail($sformatf("req%0d_ready is not low during the core reset", q));
-          end
-          if (vif.grant_valid[q] !== 1'b0) begin
-            fail($sformatf("grant%0d_valid during the core reset", q));
           end
           if (vif.grant_data[q] !== 48'd0) begin
             fail($sformatf("grant%0d_data is %012h during the core reset", q, vif.grant_data[q]));
