@@ -3,6 +3,7 @@ module tss_add_in
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        core_run,
   input  logic        core_ready,
   input  logic        add_valid,
   input  logic [63:0] add_data,
@@ -107,8 +108,9 @@ module tss_add_in
   assign spare_after_transfer = spare_gained >= 10'd2;
   assign spare_after_idle = spare_gained != 10'd0;
 
+  // cleared from the reset synchronizer's output as well, like req_ready
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !core_run) begin
       add_ready <= 1'b0;
     end else if (transfer) begin
       add_ready <= core_ready && room_after_transfer && spare_after_transfer;

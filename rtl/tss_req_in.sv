@@ -6,6 +6,7 @@ module tss_req_in
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         core_run,
   input  logic                         core_ready,
   input  logic                         req_valid,
   input  logic [63:0]                  req_data,
@@ -243,8 +244,10 @@ module tss_req_in
   end
 
   // ready leaves room for the word in flight and one more
+  // It is also cleared from the reset synchronizer's output, so that it falls with core_ready at the
+  // edge at which core_rst rises and no word is taken at an edge that resets the port.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !core_run) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= core_ready && (3'(queue_count_next) + 3'(transfer) <= 3'd1);

@@ -4,6 +4,7 @@ module tss_reset (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   output logic       core_rst,
+  output logic       core_run,
   output logic [3:0] bank_rst,
   output logic       ring_rst,
   input  logic [3:0] bank_ready,
@@ -12,7 +13,6 @@ module tss_reset (
   output logic       core_ready
 );
 
-  logic       core_run;
   logic       ring_run;
   logic [6:0] sweep_count;
   logic       sweep_done;

@@ -47,6 +47,7 @@ module tss_top
 
   // resets
   logic                          core_rst;
+  logic                          core_run;
   logic [BANKS-1:0]              bank_rst;
   logic                          ring_rst;
   logic [BANKS-1:0]              bank_ready;
@@ -269,6 +270,7 @@ module tss_top
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .core_rst            (core_rst),
+    .core_run            (core_run),
     .bank_rst            (bank_rst),
     .ring_rst            (ring_rst),
     .bank_ready          (bank_ready),
@@ -282,6 +284,7 @@ module tss_top
     tss_req_in #(.PORT(port), .ENTRY_GROUPS(ENTRY_GROUPS)) u_req_in (
       .clk            (clk),
       .rst            (core_rst),
+      .core_run       (core_run),
       .core_ready     (core_ready),
       .req_valid      (req_valid[port]),
       .req_data       (req_data[port]),
@@ -658,6 +661,7 @@ module tss_top
   tss_add_in u_add_in (
     .clk        (clk),
     .rst        (core_rst),
+    .core_run   (core_run),
     .core_ready (core_ready),
     .add_valid  (add_valid),
     .add_data   (add_data),
