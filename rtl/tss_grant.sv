@@ -3,6 +3,7 @@ module tss_grant
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        core_run,
 
   input  logic [PORTS-1:0]            fresh_valid,
   input  logic [PORTS-1:0][5:0]       fresh_core,
@@ -217,8 +218,10 @@ module tss_grant
   end
 
   // grant port registers
+  // valid is also cleared from the reset synchronizer output, so that no grant is offered
+  // while core_rst is high. a grant chosen at that edge is lost with the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !core_run) begin
       grant_valid <= '0;
     end else begin
       grant_valid <= send;

@@ -765,6 +765,7 @@ module tss_top
   tss_grant u_grant (
     .clk             (clk),
     .rst             (core_rst),
+    .core_run        (core_run),
     .fresh_valid     (fresh_valid),
     .fresh_core      (finish_core),
     .fresh_op        (fresh_op),
