@@ -48,9 +48,10 @@ module tss_scoreboard
   input  logic [BANKS-1:0]            answer_flag,
 
   input  logic                        way_empty,
-  output logic                        way_enqueue,
-  output logic [5:0]                  way_core,
-  output logic [1:0]                  way_bank,
+  output logic                        way_marked,
+  output logic [BANKS-1:0]            way_enqueue,
+  output logic [BANKS-1:0][5:0]       way_core,
+  output logic [BANKS-1:0][1:0]       way_bank,
   output logic                        way_done,
   output logic                        way_failed,
   output logic [BANKS-1:0]            way_freed,
@@ -93,6 +94,7 @@ module tss_scoreboard
   localparam int LANES = PORTS;
   localparam int LANE_SIZE = (DEPTH + LANES - 1) / LANES;
   localparam int GROUP_SIZE = (DEPTH + ENTRY_GROUPS - 1) / ENTRY_GROUPS;
+  localparam int PLACE_WIDTH = $clog2(BANKS);
 
   // leave phase, with a PROMOTE when the leave returns a waiter
   localparam logic [2:0] L_FINISHED = 3'd0;
@@ -175,6 +177,8 @@ module tss_scoreboard
   logic [DEPTH-1:0]             join_candidate;
   logic [DEPTH-1:0]             join_ready;
   logic [DEPTH-1:0]             join_queue;
+  logic [DEPTH-1:0]             join_tail;
+  logic                         answers_all_join;
   logic [DEPTH-1:0]             candidate;
   logic [DEPTH-1:0]             candidate_leave;
   logic [DEPTH-1:0][1:0]        candidate_bank;
@@ -216,9 +220,9 @@ module tss_scoreboard
   logic [LANES-1:0][DEPTH-1:0]  finish_pick;
   logic [DEPTH-1:0]             retire;
   logic [LANES-1:0]             finish_force;
-  logic [1:0]                   full_turn;
-  logic [LANES-1:0]             lane_enqueue;
-  logic [LANES-1:0][1:0]        lane_bank;
+
+  // entries whose cores go to the way queue
+  logic [DEPTH-1:0]             queue_mark;
 
   // flow-entry injection
   logic [1:0]                   inject_state;
@@ -443,6 +447,20 @@ module tss_scoreboard
     // so that it cannot pass a core that left the flow before it
     assign join_queue[n] = join_ready[n] && leave_ordered[n] && !way_empty;
     assign join_candidate[n] = join_ready[n] && !join_queue[n];
+
+    // Only the oldest such JOIN goes to the tail in a cycle, and none while every bank answers
+    // a JOIN, so that the way queue never takes more cores in a cycle than there are banks.
+    // The others wait and follow in later cycles.
+    logic tail_beaten;
+
+    always_comb begin
+      tail_beaten = 1'b0;
+      for (int f = 0; f < DEPTH; f++) begin
+        tail_beaten = tail_beaten || (join_queue[f] && older[f][n]);
+      end
+    end
+
+    assign join_tail[n] = join_queue[n] && !tail_beaten && !answers_all_join;
   end
 
   // one operation a cycle from each entry, a pending PROMOTE ahead of its JOIN
@@ -613,6 +631,13 @@ module tss_scoreboard
   end
 
   always_comb begin
+    answers_all_join = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      answers_all_join = answers_all_join && shadow_valid[bank][2] && (shadow_op[bank][2] == BANK_JOIN);
+    end
+  end
+
+  always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       answer_written[bank] = (answer_status[bank][1:0] != ANSWER_NO_MATCH)
                              && !(shadow_op[bank][2] == BANK_LEAVE && answer_status[bank][1:0] == LEAVE_NOT_HOLDER);
@@ -706,15 +731,6 @@ module tss_scoreboard
     end
   end
 
-  // lane whose FULL answers may park
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      full_turn <= '0;
-    end else begin
-      full_turn <= full_turn + 2'd1;
-    end
-  end
-
   // completion of one entry per lane and cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_finish
     logic [LANE_SIZE-1:0] lane_done;
@@ -744,7 +760,6 @@ module tss_scoreboard
     logic        pick_join;
     logic        pick_atomic;
     logic [31:0] pick_tag;
-    logic [1:0]  pick_bank;
     logic [8:0]  pick_descriptor;
     logic        pick_parity;
     logic        pick_force;
@@ -762,7 +777,6 @@ module tss_scoreboard
       pick_join = 1'b0;
       pick_atomic = 1'b0;
       pick_tag = '0;
-      pick_bank = '0;
       pick_descriptor = '0;
       pick_parity = 1'b0;
       pick_force = 1'b0;
@@ -781,7 +795,6 @@ module tss_scoreboard
             pick_join = pick_join | join_need[e];
             pick_atomic = pick_atomic | new_atomic[e];
             pick_tag = pick_tag | new_tag[e];
-            pick_bank = pick_bank | new_bank[e];
             pick_descriptor = pick_descriptor | descriptor[e];
             pick_parity = pick_parity | parity[e];
             pick_force = pick_force | force_allocate[e];
@@ -823,15 +836,30 @@ module tss_scoreboard
     assign fresh_op[lane] = pick_op;
     assign fresh_status[lane] = pick_parity ? STATUS_PARITY : STATUS_OK;
     assign fresh_descriptor[lane] = pick_descriptor;
-    assign lane_enqueue[lane] = found && (action == FINISH_PARK_FULL) && !pick_force;
-    assign lane_bank[lane] = pick_bank;
   end
 
-  // only the lane in its turn parks a FULL answer, so the queued core is taken from
-  // that lane without waiting for the outcome
-  assign way_enqueue = |lane_enqueue;
-  assign way_core = finish_core[full_turn];
-  assign way_bank = lane_bank[full_turn];
+  // cores marked at the last edge, in age order
+  // Each bank's answer marks at most one entry, and a send to the tail another only when some bank
+  // marks none, so at most BANKS are marked and the count of older marked entries is the place.
+  always_comb begin
+    way_enqueue = '0;
+    way_core = '0;
+    way_bank = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [PLACE_WIDTH-1:0] ahead;
+      ahead = '0;
+      for (int f = 0; f < DEPTH; f++) begin
+        ahead = ahead + PLACE_WIDTH'(queue_mark[f] && older[f][e]);
+      end
+      for (int place = 0; place < BANKS; place++) begin
+        if (queue_mark[e] && ahead == PLACE_WIDTH'(place)) begin
+          way_enqueue[place] = 1'b1;
+          way_core[place] = way_core[place] | core[e];
+          way_bank[place] = way_bank[place] | new_bank[e];
+        end
+      end
+    end
+  end
 
   always_comb begin
     way_done = 1'b0;
@@ -869,6 +897,8 @@ module tss_scoreboard
   end
 
   always_ff @(posedge clk) begin
+    logic marking;
+    marking = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       logic        leave_answered;
       logic        join_answered;
@@ -883,7 +913,7 @@ module tss_scoreboard
       logic [2:0]  leave_next;
       logic [1:0]  join_next;
       logic [1:0]  result_next;
-      logic        park_full;
+      logic        mark;
 
       leave_answered = 1'b0;
       join_answered = 1'b0;
@@ -956,7 +986,7 @@ module tss_scoreboard
           end else begin
             join_next = J_IDLE;
           end
-        end else if (join_queue[e]) begin
+        end else if (join_tail[e]) begin
           join_next = J_IDLE;
           result_next = JOIN_FULL;
         end
@@ -977,13 +1007,16 @@ module tss_scoreboard
       join_result[e] <= result_next;
 
       // completion is decided here, a cycle ahead of the lane that retires the entry
-      // A join answered FULL parks only in its lane's turn, so that the way queue
-      // takes one core a cycle.
-      park_full = join_need[e] && result_next == JOIN_FULL && !force_allocate[e] && leave_next != L_NOT_HOLDER;
       done[e] <= !rst && (allocate[e] || (valid[e] && !retire[e]))
                  && (leave_next == L_FINISHED || leave_next == L_NOT_HOLDER)
-                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING))
-                 && !(park_full && full_turn + 2'd1 != 2'(e % LANES));
+                 && (join_next == J_IDLE || (leave_next == L_NOT_HOLDER && join_next == J_PENDING));
+
+      // A core joins the way queue at its FULL answer or its send to the tail, even while its entry
+      // still waits for the promotion in its old flow. A head's retry answered FULL stays at the head.
+      mark = (join_answered && !join_shared[e] && join_status[1:0] == JOIN_FULL && !force_allocate[e])
+             || join_tail[e];
+      queue_mark[e] <= !rst && mark;
+      marking = marking || mark;
 
       if (leave_answered && !leave_was_promote && leave_status[1:0] == LEAVE_PROMOTE) begin
         head[e] <= leave_descriptor;
@@ -996,6 +1029,7 @@ module tss_scoreboard
         previous_tail[e] <= join_descriptor;
       end
     end
+    way_marked <= !rst && marking;
   end
 
   // every ready operation that loses its bank counts once a cycle

@@ -150,9 +150,10 @@ module tss_top
   logic [BANKS-1:0]              stat_parity;
   logic [BANKS-1:0]              stat_full;
   logic                          way_empty;
-  logic                          way_enqueue;
-  logic [5:0]                    way_core;
-  logic [1:0]                    way_bank;
+  logic                          way_marked;
+  logic [BANKS-1:0]              way_enqueue;
+  logic [BANKS-1:0][5:0]         way_core;
+  logic [BANKS-1:0][1:0]         way_bank;
   logic                          way_done;
   logic                          way_failed;
   logic [BANKS-1:0]              way_freed;
@@ -475,6 +476,7 @@ module tss_top
     .answer_descriptor  (answer_descriptor),
     .answer_flag        (answer_flag),
     .way_empty          (way_empty),
+    .way_marked         (way_marked),
     .way_enqueue        (way_enqueue),
     .way_core           (way_core),
     .way_bank           (way_bank),
@@ -516,6 +518,7 @@ module tss_top
     .clk         (clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
+    .marked      (way_marked),
     .enqueue     (way_enqueue),
     .enqueue_core(way_core),
     .enqueue_bank(way_bank),
