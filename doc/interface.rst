@@ -117,7 +117,7 @@ Transfers
 
 ``req{q}`` and ``add`` are valid/ready ports. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. Valid must not depend on ready. Ready may fall and rise in any cycle, and the source must hold its word until it is taken. Ready is low throughout the core reset and the initialization that follows it. A transfer can still take place at the first three ``clk`` edges after ``rst_n`` falls, counting as the first the edge that samples it low. Its word is lost, with no grant and no count.
 
-Grants are valid-only. A grant word is valid for exactly the one cycle in which ``grant{q}_valid`` is high, and the core must take it. While ``grant{q}_valid`` is low, ``grant{q}_data`` holds the last grant of that port (zero after reset).
+Grants are valid-only. A grant word is valid for exactly the one cycle in which ``grant{q}_valid`` is high, and the core must take it. While ``grant{q}_valid`` is low, ``grant{q}_data`` holds the last grant of that port (zero after reset). Grant valid falls with ready, at the third edge after ``rst_n`` falls, and is low throughout the core reset.
 
 Request word
 ~~~~~~~~~~~~

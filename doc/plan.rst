@@ -187,7 +187,7 @@ The hazard rows of rule 4 are written when an entry is admitted, from compares o
 Way queue
 ~~~~~~~~~
 
-A join whose set is full gives up its entry and joins the way queue, a first-in first-out queue of cores. While the queue is not empty, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. Together these keep the order of switches out of one ordered flow.
+A join whose set is full joins the way queue, a first-in first-out queue of cores, and its entry is freed as for any completed operation (rule 8). Cores enter the queue in the order in which their joins were answered FULL, whatever order their entries complete in. The entries answered FULL in one cycle, at most one for each bank, are marked at the next edge and their cores are written in age order a cycle later. While the queue is not empty or an entry is marked, no other join may allocate (rule 6), so a later join that needs a new flow queues too, even if a way has become free. The JOIN of a request that leaves an ordered flow is not issued at all while the queue is not empty. The request goes to the tail of the queue as if it had been answered FULL, because its flow may be created meanwhile by a queued core ahead of it, which it would otherwise pass. At most one such request, the oldest, goes to the tail in a cycle, and none while every bank is answering a JOIN. Together these keep the order of switches out of one ordered flow.
 
 The head of the queue is retried through the resume flag when its bank answers a LEAVE with FREED, and when it has just become the head. A FREED answer does not retry the head while the head's retry is in the scoreboard and unanswered, since a second wake-up would outlive the request. It is remembered instead, and the head retries once more if that retry is answered FULL. The retry always allocates, even behind an unanswered JOIN of its own signature. A retry that is answered FULL again stays at the head. The queue learns the outcome of a retry through a register, one cycle after the retry's completion, so it moves to the next head, or retries a head answered FULL again on a remembered FREED, one cycle later than the completion itself would allow. The uniform-hash workload keeps its rate with this stall (1.688 switches per cycle).
 
