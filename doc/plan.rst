@@ -454,7 +454,7 @@ Sizing
 
 ``SB_DEPTH`` is the number of scoreboard entries, allowed from 16 to 48. It is 20. On the RTL testbench the uniform-hash workload then completes 1.688 switches per cycle, against 1.56 at 16 entries and 1.76 at 24 ("Trial synthesis and scoreboard depth", in the runs). A rough queue model of the schedule gives only about 1.39 at 20 entries, and Little's law at about 13 cycles of residency asks for 19.5 entries at 1.5 switches per cycle. The model is pessimistic against the measured schedule, and the bench figure is the one that this document holds the design to.
 
-The requirements estimate about 88,000 cells for the whole design. Trial synthesis gives 3,062 cells for a bank, whose pipeline and four RAMs are all that it needs, and about 87,000 to 93,000 for the top at 20 entries, where the scoreboard's hazard and age matrices and the per-core state take most of it. The planned sizes are therefore 3,100 cells for a bank and 80,000 for the top, with ceilings of twice those (6,200 and 160,000), and the whole design comes to about 99,000 synthesized cells. The split between the levels, not the total, is what departs from the estimate.
+The requirements estimate about 88,000 cells for the whole design. Trial synthesis gives 3,062 cells for a bank, whose pipeline and four RAMs are all that it needs, and about 87,000 to 95,000 for the top at 20 entries, where the scoreboard's hazard and age matrices and the per-core state take most of it. The planned sizes are therefore 3,100 cells for a bank and 80,000 for the top, with ceilings of twice those (6,200 and 160,000), and the whole design comes to about 107,000 synthesized cells (94,465 for the top as built). The split between the levels, not the total, is what departs from the estimate.
 
 .. list-table::
    :header-rows: 1

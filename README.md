@@ -17,11 +17,11 @@ The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x
 
 The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
-RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been three: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report) and the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report).
+RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). No layout has been made from the last three yet (see the sixth pass below).
 
 ## Targets and results
 
-The top's bench, coverage and mutant figures come from the RTL of commit `284c29d` with the bench of commit `a696015`; the bank's from commits `d165292` and `98d5c29`. The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,11 +49,11 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 | hold-buffer area, bank | under 10% of cell area | 4.6% (288 buffers) | `make check-design-targets LEVEL=tss_bank` |
 | SLVT share, bank | at most 25% of cells | 0% (LVT and RVT only) | same |
 | bank scan shift and reset | every chain shifts, no control output unknown after reset | 1 chain of 302 flops shifted at its length and inversion; 4 control outputs known | `make check-scan-shift`, `make check-reset-x`, `LEVEL=tss_bank` |
-| top reset | no control output unknown after reset | every control output known, on the synthesized netlist of the frozen RTL (rerun at commit `1deba7c`) | `make check-reset-x LEVEL=tss_top` |
+| top reset | no control output unknown after reset | every control output known, on the synthesized netlist of the RTL of commit `f421482` | `make check-reset-x LEVEL=tss_top` |
 | top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth and fifth runs), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
-| line and branch coverage | at least 90% each | top 99.77% and 98.95%, bank 100% and 97.30% | `signoff run ... --only coverage` |
+| line and branch coverage | at least 90% each | top 99.78% and 98.96%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
-| cells, top | at most 160,000, the specification's ceiling (80,000 planned) | 83,112 counted by sign-off without buffers and ties, within the ceiling itself (92,733 synthesized, RTL of commit `284c29d`) | `signoff run signoff/tss_top.toml --only size` at commit `3a48624` |
+| cells, top | at most 160,000, the specification's ceiling (80,000 planned) | 84,874 counted by sign-off without buffers and ties, within the ceiling itself (94,465 synthesized, 15,078 registers, RTL of commit `f421482`) | `signoff run signoff/tss_top.toml --only size` |
 | cells, bank | at most 6,200, the specification's ceiling (3,100 planned) | 2,824 counted by sign-off without buffers and ties, within the ceiling itself (3,062 synthesized); 3,741 placed after routing | `signoff run signoff/tss_bank.toml --only size` at commit `3a48624`, `runs/route_bank.rst` |
 
 ## Closed and open
@@ -61,7 +61,7 @@ The top's bench, coverage and mutant figures come from the RTL of commit `284c29
 Closed:
 - the specification (with the restated sizes, the rate at 20 entries and the 2 to 1 floorplan), the interface document and the design review table, R13 to R17 included (`doc/`);
 - the two Murphi models of the flow protocol, which pass with the rules that they found missing (`make model`, outside CI);
-- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs of each level pass, coverage and mutants of both levels reach their bars, and CI runs all three; RTL freeze at commit `13e0340`, with later changes of their own reasons (commits `77f8926` and `284c29d`);
+- the RTL of every unit, and the self-checking testbench with its reference model: all twelve runs of each level pass, coverage and mutants of both levels reach their bars, and CI runs all three; RTL freeze at commit `13e0340`, with later changes of their own reasons (commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`);
 - the bank's back end and its whole sign-off run (SIGNOFF PASS), rebuilt from the committed files on two new machines with the same figures, and its own checks (design targets with the die area, scan shift, reset);
 - the top's back end from synthesis to GDS at 1.30 to 1 (fifth pass, `make top-final`): global route with no overflow, detailed route with no router or antenna violation, an ECO by threshold swaps, final stage and GDS, with sign-off's hold in both modes, setup in shift, DRC deck, LVS trace, routing, placement, grid, macros, parasitics, corners, structure, crossings, equivalence and constraint checks passing;
 - the top's power grid with bumps drawn from the floorplan's M9 straps (`make top-bumps`): `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS on the fifth pass's final top, and 1.43% and 1.08% on the sixth pass's tree with the new bump list, against the top's 2%;
@@ -78,7 +78,7 @@ Open (listed in `signoff/pending` where `signoff` judges them, or under a key wi
 - sign-off's power and drop checks on the top (rows starting with 'tool:'): their activity run simulates the final netlist with the workload and fails with the gate simulation's symptom, so sign-off reads no power or drop for the top, and the project's stand-in above takes their place;
 - sign-off's gate simulation of the top (a row starting with 'tool:'): with the RTL bench's stimulus, a combinational net of its simulated netlist (an OR4 of four request bits) kept its old value while its inputs changed, so core 1 was never granted; the same netlists pass all twelve runs in Icarus (`make check-gate-replay`), the project's own check, not sign-off;
 - flat timing across both levels on the fifth pass's final top: SS setup -61.7 ps on 35 endpoints. The partition budgets (`doc/integration.rst`) show the bank's input budget too kind on that top (inputs arrive 906.8 ps after the bank's mean clock against 700 ps); restating it needs the bank rebuilt and the top's budgets of a routed 2 to 1 top;
-- six mutants survive the last runs. Three are equivalent by reasoning and by an assertion run on a copy of the RTL: top 102, whose clause fires only when the core's type is already untagged; bank 20, whose inverted bit is both stored and compared; and top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs). Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (top 17 on the RTL of commit `77f8926`; on that of commit `284c29d` survivor 18 lies in port 1's finish pick, which sets that order), the order of woken cores within a port (top 105), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
+- six mutants survive the last runs (RTL of commit `f421482`, bench of commit `f284bf5`). Three are equivalent by reasoning: bank 20, whose inverted bit is both stored and compared; top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs on the RTL of commit `284c29d`); and top 103, a clause of the core state's type update stuck at 0 (`rtl/tss_core_state.sv`), read as the earlier draw's survivor 102, whose clause fires only when the core's type is already untagged. The assertion runs that showed the first two were made on the RTL of commit `284c29d` and not repeated. Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (survivor 18, in port 1's finish pick, which sets that order), the order of woken cores within a port (top 107, the eligibility of port 1's woken cores, 105 in the earlier draw), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
 
