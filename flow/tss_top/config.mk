@@ -96,7 +96,7 @@ export TSS_SPREAD_PINS = 5
 # 5 x 5 um tiles with more signal pins than this (the placed top's mean is 272) keep this share of M2
 # to M4 back from the global route
 export TSS_HOT_TILE_PINS = 400
-export TSS_HOT_TILE_ADJUSTMENT = 0.3
+export TSS_HOT_TILE_ADJUSTMENT = 0.4
 
 # ECO on the routed top (flow/tss_top/eco.tcl): threshold-flavour swaps where the worst slack on
 # extracted parasitics is below these margins in ps, in at most TSS_ECO_ROUNDS rounds; a cell

@@ -82,10 +82,9 @@ puts "route: $spread_cells cells of [llength $spread] pin-dense masters padded b
 # M4 back from the global route
 # With 60% held back in the 39 such tiles of the fourth run's tree database, a trial global route
 # still overflowed after 25 extra iterations, in the densest tiles themselves (13 horizontal tracks
-# for 14 nets). With 40% the fifth 2 to 1 run converged after 10, but the sixth, on the RTL of commit
-# f421482, still kept 17 to 39 horizontal overflows after 48 extra iterations, most of them in or
-# beside the hot tiles at the spine's west mouth (x 80 um, y 50 to 60 um) and at x 130 um, and over
-# the bank below that mouth. These tiles now keep 30%.
+# for 14 nets), so these tiles keep 40%. With 40% the fifth 2 to 1 run converged after 10. The sixth,
+# on the RTL of commit f421482, did not converge with 40% or with 30%, its overflows in the same places
+# both times (runs/outline_top.rst), so the share held back here is not what binds there.
 set tile_um 5.0
 set tile [ord::microns_to_dbu $tile_um]
 array set tile_pins {}
