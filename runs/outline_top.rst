@@ -351,7 +351,7 @@ The flow's stage (``make top-grt FLOW_CORES=12``, commit c3536ec) padded 21,715 
 
 On the calibrated estimate the setup repair started from -157.4 ps on 946 endpoints (the fourth run: -101.5 ps on 747) and reached +30.1 ps; hold repair put in 232 buffers to the 10 ps margin and 278 more in chains at 236 endpoints. Legalizing the repaired cells moved one 37.2 um, and after it and the routing of their nets the stage read -131.8 ps (the fourth run: -45.5 ps). The second repair reached +30.1 ps again on 243 endpoints, and after its own legalization (no cell moved more than 1.0 um) and routing the stage ended at -15.3 ps, in the ``queue_valid`` cone into ``wait_full``; the port 0 and port 3 inputs read +35.8 and +59.8 ps. So the margin sought is not held at the end of the stage: the routing of the repaired nets alone takes 45 ps off the worst path, with cells hardly moved. The stage took 58 minutes. ``make check-design-targets LEVEL=tss_top`` on its database: 2.000 to 1, 46,378 um2, both channels 10.03 um, 12,811 of 100,296 cells SLVT (12.8%), 3,684 hold buffers at 1.8% of the cell area, and the top's drop not run (two misses, as in ``ir_split``).
 
-.. image:: pictures/tss_top_grt_pass6e.png
+.. figure:: pictures/tss_top_grt_pass6e.png
 
   The fifth run's top after the global route (cells and macros, from ``5_1_grt.odb``, drawn by ``flow/picture.tcl``).
 
@@ -375,6 +375,29 @@ Detailed route of the fifth run
 
 So the fix leaves the first iterations, which took 2 h 45 min of the fourth run's route, as they were: their faults are mostly M2 end-of-line keep-outs and shorts, and they cannot lie mostly in the two windows, which hold under 1% of the die's signal pins (about 3,400 of about 365,000). Where they lie was not read, since the router writes its report every fifth iteration only; that they follow from the die's M2 demand (56.75% of the derated tracks here) is the likeliest reading, not a measured one. Whether the fix shortens the tail was not seen, since the route did not reach it.
 
+Sixth run: the RTL of commit f421482
+------------------------------------
+
+The RTL changed in three places, each for a failing bench run: the request and work-add ready registers and grant valid are cleared from the core reset synchronizer's output (commits cc18d7d and 6458e86), and the way queue takes cores in the order of their FULL answers, up to four a cycle, in four columns of twelve (commit f421482). The bench of commit f284bf5 passes on both levels (1.688 switches per cycle, 13 cycles), with coverage and mutants at their bars (README). Synthesis gives 94,465 cells (92,733 for the RTL of commit 284c29d) and 15,078 registers, 84,874 counted by sign-off's size check. ``make check-reset-x LEVEL=tss_top`` passes on that netlist.
+
+The machine was new again. The bank was built from the committed files (``make bank-abstract FLOW_CORES=8``, 14 minutes on this machine), and its sign-off run (``-j 6 --record``) again passed 28 checks with the same figures and failed ``rebuilt`` alone. The top was built to its tree with the flow of commit 7a3b107 (``make top-grt FLOW_CORES=10``, beside the function checks and a CI rehearsal): synthesis 5.5 minutes, floorplan 2, global placement 8.5, the tree stage 17.4. ``make top-units`` on the tree's database puts the way queue's 545 flops in the east flank (x mean 286.0 um) and the scoreboard's 4,269 in the spine (2,780) and the west flank (1,483), as before, so the four new push words cross the die from the scoreboard's ranks to the queue's columns.
+
+The tree split 74 long leaves (the fourth and fifth runs: 17), and its setup repair ended at +0.1 ps, with the worst endpoint at the way queue's push register (``u_way_queue.push[1]``), the new logic; the hold repair put in 2,503 buffers and 650 more in chains at 304 endpoints. The clock table on the tree's database was not read.
+
+Global route. With the densest tiles keeping 40% of M2 to M4 back, as in the fifth run (36 tiles over 400 signal pins after padding, 22,282 cells padded), the global route did not converge. Its overflow reports, nearly all horizontal, read::
+
+    extra iterations      5     10     15     20     25   (then one clock net's rule dropped)    5     10     15
+    overflowing gcells  350    263     34     39     31                                          32     17     34
+
+It was stopped 44 minutes into the stage. The overflowing gcells lie in or beside the hot tiles at the spine's west mouth (x 75 to 85 um, y 45 to 65 um, where the bank rows begin at x 76.85 um), over the lower west bank below that mouth (x 80 um, y 30 to 45 um) and in the spine at x 125 to 130 um, y 50 to 70 um. With 30% held back in those tiles (commit c383666, the stage run again from the tree) the reports read 290, 38, 50, 37 and 28 after 5 to 25 extra iterations, in the same places; the router then dropped another clock net's rule and began again, and the stage was stopped 34 minutes in. So the share held back in the hot tiles is not what binds, and the flow is back at 40% (commit 4ab84a0). Of the 297 nets named in the first attempt's report after 15 extra iterations, 21 are clock nets, so the tree's extra leaves are not most of the demand there either. What else the new netlist adds at the west mouth, where the core state and the scoreboard cross from the west flank into the spine, was not read.
+
+Neither attempt wrote a global-route database, so the new RTL has no reading of setup at the global route, no repair rounds (commit 7a3b107 is untried) and no detailed route. No picture of its global route exists; the picture below is its tree's database.
+
+.. figure:: pictures/tss_top_cts_pass6f.png
+
+  The sixth run's top after the tree (cells and macros, from ``4_cts.odb``, drawn by ``flow/picture.tcl``).
+
+
 Judgement
 ---------
 
@@ -383,6 +406,7 @@ The first run and the third, within the requirements' layers, failed at the glob
 Next
 ----
 
+- The RTL of commit f421482 must first route globally on this outline. Its overflows lie at the spine's west mouth and at x 125 to 130 um in the spine, and are not relieved by the hot tiles' share. The nets that cross the west mouth on the tree's database, by unit, and the spread of the way queue's push words between the scoreboard and the east flank are the next things to read, before any setting is changed.
 - The route of this outline does not fit a working day from a fresh build: the build to the global route took 2 h 32 min here (bank 32 minutes, the top to its tree 62, the global route 58), and the route's first two iterations take about 2 to 3 hours. Either the build folder survives into the day of the route, or the route is made in parts that each write a database; whether the router, started again on a database that it left with violations, keeps its routes rather than starting over has not been tried.
 - The first iterations' M2 faults most likely follow from the die's M2 demand (not yet located; a router report after the first iteration would place them). Holding more of M2 back overflowed in the trials above, since the 2 to 1 top is short of horizontal tracks (M2, M4, and M6, of which the banks leave a third), while the vertical M5 and M7 carry 22% and 5% of theirs. What shortens the horizontal wires (the placement of the spine's units along the die, the port pins' order) is the next thing to read on the global-route database.
 - The global route's setup: the repaired cells, legalized and routed again, lose 45 ps at the worst path even where they move 1 um or less. A repair round repeated until the reading after legalization and routing holds the margin, at most a few rounds, is the fix to try there.

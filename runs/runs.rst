@@ -336,5 +336,16 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 64,353 router violations after the first iteration (80 min on 12 threads); stopped at 40% of the second, 2 h 12 min in
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 100,296 cells, 12.8% SLVT
      - ``outline_top.rst``
+   * - top at 2 to 1, sixth run: the RTL of the way queue's order and the reset's ready and grant
+     - f421482
+     - ``tss_top``
+     - tree; global route not converged with 40% or 30% of M2 to M4 held back in the densest tiles, both stopped, no database
+     - +0.1 after the tree's repair (worst at the way queue's push register); not read at the global route
+     - not read
+     - met by the tree's hold repair (10 ps margin; 2,503 buffers and 650 in chains)
+     - 17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um
+     - not routed
+     - 304.56 x 152.28 um, 2.00 to 1; 94,465 cells synthesized
+     - ``outline_top.rst``
 
 The calibration of the global route's estimate against the fifth pass's extraction is recorded in ``rc_calibration.rst``.

@@ -8,20 +8,21 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run four times to the global route, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run six times to the global route or its tree, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
 - the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
 - the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
 - the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
 - the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
 - the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts, as before, so the fix does not touch the route's first hours; whether it shortens the tail was not seen; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
+- the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database, so the RTL now in the tree has no global route, no setup reading there and no layout.
 
-The README's routed figures therefore stay those of the fifth pass. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
+The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
 RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). No layout has been made from the last three yet (see the sixth pass below).
 
 ## Targets and results
 
-The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -71,7 +72,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows);
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) did not route globally on this outline (sixth run, stopped twice), so it has no layout and no sign-off run of its own;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -98,4 +99,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `6fb331a` in 12 minutes 31 seconds on an otherwise idle machine, and at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `7d3eb13` in 10 minutes 21 seconds, beside the top's tree stage, and at commit `6fb331a` in 12 minutes 31 seconds on an otherwise idle machine, and at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
