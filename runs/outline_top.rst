@@ -389,7 +389,7 @@ Global route. With the densest tiles keeping 40% of M2 to M4 back, as in the fif
     extra iterations      5     10     15     20     25   (then one clock net's rule dropped)    5     10     15
     overflowing gcells  350    263     34     39     31                                          32     17     34
 
-It was stopped 44 minutes into the stage. The overflowing gcells lie in or beside the hot tiles at the spine's west mouth (x 75 to 85 um, y 45 to 65 um, where the bank rows begin at x 76.85 um), over the lower west bank below that mouth (x 80 um, y 30 to 45 um) and in the spine at x 125 to 130 um, y 50 to 70 um. With 30% held back in those tiles (commit c383666, the stage run again from the tree) the reports read 290, 38, 50, 37 and 28 after 5 to 25 extra iterations, in the same places; the router then dropped another clock net's rule and began again, and the stage was stopped 34 minutes in. So the share held back in the hot tiles is not what binds, and the flow is back at 40% (commit 4ab84a0). Of the 297 nets named in the first attempt's report after 15 extra iterations, 21 are clock nets, so the tree's extra leaves are not most of the demand there either. What else the new netlist adds at the west mouth, where the core state and the scoreboard cross from the west flank into the spine, was not read.
+It was stopped 44 minutes into the stage. The overflowing gcells lie in or beside the hot tiles at the spine's west mouth (x 75 to 85 um, y 45 to 65 um, where the bank rows begin at x 76.85 um), over the lower west bank below that mouth (x 80 um, y 30 to 45 um) and in the spine at x 125 to 130 um, y 50 to 70 um. With 30% held back in those tiles (commit c383666, the stage run again from the tree) the reports read 290, 38, 50, 37 and 28 after 5 to 25 extra iterations, in the same places; the router then dropped another clock net's rule and began again, and the stage was stopped 34 minutes in. So the share held back in the hot tiles is not what binds, and the flow is back at 40% (commit 4ab84a0). Of the 297 nets named in the first attempt's report after 15 extra iterations, 21 are clock nets, so the tree's extra leaves are not most of the demand there either. On the tree's database 2,231 nets have pins on both sides of the west flank's edge (x 76.85 um; the first run: 2,483), and 2,410 cross x 127.5 um within the spine's height (a session outside the flow, counting the cell centres of each net's pins, not committed), so the count of crossing nets is not higher than before. Most are driven by unnamed gates of the flattened netlist, so which units they join was not read, and what else the new netlist adds at the west mouth is not known.
 
 Neither attempt wrote a global-route database, so the new RTL has no reading of setup at the global route, no repair rounds (commit 7a3b107 is untried) and no detailed route. No picture of its global route exists; the picture below is its tree's database.
 

@@ -22,7 +22,7 @@ RTL freeze is declared at commit `13e0340`. From it on, every RTL change names t
 
 ## Targets and results
 
-The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst` and `runs/outline_top.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
