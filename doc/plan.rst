@@ -94,7 +94,7 @@ Untagged work is reported with type untagged (2) and the tag[7:0] that it carrie
 Throughput and latency
 ----------------------
 
-The scheduler accepts one request on each port in every cycle while ``req{q}_ready`` is high. An uncontended switch is granted at most 13 cycles after it is accepted, counting the accepting clock edge as cycle 0 and the edge that raises ``grant{q}_valid`` as the last. Uncontended means that its flows have no other member, that its banks and descriptor RAMs serve nothing else and that the scoreboard is otherwise empty. With nothing else in flight, and counted in the same way, a NO_HELD grant rises 2 cycles after its request is accepted, and the NO_WORK grant of a GET_WORK from a core without work 6 cycles after.
+The scheduler accepts one request on each port in every cycle while ``req{q}_ready`` is high. An uncontended switch is granted at most 13 cycles after it is accepted, counting the accepting clock edge as cycle 0 and the edge that raises ``grant{q}_valid`` as the last. Uncontended means that its flows have no other member, that its banks and descriptor RAMs serve nothing else and that the scoreboard is otherwise empty. With nothing else in flight, and counted in the same way, a NO_HELD grant rises 2 cycles after its request is accepted, and the NO_WORK grant of a GET_WORK from a core without work 6 cycles after (bench run ``test=latency``, every core).
 
 The uniform-hash workload has all 48 cores send a SWITCH to a uniformly random atomic tag as soon as the grant of their previous one arrives, from a start in which every core holds work in an atomic flow of its own. The scheduler must complete at least 1.5 switches per cycle on it, averaged over 4,000 cycles after 500 cycles of warm-up.
 
@@ -454,7 +454,7 @@ Sizing
 
 ``SB_DEPTH`` is the number of scoreboard entries, allowed from 16 to 48. It is 20. On the RTL testbench the uniform-hash workload then completes 1.688 switches per cycle, against 1.56 at 16 entries and 1.76 at 24 ("Trial synthesis and scoreboard depth", in the runs). A rough queue model of the schedule gives only about 1.39 at 20 entries, and Little's law at about 13 cycles of residency asks for 19.5 entries at 1.5 switches per cycle. The model is pessimistic against the measured schedule, and the bench figure is the one that this document holds the design to.
 
-The requirements estimate about 88,000 cells for the whole design. Trial synthesis gives 3,062 cells for a bank, whose pipeline and four RAMs are all that it needs, and about 87,000 to 95,000 for the top at 20 entries, where the scoreboard's hazard and age matrices and the per-core state take most of it. The planned sizes are therefore 3,100 cells for a bank and 80,000 for the top, with ceilings of twice those (6,200 and 160,000), and the whole design comes to about 107,000 synthesized cells (94,465 for the top as built). The split between the levels, not the total, is what departs from the estimate.
+The requirements estimate about 88,000 cells for the whole design. Trial synthesis gives 3,062 cells for a bank, whose pipeline and four RAMs are all that it needs, and about 87,000 to 95,000 for the top at 20 entries, where the scoreboard's hazard and age matrices and the per-core state take most of it. The planned sizes are therefore 3,100 cells for a bank and 80,000 for the top, with ceilings of twice those (6,200 and 160,000), and the whole design comes to about 107,000 synthesized cells (94,465 for the top in sign-off's size check of the RTL of commit f421482). The split between the levels, not the total, is what departs from the estimate.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,8 @@ package tss_bench_pkg;
   localparam int PENDING_LIMIT = 4000;
   localparam int RESET_SETTLE = 8;
   localparam int RESET_TAKES_HOLD = 3;
+  localparam int NO_HELD_LATENCY = 2;
+  localparam int NO_WORK_LATENCY = 6;
   localparam int ORDER_LEAD = 400;
   localparam int ORDER_TURNS = 8;
   localparam int ORDER_FLOW_TRIALS = 80;
@@ -1284,11 +1286,20 @@ class tss_bench;
     worst = -100;
     core_reset();
     for (int c = 0; c < CORES; c++) begin
+      request(c, OP_RELEASE, TYPE_ORDERED, 32'd0, word);
+      if (word[39:38] != STATUS_NO_HELD || model.last_latency[c] != NO_HELD_LATENCY) begin
+        fail($sformatf("core %0d RELEASE without work granted status %0d after %0d cycles, expected NO_HELD after %0d", c,
+                       word[39:38], model.last_latency[c], NO_HELD_LATENCY));
+      end
+      tick(8);
       request(c, OP_GET_WORK, TYPE_ORDERED, 32'd0, word);
       if (word[39:38] != STATUS_NO_WORK) begin
         fail($sformatf("core %0d GET_WORK with every group empty granted status %0d", c, word[39:38]));
       end
       empty_latency = model.last_latency[c];
+      if (empty_latency != NO_WORK_LATENCY) begin
+        fail($sformatf("core %0d NO_WORK granted after %0d cycles, expected %0d", c, empty_latency, NO_WORK_LATENCY));
+      end
       add_work(0, TYPE_UNTAGGED, random32(), handle);
       wait_adds();
       tick(ADD_VISIBLE_CYCLES + 2);
