@@ -130,3 +130,32 @@ foreach box $pin_channels {
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft
 }
+
+# relief at the spine's west mouth
+# Three runs put their densest tiles in the spine's west mouth, just east of the bank rows' west edge
+# and in the lower half of the spine: the fourth 2 to 1 run's detailed route kept its last violations
+# at x 85 to 95 um, y 50 to 65 um, and the sixth run's tree database has three of its 5 x 5 um tiles
+# over 400 signal pins at x 80 to 85 um, y 50 to 65 um (436 to 470 pins, against a mean of about 270),
+# where its global route kept overflowing, horizontally, through the nets that cross the mouth. Soft
+# blockages in upright stripes keep a share of that window free of the placer's logic, so that its
+# cells and their pins spread into the spine and the flank, and the tracks stay for the crossing nets.
+# Repair buffers may still go there. TSS_MOUTH_RELIEF: depth into the spine from the banks' west edge,
+# height from the spine's bottom, in um, and the share blocked.
+lassign $::env(TSS_MOUTH_RELIEF) depth rise share
+set period 2.7
+set stripe [expr {0.054 * round($share * $period / 0.054)}]
+set x [expr {$west_x + 0.5}]
+set stripes 0
+while {$x + $stripe <= $west_x + $depth} {
+    set box [list $x [expr {$spine_bottom + $halo}] [expr {$x + $stripe}] [expr {$spine_bottom + $rise}]]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+    set x [expr {$x + $period}]
+    incr stripes
+}
+if {!$stripes} {
+    utl::error FLW 933 "no relief stripe fits the spine's west mouth"
+}
+puts [format "macros: %d relief stripes of %.3f um every %.1f um at the spine's west mouth" $stripes $stripe $period]
+
