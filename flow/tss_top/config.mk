@@ -93,13 +93,13 @@ export TSS_ROUTE_SETUP_MARGIN = 30
 export TSS_ROUTE_REPAIR_ROUNDS = 4
 export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
+# detailed route iterations in one part (flow/tss_top/route_part.tcl); with the router's own bound of
+# 64 the route is one part, as in the flow's own step. A smaller figure on make's command line cuts
+# the route into parts that each end within a session.
+export TSS_ROUTE_PART_ITERATIONS = 64
 # cells of this many signal pins or more, at most two sites wide a pin, get a site of padding on each
 # side before the global route (flow/tss_top/route.tcl)
 export TSS_SPREAD_PINS = 5
-# 5 x 5 um tiles with more signal pins than this (the placed top's mean is 272) keep this share of M2
-# to M4 back from the global route
-export TSS_HOT_TILE_PINS = 400
-export TSS_HOT_TILE_ADJUSTMENT = 0.4
 
 # ECO on the routed top (flow/tss_top/eco.tcl): threshold-flavour swaps where the worst slack on
 # extracted parasitics is below these margins in ps, in at most TSS_ECO_ROUNDS rounds; a cell

@@ -54,7 +54,7 @@ source $::env(TSS_FLOW)/tss_top/repair.tcl
 # at most two sites wide a pin, get a site of padding on each side, and the legalizer moves them
 # apart. The padding holds for every later legalization of this stage. Legalizing moves cells under
 # 2 um (1.3 um on the placed top, 1.6 um in the fifth 2 to 1 run's stage), so tiles as dense in pins
-# stay; the global route keeps more of M2 to M4 free in each of them, for the pins' own wires.
+# stay. The densest of them, at the spine's west mouth, the floorplan thins (flow/tss_top/macros.tcl).
 set spread {}
 set spread_cells 0
 foreach lib [[ord::get_db] getLibs] {
@@ -77,34 +77,3 @@ if {![llength $spread]} {
 set_placement_padding -masters $spread -left 1 -right 1
 detailed_placement
 puts "route: $spread_cells cells of [llength $spread] pin-dense masters padded by a site on each side and legalized"
-
-# 5 x 5 um tiles with more signal pins than TSS_HOT_TILE_PINS keep TSS_HOT_TILE_ADJUSTMENT of M2 to
-# M4 back from the global route
-# With 60% held back in the 39 such tiles of the fourth run's tree database, a trial global route
-# still overflowed after 25 extra iterations, in the densest tiles themselves (13 horizontal tracks
-# for 14 nets), so these tiles keep 40%. With 40% the fifth 2 to 1 run converged after 10. The sixth,
-# on the RTL of commit f421482, did not converge with 40% or with 30%, its overflows in the same places
-# both times (runs/outline_top.rst), so the share held back here is not what binds there.
-set tile_um 5.0
-set tile [ord::microns_to_dbu $tile_um]
-array set tile_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr tile_pins($key) }
-    }
-}
-set hot 0
-foreach key [array names tile_pins] {
-    if {$tile_pins($key) <= $::env(TSS_HOT_TILE_PINS)} continue
-    lassign [split $key ,] tx ty
-    set region [list [expr {$tx * $tile_um}] [expr {$ty * $tile_um}] [expr {($tx + 1) * $tile_um}] [expr {($ty + 1) * $tile_um}]]
-    foreach layer {M2 M3 M4} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(TSS_HOT_TILE_ADJUSTMENT)
-    }
-    incr hot
-}
-puts "route: $hot tiles over $::env(TSS_HOT_TILE_PINS) signal pins keep $::env(TSS_HOT_TILE_ADJUSTMENT) of M2 to M4 back"
