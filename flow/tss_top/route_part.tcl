@@ -1,13 +1,16 @@
 # detailed route of the top in parts, each of at most TSS_ROUTE_PART_ITERATIONS iterations
 # The 2 to 1 top's detailed route took 2 h 45 min for its first three iterations and did not end in
-# 5 h 41 min, while a working session lasts less than that after the build. The router stops after
-# the part's iterations and the part is written (5_2_route_part.odb) with the checksum of the global
-# route it grew from. The next part starts from it where that checksum still holds, and from the
-# global route otherwise. The router keeps the wires that it finds and goes on repairing them: on
-# the bank, a route cut after its second iteration (388 violations) and started again ended with
-# none after six more (runs/outline_top.rst). The part that ends with no violation repairs antennas
-# as the flow's own step does and writes 5_2_route.odb; any other part ends in an error, so that the
-# stage counts as not done.
+# 5 h 41 min. The router stops after the part's iterations and the part is written
+# (5_2_route_part.odb, with its violations in the router's report) with the checksum of the global
+# route that it grew from. The next part starts from it where that checksum still holds, and from the
+# global route otherwise. The router keeps the wires that it finds, but it begins its own schedule
+# again: on the bank, a part of two iterations (1,718, then 388 violations) went on with 395 for three
+# iterations and then 8, 1 and none, and a second part of two iterations stayed at 395 throughout
+# (runs/outline_top.rst). So every part after the first needs more than three iterations, and going
+# on from a part took as many iterations in all as routing from the global route. A part is for
+# reading a stopped route; the route itself is best one part, the default. The part that ends with no
+# violation repairs antennas as the flow's own step does and writes 5_2_route.odb; any other part ends
+# in an error, so that the stage counts as not done.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set part $::env(RESULTS_DIR)/5_2_route_part.odb
