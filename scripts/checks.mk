@@ -105,7 +105,7 @@ check-reset-x-case:
 # for signoff's gate simulation of the top, whose simulation of the synthesized netlist lost a
 # combinational update (see signoff/pending, gatesim). The final netlists are those of signoff's
 # run of each level when it has run, else the flow's. A test with a seed is written test/seed.
-REPLAY_TESTS ?= workload latency flows ways work ring resets errors random/1 random/2 random/15 random/48
+REPLAY_TESTS ?= workload latency flows ways order work ring resets reset_ports errors random/1 random/2 random/15 random/48
 REPLAY_NETLISTS ?= synth final
 REPLAY_JOBS ?= 4
 REPLAY_TIMEOUT ?= 1h

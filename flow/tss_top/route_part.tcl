@@ -49,7 +49,7 @@ set start [clock seconds]
 detailed_route {*}$arguments -droute_end_iter [expr {$iterations - 1}]
 set left [drt::detailed_route_num_drvs]
 set done [expr {$done_before + $iterations}]
-utl::info FLW 935 [format "route part: %d violations after %d iterations in all, this part %.0f minutes" \
+utl::info FLW 935 [format "route part: %d violations after at most %d iterations in all, this part %.0f minutes" \
     $left $done [expr {([clock seconds] - $start) / 60.0}]]
 
 if {$left > 0} {
