@@ -141,12 +141,13 @@ foreach box $pin_channels {
 # cells and their pins spread into the spine and the flank, and the tracks stay for the crossing nets.
 # Repair buffers may still go there. TSS_MOUTH_RELIEF: depth into the spine from the banks' west edge,
 # height from the spine's bottom, in um, and the share blocked.
+# A share of 0 puts no stripe.
 lassign $::env(TSS_MOUTH_RELIEF) depth rise share
 set period 2.7
 set stripe [expr {0.054 * round($share * $period / 0.054)}]
 set x [expr {$west_x + 0.5}]
 set stripes 0
-while {$x + $stripe <= $west_x + $depth} {
+while {$share > 0 && $x + $stripe <= $west_x + $depth} {
     set box [list $x [expr {$spine_bottom + $halo}] [expr {$x + $stripe}] [expr {$spine_bottom + $rise}]]
     lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
@@ -154,7 +155,7 @@ while {$x + $stripe <= $west_x + $depth} {
     set x [expr {$x + $period}]
     incr stripes
 }
-if {!$stripes} {
+if {$share > 0 && !$stripes} {
     utl::error FLW 933 "no relief stripe fits the spine's west mouth"
 }
 puts [format "macros: %d relief stripes of %.3f um every %.1f um at the spine's west mouth" $stripes $stripe $period]
