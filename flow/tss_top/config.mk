@@ -34,8 +34,11 @@ export TSS_EDGE = 1.08
 export TSS_PIN_CHANNEL = 10.0
 export TSS_PLACE_GROWTH = 0.08
 # soft blockage stripes at the spine's west mouth: depth and height in um, share blocked
-# (flow/tss_top/macros.tcl)
-export TSS_MOUTH_RELIEF = 15.0 30.0 0.4
+# (flow/tss_top/macros.tcl). They are off. With 40% blocked, the placed top's tiles there fell from up
+# to 470 signal pins to at most 260, but its global route overflowed at the spine's upper west corner
+# and around the context RAM instead and did not converge (130 overflowing gcells after 25 extra
+# iterations), where the same top without them converges (runs/outline_top.rst, Seventh run).
+export TSS_MOUTH_RELIEF = 15.0 30.0 0
 # core grid straps that the pins keep clear of: offset of the first strap's centre, pitch, width
 # and spacing in um
 export TSS_M5_STRAPS = 0.3 5.4 0.12 0.072
