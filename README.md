@@ -4,25 +4,26 @@ duffel-TSS is the tag-switch scheduler of a 48-core DPU. Cores hold packet work 
 
 ![tss_top final](runs/pictures/tss_top_final_pass5.png)
 
-The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `1deba7c` (the fifth pass, 1.30 to 1), drawn by the flow's final report from `6_final.odb` (`make top-final`). The four banks sit above and below the spine, with RAMs beside and between them. The placed 2 to 1 top of the sixth pass is in `runs/outline_top.rst`.
+The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `1deba7c` (the fifth pass, 1.30 to 1), drawn by the flow's final report from `6_final.odb` (`make top-final`). The four banks sit above and below the spine, with RAMs beside and between them. The globally routed 2 to 1 top of the sixth pass is in `runs/outline_top.rst`.
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run six times to the global route or its tree, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run seven times to the global route or its tree, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
 - the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
 - the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
 - the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
 - the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
 - the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts, as before, so the fix does not touch the route's first hours; whether it shortens the tail was not seen; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
-- the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database, so the RTL now in the tree has no global route, no setup reading there and no layout.
+- the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database.
+- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), with hold repaired to 10 ps and 12.1% of the cells SLVT. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route's first iteration (46 minutes on 12 threads) left 73,915 violations, more than the fourth and fifth runs' 62,926 and 64,353, of the same kinds (mostly M2 end-of-line keep-outs and shorts); the router's report locates them for the first time, a quarter of them in the west half of the spine around the scoreboard's shared logic, at the same pin density as the spine's east half. The route was set to end after that iteration and was written as a part (`make top-route TSS_ROUTE_PART_ITERATIONS=1`), since the rest does not fit the session's time.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
-RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). No layout has been made from the last three yet (see the sixth pass below).
+RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). The last three have a converged global route (the sixth pass's seventh run) and no detailed route yet.
 
 ## Targets and results
 
-The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst` and `runs/outline_top.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`, and from the synthesized netlist of the RTL of commit `f421482` with the check of commit `02de7e7`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst` and `runs/outline_top.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,7 +33,7 @@ The bench, coverage and mutant figures of both levels come from the RTL of commi
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
 | setup at SS, 1.111 ns, top | no negative slack | -61.7 ps on 34 endpoints in func, routed and extracted, after the ECO's 755 swaps to LVT (-103.5 ps on 231 endpoints before them); shift meets. The fourth pass met by 2.6 ps | `signoff run signoff/tss_top.toml` on the final top |
 | hold, top | no negative slack | +4.9 ps at FF, func and shift | same |
-| top global route | no overflow | 0, after 19 extra iterations | `make top-grt`, `runs/route_top.rst` |
+| top global route | no overflow | 0, after 19 extra iterations (fifth pass, 1.30 to 1); 2 to 1 with the RTL of commit `f421482`: 0 after 7 extra iterations, and setup +30.0 ps after the stage's repair on the calibrated estimate (sixth pass, seventh run) | `make top-grt`, `runs/route_top.rst`, `runs/outline_top.rst` |
 | top detailed route and layout checks | no violation | 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min on 11 threads; 0 antenna violations; sign-off's DRC deck, LVS trace, routing and placement checks pass | `make top-final`, `signoff run signoff/tss_top.toml` |
 | top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's fourth tree (not routed, placement parasitics) 97.6 ps of skew and 544.4 ps of insertion, the bank ports within 1.1 ps of each other | `make check-clock-table` on the final top |
 | flat timing, both levels | no negative slack | SS setup -61.7 ps on 35 endpoints, at sign-off's own worst path; SS hold +22.4 ps, FF hold +4.9 ps | `make check-flat-timing` on the final top |
@@ -40,7 +41,7 @@ The bench, coverage and mutant figures of both levels come from the RTL of commi
 | hold-buffer area and SLVT share, top | under 10% of cell area; at most 25% of cells | 1.8% (3,547 hold buffers), 0 of 96,549 cells SLVT; 61.2% utilization | `make check-design-targets LEVEL=tss_top` on the final top |
 | top IR drop | at most 2% | not read by sign-off (see Open); `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS at TT, from the bumps, with the workload's activity and 75.96 mW | `make check-power-drop` on the final top |
 | top scan shift | every chain shifts | 8 chains of 14,538 flops in all, each at its netlist length and inversion (fourth pass; not run on the fifth) | `make check-scan-shift LEVEL=tss_top` |
-| top function on gates | the bench passes on the synthesized and final netlists | sign-off's gate simulation fails from a fault of its own (see Open); the replay of the RTL bench's ports in Icarus equals the RTL at every compared output sample of all twelve runs, on the fifth pass's synthesized and final netlists (24 replays, 48 min 41 s) | `make check-gate-replay` |
+| top function on gates | the bench passes on the synthesized and final netlists | sign-off's gate simulation fails from a fault of its own (see Open); the replay of the RTL bench's ports in Icarus equals the RTL at every compared output sample of all twelve runs, on the fifth pass's synthesized and final netlists (24 replays, 48 min 41 s); on the synthesized netlist of the RTL of commit `f421482`, all fourteen replays of the bench's twelve runs (the random run once for each of its four seeds; 2,785 s, two at a time); its final netlist does not exist yet | `make check-gate-replay` |
 | top clock arrival at SS | balanced to the banks' mean | top flops 424.8 ps, bank flops near 424.7 ps, RAM clock pins 428.7 to 438.1 ps (the flow's estimates after the fourth pass's tree; not read on the fifth) | `runs/route_top.rst` |
 | channels between banks | at most 12 um | 10.03 um above and below | `make check-design-targets LEVEL=tss_top` |
 | bank clock insertion | at most 250 ps | 162 ps mean arrival at SS (sign-off's clock latency); 190 ps latest pin | `signoff run signoff/tss_bank.toml`, `runs/route_bank.rst` |
@@ -51,7 +52,7 @@ The bench, coverage and mutant figures of both levels come from the RTL of commi
 | SLVT share, bank | at most 25% of cells | 0% (LVT and RVT only) | same |
 | bank scan shift and reset | every chain shifts, no control output unknown after reset | 1 chain of 302 flops shifted at its length and inversion; 4 control outputs known | `make check-scan-shift`, `make check-reset-x`, `LEVEL=tss_bank` |
 | top reset | no control output unknown after reset | every control output known, on the synthesized netlist of the RTL of commit `f421482` | `make check-reset-x LEVEL=tss_top` |
-| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth and fifth runs), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
+| top aspect and die area | 2 to 1 (1.9 to 2.1); at most 46,400 um2 | routed: 1.30 to 1, a miss, 46,376 um2 (fifth pass); 2 to 1 (2.00 to 1, 46,378 um2): globally routed with no overflow on M2 to M7 (sixth pass, fourth, fifth and seventh runs, the seventh on the RTL of commit `f421482`), not yet routed in detail | `make check-design-targets LEVEL=tss_top`, `runs/outline_top.rst` |
 | line and branch coverage | at least 90% each | top 99.78% and 98.96%, bank 100% and 97.30% | `signoff run ... --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 and 17, bank 29 and 20 | `signoff run ... --only mutants` |
 | cells, top | at most 160,000, the specification's ceiling (80,000 planned) | 84,874 counted by sign-off without buffers and ties, within the ceiling itself (94,465 synthesized, 15,078 registers, RTL of commit `f421482`) | `signoff run signoff/tss_top.toml --only size` |
@@ -68,11 +69,11 @@ Closed:
 - the top's power grid with bumps drawn from the floorplan's M9 straps (`make top-bumps`): `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS on the fifth pass's final top, and 1.43% and 1.08% on the sixth pass's tree with the new bump list, against the top's 2%;
 - the global route's estimate calibrated against the fifth pass's extraction (`make rc-fit`, `runs/rc_calibration.rst`): on that top the calibrated estimate reads -106.2 ps where the extraction reads -103.5 ps, against -57.5 ps with the platform's figures;
 - the hand-off views of both levels (`make views`, `make clock-table`, `make budgets`, `make integration`), built and checked on the fifth pass, and compared with the committed copies by sign-off's rebuilt check;
-- the function of the top's synthesized and final netlists against the RTL on all twelve bench runs, by `make check-gate-replay` (Icarus), which stands in for sign-off's gate simulation;
+- the function of the top's synthesized and final netlists against the RTL on all twelve bench runs of the fifth pass's bench, and of the synthesized netlist of the RTL of commit `f421482` on all twelve runs of the present bench, by `make check-gate-replay` (Icarus), which stands in for sign-off's gate simulation;
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) did not route globally on this outline (sixth run, stopped twice), so it has no layout and no sign-off run of its own;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) routes globally on this outline with setup at the margin (seventh run), but its detailed route was run for one iteration only (73,915 violations, a quarter of them in the spine's west half), so it has no layout and no sign-off run of its own;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -91,7 +92,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
 | `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. `make top-route TSS_ROUTE_PART_ITERATIONS=N` stops the detailed route after N iterations and writes what it has (`5_2_route_part.odb`); the next `make top-route` goes on from it, but a part after the first spends three iterations without progress, so the route is best made in one part |
 | `make signoff` | both levels to GDS, the hand-off views and clock table, `signoff run` on each, and the project's own checks |
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
@@ -99,4 +100,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `d7cf4b6` in 9 minutes 55 seconds on an otherwise idle machine, at commit `7d3eb13` in 10 minutes 21 seconds, beside the top's tree stage, and at commit `6fb331a` in 12 minutes 31 seconds on an otherwise idle machine, and at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `ef0e8f6` in 10 minutes 10 seconds, beside the top's placement, at commit `d7cf4b6` in 9 minutes 55 seconds on an otherwise idle machine, at commit `7d3eb13` in 10 minutes 21 seconds, beside the top's tree stage, and at commit `6fb331a` in 12 minutes 31 seconds on an otherwise idle machine, and at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
