@@ -353,7 +353,7 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - global route converged, setup and hold repaired; detailed route's first iteration, written as a part
      - +0.1 after the tree's repair; -152.2 at the start of the global route's repair, +30.0 at the end of the stage after three rounds (calibrated estimate)
      - 0.0 at the end of the global route's stage
-     - met by the global route's hold repair (10 ps margin; 129 buffers and 317 in chains); not read after the setup rounds
+     - met by the global route's hold repair (10 ps margin; 129 buffers and 317 in chains); -21.8 ps after the setup rounds, read outside the flow
      - 0 after 7 extra iterations, 1,411,991 um
      - 73,915 router violations after the first iteration (46 min on 12 threads, 40.5 GB at its peak), a quarter of those located in the spine's west half
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1; 104,392 cells, 12.1% SLVT
