@@ -37,7 +37,7 @@ $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_
   $(FLOW_BANK_RESULTS)/tss_bank_WC.lib $(FLOW_BANK_RESULTS)/tss_bank_BC.lib, \
   TSS_CLOCK_BUFFER TSS_CLOCK_GATE CTS_BUF_LIST CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE TSS_CLOCK_LEAF_SLEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT \
   TSS_PORT_HOLD_MARGIN TSS_SLEW_MARGIN))
-$(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/route_repair.tcl flow/tss_top/route_hold.tcl flow/tss_top/estimate_rc.tcl flow/tss_top/repair.tcl, \
+$(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/route_repair.tcl flow/tss_top/estimate_rc.tcl flow/tss_top/repair.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TSS_SPREAD_PINS TSS_ROUTE_SETUP_MARGIN TSS_ROUTE_REPAIR_ROUNDS TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT TSS_PORT_HOLD_MARGIN \
   TSS_SLEW_MARGIN))
 $(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb flow/tss_top/route_part.tcl, \

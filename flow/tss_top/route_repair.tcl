@@ -19,7 +19,6 @@ for {set round 2} {$round < 2 + $::env(TSS_ROUTE_REPAIR_ROUNDS)} {incr round} {
         $round [expr {$before * 1e12}] [expr {$repaired * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 utl::info FLW 932 [format "setup after %d repair rounds: worst slack %.1f ps" [expr {$round - 1}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
-source $::env(TSS_FLOW)/tss_top/route_hold.tcl
 
 # cones that the floorplan review watches: the request queues' valid bits into the scoreboard, and the
 # request ports at both ends of the north edge

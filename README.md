@@ -15,7 +15,7 @@ The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x
 - the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
 - the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts, as before, so the fix does not touch the route's first hours; whether it shortens the tail was not seen; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
 - the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database.
-- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), and 12.1% of the cells SLVT; hold, repaired to 10 ps before the rounds, read -21.8 ps after them (read outside the flow). A hold repair after the rounds is now in the flow (`flow/tss_top/route_hold.tcl`): tried outside the flow on that database, it read +7.1 ps of hold and -1.0 ps of setup once slews were repaired too, and it has not run in the flow's own stage. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route's first iteration (46 minutes on 12 threads) left 73,915 violations, more than the fourth and fifth runs' 62,926 and 64,353, of the same kinds (mostly M2 end-of-line keep-outs and shorts); the router's report locates them for the first time, a quarter of them in the west half of the spine around the scoreboard's shared logic, at the same pin density as the spine's east half. The route was set to end after that iteration and was written as a part (`make top-route TSS_ROUTE_PART_ITERATIONS=1`), since the rest does not fit the session's time.
+- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), and 12.1% of the cells SLVT; hold, repaired to 10 ps before the rounds, read -21.8 ps after them (read outside the flow). A hold repair after the rounds was tried in the flow's own stage and taken out again: tried outside the flow on that database it had read +7.1 ps of hold and -1.0 ps of setup, but in the stage (flow of commit `bb05a7e`) it read -34.9 ps of hold and -15.0 ps of setup after its legalization and routing, worse on both, with one cell moved 31.8 um; hold is left to the ECO. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route's first iteration (46 minutes on 12 threads) left 73,915 violations, more than the fourth and fifth runs' 62,926 and 64,353, of the same kinds (mostly M2 end-of-line keep-outs and shorts); the router's report locates them for the first time, a quarter of them in the west half of the spine around the scoreboard's shared logic, at the same pin density as the spine's east half. The route was set to end after that iteration and was written as a part (`make top-route TSS_ROUTE_PART_ITERATIONS=1`), since the rest does not fit the session's time.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
