@@ -40,8 +40,10 @@ $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_
 $(eval $(call top_stamp,grt,$(FLOW_TOP_RESULTS)/4_cts.odb flow/tss_top/route.tcl flow/tss_top/route_repair.tcl flow/tss_top/estimate_rc.tcl flow/tss_top/repair.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TSS_SPREAD_PINS TSS_ROUTE_SETUP_MARGIN TSS_ROUTE_REPAIR_ROUNDS TSS_ROUTE_HOLD_MARGIN TSS_ROUTE_HOLD_BUFFER_PERCENT TSS_PORT_HOLD_MARGIN \
   TSS_SLEW_MARGIN))
+# The route's part time is left out of its stamp: it sets only where a part stops, and a make with
+# another figure must not begin the route again.
 $(eval $(call top_stamp,route,$(FLOW_TOP_RESULTS)/5_1_grt.odb flow/tss_top/route_part.tcl, \
-  SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT TSS_ROUTE_PART_ITERATIONS))
+  SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT))
 $(eval $(call top_stamp,eco,$(FLOW_TOP_RESULTS)/5_2_route.odb flow/tss_top/eco.tcl flow/tss_top/net_names.tcl, \
   FILL_CELLS TSS_ECO_SETUP_MARGIN TSS_ECO_HOLD_MARGIN TSS_ECO_SETUP_HOLD_FLOOR TSS_ECO_HOLD_SETUP_FLOOR TSS_ECO_ROUNDS))
 $(eval $(call top_stamp,final,$(FLOW_TOP_RESULTS)/5_route.odb $(FLOW_BANK_RESULTS)/6_final.gds flow/tss_top/final.tcl flow/tss_top/final_timing.tcl, \
@@ -63,8 +65,8 @@ $(FLOW_TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 $(FLOW_TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(FLOW_TOP) do-5_1_grt
 
-# the detailed route in parts (flow/tss_top/route_part.tcl): each make goes on from the last part, and
-# fails until a part ends with no violation
+# the detailed route in parts (flow/tss_top/route_part.tcl), each within TSS_ROUTE_PART_MINUTES
+# (0: one part): each make goes on from the last part, and fails until a part ends with no violation
 $(FLOW_TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/tss_top/route_part.tcl RUN_LOG_NAME_STEM=5_2_route
 

@@ -96,10 +96,10 @@ export TSS_ROUTE_SETUP_MARGIN = 30
 export TSS_ROUTE_REPAIR_ROUNDS = 4
 export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
-# detailed route iterations in one part (flow/tss_top/route_part.tcl); with the router's own bound of
-# 64 the route is one part, as in the flow's own step. A smaller figure on make's command line stops
-# the route and writes what it has.
-export TSS_ROUTE_PART_ITERATIONS = 64
+# the time in minutes of one part of the detailed route (flow/tss_top/route_part.tcl), 0 for none:
+# a part stops before a step that would end past it and writes what it has, and the next
+# make top-route goes on from it. The router's first three iterations are one call and not cut.
+export TSS_ROUTE_PART_MINUTES = 0
 # cells of this many signal pins or more, at most two sites wide a pin, get a site of padding on each
 # side before the global route (flow/tss_top/route.tcl)
 export TSS_SPREAD_PINS = 5

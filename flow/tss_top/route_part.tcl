@@ -1,38 +1,54 @@
-# detailed route of the top in parts, each of at most TSS_ROUTE_PART_ITERATIONS iterations
+# detailed route of the top in parts, each within TSS_ROUTE_PART_MINUTES
 # The 2 to 1 top's detailed route took 2 h 45 min for its first three iterations and did not end in
-# 5 h 41 min. The router stops after the part's iterations and the part is written
-# (5_2_route_part.odb, with its violations in the router's report) with the checksum of the global
-# route that it grew from. The next part starts from it where that checksum still holds, and from the
-# global route otherwise. The router keeps the wires that it finds, but it begins its own schedule
-# again: on the bank, a part of two iterations (1,718, then 388 violations) went on with 395 for three
-# iterations and then 8, 1 and none, and a second part of two iterations stayed at 395 throughout
-# (runs/outline_top.rst). So every part after the first needs more than three iterations, and going
-# on from a part took as many iterations in all as routing from the global route. A part is for
-# reading a stopped route; the route itself is best one part, the default. The part that ends with no
-# violation repairs antennas as the flow's own step does and writes 5_2_route.odb; any other part ends
-# in an error, so that the stage counts as not done.
+# 5 h 41 min (runs/outline_top.rst), longer than a working session, and the router writes nothing
+# until it ends. So the route runs in the router's single-step mode (drt::step_dr), one iteration a
+# step, with the arguments of route_step below. A part stops before a step that would end past
+# TSS_ROUTE_PART_MINUTES (the last step's time added to the time spent; 0 for no limit) and is
+# written (5_2_route_part.odb, with its violations in the router's report) with the checksum of
+# the global route that it grew from, the count of steps done, the windows' growth and the count
+# of violations left. The next part starts from it where that checksum still holds, and from the
+# global route otherwise.
+#
+# A new session of the router knows no violations before its first step, and a step that rips up
+# only the nets of windows with violations then finds none and reads 0 (on the bank, a part with 304
+# violations read 0 after such a step). So the first step of a part that goes on from another is
+# made in the router's rip-up mode 3, which works through every window and finds the violations
+# again (on the bank: 304, then 322, then 16 after the next step); going on from a part costs that
+# one iteration. That step has windows of 7 gcells at offset 0, as the router's first iteration
+# has: on the bank, a first step at offset -5 stopped the router on a failed assertion (in
+# initDR_mergeBoundaryPin), in mode 1 and in mode 3 alike.
+# (Begun again with the router's own schedule, a part spent three iterations without progress; on
+# the bank, 395 violations stayed 395 for three iterations.) Stopping the router's own
+# detailed_route after some iterations and stepping on in the same session broke a net
+# (DRT-0206 on the bank), so every step is of the single-step mode.
+# The part that ends with no violation repairs antennas as the flow's own step does and writes
+# 5_2_route.odb; any other part ends in an error, so that the stage counts as not done.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set part $::env(RESULTS_DIR)/5_2_route_part.odb
 set part_of $::env(RESULTS_DIR)/5_2_route_part.txt
 set grt_sum [lindex [exec sha1sum $::env(RESULTS_DIR)/5_1_grt.odb] 0]
-set done_before 0
+set done 0
+set growth 0.0
+set left -1
 if {[file exists $part] && [file exists $part_of]} {
     set handle [open $part_of]
-    lassign [read $handle] part_sum done_before
+    set fields [read $handle]
     close $handle
-    if {$part_sum ne $grt_sum} {
-        puts "route part: the global route changed since the last part, which is dropped"
+    lassign $fields part_sum done growth left
+    if {[llength $fields] != 4 || $part_sum ne $grt_sum} {
+        puts "route part: the global route changed since the last part, or the part is of an older kind; it is dropped"
         file delete $part $part_of
-        set done_before 0
+        set done 0
+        set growth 0.0
+        set left -1
     }
 }
 if {[file exists $part]} {
     load_design 5_2_route_part.odb 5_1_grt.sdc
-    puts "route part: going on from the last part, after $done_before iterations"
+    puts "route part: going on from the last part, after $done iterations"
 } else {
     load_design 5_1_grt.odb 5_1_grt.sdc
-    set done_before 0
 }
 source_step_tcl PRE DETAIL_ROUTE
 if {![grt::have_routes]} {
@@ -43,21 +59,97 @@ set_propagated_clock [all_clocks]
 # the flow's own arguments (flow/scripts/detail_route.tcl)
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1]
-# -droute_end_iter names the last iteration, counted from 0
-set iterations $::env(TSS_ROUTE_PART_ITERATIONS)
+set limit [expr {$::env(TSS_ROUTE_PART_MINUTES) * 60}]
 set start [clock seconds]
-detailed_route {*}$arguments -droute_end_iter [expr {$iterations - 1}]
-set left [drt::detailed_route_num_drvs]
-set done [expr {$done_before + $iterations}]
-utl::info FLW 935 [format "route part: %d violations after at most %d iterations in all, this part %.0f minutes" \
-    $left $done [expr {([clock seconds] - $start) / 60.0}]]
 
-if {$left > 0} {
+proc route_write_part {part part_of grt_sum done growth left} {
     orfs_write_db $part
     set handle [open $part_of w]
-    puts $handle "$grt_sum $done"
+    puts $handle "$grt_sum $done $growth $left"
     close $handle
-    utl::error FLW 936 "route part written with $left violations; make top-route goes on from it"
+    utl::info FLW 939 "route part written after $done iterations with $left violations"
+}
+
+# The arguments of step `row` (counted from 0, as the router counts its iterations), in the order of
+# drt::step_dr: window size in gcells, window offset, maze iterations in a window, the costs of a
+# violation, of a marked place and of a fixed shape, the decay of marks, the rip-up mode (1: every
+# net of each window; 0: only the nets of windows with violations) and whether to keep to the
+# guides. Steps 0 to 2 rip up every net and keep to the guides, at offsets 0, -2 and -5; step 0's
+# arguments gave the bank the count of the router's own first iteration exactly (1,718). From step
+# 3 on, the offsets walk 0 to -6 in turns of seven steps, and each turn doubles the costs of
+# violations and marks (up to 32 times); the fixed-shape cost rises at steps 10, 15, 20, 30 and 40,
+# and marks decay more slowly from steps 40 and 50. `growth` widens the windows from step 3 on: it
+# grows by 2 gcells after a step that did not lower the count, shrinks by 0.2 after one that did,
+# and stays within 0 to 18.
+proc route_step {row growth} {
+    if {$row < 3} {
+        return [list 7 [lindex {0 -2 -5} $row] 3 8 [expr {$row == 0 ? 0 : 32}] 8 0.8 1 true]
+    }
+    set turn [expr {min(($row - 3) / 7, 5)}]
+    set offset [expr {-(($row - 3) % 7)}]
+    set size [expr {7 + int(round($growth))}]
+    set drc_cost [expr {8 << $turn}]
+    set marker_cost [expr {32 << $turn}]
+    if {$row < 10} {
+        set fixed_cost 16
+    } elseif {$row < 15} {
+        set fixed_cost 24
+    } elseif {$row < 20} {
+        set fixed_cost 32
+    } elseif {$row < 30} {
+        set fixed_cost 80
+    } elseif {$row < 40} {
+        set fixed_cost 400
+    } else {
+        set fixed_cost 800
+    }
+    set decay [expr {$row < 40 ? 0.8 : ($row < 50 ? 0.99 : 0.999)}]
+    return [list $size $offset 8 $drc_cost $marker_cost $fixed_cost $decay 0 false]
+}
+
+# the steps; the count of violations that the last part left is its record's
+if {$left != 0} {
+    detailed_route {*}$arguments -single_step_dr
+    set last_time 0
+    set first 1
+    while {$left != 0 && $done < 64} {
+        if {$limit > 0 && [clock seconds] - $start + $last_time > $limit} {
+            puts [format "route part: the next step would end past %d minutes" $::env(TSS_ROUTE_PART_MINUTES)]
+            break
+        }
+        set arguments_of_step [route_step $done $growth]
+        if {$first && $done > 0} {
+            lset arguments_of_step 0 7
+            lset arguments_of_step 1 0
+            lset arguments_of_step 7 3
+        }
+        set first 0
+        set step_start [clock seconds]
+        drt::step_dr {*}$arguments_of_step
+        set last_time [expr {[clock seconds] - $step_start}]
+        set count [drt::detailed_route_num_drvs]
+        if {$done >= 3} {
+            if {$left >= 0 && $count >= $left} {
+                set growth [expr {min($growth + 2.0, 18.0)}]
+            } else {
+                set growth [expr {max($growth - 0.2, 0.0)}]
+            }
+        }
+        utl::info FLW 941 [format "route step %d (%s): %d violations, %.1f minutes" \
+            $done $arguments_of_step $count [expr {$last_time / 60.0}]]
+        set left $count
+        incr done
+    }
+    drt::step_end
+    utl::info FLW 942 [format "route part: %d violations after %d iterations in all, this part %.0f minutes" \
+        $left $done [expr {([clock seconds] - $start) / 60.0}]]
+    if {$left > 0} {
+        route_write_part $part $part_of $grt_sum $done $growth $left
+        if {$done >= 64} {
+            utl::error FLW 943 "the route ended its 64 iterations with $left violations"
+        }
+        utl::error FLW 936 "route part written with $left violations; make top-route goes on from it"
+    }
 }
 
 # antennas, as in the flow's own step

@@ -92,7 +92,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
 | `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. `make top-route TSS_ROUTE_PART_ITERATIONS=N` stops the detailed route after N iterations and writes what it has (`5_2_route_part.odb`); the next `make top-route` goes on from it, but a part after the first spends three iterations without progress, so the route is best made in one part |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. the detailed route runs one iteration a step in the router's single-step mode, with the steps' arguments in `flow/tss_top/route_part.tcl`; `make top-route TSS_ROUTE_PART_MINUTES=N` stops it before a step that would end past N minutes and writes what it has (`5_2_route_part.odb`), and the next `make top-route` goes on from it at the cost of one more iteration |
 | `make signoff` | both levels to GDS, the hand-off views and clock table, `signoff run` on each, and the project's own checks |
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
