@@ -23,7 +23,7 @@ RTL freeze is declared at commit `13e0340`. From it on, every RTL change names t
 
 ## Targets and results
 
-The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `f284bf5` (the bank's bench runs the bank inside the top's RTL). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`, and from the synthesized netlist of the RTL of commit `f421482` with the check of commit `02de7e7`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst` and `runs/outline_top.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
+The bench, coverage and mutant figures of both levels come from the RTL of commit `f421482` with the bench of commit `5d7fcf0` (the bank's bench runs the bank inside the top's RTL; coverage and mutants by `signoff run ... --only coverage,mutants` at commit `8f9158a`, with the same figures and survivors as with the bench of commit `f284bf5`). The gate replay's figures come from the fifth pass's netlists with the check of commit `9936afc`, and from the synthesized netlist of the RTL of commit `f421482` with the check of commit `02de7e7`. The bank's routed figures come from its whole sign-off run on the bank rebuilt at commit `d9aeafe` (its RTL unchanged since commit `86e45b5`; the same figures as at commits `c3895cb` and `d165292`, and again on the bank rebuilt at commit `3a48624`, `runs/route_bank.rst` and `runs/outline_top.rst`). The top's final figures (sign-off, clock table, flat timing, power and drop, design targets) come from the fifth pass: the frozen RTL (commit `13e0340`) built with the flow of commit `1deba7c`. The top's scan shift is the fourth pass's (flow of commits `c3895cb` and `e87637b`), since it was not run again. Every routed figure rests on the RAMs' typical-only Liberty views, and every figure of the top on the bank's Liberty views, since sign-off times the top with them and not flat.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ Open (listed in `signoff/pending` where `signoff` judges them, or under a key wi
 - sign-off's power and drop checks on the top (rows starting with 'tool:'): their activity run simulates the final netlist with the workload and fails with the gate simulation's symptom, so sign-off reads no power or drop for the top, and the project's stand-in above takes their place;
 - sign-off's gate simulation of the top (a row starting with 'tool:'): with the RTL bench's stimulus, a combinational net of its simulated netlist (an OR4 of four request bits) kept its old value while its inputs changed, so core 1 was never granted; the same netlists pass all twelve runs in Icarus (`make check-gate-replay`), the project's own check, not sign-off;
 - flat timing across both levels on the fifth pass's final top: SS setup -61.7 ps on 35 endpoints. The partition budgets (`doc/integration.rst`) show the bank's input budget too kind on that top (inputs arrive 906.8 ps after the bank's mean clock against 700 ps); restating it needs the bank rebuilt and the top's budgets of a routed 2 to 1 top;
-- six mutants survive the last runs (RTL of commit `f421482`, bench of commit `f284bf5`). Three are equivalent by reasoning: bank 20, whose inverted bit is both stored and compared; top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs on the RTL of commit `284c29d`); and top 103, a clause of the core state's type update stuck at 0 (`rtl/tss_core_state.sv`), read as the earlier draw's survivor 102, whose clause fires only when the core's type is already untagged. The assertion runs that showed the first two were made on the RTL of commit `284c29d` and not repeated. Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (survivor 18, in port 1's finish pick, which sets that order), the order of woken cores within a port (top 107, the eligibility of port 1's woken cores, 105 in the earlier draw), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
+- six mutants survive the last runs (RTL of commit `f421482`, bench of commit `5d7fcf0`). Three are equivalent by reasoning: bank 20, whose inverted bit is both stored and compared; top 1, which inverts bit 0 of one core's current type in port 0's copy of the leave decision for entry group 2, where that type is only ever ordered, atomic or untagged, so the inversion swaps ordered and atomic, which both leave, or turns untagged into the unused code 3, which does not (the mutated and original decisions were equal in every cycle of all twelve runs on the RTL of commit `284c29d`); and top 103, a clause of the core state's type update stuck at 0 (`rtl/tss_core_state.sv`), read as the earlier draw's survivor 102, whose clause fires only when the core's type is already untagged. The assertion runs that showed the first two were made on the RTL of commit `284c29d` and not repeated. Three change only an order that the specification leaves free, which no test can then tell apart: the completion order of two port-1 entries finishing together (survivor 18, in port 1's finish pick, which sets that order), the order of woken cores within a port (top 107, the eligibility of port 1's woken cores, 105 in the earlier draw), and the cycle in which a CONTROL write re-arms flow-entry injection across the ring crossing (top 93). Fixing those orders in the specification would give them a test.
 
 ## Building
 
