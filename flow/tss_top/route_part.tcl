@@ -27,6 +27,49 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set part $::env(RESULTS_DIR)/5_2_route_part.odb
 set part_of $::env(RESULTS_DIR)/5_2_route_part.txt
+set part_report $::env(RESULTS_DIR)/5_2_route_part.rpt
+
+# The wires of every net that the last part's violations name (its report, kept beside it) are
+# taken off, and the first step routes those nets again from their guides. The router's pin access
+# in a new session counts the wires already there: on the seventh 2 to 1 run's part after one
+# iteration, five flop pins that have one access point each (SDFHx1 D and SI) had it covered by
+# another net's wire in violation there, and the router stopped with DRT-1231 (no access point)
+# in its first step. On the bank, parts of 8 minutes went on this way from 374 violations (203
+# nets cleared: 1,209, then 516) and from 516 (291 nets cleared: 1,542, 66, 3, 1, 1, 0), and the
+# route ended after 10 iterations in all; going on without clearing, from 374: 380, 19, 4, 2, 2, 0.
+proc route_clear_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 944 "the last part has no report of its violations ($report)"
+    }
+    set handle [open $report]
+    set names {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            # split at blanks, not as a Tcl list, since the names keep their backslashes
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    close $handle
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 945 "net $name of the last part's violations is not in the design"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    utl::info FLW 946 "route part: of the [dict size $names] nets that the last part's violations name, the wires of $cleared taken off"
+}
 set grt_sum [lindex [exec sha1sum $::env(RESULTS_DIR)/5_1_grt.odb] 0]
 set done 0
 set growth 0.0
@@ -38,7 +81,7 @@ if {[file exists $part] && [file exists $part_of]} {
     lassign $fields part_sum done growth left
     if {[llength $fields] != 4 || $part_sum ne $grt_sum} {
         puts "route part: the global route changed since the last part, or the part is of an older kind; it is dropped"
-        file delete $part $part_of
+        file delete $part $part_of $part_report
         set done 0
         set growth 0.0
         set left -1
@@ -47,6 +90,7 @@ if {[file exists $part] && [file exists $part_of]} {
 if {[file exists $part]} {
     load_design 5_2_route_part.odb 5_1_grt.sdc
     puts "route part: going on from the last part, after $done iterations"
+    route_clear_nets $part_report
 } else {
     load_design 5_1_grt.odb 5_1_grt.sdc
 }
@@ -64,6 +108,7 @@ set start [clock seconds]
 
 proc route_write_part {part part_of grt_sum done growth left} {
     orfs_write_db $part
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt [file rootname $part].rpt
     set handle [open $part_of w]
     puts $handle "$grt_sum $done $growth $left"
     close $handle
@@ -171,4 +216,4 @@ if {![design_is_routed]} {
 }
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-file delete $part $part_of
+file delete $part $part_of $part_report
