@@ -198,6 +198,9 @@ if {$left != 0} {
 }
 
 # antennas, as in the flow's own step
+# Untried after steps: no 2 to 1 top has reached this point, and the router's own detailed_route
+# here would run its whole schedule over the die again (the routed tops of the fifth pass had no
+# antenna violation, so this never ran there either).
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set rounds 1
     if {[repair_antennas]} {
