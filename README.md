@@ -15,11 +15,11 @@ The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x
 - the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
 - the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts, as before, so the fix does not touch the route's first hours; whether it shortens the tail was not seen; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
 - the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database.
-- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), and 12.1% of the cells SLVT; hold, repaired to 10 ps before the rounds, read -21.8 ps after them (read outside the flow). A hold repair after the rounds was tried in the flow's own stage and taken out again: tried outside the flow on that database it had read +7.1 ps of hold and -1.0 ps of setup, but in the stage (flow of commit `bb05a7e`) it read -34.9 ps of hold and -15.0 ps of setup after its legalization and routing, worse on both, with one cell moved 31.8 um; hold is left to the ECO. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route's first iteration (46 minutes on 12 threads) left 73,915 violations, more than the fourth and fifth runs' 62,926 and 64,353, of the same kinds (mostly M2 end-of-line keep-outs and shorts); the router's report locates them for the first time, a quarter of them in the west half of the spine around the scoreboard's shared logic, at the same pin density as the spine's east half. The route was set to end after that iteration and was written as a part (`make top-route TSS_ROUTE_PART_ITERATIONS=1`), since the rest does not fit the session's time.
+- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), and 12.1% of the cells SLVT; hold, repaired to 10 ps before the rounds, read -21.8 ps after them (read outside the flow). A hold repair after the rounds was tried in the flow's own stage and taken out again: tried outside the flow on that database it had read +7.1 ps of hold and -1.0 ps of setup, but in the stage (flow of commit `bb05a7e`) it read -34.9 ps of hold and -15.0 ps of setup after its legalization and routing, worse on both, with one cell moved 31.8 um; hold is left to the ECO. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route now runs one iteration a step in the router's single-step mode, in parts that a later make goes on from (commits `8f9158a` and `f0002f7`). Its first step left 73,915 violations, as the router's own first iteration had (the fourth and fifth runs: 62,926 and 64,353), a quarter of them in the west half of the spine around the scoreboard's shared logic. A first part of 218 minutes on 12 threads (flow of commit `8f9158a`) reached 1,156 violations after seven steps, 1,037 of them in one window of the spine's west half (x 110 to 130 um, y 60 to 80 um), and was written; the route goes on from it, and is not finished.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
-RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). The last three have a converged global route (the sixth pass's seventh run) and no detailed route yet.
+RTL freeze is declared at commit `13e0340`. From it on, every RTL change names the report, review finding or failing test that calls for it. There have been six: the spare-descriptor count of the work-add port (second pass), the duplicated queue valid bits of commit `77f8926` (fifth pass's sign-off timing report), the stored flow signatures of commit `284c29d` (the sixth pass's tree-stage timing report), the request and work-add ready cleared from the reset synchronizer (commit `cc18d7d`, bench run `test=reset_ports`), grant valid cleared likewise (commit `6458e86`, the bench's reset monitor) and the way queue filled in the order of its FULL answers (commit `f421482`, bench run `test=order`). The last three have a converged global route (the sixth pass's seventh run) and an unfinished detailed route.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) routes globally on this outline with setup at the margin (seventh run), but its detailed route was run for one iteration only (73,915 violations, a quarter of them in the spine's west half), so it has no layout and no sign-off run of its own;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) routes globally on this outline with setup at the margin (seventh run); its detailed route, run in steps, stood at 1,156 violations after a first part of seven steps (218 minutes), nearly all in one window of the spine's west half, so it has no layout and no sign-off run of its own yet. Going on from a part takes off the wires of the nets that its violations name (commit `f0002f7`), which was tried on the bank and not yet on the top. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -92,7 +92,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
 | `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. the detailed route runs one iteration a step in the router's single-step mode, with the steps' arguments in `flow/tss_top/route_part.tcl`; `make top-route TSS_ROUTE_PART_MINUTES=N` stops it before a step that would end past N minutes and writes what it has (`5_2_route_part.odb`), and the next `make top-route` goes on from it at the cost of one more iteration |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. The detailed route runs one iteration a step in the router's single-step mode, with the steps' arguments in `flow/tss_top/route_part.tcl`; `make top-route TSS_ROUTE_PART_MINUTES=N` stops it before a step that would end past N minutes and writes what it has (`5_2_route_part.odb`), and the next `make top-route` goes on from it at the cost of one more iteration |
 | `make signoff` | both levels to GDS, the hand-off views and clock table, `signoff run` on each, and the project's own checks |
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
