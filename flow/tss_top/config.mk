@@ -98,7 +98,7 @@ export TSS_ROUTE_HOLD_MARGIN = 10
 export TSS_ROUTE_HOLD_BUFFER_PERCENT = 1
 # the time in minutes of one part of the detailed route (flow/tss_top/route_part.tcl), 0 for none:
 # a part stops before a step that would end past it and writes what it has, and the next
-# make top-route goes on from it. The router's first three iterations are one call and not cut.
+# make top-route goes on from it.
 export TSS_ROUTE_PART_MINUTES = 0
 # cells of this many signal pins or more, at most two sites wide a pin, get a site of padding on each
 # side before the global route (flow/tss_top/route.tcl)
