@@ -8,14 +8,7 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. It has run seven times to the global route or its tree, and no 2 to 1 top is routed in detail yet (`runs/outline_top.rst`):
-- the first run (RTL of commit `77f8926`, which keeps a copy of each request queue's valid bits for each group of five scoreboard entries) did not converge on M2 to M7 (10,154 overflowing cells, nearly all horizontal over the banks, where the top has only a third of M6, and through the spine's two mouths);
-- the second converged only by routing signals on M8, which the requirements keep for power, and its setup repair started from -320 ps; that run does not count, and the flow is back on M2 to M7 (commit `93c310d`);
-- the third (RTL of commit `284c29d`, which stores each core's flow signature in the core state) kept 39 overflows after 30 iterations on M2 to M7, and a trial global route read about -525 ps, since single-cycle paths of the descriptor store, the core state and admission stretched 100 to 300 um across the die;
-- the fourth (the same RTL, SLVT allowed, both descriptor RAM pairs in the east flank, flow of commit `9c7471f`) routes globally on M2 to M7 with no overflow after 5 iterations, and its setup repair at the global route went from -101.5 ps to +30.2 ps, the margin sought, on the calibrated estimate; hold is repaired to 10 ps, 12.6% of the cells are SLVT (`make check-design-targets` on its `5_1_grt.odb`), and on its tree's estimate the clock table reads 97.6 ps of skew and 544.4 ps of insertion. Its detailed route (`make top-route`, 12 threads, 44.3 GB of memory at its peak) went from 62,926 router violations after the first iteration to 62 after the fourteenth, and was stopped 5 hours 41 minutes in, since its last iteration had taken 28 minutes to remove three. After the eleventh, the 168 then left lay in two clusters in the spine. The router writes nothing until it ends, so no 2 to 1 top is routed.
-- the fifth (the fourth rebuilt from the committed files on a new machine, with the same placement and tree; flow of commit `c3536ec`) reads the two clusters as the die's densest tiles in signal pins, clumps of five- to seven-pin cells, pads those cells by a site on each side and keeps 40% of M2 to M4 back in the 39 densest tiles. Its global route ends with no overflow after 10 extra iterations, but the stage ends at -15.3 ps of setup on the calibrated estimate, short of the 30 ps margin. Its detailed route's first iteration left 64,353 violations in 80 minutes (the fourth run: 62,926), mostly M2 end-of-line keep-outs and shorts, as before, so the fix does not touch the route's first hours; whether it shortens the tail was not seen; the route was stopped in its second iteration, 2 h 12 min in, with no database written.
-- the sixth (RTL of commit `f421482`, with the way queue filled in the order of its FULL answers and the ready and grant ports cleared from the reset synchronizer; flow of commit `7a3b107`, which repeats the global route's setup repair until its routed reading holds the margin) ends the tree stage's repair at +0.1 ps, its worst endpoint at the way queue's new push registers, and its global route did not converge, with 40% or with 30% of M2 to M4 held back in the densest tiles (17 to 50 horizontal overflows after 10 to 25 extra iterations, at the spine's west mouth and at x 125 to 130 um). Both attempts were stopped and wrote no database.
-- the seventh (the sixth run's RTL and tree, flow of commit `01f2b5e`) shows that the share held back in the densest tiles caused that overflow: without it the global route converges after 7 extra iterations (1,411,991 um of wire), and the stage's setup repair, repeated until its reading after legalization and routing holds the margin, ends at +30.0 ps on the calibrated estimate after three rounds (from -152.2 ps on 1,233 endpoints), and 12.1% of the cells SLVT; hold, repaired to 10 ps before the rounds, read -21.8 ps after them (read outside the flow). A hold repair after the rounds was tried in the flow's own stage and taken out again: tried outside the flow on that database it had read +7.1 ps of hold and -1.0 ps of setup, but in the stage (flow of commit `bb05a7e`) it read -34.9 ps of hold and -15.0 ps of setup after its legalization and routing, worse on both, with one cell moved 31.8 um; hold is left to the ECO. Soft blockage stripes at the spine's west mouth, tried first, moved the overflow to the spine's upper west corner and around the context RAM, and are off. Its detailed route now runs one iteration a step in the router's single-step mode, in parts that a later make goes on from (commits `8f9158a` and `f0002f7`). Its first step left 73,915 violations, as the router's own first iteration had (the fourth and fifth runs: 62,926 and 64,353), a quarter of them in the west half of the spine around the scoreboard's shared logic. A first part of 218 minutes on 12 threads (flow of commit `8f9158a`) reached 1,156 violations after seven steps, 1,037 of them in one window of the spine's west half (x 110 to 130 um, y 60 to 80 um), and was written; the route goes on from it, and is not finished.
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. Its runs and what each one found are recorded in `runs/outline_top.rst`. The latest, the seventh run (RTL of commit `f421482`, flow of commit `01f2b5e` up to the global route), routes globally on M2 to M7 with no overflow after 7 extra iterations and ends that stage at +30.0 ps of setup on the calibrated estimate, with hold at -21.8 ps left to the ECO. Its detailed route runs one iteration a step in the router's single-step mode, in parts that a later `make top-route` goes on from (flow of commits `8f9158a` and `f0002f7`); a first part of seven steps left 1,156 violations, and the route is not finished.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
