@@ -29,32 +29,73 @@ set part $::env(RESULTS_DIR)/5_2_route_part.odb
 set part_of $::env(RESULTS_DIR)/5_2_route_part.txt
 set part_report $::env(RESULTS_DIR)/5_2_route_part.rpt
 
-# The wires of every net that the last part's violations name (its report, kept beside it) are
-# taken off, and the first step routes those nets again from their guides. The router's pin access
-# in a new session counts the wires already there: on the seventh 2 to 1 run's part after one
-# iteration, five flop pins that have one access point each (SDFHx1 D and SI) had it covered by
-# another net's wire in violation there, and the router stopped with DRT-1231 (no access point)
-# in its first step. On the bank, parts of 8 minutes went on this way from 374 violations (203
-# nets cleared: 1,209, then 516) and from 516 (291 nets cleared: 1,542, 66, 3, 1, 1, 0), and the
-# route ended after 10 iterations in all; going on without clearing, from 374: 380, 19, 4, 2, 2, 0.
+# Before the first step of a part that goes on from another, the wires are taken off the nets of
+# those of the last part's violations (its report, kept beside it) that lie over the D or SI pin of
+# a scan flop. The router's pin access in a new session counts the wires already there, and these
+# pins have one access point each: on the seventh 2 to 1 run's part after one iteration, five such
+# pins (SDFHx1 D and SI) had it covered by another net's wire in violation there, and the router
+# stopped with DRT-1231 (no access point) in its first step. Taking off the wires of every net that
+# the violations name costs more than it saves: on that run's part after seven steps (1,156
+# violations, 566 nets cleared), the first step left 19,539; on the bank, going on from 374
+# violations with 203 nets cleared left 1,209, and without clearing 380, then 19, 4, 2, 2 and 0.
 proc route_clear_nets {report} {
     if {![file exists $report]} {
         utl::error FLW 944 "the last part has no report of its violations ($report)"
     }
-    set handle [open $report]
-    set names {}
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            # split at blanks, not as a Tcl list, since the names keep their backslashes
-            foreach source [regexp -all -inline {\S+} $sources] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    dict set names $name 1
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    # the boxes of every scan flop's D and SI pin, in bins of 2 um
+    set bin [expr {2 * $dbu}]
+    array set bins {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        foreach pin {D SI} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set box [$iterm getBBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+                for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                    lappend bins($bx,$by) [list $x1 $y1 $x2 $y2]
                 }
             }
         }
     }
+    set handle [open $report]
+    set text [read $handle]
     close $handle
-    set block [ord::get_db_block]
+    set names {}
+    set violations 0
+    set over 0
+    foreach chunk [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+        incr violations
+        if {![regexp {srcs:([^\n]*)} $chunk -> sources] ||
+            ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $chunk -> a b c d]} {
+            utl::error FLW 947 "a violation of the last part's report has no sources or no box"
+        }
+        lassign [lmap v [list $a $b $c $d] {expr {int(round($v * $dbu))}}] x1 y1 x2 y2
+        set hit 0
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin && !$hit} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin && !$hit} {incr by} {
+                if {![info exists bins($bx,$by)]} continue
+                foreach pin $bins($bx,$by) {
+                    lassign $pin px1 py1 px2 py2
+                    if {$px1 <= $x2 && $px2 >= $x1 && $py1 <= $y2 && $py2 >= $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$hit} continue
+        incr over
+        # split at blanks, not as a Tcl list, since the names keep their backslashes
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                dict set names $name 1
+            }
+        }
+    }
     set cleared 0
     foreach name [dict keys $names] {
         set net [$block findNet $name]
@@ -68,7 +109,7 @@ proc route_clear_nets {report} {
             incr cleared
         }
     }
-    utl::info FLW 946 "route part: of the [dict size $names] nets that the last part's violations name, the wires of $cleared taken off"
+    utl::info FLW 946 "route part: $over of the last part's $violations violations lie over a scan flop's D or SI pin; the wires of $cleared of their [dict size $names] nets taken off"
 }
 set grt_sum [lindex [exec sha1sum $::env(RESULTS_DIR)/5_1_grt.odb] 0]
 set done 0
