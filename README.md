@@ -8,7 +8,7 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. Its runs and what each one found are recorded in `runs/outline_top.rst`. The latest, the seventh run (RTL of commit `f421482`, flow of commit `01f2b5e` up to the global route), routes globally on M2 to M7 with no overflow after 7 extra iterations and ends that stage at +30.0 ps of setup on the calibrated estimate, with hold at -21.8 ps left to the ECO. Its detailed route runs one iteration a step in the router's single-step mode, in parts that a later `make top-route` goes on from (flow of commits `8f9158a` and `f0002f7`); a first part of seven steps left 1,156 violations, and the route is not finished.
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. Its runs and what each one found are recorded in `runs/outline_top.rst`. The latest, the seventh run (RTL of commit `f421482`, flow of commit `01f2b5e` up to the global route), routes globally on M2 to M7 with no overflow after 7 extra iterations and ends that stage at +30.0 ps of setup on the calibrated estimate, with hold at -21.8 ps left to the ECO. Its detailed route runs one iteration a step in the router's single-step mode, in parts that a later `make top-route` goes on from (the first part with the flow of commit `8f9158a`, the second with that of commit `07024ae`); after 17 steps in two parts it has 286 violations, and the route is not finished.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
@@ -66,7 +66,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The fourth run meets setup to the 30 ps margin at the global route on M2 to M7 (`runs/outline_top.rst`); its detailed route was stopped with 62 violations left after 14 iterations (5 hours 41 minutes), its tail in two clusters in the spine. The fifth run acts on those clusters at the global route (whether that relieves them was not seen), but its route's first iteration is as faulty as before and took 80 minutes against 46 (M2 end-of-line keep-outs and shorts, not located), so a route of this outline does not yet fit one working day with a rebuild before it (`runs/outline_top.rst`, Next). The bank cannot leave the top more of M6 (its own global route then overflows). The RTL now in the tree (commit `f421482`) routes globally on this outline with setup at the margin (seventh run); its detailed route, run in steps, stood at 1,156 violations after a first part of seven steps (218 minutes), nearly all in one window of the spine's west half, so it has no layout and no sign-off run of its own yet. Going on from a part takes off the wires of the nets that its violations name (commit `f0002f7`), which was tried on the bank and not yet on the top. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from: after 17 steps it has 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense. Going on from a part costs one step of about 40 minutes, and the steps after it took about 10 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -85,7 +85,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make bench`, `make coverage` | the bench, or its coverage, on the RTL of both levels |
 | `make model` | the Murphi models of the flow protocol, not in CI (80 s and 326 s at commit 86e45b5 on a loaded machine, the second over its five-minute aim) |
 | `make bank-final`, `make bank-abstract` | the bank to GDS, and its views from the routed bank, one corner a session |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. The detailed route runs one iteration a step in the router's single-step mode, with the steps' arguments in `flow/tss_top/route_part.tcl`; `make top-route TSS_ROUTE_PART_MINUTES=N` stops it before a step that would end past N minutes and writes what it has (`5_2_route_part.odb`), and the next `make top-route` goes on from it at the cost of one more iteration |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top through each stage on the bank's views (`top-eco`: timing and slews on extracted parasitics, threshold-flavour swaps where they miss, and fill); a stage runs again only when the content of its inputs or settings changes, and so does the bank's flow. The detailed route runs one iteration a step in the router's single-step mode, with the steps' arguments in `flow/tss_top/route_part.tcl`; `make top-route TSS_ROUTE_PART_MINUTES=N` stops it before a step that would end past N minutes and writes what it has (`5_2_route_part.odb`), and the next `make top-route` goes on from it at the cost of one more iteration. The top's route needs about 46 GB of memory on 11 threads |
 | `make signoff` | both levels to GDS, the hand-off views and clock table, `signoff run` on each, and the project's own checks |
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
