@@ -93,4 +93,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `3aa0e4a` in 7 minutes 41 seconds, at commit `bb05a7e` in 9 minutes 30 seconds, at commit `000b887` in 10 minutes 10 seconds and at commit `58a6785` in 9 minutes 4 seconds, all on an otherwise idle machine, at commit `ef0e8f6` in 10 minutes 10 seconds, beside the top's placement, at commit `d7cf4b6` in 9 minutes 55 seconds on an otherwise idle machine, at commit `7d3eb13` in 10 minutes 21 seconds, beside the top's tree stage, and at commit `6fb331a` in 12 minutes 31 seconds on an otherwise idle machine, and at commit `f89dcea` in 9 minutes 25 seconds, beside the top's global route and a bank build, and before that at commit `e27a789` in 8 minutes 20 seconds, beside the fifth pass's tree step, and at commit `068880d` in 7 minutes 58 seconds on the faster machine of the fourth pass's rebuild, and at commit `0a92238` in 16 minutes 33 seconds, and before that at commit `434cf49` in 17 minutes 28 seconds on an otherwise idle machine (17 minutes 55 seconds at commit `e937e27`, beside the top's whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `a229517` in 9 minutes 45 seconds, beside the top's detailed route (earlier rehearsals took 7 minutes 41 seconds on an idle machine to 17 minutes 55 seconds beside a whole sign-off run).
