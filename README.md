@@ -66,7 +66,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from: after 17 steps it has 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense. Going on from a part costs one step of about 40 minutes, and the steps after it took about 10 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from: after 17 steps it has 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense. Going on from a part costs one step of about 40 minutes that puts the count back to 1,200 to 2,600, so the route has to run from a part to its end in one session; the steps after that one took 10 to 40 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -90,6 +90,7 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
 | `make top-units`, `make top-paths`, `make top-bumps` | registers by unit and region and density by region on a top stage, the worst paths by unit on the placed top, and the bump list of `signoff/tss_top.toml` from the floorplan's M9 straps |
+| `scripts/route_faults.py`, `scripts/window_cells.tcl`, `scripts/guide_usage.py` | readings for the run records, with no make target: where a route's violations lie, the cells and pins of windows of a database, and the global route's guides by layer |
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
