@@ -239,9 +239,11 @@ if {$left != 0} {
 }
 
 # antennas, as in the flow's own step
-# Untried after steps: no 2 to 1 top has reached this point, and the router's own detailed_route
-# here would run its whole schedule over the die again (the routed tops of the fifth pass had no
-# antenna violation, so this never ran there either).
+# No 2 to 1 top has reached this point. On the bank, the router's own detailed_route after steps to
+# 0 violations in the same session left the route whole with none (76 s on 8 threads), and
+# repair_antennas found no diode cell in the kit (GRT-0246) and inserted none, even with a 95%
+# ratio margin. How long the router's whole schedule takes here on a routed top was not seen; the
+# routed tops of the fifth pass had no antenna violation, so it never ran there.
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set rounds 1
     if {[repair_antennas]} {
