@@ -380,5 +380,16 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 286 router violations after 17 steps in all, 280 of them in x 100 to 140 um, y 60 to 80 um
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
      - ``outline_top.rst``
+   * - top at 2 to 1, seventh run: detailed route in steps, third part
+     - f421482
+     - ``tss_top``
+     - detailed route, stopped by hand after its first step (mode 3, 40.6 min on 11 threads), nothing written; the second part stays the latest
+     - not read
+     - not read
+     - -21.8 ps after the setup rounds, read outside the flow, left to the ECO
+     - 0 after 7 extra iterations, 1,411,991 um
+     - 1,222 router violations after that step, from the second part's 286
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
 
 The calibration of the global route's estimate against the fifth pass's extraction is recorded in ``rc_calibration.rst``.

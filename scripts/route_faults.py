@@ -11,8 +11,9 @@ import re
 import sys
 
 DIE_X, DIE_Y = 304.56, 152.28
-# the 2 to 1 floorplan's regions as placed: the flanks west of 76.85 um and east of 227.7 um, the spine
-# between the bank rows
+# the 2 to 1 floorplan's regions, from the bank macros' edges as placed (u_bank0 to u_bank3 span x 76.85
+# to 227.71 um, the lower row up to y 44.82 um, the upper row from y 107.46 um): the flanks west and
+# east of the banks, the spine between the bank rows
 WEST, EAST = 76.85, 227.7
 SPINE_Y = (44.82, 107.46)
 
