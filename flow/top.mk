@@ -31,8 +31,8 @@ $(eval $(call top_stamp,floorplan,$(FLOW_TOP_RESULTS)/1_2_yosys.v $(FLOW_BANK_RE
   flow/tss_top/outline.tcl flow/tss_top/pins.tcl flow/tss_top/macros.tcl flow/tss_top/pdn.tcl flow/scan_swap.tcl, \
   TSS_SPINE_UTILIZATION TSS_TOP_ASPECT TSS_DIE_AREA_LIMIT TSS_CHANNEL TSS_EDGE TSS_PIN_CHANNEL TSS_PLACE_GROWTH TSS_MOUTH_RELIEF \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO TSS_M5_STRAPS TSS_M7_STRAPS TSS_M8_STRAP_PITCH MAX_ROUTING_LAYER))
-$(eval $(call top_stamp,place,$(FLOW_TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/tss_top/place.tcl, \
-  PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TSS_SCAN_CHAINS TSS_PORT_BUFFER TSS_SCAN_GATE_GROUPS))
+$(eval $(call top_stamp,place,$(FLOW_TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/tss_top/place_thin.tcl flow/tss_top/place.tcl, \
+  PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TSS_SCAN_CHAINS TSS_PORT_BUFFER TSS_SCAN_GATE_GROUPS TSS_PLACE_THIN))
 $(eval $(call top_stamp,cts,$(FLOW_TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/tss_top/clock_trunk.tcl flow/tss_top/clock_join.tcl flow/tss_top/repair.tcl \
   $(FLOW_BANK_RESULTS)/tss_bank_WC.lib $(FLOW_BANK_RESULTS)/tss_bank_BC.lib, \
   TSS_CLOCK_BUFFER TSS_CLOCK_GATE CTS_BUF_LIST CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE TSS_CLOCK_LEAF_SLEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TSS_HOLD_BUFFER_PERCENT \

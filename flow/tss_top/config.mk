@@ -51,7 +51,16 @@ export TSS_M8_STRAP_PITCH = 10.8
 # pass left 50,516 violations, most of them M2 end-of-line and spacing faults in the packed spine;
 # 0.48 spreads the same cells over the whole spine, whose cells fill about 42% of it as placed.
 export PLACE_DENSITY = 0.48
+export PRE_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place_thin.tcl
 export POST_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place.tcl
+# windows thinned for the global placement (flow/tss_top/place_thin.tcl): x1 y1 x2 y2 in um and the
+# highest cell density in percent, five figures a window
+# The seventh run's route kept its last violations in the first window, the scoreboard's logic that
+# feeds the way queue, at 40.5% of its area and 14.7 signal pins per um2 after the global route. In
+# a trial at 70% the window held 29.1% and 10.1 pins per um2, its M2 and M3 guides fell to its
+# neighbours' level, and the global route still converged and met setup to the margin; at 50% it
+# held 18.9% after the global placement (runs/outline_top.rst, Rebuilt on a new machine).
+export TSS_PLACE_THIN = 108 58 132 82 70
 export TSS_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # each clock gate's flops go into the chains as one block (flow/scan_stitch.tcl)
 export TSS_SCAN_GATE_GROUPS = 1

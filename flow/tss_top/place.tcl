@@ -1,5 +1,20 @@
-source $::env(TSS_FLOW)/scan_stitch.tcl
 set block [ord::get_db_block]
+
+# the thinned windows of flow/tss_top/place_thin.tcl come off once the global placement is done,
+# since the legalizer would take them as hard blockages
+set thinned 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr thinned
+    }
+}
+if {$thinned != [llength $::env(TSS_PLACE_THIN)] / 5} {
+    utl::error FLW 952 "$thinned partial blockages found after the global placement, where TSS_PLACE_THIN gives [expr {[llength $::env(TSS_PLACE_THIN)] / 5}]"
+}
+puts "place: $thinned thinned windows taken off after the global placement"
+
+source $::env(TSS_FLOW)/scan_stitch.tcl
 
 # buffers at the scan ports
 # The flow buffers the ports before the chains are stitched, when the scan ports have no load or
