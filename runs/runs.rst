@@ -391,5 +391,27 @@ Every run below was timed at SS (WC) with the 5% derates, 10% on the RAMs and 30
      - 1,222 router violations after that step, from the second part's 286
      - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
      - ``outline_top.rst``
+   * - top at 2 to 1, seventh run rebuilt from the committed files on a new machine (flow of commit 2c2128a)
+     - f421482
+     - ``tss_top``
+     - global route as in the seventh run; detailed route, part of 3 steps (181 min on 11 threads), written, not finished
+     - +0.1 after the tree's repair; +30.0 at the end of the global route's stage after three rounds (calibrated estimate), as in the seventh run
+     - 0.0 at the end of the global route's stage
+     - met by the global route's hold repair (10 ps margin; 317 buffers in chains at 218 endpoints); not read after the setup rounds
+     - 0 after 7 extra iterations, 1,411,991 um
+     - 73,915 router violations after step 0, as in the seventh run; 23,672 after 3 steps
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
+   * - top at 2 to 1, eighth run: the fault window thinned to 70% for the global placement (``make top-grt FLOW_CORES=3``, flow of commit 737ad5f; a scratch trial before it gave the same figures)
+     - f421482
+     - ``tss_top``
+     - global route converged, setup and hold repaired; not routed
+     - -4.7 after the tree's repair; +30.2 at the end of the global route's stage after four rounds (calibrated estimate)
+     - not read
+     - met by the global route's hold repair (10 ps margin; 287 buffers in chains at 189 endpoints); not read after the setup rounds
+     - 0 after 10 extra iterations, 1,413,272 um
+     - not routed
+     - 304.56 x 152.28 um, 46,378 um2, 2.00 to 1
+     - ``outline_top.rst``
 
 The calibration of the global route's estimate against the fifth pass's extraction is recorded in ``rc_calibration.rst``.

@@ -8,7 +8,7 @@ The last routed top: the frozen RTL (commit `13e0340`) with the flow of commit `
 
 The design is not signed off. The bank's whole sign-off run ends SIGNOFF PASS on a build that has the hand-off views; on the latest rebuild, which has no final top and so no views, it passed its other 28 checks and failed `rebuilt` alone (`runs/outline_top.rst`, Fifth run). The last routed top is the fifth pass (frozen RTL of commit `13e0340`, flow of commit `1deba7c`, outline 245.4 x 189.0 um at 1.30 to 1): its whole sign-off run ends SIGNOFF FAIL with 22 checks passed, since setup at SS misses by 61.7 ps on 34 endpoints, 6 clock pins are over the clock slew limit and 2 data pins over the slew limit (`runs/route_top.rst`). Hold, the DRC deck, LVS trace, routing, placement and equivalence pass, and `make check-power-drop` reads 1.46% on VDD and 1.23% on VSS against 2%.
 
-The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. Its runs and what each one found are recorded in `runs/outline_top.rst`. The latest, the seventh run (RTL of commit `f421482`, flow of commit `01f2b5e` up to the global route), routes globally on M2 to M7 with no overflow after 7 extra iterations and ends that stage at +30.0 ps of setup on the calibrated estimate, with hold at -21.8 ps left to the ECO. Its detailed route runs one iteration a step in the router's single-step mode, in parts that a later `make top-route` goes on from (the first part with the flow of commit `8f9158a`, the second with that of commit `07024ae`); after 17 steps in two parts it has 286 violations, and the route is not finished.
+The sixth pass moves the top to the 2 to 1 outline of the revised plan, 304.56 x 152.28 um, with the banks in two rows in the middle and the top's logic in a spine and two flanks, and its tree hangs the bank clock ports on an H from the spine's centre. Its runs and what each one found are recorded in `runs/outline_top.rst`. The latest, the seventh run (RTL of commit `f421482`, flow of commit `01f2b5e` up to the global route), routes globally on M2 to M7 with no overflow after 7 extra iterations and ends that stage at +30.0 ps of setup on the calibrated estimate, with hold at -21.8 ps left to the ECO. Its detailed route runs one iteration a step in the router's single-step mode, in parts that a later `make top-route` goes on from. Two parts (flows of commits `8f9158a` and `07024ae`) reached 286 violations after 17 steps, but the machine that held them was replaced with its build folder. Both levels were built again from the committed files at commit `2c2128a`; the top's tree and global route came out as in the seventh run, and its route's new part repeats the seventh run's counts, 23,672 violations after 3 steps. The route is not finished; the flow now thins the fault window for the global placement, and the next route begins from that top's global route.
 
 The README's routed figures therefore stay those of the fifth pass, whose RTL (commit `13e0340`) lacks the RTL changes of commits `77f8926`, `284c29d`, `cc18d7d`, `6458e86` and `f421482`. The top's aspect (1.30 to 1 as routed) is a listed miss until a 2 to 1 top is routed.
 
@@ -66,7 +66,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from: after 17 steps it has 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense. Going on from a part costs one step of about 40 minutes that puts the count back to 1,200 to 2,600, so the route has to run from a part to its end in one session; the steps after that one took 10 to 40 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from. On a build since lost with its machine, 17 steps left 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense, where the scoreboard's logic that feeds the way queue sits with few registers and more nets pass over than anywhere beside it; the top rebuilt from the committed files has 23,672 violations after 3 steps. The flow now thins that window for the global placement (`TSS_PLACE_THIN`, commit `737ad5f`, a partial placement blockage taken off again before legalization). Run to the global route (`make top-grt FLOW_CORES=3`), it brings the window's cells, pins and M2 and M3 guides down to its neighbours' level, converges after 10 extra iterations and ends at +30.0 ps or better (+30.2 ps) of setup on the calibrated estimate; its detailed route has not run, so whether it shortens the route is not known. Going on from a part costs one step of about 40 minutes that puts the count back to 1,200 to 2,600, so the route has to run from a part to its end in one session; the steps after that one took 10 to 40 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -90,8 +90,8 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make views`, `make views-update` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, databases, with a manifest of sizes and checksums), and the copy of the text views to `views/` |
 | `make clock-table`, `make budgets`, `make integration` | the clock table of both levels at SS late and FF early, the bank's partition budgets against flat timing, and the generated parts of `doc/integration.rst` |
 | `make top-units`, `make top-paths`, `make top-bumps` | registers by unit and region and density by region on a top stage, the worst paths by unit on the placed top, and the bump list of `signoff/tss_top.toml` from the floorplan's M9 straps |
-| `scripts/route_faults.py`, `scripts/window_cells.tcl`, `scripts/guide_usage.py` | readings for the run records, with no make target: where a route's violations lie, the cells and pins of windows of a database, and the global route's guides by layer |
+| `scripts/route_faults.py`, `scripts/window_cells.tcl`, `scripts/window_units.tcl`, `scripts/guide_usage.py` | readings for the run records, with no make target: where a route's violations lie, the cells and pins of windows of a database, the units that a window's cells reach and the nets that span it, and the global route's guides by layer |
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `a229517` in 9 minutes 45 seconds, beside the top's detailed route (earlier rehearsals took 7 minutes 41 seconds on an idle machine to 17 minutes 55 seconds beside a whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `2c2128a` on a new machine in 10 minutes 43 seconds, beside the top's tree stage (earlier rehearsals took 7 minutes 41 seconds on an idle machine to 17 minutes 55 seconds beside a whole sign-off run).
