@@ -66,7 +66,7 @@ Closed:
 - CI: lock, design, bench, coverage and mutants of both levels, the bank through global placement, the top synthesized on that bank's views, the early checks of both levels and the floorplan check on a bad input.
 
 Open (listed in `signoff/pending` where `signoff` judges them, or under a key without a colon where it does not):
-- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from. On a build since lost with its machine, 17 steps left 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense, where the scoreboard's logic that feeds the way queue sits with few registers and more nets pass over than anywhere beside it; the top rebuilt from the committed files has 23,672 violations after 3 steps. The flow now thins that window for the global placement (`TSS_PLACE_THIN`, commit `737ad5f`, a partial placement blockage taken off again before legalization). Run to the global route (`make top-grt FLOW_CORES=3`), it brings the window's cells, pins and M2 and M3 guides down to its neighbours' level, converges after 10 extra iterations and ends at +30.0 ps or better (+30.2 ps) of setup on the calibrated estimate; its detailed route has not run, so whether it shortens the route is not known. Going on from a part costs one step of about 40 minutes that puts the count back to 1,200 to 2,600, so the route has to run from a part to its end in one session; the steps after that one took 10 to 40 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
+- the top at 2 to 1 (`top_aspect`): no 2 to 1 top is routed. The RTL now in the tree (commit `f421482`) routes globally on this outline with no overflow on M2 to M7 and meets setup to the 30 ps margin on the calibrated estimate (seventh run). Its detailed route runs in parts that later sessions go on from. On a build since lost with its machine, 17 steps left 286 violations, 280 of them in one window of the spine's west half (x 100 to 140 um, y 60 to 80 um), the spine's most pin-dense, where the scoreboard's logic that feeds the way queue sits with few registers and more nets pass over than anywhere beside it; the top rebuilt from the committed files has 23,672 violations after 3 steps. The flow now thins that window for the global placement (`TSS_PLACE_THIN`, commit `737ad5f`, a partial placement blockage taken off again before legalization). Run to the global route (`make top-grt FLOW_CORES=3`), it brings the window's cells, pins and M2 and M3 guides down to its neighbours' level, converges after 10 extra iterations and ends the stage at +30.2 ps of setup on the calibrated estimate; its detailed route has not run, so whether it shortens the route is not known. Going on from a part costs one step of about 40 minutes that puts the count back to 1,200 to 2,600, so the route has to run from a part to its end in one session; the steps after that one took 10 to 40 minutes each. So this RTL has no layout, ECO or sign-off run of its own yet. Hold after the global route's setup rounds reads -21.8 ps on the estimate and is left to the ECO, which swaps threshold flavours only. The outline's earlier runs and what each found are in `runs/outline_top.rst`;
 - setup at SS: -61.7 ps on the fifth pass's final top, in the scoreboard's `wait_full` matrix fed by `queue_valid`. The sixth pass's RTL splits that broadcast and stores the flow signatures; on the 2 to 1 outline the fourth run's global route meets setup with a 30 ps margin on the calibrated estimate, not yet routed or extracted;
 - clock slews and skew on the fifth pass's final top: 6 clock pins over 60 ps at TT, and 127.7 ps of skew across both levels from bank clock ports 61 ps apart. The sixth pass's tree has leaves of at most 30 um and the bank ports on an H, but it is not routed, and on its tree the top's own flops spread widely (`runs/outline_top.rst`);
 - two pins over the 320 ps slew limit at SS on the fifth pass's final top;
@@ -94,4 +94,4 @@ The project needs the `signoff` command installed on this machine (it is the pro
 | `make rc-fit` | the global route's layer figures (`flow/tss_top/estimate_rc.tcl`) fitted to a routed top's extraction |
 | `make check-flat-timing`, `make check-clock-table`, `make check-scan-shift`, `make check-reset-x`, `make check-design-targets` (the last three with `LEVEL=`), `make check-gate-replay` and `make check-power-drop` (the top only) | the project's own checks, each with a `-case` target that must fail on a bad input (and `check-design-targets-top-case` for the top's aspect and die area; `views-sdc-case`, `views-gds-case`, `clock-table-case`, `budgets-case` and `rc-fit-case` for the hand-off and calibration scripts) |
 
-`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `2c2128a` on a new machine in 10 minutes 43 seconds, beside the top's tree stage (earlier rehearsals took 7 minutes 41 seconds on an idle machine to 17 minutes 55 seconds beside a whole sign-off run).
+`build/` holds every build product and is never committed. A rehearsal of `.ci/run` in a fresh clone with an empty home folder and a bare environment passed at commit `737ad5f` on a new machine in 8 minutes 40 seconds, with nothing heavy beside it (at commit `2c2128a` in 10 minutes 43 seconds beside the top's tree stage; earlier rehearsals took 7 minutes 41 seconds on an idle machine to 17 minutes 55 seconds beside a whole sign-off run).
