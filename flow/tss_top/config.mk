@@ -60,6 +60,8 @@ export POST_GLOBAL_PLACE_TCL = $(TSS_FLOW)/tss_top/place.tcl
 # a trial at 70% the window held 29.1% and 10.1 pins per um2, its M2 and M3 guides fell to its
 # neighbours' level, and the global route still converged and met setup to the margin; at 50% it
 # held 18.9% after the global placement (runs/outline_top.rst, Rebuilt on a new machine).
+# The window is in die coordinates, read off this netlist's placement: a netlist that puts that
+# logic elsewhere needs it read again (scripts/window_units.tcl).
 export TSS_PLACE_THIN = 108 58 132 82 70
 export TSS_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # each clock gate's flops go into the chains as one block (flow/scan_stitch.tcl)

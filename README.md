@@ -26,7 +26,7 @@ The bench, coverage and mutant figures of both levels come from the RTL of commi
 | hold at FF, bank | no negative slack | +8.0 ps, routed and extracted | same |
 | setup at SS, 1.111 ns, top | no negative slack | -61.7 ps on 34 endpoints in func, routed and extracted, after the ECO's 755 swaps to LVT (-103.5 ps on 231 endpoints before them); shift meets. The fourth pass met by 2.6 ps | `signoff run signoff/tss_top.toml` on the final top |
 | hold, top | no negative slack | +4.9 ps at FF, func and shift | same |
-| top global route | no overflow | 0, after 19 extra iterations (fifth pass, 1.30 to 1); 2 to 1 with the RTL of commit `f421482`: 0 after 7 extra iterations, and setup +30.0 ps after the stage's repair on the calibrated estimate (sixth pass, seventh run) | `make top-grt`, `runs/route_top.rst`, `runs/outline_top.rst` |
+| top global route | no overflow | 0, after 19 extra iterations (fifth pass, 1.30 to 1); 2 to 1 with the RTL of commit `f421482`: 0 after 7 extra iterations, and setup +30.0 ps after the stage's repair on the calibrated estimate (sixth pass, seventh run); with the fault window thinned for the global placement, 0 after 10 extra iterations and setup +30.2 ps (eighth run, flow of commit `737ad5f`, 3 threads) | `make top-grt`, `runs/route_top.rst`, `runs/outline_top.rst` |
 | top detailed route and layout checks | no violation | 0 router violations after 8 iterations (35,867 after the first), 2 h 32 min on 11 threads; 0 antenna violations; sign-off's DRC deck, LVS trace, routing and placement checks pass | `make top-final`, `signoff run signoff/tss_top.toml` |
 | top skew and insertion delay | within 100 ps across both levels; at most 595 ps | 127.7 ps of skew, a miss, and the latest sink at 533.3 ps (SS, late, derated); top flops 405.6 to 492.0 ps, bank flops 441.7 to 533.3 ps, the bank clock ports 298.7 to 359.9 ps; on the sixth pass's fourth tree (not routed, placement parasitics) 97.6 ps of skew and 544.4 ps of insertion, the bank ports within 1.1 ps of each other | `make check-clock-table` on the final top |
 | flat timing, both levels | no negative slack | SS setup -61.7 ps on 35 endpoints, at sign-off's own worst path; SS hold +22.4 ps, FF hold +4.9 ps | `make check-flat-timing` on the final top |
